@@ -1,0 +1,243 @@
+# =============================================================================
+# Makefile : lint, simulation, synthesis, place and route, checks
+# =============================================================================
+# Each tool stage writes its results under build/<stage>/ and finishes with a
+# stamp named by the sha256 of its inputs and options. A stage runs again only
+# when that name changes, because file dates are lost when the checkout is
+# laid anew.
+
+SHELL       := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := ci
+
+TOP    := rnic_top
+SEED   ?= 1
+SPEED  ?= 8
+JOBS   ?= 2
+BUILD  := build
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+# Packages come first for the tools that read files in order. CORE puts a
+# stand-in rnic_core in place of the real one for synthesis and layout.
+PACKAGES := rtl/rnic_pkg.sv rtl/ecc_pkg.sv
+RTL      := $(PACKAGES) $(filter-out $(PACKAGES) $(if $(CORE),rtl/rnic_core.sv),$(sort $(wildcard rtl/*.sv))) $(CORE)
+MODULES  := $(filter-out rnic_pkg ecc_pkg,$(basename $(notdir $(wildcard rtl/*.sv))))
+MODELS   := $(sort $(wildcard sim/ecp5/*.sv))
+LPF      := constraints/$(TOP).lpf
+
+VERILATOR_LINT := verilator --lint-only -Wall --timescale 1ns/1ps flow/lint.vlt
+VERILATOR_SIM  := verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style
+
+$(shell mkdir -p $(BUILD))
+
+# Content key of a list of files and an option string
+key = $(shell { cat $(1) /dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
+
+.PHONY: ci lint pins pins-cases models common rams sim model synth pnr pack pack-check ooc clean
+
+# ---------------------------------------------------------------------------
+# Lint
+# ---------------------------------------------------------------------------
+# Every module is linted as its own top, with the packages and its own file
+# given and every other module found through the library paths, so that a
+# unit not yet instantiated is still covered and each log holds one unit.
+lint:
+	@mkdir -p $(BUILD)/lint; failed=0; \
+	for module in $(MODULES); do \
+	  if ! $(VERILATOR_LINT) -y rtl -y sim/ecp5 --top-module $$module $(PACKAGES) rtl/$$module.sv \
+	      > $(BUILD)/lint/$$module.log 2>&1; then \
+	    echo "lint: FAIL $$module"; grep -E '^%(Warning|Error)' $(BUILD)/lint/$$module.log | head -20; \
+	    failed=$$((failed + 1)); \
+	  else \
+	    echo "lint: ok   $$module"; \
+	  fi; \
+	done; \
+	echo "lint: $$failed module(s) failed"; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Pin checks
+# ---------------------------------------------------------------------------
+# The committed LPF must also be exactly what its generator writes.
+pins:
+	python3 scripts/check_pins.py --lpf $(LPF) --counts
+	mkdir -p $(BUILD)/lpf
+	python3 scripts/gen_lpf.py --out $(BUILD)/lpf/$(TOP).lpf
+	diff -u $(LPF) $(BUILD)/lpf/$(TOP).lpf
+
+# Each bad LPF must fail with the message named on its expect line.
+pins-cases:
+	@failed=0; \
+	for case in tests/pins/*.lpf; do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if [ -z "$$expect" ]; then echo "pins-cases: FAIL $$case has no expect line"; failed=$$((failed + 1)); continue; fi; \
+	  if output=$$(python3 scripts/check_pins.py --lpf $$case 2>&1); then \
+	    echo "pins-cases: FAIL $$case passed the check"; failed=$$((failed + 1)); \
+	  elif ! grep -qF -- "$$expect" <<< "$$output"; then \
+	    echo "pins-cases: FAIL $$case did not report: $$expect"; echo "$$output"; failed=$$((failed + 1)); \
+	  else \
+	    echo "pins-cases: ok   $$case"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Primitive models, common modules and clock_reset
+# ---------------------------------------------------------------------------
+# The primitive models run under Verilator and, four-state, under Icarus.
+models:
+	rm -rf $(BUILD)/models && mkdir -p $(BUILD)/models
+	$(VERILATOR_SIM) --Mdir $(BUILD)/models --top-module ecp5_models_tb \
+	  sim/common/ecp5_models_tb.sv $(MODELS) -o models_tb > $(BUILD)/models/verilator.log 2>&1
+	$(BUILD)/models/models_tb +ecp5_pll_lock_cycles=32
+	iverilog -g2012 -o $(BUILD)/models/models_tb.vvp -s ecp5_models_tb sim/common/ecp5_models_tb.sv $(MODELS)
+	vvp -n $(BUILD)/models/models_tb.vvp +ecp5_pll_lock_cycles=32 | tee $(BUILD)/models/icarus.log
+	grep -q '^[0-9]* passed, 0 failed' $(BUILD)/models/icarus.log
+
+COMMON_TESTS := $(filter-out ecp5_models_tb,$(basename $(notdir $(wildcard sim/common/*_tb.sv))))
+COMMON_RTL   := $(addprefix rtl/,sync_bit.sv pulse_sync.sv cdc_fifo.sv sync_fifo.sv ram_sdp.sv ram_sdp_2clk.sv \
+                  clock_reset.sv clock_reset_domain.sv)
+
+common:
+	@failed=0; \
+	for test in $(COMMON_TESTS); do \
+	  rm -rf $(BUILD)/common/$$test && mkdir -p $(BUILD)/common/$$test; \
+	  $(VERILATOR_SIM) --Mdir $(BUILD)/common/$$test --top-module $$test sim/common/$$test.sv \
+	    $(COMMON_RTL) $(MODELS) -o $$test > $(BUILD)/common/$$test/build.log 2>&1 || { echo "common: FAIL $$test does not build"; failed=$$((failed + 1)); continue; }; \
+	  if $(BUILD)/common/$$test/$$test; then echo "common: ok   $$test"; else echo "common: FAIL $$test"; failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
+
+# The RAM wrappers must map to block RAM. Each line gives the module, its
+# parameters and the DP16KD count that the geometry needs.
+RAM_CASES := ram_sdp:WIDTH=36,DEPTH=512:1 ram_sdp:WIDTH=72,DEPTH=2048:8 \
+             ram_sdp_2clk:WIDTH=36,DEPTH=1024:2 cdc_fifo:WIDTH=36,DEPTH_LOG2=10:2 \
+             sync_fifo:WIDTH=72,DEPTH_LOG2=9:2
+
+rams:
+	@mkdir -p $(BUILD)/rams; failed=0; \
+	for case in $(RAM_CASES); do \
+	  IFS=: read -r module params want <<< "$$case"; \
+	  overrides=$$(tr ',' '\n' <<< "$$params" | sed 's/^/-G/' | tr '\n' ' '); \
+	  log=$(BUILD)/rams/$$module-$${params//,/-}.txt; \
+	  if ! TMPDIR=/tmp yosys -q -p "read_slang --top $$module $$overrides $(COMMON_RTL); \
+	      synth_ecp5 -nowidelut -top $$module; tee -o $$log stat" > /dev/null 2>&1; then \
+	    echo "rams: FAIL $$module $$params does not synthesize"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  got=$$(awk '$$2 == "DP16KD" {print $$1}' $$log); \
+	  if [ "$${got:-0}" = "$$want" ]; then echo "rams: ok   $$module $$params $$got DP16KD"; \
+	  else echo "rams: FAIL $$module $$params $${got:-0} DP16KD, expected $$want"; failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Testbench and protocol models
+# ---------------------------------------------------------------------------
+sim:
+	$(MAKE) -C tb
+
+model:
+	$(MAKE) -C model
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# The ECP5 cell library only declares the vendor primitives for read_slang.
+ECP5_CELLS  := $(shell yosys-config --datdir)/lattice/cells_bb_ecp5.v
+SYNTH_CMD   := synth_ecp5 -nowidelut -top $(TOP)
+SYNTH_KEY   := $(call key,$(RTL),$(SYNTH_CMD))
+SYNTH_STAMP := $(BUILD)/synth/$(SYNTH_KEY).done
+SYNTH_JSON  := $(BUILD)/synth/$(TOP).json
+
+synth: $(SYNTH_STAMP)
+	@grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|CCU2C|EHXPLLL)' $(BUILD)/synth/stat.txt
+
+$(SYNTH_STAMP):
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	TMPDIR=/tmp yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang -v $(ECP5_CELLS) --top $(TOP) $(RTL); \
+	  $(SYNTH_CMD) -json $(SYNTH_JSON); tee -o $(BUILD)/synth/stat.txt stat"
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Place and route
+# ---------------------------------------------------------------------------
+PNR_OPTS  := --85k --package CABGA756 --speed $(SPEED) --placer static --seed $(SEED)
+PNR_KEY   := $(call key,$(LPF) flow/clock_routes.py flow/check_crossings.py,$(SYNTH_KEY) $(PNR_OPTS))
+PNR_DIR   := $(BUILD)/pnr
+PNR_STAMP := $(PNR_DIR)/$(PNR_KEY).done
+
+pnr: $(PNR_STAMP)
+	@grep -E 'Max frequency for clock' $(PNR_DIR)/nextpnr.log | tail -20
+	@tail -1 $(PNR_DIR)/clock_routes.txt
+	@tail -1 $(PNR_DIR)/crossings.txt
+
+$(PNR_STAMP): $(SYNTH_STAMP)
+	rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR)
+	CLOCK_ROUTES_OUT=$(PNR_DIR)/clock_routes.txt \
+	nextpnr-ecp5 $(PNR_OPTS) --threads $(JOBS) --json $(SYNTH_JSON) --lpf $(LPF) \
+	  --report $(PNR_DIR)/report.json --textcfg $(PNR_DIR)/$(TOP).config \
+	  --post-route flow/clock_routes.py -l $(PNR_DIR)/nextpnr.log > /dev/null
+	python3 flow/check_crossings.py $(PNR_DIR)/report.json > $(PNR_DIR)/crossings.txt
+	touch $@
+
+# The packer alone checks the LPF against the netlist in seconds.
+PACK_CHECK_KEY := $(call key,$(LPF),$(SYNTH_KEY) pack-only)
+
+pack-check: $(BUILD)/pack_check/$(PACK_CHECK_KEY).done
+
+$(BUILD)/pack_check/$(PACK_CHECK_KEY).done: $(SYNTH_STAMP)
+	rm -rf $(BUILD)/pack_check && mkdir -p $(BUILD)/pack_check
+	nextpnr-ecp5 --85k --package CABGA756 --speed $(SPEED) --json $(SYNTH_JSON) --lpf $(LPF) \
+	  --pack-only -l $(BUILD)/pack_check/nextpnr.log > /dev/null
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Bitstream
+# ---------------------------------------------------------------------------
+PACK_STAMP := $(BUILD)/pack/$(PNR_KEY).done
+
+pack: $(PACK_STAMP)
+
+$(PACK_STAMP): $(PNR_STAMP)
+	rm -rf $(BUILD)/pack && mkdir -p $(BUILD)/pack
+	ecppack --compress $(PNR_DIR)/$(TOP).config $(BUILD)/pack/$(TOP).bit
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Out-of-context timing of one core_clk unit at 107 MHz
+# ---------------------------------------------------------------------------
+OOC_FREQ := 107
+
+ooc:
+	@test -n "$(UNIT)" || { echo "ooc: set UNIT=<module>"; exit 1; }
+	rm -rf $(BUILD)/ooc/$(UNIT) && mkdir -p $(BUILD)/ooc/$(UNIT)
+	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/$(UNIT)/yosys.log -p "read_slang -v $(ECP5_CELLS) --top $(UNIT) $(RTL); \
+	  synth_ecp5 -nowidelut -top $(UNIT) -json $(BUILD)/ooc/$(UNIT)/$(UNIT).json; tee -o $(BUILD)/ooc/$(UNIT)/stat.txt stat"
+	nextpnr-ecp5 --85k --package CABGA756 --speed $(SPEED) --out-of-context --freq $(OOC_FREQ) \
+	  --placer static --seed $(SEED) --threads $(JOBS) --json $(BUILD)/ooc/$(UNIT)/$(UNIT).json \
+	  --report $(BUILD)/ooc/$(UNIT)/report.json -l $(BUILD)/ooc/$(UNIT)/nextpnr.log > /dev/null
+	@grep -E 'Max frequency for clock' $(BUILD)/ooc/$(UNIT)/nextpnr.log | tail -4
+
+# ---------------------------------------------------------------------------
+# CI set
+# ---------------------------------------------------------------------------
+# Every step runs even when an earlier one fails, and the last line counts
+# them. Place and route is too slow for CI, so the packer checks the LPF
+# against the netlist instead.
+CI_STEPS := lint pins pins-cases models common rams sim synth pack-check
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "failed steps:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,synth pnr pack pack_check lint lpf models common ooc) $(BUILD)/*.log

@@ -1,0 +1,31 @@
+// =============================================================================
+// ram_sdp.sv : simple dual-port RAM, one clock
+// =============================================================================
+module ram_sdp #(
+  parameter int WIDTH = 36,
+  parameter int DEPTH = 512
+) (
+  input  logic                     clk,
+  input  logic                     wr_en,
+  input  logic [$clog2(DEPTH)-1:0] wr_addr,
+  input  logic [WIDTH-1:0]         wr_data,
+  input  logic                     rd_en,
+  input  logic [$clog2(DEPTH)-1:0] rd_addr,
+  output logic [WIDTH-1:0]         rd_data
+);
+
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  // Read before write, so a read of the address being written returns the
+  // old word. The output holds while rd_en is low. The block RAM leaves such
+  // a collision between its two ports undefined, so Yosys adds a bypass
+  // beside it (about 50 LUT4 and 80 flip-flops for 36 x 512) and a LUT on the
+  // read data path.
+  always_ff @(posedge clk) begin
+    if (wr_en)
+      memory[wr_addr] <= wr_data;
+    if (rd_en)
+      rd_data <= memory[rd_addr];
+  end
+
+endmodule
