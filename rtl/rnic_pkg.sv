@@ -36,6 +36,8 @@ package rnic_pkg;
   localparam int CTX_BASE_LSB     = 16;
   localparam int CTX_COUNT_LSB    = 35;
 
+  // Key fields are picked from the whole key, the other bits stay unused
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [KEY_INDEX_W-1:0] key_index(input logic [31:0] key);
     key_index = key[10:0];
   endfunction
@@ -43,6 +45,7 @@ package rnic_pkg;
   function automatic logic [GEN_W-1:0] key_generation(input logic [31:0] key);
     key_generation = key[18:11];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic [31:0] make_key(input logic [KEY_INDEX_W-1:0] index,
                                            input logic [GEN_W-1:0] generation);
@@ -111,7 +114,7 @@ package rnic_pkg;
 
   localparam int MAX_WRITE_BYTES     = 256;
   localparam int MAX_READ_BYTES      = 256;
-  localparam int TX_QUEUE_LIMIT_BYTES = 400;
+  localparam int TX_QUEUE_LIMIT_BYTES = 360;
 
   // ---------------------------------------------------------------------------
   // Host link wire symbols
