@@ -1,0 +1,427 @@
+// =============================================================================
+// mover_write.sv : receive mover, payload to host write packets
+// =============================================================================
+module mover_write
+  import rnic_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        slice_abort,
+
+  // Commands as accepted
+  output logic        accept_ok,
+  input  logic        cmd_fire,
+  input  logic [7:0]  cmd_offset,
+  input  logic [15:0] cmd_len,
+  input  logic [15:0] cmd_tag,
+
+  // Payload
+  input  logic        pay_valid,
+  output logic        pay_ready,
+  input  logic [63:0] pay_data,
+
+  // Pages
+  input  logic        page_valid,
+  output logic        page_ready,
+  input  logic [12:0] page_len,
+  input  logic [11:0] page_offset,
+  input  logic        page_first,
+  input  logic        page_last,
+  input  logic        page_ok,
+  input  logic [2:0]  page_error,
+  input  logic [35:0] page_frame,
+
+  // Host packets
+  output logic        host_valid,
+  input  logic        host_ready,
+  output logic [63:0] host_data,
+  output logic        host_sop,
+  output logic        host_eop,
+  output logic        host_poison,
+  input  logic [15:0] arb_passed_count,
+
+  output logic        stamp_release,
+  output logic        done_valid,
+  output logic [2:0]  done_status,
+  output logic [15:0] done_tag,
+  output logic [15:0] done_passed_count
+);
+
+  localparam logic [2:0] DONE_ABORT = 3'd7;
+  localparam int         BUF_LOG2   = 9;
+
+  logic recovering;
+
+  // ===========================================================================
+  // Queues
+  // ===========================================================================
+  logic        dq_valid;
+  logic        dq_ready;
+  logic [15:0] dq_tag;
+  logic        dq_space;
+  logic [3:0]  dq_level;
+
+  mover_queue #(
+    .WIDTH      (16),
+    .DEPTH_LOG2 (3)
+  ) done_queue (
+    .clk      (clk),
+    .rst      (rst),
+    .clear    (1'b0),
+    .wr_valid (cmd_fire),
+    .wr_ready (dq_space),
+    .wr_data  (cmd_tag),
+    .rd_valid (dq_valid),
+    .rd_ready (dq_ready),
+    .rd_data  (dq_tag),
+    .level    (dq_level)
+  );
+
+  logic        wq_valid;
+  logic        wq_ready;
+  logic [23:0] wq_data;
+  logic        wq_space;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]  wq_level_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  mover_queue #(
+    .WIDTH      (24),
+    .DEPTH_LOG2 (3)
+  ) payload_queue (
+    .clk      (clk),
+    .rst      (rst),
+    .clear    (slice_abort),
+    .wr_valid (cmd_fire),
+    .wr_ready (wq_space),
+    .wr_data  ({cmd_offset, cmd_len}),
+    .rd_valid (wq_valid),
+    .rd_ready (wq_ready),
+    .rd_data  (wq_data),
+    .level    (wq_level_unused)
+  );
+
+  assign accept_ok = !recovering && dq_space && wq_space;
+
+  // ===========================================================================
+  // Payload buffer
+  // ===========================================================================
+  logic              buf_clear;
+  logic              buf_write;
+  logic [63:0]       buf_wdata;
+  logic              buf_valid;
+  logic              buf_ready;
+  logic [63:0]       buf_data;
+  logic [BUF_LOG2:0] buf_level;
+
+  mover_buffer #(
+    .WIDTH      (64),
+    .DEPTH_LOG2 (BUF_LOG2)
+  ) payload_buffer (
+    .clk      (clk),
+    .rst      (rst),
+    .clear    (buf_clear),
+    .wr_en    (buf_write),
+    .wr_data  (buf_wdata),
+    .rd_valid (buf_valid),
+    .rd_ready (buf_ready),
+    .rd_data  (buf_data),
+    .level    (buf_level)
+  );
+
+  // ===========================================================================
+  // Payload writer
+  // ===========================================================================
+  // Every 256-byte chunk starts on a buffer word. The first chunk starts at
+  // byte 0 of the stream, and every later chunk at the same lane offset, so
+  // one shift per DMA realigns the stream. The transport engine drops its
+  // own copy of the payload on an abort, so nothing more of an aborted DMA
+  // arrives here.
+  logic        w_active;
+  logic [15:0] w_left;
+  logic [8:0]  w_chunk;
+  logic [2:0]  w_shift;
+  logic [63:0] w_cur;
+  logic        w_cur_valid;
+
+  logic [3:0]  w_need;
+  logic        w_uses_next;
+  logic [63:0] w_window;
+  logic        w_room;
+  logic        w_write;
+  logic        w_load;
+  logic        w_take_next;
+  logic [8:0]  first_chunk;
+
+  assign w_need      = (w_chunk >= 9'd8) ? 4'd8 : w_chunk[3:0];
+  assign w_uses_next = (w_shift != 3'd0) && ({1'b0, w_need} > (5'd8 - {2'b0, w_shift}));
+  assign w_window    = 64'({pay_data, w_cur} >> (8 * w_shift));
+  assign w_room      = buf_level < (BUF_LOG2 + 1)'(1 << BUF_LOG2);
+
+  assign w_load      = w_active && !w_cur_valid && pay_valid;
+  assign w_write     = w_active && w_cur_valid && w_room && (!w_uses_next || pay_valid);
+  assign w_take_next = w_write && w_uses_next;
+  assign pay_ready   = (w_load || w_take_next) && !slice_abort;
+  assign buf_write   = w_write;
+  assign buf_wdata   = w_window;
+
+  assign first_chunk = (wq_data[15:0] < 16'(9'd256 - {1'b0, wq_data[23:16]})) ? wq_data[8:0]
+                                                                              : 9'd256 - {1'b0, wq_data[23:16]};
+  assign wq_ready    = !w_active && !slice_abort;
+
+  always_ff @(posedge clk) begin
+    if (rst || slice_abort) begin
+      w_active    <= 1'b0;
+      w_cur_valid <= 1'b0;
+    end else begin
+      if (wq_valid && wq_ready && wq_data[15:0] != '0) begin
+        w_active    <= 1'b1;
+        w_left      <= wq_data[15:0];
+        w_chunk     <= first_chunk;
+        w_shift     <= '0;
+        w_cur_valid <= 1'b0;
+      end
+
+      if (w_load || w_take_next) begin
+        w_cur       <= pay_data;
+        w_cur_valid <= 1'b1;
+      end
+
+      if (w_write) begin
+        w_left <= w_left - 16'(w_need);
+        if (!w_uses_next && (w_shift == 3'd0) && (w_need != 4'd8))
+          w_shift <= w_need[2:0];
+        if (!w_uses_next && ({1'b0, w_shift} + w_need == 5'd8 || w_left == 16'(w_need)))
+          w_cur_valid <= 1'b0;
+        if (w_chunk == 9'(w_need))
+          w_chunk <= (w_left - 16'(w_need) >= 16'd256) ? 9'd256 : 9'(w_left - 16'(w_need));
+        else
+          w_chunk <= w_chunk - 9'(w_need);
+        if (w_left == 16'(w_need))
+          w_active <= 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Packet emitter
+  // ===========================================================================
+  typedef enum logic [2:0] {
+    E_PAGE,
+    E_CHUNK,
+    E_HEADER,
+    E_DATA,
+    E_SKIP,
+    E_FAILED,
+    E_RECOVER
+  } emit_state_t;
+
+  emit_state_t state;
+  logic [12:0] p_left;
+  logic [11:0] p_offset;
+  logic [35:0] p_frame;
+  logic        p_last;
+  logic        dma_failed;
+  logic [2:0]  dma_status;
+  logic [5:0]  beats_left;
+
+  logic [8:0]  to_boundary;
+  logic [8:0]  chunk_len;
+  logic [5:0]  chunk_words;
+  logic        chunk_ready;
+  logic        chunk_end;
+  logic        out_free;
+  logic        page_end;
+
+  // Chunk geometry is registered, one cycle behind the page position, to
+  // keep the subtract, compare and round out of the issue decision.
+  logic p_moved;
+
+  assign to_boundary = 9'd256 - {1'b0, p_offset[7:0]};
+
+  always_ff @(posedge clk) begin
+    chunk_len   <= (p_left < 13'(to_boundary)) ? p_left[8:0] : to_boundary;
+    chunk_words <= 6'(({1'b0, ((p_left < 13'(to_boundary)) ? p_left[8:0] : to_boundary)} + 10'd7) >> 3);
+    page_end    <= p_left <= 13'(to_boundary);
+  end
+
+  assign chunk_ready = !p_moved && buf_level >= (BUF_LOG2 + 1)'(chunk_words);
+  assign out_free    = !host_valid || host_ready;
+
+  assign page_ready = (state == E_PAGE) && !recovering && !slice_abort;
+
+  // Payload words leave the buffer into a data beat or are skipped
+  assign buf_ready = ((state == E_DATA) && out_free) || (state == E_SKIP);
+  assign chunk_end = buf_valid && buf_ready && (beats_left == 6'd1);
+
+  // Output beat bookkeeping
+  logic host_last_of_dma;
+  logic abort_seen;
+  logic beat_passed;
+  logic end_passed;
+
+  assign beat_passed = host_valid && host_ready;
+  assign end_passed  = beat_passed && host_eop && host_last_of_dma;
+  assign host_poison = host_eop && abort_seen;
+
+  // Done reporting
+  logic       done_owed;
+  logic [2:0] done_owed_status;
+  logic       release_now;
+
+  assign release_now   = ((end_passed && !slice_abort && !recovering) ||
+                          ((state == E_FAILED) && !host_valid && !done_owed)) && !slice_abort;
+  assign stamp_release = release_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state      <= E_PAGE;
+      p_moved    <= 1'b0;
+      host_valid <= 1'b0;
+      recovering <= 1'b0;
+      abort_seen <= 1'b0;
+      done_owed  <= 1'b0;
+      dma_failed <= 1'b0;
+    end else begin
+      if (beat_passed)
+        host_valid <= 1'b0;
+      if (beat_passed && host_eop)
+        abort_seen <= 1'b0;
+
+      p_moved <= 1'b0;
+
+      // A beat still waiting after an abort, or any later beat of an open
+      // packet, ends its packet poisoned. A packet that has shown its first
+      // beat is always finished, because the arbiter may have granted it.
+      if (slice_abort) begin
+        recovering <= 1'b1;
+        if ((host_valid && !(beat_passed && host_eop)) || state == E_HEADER || state == E_DATA)
+          abort_seen <= 1'b1;
+      end
+
+      case (state)
+        E_PAGE: begin
+          if (slice_abort) begin
+            state <= E_RECOVER;
+          end else if (page_valid && page_ready) begin
+            p_moved  <= 1'b1;
+            p_left   <= page_len;
+            p_offset <= page_offset;
+            p_frame  <= page_frame;
+            p_last   <= page_last;
+            if (page_first || !dma_failed) begin
+              dma_failed <= !page_ok || page_len == '0;
+              dma_status <= !page_ok ? page_error : (page_len == '0) ? XL_ERR_RANGE : XL_OK;
+            end
+            state <= E_CHUNK;
+          end
+        end
+
+        E_CHUNK: begin
+          if (slice_abort) begin
+            state <= E_RECOVER;
+          end else if (p_left == '0) begin
+            state <= E_FAILED;
+          end else if (chunk_ready) begin
+            beats_left <= chunk_words;
+            if (dma_failed) begin
+              state <= E_SKIP;
+            end else if (out_free) begin
+              host_valid       <= 1'b1;
+              host_data        <= make_header(PKT_MWR, 8'd0, {4'd0, chunk_len}, 3'd0, 32'd0);
+              host_sop         <= 1'b1;
+              host_eop         <= 1'b0;
+              host_last_of_dma <= 1'b0;
+              state            <= E_HEADER;
+            end
+          end
+        end
+
+        E_HEADER: begin
+          if (out_free) begin
+            host_valid <= 1'b1;
+            host_data  <= {16'd0, p_frame, p_offset};
+            host_sop   <= 1'b0;
+            state      <= E_DATA;
+          end
+        end
+
+        E_DATA: begin
+          if (out_free && buf_valid) begin
+            host_valid       <= 1'b1;
+            host_data        <= buf_data;
+            host_eop         <= beats_left == 6'd1;
+            host_last_of_dma <= (beats_left == 6'd1) && page_end && p_last;
+            beats_left       <= beats_left - 1'b1;
+          end
+        end
+
+        E_SKIP: begin
+          if (slice_abort)
+            state <= E_RECOVER;
+          else if (buf_valid)
+            beats_left <= beats_left - 1'b1;
+        end
+
+        E_FAILED: begin
+          if (slice_abort)
+            state <= E_RECOVER;
+          else if (release_now)
+            state <= E_PAGE;
+        end
+
+        default: begin
+          if (!host_valid && dq_level == '0 && !done_owed)
+            state <= E_PAGE;
+        end
+      endcase
+
+      // Chunk and page progress
+      if (chunk_end) begin
+        p_moved  <= 1'b1;
+        p_offset <= p_offset + 12'(chunk_len);
+        p_left   <= p_left - 13'(chunk_len);
+        if (recovering || slice_abort)
+          state <= E_RECOVER;
+        else if (!page_end)
+          state <= E_CHUNK;
+        else if (p_last && state == E_SKIP)
+          state <= E_FAILED;
+        else
+          state <= E_PAGE;
+      end
+
+      if (state == E_RECOVER && !host_valid && dq_level == '0 && !done_owed)
+        recovering <= 1'b0;
+
+      // Done, one cycle after the release so that the arbiter count covers
+      // the last packet
+      done_owed <= release_now;
+      if (release_now)
+        done_owed_status <= end_passed ? XL_OK : dma_status;
+    end
+  end
+
+  // Buffer words of an aborted DMA are dropped once the open packet is out
+  assign buf_clear = (state == E_RECOVER) && !host_valid;
+
+  // ===========================================================================
+  // Done status
+  // ===========================================================================
+  logic drain;
+
+  assign drain    = (state == E_RECOVER) && !done_owed && dq_valid;
+  assign dq_ready = (done_owed || drain) && dq_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid        <= dq_ready;
+      done_status       <= done_owed ? done_owed_status : DONE_ABORT;
+      done_tag          <= dq_tag;
+      done_passed_count <= arb_passed_count;
+    end
+  end
+
+endmodule
