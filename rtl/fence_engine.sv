@@ -1,0 +1,290 @@
+// =============================================================================
+// fence_engine.sv : epoch fence, pending queue and retire packets
+// =============================================================================
+module fence_engine
+  import rnic_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+
+  input  logic [NUM_SLICES*EPOCH_W-1:0] low_water,
+  input  logic [NUM_SLICES-1:0]         stamp_parity_error,
+  input  logic [EPOCH_W-1:0]            epoch,
+
+  input  logic                          inval_issued,
+  input  logic [EPOCH_W-1:0]            inval_epoch,
+  input  logic [KEY_INDEX_W-1:0]        inval_issued_index,
+  output logic                          pending_clear,
+  output logic [KEY_INDEX_W-1:0]        pending_clear_index,
+  output logic                          queue_full,
+
+  output logic                          retire_valid,
+  input  logic                          retire_ready,
+  output logic [63:0]                   retire_data,
+  output logic                          retire_sop,
+  output logic                          retire_eop,
+  input  logic                          link_up,
+
+  output logic [31:0]                   epoch32,
+  output logic [31:0]                   retired_through,
+  output logic [9:0]                    pending_count
+);
+
+  // ---------------------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------------------
+  localparam int                 QUEUE_W     = $clog2(PENDING_DEPTH);
+  localparam int                 ENTRY_W     = EPOCH_W + KEY_INDEX_W;
+  localparam logic [EPOCH_W-1:0] HALF_RANGE  = 16'h8000;
+  // The hub takes its next invalidate in the cycle the previous one issues,
+  // before queue_full shows that issue, so the flag rises one entry early.
+  localparam int                 FULL_MARGIN = 1;
+
+  // ---------------------------------------------------------------------------
+  // Sample: E_s and the slice low-water marks at one edge
+  // ---------------------------------------------------------------------------
+  logic [NUM_SLICES*EPOCH_W-1:0] sample_low;
+  logic [EPOCH_W-1:0]            sample_epoch;
+  logic                          held;
+
+  always_ff @(posedge clk) begin
+    sample_low   <= low_water;
+    sample_epoch <= epoch;
+    if (rst)
+      held <= 1'b0;
+    else if (|stamp_parity_error)
+      held <= 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Distance tree, E_s carried alongside
+  // ---------------------------------------------------------------------------
+  logic [NUM_SLICES*EPOCH_W-1:0] distance;
+  logic [4*EPOCH_W-1:0]          max4;
+  logic [2*EPOCH_W-1:0]          max2;
+  logic [EPOCH_W-1:0]            max1;
+  logic [EPOCH_W-1:0]            distance_epoch;
+  logic [EPOCH_W-1:0]            max4_epoch;
+  logic [EPOCH_W-1:0]            max2_epoch;
+  logic [EPOCH_W-1:0]            max1_epoch;
+
+  function automatic logic [EPOCH_W-1:0] larger(input logic [EPOCH_W-1:0] a,
+                                                input logic [EPOCH_W-1:0] b);
+    larger = (a > b) ? a : b;
+  endfunction
+
+  // The tree is reset so that the first decisions after reset see D = 0 at
+  // E_s = 0, which retires nothing.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      distance       <= '0;
+      distance_epoch <= '0;
+      max4           <= '0;
+      max4_epoch     <= '0;
+      max2           <= '0;
+      max2_epoch     <= '0;
+      max1           <= '0;
+      max1_epoch     <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SLICES; s++)
+        distance[s*EPOCH_W +: EPOCH_W] <= sample_epoch - sample_low[s*EPOCH_W +: EPOCH_W];
+      distance_epoch <= sample_epoch;
+
+      for (int i = 0; i < 4; i++)
+        max4[i*EPOCH_W +: EPOCH_W] <= larger(distance[2*i*EPOCH_W +: EPOCH_W],
+                                             distance[(2*i+1)*EPOCH_W +: EPOCH_W]);
+      max4_epoch <= distance_epoch;
+
+      for (int i = 0; i < 2; i++)
+        max2[i*EPOCH_W +: EPOCH_W] <= larger(max4[2*i*EPOCH_W +: EPOCH_W],
+                                             max4[(2*i+1)*EPOCH_W +: EPOCH_W]);
+      max2_epoch <= max4_epoch;
+
+      max1       <= larger(max2[EPOCH_W-1:0], max2[2*EPOCH_W-1:EPOCH_W]);
+      max1_epoch <= max2_epoch;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Retire decision
+  // ---------------------------------------------------------------------------
+  // Every epoch e with 0 < E_s - e < 2^15 and E_s - e > D retires. Epochs are
+  // consecutive, one per invalidate, so the newest such epoch, E_s - D - 1,
+  // becomes the retired-through epoch in one step.
+  logic [EPOCH_W-1:0] candidate;
+  logic [EPOCH_W-1:0] advance_by;
+  logic               advance;
+  logic [31:0]        retired_next;
+
+  assign candidate    = max1_epoch - max1 - 1'b1;
+  assign advance_by   = candidate - retired_through[EPOCH_W-1:0];
+  assign advance      = !held && (max1 < HALF_RANGE - 1'b1)
+                        && (advance_by != '0) && (advance_by < HALF_RANGE);
+  assign retired_next = retired_through + {16'd0, advance_by};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      epoch32         <= '0;
+      retired_through <= '1;
+    end else begin
+      if (inval_issued)
+        epoch32 <= epoch32 + 1'b1;
+      if (advance)
+        retired_through <= retired_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      pending_count <= '0;
+    else
+      pending_count <= 10'(epoch32 - retired_through - 1'b1);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pending queue
+  // ---------------------------------------------------------------------------
+  // A read never meets a write of the same entry: the head is read only when
+  // the queue held it in an earlier cycle, and a full queue takes no push.
+  (* no_rw_check *)
+  logic [ENTRY_W-1:0]     queue_mem [PENDING_DEPTH];
+  logic [ENTRY_W-1:0]     queue_read;
+  logic [QUEUE_W-1:0]     tail;
+  logic [QUEUE_W-1:0]     head;
+  logic [QUEUE_W:0]       stored;
+  logic [QUEUE_W:0]       count;
+  logic                   read_en;
+  logic                   read_pending;
+  logic                   head_valid;
+  logic [EPOCH_W-1:0]     head_epoch;
+  logic [KEY_INDEX_W-1:0] head_index;
+  logic [EPOCH_W-1:0]     head_age;
+  logic                   pop;
+  logic [QUEUE_W:0]       count_next;
+
+  assign read_en    = !head_valid && !read_pending && (stored != '0);
+  assign head_age   = retired_through[EPOCH_W-1:0] - head_epoch;
+  assign pop        = head_valid && (head_age < HALF_RANGE);
+  assign count_next = count + (QUEUE_W+1)'(inval_issued) - (QUEUE_W+1)'(pop);
+
+  always_ff @(posedge clk) begin
+    if (inval_issued)
+      queue_mem[tail] <= {inval_issued_index, inval_epoch};
+    if (read_en)
+      queue_read <= queue_mem[head];
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      head_epoch <= queue_read[EPOCH_W-1:0];
+      head_index <= queue_read[ENTRY_W-1:EPOCH_W];
+    end
+    if (pop)
+      pending_clear_index <= head_index;
+
+    if (rst) begin
+      tail          <= '0;
+      head          <= '0;
+      stored        <= '0;
+      count         <= '0;
+      read_pending  <= 1'b0;
+      head_valid    <= 1'b0;
+      pending_clear <= 1'b0;
+      queue_full    <= 1'b0;
+    end else begin
+      if (inval_issued)
+        tail <= tail + 1'b1;
+      if (read_en)
+        head <= head + 1'b1;
+      stored <= stored + (QUEUE_W+1)'(inval_issued) - (QUEUE_W+1)'(read_en);
+
+      read_pending <= read_en;
+      if (read_pending)
+        head_valid <= 1'b1;
+      else if (pop)
+        head_valid <= 1'b0;
+
+      pending_clear <= pop;
+      count         <= count_next;
+      queue_full    <= int'(count_next) >= PENDING_DEPTH - FULL_MARGIN;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Retire packet
+  // ---------------------------------------------------------------------------
+  typedef enum logic [1:0] {
+    SEND_IDLE  = 2'd0,
+    SEND_HEAD  = 2'd1,
+    SEND_EPOCH = 2'd2
+  } send_state_t;
+
+  send_state_t send_state;
+  logic        send_needed;
+  logic        link_up_q;
+  logic [31:0] packet_epoch;
+  logic        start;
+
+  assign start = (send_state == SEND_IDLE) && link_up && (send_needed || advance);
+
+  always_ff @(posedge clk) begin
+    if (start)
+      packet_epoch <= advance ? retired_next : retired_through;
+
+    if (rst) begin
+      send_state  <= SEND_IDLE;
+      send_needed <= 1'b0;
+      link_up_q   <= 1'b0;
+    end else begin
+      link_up_q <= link_up;
+
+      // a new value or a fresh link asks for one more packet
+      if (start)
+        send_needed <= 1'b0;
+      else if (advance || (link_up && !link_up_q))
+        send_needed <= 1'b1;
+
+      case (send_state)
+        SEND_IDLE:  if (start) send_state <= SEND_HEAD;
+        SEND_HEAD:  if (retire_ready) send_state <= SEND_EPOCH;
+        SEND_EPOCH: if (retire_ready) send_state <= SEND_IDLE;
+        default:    send_state <= SEND_IDLE;
+      endcase
+    end
+  end
+
+  assign retire_valid = (send_state != SEND_IDLE);
+  assign retire_sop   = (send_state == SEND_HEAD);
+  assign retire_eop   = (send_state == SEND_EPOCH);
+  assign retire_data  = (send_state == SEND_EPOCH)
+                        ? {32'd0, packet_epoch}
+                        : make_header(PKT_RETIRE, 8'd0, 13'd0, 3'd0, 32'd0);
+
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  logic [EPOCH_W-1:0] last_cleared_epoch;
+  logic               cleared_once;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cleared_once <= 1'b0;
+    end else begin
+      assert (!(inval_issued && int'(count) == PENDING_DEPTH))
+        else $error("fence_engine: pending queue overflow");
+      assert (!(inval_issued && inval_epoch != epoch32[EPOCH_W-1:0]))
+        else $error("fence_engine: invalidate epoch out of step with E");
+      assert (!(pop && pending_clear))
+        else $error("fence_engine: pending clears less than two cycles apart");
+      if (pop) begin
+        assert (!cleared_once || head_epoch == last_cleared_epoch + 1'b1)
+          else $error("fence_engine: pending queue epochs not consecutive");
+        last_cleared_epoch <= head_epoch;
+        cleared_once       <= 1'b1;
+      end
+    end
+  end
+`endif
+
+endmodule
