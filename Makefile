@@ -163,7 +163,7 @@ $(SYNTH_STAMP):
 # ---------------------------------------------------------------------------
 # Place and route
 # ---------------------------------------------------------------------------
-PNR_OPTS  := --85k --package CABGA756 --speed $(SPEED) --placer static --seed $(SEED)
+PNR_OPTS  := --85k --package CABGA756 --speed $(SPEED) --placer static --router router2 --seed $(SEED)
 PNR_KEY   := $(call key,$(LPF) flow/clock_routes.py flow/check_crossings.py,$(SYNTH_KEY) $(PNR_OPTS))
 PNR_DIR   := $(BUILD)/pnr
 PNR_STAMP := $(PNR_DIR)/$(PNR_KEY).done
@@ -177,9 +177,10 @@ $(PNR_STAMP): $(SYNTH_STAMP)
 	rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR)
 	CLOCK_ROUTES_OUT=$(PNR_DIR)/clock_routes.txt \
 	nextpnr-ecp5 $(PNR_OPTS) --threads $(JOBS) --json $(SYNTH_JSON) --lpf $(LPF) \
-	  --report $(PNR_DIR)/report.json --textcfg $(PNR_DIR)/$(TOP).config \
+	  --report $(PNR_DIR)/report.json --textcfg $(PNR_DIR)/$(TOP).config --write $(PNR_DIR)/routed.json \
 	  --post-route flow/clock_routes.py -l $(PNR_DIR)/nextpnr.log > /dev/null
 	python3 flow/check_crossings.py $(PNR_DIR)/report.json > $(PNR_DIR)/crossings.txt
+	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	touch $@
 
 # The packer alone checks the LPF against the netlist in seconds.

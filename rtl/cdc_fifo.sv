@@ -137,6 +137,7 @@ module cdc_fifo #(
   logic [PW-1:0] rd_gray;
   logic [PW-1:0] rd_gray_meta;
   logic [PW-1:0] rd_gray_wsync;
+  logic [PW-1:0] rd_bin_wsync;
   logic          wr_fire;
 
   logic [PW-1:0] used;
@@ -148,9 +149,13 @@ module cdc_fifo #(
     wr_gray       = '0;
     rd_gray_meta  = '0;
     rd_gray_wsync = '0;
+    rd_bin_wsync  = '0;
   end
 
-  assign used     = wr_bin - from_gray(rd_gray_wsync);
+  // The read pointer is decoded from Gray into a register of its own,
+  // which keeps the decode out of the write enable path. The extra cycle
+  // only makes the FIFO look fuller.
+  assign used     = wr_bin - rd_bin_wsync;
   assign wr_level = wr_hold ? '0 : used;
   assign wr_ready = !wr_hold && !used[DEPTH_LOG2];
   assign wr_fire  = wr_valid && wr_ready;
@@ -167,9 +172,11 @@ module cdc_fifo #(
     if (wr_hold) begin
       rd_gray_meta  <= '0;
       rd_gray_wsync <= '0;
+      rd_bin_wsync  <= '0;
     end else begin
       rd_gray_meta  <= rd_gray;
       rd_gray_wsync <= rd_gray_meta;
+      rd_bin_wsync  <= from_gray(rd_gray_wsync);
     end
   end
 

@@ -14,7 +14,10 @@ module clock_reset_domain #(
   // signal gives one clean reset.
   (* async_reg = "true" *) logic [1:0] chain;
   logic [STRETCH_LOG2:0] stretch;
+  // The output also asserts resets of other domains asynchronously
+  /* verilator lint_off SYNCASYNCNET */
   logic                  held;
+  /* verilator lint_on SYNCASYNCNET */
 
   initial begin
     chain   = 2'b11;

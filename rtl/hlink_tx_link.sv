@@ -58,7 +58,6 @@ module hlink_tx_link
   localparam int CREDIT_RESEND_CYCLES  = 256;
   localparam int PACK_BYTES            = 20;
 
-  localparam logic [1:0] MODE_TRAIN = 2'd0;
   localparam logic [1:0] MODE_DONE  = 2'd1;
   localparam logic [1:0] MODE_UP    = 2'd3;
 

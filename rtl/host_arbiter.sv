@@ -42,21 +42,12 @@ module host_arbiter
   // and every packet has at least two beats, so a copy that shows a head is
   // never stale while the arbiter is idle.
   logic [SOURCES-1:0]    head_seen;
-  logic [SOURCES*4-1:0]  head_type;
-  logic [SOURCES*13-1:0] head_length;
 
   always_ff @(posedge clk) begin
     if (rst)
       head_seen <= '0;
     else
       head_seen <= src_valid & src_sop & ~src_ready;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int source = 0; source < SOURCES; source++) begin
-      head_type[source*4 +: 4]    <= src_data[source*64 +: 4];
-      head_length[source*13 +: 13] <= src_data[source*64 + 16 +: 13];
-    end
   end
 
   // ---------------------------------------------------------------------------
@@ -88,40 +79,78 @@ module host_arbiter
   // ---------------------------------------------------------------------------
   // Wire bytes of each head packet
   // ---------------------------------------------------------------------------
-  // A header beat gives the payload length only for writes and read
-  // completions with data, the other types travel as two header beats.
-  function automatic logic [9:0] wire_bytes(input logic [3:0] packet_type, input logic [12:0] length);
+  // A frame is rounded up to whole 5-byte symbols. The remainder by 5 is
+  // taken from the sum of the hexadecimal digits, because 16 is 1 mod 5,
+  // which avoids a divider in the grant path.
+  function automatic logic [12:0] symbol_bytes(input logic [3:0] packet_type, input logic [12:0] length);
     logic [12:0] payload;
     logic [12:0] raw;
-    payload = (packet_type == PKT_MWR || packet_type == PKT_CPLD) ? length : 13'd0;
-    raw     = 13'd25 + payload;
-    wire_bytes = 10'(((raw + 13'd4) / 13'd5) * 13'd5);
+    logic [5:0]  digits;
+    logic [2:0]  remainder;
+    payload   = (packet_type == PKT_MWR || packet_type == PKT_CPLD) ? length : 13'd0;
+    raw       = 13'd25 + payload;
+    digits    = 6'(raw[3:0]) + 6'(raw[7:4]) + 6'(raw[11:8]) + 6'(raw[12]);
+    remainder = 3'(digits % 6'd5);
+    symbol_bytes = (remainder == 3'd0) ? raw : raw + 13'(3'd5 - remainder);
   endfunction
+
+  logic [SOURCES*13-1:0] head_bytes;
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < SOURCES; source++)
+      head_bytes[source*13 +: 13] <= symbol_bytes(src_data[source*64 +: 4], src_data[source*64 + 16 +: 13]);
+  end
 
   logic [23:0] admitted_bytes;
   logic [23:0] queued;
+  logic [24:0] room;
 
   assign queued       = admitted_bytes - tx_bytes_sent;
   assign queued_bytes = queued;
+
+  // Room is one cycle old, which is safe because a grant is at least two
+  // cycles after the one before it and the sent count only grows.
+  always_ff @(posedge clk) begin
+    if (rst)
+      room <= '0;
+    else
+      room <= 25'(LIMIT_BYTES) - {1'b0, queued};
+  end
 
   // ---------------------------------------------------------------------------
   // Grant at packet boundaries
   // ---------------------------------------------------------------------------
   logic             busy;
+  logic             started;
+  logic [12:0]      granted_bytes;
   logic [SEL_W-1:0] grant;
   logic [SEL_W-1:0] last_grant;
   logic             pick_valid;
   logic [SEL_W-1:0] pick;
 
+  // Round robin over the sources after the last grant, then from zero
+  logic [SOURCES-1:0] eligible;
+  logic [SOURCES-1:0] after_last;
+
+  assign eligible = (retire_owed || (link_up && !link_up_q)) ? '0 : head_seen & ~(SOURCES'(1) << RETIRE_PORT);
+
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++)
+      after_last[source] = source > int'(last_grant);
+  end
+
   always_comb begin
     pick_valid = 1'b0;
     pick       = '0;
-    for (int step = 1; step <= SOURCES; step++) begin
-      int candidate;
-      candidate = (int'(last_grant) + step) % SOURCES;
-      if (!pick_valid && !retire_owed && head_seen[candidate] && candidate != RETIRE_PORT) begin
+    for (int source = SOURCES - 1; source >= 0; source--) begin
+      if (eligible[source]) begin
         pick_valid = 1'b1;
-        pick       = SEL_W'(candidate);
+        pick       = SEL_W'(source);
+      end
+    end
+    for (int source = SOURCES - 1; source >= 0; source--) begin
+      if (eligible[source] && after_last[source]) begin
+        pick       = SEL_W'(source);
       end
     end
     if (head_seen[RETIRE_PORT]) begin
@@ -130,15 +159,11 @@ module host_arbiter
     end
   end
 
-  logic [3:0]  pick_type;
-  logic [12:0] pick_length;
-  logic [9:0]  pick_bytes;
+  logic [12:0] pick_bytes;
   logic        pick_fits;
 
-  assign pick_type   = head_type[pick*4 +: 4];
-  assign pick_length = head_length[pick*13 +: 13];
-  assign pick_bytes  = wire_bytes(pick_type, pick_length);
-  assign pick_fits   = link_up && (queued + 24'(pick_bytes)) <= 24'(LIMIT_BYTES);
+  assign pick_bytes = head_bytes[pick*13 +: 13];
+  assign pick_fits  = link_up && !room[24] && {12'd0, pick_bytes} <= room;
 
   // ---------------------------------------------------------------------------
   // Output register
@@ -147,13 +172,20 @@ module host_arbiter
   logic beat_valid;
   logic [63:0] beat_data;
 
-  assign beat_valid    = busy && src_valid[grant];
+  // A granted packet that has not started gives way to a retire that has
+  // just arrived, and starts only while the link is up.
+  logic retire_request;
+  logic may_start;
+
+  assign retire_request = src_valid[RETIRE_PORT] && src_sop[RETIRE_PORT];
+  assign may_start      = link_up && (grant == SEL_W'(RETIRE_PORT) || !retire_request);
+  assign beat_valid     = busy && src_valid[grant] && (started || may_start);
   assign take          = beat_valid && (!out_valid || out_ready);
   assign retire_passed = take && src_eop[grant] && grant == SEL_W'(RETIRE_PORT);
 
   always_comb begin
     src_ready = '0;
-    if (busy && (!out_valid || out_ready))
+    if (busy && (started || may_start) && (!out_valid || out_ready))
       src_ready[grant] = 1'b1;
   end
 
@@ -166,6 +198,7 @@ module host_arbiter
   always_ff @(posedge clk) begin
     if (rst) begin
       busy             <= 1'b0;
+      started          <= 1'b0;
       grant            <= '0;
       last_grant       <= '0;
       admitted_bytes   <= '0;
@@ -177,22 +210,32 @@ module host_arbiter
 
       if (take) begin
         out_valid <= 1'b1;
+        started   <= 1'b1;
+        if (!started && grant != SEL_W'(RETIRE_PORT))
+          last_grant <= grant;
         if (src_eop[grant]) begin
           busy             <= 1'b0;
+          started          <= 1'b0;
           arb_passed_count <= arb_passed_count + 16'd1;
         end
       end
 
-      // Packets queued in the link are dropped when it goes down
-      if (!link_up)
+      // Packets queued in the link are dropped when it goes down, and a
+      // grant whose first beat has not been taken is withdrawn.
+      if (!link_up) begin
         admitted_bytes <= tx_bytes_sent;
+        if (busy && !started)
+          busy <= 1'b0;
+      end else if (busy && !started && !may_start) begin
+        busy           <= 1'b0;
+        admitted_bytes <= admitted_bytes - 24'(granted_bytes);
+      end
 
       if (!busy && pick_valid && pick_fits) begin
         busy           <= 1'b1;
         grant          <= pick;
+        granted_bytes  <= pick_bytes;
         admitted_bytes <= admitted_bytes + 24'(pick_bytes);
-        if (pick != SEL_W'(RETIRE_PORT))
-          last_grant <= pick;
       end
     end
   end

@@ -283,6 +283,10 @@ module key_table
   logic                   clear_write;
   logic [KEY_INDEX_W-1:0] clear_index_q;
   logic                   clear_pending_q;
+  logic                   clear_room;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0]             clear_level;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
@@ -549,8 +553,7 @@ module key_table
   // ---------------------------------------------------------------------------
   // Pending bits
   // ---------------------------------------------------------------------------
-  // A set in the write slot takes the port. The clear then waits a cycle,
-  // which is enough because the fence sends clears at least two cycles apart.
+  // A set in the write slot takes the port and a clear waits behind it
   assign clear_write = clear_pending_q && !sweeping && !issue_q;
 
   always_comb begin
@@ -569,16 +572,22 @@ module key_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pending_clear)
-      clear_index_q <= pending_clear_index;
-    if (rst)
-      clear_pending_q <= 1'b0;
-    else if (pending_clear)
-      clear_pending_q <= 1'b1;
-    else if (clear_write)
-      clear_pending_q <= 1'b0;
-  end
+  // Clears wait in a small queue while the write port is taken, so the
+  // fence may send them on consecutive cycles.
+  sync_fifo #(
+    .WIDTH      (KEY_INDEX_W),
+    .DEPTH_LOG2 (4)
+  ) clear_queue (
+    .clk      (clk),
+    .rst      (rst),
+    .wr_valid (pending_clear),
+    .wr_ready (clear_room),
+    .wr_data  (pending_clear_index),
+    .rd_valid (clear_pending_q),
+    .rd_ready (clear_write),
+    .rd_data  (clear_index_q),
+    .level    (clear_level)
+  );
 
   // ---------------------------------------------------------------------------
   // Sequence state, epoch and scrub
@@ -663,8 +672,8 @@ module key_table
     if (!rst) begin
       assert (!(context_wr_en && context_rd_en))
         else $error("key_table: context read and write in one cycle");
-      assert (!(pending_clear && clear_pending_q && !clear_write))
-        else $error("key_table: pending clear arrived while the last one waits");
+      assert (!(pending_clear && !clear_room))
+        else $error("key_table: pending clear queue overflow");
       assert (!(slot_lookup && issue_q))
         else $error("key_table: lookup granted in a write slot");
     end

@@ -31,6 +31,7 @@ module reg_bridge
   input  logic                  sweep_done,
   input  logic                  stamp_parity_error,
   input  logic                  sram_ok,
+  input  logic [4:0]            health,
   input  logic [31:0]           epoch,
   input  logic [31:0]           retired_through,
   input  logic [9:0]            pending_count,
@@ -169,7 +170,7 @@ module reg_bridge
   logic [63:0] read_value;
   logic [63:0] status_word;
 
-  assign status_word = {56'd0, sram_ok, stamp_parity_error, sweep_done, port_up, link_up};
+  assign status_word = {51'd0, health, sram_ok, stamp_parity_error, sweep_done, port_up, link_up};
 
   always_comb begin
     read_value = 64'd0;
@@ -202,14 +203,16 @@ module reg_bridge
   // Read completion, two beats
   // ---------------------------------------------------------------------------
   logic [63:0] response_value;
+  logic [7:0]  response_tag;
+  logic [15:0] response_address;
   logic        second_beat;
 
   assign cpl_poison = 1'b0;
   assign cpl_sop    = !second_beat;
   assign cpl_eop    = second_beat;
   assign cpl_data   = second_beat ? response_value
-                                  : make_header(PKT_REGCPL, request_tag, 13'd0, 3'd0,
-                                                {16'd0, request_address});
+                                  : make_header(PKT_REGCPL, response_tag, 13'd0, 3'd0,
+                                                {16'd0, response_address});
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -220,8 +223,10 @@ module reg_bridge
       if (request_done && request_type == PKT_REGRD) begin
         pending_read   <= 1'b1;
         cpl_valid      <= 1'b1;
-        second_beat    <= 1'b0;
-        response_value <= read_value;
+        second_beat      <= 1'b0;
+        response_value   <= read_value;
+        response_tag     <= request_tag;
+        response_address <= request_address;
       end else if (cpl_valid && cpl_ready) begin
         if (second_beat) begin
           cpl_valid    <= 1'b0;

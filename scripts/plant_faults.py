@@ -126,13 +126,16 @@ def draw(args):
 # -----------------------------------------------------------------------------
 # Planting
 # -----------------------------------------------------------------------------
-def locate(lines, anchor):
+def locate(lines, anchor, path="", operator=None):
     """Index of the anchor line, or of the closest line when it was rewritten."""
     stripped = [line.strip() for line in lines]
     if anchor in stripped:
         return stripped.index(anchor), "exact"
     scores = [(difflib.SequenceMatcher(None, anchor, line).ratio(), index)
-              for index, line in enumerate(stripped)]
+              for index, line in enumerate(stripped)
+              if operator is None or operator in applicable(path, lines[index])]
+    if not scores:
+        return None, "lost"
     best, index = max(scores)
     if best < 0.6:
         return None, "lost"
@@ -143,7 +146,7 @@ def plant(row, tree):
     path = os.path.join(tree, row["file"])
     with open(path) as handle:
         lines = handle.read().splitlines()
-    index, how = locate(lines, row["anchor"])
+    index, how = locate(lines, row["anchor"], row["file"], row["operator"])
     if index is None:
         raise RuntimeError("%s: anchor not found in %s" % (row["id"], row["file"]))
     mutated = mutate(row["operator"], lines[index])
@@ -220,7 +223,7 @@ def show(args):
         if row["id"] == args.id:
             with open(os.path.join(ROOT, row["file"])) as handle:
                 lines = handle.read().splitlines()
-            index, how = locate(lines, row["anchor"])
+            index, how = locate(lines, row["anchor"], row["file"], row["operator"])
             print("line %s (%s)" % (None if index is None else index + 1, how))
             if index is not None:
                 print("- " + lines[index].strip())

@@ -1,0 +1,418 @@
+// =============================================================================
+// fence_engine_tb.sv : retire rule, retire messages and queue of fence_engine
+// =============================================================================
+`timescale 1ns / 1ps
+
+module fence_engine_tb;
+  import rnic_pkg::*;
+
+  localparam int QUEUE_DEPTH   = PENDING_DEPTH;
+  localparam int RETIRE_BOUND  = 64;
+  localparam int MESSAGE_BOUND = 200;
+  localparam int FIFO_DEPTH    = 4096;
+
+  `include "unit_checks.svh"
+
+  logic                          clk = 1'b0;
+  logic                          rst = 1'b1;
+  logic [NUM_SLICES*EPOCH_W-1:0] low_water = '0;
+  logic [NUM_SLICES-1:0]         stamp_parity_error = '0;
+  logic [EPOCH_W-1:0]            epoch = '0;
+  logic                          inval_issued = 1'b0;
+  logic [EPOCH_W-1:0]            inval_epoch = '0;
+  logic [KEY_INDEX_W-1:0]        inval_issued_index = '0;
+  logic                          pending_clear;
+  logic [KEY_INDEX_W-1:0]        pending_clear_index;
+  logic                          queue_full;
+  logic                          retire_valid;
+  logic                          retire_ready = 1'b0;
+  logic [63:0]                   retire_data;
+  logic                          retire_sop;
+  logic                          retire_eop;
+  logic                          link_up = 1'b0;
+  logic [31:0]                   epoch32;
+  logic [31:0]                   retired_through;
+  logic [9:0]                    pending_count;
+
+  always #6.25 clk = ~clk;
+
+  fence_engine dut (.*);
+
+  // ---------------------------------------------------------------------------
+  // Slices: stamp FIFOs on 32-bit epochs, and the bus epoch four cycles late
+  // ---------------------------------------------------------------------------
+  longint stamps [NUM_SLICES][FIFO_DEPTH];
+  int     stamp_head [NUM_SLICES];
+  int     stamp_count [NUM_SLICES];
+  int     hold_cycles [NUM_SLICES];
+  longint low_water32 [NUM_SLICES];
+  longint bus_history [BUS_LATENCY];
+  longint epoch_model = 0;
+  longint epoch_history [4];
+
+  int start_percent = 30;
+  int end_percent = 30;
+  int hold_rate = 2;
+  int inval_percent = 50;
+  bit issue_enable = 1'b0;
+  bit slices_enable = 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // Pending invalidates in issue order
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [10:0] index;
+    logic [47:0] epoch;
+  } pending_t;
+
+  pending_t pending [$];
+  int       pending_registered = 0;
+  int       front_ready_cycles = 0;
+  longint   last_cleared = -1;
+  longint   cleared_total = 0;
+  longint   issued_total = 0;
+  longint   clear_cycle = 0;
+  int       cycle = 0;
+  int       fullest = 0;
+  int       count_history [2] = '{0, 0};
+  int       full_seen = 0;
+
+  function automatic bit passed(input longint mark, input longint stamp);
+    return mark > stamp;
+  endfunction
+
+  function automatic bit all_passed(input longint stamp);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      if (!passed(low_water32[slice], stamp)) return 1'b0;
+    return passed(epoch_model, stamp);
+  endfunction
+
+  initial begin
+    declare_check("retire only when passed");
+    declare_check("retire order and index");
+    declare_check("retire within bound");
+    declare_check("retired through");
+    declare_check("retired through after pending clear");
+    declare_check("retired through safe");
+    declare_check("retire message format");
+    declare_check("retire message value");
+    declare_check("retire message sent");
+    declare_check("resend after link up");
+    declare_check("retire held until ready");
+    declare_check("queue full at depth");
+    declare_check("pending count");
+    declare_check("epoch32");
+    declare_check("parity error holds fence");
+    declare_check("epoch wrapped");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Drivers on the falling edge
+  // ---------------------------------------------------------------------------
+  always @(negedge clk) begin
+    if (!rst) begin
+      longint bus_epoch;
+
+      // epoch input shows the increment one cycle after the issue pulse
+      epoch = epoch_model[15:0];
+      bus_epoch = bus_history[BUS_LATENCY-1];
+      for (int stage = BUS_LATENCY - 1; stage > 0; stage--) bus_history[stage] = bus_history[stage-1];
+      bus_history[0] = epoch_model;
+
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        if (slices_enable) begin
+          if (hold_cycles[slice] > 0) hold_cycles[slice]--;
+          else if ($urandom_range(99999) < hold_rate) hold_cycles[slice] = $urandom_range(3000, 100);
+          if (stamp_count[slice] > 0 && hold_cycles[slice] == 0 && $urandom_range(99) < end_percent) begin
+            stamp_head[slice] = (stamp_head[slice] + 1) % FIFO_DEPTH;
+            stamp_count[slice]--;
+          end
+          if (stamp_count[slice] < FIFO_DEPTH && $urandom_range(99) < start_percent) begin
+            stamps[slice][(stamp_head[slice] + stamp_count[slice]) % FIFO_DEPTH] = bus_epoch;
+            stamp_count[slice]++;
+          end
+        end
+        low_water32[slice] = (stamp_count[slice] > 0) ? stamps[slice][stamp_head[slice]] : bus_epoch;
+        low_water[slice*EPOCH_W +: EPOCH_W] = low_water32[slice][15:0];
+      end
+
+      inval_issued = 1'b0;
+      if (issue_enable && !queue_full && pending_registered < QUEUE_DEPTH && $urandom_range(99) < inval_percent) begin
+        pending_t entry;
+        inval_issued = 1'b1;
+        inval_epoch = epoch_model[15:0];
+        inval_issued_index = 11'($urandom());
+        entry.index = inval_issued_index;
+        entry.epoch = 48'(epoch_model);
+        pending.push_back(entry);
+        issued_total++;
+        epoch_model++;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks on the rising edge
+  // ---------------------------------------------------------------------------
+  bit     message_open = 1'b0;
+  longint message_value = -1;
+  longint last_message = 0;
+  longint latest_retired = -1;
+  int     message_wait = 0;
+  bit     resend_due = 1'b0;
+  int     resend_wait = 0;
+  bit     link_previous = 1'b0;
+  bit     held = 1'b0;
+  logic [65:0] held_beat;
+  int     parity_cycles = 0;
+  int     messages = 0;
+  int     resends = 0;
+  longint first_retired = -1;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst) begin
+      longint retired32;
+      int     count_before;
+
+      // queue state before this edge
+      count_before = pending_registered;
+      check(queue_full == (count_before >= QUEUE_DEPTH), "queue full at depth",
+            $sformatf("queue_full %b with %0d pending", queue_full, count_before));
+      // pending_count counts what retired_through does not yet cover
+      begin
+        int not_retired;
+        not_retired = 0;
+        foreach (pending[entry])
+          if (longint'(pending[entry].epoch) >= longint'(32'(retired_through + 32'd1))) not_retired++;
+        // the pulse being sampled at this edge is not counted yet
+        if (inval_issued) not_retired--;
+        check(int'(pending_count) == not_retired || int'(pending_count) == count_history[0] ||
+              int'(pending_count) == count_history[1], "pending count",
+              $sformatf("pending_count %0d, %0d issued and not covered by retired_through", pending_count, not_retired));
+        count_history[1] = count_history[0];
+        count_history[0] = not_retired;
+      end
+      if (queue_full) full_seen++;
+
+      check(epoch32 == 32'(epoch_history[0]) || epoch32 == 32'(epoch_history[1]) || epoch32 == 32'(epoch_history[2]) ||
+          epoch32 == 32'(epoch_history[3]),
+            "epoch32", $sformatf("epoch32 %h, epoch %h", epoch32, epoch_history[0]));
+
+      // clear
+      if (pending_clear) begin
+        if (pending.size() == 0) begin
+          check(1'b0, "retire order and index", $sformatf("pending_clear %0d with nothing pending", pending_clear_index));
+        end else begin
+          pending_t entry;
+          entry = pending.pop_front();
+          check(pending_clear_index == entry.index, "retire order and index",
+                $sformatf("pending_clear_index %0d, oldest pending %0d", pending_clear_index, entry.index));
+          check(all_passed(longint'(entry.epoch)), "retire only when passed",
+                $sformatf("epoch %0d retired with low water marks %0d %0d %0d %0d %0d %0d %0d %0d, E %0d",
+                          entry.epoch, low_water32[0], low_water32[1], low_water32[2], low_water32[3],
+                          low_water32[4], low_water32[5], low_water32[6], low_water32[7], epoch_model));
+          check(parity_cycles < 3, "parity error holds fence",
+                $sformatf("epoch %0d retired %0d cycles into a stamp parity error", entry.epoch, parity_cycles));
+          if (front_ready_cycles < RETIRE_BOUND)
+            check(1'b1, "retire within bound", "");
+          last_cleared = longint'(entry.epoch);
+          cleared_total++;
+          clear_cycle = cycle;
+          front_ready_cycles = 0;
+        end
+      end
+
+      // oldest pending must go once every slice has passed it
+      if (pending.size() != 0 && all_passed(longint'(pending[0].epoch)) && stamp_parity_error == '0) begin
+        front_ready_cycles++;
+        if (front_ready_cycles == RETIRE_BOUND)
+          check(1'b0, "retire within bound", $sformatf("epoch %0d passed by every slice %0d cycles ago, not retired",
+                                                         pending[0].epoch, RETIRE_BOUND));
+      end else begin
+        front_ready_cycles = 0;
+      end
+
+      // retired-through, as the first epoch not yet retired so that the value
+      // after reset (all ones) reads as zero
+      retired32 = longint'(32'(retired_through + 32'd1));
+      if (first_retired < 0) first_retired = longint'(retired_through);
+      if (last_cleared >= 0 && cycle - clear_cycle > 4)
+        check(retired32 > last_cleared, "retired through",
+              $sformatf("retired_through %h after epoch %h retired", retired_through, last_cleared));
+      check(retired32 <= last_cleared + 1, "retired through after pending clear",
+            $sformatf("retired_through %h, last pending_clear for epoch %h, oldest pending %h", retired_through,
+                      last_cleared, pending.size() != 0 ? longint'(pending[0].epoch) : -1));
+      foreach (pending[entry])
+        if (longint'(pending[entry].epoch) < retired32)
+          check(all_passed(longint'(pending[entry].epoch)), "retired through safe",
+                $sformatf("retired_through %h covers epoch %h, not passed by every slice", retired_through,
+                          pending[entry].epoch));
+      if (retired32 > latest_retired) latest_retired = retired32;
+
+      // retire stream
+      if (held)
+        check(retire_valid && {retire_data, retire_sop, retire_eop} == held_beat, "retire held until ready",
+              "retire beat dropped or changed while stalled");
+      held = retire_valid && !retire_ready;
+      held_beat = {retire_data, retire_sop, retire_eop};
+      if (retire_valid && retire_ready) begin
+        if (!message_open) begin
+          check(retire_sop && !retire_eop && retire_data[3:0] == PKT_RETIRE && retire_data[7:4] == 4'd0 &&
+                retire_data[31:16] == 16'd0 && retire_data[63:32] == 32'd0, "retire message format",
+                $sformatf("header %h sop %b eop %b", retire_data, retire_sop, retire_eop));
+          message_open = 1'b1;
+        end else begin
+          check(!retire_sop && retire_eop && retire_data[63:32] == 32'd0, "retire message format",
+                $sformatf("second beat %h sop %b eop %b", retire_data, retire_sop, retire_eop));
+          check(longint'(32'(retire_data[31:0] + 32'd1)) <= retired32 && longint'(32'(retire_data[31:0] + 32'd1)) >= last_message,
+                "retire message value", $sformatf("message %h, retired_through %h, previous message %h",
+                                                  retire_data[31:0], retired_through, 32'(last_message - 1)));
+          last_message = longint'(32'(retire_data[31:0] + 32'd1));
+          message_open = 1'b0;
+          messages++;
+          if (resend_due && retire_data[31:0] == retired_through) begin
+            resend_due = 1'b0;
+            resends++;
+            check(1'b1, "resend after link up", "");
+          end
+        end
+      end
+
+      // a new retired-through value must reach the stream
+      if (latest_retired > last_message && link_up) begin
+        message_wait++;
+        if (message_wait == MESSAGE_BOUND)
+          check(1'b0, "retire message sent", $sformatf("retired_through %h not sent for %0d cycles",
+                                                       latest_retired, MESSAGE_BOUND));
+      end else begin
+        if (message_wait > 0) check(1'b1, "retire message sent", "");
+        message_wait = 0;
+      end
+
+      // first packet after every link up
+      if (link_up && !link_previous) begin
+        resend_due = 1'b1;
+        resend_wait = 0;
+        last_message = 0;
+      end
+      link_previous = link_up;
+      if (resend_due && link_up) begin
+        resend_wait++;
+        if (resend_wait == MESSAGE_BOUND) begin
+          check(1'b0, "resend after link up", $sformatf("no retire message in %0d cycles after link up", MESSAGE_BOUND));
+          resend_due = 1'b0;
+        end
+      end
+
+      if (stamp_parity_error != '0) parity_cycles++;
+      else parity_cycles = 0;
+
+      // queue for the next edge
+      pending_registered = pending_registered + (inval_issued ? 1 : 0) - (pending_clear ? 1 : 0);
+      if (pending_registered > fullest) fullest = pending_registered;
+      if (epoch_model >= 32'h0002_0000) check(1'b1, "epoch wrapped", "");
+    end
+    epoch_history[3] = epoch_history[2];
+    epoch_history[2] = epoch_history[1];
+    epoch_history[1] = epoch_history[0];
+    epoch_history[0] = epoch_model;
+  end
+
+  // Link and back-pressure
+  int ready_percent = 70;
+  bit link_toggles = 1'b0;
+
+  always @(negedge clk) begin
+    retire_ready = ($urandom_range(99) < ready_percent);
+    if (link_toggles && $urandom_range(9999) < 3) begin
+      link_up = 1'b0;
+      repeat ($urandom_range(100, 10)) @(negedge clk);
+      link_up = 1'b1;
+    end
+  end
+
+  task automatic wait_drained(input int limit);
+    int waited = 0;
+    while (pending.size() != 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+  initial begin
+    int seed;
+    longint target;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("epochs=%d", target)) target = 140000;
+
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      stamp_head[slice] = 0; stamp_count[slice] = 0; hold_cycles[slice] = 0; low_water32[slice] = 0;
+    end
+    for (int stage = 0; stage < BUS_LATENCY; stage++) bus_history[stage] = 0;
+    for (int stage = 0; stage < 4; stage++) epoch_history[stage] = 0;
+
+    repeat (10) @(negedge clk);
+    rst = 1'b0;
+    repeat (10) @(negedge clk);
+    link_up = 1'b1;
+    slices_enable = 1'b1;
+    repeat (300) @(negedge clk);
+
+    // steady traffic with holds, link drops and stalls
+    issue_enable = 1'b1;
+    link_toggles = 1'b1;
+    while (epoch_model < 20000) @(negedge clk);
+
+    // fill the queue behind one held slice
+    hold_rate = 0;
+    repeat (200) @(negedge clk);
+    hold_cycles[3] = 6000;
+    inval_percent = 100;
+    repeat (2000) @(negedge clk);
+    check(full_seen > 0, "queue full at depth", $sformatf("queue_full never seen, fullest %0d", fullest));
+    hold_cycles[3] = 0;
+    inval_percent = 50;
+    hold_rate = 2;
+
+    // wrap the 16-bit epoch twice
+    while (epoch_model < target) begin
+      longint previous_epoch;
+      previous_epoch = epoch_model;
+      @(negedge clk);
+      if (epoch_model / 20000 != previous_epoch / 20000) $display("epoch %0d at cycle %0d", epoch_model, cycle);
+    end
+    issue_enable = 1'b0;
+    hold_rate = 0;
+    for (int slice = 0; slice < NUM_SLICES; slice++) hold_cycles[slice] = 0;
+    wait_drained(20000);
+    repeat (300) @(negedge clk);
+
+    // a parity error holds every retire
+    link_toggles = 1'b0;
+    link_up = 1'b1;
+    hold_cycles[5] = 400;
+    issue_enable = 1'b1;
+    repeat (300) @(negedge clk);
+    issue_enable = 1'b0;
+    stamp_parity_error[2] = 1'b1;
+    begin
+      longint cleared_before;
+      repeat (5) @(negedge clk);
+      cleared_before = cleared_total;
+      repeat (1500) @(negedge clk);
+      check(pending.size() != 0 && cleared_total == cleared_before, "parity error holds fence",
+            $sformatf("%0d retired during the parity error, %0d still pending", cleared_total - cleared_before,
+                      pending.size()));
+    end
+
+    $display("invalidates %0d, retired %0d, retire messages %0d, resends %0d, fullest queue %0d, E %h",
+             issued_total, cleared_total, messages, resends, fullest, epoch_model);
+    $display("retired_through after reset: %h", 32'(first_retired));
+    finish_checks("fence_engine");
+  end
+
+endmodule
