@@ -1,0 +1,633 @@
+..
+   ============================================================================
+   design_review.rst : review findings, fixes and covering tests
+   ============================================================================
+
+==========================================
+Four-Port Gigabit RDMA Adapter
+==========================================
+
+-------------
+Design Review
+-------------
+
+Before any design work the plan was read against the requirements by
+reviewers who had no part in it and were given only the requirements and the
+plan. Each took one kind of failure (ordinary operation, limits and errors,
+budgets), worked concrete cases through the plan step by step, and
+recomputed its rates, buffer depths, crossings, resources and pins. Only
+faults that could be shown with a failing case were reported. The plan was
+then fixed. The rows DR-01 to DR-30 are those faults, and the rows P1 to P8
+are the points that the review left to the specification. Rows C1 to C4
+settle four cases raised by a second reading of the plan. Rows M1 to M8 are
+rules that the protocol models showed to be needed, and rows U1 to U4 are
+faults that the unit testbenches report. Rows S1 to S7 were found when the
+specification's margins were derived from the RTL as it stands, and have not
+been through a review of their own.
+
+Severity is high where a requirement fails, medium where it fails only in a
+plausible corner or the margin is gone, and low otherwise. Tests are named
+as in the testbench, and model runs by their counterexample traces
+(model_pipeline_n, model_fence_protocol_n). The traces are recorded among
+the test cases but are not yet replayed by the testbench. A test not yet
+written or a run not yet made is stated as such. The specification and the
+interface specification are cited by section.
+
+
+1 Translation and Fencing
+=========================
+
+The findings on translation and fencing are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - Idle beats carried the current E while a lookup beat carried the E
+       of its read, so an idle beat with E+1 overtook a lookup with E, the
+       empty slices reported E+1 and the invalidate retired early.
+     - high
+     - Every beat carries the E of its own slot down the same pipeline
+       (specification, section 9.2).
+     - dr01_bus_epoch, model_pipeline_6
+   * - DR-02
+     - A stamp pushed when the translation returned, or an EBR FIFO whose
+       empty flag lags, let the low-water mark show a newer epoch meanwhile.
+     - high
+     - Stamp pushed when the beat is accepted, mark formed from registers
+       with a bypass (section 9.5).
+     - dr02_stamp_push, model_pipeline_7
+   * - DR-03
+     - The tree result was three cycles old while the invalidate's own
+       distance used the current E, and an invalidate newer than the sample
+       got a distance near 65,535 and retired at once.
+     - high
+     - E sampled once with the marks and carried down the tree, retire rule
+       with 0 < distance < 2^15 (section 9.6).
+     - dr03_fence_sample, model_pipeline_8
+   * - DR-04
+     - A lookup between the read and the write of the invalidate's
+       read-modify-write read the context valid and was stamped E+1.
+     - high
+     - E increments and the flush goes out in the write slot, and the write
+       slot grants no lookup (section 9.3).
+     - dr04_inval_rmw, model_pipeline_4
+   * - DR-05
+     - A fill requested after the flush but looked up before it was
+       installed, and after retire and reuse a hit used the freed page.
+     - high
+     - Fill installed only if no flush since its lookup beat, same-cycle
+       flush wins, tag holds the generation (section 9.4).
+     - dr05_stale_fill, model_pipeline_2
+   * - DR-06
+     - A hit waiting behind an older miss read a line that the miss's fill
+       had just overwritten.
+     - medium
+     - A hit takes its entry in the probe cycle (section 9.4).
+     - pipeline model default run, no directed test yet
+   * - DR-07
+     - Late hub results, SRAM fills and completions of an aborted DMA
+       pushed dead stamps or were taken by a new DMA, and a packet cut off
+       at the arbiter stalled it.
+     - high
+     - Abort generations on every request, poisoned end for a started
+       packet (sections 9.9 and 9.10).
+     - dr07_abort_late, pipeline model default run, model_fence_protocol_6
+   * - DR-08
+     - A torn-down connection or a failed later lookup released no stamp,
+       so every later invalidate hung.
+     - medium
+     - Every end of a DMA releases its stamp once (section 9.9).
+     - dr07_abort_late for aborts, model_fence_protocol_7 and 9. A directed
+       test of a failed later lookup and of a teardown is not yet written
+   * - DR-09
+     - An index was registered again as soon as its valid bit cleared, and
+       a DMA on the old rkey wrote the new registration's pages.
+     - high
+     - Pending bit set by the invalidate and cleared by its retire refuses
+       registration, and a region is reused only after the retire (section 9.8).
+     - dr09_pending_reuse, model_pipeline_1, model_fence_protocol_13
+   * - DR-10
+     - An all-zero SRAM word is a valid SECDED codeword, and a word read
+       one cycle off returned a neighbouring entry.
+     - high
+     - Valid bit, inverted check bits over the entry address, double error
+       aborts the DMA, cached check bits checked on every hit
+       (section 7.3).
+     - not yet written
+
+
+2 Host Link and Ordering
+========================
+
+The findings on the host link and ordering are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-11
+     - A 1,492-byte write granted just before the retire took 2.35 us on
+       the link, and a full 1,000-byte queue counted before framing made it
+       4.0 us.
+     - high
+     - Writes split at 256 bytes and pages, admission by wire bytes within
+       TX_QUEUE_LIMIT_BYTES, retire with strict priority (section 12.2).
+       The limit of 360 throttles large writes (S2), and the case with a
+       replay misses (S3).
+     - dr11_retire_bound, without a replay
+   * - DR-12
+     - The retire waited for posted credits and for a replay of the queue
+       after one CRC error.
+     - medium
+     - Retire class with its own credit, queue limit derived over one
+       replay with assumed host figures (section 12.2).
+     - dr09_pending_reuse holds posted credits, replay case not yet
+       written
+   * - DR-13
+     - A retire waiting in the replay buffer was lost with the link, and
+       the driver blocked forever.
+     - high
+     - Retired-through epoch as state, sent first after every retrain and
+       readable (section 9.7).
+     - dr13_retire_drop, model_fence_protocol_3
+   * - DR-14
+     - A read completion (45 bytes) and a work request as four register
+       writes (60 bytes) used all 105 link bytes of a minimum frame.
+     - high
+     - Work requests fetched from rings in batches, completions and acks
+       coalesced. The design still misses the 85-byte target (S1).
+     - section 12.1 arithmetic, full-length run not yet made
+   * - DR-15
+     - A full pending queue held the register class, a completion stuck
+       behind it kept a stamp live and the fence never retired.
+     - medium
+     - No class waits behind another, per-class receive buffers, own
+       invalidate credit (section 6.4).
+     - ci exercises all classes. A directed test with a full pending queue
+       not yet written
+   * - DR-16
+     - A work completion passed the writes it reports at the round-robin
+       arbiter.
+     - medium
+     - A completion is posted only after its writes have passed the
+       arbiter (interface specification, section 5).
+     - ci, judged by the reference model, no directed test
+   * - DR-17
+     - A host that keeps its clock but stops returning credits, or a lost
+       incremental credit update, was never declared a drop.
+     - medium
+     - Cumulative credits resent periodically, replay and credit watchdogs
+       within the 100 us bound (section 12.3).
+     - replay model rules 6 to 8, whose run figures are not yet
+       recorded. A directed test is not yet written
+   * - DR-18
+     - The gearing sequencer stopped with the forwarded clock, so the
+       link could not retrain.
+     - medium
+     - Sequencer in core_clk on every training, sequence numbers, credits
+       and tag sessions restart at both ends (section 6.5).
+     - ci, link_drop_replay, dr19_reset_unit
+
+
+3 Resets and Clock Loss
+=======================
+
+The findings on resets and clock loss are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-19
+     - A reset of one side of a crossing FIFO re-sent old packets after a
+       retrain, re-executed register writes and corrupted the write
+       acknowledge count.
+     - high
+     - Every crossing FIFO reset as one unit, writer held until both sides
+       are out, sram_clk loss aborts all slices (section 11.1).
+     - dr19_reset_unit, sram_reset_reg, cdc_fifo_tb in the common modules
+       run
+   * - DR-20
+     - A PHY falling back to 25 or 2.5 MHz, or stretching its clock,
+       tripped no stopped-clock detector.
+     - medium
+     - Port down when the receive clock leaves the 120 to 130 MHz window
+       (section 11.2).
+     - dr07_abort_late stops the clock, fallback frequency not yet
+       written
+   * - DR-21
+     - An aborted slice with a frozen bus input kept an old low-water mark
+       and blocked every fence while a cable was out.
+     - medium
+     - A slice whose port is down keeps following the bus (section 9.5).
+     - dr07_abort_late (invalidate retires with the port down)
+   * - DR-22
+     - The monitors could not see ref_clk stop, a PLL_IO unlock left fills
+       outstanding, and a core reset left stale keys and a restarted epoch.
+     - medium
+     - OSCG watches ref_clk, loss of lock resets the fed domains, core
+       reset takes the link down and sweeps the keys (section 11).
+     - clock_reset_tb in the common modules run, core reset in the top
+       bench not yet written
+
+
+4 Budgets and Grade 7
+=====================
+
+The findings on budgets and grade 7 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-23
+     - A 2 KB MAC FIFO overflowed when four nodes' maximum frames aligned.
+     - medium
+     - 1,024 x 32 each way, 4 KB, derived in section 12.4.
+     - section 12.4 arithmetic, full-length run not yet made
+   * - DR-24
+     - Timers in core cycles stretched when the core was slowed, and
+       64 bits at 64 MHz could not carry the payload.
+     - medium
+     - Timers count the 1 us tick of ref_clk, the core is widened if
+       slowed, the pipeline model is rerun for grade 7 (section 1).
+     - grade-7 model rerun not yet made
+   * - DR-25
+     - A tag of key index and full virtual page needed 40 EBR against 32
+       for the slices.
+     - medium
+     - Cache indexed and tagged by index, generation and page in the
+       registration, with a page-size bit (section 9.4).
+     - synthesis of the slices not yet made
+   * - DR-26
+     - The RGMII and SRAM input budgets used data-sheet figures of delay
+       modes that nextpnr ignores.
+     - medium
+     - Explicit DEL_VALUE on every capture register, insertion delay
+       marked as assumed (section 2).
+     - interface budget not yet written
+   * - DR-27
+     - With the clock forwarded in phase, the SRAM address could change
+       0.10 ns before the clock edge at worst, against about 0.5 ns of
+       hold.
+     - medium
+     - Clock forwarded inverted, read data captured on a shifted sram_clk
+       (section 2.1, C3).
+     - interface budget not yet written
+   * - DR-28
+     - Polling four PHYs over MDIO took 204.8 us, beyond the abort bound.
+     - medium
+     - Abort on the PHY interrupt or in-band status, MDIO only for the
+       cause (section 11.2).
+     - dr07_abort_late
+   * - DR-29
+     - ref_clk reached two PLLs over about 60 general routing segments.
+     - low
+     - PLL references from the PLL_IO copy on a global network, checked in
+       the routed design (section 2).
+     - top-level bring-up run, clock_routes.py reports no general wire
+   * - DR-30
+     - Place and route did not finish in CI time, so a constraint fault
+       could not be caught there.
+     - medium
+     - CI runs synthesis and packing beside the testbench and checks the
+       constraints statically against the pin and clock plans.
+     - check_pins.py fails on each of the 11 bad files in tests/pins
+
+
+5 Points Left to the Specification
+==================================
+
+The points that the review left to the specification are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 7 30 23
+
+   * - Row
+     - Point
+     - Severity
+     - Where settled
+     - Covered by
+   * - P1
+     - The retired-through epoch is 32 bits at the host interface.
+     - low
+     - Sections 9.7 and 8, RETIRED register.
+     - ci (final check of RETIRED), dr13_retire_drop
+   * - P2
+     - E increments exactly once per accepted invalidate.
+     - low
+     - Section 9.3.
+     - ci (final check of EPOCH against the invalidates sent)
+   * - P3
+     - Every Ethernet retransmission is a new DMA with a fresh lookup.
+     - low
+     - Section 5.
+     - ci (FCS errors force retransmissions), no directed test
+   * - P4
+     - The host bridge never accepts a packet out of sequence.
+     - low
+     - Section 10 and interface specification, section 4.
+     - retire_overtake shows that the model catches a bridge that breaks
+       ordering
+   * - P5
+     - Translation fills have priority over registration writes.
+     - low
+     - Section 9.4.
+     - dr05_stale_fill
+   * - P6
+     - A stamp entry is reserved before the hub request.
+     - low
+     - Section 9.4.
+     - not yet written
+   * - P7
+     - Stamp FIFOs carry parity.
+     - low
+     - Section 9.5, STATUS bit 6.
+     - not yet written
+   * - P8
+     - The golden image is a grade-7 build.
+     - low
+     - Section 1.
+     - grade-7 build not yet made
+
+
+6 Cases Settled in the Specification
+====================================
+
+The four cases raised by a second reading of the plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A host bridge that delivers a retire, or a RETIRED read, before a
+       write ahead of it has executed (for example a write accepted before
+       a retrain and still queued) lets that write land after the retire.
+     - high
+     - The host bridge delivers either only after every memory request
+       ahead of it in link order has executed, and the testbench judges
+       accesses at host memory (section 9.7).
+     - retire_overtake, dr13_retire_drop, link_drop_replay, model_fence_protocol_1, 2 and 11
+   * - C2
+     - After a host link drop the device cannot tell which of its packets
+       the host executed, so it either skips a write or posts a completion
+       twice.
+     - high
+     - The host reports its last accepted packet in TRAIN_DONE. Packets up
+       to it count as acknowledged, later completions are posted again,
+       and each connection is rewound to its first write the host did not
+       accept (section 10). The RTL does not use the report yet. The
+       transport engines get it flagged invalid and unconverted, so they
+       rewind to the first unacknowledged write and post every
+       unacknowledged completion again.
+     - model_replay_3, link_drop_replay. link_drop_replay loses packets
+       that the host never accepted, which the RTL handles. A packet
+       accepted but not acknowledged before the drop is not yet tested.
+   * - C3
+     - The read data transfer from sram_clk_shift to sram_clk is bounded
+       by the generic crossing check at 10 ns, although only the 5 ns phase
+       gap is available, so a path of 6 ns would pass the check and fail
+       in the device.
+     - medium
+     - Listed as a synchronous transfer between related clocks, checked
+       against the phase gap with clock-to-output, setup and skew, and the
+       release fails if missed (section 2.1).
+     - not yet written. check_crossings.py still applies the 10 ns bound
+   * - C4
+     - An SRAM domain reset or sram_clk loss during a registration can let
+       a key context be written over entries that never reached the SRAM,
+       or let an old acknowledge count toward the next registration.
+     - high
+     - The abort fails the registration without writing its context, and
+       both sides of the acknowledge count restart together (section 9.8).
+     - sram_reset_reg, model_fence_protocol_4 and 5
+
+
+7 Points Found by the Protocol Models
+=====================================
+
+The rules that the protocol models showed to be needed are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - A second invalidate of an index set the pending bit again, the
+       retire of the first cleared it while the second was pending, and a
+       registration of the index was accepted with a DMA of the cut-off
+       registration still filling.
+     - high
+     - An invalidate of a pending index waits until the bit clears
+       (section 9.3). The key table parks it.
+     - model_pipeline_1, model_fence_protocol_13
+   * - M2
+     - With a 1-bit flush count, two flushes during one fill wrapped the
+       count and a stale translation was installed.
+     - high
+     - The flush record of an outstanding lookup cannot wrap (section
+       9.4).
+     - model_pipeline_3. The translation slice keeps a sticky flag per
+       lookup
+   * - M3
+     - With a 1-bit abort generation and two aborts while a lookup was in
+       flight, an old beat matched a new request.
+     - high
+     - A generation value is not reused while a request carrying it is
+       outstanding (section 9.10).
+     - model_pipeline_5, model_fence_protocol_6
+   * - M4
+     - REG_RESULT of an aborted registration read done while its SRAM
+       writes were still open, and the next registration counted their
+       acknowledges.
+     - high
+     - REG_RESULT reads busy until the open writes are acknowledged
+       (section 9.8).
+     - model_fence_protocol_5, sram_reset_reg
+   * - M5
+     - A DMA torn down with a fill open released its stamp, and the fill
+       later reached a lookup that was not waiting for it.
+     - medium
+     - The stamp is kept until the fill returns (section 9.9).
+     - model_fence_protocol_7. A directed test is not yet written
+   * - M6
+     - An invalidate that the device accepted before a drop was sent again
+       by the host after the retrain and executed twice.
+     - medium
+     - The device reports at training the last host packet it accepted,
+       and the host resends only later ones (section 10).
+     - model_fence_protocol_8, link_drop_replay
+   * - M7
+     - A RETIRED read response reached the driver after a newer RETIRE,
+       and the driver went back to the older value.
+     - medium
+     - The driver keeps the newest retired-through epoch (section 9.7).
+     - model_fence_protocol_12. The testbench driver is not checked for
+       it
+   * - M8
+     - A transport NAK carried the expected psn, the node took it as a
+       cumulative ack, and a frame whose write was still in the replay
+       buffer was acknowledged and would have been lost in a drop.
+     - high
+     - The ack field of a NAK covers only frames whose writes the link has
+       acknowledged (section 5).
+     - model_replay_1. A directed test is not yet written
+
+
+8 Faults Found by the Unit Testbenches
+======================================
+
+The unit testbenches of the host path and fence units report the faults
+below against rules of the specification. The checks stay as they are and
+fail until the units are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - U1
+     - The arbiter admits another source's packet in the cycle after
+       link_up rises, before the first retire of the session, which
+       breaks the fix of DR-13.
+     - high
+     - None yet. Every other source is held from the rise of link_up
+       until the retire has passed (section 9.7).
+     - host_arbiter unit test, fails (1,066 of 1,572 rises)
+   * - U2
+     - A retire waiting at a packet boundary is passed over by other
+       headers for up to ten cycles.
+     - medium
+     - None yet. A retire takes every boundary at which it waits
+       (section 5).
+     - host_arbiter unit test, fails
+   * - U3
+     - A REGCPL carries the tag and address of the next register request
+       when that request arrives before the completion leaves.
+     - high
+     - None yet. The completion keeps the header of its own read
+       (interface specification, section 3).
+     - reg_bridge unit test, fails (8,260 of 10,499 reads)
+   * - U4
+     - Pending clears on consecutive cycles lose one, and the invalidate
+       port then stops.
+     - low
+     - The fence engine spaces clears by three cycles, so the design does
+       not reach the case. The spacing is a rule of section 9.6.
+     - key_table unit test fails with unspaced clears and passes with
+       spaced ones
+
+
+9 Points Found in the Derivations
+=================================
+
+The points found when the margins were derived are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - At minimum frames the link needs 93.6 bytes device to host and 99.0
+       host to device of 105, against about 85. At 1,518-byte frames the
+       device-to-host direction needs 103.5 % of the link, because ACK and
+       credit frames go every 64 cycles (9.4 %).
+     - high
+     - None yet. Spacing ACK and credit frames by 512 cycles brings the
+       worst frame size to 97.3 %. No setting reaches 85 bytes host to
+       device with one work request per minimum frame (section 12.1).
+     - section 12.1 arithmetic, full-length run not yet made
+   * - S2
+     - With the sent count moved at frame end and store-and-forward
+       framing, a 285-byte write is admitted only after the previous one
+       has left, so back-to-back 256-byte writes get 43 % of the link at
+       TX_QUEUE_LIMIT_BYTES = 360.
+     - high
+     - None yet. Line rate needs about 1,000 bytes (600 with the count
+       moved at frame start), which breaks the 2 us bound with one replay
+       (section 12.2).
+     - arbiter and link simulation of section 12.2 (43 % at 360, 98 % at
+       1,000), full-length run not yet made
+   * - S3
+     - A replay starts only when the frame on the wire ends. At the assumed
+       400 ns NAK turnaround the NAK of the last older write arrives while
+       the next 256-byte write is on the wire, and the retire leaves about
+       2,090 ns after that write passed the arbiter.
+     - high
+     - None yet. A NAK turnaround of at most about 350 ns, or a frame cut
+       short with a poisoned end when a NAK arrives, brings it to about
+       1,650 ns (section 12.2).
+     - arbiter and link simulation of section 12.2 (1,518 ns with a 210 ns
+       turnaround). dr11_retire_bound injects no CRC error
+   * - S4
+     - A loss of lock of PLL_HTX while the link is up is not a drop cause,
+       and a stopped transmit clock with nothing unacknowledged is caught
+       only when the host bridge notices and trains, so DMAs waiting at the
+       arbiter keep their stamps until then.
+     - medium
+     - None yet. Take the link down on loss of lock (section 11.2).
+     - not yet written
+   * - S5
+     - The SRAM pin list has 65 pins against the 68 of the bank plan.
+     - low
+     - The requirements' figure of about 170 I/O holds with 173. The
+       difference is open until the SRAM part is chosen (section 3.2).
+     - check_pins.py counts per bank
+   * - S6
+     - The connection tables keep their contents through a core reset, so
+       connections stay enabled with old psns until rewritten.
+     - low
+     - The driver writes CONN_CTRL for every connection after a core reset
+       (interface specification, section 4).
+     - not yet written
+   * - S7
+     - The fence engine latency F (7 cycles) was measured only in the fence
+       engine's unit testbench, and the link figures of the retire path
+       come from a simulation of the arbiter and link alone.
+     - low
+     - The retire path is still to be measured in the full testbench with a
+       CRC error injected (section 12.2).
+     - not yet measured

@@ -1,0 +1,343 @@
+..
+   ============================================================================
+   interface.rst : ports, registers and ordering seen from outside
+   ============================================================================
+
+==========================================
+Four-Port Gigabit RDMA Adapter
+==========================================
+
+-----------------------
+Interface Specification
+-----------------------
+
+The adapter is seen through its pins, its registers and the host packets on
+the LVDS link. This document gives each of them and the outcome wherever two
+requests can meet on one address or resource. Formats, rules and derived
+figures that are not repeated here are in the specification.
+
+
+1 Top-Level Ports
+=================
+
+rnic_top has one parameter, SIM_SHORT (default 0), which shortens timers for
+simulation only: link watchdogs from 32 us to 8 us, training time-out from 2
+ms to 400 us, the DELAYF scan from 128 to 16 taps, PHY reset and settle from
+10 ms and 5 ms to 10 us, port hold-off from 1 ms to 8 us, reset stretches
+from 256 to 8 cycles, the transport ack delay from 4 us to 2 us, its
+retransmit time-out from 200 us to 40 us, and the PHY poll from 1 ms to 20
+us. Every released image has SIM_SHORT = 0.
+
+The ports are listed below by pin group. Sites are given per pin in the
+constraint file, which is generated from the pin plan.
+
+=================  ===  =====  ======  ========  =========================  ====================================
+Port               Dir  Width  Bank    Standard  Attributes                 Function
+=================  ===  =====  ======  ========  =========================  ====================================
+ref_clk            in   1      6       LVCMOS25  no pull                    25 MHz board oscillator, on
+                                                                            LLC_GPLL0T_IN
+board_reset_n      in   1      4       LVCMOS25  no pull                    board reset, active low
+sram_clk_out       out  1      1       LVCMOS33  fast slew                  forwarded SRAM clock, inverted
+sram_addr          out  20     1       LVCMOS33  fast slew                  SRAM word address
+sram_dq            io   36     0       LVCMOS33  fast slew                  SRAM data
+sram_bw_n          out  4      1       LVCMOS33  fast slew                  byte write enables, active low
+sram_we_n          out  1      1       LVCMOS33  fast slew                  write enable, active low
+sram_ce_n          out  1      1       LVCMOS33  fast slew                  chip enable, active low
+sram_oe_n          out  1      1       LVCMOS33  fast slew                  output enable, active low
+sram_adv_n         out  1      1       LVCMOS33  fast slew                  address advance, held low (load)
+htx_data           out  10     2       LVDS      A/B pairs                  host link transmit lanes
+htx_clk            out  1      2       LVDS      A/B pair                   forwarded transmit clock, 250 MHz
+hrx_data           in   10     7       LVDS      100 ohm termination        host link receive lanes
+hrx_clk            in   1      7       LVDS      100 ohm termination,       forwarded receive clock, 250 MHz
+                                                 PCLKT7_1
+rgmii_txd          out  16     6, 3    LVCMOS25  fast slew                  transmit data, 4 bits per port
+rgmii_tx_ctl       out  4      6, 3    LVCMOS25  fast slew                  transmit control per port
+rgmii_txc          out  4      6, 3    LVCMOS25  fast slew                  transmit clock per port, 125 MHz
+rgmii_rxd          in   16     6, 3    LVCMOS25                             receive data, 4 bits per port
+rgmii_rx_ctl       in   4      6, 3    LVCMOS25                             receive control per port
+rgmii_rxc          in   4      6, 3    LVCMOS25  PCLKT pins                 receive clock per port, 125 MHz
+mdc                out  1      4       LVCMOS25  fast slew                  MDIO clock, 2.5 MHz
+mdio               io   1      4       LVCMOS25  fast slew, pull-up         MDIO data
+phy_reset_n        out  4      4       LVCMOS25  fast slew                  PHY resets, active low
+phy_int_n          in   4      4       LVCMOS25  pull-up                    PHY interrupts, active low
+led                out  4      4       LVCMOS25  fast slew                  status lights
+=================  ===  =====  ======  ========  =========================  ====================================
+
+Port n of the RGMII vectors uses bits 4n+3 to 4n of rgmii_txd and rgmii_rxd
+and bit n of the other vectors. Ports 0 and 1 are on bank 6 and ports 2 and
+3 on bank 3. The status lights are, from bit 0: link up, any port up, key
+sweep done, and an SRAM or stamp parity fault.
+
+
+2 Pin Interfaces
+================
+
+2.1 RGMII
+---------
+
+Each port is RGMII at 125 MHz, both edges. The device sends TXC in phase
+with TXD and TX_CTL, so the PHY must add the transmit clock delay itself.
+The PHY must send RXD and RX_CTL edge aligned with RXC, without its receive
+delay, and the device delays each receive input by a fixed DEL_VALUE of 60
+taps before its DDR register. The PHY must send its in-band link status
+(link up, 1000 Mb/s, full duplex) between frames, because the port goes down
+when it does not read good. The PHY and board figures that enter the budget
+of these pins are assumed figures of the interface budget.
+
+2.2 SRAM
+--------
+
+The SRAM is a 1M x 36 synchronous pipelined part at 100 MHz with four byte
+write enables. The device forwards sram_clk inverted, so address, chip
+enable, write enable and byte writes change half a period before the SRAM
+samples them. Every access is one word with sram_adv_n low. A translation
+entry is two accesses, word 2i then word 2i+1, on consecutive cycles. Read
+data is sampled on sram_clk_shift three cycles after the address leaves, and
+sram_oe_n is low while read data is due. A write follows the last read
+command by at least five cycles, so the SRAM has released the bus before the
+device drives it. Before the first sram_clk edges load the pin registers the
+SRAM is deselected.
+
+2.3 Host Link
+-------------
+
+Each direction is ten LVDS lanes and a forwarded clock at 250 MHz, both
+edges, 500 Mb/s per lane. The device sends its clock edge aligned with the
+data from the same ODDRX2F cells. It aligns its receiver itself during
+training (DELAYF scan, word boundary and lane deskew), so the host bridge
+must send the training symbols of the specification, section 6.5, while the
+link is down.
+
+2.4 Management
+--------------
+
+MDC runs at 2.5 MHz. MDIO changes after the falling edge of MDC and is
+sampled at the rising edge. A PHY interrupt takes its port down at once, and
+the MDIO reads that follow only collect the cause. Each PHY is held in reset
+for 10 ms after a core reset and allowed 5 ms to settle.
+
+
+3 Registers
+===========
+
+Registers are 64 bits at byte addresses and are reached with REGWR and REGRD
+packets of the register class. One read is open at a time: the register
+class is not taken while a read response waits at the arbiter. Requests
+execute in the order received, and a REGCPL carries the tag and address of
+the read that it answers. EPOCH counts an invalidate from at most three
+cycles after its write slot, and FENCE_STATUS follows RETIRED by one cycle.
+A read of an address that is not in the table returns zero with status 0,
+and a write to it or to a read-only register is ignored. Write-only
+registers read as zero.
+
+The adapter registers are listed below.
+
+======  ============  ======  ===========  ===============================================================
+Offset  Name          Access  Reset        Content
+======  ============  ======  ===========  ===============================================================
+0x0000  ID            RO      constant     0x524E_4943_0001_0000
+0x0008  STATUS        RO      0            bit 0 link up, bits 4:1 port up (port 0 in bit 1), bit 5 key
+                                           sweep done, bit 6 stamp parity error, bit 7 SRAM running
+0x0010  EPOCH         RO      0            current E extended to 32 bits, bits 63:32 zero
+0x0018  RETIRED       RO      0xFFFF_FFFF  retired-through epoch, 32 bits, bits 63:32 zero
+0x0020  FENCE_STATUS  RO      0            bits 9:0 pending invalidates, 0 to 512
+0x0100  REG_VA        RW      0            bits 47:0 va_start of the next registration
+0x0108  REG_LIST      RW      0            host address of the page list, 8-byte aligned, bits 63:48
+                                           zero. Each list entry is 8 bytes, little endian, and holds the
+                                           page frame number shifted left by 12
+0x0110  REG_PARAM     RW      0            bits 10:0 key index, bit 11 right_read, bit 12 right_write,
+                                           bit 13 page_size, bits 32:14 table_base, bits 51:33 page_count
+0x0118  REG_GO        WO      -            any write starts a registration from REG_VA, REG_LIST and
+                                           REG_PARAM, and is ignored while busy
+0x0120  REG_RESULT    RO      0            bit 0 busy, bit 1 done, bit 2 ok, bits 10:3 generation, bits
+                                           42:11 rkey
+======  ============  ======  ===========  ===============================================================
+
+Each port n, 0 to 3, has the block below at 0x1000 + 0x100 x n.
+
+======  ============  ======  =====  ======================================================================
+Offset  Name          Access  Reset  Content
+======  ============  ======  =====  ======================================================================
+0x00    PORT_MAC      RW      0      bits 47:0 local MAC address
+0x08    PORT_PEER     RW      0      bits 47:0 node MAC address
+0x10    SQ_BASE       RW      0      bits 47:0 send ring base in host memory, bits 63:60 log2 of the
+                                     number of 32-byte entries
+0x18    SQ_DOORBELL   WO      -      bits 15:0 producer index, the newest value replaces the older
+0x20    CQ_BASE       RW      0      bits 47:0 completion ring base, bits 63:60 log2 of the number of
+                                     16-byte entries
+0x28    CQ_HEAD       RW      0      bits 15:0 host consumer index
+0x30    CONN_CTRL     WO      -      bits 5:0 connection, bit 6 enable, bits 31:8 initial psn
+0x40    COUNTERS      RO      0      bits 31:0 frames received good, bits 63:32 FCS errors, as a snapshot
+                                     refreshed every 16 us
+======  ============  ======  =====  ======================================================================
+
+REG_RESULT reads busy from REG_GO until the result is known, then done with
+ok set or clear. A registration that the engine refuses at once (zero page
+count, table range past 512K entries, a region end past 48 bits, a
+misaligned or too wide list address) reads done and not ok without becoming
+busy. The rkey field is the key index with the new generation.
+
+A REGWR or REGRD of the old link session that the device did not accept
+before a drop is resent by the host bridge after the retrain and executed
+once. A read whose response was lost in the drop must be issued again by the
+driver.
+
+
+4 Host Bridge
+=============
+
+The host bridge is outside the device. The adapter's fencing and its budgets
+hold only if the host bridge meets the requirements below.
+
+* It executes memory requests (MWR, MRD) in link order.
+* It never accepts a packet out of sequence. A packet after a lost or
+  corrupted one is discarded and NAKed, and accepted only when resent.
+* It delivers a RETIRE, or a REGCPL of RETIRED, to the driver only after
+  every memory request ahead of it in link order has executed, including
+  requests it accepted before a retrain.
+* It discards a poisoned packet (a TLP with its CRC inverted once more) and
+  executes none of it.
+* During training it reports in its DONE symbols the sequence number of the
+  last device packet it accepted, and after the retrain it resends every
+  packet of its own that the device did not accept, exactly once.
+* It returns one read completion per read request, in request order per
+  requester id, with the tag of the request.
+* It sends a NAK within 400 ns of the end of a corrupted frame at its pins
+  (assumed figure of the retire budget).
+* It grants at least one retire credit in its first credit frame of every
+  session, and returns retire credits at least as fast as retires arrive
+  (assumed). The first packet of a session is a retire and every other
+  source waits behind it, so without a retire credit the link carries
+  nothing and the credit watchdog takes it down.
+* It sends credit frames with cumulative counts and stays within the
+  device's credits (completion 15, register 16, invalidate 16). After a
+  retrain its own credits restart at the number of free entries in its
+  buffers, because packets it took before the drop may still wait there.
+* It takes the link down and starts training when the device's forwarded
+  clock stops for 2 us, or when the device stops acknowledging or
+  returning credits for 32 us, the same bounds as the device (assumed).
+* It keeps every memory structure that the device reaches untranslated (send
+  rings, completion rings, page lists) contiguous in host memory.
+
+The driver must also meet the rules below.
+
+* A table region is reused only after the retire of the key that held it.
+* The driver keeps the newest retired-through epoch it has received,
+  compared modulo 2^32, because a RETIRED read response and a RETIRE message
+  can arrive in either order.
+* Registration of an index is not started while an invalidate of it is
+  outstanding, because the device refuses it until the retire.
+* SQ_DOORBELL is written once per batch of work requests. One write per
+  request at minimum frames exceeds the host link budget.
+* After a core reset, seen as a retrain with EPOCH lower than its last
+  value, every key is registered and every connection enabled again.
+
+
+5 Ordering and Collisions
+=========================
+
+The table below gives, for every place where two requests can meet on one
+address or resource, the outcome, or states that the order is free. Slot t
+is the hub slot in which the first request named is granted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Meeting
+     - Outcome
+   * - Invalidate of a key and a lookup of the same key in adjacent hub
+       slots
+     - The invalidate reads in slot t and writes the cleared context in
+       slot t+4, which grants no lookup. A lookup granted in slot t-1 or in
+       t+1 to t+3 reads the valid context and carries the old epoch e, so
+       its DMA is stamped e and the invalidate cannot retire before that
+       DMA ends. A lookup granted in slot t+5 or later reads the cleared
+       context and fails. No lookup can read the valid context and carry
+       e + 1.
+   * - Registration and a pending index
+     - The registration is refused (done, not ok) when the pending bit is
+       set at its read in slot t. A pending clear written in the same cycle
+       as that read is seen, and the registration proceeds. The pending
+       bits of a retired batch clear one per three cycles after the retire
+       message leaves, so a registration up to 1,536 cycles after a retire
+       of 512 invalidates can be refused, and the driver retries it.
+   * - Registration and an invalidate of the same index
+     - The hub serializes them. If the registration is granted first, its
+       context is written in slot t+4 and the invalidate, granted from
+       slot t+5, clears it again. If the invalidate is first, the
+       registration reads a pending index and is refused. Both outcomes
+       are legal, and the driver avoids the case.
+   * - Two invalidates of the same index
+     - The second waits, with the invalidate class held, until the
+       retire of the first clears the pending bit. It then clears the index
+       again and increments E once more.
+   * - Two slices' lookups, of the same key or of different keys
+     - One lookup per slot, round-robin among the eight slices and the
+       invalidate and registration inputs. Each lookup carries the epoch
+       of its own slot. The order among them is free.
+   * - Scrub and a write of the same context
+     - Only one read-modify-write sequence is open at a time, so no
+       registration or invalidate write falls between a scrub's read and
+       its write. The scrub writes back only a corrected single-bit error.
+       The order of a scrub and other requests is free.
+   * - Flush and a fill in one slice
+     - A fill carries the slice's flush count from its lookup beat and is
+       installed only if no flush has arrived since. A flush in the same
+       cycle as the fill wins. The fill still answers its own lookup.
+   * - Hit behind an older miss in one slice
+     - The hit takes its entry in its probe cycle, so a fill of the older
+       miss that lands on the same line later cannot change it. Answers
+       leave in request order.
+   * - Fill and a registration write at the SRAM controller
+     - Fills go first. Registration writes take the cycles that fills
+       leave, and a write follows the last read by at least five cycles.
+   * - Retire and the writes it covers
+     - A stamp is released only when the last packet of its DMA passes the
+       arbiter, so the retire passes the arbiter after every packet it
+       covers and stays behind them on the link. The host bridge executes
+       them first and delivers the retire afterwards.
+   * - Retire and a link drop
+     - A retire lost with the replay buffer is not lost as state. R is
+       sent again as the first packet after the retrain. A retire that the
+       host received twice carries the same or a newer R.
+   * - Abort and late returns
+     - Hub results, SRAM fills and host completions that return after an
+       abort carry an older abort generation and are dropped. The slice
+       answers none of the discarded lookups and its stamp FIFO is empty. A
+       packet already started at the arbiter ends with a poisoned end
+       marker and the host discards it.
+   * - Completion from the host after a retrain
+     - A completion that carries the old link session bit is dropped,
+       because its requester was aborted at the drop.
+   * - Work completion and the writes it reports
+     - A completion is posted only after every write it reports has passed
+       the arbiter. It therefore follows those writes on the link and the
+       host executes them first.
+   * - Send and receive completions of one port waiting together
+     - They alternate. Each keeps its own order.
+   * - Completion entry and the consumer index
+     - A completion is written only while the completion ring has room
+       against the last CQ_HEAD. An entry not acknowledged by the link
+       before a drop is posted again to the same ring slot.
+   * - Register write and a frame on the same connection
+     - A CONN_CTRL write takes the connection table in its cycle and the
+       parser waits one cycle. A frame read after the write is judged
+       against the new state.
+   * - Two register requests
+     - They execute in the order received. REG_GO while a registration
+       runs is ignored. REG_VA, REG_LIST and REG_PARAM are latched at
+       REG_GO and can be rewritten while the engine is busy.
+   * - Doorbell writes
+     - The newest producer index replaces the older. Work requests are
+       fetched up to the newest index, at most eight per read, and a fetch
+       stops at the ring end.
+   * - Counter snapshot and counting
+     - The snapshot is taken by a handshake with the receive clock and is
+       stable while it is read.
+   * - Two packets of one class on the link
+     - They stay in order. Packets of different classes may pass each
+       other only in the class buffers, and no class waits behind another.
+   * - Replay and packets already accepted by the host
+     - A replayed packet that the host already accepted is a duplicate and
+       is discarded by sequence number.

@@ -1,0 +1,1423 @@
+..
+   ============================================================================
+   specification.rst : adapter datasheet, rules and derived margins
+   ============================================================================
+
+==========================================
+Four-Port Gigabit RDMA Adapter
+==========================================
+
+-------------
+Specification
+-------------
+
+The adapter moves data between controller memory and up to four acquisition
+nodes without a CPU copy. Controller memory is reached through the host
+bridge over a source-synchronous LVDS link, and each node over a reliable
+transport on its own gigabit Ethernet port (RGMII). Every DMA is translated
+through a memory key and stamped with a global epoch. An invalidate of a key
+retires once no DMA stamped before it can still touch host memory, so one
+fence retires a whole batch of invalidates.
+
+The ports and registers, and the outcome wherever two requests can meet, are
+given in the interface specification.
+
+
+1 Device and Targets
+====================
+
+The image is built for the LFE5U-85F in the CABGA756 package. It is closed
+on speed grade 8 first and then on grade 7, with the same pins, port rates,
+link rate and fence bound. The device has 83,640 LUT4, 208 EBR of 18 Kb,
+four PLLs and 365 user I/O.
+
+The targets are listed below with their derivation.
+
+======================================  =============================  ==========================================
+Quantity                                Target                         Derivation
+======================================  =============================  ==========================================
+Ethernet rate                           4 ports, 1 Gb/s each way       RGMII at 125 MHz, both edges
+Minimum frame rate                      1.488 Mframe/s per port        84 byte times per 64-byte frame
+                                        and direction
+Translation lookups, all misses         11.9 M/s                       8 port directions x 1.488 M
+SRAM entry rate                         35 M entries/s                 100 MHz x 70 % / 2 words per entry
+Core path                               5.12 Gb/s each way             64 bits x 80 MHz
+Host link                               5.0 Gb/s raw each way          10 pairs x 500 Mb/s
+Host payload                            4.0 Gb/s at most each way      sum of four ports
+Fence retire                            2 us (160 core cycles)         after the last older DMA completes
+Abort on a PHY or host link drop        100 us                         until every epoch of the slice is released
+Logic                                   54,800 LUT4 (65.5 %)           unit budgets, section 4
+Block RAM                               134 EBR (64.4 %)               unit budgets, section 4
+I/O                                     about 170 of 365               section 3 (173 placed)
+======================================  =============================  ==========================================
+
+The grade-7 image keeps every pin and rate above. A loop that does not close
+at 80 MHz on grade 7 is restructured, or the core is widened and slowed. The
+core path is never narrower than 64 bits at 80 MHz unless it is widened,
+because 64 bits at 64 MHz carry 4.1 Gb/s against 4.0 Gb/s of payload and its
+headers. The golden fallback image in the configuration flash is a grade-7
+build.
+
+
+2 Clocks
+========
+
+Three PLLs are used and the fourth is spare. Every clock below is its own
+domain.
+
+==================  =========  ===================================================  =========================================
+Clock               Frequency  Source                                               Used by
+==================  =========  ===================================================  =========================================
+ref_clk             25 MHz     oscillator on LLC_GPLL0T_IN (bank 6)                 PLL_IO reference, reference monitor
+ref_clk_global      25 MHz     PLL_IO CLKOS3 (VCO / 20) on a global network         PLL_CORE and PLL_HTX references,
+                                                                                    1 us tick, ref_clk domain
+core_clk            80 MHz     PLL_CORE, 25 / 5 x 16 = VCO 640 MHz, / 8             every core unit
+gtx_clk             125 MHz    PLL_IO, VCO 500 MHz / 4                              RGMII transmit of all ports
+sram_clk            100 MHz    PLL_IO, VCO 500 MHz / 5                              SRAM controller, forwarded SRAM clock
+sram_clk_shift      100 MHz    PLL_IO, VCO 500 MHz / 5, delayed 20 x 250 ps         SRAM data pins and read capture
+rx_clk[0..3]        125 MHz    PHY RXC on PCLKT pins                                RGMII receive of one port each
+htx_eclk, htx_sclk  250, 125   PLL_HTX (VCO 500 MHz / 2) into the bank 2            host link transmit gearing and link layer
+                    MHz        ECLKSYNCB, then CLKDIVF / 2
+hrx_eclk, hrx_sclk  250, 125   forwarded clock on PCLKT7_1 into the bank 7          host link receive gearing and link layer
+                    MHz        ECLKSYNCB, then CLKDIVF / 2
+osc_clk             about      OSCG, 310 MHz / 8                                    reference monitor only
+                    39 MHz
+==================  =========  ===================================================  =========================================
+
+The 80 MHz and 125 MHz clocks cannot share a VCO between 400 and 800 MHz, so
+the core has its own PLL. Every PLL uses internal feedback. The pin of
+ref_clk has a dedicated path into PLL_IO but none to a global buffer, so the
+other PLLs take the 25 MHz copy made by PLL_IO over the PLL-to-DCC path. A
+consequence is that a loss of lock of PLL_IO resets every domain. PLL_HTX is
+placed at the upper right corner so that its output reaches the bank 2 edge
+clock on dedicated routing. A clock that drives I/O cells, a gearbox, an
+edge clock buffer or a PLL reference must reach it without general routing
+in the routed design, because a fabric-routed I/O clock has no predictable
+phase.
+
+The SRAM clock is forwarded inverted through an ODDRX1F, so address and
+control launched on a rising sram_clk edge reach the SRAM half a period
+before its sampling edge. Input delays of the RGMII and SRAM capture
+registers are set with explicit DEL_VALUE settings, because nextpnr ignores
+the DELAYG delay modes, and the clock insertion delay is an assumed figure
+in the interface budgets.
+
+Timers that carry a time requirement count a 1 us tick made from
+ref_clk_global (ref_clk / 25), so they keep their time if the core clock is
+changed for grade 7.
+
+2.1 Clock Crossings
+-------------------
+
+Multi-bit values cross between unrelated clocks only as Gray-coded FIFO
+pointers or through a handshake. The routed delay of every path into the
+first synchronizer stage is bounded by one period of the faster clock of the
+pair and is read from the routed timing report. The crossings are listed
+below.
+
+=====================  =====================  =================================================================
+From                   To                     Mechanism
+=====================  =====================  =================================================================
+rx_clk[n]              core_clk               receive frame FIFO (Gray pointers), in-band status bits, receive
+                                              clock count (Gray), counter snapshot handshake
+core_clk               gtx_clk                transmit frame FIFO per port
+core_clk               sram_clk               request FIFO, side reset
+sram_clk               core_clk               response FIFO, write acknowledge count (Gray), heartbeat, alive
+core_clk               htx_sclk               link transmit FIFO, mode and retrain bits, credit limits and
+                                              training sequence number (bus handshake)
+core_clk               hrx_sclk               receive enable and link reset bits
+hrx_sclk               core_clk               link receive FIFO, status bus (handshake), heartbeat
+hrx_sclk               htx_sclk               ack, nak and credit state (bus handshake)
+htx_sclk               core_clk               session byte and acknowledge counts (bus handshake)
+ref_clk_global         core_clk               1 us tick (toggle), reference loss
+ref_clk, osc_clk       every domain           reset requests, reference monitor
+=====================  =====================  =================================================================
+
+The transfer between sram_clk and sram_clk_shift is not a crossing. Both
+clocks are outputs of PLL_IO with the same divider and a fixed phase offset
+(5 ns by default), so data passes between them in one edge without a
+synchronizer. Three register paths are involved:
+
+* read data, captured at the pins on the rising sram_clk_shift edge, into
+  sram_clk on the following rising sram_clk edge,
+* write data from sram_clk into the rising sram_clk_shift edge,
+* the drive enable, on the same path as the write data.
+
+Each path is a synchronous transfer between two related clocks and is listed
+and timed as such. Its setup relation is the phase gap to the next capturing
+edge and its hold relation is the gap to the capturing edge at or before the
+launch. The release check takes, from the routed design, the clock-to-output
+of the launching register, the route delay, the setup and hold of the
+capturing register and the skew between the two clock networks, and fails
+the release when either margin is negative. With the default offset of 5 ns
+the read data path has 5 ns for clock-to-output, route, setup and skew, and
+its hold relation is 5 ns with the data launched after the edge. When the
+SRAM read budget moves the offset, both the interface budget and this check
+are redone with the new gap. The generic crossing check, which bounds a pair
+by the period of the faster clock (10 ns here), does not cover these paths,
+because the gap is half of that or less.
+
+
+3 Pins and Banks
+================
+
+The board fixes the bank voltages. The left and right banks are 2.5 V for
+the LVDS link, the top banks are 3.3 V for the SRAM, and the PHYs are 2.5 V.
+The configuration flash sits on bank 8.
+
+3.1 RGMII Placement
+-------------------
+
+The bottom edge has 24 user pins, all in bank 4, and no clock-capable input.
+One RGMII port needs 12 pins (RXC, RXD[3:0], RX_CTL, TXC, TXD[3:0], TX_CTL),
+and its RXC must sit on a clock-capable pin. Four ports therefore need 48
+pins, four of them clock-capable, against 24 pins with none. The
+architecture counts 48 signal pins and four receive clocks, but the 48
+include the clocks, as the 12 pins per port in the constraint file show. The
+ports are placed on the lower halves of the side banks, which are 2.5 V
+already because of the LVDS link: ports 0 and 1 on bank 6 with RXC on
+PCLKT6_0 and PCLKT6_1, ports 2 and 3 on bank 3 with RXC on PCLKT3_0 and
+PCLKT3_1. Bank 4 keeps the 15 management and status pins. The package and
+bank figures of the architecture are unchanged.
+
+True LVDS drivers exist only on the A/B pair of each group on the left and
+right sides, so every transmit pair, the forwarded clock included, is placed
+on an A/B pair.
+
+3.2 Pins per Bank
+-----------------
+
+The pins used in each bank are counted below from the constraint file, with
+both pins of each LVDS pair counted.
+
+====  ======  ======  =======================================================  =================  ====  ====  =========
+Bank  Side    VCCIO   Contents                                                 Arithmetic         Used  Plan  Available
+====  ======  ======  =======================================================  =================  ====  ====  =========
+0     top     3.3 V   SRAM data                                                36                 36    68    56
+1     top     3.3 V   SRAM clock, address, byte writes, control                1 + 20 + 4 + 4     29          48
+2     right   2.5 V   host link transmit, 10 data pairs and a clock pair       (10 + 1) x 2       22    22    48
+7     left    2.5 V   host link receive, 10 data pairs and a clock pair        (10 + 1) x 2       22    22    48
+6     left    2.5 V   RGMII ports 0 and 1, ref_clk                             2 x 12 + 1         25    25    64
+3     right   2.5 V   RGMII ports 2 and 3                                      2 x 12             24    24    64
+4     bottom  2.5 V   MDC, MDIO, PHY resets and interrupts, board reset, LEDs  2 + 4 + 4 + 1 + 4  15    15    24
+8     bottom  config  SPI configuration flash, primary and golden images       fixed
+All                                                                                               173   176   365
+====  ======  ======  =======================================================  =================  ====  ====  =========
+
+The SRAM signals placed are the forwarded clock, 20 address, 36 data, four
+byte writes and four control pins (write enable, chip enable, output enable,
+address advance), which is 65 pins against the 68 of the bank plan. Nothing
+in the architecture accounts for the other three. The I/O total is therefore
+173 against the architecture's 176. The requirements give about 170, which
+173 meets, so the external figure stands and the difference of three is left
+open until the SRAM part is chosen.
+
+3.3 I/O Standards
+-----------------
+
+The SRAM pins are LVCMOS33 with fast slew. The RGMII, management and board
+pins are LVCMOS25, with fast slew on outputs. The host link pairs are LVDS,
+with the 100 ohm differential termination enabled on the receive pairs.
+Every port and its standard is listed in the interface specification.
+
+
+4 Units
+=======
+
+A slice is one port and direction. Slice 2n is the receive direction of port
+n (host writes) and slice 2n+1 its transmit direction (host reads). Each
+slice pairs one DMA mover with one translation slice. The units and their
+budgets are listed below. The budgets are estimates and are reported against
+the synthesized design, neither padded nor cut to match.
+
+======================================================  =========  =======  ====  ======================
+Unit                                                    Instances  LUT4     EBR   Clocks
+======================================================  =========  =======  ====  ======================
+rgmii_mac (I/O cells, framing, FCS, FIFOs, counters)    4          8,000    16    rx_clk[n], gtx_clk,
+                                                                                  core_clk
+transport_engine (connections, sequence, ack,           4          10,400   24    core_clk
+retransmit descriptors)
+dma_mover (one per slice)                               8          9,600    16    core_clk
+xlate_slice (cache, tags, stamp FIFO)                   8          13,600   32    core_clk
+key_table (2,048 x 144 bits with ECC, hub, bus)         1          1,200    16    core_clk
+registration_engine                                     1          3,500    8     core_clk
+fence_engine                                            1          2,500    6     core_clk
+host_link (gearing, training, framing, replay,          1          4,500    12    hrx, htx, core_clk
+credits, register bridge)
+sram_ctrl (ECC, arbitration, I/O cells)                 1          1,500    4     sram_clk, core_clk
+Total                                                              54,800   134
+======================================================  =========  =======  ====  ======================
+
+The 2 MB page option is added to the translation slices within a tenth of
+their logic, 1,360 LUT4 over all eight.
+
+The out-of-context runs so far are compared with the budgets below. The
+pending bits of the key table take a 17th block RAM, one more than its
+budget. The translation slice is 14 % above its LUT4 estimate. The movers'
+LUT4 counts are within the estimate, but after packing they fill 1,486 and
+1,813 logic cells.
+
+============================  ==========================  ==========================
+Unit                          Budget per instance         Out-of-context result
+============================  ==========================  ==========================
+key_table                     1,200 LUT4, 16 EBR          1,304 LUT4, 17 EBR
+fence_engine                  2,500 LUT4, 6 EBR           267 LUT4, 1 EBR
+xlate_slice                   1,700 LUT4, 4 EBR           1,939 LUT4, 4 EBR
+dma_mover, receive            1,200 LUT4, 2 EBR           962 LUT4, 2 EBR
+dma_mover, transmit           1,200 LUT4, 2 EBR           1,199 LUT4, 2 EBR
+============================  ==========================  ==========================
+
+The main memories are listed below.
+
+=================================================  ================================  ===================
+Memory                                             Geometry                          EBR
+=================================================  ================================  ===================
+Key contexts                                       2,048 x 144 (two SECDED words)    16
+Slice cache data, tags and stamp FIFO              512 entries per slice             4 per slice
+MAC receive and transmit frame FIFOs               1,024 x 32 each way per port      4 per port
+Connection state, work-request cache, descriptors  64 connections per port           6 per port
+Link replay buffer, class buffers, crossing FIFOs  see section 12.4                  12
+SRAM translation table                             512K x 72 in a 1M x 36 SRAM       0
+=================================================  ================================  ===================
+
+
+5 Data Paths
+============
+
+In the receive direction a node's frame enters rgmii_mac in rx_clk[n], is
+checked (FCS, length) and stored whole in the receive FIFO, and crosses to
+core_clk. The transport engine checks the connection and sequence number and
+passes a write request (rkey, virtual address, length) to the receive mover.
+The mover obtains one translation per page from its slice, splits the
+payload at page boundaries and at 256-byte boundaries, and offers host write
+packets to the core transmit arbiter. A frame is acknowledged to the node
+only after the host link has acknowledged its last host write. A frame that
+repeats one already taken is acknowledged again without a write, and a gap
+is answered with one NAK until the expected frame arrives. The ack field of
+a NAK covers only frames whose writes the link has acknowledged, not every
+frame taken before the gap. In the transmit direction the device resends a
+port's frames from the head of its window on a NAK from the node or after
+200 us without an acknowledgement, frames of other connections included, and
+the node takes those as duplicates.
+
+In the transmit direction the driver writes send work requests into a ring
+in host memory and writes the producer index to SQ_DOORBELL. The transport
+engine fetches up to eight requests (256 bytes) with one host read. The
+transmit mover translates the lkey, issues host reads of at most 256 bytes
+through the same arbiter, collects the completions and hands the payload to
+the MAC transmit FIFO behind the transport header. Every transmission, a
+retransmission included, is a new DMA with its own lookup and stamp.
+Acknowledgements to nodes are carried in data frame headers where traffic
+allows. Work completions are posted only after every host write that they
+report has passed the arbiter.
+
+The core transmit arbiter is the single ordering point for everything sent
+to the host: mover writes and read requests, work-request and page-list
+reads, retire messages, work completions and register read responses. A
+packet passes the arbiter when its last beat is accepted. Beyond it, packets
+stay in order through the crossing FIFO, the link layer and the pins, and
+the host bridge executes memory requests in link order. A DMA touches host
+memory when its request passes this point. Retire messages have strict
+priority at the arbiter and a traffic class of their own. A packet is
+admitted only while the wire bytes queued between the arbiter and the pins,
+that packet included, stay within TX_QUEUE_LIMIT_BYTES (section 12.2).
+
+
+6 Packet Formats
+================
+
+6.1 Ethernet Transport
+----------------------
+
+Frames are Ethernet II with EtherType 0x88B5. The 24-byte transport header
+follows the 14-byte Ethernet header. Multi-byte fields are big endian. The
+header fields are listed below.
+
+======  =====  ==============================================================
+Offset  Bytes  Field
+======  =====  ==============================================================
+0       1      opcode: 0x01 WRITE, 0x02 ACK, 0x03 NAK
+1       1      flags: bit 0 notify (post a completion), bit 1 ack request
+2       2      connection id at the destination, bits 5:0 used
+4       4      psn, 24 bits used
+8       4      piggybacked cumulative ack psn, bit 31 valid
+12      4      rkey
+16      8      virtual address
+======  =====  ==============================================================
+
+The payload is the frame length less 14, 24 and the 4-byte FCS, so a 64-byte
+frame carries 22 bytes and a 1,518-byte frame 1,476 bytes.
+
+6.2 Host Packets
+----------------
+
+A host packet is a stream of 64-bit little-endian beats: two header beats
+then ceil(length / 8) payload beats. The stream has valid, ready, data, sop,
+eop and poison (with eop). A poisoned packet is sent with an inverted CRC
+and discarded by the host. The fields of header beat 0 are listed below.
+
+=====  ===================================================================
+Bits   Field
+=====  ===================================================================
+3:0    type
+7:4    reserved, zero
+15:8   tag: bit 7 link session, bits 6:3 requester id, bits 2:0 local tag
+28:16  length in bytes, 0 to 4,096 (device writes and reads at most 256)
+31:29  completion status: 0 OK, 1 error, 2 unsupported
+63:32  type-specific, and bits 47:32 hold the register address of REGWR,
+       REGRD and REGCPL
+=====  ===================================================================
+
+Header beat 1 carries the host physical address for MWR and MRD, the
+register data for REGWR and REGCPL, the key index (bits 10:0) and generation
+(bits 18:11) for INVAL, the 32-bit retired-through epoch for RETIRE, and the
+byte offset of the first byte (bits 2:0) for CPLD. The packet types and
+their traffic classes are listed below.
+
+==========  ====  =========  ============  ==============================================
+Type        Code  Direction  Class         Payload
+==========  ====  =========  ============  ==============================================
+PKT_MWR     0     to host    posted        length bytes
+PKT_MRD     1     to host    non-posted    none
+PKT_CPLD    2     from host  completion    length bytes, one per read, in request order
+                                           per requester
+PKT_REGWR   3     from host  register      none
+PKT_REGRD   4     from host  register      none
+PKT_REGCPL  5     to host    completion    none
+PKT_INVAL   6     from host  invalidate    none
+PKT_RETIRE  7     to host    retire        none
+==========  ====  =========  ============  ==============================================
+
+Requester ids 0 to 3 are the transmit movers of ports 0 to 3, 4 to 7 the
+transport engines (work-request fetch) and 8 the registration engine.
+Completions are routed by requester id. The arbiter writes the current link
+session into bit 7 of every read tag, and a completion of an earlier session
+is dropped, because its requester was aborted when the link went down.
+
+6.3 Link Frames
+---------------
+
+Each htx_sclk cycle sends a 40-bit symbol, lane k carrying bits 4k+3 to 4k
+with bit 4k first. A symbol is five bytes, byte j being bits 8j+7 to 8j, and
+wire bytes are sent in order. A frame starts on a symbol boundary with SOF
+(0xFB) and a type byte, and is padded with IDLE bytes (0xBC) after EOF
+(0xFD) to the next symbol boundary. The CRC-32 is the Ethernet FCS
+(reflected, initial value all ones, final inversion), sent little endian,
+over the type byte and everything up to the CRC. The frame types are listed
+below with their length on the wire.
+
+=======  ====  ========================================================  ===============
+Frame    Type  Body after SOF and type                                   Wire bytes
+=======  ====  ========================================================  ===============
+TLP      0x01  sequence number (16 bits, little endian), host packet     25 + payload,
+               (16 header bytes and payload), CRC, EOF                   rounded up to 5
+ACK      0x02  acknowledged-through sequence number, CRC, EOF            10
+NAK      0x03  next expected sequence number, CRC, EOF                   10
+CREDIT   0x04  six 16-bit cumulative credit counts in class order, CRC,  20
+               EOF
+RETRAIN  0x05  two zero bytes, CRC, EOF                                  10
+=======  ====  ========================================================  ===============
+
+A poisoned TLP is sent with its CRC inverted once more. The wire bytes of a
+TLP are 2 + 2 + 16 + payload + 4 + 1 rounded up to a multiple of 5: 25 for a
+read request, register packet or retire, 45 for a 16-byte completion entry
+and 285 for a 256-byte write.
+
+6.4 Traffic Classes and Credits
+-------------------------------
+
+There are six classes, in this order: posted, non-posted, completion,
+register, invalidate and retire. Credits count packets per class. A credit
+frame carries cumulative counts, so a corrupted update loses nothing, and it
+is resent every 256 htx_sclk cycles (2.048 us), or after 64 cycles when the
+counts have changed. Sequence numbers and credits restart at zero after
+every training. No class waits behind another on either side of the link.
+The device receives completion, register and invalidate packets into the
+class buffers listed below, and a packet that finds its buffer full is
+dropped and counted as an overflow.
+
+==========  ===========  =======  ===================================================
+Class       Buffer       Credits  Reason
+==========  ===========  =======  ===================================================
+completion  512 beats    15       a 256-byte completion is 34 beats
+register    32 beats     16       two beats each
+invalidate  32 beats     16       two beats each
+==========  ===========  =======  ===================================================
+
+The retire class has its own credit from the host bridge, so a retire never
+waits for posted credits taken by port traffic.
+
+6.5 Training
+------------
+
+While the link is down the device sends training symbols: TRAIN_MARK
+(0xEEEEEEEEEE) every eighth symbol and TRAIN_FILL (0x3333333333) in between.
+They let the receiver scan each lane's DELAYF for the eye centre (128 taps),
+find the 4-bit word boundary per lane and deskew the lanes. Once aligned, a
+side sends a DONE symbol in place of the first fill after each mark. A DONE
+symbol holds the identifier 0x7ED0 in bytes 0 and 1, the last sequence
+number that side accepted in the old session in bytes 2 and 3, and the
+exclusive OR of bytes 2 and 3 in byte 4. Two equal DONE symbols with a good
+check byte are needed. DONE symbols continue for 160 core cycles (2 us,
+about 31 DONE symbols) after the peer's have been seen, then the link is up.
+Training that does not finish within 2 ms starts again. The ECLKSYNCB stop
+and CLKDIVF reset sequence of both gearboxes is run by a sequencer in
+core_clk on every training, because the forwarded clock stops when the link
+drops.
+
+6.6 Rings
+---------
+
+A send work request is 32 bytes, little endian: local va (bits 63:0), lkey
+(95:64), length (127:96), remote va (191:128), remote rkey (223:192),
+connection (229:224), flags (239:232, bit 0 notify remote, bit 1 signal
+completion) and wr_id (255:240). A completion entry is 16 bytes: wr_id for a
+send or psn for a receive (15:0), connection (21:16), kind (23:22, 0 send
+done, 1 receive write with notify, 2 error), status (31:24), byte count
+(63:32) and the receive va or zero (127:64).
+
+
+7 Keys and Tables
+=================
+
+7.1 Keys
+--------
+
+An rkey or lkey is 32 bits: the key index in bits 10:0, the generation in
+bits 18:11, and bits 31:19 zero. The generation of an index is incremented
+on every registration of it, so it counts registrations modulo 256.
+
+7.2 Key Context
+---------------
+
+A key context is 144 bits in the key table: two 64-bit words, each stored
+with its Hsiao (72,64) check byte. The fields of word 0 are listed below.
+Word 1 holds va_start in bits 47:0, the rest zero.
+
+=====  ===============================================================
+Bits   Field
+=====  ===============================================================
+0      valid
+1      page_size, 0 for 4 KB, and 1 reserved for 2 MB pages, which fails
+       every lookup until they are added
+2      right_read (transmit slices)
+3      right_write (receive slices)
+4      quarantine, set only in an invalid context
+7:5    reserved, zero
+15:8   generation
+34:16  table_base, the entry index of the first page
+53:35  page_count, 1 to 512K
+63:54  reserved, zero
+=====  ===============================================================
+
+The registration covers the bytes from va_start up to floor(va_start / 4096)
+x 4096 + page_count x 4096. A lookup of (va, len) passes only if the context
+is valid, neither word has an uncorrectable error, key bits 31:19 are zero,
+the generation matches, the right for the slice direction is set, page_size
+is 0, len is at least 1, va >= va_start and va + len is within the
+registration. The entry index is table_base + (va >> 12) - (va_start >> 12).
+
+7.3 Translation Entry
+---------------------
+
+A translation entry is 72 bits in the SRAM: 64 data bits and an 8-bit check.
+Data bit 0 is valid, bit 1 page_size (0 for 4 KB, 1 reserved for 2 MB), bits
+11:2 and 63:48 are reserved zero, and bits 47:12 hold the host page frame
+number. The check is the Hsiao check over the 64 data bits and the 19 bits
+of the entry index, inverted, so an all-zero word is not a codeword and an
+entry read from the wrong address fails. SRAM word 2i holds data bits 35:0
+and word 2i+1 holds the check and data bits 63:36. A fill with valid clear,
+or with a double error (an address mismatch included), fails the lookup and
+aborts the DMA. The physical address is the page frame number followed by va
+bits 11:0.
+
+With 2 MB pages the same page_size bit selects 21 offset bits and the page
+frame number drops its low nine bits. The cache tag keeps one bit for the
+page size.
+
+
+8 Register Map
+==============
+
+Registers are 64 bits wide at byte addresses, read with REGRD and written
+with REGWR. The address space holds three blocks: adapter status and fence
+state at 0x0000 to 0x0020, the registration registers at 0x0100 to 0x0120,
+and one block of port registers per port at 0x1000 + 0x100 x n. Every
+register with its fields and side effects is listed in the interface
+specification, section 3. An address outside the map reads as zero with a
+good status and ignores writes.
+
+
+9 Translation and Fencing
+=========================
+
+9.1 Hub Slots
+-------------
+
+The key table hub serializes every access to the key contexts. Each core
+cycle is one hub slot and grants at most one of: a slice lookup, a
+registration context write, an invalidate, or a scrub. The eight slices, the
+invalidate input and the registration input are served round-robin, and a
+scrub takes a slot only when nothing else asks, at most once every 256
+cycles. The hub pipeline is given below for a request granted in slot t.
+
+=====  ================================================================
+Cycle  Step
+=====  ================================================================
+t      grant, context RAM address
+t+1    RAM data, syndrome registered
+t+2    correction
+t+3    corrected context registered, read-modify-write decision
+t+4    beat at every slice input (BUS_LATENCY = 4), and the write slot
+       of a read-modify-write granted in t
+=====  ================================================================
+
+An invalidate, a registration and a scrub are read-modify-write sequences:
+read in slot t, decided at t+3 and written in slot t+4. Only one sequence is
+open at a time, and a new one can be granted from slot t+5. The write slot
+grants no read at all, so a read and a write of the context RAM never meet
+and no read returns a value that a write in the same cycle replaces. Lookups
+are granted in slots t+1 to t+3 and read the old context.
+
+9.2 Bus Beats and Epochs
+------------------------
+
+The hub holds the global epoch E (16 bits). Every slot sends one beat to all
+eight slices, four cycles later, whether it carried a lookup or not. Each
+beat carries the E of its own slot down the same pipeline as its data. E
+changes only in the write slot of an accepted invalidate, where it is
+incremented, and that slot's beat carries the new value and the flush flag.
+Epochs on the bus therefore never decrease (modulo 2^16) and step by at most
+one per beat. Each slice registers the bus at its input, so inside the slice
+a beat takes effect at t+5. This delays every epoch the slice sees by one
+cycle and changes no rule. A slice that sees a beat at cycle c has seen
+every epoch up to E of slot c - 4.
+
+9.3 Invalidate
+--------------
+
+An invalidate takes the index from the invalidate class. It reads the
+context in slot t, clears its valid bit and writes it back, with both check
+bytes recomputed, in slot t+4. In that write slot E is incremented, the
+flush beat is sent, the index's pending bit is set, and the fence engine is
+told the index and the invalidate's epoch e, which is the value of E before
+the increment. The generation in the invalidate packet is not compared, so
+every accepted invalidate clears the index and increments E exactly once.
+
+A lookup of the same index granted in slot t+1, t+2 or t+3 reads the context
+still valid and carries epoch e, so its DMA is stamped with e and fences the
+invalidate (section 9.6). A lookup granted from slot t+5 on reads the
+cleared context and fails. An uncorrectable error on the invalidate's read
+still writes an invalid context, with all fields zero and the quarantine bit
+set, and a quarantined index refuses registration until the next core reset.
+An invalidate of an index whose pending bit is set waits, with the
+invalidate class held, until that bit is cleared. The pending bit therefore
+always belongs to the newest invalidate of its index.
+
+The slice clears every cache valid bit in the cycle the flush beat arrives.
+A scrub reads a context and writes it back only when it found a single-bit
+error. No other write can fall between its read and its write, because only
+one read-modify-write sequence is open at a time.
+
+9.4 Lookup and Fill
+-------------------
+
+A slice sends a hub request only after it has reserved a stamp FIFO entry,
+so a beat is never refused. On the lookup beat the slice checks the context
+(section 7.2) and probes its cache, which has 512 lines, is direct mapped,
+and is indexed and tagged by key index, generation and page index within the
+registration. A hit takes its entry in the probe cycle. A miss requests the
+entry from the SRAM controller with a fill tag, and translation fills have
+priority over registration writes there. Each slice keeps at least four
+lookups outstanding and answers them in request order.
+
+A fill carries the slice's flush count from its lookup beat and is installed
+only if no flush has arrived since, and a flush in the same cycle as the
+fill wins. The fill still answers its own lookup. The test must see every
+flush since the beat: a flag per outstanding lookup, set by any flush, or a
+count that cannot wrap while the lookup is outstanding. A 1-bit count wraps
+after two flushes and lets a stale entry in. A cached entry keeps its check
+byte and is checked again on every hit.
+
+9.5 Stamps and Low-Water Mark
+-----------------------------
+
+A DMA is stamped with the epoch of its first lookup. The stamp is pushed
+into the slice's stamp FIFO in the cycle the lookup beat is accepted,
+whether the lookup passes or not, and it is released when the DMA ends
+(section 9.9). DMAs of one slice end in order, so a release always removes
+the oldest stamp. Stamp FIFO entries carry parity, and a parity error holds
+the fence and sets STATUS bit 6.
+
+Each slice reports a low-water mark: the stamp at the head of its FIFO, or
+the epoch of the last beat it has seen when the FIFO is empty. The mark is
+formed from registers with a bypass around the FIFO read latency, so a stamp
+pushed into an empty FIFO in cycle c is in the mark at cycle c + 1. The mark
+never exceeds the epoch of any DMA of the slice that is live or whose lookup
+beat has not yet arrived, because beats arrive in slot order. A slice whose
+port is down keeps following the bus.
+
+9.6 Fence and Retire Rule
+-------------------------
+
+The fence engine registers E as E_s and the eight low-water marks lw_i in
+the same cycle. It computes d_i = (E_s - lw_i) mod 2^16 for each slice and
+takes the largest, D, in a pipelined tree that carries E_s along. A pending
+invalidate of epoch e retires when both hold:
+
+* 0 < (E_s - e) mod 2^16 < 2^15, so the invalidate is older than the sample,
+* (E_s - e) mod 2^16 > D, so every slice has passed e.
+
+Every distance in these comparisons stays below 2^15. The pending queue
+holds at most 512 invalidates (PENDING_DEPTH) and back-pressures only the
+invalidate class when full. A live stamp s holds every invalidate of epoch s
+or later, and E has been incremented once per accepted invalidate since s
+was taken, so (E - s) mod 2^16 is at most 512. An empty slice follows the
+bus, whose epoch lags E by at most four increments. D is therefore at most
+516.
+
+Retirement goes in epoch order, because an older pending invalidate has the
+larger distance, and epochs are consecutive, one per invalidate. The newest
+epoch that meets the rule is E_s - D - 1, so one tree result moves the
+retired-through epoch there in one step, which is how one fence retires a
+batch. The pending queue, a FIFO in epoch order, then pops every entry up to
+it, one every three cycles, and each pop clears its index's pending bit. The
+retire message can therefore leave before the last pending bit of its batch
+is clear, by up to 3 x 512 = 1,536 cycles (19.2 us) after a batch of 512. A
+registration of a retired index in that time is refused, and the driver
+registers it again. The queue raises back-pressure when 511 entries are
+stored, because the hub accepts its next invalidate in the cycle its
+previous one issues, so the queue holds at most 512. The fence engine's unit
+testbench saw at most 511, which keeps the bound. Pending clears are at
+least three cycles apart. A stamp parity error stops the retired-through
+epoch from moving.
+
+9.7 Retired-Through Epoch
+-------------------------
+
+Retirement is a state. At the host interface E and the retired-through epoch
+R are 32 bits. The fence engine counts accepted invalidates in 32 bits, and
+the low 16 bits of that count are E. R is the 32-bit epoch of the newest
+retired invalidate, so every invalidate of epoch R or older has retired. R
+reads 0xFFFF_FFFF after a core reset, when nothing has retired. Each retire
+message carries R, a new one is sent whenever R advances, and R is sent
+again as the first packet of every new link session, ahead of every other
+source. EPOCH and RETIRED are readable registers.
+
+The driver keeps the newest R it has received, compared modulo 2^32, and
+ignores an older one, because a RETIRED read response and a RETIRE message
+can reach it in either order. After a retrain no other packet passes the
+arbiter, and no register read is answered, until the first retire of the
+session has passed.
+
+A retire, or a REGCPL that carries RETIRED, passes the arbiter after every
+packet of every DMA whose stamp it covers, because those stamps are released
+only when their last packet passes the arbiter. The host bridge must deliver
+a retire, or a RETIRED read response, to the driver only after every memory
+request ahead of it in link order has executed at host memory, including
+requests it accepted before a retrain. Only then has every DMA stamped
+before the retired invalidates finished touching memory. The testbench
+judges every access where it executes at host memory, not where it crosses
+the link.
+
+9.8 Registration and Key Reuse
+------------------------------
+
+The driver writes REG_VA, REG_LIST, REG_PARAM and then REG_GO. The
+registration engine refuses at once (done, not ok) a page count of zero, a
+table range past 512K entries, a region whose end overflows 48 bits, or a
+page list address that is not 8-byte aligned. It then reads the page list
+from host memory in reads of at most 256 bytes that do not cross a 256-byte
+boundary, with at most eight reads open, and writes one translation entry
+per page to the SRAM. It waits until the SRAM controller has acknowledged
+every write, and only then asks the hub to write the key context. The hub
+refuses the context (done, not ok) when the index is valid, pending or
+quarantined, or when its old context has an uncorrectable error. Otherwise
+the context is written with the old generation plus one, which REG_RESULT
+returns with the rkey. REG_GO while the engine is busy is ignored.
+
+An index can be registered again only after its invalidate has retired,
+because the pending bit refuses it before. The device does not check table
+regions against each other. The driver must reuse a table region only after
+the retire of the key that held it, and the testbench model flags an overlap
+with a region whose invalidate has not retired.
+
+A registration fails without writing its key context when the host link
+drops, when an SRAM domain reset or a loss of sram_clk aborts it
+(sram_abort_all), or when a page list completion carries an error status. On
+an SRAM abort the engine clears its count of unacknowledged writes in the
+same cycle as the controller restarts its own count. The controller holds
+its side in reset until the far side reports reset, so both sides of the
+acknowledge count restart from zero together, and no acknowledge of the
+aborted registration can be counted by the next one. The engine then waits
+for its open reads and writes to drain, with REG_RESULT reading busy
+meanwhile, reports done and not ok, and returns to idle. Entries already
+written to the SRAM stay there, unused, because no context points at them. A
+registration whose context write the hub has already taken completes
+normally, because every one of its entries was acknowledged before that
+write was asked for.
+
+9.9 End of a DMA
+----------------
+
+A stamp is released exactly once for every DMA, on whichever end comes
+first. The ways a DMA can end are listed below with the point of release.
+
+==========================================  ===========================================================
+End                                         Stamp release
+==========================================  ===========================================================
+Normal end, receive (host writes)           last beat of the DMA's last write passes the arbiter
+Normal end, transmit (host reads)           last beat of the DMA's last read request passes the arbiter
+First lookup fails (key, rights, range,     when the mover has no packet of the DMA left at the arbiter
+context error, page size)                   (failed state), without sending a packet
+Later lookup or fill fails (entry invalid   when the packets already started have passed the arbiter,
+or uncorrectable)                           the rest of the DMA is dropped
+Slice abort (PHY down, host link down,      in the abort cycle: the slice empties its stamp FIFO and the
+sram_abort_all)                             mover sends no release for DMAs open at the abort
+Connection torn down with a DMA open        when the DMA ends, and never before its open fill has
+                                            returned
+Core reset                                  every stamp, FIFO and queue is cleared
+==========================================  ===========================================================
+
+A packet already started at the arbiter when its slice aborts is finished
+with a poisoned end marker, which the host discards, so nothing of an
+aborted DMA reaches host memory after its stamp is gone.
+
+9.10 Abort Generations
+----------------------
+
+Each slice keeps an abort generation, incremented on every abort, and every
+hub request, fill request and mover read carries it. A hub result, SRAM fill
+or host completion that returns with an older generation is dropped and
+answers nothing. A generation value is not used again while a request that
+carries it can still return, because a wrapped generation would let that
+request be taken as new. Either the generation is wide enough for the
+longest return time, or the slice drains its returns before it reuses a
+value. The slice answers no request that was discarded by the abort, and its
+stamp FIFO is empty after it. Movers drain the completions still owed to
+reads issued before an abort, so that a later read never takes an older
+read's data.
+
+
+10 Host Link Operation
+======================
+
+The link layer adds a sequence number and CRC to every host packet and keeps
+each frame in a replay buffer of 1,024 symbols (5,120 bytes) until it is
+acknowledged, with at most 62 frames open. A frame is sent only after it is
+completely in the buffer. A NAK, or no acknowledge progress for 1,024
+htx_sclk cycles (8.2 us), starts a go-back-N replay from the oldest
+unacknowledged frame once the frame on the wire has ended. ACK frames are
+sent at most once every 64 htx_sclk cycles when the acknowledged sequence
+number has moved. The host bridge must execute memory requests in link order
+and must never accept a packet out of sequence, so every packet after a lost
+one is resent and executed once.
+
+The link is taken down by any of:
+
+* a RETRAIN frame, or training marks after the first good frame of the
+  session, from the host,
+* no edge of the forwarded receive clock for 2 us (hrx heartbeat),
+* no acknowledge progress for 32 us while a frame is unacknowledged (replay
+  watchdog),
+* no credit progress for 32 us while a packet waits for credit (credit
+  watchdog),
+* a core reset.
+
+When the link drops, link_up falls and link_down pulses for one core cycle.
+All eight slices and the registration engine abort on the pulse. The replay
+buffer is discarded, and packets that reach the link while it is down are
+taken and dropped, so a packet cut off by the drop finishes at the arbiter.
+The device then sends RETRAIN when the drop was its own decision, stops
+receiving, and trains again without reconfiguration. Retraining restarts
+sequence numbers, credits and the completion tag session at both ends.
+
+During training each side reports, in its DONE symbols, the sequence number
+of the last packet it accepted in the old session. Every device packet up to
+the one the host reports counts as acknowledged, because the host executed
+it, and every later one as lost. The consequences are:
+
+* each transport connection's expected psn is rewound to its first frame
+  that has a host write the host did not accept, so the node resends from
+  there and no write is skipped,
+* send and receive completions that the host did not accept are posted again
+  to the same ring slots, and those it accepted are not,
+* R is sent as the first packet of the new session,
+* the host bridge resends every packet after the last one the device
+  reports, exactly once.
+
+The device converts the host's report to its own arbiter count as the count
+at the start of the old session plus the reported sequence number plus one,
+since packets taken while the link was down never received a sequence
+number, and keeps per connection the psn of each frame whose write is still
+unacknowledged, so that the count can be turned into a psn. After a retrain
+the host bridge's credits restart at the number of free entries in its
+buffers, because packets it took before the drop may still wait there.
+
+
+11 Resets and Clock Loss
+========================
+
+11.1 Resets
+-----------
+
+Power-on reset follows PLL lock. Each domain has its own reset, asserted
+asynchronously and released through two flops and a stretch of 256 cycles (8
+in simulation). The board reset, a loss of ref_clk and a loss of lock of
+PLL_IO reset every domain, because PLL_IO also makes the reference for the
+other two PLLs. Every crossing FIFO is reset as one unit: a reset of either
+side is passed to the other, neither side leaves reset until both have
+cleared their pointers, and the writer sees the FIFO as not ready meanwhile.
+No port accepts a transfer while the logic behind it is in reset.
+
+What a reset of one domain alone does is listed below.
+
+==============  ===========================  ===================================================================
+Domain          Reset alone from             Effect
+==============  ===========================  ===================================================================
+core_clk        PLL_CORE loss of lock        The host link drops and retrains. Every slice, mover, transport
+                                             engine, the registration engine, the fence engine and the
+                                             arbiter are cleared. The key table is swept invalid (2,048
+                                             cycles, 25.6 us) before any lookup is granted, generations
+                                             restart at zero, E restarts at 0 and R at 0xFFFF_FFFF.
+                                             Pending invalidates are dropped, because no DMA survives. The
+                                             receive domains and every crossing FIFO are reset with it, the
+                                             PHYs are reset (10 ms) and settle (5 ms). Connection tables in
+                                             block RAM keep their contents, so the driver writes CONN_CTRL
+                                             for every connection again. The driver sees the retrain and an
+                                             EPOCH lower than its last read, and registers its keys again.
+htx_sclk,       a link drop (section 10)     The replay buffer, credits and sequence numbers restart, the
+hrx_sclk                                     link crossing FIFOs are reset on both sides, all slices and the
+                                             registration engine abort. Nothing else is reset.
+sram_clk        sram_clk stops (no           sram_abort_all: all slices abort, the registration engine fails
+                heartbeat for 31 core        its registration without writing the key context, the request
+                cycles) or the SRAM side     and response FIFOs and both acknowledge counts restart together,
+                reports reset                and the SRAM is deselected. STATUS bit 7 is low until the side
+                                             runs again. Lookups that miss wait meanwhile.
+rx_clk[n]       no reset of its own          Reset with the core. The receive FIFO is reset on both sides. A
+                                             receive clock that stops or leaves its window takes the port
+                                             down (section 11.2).
+gtx_clk         no reset of its own          Reset only with every domain.
+ref_clk         no reset of its own          Reset only with every domain.
+==============  ===========================  ===================================================================
+
+The ports behave as follows during a reset. The host link sends training
+symbols and accepts no packet until it is up again. An RGMII receive port
+takes no frame into its FIFO while either side of the FIFO is in reset, and
+the node resends the frames lost. An RGMII transmit port sends nothing. The
+SRAM is deselected. A register access arrives only over the host link, so
+none is taken during a core reset. Each reset is tested alone in
+mid-traffic, after the FIFO pointers have wrapped, with an access in the
+first cycle after the reset ends.
+
+11.2 Clock Loss
+---------------
+
+The detection of each clock loss and its outcome are listed below.
+
+====================  ====================================================  ===========  =============================================
+Clock lost            Detected by                                           Time         Outcome
+====================  ====================================================  ===========  =============================================
+ref_clk               OSCG monitor: no toggle of ref_clk / 16 for 64        about 2 us   every domain held in reset
+                      oscillator cycles
+PLL_IO lock           lock output                                           immediate    every domain held in reset
+PLL_CORE lock         lock output                                           immediate    core reset (section 11.1)
+hrx_clk (host)        heartbeat seen in core_clk                            2 to 3 us    link drop, all slices abort
+rx_clk[n]             receive clock count outside 960 to 1,040 per 8 us     up to 17 us  port down, its two slices abort
+                      window, two windows needed to come up
+PHY link              PHY interrupt line, or RGMII in-band status           under 1 us,  port down, its two slices abort
+                                                                            up to one
+                                                                            frame
+sram_clk              heartbeat seen in core_clk                            0.4 us       sram_abort_all
+PLL_HTX lock          not a drop cause while the link is up                 see text     see text
+====================  ====================================================  ===========  =============================================
+
+The receive clock window is 120 to 130 MHz, which also catches a PHY that
+falls back to 25 or 2.5 MHz or stretches its clock. MDIO polling is too slow
+for the abort bound (25.6 us per read), so it only collects the cause after
+an interrupt. A loss of lock of PLL_HTX while the link is up does not take
+the link down by itself. If the transmit clock stops, the replay watchdog
+catches it only while a frame is unacknowledged. Otherwise the link goes
+down only when the host bridge sees the device's forwarded clock stop and
+starts training, which the device takes as a drop, and DMAs waiting at the
+arbiter keep their stamps until then. This is an open point (section 14).
+
+
+12 Sizes and Margins
+====================
+
+12.1 Host Link Bytes per Frame
+------------------------------
+
+The link carries 10 x 500 Mb/s = 625 MB/s each way. With all four ports at
+line rate in both directions, a minimum frame (84 byte times) arrives on
+some port every 168 ns, which leaves 105 link bytes per frame each way. A
+maximum frame (1,538 byte times) arrives every 3.076 us, which leaves
+1,922.5 link bytes. The per-frame traffic below assumes one received and one
+transmitted frame per port, one send work request per transmitted frame
+fetched eight to a read, one completion per eight frames, one CQ_HEAD write
+per eight completions, and payload that does not cross a 256-byte boundary.
+ACK and credit frames are counted at the shortest spacing of the link layer,
+one of each per 64 htx_sclk cycles (0.512 us), which applies whenever
+packets flow the other way. The host bridge is assumed to pace its ACK and
+credit frames the same way.
+
+The device-to-host bytes per frame are listed below. An arrow marks the
+rounding of a frame up to whole 5-byte symbols.
+
+=================================================  ===========================  ======  ========
+Item                                               Arithmetic                   64 B    1,518 B
+=================================================  ===========================  ======  ========
+Writes of the received payload                     25 + 22 -> 50;               50.0    1,650.0
+                                                   5 x 285 + (25 + 196 -> 225)
+Read requests for the transmitted payload          1 x 25; 6 x 25               25.0    150.0
+Work-request fetch, eight per read                 25 / 8                       3.1     3.1
+Completion entries, one per eight frames           45 / 8                       5.6     5.6
+ACK frames, 10 bytes per 0.512 us                  10 x frame time / 0.512      3.3     60.1
+Credit frames, 20 bytes per 0.512 us               20 x frame time / 0.512      6.6     120.2
+Total                                                                           93.6    1,989.0
+Available                                                                       105.0   1,922.5
+Load                                                                            89.1 %  103.5 %
+=================================================  ===========================  ======  ========
+
+The host-to-device bytes per frame are listed below.
+
+=================================================  ===========================  ======  ========
+Item                                               Arithmetic                   64 B    1,518 B
+=================================================  ===========================  ======  ========
+Read completions for the transmitted payload       25 + 22 -> 50;               50.0    1,650.0
+                                                   5 x 285 + 225
+Work-request fetch completion, eight per read      (25 + 256 -> 285) / 8        35.6    35.6
+SQ_DOORBELL write, one per eight requests          25 / 8                       3.1     3.1
+CQ_HEAD write, one per 64 frames                   25 / 64                      0.4     0.4
+ACK and credit frames, as the device               assumed                      9.8     180.2
+Total                                                                           99.0    1,869.4
+Available                                                                       105.0   1,922.5
+Load                                                                            94.3 %  97.2 %
+=================================================  ===========================  ======  ========
+
+The architecture (section 5) asks for about 20 % left over at minimum
+frames, at most about 85 of the 105 bytes. The design misses it in both
+directions, at 93.6 and 99.0 bytes. A budget of 86 bytes for the
+device-to-host direction is reached only by counting credit frames as 0.2
+bytes per frame, but 20 bytes per microsecond is already 3.4 bytes per 168
+ns, and the link layer spaces credit frames by 64 cycles, not by a
+microsecond. When a work request covers two or more frames, the
+host-to-device total falls to 79.6 bytes (76 %). Without ACK and credit
+frames the device-to-host total at minimum frames is 83.8 bytes (80 %).
+
+At maximum frames the device-to-host direction needs 1,808.8 bytes of
+requests alone (94.1 %), and the ACK and credit frames at their shortest
+spacing add 9.4 % of the link. Line rate is therefore not carried in that
+direction while the link layer sends them every 64 cycles. The worst frame
+size is a 1,281-byte payload, whose last 1-byte write costs a whole 30-byte
+frame: its requests alone need 96.1 % of the link. Spacing ACK and credit
+frames by 512 cycles would cut them to 1.2 % and bring the worst case to
+97.3 %, but no setting leaves 20 % at large frames, because 256-byte writes
+cost 25 bytes of framing each (9.8 %). Payload that crosses a 256-byte
+boundary costs one more request. A minimum-frame write placed across every
+such boundary needs 138.8 bytes, and an even spread of addresses averages
+87.9 bytes before ACK and credit frames.
+
+The core path carries 640 MB/s each way, above the link rate. At maximum
+frames the device-to-host beats take 85 % of the core cycles and at minimum
+frames 58 %.
+
+12.2 Retire Path and Queue Limit
+--------------------------------
+
+The fence must retire within 2 us after the last DMA stamped before the
+invalidate completes, that is after its last packet passes the arbiter. The
+path must hold with one replay. The arbiter admits a packet only while the
+wire bytes between it and the pins, that packet included, stay within L =
+TX_QUEUE_LIMIT_BYTES (360). The link counts a frame as sent when its last
+symbol leaves, and sends a frame only once all of it is in the replay
+buffer. At L = 360 only one 285-byte write fits in the queue with a retire
+behind it, so the worst case is the last older packet X being a 256-byte
+write that the host NAKs. Its timeline is listed below from the cycle in
+which X passes the arbiter.
+
+=================================================================  ===========  ==========================
+Event                                                              Time (ns)    Basis
+=================================================================  ===========  ==========================
+X passes the arbiter, its stamp is released                        0
+X complete in the replay buffer, first symbol out                  about 100    simulation
+Retire offered at the arbiter (F, 7 core cycles), admitted          88           fence engine run record
+because 285 + 25 <= 360
+X ends on the wire, the retire follows                             556 to 596
+Next 256-byte write C admitted once X is counted as sent           about 600
+C passes the arbiter (34 beats) and starts on the wire             about 1,120
+Host NAKs X (turnaround at its pins)                               +400         assumed
+NAK seen by the transmit link (receive path and NAK frame)         about 1,170  +210, simulation
+Replay starts when C ends                                          1,576
+X and the retire replayed, 310 bytes                               2,072        +496
+Retire leaves the pins (gearing)                                   about 2,090
+=================================================================  ===========  ==========================
+
+The retire path with one replay is therefore about 2,090 ns and misses 2 us
+by about 90 ns. Without an error the retire leaves about 600 ns after X. ACK
+and credit frames picked at a frame boundary during the replay add up to 48
+ns more. The host bridge's credit return is assumed fast enough that a
+retire credit is always open.
+
+The same path was simulated in Verilator with host_arbiter and two host_link
+instances back to back (SIM_SHORT), one source sending 256-byte packets
+without pause, a retire 10 cycles after a chosen packet passed the arbiter,
+and that packet's frame corrupted on the wire. The far end is the device's
+own receive logic, whose NAK turnaround is about 210 ns rather than 400. The
+bench was written for this derivation and is not kept in the project. Over
+41 alignments of the event the retire left at most 1,518 ns after X (the NAK
+was seen at 968 to 998 ns and the replay started 8 ns later), and 650 ns
+after X without the error. With that turnaround the NAK arrives before C
+starts, so C does not delay the replay.
+
+The bound with one replay holds when the host bridge's NAK turnaround is at
+most about 350 ns, so that the NAK arrives before C starts, or when the
+transmitter ends the frame on the wire at once with a poisoned end as soon
+as a NAK arrives. Either brings the path to about 1,650 ns. Neither is the
+case as the design stands, and both are listed in section 14.
+
+A derivation that sums F, two link pipelines of 150 ns, the corrupted frame,
+a 400 ns NAK turnaround and a replay of L + 25 bytes finds L <= 377. That
+sum counts F and the arbiter pipeline, which overlap the transmission of X,
+and leaves out the frame in progress when the NAK arrives, so it is not a
+bound.
+
+The queue limit also sets the throughput of large writes. The next 285-byte
+write can be admitted only once the previous one has left, and it then needs
+about 425 ns (34 beats at 80 MHz) plus the pipeline before it can start. The
+same simulation, without errors, gave the wire bytes sent per microsecond
+listed below. The bench sends read completions, because the far side grants
+credits only for the classes that a device receives. The arbiter and the
+link treat a completion and a write of the same length alike.
+
+=======  ======================  ============
+L        Payload per packet      Link rate
+=======  ======================  ============
+360      256 bytes               43.3 %
+600      256 bytes               86.6 %
+1,000    256 bytes               98.0 %
+2,000    256 bytes               98.0 %
+360      128 bytes               76.3 %
+360      22 bytes                95.0 %
+=======  ======================  ============
+
+At L = 360, 256-byte writes get 43 % of the link against the 94 % needed at
+maximum frames, so line rate is not carried. About 1,000 bytes are needed
+with the sent count moved at frame end, and a queue model with the count
+moved at frame start needs about 600. Either value puts a retire behind that
+many bytes and makes the path with one replay about 3 us. The fence bound
+with one replay and full line rate cannot both be met with store-and-forward
+framing and this admission rule. The 2 us bound of the requirements and line
+rate are kept as targets, and the conflict is listed in section 14.
+
+12.3 Link or PHY Drop to Released Epochs
+----------------------------------------
+
+A dropped PHY or host link must abort its slices and release their epochs
+within 100 us. The abort itself is immediate: the slices empty their stamp
+FIFOs in the abort cycle, their low-water marks follow the bus from the next
+cycle, and the fence tree sees them within F. The detection times are taken
+from the RTL and listed below.
+
+===============================================  ============================  ==========  =======
+Cause                                            Detection                     Worst (us)  Margin
+===============================================  ============================  ==========  =======
+PHY interrupt                                    2-flop synchronizer           0.1         99.9
+PHY in-band status                               next inter-frame status       12.4        87.6
+PHY receive clock out of window                  up to two 8 us windows        17          83
+Host RETRAIN or training marks                   receive path                  0.2         99.8
+Host forwarded clock stopped                     2 ticks of 1 us, plus one     3           97
+Host stops acknowledging                         replay watchdog, 32 us        33          67
+Host stops returning credits                     credit watchdog, 32 us        33          67
+Both watchdogs in turn                           32 + 32 us, plus two ticks    66          34
+sram_clk stopped                                 31 core cycles                0.4         99.6
+===============================================  ============================  ==========  =======
+
+The last line is the bound that the link layer states for a host that first
+withholds credits and then acknowledges. Add F and the abort cycle (under
+0.3 us) to each line. In simulation the watchdogs are 8 us (SIM_SHORT).
+
+12.4 FIFO Depths
+----------------
+
+The MAC receive FIFO holds a whole frame, because the frame is checked
+before any of it is forwarded. With all four ports at maximum frames, a
+port's frame can wait while the other three ports' writes and read requests
+go ahead: 3 x (1,650 + 150) bytes at 1.6 ns is 8.6 us, during which 1,080
+more bytes arrive. The need is 1,518 + 1,080 = 2,598 bytes. When the link
+runs near its limit, packets of all four ports interleave and a frame drains
+over up to one frame time, so the FIFO can hold two frames, 3,036 bytes.
+Each direction is therefore 1,024 x 32 bits (4,096 bytes), with a frame
+token FIFO of 64 entries (4,096 / 64-byte frames). The margin is 1,060 bytes
+in the worst case. The FIFO overflows only if the link cannot
+keep up on average, which happens at large frames both while ACK and credit
+frames are spaced by 64 cycles (section 12.1) and while the queue limit
+holds 256-byte writes to 43 % of the link (section 12.2).
+
+The other FIFO depths are listed below.
+
+====================================  ===================  ================================================
+FIFO                                  Depth                Reason
+====================================  ===================  ================================================
+Link transmit crossing                64 x 67 bits         512 bytes, above the 360-byte queue limit
+Link receive crossing                 32 x 67 bits         a full FIFO fails the frame, which is replayed
+Replay buffer                         1,024 symbols        5,120 bytes, 8.2 us of link time, the replay
+                                                           time-out
+Mover payload buffer                  512 x 64 bits        4 KB, a maximum frame in either direction
+SRAM request and response crossings   16 entries           reads start only with room for their response
+Pending invalidate queue              512                  keeps every epoch distance below 2^15
+Lookups outstanding per slice         4                    section 12.5
+====================================  ===================  ================================================
+
+12.5 Lookups per Slice and SRAM Rate
+------------------------------------
+
+At minimum frames a slice sees one lookup per 672 ns, 54 core cycles. A
+lookup that misses takes the hub pipeline (4 cycles), the fill request and
+its crossing (about 4), the SRAM (two sram_clk cycles per entry and five of
+pin pipeline, about 6 core cycles), the response crossing and the decode
+(about 5). That is about 20 core cycles unloaded. With all eight slices
+missing at once the SRAM serves them one after another, 16 sram_clk cycles
+(13 core cycles) more, and a registration write in progress adds a
+turnaround of five sram_clk cycles. The worst lookup is therefore about 40
+core cycles, and with four lookups outstanding a slice keeps up with a
+latency of up to 4 x 54 = 216 cycles, or 108 cycles when every frame spans
+two pages.
+
+The SRAM gives 100 MHz / 2 = 50 M entries/s at most, and 35 M at the 70 %
+efficiency of the requirements. All eight directions missing on every
+minimum frame need 11.9 M lookups/s, 34 % of 35 M. Registration writes take
+what is left, because fills have priority.
+
+
+13 Protocol Models
+==================
+
+The fence protocol, the hub, bus, slice and fence pipeline, and the
+go-back-N replay of the transport and the host link are model-checked with
+rumur (make model). Each model names the rules of the design as switches,
+and a copy with one switch off must stop on an error. The rules of sections
+9 and 10 that the models carry are listed below.
+
+=================================  ===========================================  ========
+Rule                               Section                                      Model
+=================================  ===========================================  ========
+Bus carries the slot's epoch       9.2                                          pipeline
+Stamp pushed at the beat           9.5                                          pipeline
+E sampled once for the tree        9.6                                          pipeline
+Write slot grants no lookup        9.1, 9.3                                     pipeline
+Invalidate waits while pending     9.3                                          pipeline
+Fill test sees every flush         9.4                                          pipeline
+Abort generation not reused        9.10                                         pipeline
+Host executes in link order        9.7                                          fence
+Order kept across a retrain        9.7                                          fence
+Retired-through sent first         9.7, 10                                      fence
+Context written after all acks     9.8                                          fence
+Result only after the drain        9.8                                          fence
+Fill drained on abort              9.10                                         fence
+Torn-down DMA waits for its fill   9.9                                          fence
+Invalidate executed exactly once   10                                           fence
+Driver keeps the newest R          9.7                                          fence
+Release at the last packet         9.9                                          fence
+Node ack after the link ack        5                                            replay
+Duplicate frame acknowledged       5                                            replay
+NAK acknowledges nothing new       5                                            replay
+Host reports its last accepted     10                                           replay
+Host accepts in sequence only      10                                           replay
+Cumulative credits                 6.4                                          replay
+Credit and replay watchdogs        10                                           replay
+=================================  ===========================================  ========
+
+13.1 Pipeline Model
+-------------------
+
+The pipeline model advances the hub, the bus, two slices and the fence one
+core cycle per step, with the latencies of section 9.1 (write slot t+4, next
+read-modify-write from t+5, beat at t+4). It holds the contexts, pending
+bits, translation entries, each slice's cache line, flush flags, stamp FIFO
+and abort generation, and the fence's sample, distance and pending queue. It
+checks ownership (no DMA of a registration that an invalidate cut off is
+live at its retire, and no index is registered again while a DMA of its last
+registration is live), data (a fill or hit returns the entry of its own
+registration, and no translation of an invalidated registration is cached at
+its retire), order (each beat's epoch equals the last or is one higher),
+deadlock (a quiet state with an invalidate pending) and that every distance
+stays below half the epoch range.
+
+Three rules of sections 9.3, 9.4 and 9.10 were decided while writing this
+model and are not in the architecture. An invalidate of a pending index
+waits until the bit clears, because otherwise the retire of the first
+invalidate clears the bit while the second is pending and a registration is
+accepted with a DMA of the cut-off registration still filling. The flush
+record of an outstanding lookup cannot wrap. A slice does not reuse an abort
+generation value while a request carrying it is outstanding.
+
+The runs recorded for the model are listed below. Budgets are the lookups of
+slice 0 and slice 1, host operations and aborts. Each counterexample removes
+one rule and is kept as a step-by-step trace among the test cases
+(model_pipeline_1 to model_pipeline_8).
+
+================  ===============================  ==========  =========  =====  ================================================
+Run               Rule removed                     Budgets     States     Time   Result
+================  ===============================  ==========  =========  =====  ================================================
+default           none                             2, 1, 3, 1  5,327,335  162 s  no error
+model_pipeline_1  invalidate waits while pending   2, 0, 5, 0  1,481,723  76 s   key registered again with a DMA of its last
+                                                                                 registration live
+model_pipeline_2  fill rule                        1, 0, 2, 0  2,977      0 s    invalidated translation cached after retire
+model_pipeline_3  flush record cannot wrap         1, 0, 3, 0  16,934     1 s    invalidated translation cached after retire
+model_pipeline_4  write slot exclusive             1, 0, 2, 0  3,071      0 s    retired with a DMA of the invalidated key live
+model_pipeline_5  abort generation not reused      2, 0, 2, 2  5,457      0 s    bus beat matched no outstanding lookup
+model_pipeline_6  slot epoch on every beat         1, 0, 2, 0  784        0 s    bus epoch went back or jumped
+model_pipeline_7  stamp pushed at the beat         1, 0, 2, 0  2,947      0 s    retired with a DMA of the invalidated key live
+model_pipeline_8  E sampled once                   1, 0, 3, 0  4,468      1 s    retired with a DMA of the invalidated key live
+================  ===============================  ==========  =========  =====  ================================================
+
+The model runs at the smallest sizes at which requests collide: two slices,
+two keys of one page sharing a one-line cache, a 3-bit epoch that wraps, two
+lookups outstanding per slice and a pending queue of two. A first run with
+three lookups per slice and six host operations passed 164 million states in
+15 minutes without finishing, so the model was cut. Epochs are stored
+relative to E, which is exact. The cuts leave out the following:
+
+* sequences longer than the budgets, in particular more than three
+  invalidates and registrations, and two aborts with the abort rule in
+  place,
+* uncorrectable errors on the invalidate read (quarantine), which did not
+  finish within 300 s at the same budgets,
+* scrub, the core-reset sweep, stamp parity, later lookups of a DMA, the
+  retire packet and the link,
+* the five register stages of the fence tree, which the model runs in two
+  (an older result is only more conservative, but the longer delay is not
+  checked),
+* table regions reused before their retire, because the model writes the
+  translation entries in the slot of the context write, whereas the
+  registration engine writes them before its hub request.
+
+The project's model keeps a bus latency of four, while the slice registers
+the bus once more. A copy of the model with a latency of five found no error
+in 8,771,844 states (335 s). The model reads the pending bit for a
+registration's refusal at the write slot, and the RTL at the read slot. The
+RTL refuses in every case that the model refuses, and in more.
+
+13.2 Fence Protocol Model
+-------------------------
+
+The fence protocol model covers the messages of registration, invalidation
+and fencing between the driver, the host bridge with its class queues in
+arrival order, the host link and the device, with a link drop and retrain
+possible in every state. A message that arrives in a state that does not
+expect it is an error. Ownership and data are judged where a write executes
+at host memory and where a fill returns. The model also checks that every
+distance stays below half the epoch range, that E counts accepted
+invalidates, that the retired-through epoch is the one before the oldest
+pending, that a pending bit is set while its invalidate is queued, and, as
+liveness, that every fence retires, its retire reaches the driver and every
+registration ends.
+
+Four rules of sections 9 and 10 were decided while writing this model and
+are not in the architecture: REG_RESULT of an aborted registration reads
+busy until its open SRAM writes are acknowledged, a DMA torn down with a
+fill open keeps its stamp until the fill returns, every invalidate is
+executed exactly once across a retrain (so the device also reports the last
+host packet it accepted), and the driver keeps the newest retired-through
+epoch. The model also found, as the pipeline model did, that a 1-bit abort
+generation brought back by two link drops within one fill latency lets an
+old fill reach an idle slice, and that an invalidate of a pending index must
+be held.
+
+The default run (make model) reached 1,859,120 states with 11,423,910 rules
+fired in 55 s and found no error, and every cover property was reached,
+among them an epoch wrap with a fence open, a retrain with fences open, a
+refused and an aborted registration, a key registered again after its retire
+and a batch retire. make -C model mutants turns each rule off in a copy, and
+each copy must stop on its named error. The counterexample scenarios are
+kept among the test cases as model_fence_protocol_n.
+
+The sizes are two keys, two table regions and two host pages, a 3-bit epoch,
+a pending queue of two, two invalidates open at the driver, a 1-bit
+generation, a link of one packet, and one credit each for the posted,
+completion and retire classes. A first version with more passed 60 million
+states in 300 s without finishing and was cut. The cuts leave out the
+following:
+
+* host reads and the non-posted class (slice 1 only holds a stamp), whose
+  ordering rule is the same as for writes,
+* RETIRED reads, which are checked for safety only in a copy (9,609,664
+  states in 136 s, no error),
+* a second invalidate of a pending key with the hold rule in place, which
+  passed 12.4 million states in 280 s without finishing and so rests on the
+  pipeline model,
+* the translation cache, the hub pipeline and the bus, which the pipeline
+  model covers,
+* a PHY drop apart from a link drop, the page-list fetch, and registrations
+  of more than one page,
+* progress cycles that never make progress, which the liveness check does
+  not catch.
+
+13.3 Replay Model
+-----------------
+
+The replay model follows one connection end to end: a node sending WRITE
+frames under go-back-N with a window of two, the transport engine, the host
+link with its replay buffer and posted credits, and a host bridge that takes
+packets only in sequence. Frames, acks, NAKs, link packets and link replies
+can all be lost, and one fault per run is allowed: a lost forwarded clock or
+a training request, a host that stops returning credits, or a lane that
+corrupts every packet until it is trained again. It checks that host memory
+receives every psn once and in order, that the node is never acknowledged
+for a frame whose write the host has not taken, that no packet is sent
+without a credit, that host memory stays within the node window, that every
+frame the node sent can still be written and acknowledged, and that no state
+is stuck.
+
+The rule that a NAK acknowledges nothing new was decided while writing this
+model. A NAK carried the expected psn and the node took it as a cumulative
+ack, so a frame whose write was still in the replay buffer was acknowledged
+and would have been lost in a drop. Using the host's report after a drop
+needs the device to keep, per connection, the psn of each frame whose write
+is in the replay buffer, so that the report can be turned into a psn. After
+a retrain the host's credits restart at the number of free entries in its
+buffer, because writes taken before the drop may still wait there. The
+counterexample scenarios are kept among the test cases as model_replay_n.
+The run figures of this model are not yet recorded. The model has one
+connection with one host write per frame and one fault per run, does not
+model time (so the 100 us bound is not checked by it), and leaves out the
+other credit classes, register traffic and the receive direction of the
+device.
+
+
+14 Open Points
+==============
+
+The points below are known misses or gaps, each with its reason. They are
+also rows of the design review table.
+
+* The host link budget misses the architecture's 85 bytes per minimum
+  frame in both directions (93.6 and 99.0), and line rate at maximum frames
+  is not carried from device to host while ACK and credit frames are spaced
+  by 64 cycles (section 12.1).
+* With TX_QUEUE_LIMIT_BYTES = 360 the retire path with one replay is
+  about 2,090 ns at the assumed 400 ns NAK turnaround, and 256-byte writes
+  get 43 % of the link in simulation. Line rate and the bound with
+  one replay cannot both be met as the link layer stands (section 12.2).
+* F, the fence engine latency (7 cycles from a stamp release to the retire
+  offer), was measured only in the fence engine's own unit testbench, and
+  the link figures of section 12.2 come from a simulation of the arbiter
+  and link alone. The retire path has not been measured in the full
+  testbench with a CRC error.
+* The host's report of its last accepted packet is not yet used. The
+  transport engines get it unconverted and flagged invalid, so connections
+  are rewound to their first write not acknowledged, which re-executes
+  writes the host had accepted, and every unacknowledged completion is
+  posted again (section 10).
+* PLL_HTX loss of lock is not a drop cause (section 11.2).
+* The SRAM pin list has 65 pins against the architecture's 68 (section 3.2).
+* The sram_clk to sram_clk_shift transfers need their own release check
+  with the phase gap (section 2.1).
+* The unit testbenches record faults that break rules of this
+  specification: the arbiter admits another packet before the first retire
+  of a new session and lets a waiting retire wait behind other headers,
+  the register bridge answers a read with the tag and address of the next
+  request, and the key table loses a pending clear that follows another in
+  the next cycle (the fence engine spaces them by three cycles).
