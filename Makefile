@@ -83,6 +83,14 @@ pins-cases:
 	done; \
 	test $$failed -eq 0
 
+# The crossing check must reject a shifted-clock transfer that fits the
+# period but not the 5 ns phase gap.
+crossing-cases:
+	@if python3 flow/check_crossings.py tests/cases/crossing_phase_gap_bad.json > $(BUILD)/crossing_case.txt; then \
+	  echo "crossing-cases: FAIL the bad report passed"; exit 1; \
+	fi; \
+	grep -q 'sram_clk_shift.*FAIL' $(BUILD)/crossing_case.txt && echo "crossing-cases: ok   phase gap enforced"
+
 # ---------------------------------------------------------------------------
 # Primitive models, common modules and clock_reset
 # ---------------------------------------------------------------------------
@@ -140,6 +148,16 @@ sim:
 
 model:
 	$(MAKE) -C model
+
+# ---------------------------------------------------------------------------
+# Unit testbenches and planted faults
+# ---------------------------------------------------------------------------
+unit:
+	$(MAKE) --no-print-directory -C tests/unit all
+
+# Every active row of tests/faults.tsv must make its check fail
+faults:
+	python3 scripts/plant_faults.py run --jobs 3
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -227,7 +245,7 @@ ooc:
 # Every step runs even when an earlier one fails, and the last line counts
 # them. Place and route is too slow for CI, so the packer checks the LPF
 # against the netlist instead.
-CI_STEPS := lint pins pins-cases models common rams sim synth pack-check
+CI_STEPS := lint pins pins-cases crossing-cases models common rams unit faults sim synth pack-check
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -2,14 +2,23 @@
 # =============================================================================
 # check_crossings.py : routed clock crossing delays against clock periods
 # =============================================================================
-"""Bound every routed clock crossing by the period of the faster clock.
-
-nextpnr reports the worst path for each pair of clocks, so a pair whose worst
-path fits bounds all of its paths. Paths to or from <async> are reset and
-pin paths and are not crossings.
-"""
 import json
 import sys
+
+# Read data is captured on sram_clk_shift, 5 ns after sram_clk, and moves to
+# sram_clk on the next edge. The two clocks come from one PLL, so this is a
+# synchronous transfer whose limit is the phase gap less the skew between the
+# two global networks (assumed 0.5 ns), not the period. Hold is met by the
+# same gap, because each launch edge is 5 ns after the previous capture edge.
+PHASE_GAP_NS = {
+    ("sram_clk_shift", "sram_clk"): 5.0,
+    ("sram_clk", "sram_clk_shift"): 5.0,
+}
+SKEW_ASSUMED_NS = 0.5
+
+
+def clock_name(net):
+    return net.replace("$glbnet$", "").split("$")[0]
 
 
 def main(path):
@@ -38,6 +47,9 @@ def main(path):
         crossings += 1
         delay = sum(step["delay"] for step in item["path"])
         limit = min(periods[source], periods[target])
+        gap = PHASE_GAP_NS.get((clock_name(source), clock_name(target)))
+        if gap is not None:
+            limit = gap - SKEW_ASSUMED_NS
         verdict = "" if delay <= limit else "  FAIL"
         print(f"{source:<42} {target:<42} {delay:>9.2f} {limit:>9.2f}{verdict}")
         if delay > limit:

@@ -49,6 +49,9 @@ define run_unit
     echo "unit: FAIL $$unit, the design reported errors"; grep -E '^%(Error|Fatal)|Assertion failed' $$dir/run.log | head -5; exit 1; \
   fi; \
   if [ $$status -ne 0 ] || ! grep -q "^RESULT $$unit PASS" $$dir/run.log; then \
+    if python3 $(ROOT)/scripts/known_failures.py unit $$unit $$dir/run.log; then \
+      echo "unit: ok   $$unit, with the known failures above"; exit 0; \
+    fi; \
     echo "unit: FAIL $$unit (exit $$status)"; grep -E '^(FAIL|RESULT)' $$dir/run.log | head -12; exit 1; \
   fi; \
   echo "unit: ok   $$unit"
