@@ -173,6 +173,30 @@ module rnic_core
   );
 
   // ---------------------------------------------------------------------------
+  // Packets the host accepted in the last session
+  // ---------------------------------------------------------------------------
+  // Sequence numbers restart with every session, so the host's report of
+  // its last accepted sequence number is turned into the arbiter's count
+  // from the count at the start of that session. The report is settled
+  // during training, before link_up rises and the transport engines read it.
+  logic        link_up_q;
+  logic [15:0] session_base;
+  logic [15:0] host_accepted_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_up_q    <= 1'b0;
+      session_base <= '0;
+    end else begin
+      link_up_q <= link_up;
+      if (link_up && !link_up_q)
+        session_base <= arb_passed_count;
+    end
+  end
+
+  assign host_accepted_count = session_base + host_last_seq + 16'd1;
+
+  // ---------------------------------------------------------------------------
   // Receive routing
   // ---------------------------------------------------------------------------
   logic [REQUESTERS-1:0]    req_cpl_valid;
@@ -698,8 +722,8 @@ module rnic_core
       .link_down              (link_down),
       .arb_passed_count       (arb_passed_count),
       .tx_acked_count         (tx_acked_count),
-      .host_accepted_count    (host_last_seq),
-      .host_accepted_valid    (1'b0),
+      .host_accepted_count    (host_accepted_count),
+      .host_accepted_valid    (1'b1),
       .tick_us                (ref_tick)
     );
 

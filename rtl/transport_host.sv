@@ -1,0 +1,414 @@
+// =============================================================================
+// transport_host.sv : work-request fetch and completion ring writes
+// =============================================================================
+module transport_host
+  import rnic_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  // ---------------------------------------------------------------------------
+  // Host packets out, read completions in
+  // ---------------------------------------------------------------------------
+  output logic         host_valid,
+  input  logic         host_ready,
+  output logic [63:0]  host_data,
+  output logic         host_sop,
+  output logic         host_eop,
+  output logic         host_poison,
+
+  input  logic         cpl_valid,
+  output logic         cpl_ready,
+  input  logic [63:0]  cpl_data,
+  input  logic         cpl_sop,
+  input  logic         cpl_eop,
+
+  // ---------------------------------------------------------------------------
+  // Registers and link
+  // ---------------------------------------------------------------------------
+  input  logic [63:0]  sq_base,
+  input  logic         sq_doorbell,
+  input  logic [15:0]  sq_producer,
+  input  logic [63:0]  cq_base,
+  input  logic [15:0]  cq_head,
+
+  input  logic         link_up,
+  input  logic         link_down,
+  input  logic [15:0]  arb_passed_count,
+  input  logic [15:0]  tx_acked_count,
+  input  logic [15:0]  host_accepted_count,
+  input  logic         host_accepted_valid,
+
+  // ---------------------------------------------------------------------------
+  // Work-request cache fill
+  // ---------------------------------------------------------------------------
+  output logic         cache_wr_en,
+  output logic [7:0]   cache_wr_addr,
+  output logic [31:0]  cache_wr_data,
+  output logic [5:0]   fill_slot,
+  input  logic [5:0]   head_slot,
+
+  // ---------------------------------------------------------------------------
+  // Completions to post
+  // ---------------------------------------------------------------------------
+  input  logic         scpl_valid,
+  output logic         scpl_ready,
+  input  logic [127:0] scpl_entry,
+  input  logic         rcpl_valid,
+  output logic         rcpl_ready,
+  input  logic [127:0] rcpl_entry
+);
+
+  localparam int         WR_SLOTS    = 32;
+  localparam int         FETCH_MAX   = MAX_READ_BYTES / 32;
+  localparam int         STORE_LOG2  = 3;
+  localparam int         STORE_DEPTH = 1 << STORE_LOG2;
+  localparam logic [4:0] HOST_ID     = {1'b0, 4'(REQ_TRANSPORT + PORT)};
+
+  // Modular count compare, true once count has reached mark
+  function automatic logic reached(input logic [15:0] count, input logic [15:0] mark);
+    reached = 16'(count - mark) < 16'h8000;
+  endfunction
+
+  // ===========================================================================
+  // Fetch sizing
+  // ===========================================================================
+  logic [15:0] producer;
+  logic [15:0] fetch_index;
+  logic        fetch_busy;
+  logic [3:0]  fetch_count;
+  logic [2:0]  fetch_tag;
+
+  logic [15:0] sq_mask;
+  logic [15:0] sq_position;
+  logic [16:0] sq_to_wrap;
+  logic [15:0] sq_available;
+  logic [5:0]  slots_free;
+  logic [3:0]  batch;
+
+  assign sq_mask      = 16'((17'd1 << sq_base[63:60]) - 17'd1);
+  assign sq_position  = fetch_index & sq_mask;
+  assign sq_to_wrap   = (17'd1 << sq_base[63:60]) - {1'b0, sq_position};
+  assign sq_available = producer - fetch_index;
+  assign slots_free   = 6'(WR_SLOTS) - (fill_slot - head_slot);
+
+  // One batch stops at the ring end, at the free slots and at one read.
+  // The sizing is pipelined over two cycles, and a fetch waits three cycles
+  // after the fill pointer moves so that no stale size is used.
+  logic [3:0] available_clamp;
+  logic [3:0] free_clamp;
+  logic [3:0] wrap_clamp;
+  logic [3:0] batch_limit;
+  logic [1:0] fetch_settle;
+
+  assign batch_limit = (wrap_clamp < available_clamp) ? wrap_clamp : available_clamp;
+
+  always_ff @(posedge clk) begin
+    available_clamp <= (sq_available < 16'(FETCH_MAX)) ? sq_available[3:0] : 4'(FETCH_MAX);
+    free_clamp      <= (slots_free < 6'(FETCH_MAX)) ? slots_free[3:0] : 4'(FETCH_MAX);
+    wrap_clamp      <= (sq_to_wrap < 17'(FETCH_MAX)) ? sq_to_wrap[3:0] : 4'(FETCH_MAX);
+    batch           <= (free_clamp < batch_limit) ? free_clamp : batch_limit;
+  end
+
+  // ===========================================================================
+  // Completion store
+  // ===========================================================================
+  // Completions stay here until the host link has acknowledged them, so a
+  // drop can send them again to the same ring slot.
+  logic [143:0]          store_entry  [STORE_DEPTH];
+  logic [15:0]           store_passed [STORE_DEPTH];
+  logic [STORE_LOG2:0]   store_head;
+  logic [STORE_LOG2:0]   store_send;
+  logic [STORE_LOG2:0]   store_tail;
+  logic [15:0]           cq_tail;
+  logic [15:0]           cq_mask;
+  logic                  store_room;
+  logic                  cq_room;
+  logic                  append;
+  logic                  append_send;
+  logic [127:0]          append_entry;
+  logic                  prefer_send;
+  logic                  head_acked;
+  logic [143:0]          send_entry;
+
+  assign cq_mask    = 16'((17'd1 << cq_base[63:60]) - 17'd1);
+  assign store_room = (store_tail - store_head) != (STORE_LOG2 + 1)'(STORE_DEPTH);
+  assign cq_room    = {1'b0, cq_tail - cq_head} < (17'd1 << cq_base[63:60]);
+
+  // Each source is taken into its own register first, so its ready is a
+  // flop and the retire logic behind it does not reach the store.
+  logic         scpl_held;
+  logic         rcpl_held;
+  logic [127:0] scpl_hold;
+  logic [127:0] rcpl_hold;
+
+  assign scpl_ready = !scpl_held;
+  assign rcpl_ready = !rcpl_held;
+
+  // Send and receive completions alternate when both wait
+  assign append_send  = scpl_held && (prefer_send || !rcpl_held);
+  assign append       = (scpl_held || rcpl_held) && store_room && cq_room;
+  assign append_entry = append_send ? scpl_hold : rcpl_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scpl_held <= 1'b0;
+      rcpl_held <= 1'b0;
+    end else begin
+      if (scpl_valid && scpl_ready)
+        scpl_held <= 1'b1;
+      else if (append && append_send)
+        scpl_held <= 1'b0;
+      if (rcpl_valid && rcpl_ready)
+        rcpl_held <= 1'b1;
+      else if (append && !append_send)
+        rcpl_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scpl_valid && scpl_ready)
+      scpl_hold <= scpl_entry;
+    if (rcpl_valid && rcpl_ready)
+      rcpl_hold <= rcpl_entry;
+  end
+
+  assign head_acked = store_head != store_send &&
+                      reached(tx_acked_count, store_passed[store_head[STORE_LOG2-1:0]]);
+  assign send_entry    = store_entry[store_send[STORE_LOG2-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (append)
+      store_entry[store_tail[STORE_LOG2-1:0]] <= {cq_tail, append_entry};
+  end
+
+  // ===========================================================================
+  // Packet sender
+  // ===========================================================================
+  logic       intake_data;
+  logic       intake_high;
+  logic       intake_error;
+  logic       intake_stale;
+  logic [7:0] intake_address;
+  logic       intake_fire;
+  logic       intake_end;
+  logic [7:0] intake_words;
+  logic       intake_complete;
+
+  typedef enum logic [1:0] {
+    SEND_IDLE,
+    SEND_READ,
+    SEND_WRITE
+  } send_state_t;
+
+  send_state_t send_state;
+
+  logic [1:0]  send_beat;
+  logic        send_fire;
+  logic        passed_pending;
+  logic        link_up_q;
+  logic        resume;
+  logic [STORE_LOG2-1:0] passed_index;
+  logic [47:0] read_address;
+  logic [47:0] write_address;
+
+  assign read_address  = sq_base[47:0] + {27'd0, sq_position, 5'd0};
+  assign write_address = cq_base[47:0] + {28'd0, send_entry[143:128] & cq_mask, 4'd0};
+
+  always_comb begin
+    host_valid  = 1'b0;
+    host_data   = '0;
+    host_sop    = send_beat == 2'd0;
+    host_eop    = 1'b0;
+    host_poison = 1'b0;
+    case (send_state)
+      SEND_READ: begin
+        host_valid = 1'b1;
+        host_eop   = send_beat == 2'd1;
+        host_data  = (send_beat == 2'd0) ?
+                     make_header(PKT_MRD, {HOST_ID, fetch_tag}, 13'({fetch_count, 5'd0}), 3'd0, 32'd0) :
+                     {16'd0, read_address};
+      end
+      SEND_WRITE: begin
+        host_valid = 1'b1;
+        host_eop   = send_beat == 2'd3;
+        case (send_beat)
+          2'd0:    host_data = make_header(PKT_MWR, {HOST_ID, 3'd0}, 13'd16, 3'd0, 32'd0);
+          2'd1:    host_data = {16'd0, write_address};
+          2'd2:    host_data = send_entry[63:0];
+          default: host_data = send_entry[127:64];
+        endcase
+      end
+      default: ;
+    endcase
+  end
+
+  assign send_fire = host_valid && host_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_state     <= SEND_IDLE;
+      send_beat      <= '0;
+      prefer_send    <= 1'b0;
+      fetch_busy     <= 1'b0;
+      fetch_settle   <= 2'd3;
+      fetch_tag      <= '0;
+      passed_pending <= 1'b0;
+      link_up_q      <= 1'b0;
+      resume         <= 1'b0;
+      store_head     <= '0;
+      store_send     <= '0;
+      store_tail     <= '0;
+      cq_tail        <= '0;
+    end else begin
+      if (append) begin
+        store_tail  <= store_tail + 1'b1;
+        cq_tail     <= cq_tail + 16'd1;
+        prefer_send <= !append_send;
+      end
+
+      // The passed count includes this packet from the cycle after its end
+      passed_pending <= 1'b0;
+      if (passed_pending)
+        store_passed[passed_index] <= arb_passed_count;
+
+      if (head_acked && !passed_pending && !(link_up && !link_up_q) && !resume)
+        store_head <= store_head + 1'b1;
+
+      case (send_state)
+        SEND_IDLE: begin
+          send_beat <= '0;
+          if (link_up && !link_down && !resume && link_up_q) begin
+            if (!fetch_busy && fetch_settle == 2'd0 && batch != 4'd0) begin
+              send_state  <= SEND_READ;
+              fetch_count <= batch;
+              fetch_tag   <= fetch_tag + 3'd1;
+              fetch_busy  <= 1'b1;
+            end else if (store_send != store_tail) begin
+              send_state <= SEND_WRITE;
+            end
+          end
+        end
+
+        SEND_READ: begin
+          if (send_fire) begin
+            send_beat <= send_beat + 2'd1;
+            if (host_eop)
+              send_state <= SEND_IDLE;
+          end
+        end
+
+        default: begin
+          if (send_fire) begin
+            send_beat <= send_beat + 2'd1;
+            if (host_eop) begin
+              send_state     <= SEND_IDLE;
+              store_send     <= store_send + 1'b1;
+              passed_pending <= 1'b1;
+              passed_index   <= store_send[STORE_LOG2-1:0];
+            end
+          end
+        end
+      endcase
+
+      if (intake_end && !intake_stale)
+        fetch_busy <= 1'b0;
+
+      if (intake_end || link_down)
+        fetch_settle <= 2'd3;
+      else if (fetch_settle != 2'd0)
+        fetch_settle <= fetch_settle - 2'd1;
+
+      if (link_down)
+        fetch_busy <= 1'b0;
+
+      // The link holds its acknowledged count while down and counts every
+      // packet lost at the drop as acknowledged from link_up. Entries are
+      // therefore released on the held count until then. When the link is
+      // up again, entries the host reports accepted are released, one a
+      // cycle, and the rest are sent again from the oldest. A completion
+      // cut off by the drop is among them. One that had not started waits
+      // and goes out first, carrying the oldest entry, since its beats
+      // follow store_send.
+      link_up_q <= link_up;
+      if (link_up && !link_up_q) begin
+        resume <= 1'b1;
+      end else if (resume) begin
+        if (store_head != store_send && host_accepted_valid &&
+            reached(host_accepted_count, store_passed[store_head[STORE_LOG2-1:0]])) begin
+          store_head <= store_head + 1'b1;
+        end else begin
+          store_send <= store_head;
+          resume     <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Read completions into the cache
+  // ===========================================================================
+  // A start of packet always opens a new completion, so a packet cut off by
+  // a drop leaves nothing behind. A completion fills its slots only if it
+  // answers the read outstanding (local tag) and carried exactly the words
+  // that were asked for.
+  assign cpl_ready      = !rst && (cpl_sop || !intake_data || intake_high || intake_error || intake_stale);
+  assign intake_fire    = cpl_valid && cpl_ready;
+  assign intake_end     = intake_fire && cpl_eop;
+  assign cache_wr_en    = cpl_valid && !cpl_sop && intake_data && !intake_error && !intake_stale;
+  assign cache_wr_addr  = intake_address;
+  assign intake_complete = intake_words + 8'(cache_wr_en) == {1'b0, fetch_count, 3'd0};
+  assign cache_wr_data  = intake_high ? cpl_data[63:32] : cpl_data[31:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      intake_data   <= 1'b0;
+      intake_high   <= 1'b0;
+      intake_error  <= 1'b0;
+      intake_stale  <= 1'b0;
+      fill_slot     <= '0;
+      fetch_index   <= '0;
+      producer      <= '0;
+    end else begin
+      if (sq_doorbell)
+        producer <= sq_producer;
+
+      if (cache_wr_en) begin
+        intake_address <= intake_address + 8'd1;
+        intake_words   <= intake_words + 8'd1;
+        intake_high    <= !intake_high;
+      end
+
+      if (intake_fire) begin
+        if (cpl_sop) begin
+          intake_data    <= 1'b0;
+          intake_error   <= cpl_data[31:29] != 3'd0;
+          intake_stale   <= !fetch_busy || cpl_data[10:8] != fetch_tag;
+          intake_address <= {fill_slot[4:0], 3'd0};
+          intake_words   <= '0;
+          intake_high    <= 1'b0;
+        end else if (!intake_data) begin
+          intake_data <= 1'b1;
+        end
+        if (cpl_eop) begin
+              intake_data   <= 1'b0;
+          if (!intake_error && !intake_stale && !link_down && intake_complete) begin
+            fill_slot   <= fill_slot + 6'(fetch_count);
+            fetch_index <= fetch_index + 16'(fetch_count);
+          end
+        end
+      end
+
+      if (link_down) begin
+          intake_data   <= 1'b0;
+        intake_stale  <= 1'b1;
+      end
+    end
+  end
+
+  logic unused;
+  assign unused = ^{sq_base[59:48], cq_base[59:48]};
+
+endmodule

@@ -1,0 +1,834 @@
+// =============================================================================
+// transport_rx.sv : transport receive, node frames to host writes
+// =============================================================================
+module transport_rx
+  import rnic_pkg::*;
+#(
+  parameter bit SIM_SHORT = 1'b0
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  // ---------------------------------------------------------------------------
+  // MAC receive
+  // ---------------------------------------------------------------------------
+  input  logic         rx_valid,
+  output logic         rx_ready,
+  input  logic [63:0]  rx_data,
+  input  logic         rx_sop,
+  input  logic         rx_eop,
+  input  logic [2:0]   rx_bytes,
+  input  logic         rx_error,
+
+  // ---------------------------------------------------------------------------
+  // Registers and status
+  // ---------------------------------------------------------------------------
+  input  logic [47:0]  port_mac,
+  input  logic         conn_ctrl_write,
+  input  logic [31:0]  conn_ctrl,
+  input  logic         link_up,
+  input  logic         link_down,
+  input  logic         flush,
+  input  logic         tick_us,
+
+  // ---------------------------------------------------------------------------
+  // Receive mover
+  // ---------------------------------------------------------------------------
+  output logic         cmd_valid,
+  input  logic         cmd_ready,
+  output logic [31:0]  cmd_key,
+  output logic [47:0]  cmd_va,
+  output logic [15:0]  cmd_len,
+  output logic [15:0]  cmd_tag,
+
+  output logic         pay_valid,
+  input  logic         pay_ready,
+  output logic [63:0]  pay_data,
+  output logic         pay_last,
+  output logic [2:0]   pay_bytes,
+
+  input  logic         done_valid,
+  input  logic [2:0]   done_status,
+  input  logic [15:0]  done_tag,
+  input  logic [15:0]  done_passed_count,
+
+  input  logic [15:0]  tx_acked_count,
+  input  logic [15:0]  host_accepted_count,
+  input  logic         host_accepted_valid,
+
+  // ---------------------------------------------------------------------------
+  // Acknowledges received from the node
+  // ---------------------------------------------------------------------------
+  output logic         node_ack_valid,
+  output logic [5:0]   node_ack_conn,
+  output logic [23:0]  node_ack_psn,
+  output logic         node_nak_valid,
+  output logic [5:0]   node_nak_conn,
+
+  // ---------------------------------------------------------------------------
+  // Acknowledges owed to the node
+  // ---------------------------------------------------------------------------
+  output logic         control_valid,
+  input  logic         control_take,
+  output logic         control_nak,
+  output logic [5:0]   control_conn,
+  output logic [23:0]  control_psn,
+
+  input  logic [5:0]   piggy_conn,
+  output logic         piggy_valid,
+  output logic [23:0]  piggy_psn,
+  input  logic         piggy_take,
+
+  // ---------------------------------------------------------------------------
+  // Receive completions
+  // ---------------------------------------------------------------------------
+  output logic         rcpl_valid,
+  input  logic         rcpl_ready,
+  output logic [127:0] rcpl_entry
+);
+
+  localparam int ACK_SLOTS    = 4;
+  localparam int PENDING_LOG2 = 4;
+  localparam int PAYLOAD_LOG2 = 9;
+  localparam int ACK_DELAY_US = SIM_SHORT ? 2 : 4;
+
+  // A command is never offered in the cycle of a drop, when the mover
+  // aborts and takes nothing.
+  logic cmd_pending;
+
+  assign cmd_valid = cmd_pending && !flush;
+
+  // Modular count compare, true once count has reached mark
+  function automatic logic reached(input logic [15:0] count, input logic [15:0] mark);
+    reached = 16'(count - mark) < 16'h8000;
+  endfunction
+
+  // ===========================================================================
+  // Connection table
+  // ===========================================================================
+  // Entry: {enable, nak_sent, expected psn}
+  logic        table_wr_en;
+  logic [5:0]  table_wr_addr;
+  logic [25:0] table_wr_data;
+  logic        table_write;
+  logic [5:0]  table_write_addr;
+  logic [25:0] table_write_data;
+  logic        table_rd_en;
+  logic [5:0]  table_rd_addr;
+  logic [25:0] table_rd_data;
+
+  ram_sdp #(
+    .WIDTH (26),
+    .DEPTH (CONNECTIONS)
+  ) connection_table (
+    .clk     (clk),
+    .wr_en   (table_wr_en),
+    .wr_addr (table_wr_addr),
+    .wr_data (table_wr_data),
+    .rd_en   (table_rd_en),
+    .rd_addr (table_rd_addr),
+    .rd_data (table_rd_data)
+  );
+
+  // The entry is registered before any use, since the EBR output is slow.
+  // It is read at beat 2 and used at beat 4, two cycles later at least.
+  logic        entry_enable;
+  logic        entry_nak_sent;
+  logic [23:0] entry_expected;
+  logic        entry_in_order;
+  logic        entry_behind;
+  logic [23:0] psn;
+  logic [23:0] psn_distance;
+
+  always_ff @(posedge clk) begin
+    entry_enable   <= table_rd_data[25];
+    entry_nak_sent <= table_rd_data[24];
+    entry_expected <= table_rd_data[23:0];
+  end
+
+  assign psn_distance   = psn - entry_expected;
+  assign entry_in_order = psn_distance == 24'd0;
+  assign entry_behind   = psn_distance[23];
+
+  // ===========================================================================
+  // Frame parser
+  // ===========================================================================
+  typedef enum logic [1:0] {
+    PARSE_FRAME,
+    PARSE_FLUSH,
+    PARSE_REWIND
+  } parse_state_t;
+
+  parse_state_t parse_state;
+
+  logic [2:0]  beat;
+  logic        in_frame;
+  logic        discard;
+  logic        dst_ok;
+  logic        type_ok;
+  logic [7:0]  opcode;
+  logic [7:0]  flags;
+  logic [5:0]  conn;
+  logic        ack_valid;
+  logic [7:0]  ack_high;
+  logic [23:0] ack_psn;
+  logic [31:0] rkey;
+  logic [47:0] va;
+  logic [15:0] carry;
+  logic [15:0] length;
+  logic        write_frame;
+  logic        duplicate_frame;
+  logic [23:0] duplicate_psn;
+
+  logic        frame_ok;
+  logic        rx_fire;
+  logic        eop_short;
+  logic        beat_ready;
+
+  logic        payload_wr_valid;
+  logic        payload_wr_ready;
+  logic [67:0] payload_wr_data;
+  logic        pending_wr_valid;
+  logic        pending_wr_ready;
+  logic [96:0] pending_wr_data;
+
+  logic        nak_valid;
+  logic [5:0]  nak_conn;
+  logic [23:0] nak_psn;
+  logic        nak_set;
+
+  logic        rewind_done;
+  logic        classify;
+  logic [2:0]  rx_bytes_last;
+  logic        commit;
+  logic [15:0] frame_length;
+
+  // Wire order puts the first byte of a MAC address in lane 0
+  function automatic logic [47:0] wire_mac(input logic [47:0] mac);
+    wire_mac = {mac[7:0], mac[15:8], mac[23:16], mac[31:24], mac[39:32], mac[47:40]};
+  endfunction
+
+  assign frame_ok     = dst_ok && type_ok;
+  assign classify     = rx_fire && in_frame && !discard && beat == 3'd4 && !rx_eop && frame_ok;
+  assign eop_short    = rx_bytes != 3'd7 && rx_bytes != 3'd0;
+
+  // Beat roles
+  logic payload_beat;
+  logic write_beat;
+  logic write_end;
+  logic write_cut;
+  logic duplicate_end;
+
+  assign payload_beat  = rx_valid && in_frame && !discard && beat == 3'd5;
+  assign write_beat    = payload_beat && write_frame;
+  assign write_end     = write_beat && rx_eop && !rx_error;
+  assign write_cut     = write_beat && rx_eop && rx_error;
+  assign duplicate_end = payload_beat && duplicate_frame && rx_eop && !rx_error;
+
+  always_comb begin
+    beat_ready = 1'b1;
+    if (write_beat && !write_cut)
+      beat_ready = payload_wr_ready && (!write_end || !eop_short || (!cmd_pending && pending_wr_ready));
+    else if (duplicate_end)
+      beat_ready = pending_wr_ready && !cmd_pending;
+  end
+
+  // A register write owns the table in its cycle, so the parser waits
+  assign rx_ready = !rst && parse_state == PARSE_FRAME && !flush && !conn_ctrl_write && beat_ready;
+  assign rx_fire  = rx_valid && rx_ready;
+
+  // Payload shifted by six lanes, since it starts at byte 38 of the frame
+  always_comb begin
+    payload_wr_valid = 1'b0;
+    payload_wr_data  = {1'b0, 3'd0, rx_data[47:0], carry};
+    if (parse_state == PARSE_FLUSH) begin
+      payload_wr_valid = 1'b1;
+      payload_wr_data  = {1'b1, 3'(rx_bytes_last + 3'd2), 48'd0, carry};
+    end else if (write_beat && !write_cut && rx_ready) begin
+      payload_wr_valid = 1'b1;
+      payload_wr_data  = {rx_eop && eop_short, 3'(rx_bytes + 3'd2), rx_data[47:0], carry};
+    end
+  end
+
+  assign frame_length = length + ((rx_bytes == 3'd0) ? 16'd8 : 16'(rx_bytes));
+
+  // Commit a write once its payload is stored
+  assign commit = (parse_state == PARSE_FLUSH && !flush && payload_wr_ready && !cmd_pending &&
+                   pending_wr_ready) ||
+                  (rx_fire && write_end && eop_short);
+
+  always_comb begin
+    pending_wr_valid = commit || (rx_fire && duplicate_end);
+    if (duplicate_end)
+      pending_wr_data = {1'b0, 1'b0, 1'b1, conn, duplicate_psn, 16'd0, 48'd0};
+    else if (parse_state == PARSE_FLUSH)
+      pending_wr_data = {1'b1, flags[0], flags[1], conn, psn + 24'd1, length, va};
+    else
+      pending_wr_data = {1'b1, flags[0], flags[1], conn, psn + 24'd1, frame_length, va};
+  end
+
+  // Frame position and classification
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parse_state     <= PARSE_FRAME;
+      beat            <= '0;
+      in_frame        <= 1'b0;
+      discard         <= 1'b0;
+      write_frame     <= 1'b0;
+      duplicate_frame <= 1'b0;
+      cmd_pending     <= 1'b0;
+    end else begin
+      if (cmd_valid && cmd_ready)
+        cmd_pending <= 1'b0;
+
+      case (parse_state)
+        PARSE_FRAME: begin
+          if (flush) begin
+            parse_state <= PARSE_REWIND;
+            cmd_pending <= 1'b0;
+          end else if (rx_fire) begin
+            if (rx_sop)
+              discard <= 1'b0;
+            else if (!in_frame)
+              discard <= 1'b1;
+            in_frame <= !rx_eop;
+
+            if (rx_eop)
+              beat <= '0;
+            else if (beat != 3'd5)
+              beat <= beat + 3'd1;
+
+            if (beat == 3'd4) begin
+              length <= 16'd2;
+              if (classify && opcode == OP_WRITE && entry_enable && link_up) begin
+                write_frame     <= entry_in_order;
+                duplicate_frame <= entry_behind;
+              end
+            end
+
+            if (write_beat && !rx_eop)
+              length <= length + 16'd8;
+            if (write_end) begin
+              length        <= frame_length;
+              rx_bytes_last <= rx_bytes;
+              if (!eop_short)
+                parse_state <= PARSE_FLUSH;
+            end
+            // A write that still owes its last word keeps write_frame, so a
+            // drop before the commit rewinds it
+            if (rx_eop) begin
+              write_frame     <= write_end && !eop_short;
+              duplicate_frame <= 1'b0;
+            end
+          end
+        end
+
+        PARSE_FLUSH: begin
+          if (flush) begin
+            parse_state <= PARSE_REWIND;
+            cmd_pending <= 1'b0;
+          end else if (commit) begin
+            parse_state <= PARSE_FRAME;
+            write_frame <= 1'b0;
+          end
+        end
+
+        default: begin
+          if (rewind_done) begin
+            parse_state     <= PARSE_FRAME;
+            discard         <= in_frame;
+            write_frame     <= 1'b0;
+            duplicate_frame <= 1'b0;
+          end
+        end
+      endcase
+
+      if (commit)
+        cmd_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_fire) begin
+      case (beat)
+        3'd0: dst_ok <= rx_data[47:0] == wire_mac(port_mac);
+        3'd1: begin
+          type_ok <= {rx_data[39:32], rx_data[47:40]} == ETHERTYPE_RNIC;
+          opcode  <= rx_data[55:48];
+          flags   <= rx_data[63:56];
+        end
+        3'd2: begin
+          conn      <= rx_data[13:8];
+          psn       <= {rx_data[31:24], rx_data[39:32], rx_data[47:40]};
+          ack_valid <= rx_data[55];
+          ack_high  <= rx_data[63:56];
+        end
+        3'd3: begin
+          ack_psn <= {ack_high, rx_data[7:0], rx_data[15:8]};
+          rkey    <= {rx_data[23:16], rx_data[31:24], rx_data[39:32], rx_data[47:40]};
+        end
+        3'd4: begin
+          va            <= {rx_data[7:0], rx_data[15:8], rx_data[23:16], rx_data[31:24],
+                            rx_data[39:32], rx_data[47:40]};
+          duplicate_psn <= entry_expected;
+        end
+        default: ;
+      endcase
+      if (beat >= 3'd4)
+        carry <= rx_data[63:48];
+    end
+    if (commit) begin
+      cmd_key <= rkey;
+      cmd_va  <= va;
+      cmd_len <= (parse_state == PARSE_FLUSH) ? length : frame_length;
+      cmd_tag <= psn[15:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Node acknowledges
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      node_ack_valid <= 1'b0;
+      node_nak_valid <= 1'b0;
+    end else begin
+      node_ack_valid <= classify && ack_valid;
+      node_nak_valid <= classify && opcode == OP_NAK;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    node_ack_conn <= conn;
+    node_ack_psn  <= ack_psn;
+    node_nak_conn <= conn;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gap answered with one NAK until the expected frame arrives
+  // ---------------------------------------------------------------------------
+  logic gap;
+
+  assign gap     = classify && opcode == OP_WRITE && entry_enable && link_up &&
+                   !entry_in_order && !entry_behind;
+  assign nak_set = gap && !entry_nak_sent && !nak_valid;
+
+  // ===========================================================================
+  // Payload and pending frames
+  // ===========================================================================
+  // Words of a frame are released to the mover only when the frame ends
+  // good, and a cut frame is taken back. The store is emptied for a whole
+  // rewind, because the mover drops the payload of the writes it aborted.
+  logic [PAYLOAD_LOG2:0]   payload_wr_ptr;
+  logic [PAYLOAD_LOG2:0]   payload_commit_ptr;
+  logic [PAYLOAD_LOG2:0]   payload_fetch_ptr;
+  logic [PAYLOAD_LOG2:0]   payload_wr_next;
+  logic                    payload_fetch;
+  logic                    payload_out_valid;
+  logic                    payload_wr_fire;
+  logic                    payload_rollback;
+  logic [67:0]             payload_rd_data;
+  logic                    payload_clear;
+
+  assign payload_clear     = rst || parse_state == PARSE_REWIND;
+
+  // Room is registered one cycle behind the pointers, with two words kept
+  // spare for the write of the current cycle and the one before.
+  logic payload_room;
+
+  always_ff @(posedge clk) begin
+    if (payload_clear)
+      payload_room <= 1'b0;
+    else
+      payload_room <= (payload_wr_ptr - payload_fetch_ptr) <= (PAYLOAD_LOG2 + 1)'((1 << PAYLOAD_LOG2) - 3);
+  end
+
+  assign payload_wr_ready  = payload_room;
+  assign payload_wr_fire   = payload_wr_valid && payload_wr_ready;
+  assign payload_wr_next   = payload_wr_ptr + (PAYLOAD_LOG2 + 1)'(payload_wr_fire);
+  assign payload_fetch     = payload_commit_ptr != payload_fetch_ptr && (!payload_out_valid || (pay_valid && pay_ready));
+  assign payload_rollback  = rx_fire && rx_eop && rx_error;
+
+  always_ff @(posedge clk) begin
+    if (payload_clear) begin
+      payload_wr_ptr     <= '0;
+      payload_commit_ptr <= '0;
+      payload_fetch_ptr  <= '0;
+      payload_out_valid  <= 1'b0;
+    end else begin
+      if (payload_rollback)
+        payload_wr_ptr <= payload_commit_ptr;
+      else
+        payload_wr_ptr <= payload_wr_next;
+      if (commit)
+        payload_commit_ptr <= payload_wr_next;
+      if (payload_fetch)
+        payload_fetch_ptr <= payload_fetch_ptr + 1'b1;
+      if (payload_fetch)
+        payload_out_valid <= 1'b1;
+      else if (pay_valid && pay_ready)
+        payload_out_valid <= 1'b0;
+    end
+  end
+
+  ram_sdp #(
+    .WIDTH (68),
+    .DEPTH (1 << PAYLOAD_LOG2)
+  ) payload_store (
+    .clk     (clk),
+    .wr_en   (payload_wr_fire),
+    .wr_addr (payload_wr_ptr[PAYLOAD_LOG2-1:0]),
+    .wr_data (payload_wr_data),
+    .rd_en   (payload_fetch),
+    .rd_addr (payload_fetch_ptr[PAYLOAD_LOG2-1:0]),
+    .rd_data (payload_rd_data)
+  );
+
+  assign pay_valid = payload_out_valid && !flush && parse_state != PARSE_REWIND;
+  assign pay_last  = payload_rd_data[67];
+  assign pay_bytes = payload_rd_data[66:64];
+  assign pay_data  = payload_rd_data[63:0];
+
+  logic        pending_rd_valid;
+  logic        pending_rd_ready;
+  logic [96:0] pending_rd_data;
+  logic [PENDING_LOG2:0] pending_level;
+  logic        done_wr_ready;
+  logic [PENDING_LOG2:0] done_level;
+
+  sync_fifo #(
+    .WIDTH      (97),
+    .DEPTH_LOG2 (PENDING_LOG2)
+  ) pending_fifo (
+    .clk      (clk),
+    .rst      (rst),
+    .wr_valid (pending_wr_valid),
+    .wr_ready (pending_wr_ready),
+    .wr_data  (pending_wr_data),
+    .rd_valid (pending_rd_valid),
+    .rd_ready (pending_rd_ready),
+    .rd_data  (pending_rd_data),
+    .level    (pending_level)
+  );
+
+  // Every command has one done to come, an aborted one included (status 7),
+  // so the done queue is as deep as the pending queue and never overflows.
+  // It is never flushed, so that it stays in step with the pending queue.
+  logic        done_rd_valid;
+  logic        done_rd_ready;
+  logic [18:0] done_rd_data;
+
+  sync_fifo #(
+    .WIDTH      (19),
+    .DEPTH_LOG2 (PENDING_LOG2)
+  ) done_fifo (
+    .clk      (clk),
+    .rst      (rst),
+    .wr_valid (done_valid),
+    .wr_ready (done_wr_ready),
+    .wr_data  ({done_status, done_passed_count}),
+    .rd_valid (done_rd_valid),
+    .rd_ready (done_rd_ready),
+    .rd_data  (done_rd_data),
+    .level    (done_level)
+  );
+
+  logic        head_write;
+  logic        head_notify;
+  logic        head_urgent;
+  logic [5:0]  head_conn;
+  logic [23:0] head_next_psn;
+  logic [15:0] head_length;
+  logic [47:0] head_va;
+  logic [2:0]  head_status;
+  logic [15:0] head_passed;
+
+  assign {head_write, head_notify, head_urgent, head_conn, head_next_psn, head_length, head_va} =
+    pending_rd_data;
+  assign {head_status, head_passed} = done_rd_data;
+
+  // ===========================================================================
+  // Retire in order
+  // ===========================================================================
+  // A write retires once the host link has acknowledged its last packet. A
+  // failed write retires at once with an error completion, so the node is
+  // not held on a key the host has withdrawn.
+  localparam logic [2:0] DONE_ABORT = 3'd7;
+
+  logic head_ready;
+  logic head_completion;
+  logic head_host_acked;
+  logic act_phase;
+  logic retire_ok;
+  logic rewind_ok;
+  logic drop_ok;
+  logic head_aborted;
+  logic retire;
+  logic slot_room;
+  logic rewind_entry;
+  logic drop_entry;
+  logic head_orphan;
+  logic head_rewound;
+  logic link_lost;
+  logic [15:0] acked_at_drop;
+
+  assign head_aborted    = head_status == DONE_ABORT;
+  assign head_host_acked = reached(link_lost ? acked_at_drop : tx_acked_count, head_passed) ||
+                           (link_lost && link_up && host_accepted_valid &&
+                            reached(host_accepted_count, head_passed));
+  assign head_ready      = pending_rd_valid && !(parse_state == PARSE_REWIND && (head_rewound || head_orphan || !head_write)) &&
+                           (!head_write || (done_rd_valid && !head_aborted &&
+                                            (head_status != 3'd0 || head_host_acked)));
+  assign head_completion = head_write && (head_notify || head_status != 3'd0);
+  assign retire_ok       = head_ready && slot_room && (!head_completion || rcpl_ready);
+
+  // The head is judged in one cycle and acted on in the next, for timing.
+  // Nothing the judgement reads can turn false in between: the head and its
+  // done stay until popped here, the host counts only grow, and ready and
+  // slot room only shrink by this logic's own action.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      act_phase  <= 1'b0;
+      retire     <= 1'b0;
+      rewind_entry <= 1'b0;
+      drop_entry <= 1'b0;
+    end else begin
+      act_phase    <= !act_phase;
+      retire       <= !act_phase && retire_ok;
+      rewind_entry <= !act_phase && rewind_ok;
+      drop_entry   <= !act_phase && drop_ok;
+    end
+  end
+
+  assign pending_rd_ready = retire || rewind_entry || drop_entry;
+  assign done_rd_ready    = (retire && head_write) ||
+                            ((rewind_entry || drop_entry) && head_write && !head_orphan);
+
+  assign rcpl_valid = retire && head_completion;
+  assign rcpl_entry = {16'd0, head_va, 16'd0, head_length, 5'd0, head_status,
+                       (head_status != 3'd0) ? 2'd2 : 2'd1, head_conn, 16'(head_next_psn - 24'd1)};
+
+  // ===========================================================================
+  // Acknowledge slots
+  // ===========================================================================
+  logic [ACK_SLOTS-1:0] slot_valid;
+  logic [ACK_SLOTS-1:0] slot_urgent;
+  logic [5:0]           slot_conn [ACK_SLOTS];
+  logic [23:0]          slot_psn  [ACK_SLOTS];
+
+  logic                 slot_match;
+  logic [1:0]           slot_match_index;
+  logic                 slot_free;
+  logic [1:0]           slot_free_index;
+  logic                 piggy_match;
+  logic [1:0]           piggy_index;
+  logic                 urgent_any;
+  logic [1:0]           urgent_index;
+  logic [2:0]           ack_age;
+
+  always_comb begin
+    slot_match       = 1'b0;
+    slot_match_index = '0;
+    slot_free        = 1'b0;
+    slot_free_index  = '0;
+    piggy_match      = 1'b0;
+    piggy_index      = '0;
+    urgent_any       = 1'b0;
+    urgent_index     = '0;
+    for (int i = ACK_SLOTS - 1; i >= 0; i--) begin
+      if (slot_valid[i] && slot_conn[i] == head_conn) begin
+        slot_match       = 1'b1;
+        slot_match_index = 2'(i);
+      end
+      if (!slot_valid[i]) begin
+        slot_free       = 1'b1;
+        slot_free_index = 2'(i);
+      end
+      if (slot_valid[i] && slot_conn[i] == piggy_conn) begin
+        piggy_match = 1'b1;
+        piggy_index = 2'(i);
+      end
+      if (slot_valid[i] && slot_urgent[i]) begin
+        urgent_any   = 1'b1;
+        urgent_index = 2'(i);
+      end
+    end
+  end
+
+  assign slot_room = slot_match || slot_free;
+
+  assign piggy_valid = piggy_match;
+  assign piggy_psn   = slot_psn[piggy_index];
+
+  assign control_valid = nak_valid || urgent_any;
+  assign control_nak   = nak_valid;
+  assign control_conn  = nak_valid ? nak_conn : slot_conn[urgent_index];
+  assign control_psn   = nak_valid ? nak_psn : slot_psn[urgent_index];
+
+  // A slot taken and refreshed in one cycle stays valid with the newer psn
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid  <= '0;
+      slot_urgent <= '0;
+      ack_age     <= '0;
+      nak_valid   <= 1'b0;
+    end else begin
+      if (control_take && nak_valid)
+        nak_valid <= 1'b0;
+      else if (control_take)
+        slot_valid[urgent_index] <= 1'b0;
+      if (piggy_take && piggy_match)
+        slot_valid[piggy_index] <= 1'b0;
+
+      if (nak_set) begin
+        nak_valid <= 1'b1;
+        nak_conn  <= conn;
+        nak_psn   <= entry_expected;
+      end
+
+      if (slot_valid == '0)
+        ack_age <= '0;
+      else if (tick_us) begin
+        ack_age <= ack_age + 3'd1;
+        if (int'(ack_age) + 1 >= ACK_DELAY_US) begin
+          slot_urgent <= '1;
+          ack_age     <= '0;
+        end
+      end
+
+      // Slots full, so drain them before the next retire
+      if (head_ready && !slot_room)
+        slot_urgent <= '1;
+
+      if (retire) begin
+        if (slot_match) begin
+          slot_valid[slot_match_index]  <= 1'b1;
+          slot_psn[slot_match_index]    <= head_next_psn;
+          slot_urgent[slot_match_index] <= slot_urgent[slot_match_index] || head_urgent;
+        end else begin
+          slot_valid[slot_free_index]  <= 1'b1;
+          slot_conn[slot_free_index]   <= head_conn;
+          slot_psn[slot_free_index]    <= head_next_psn;
+          slot_urgent[slot_free_index] <= head_urgent;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Rewind after a drop
+  // ===========================================================================
+  // The entries queued at the drop are taken in order as their dones come
+  // back. A write the host has acknowledged retires as usual. After a host
+  // link drop, a write still unacknowledged waits for the link to train
+  // again and is then judged by the host's report of the last packet it
+  // accepted: a write the host accepted retires, so it is not executed
+  // twice. The first write of a connection that was aborted, or that the
+  // host did not accept, rewinds that connection's expected psn to it, so
+  // the node resends from there and nothing is skipped. Later entries of a
+  // rewound connection, and every duplicate, are dropped. A write waiting
+  // for the host link after a port drop alone is held until acknowledged.
+  // Without a valid report (host_accepted_valid low at link_up) every
+  // unacknowledged write is rewound.
+  logic [CONNECTIONS-1:0] rewound;
+  logic                   rewind_current;
+  logic                   rewind_current_done;
+  logic                   orphan;
+  logic                   head_lost;
+
+  // A command not yet taken by the mover at the drop will get no done. It
+  // is the newest entry, because a duplicate waits for the command.
+  assign head_orphan  = orphan && pending_level == (PENDING_LOG2 + 1)'(1);
+  assign head_rewound = rewound[head_conn];
+  assign head_lost    = head_orphan ||
+                        (done_rd_valid && (head_aborted ||
+                                           (head_status == 3'd0 && !head_host_acked && link_lost && link_up)));
+
+  assign rewind_ok      = parse_state == PARSE_REWIND && pending_rd_valid && head_write && !head_rewound &&
+                          head_lost;
+  assign drop_ok        = parse_state == PARSE_REWIND && pending_rd_valid &&
+                          (!head_write || (head_rewound && (head_orphan || done_rd_valid)));
+  assign rewind_current = parse_state == PARSE_REWIND && !pending_rd_valid && !rewind_current_done &&
+                          write_frame && !rewound[conn];
+  assign rewind_done    = parse_state == PARSE_REWIND && !pending_rd_valid && rewind_current_done;
+
+  always_ff @(posedge clk) begin
+    if (rst || parse_state != PARSE_REWIND) begin
+      rewound             <= '0;
+      rewind_current_done <= 1'b0;
+    end else begin
+      if (rewind_entry)
+        rewound[head_conn] <= 1'b1;
+      if (!pending_rd_valid)
+        rewind_current_done <= 1'b1;
+    end
+  end
+
+  // The link counts the packets it dropped as acknowledged from its next
+  // link_up, so entries queued at a drop are judged by the count at the drop.
+  always_ff @(posedge clk)
+    if (link_down && !link_lost)
+      acked_at_drop <= tx_acked_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_lost <= 1'b0;
+      orphan    <= 1'b0;
+    end else begin
+      if (link_down)
+        link_lost <= 1'b1;
+      else if (rewind_done)
+        link_lost <= 1'b0;
+      if (flush && cmd_pending)
+        orphan <= 1'b1;
+      else if (head_orphan && (rewind_entry || drop_entry))
+        orphan <= 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // Table port
+  // ===========================================================================
+  always_comb begin
+    table_rd_en   = rx_fire && beat == 3'd2;
+    table_rd_addr = rx_data[13:8];
+
+    table_write      = 1'b0;
+    table_write_addr = conn;
+    table_write_data = {1'b1, 1'b0, psn + 24'd1};
+    if (conn_ctrl_write) begin
+      table_write      = 1'b1;
+      table_write_addr = conn_ctrl[5:0];
+      table_write_data = {conn_ctrl[6], 1'b0, conn_ctrl[31:8]};
+    end else if (rewind_entry) begin
+      table_write      = 1'b1;
+      table_write_addr = head_conn;
+      table_write_data = {1'b1, 1'b0, head_next_psn - 24'd1};
+    end else if (rewind_current || (rx_fire && write_cut)) begin
+      table_write      = 1'b1;
+      table_write_data = {1'b1, 1'b0, psn};
+    end else if (classify && opcode == OP_WRITE && entry_enable && link_up && entry_in_order) begin
+      table_write      = 1'b1;
+    end else if (nak_set) begin
+      table_write      = 1'b1;
+      table_write_data = {1'b1, 1'b1, entry_expected};
+    end
+  end
+
+  // The write is registered for timing. The next read of the same
+  // connection comes at beat 2 of a later frame, three cycles on at least.
+  always_ff @(posedge clk) begin
+    if (rst)
+      table_wr_en <= 1'b0;
+    else
+      table_wr_en <= table_write;
+    table_wr_addr <= table_write_addr;
+    table_wr_data <= table_write_data;
+  end
+
+  // The tag is returned in order and carries nothing that is checked
+  logic unused;
+  assign unused = ^{done_tag, flags[7:2], conn_ctrl[7], done_wr_ready, done_level};
+
+endmodule

@@ -1,0 +1,756 @@
+// =============================================================================
+// transport_tx.sv : transport transmit, work requests to node frames
+// =============================================================================
+module transport_tx
+  import rnic_pkg::*;
+#(
+  parameter bit SIM_SHORT = 1'b0
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  // ---------------------------------------------------------------------------
+  // MAC transmit
+  // ---------------------------------------------------------------------------
+  output logic         tx_valid,
+  input  logic         tx_ready,
+  output logic [63:0]  tx_data,
+  output logic         tx_sop,
+  output logic         tx_eop,
+  output logic [2:0]   tx_bytes,
+  output logic         tx_error,
+
+  // ---------------------------------------------------------------------------
+  // Registers and status
+  // ---------------------------------------------------------------------------
+  input  logic [47:0]  port_mac,
+  input  logic [47:0]  port_peer,
+  input  logic         conn_ctrl_write,
+  input  logic [31:0]  conn_ctrl,
+  input  logic         run,
+  input  logic         flush,
+  input  logic         tick_us,
+
+  // ---------------------------------------------------------------------------
+  // Transmit mover
+  // ---------------------------------------------------------------------------
+  output logic         cmd_valid,
+  input  logic         cmd_ready,
+  output logic [31:0]  cmd_key,
+  output logic [47:0]  cmd_va,
+  output logic [15:0]  cmd_len,
+  output logic [15:0]  cmd_tag,
+
+  input  logic         pay_valid,
+  output logic         pay_ready,
+  input  logic [63:0]  pay_data,
+  input  logic         pay_last,
+  input  logic [2:0]   pay_bytes,
+  input  logic         pay_error,
+
+  input  logic         done_valid,
+  input  logic [2:0]   done_status,
+  input  logic [15:0]  done_tag,
+
+  // ---------------------------------------------------------------------------
+  // Acknowledges from and to the node
+  // ---------------------------------------------------------------------------
+  input  logic         node_ack_valid,
+  input  logic [5:0]   node_ack_conn,
+  input  logic [23:0]  node_ack_psn,
+  input  logic         node_nak_valid,
+  input  logic [5:0]   node_nak_conn,
+
+  input  logic         control_valid,
+  output logic         control_take,
+  input  logic         control_nak,
+  input  logic [5:0]   control_conn,
+  input  logic [23:0]  control_psn,
+
+  output logic [5:0]   piggy_conn,
+  input  logic         piggy_valid,
+  input  logic [23:0]  piggy_psn,
+  output logic         piggy_take,
+
+  // ---------------------------------------------------------------------------
+  // Work-request cache fill
+  // ---------------------------------------------------------------------------
+  input  logic         cache_wr_en,
+  input  logic [7:0]   cache_wr_addr,
+  input  logic [31:0]  cache_wr_data,
+  input  logic [5:0]   fill_slot,
+  output logic [5:0]   head_slot,
+
+  // ---------------------------------------------------------------------------
+  // Send completions
+  // ---------------------------------------------------------------------------
+  output logic         scpl_valid,
+  input  logic         scpl_ready,
+  output logic [127:0] scpl_entry
+);
+
+  localparam int         WR_SLOTS         = 32;
+  localparam int         QUEUE_LOG2       = 3;
+  localparam int         RETRY_TIMEOUT_US = SIM_SHORT ? 40 : 200;
+  localparam logic [31:0] FRAME_BYTES     = 32'(MAX_FRAME_PAYLOAD);
+
+  // A command is never offered in the cycle of a drop, when the mover
+  // aborts and takes nothing.
+  logic cmd_pending;
+
+  assign cmd_valid = cmd_pending && !flush;
+
+  // ===========================================================================
+  // Work-request cache and per-slot first psn
+  // ===========================================================================
+  // Slot s holds its request in words 8s to 8s+7, word k = bits [32k+31:32k].
+  logic        cache_rd_en;
+  logic [7:0]  cache_rd_addr;
+  logic [31:0] cache_rd_data;
+
+  ram_sdp #(
+    .WIDTH (32),
+    .DEPTH (WR_SLOTS * 8)
+  ) request_cache (
+    .clk     (clk),
+    .wr_en   (cache_wr_en),
+    .wr_addr (cache_wr_addr),
+    .wr_data (cache_wr_data),
+    .rd_en   (cache_rd_en),
+    .rd_addr (cache_rd_addr),
+    .rd_data (cache_rd_data)
+  );
+
+  logic [23:0] first_psn [WR_SLOTS];
+  logic [4:0]  first_psn_addr;
+  logic [23:0] first_psn_read;
+
+  // ===========================================================================
+  // Head of the send window
+  // ===========================================================================
+  typedef enum logic [1:0] {
+    HEAD_LOAD,
+    HEAD_LOAD_WAIT,
+    HEAD_RUN
+  } head_state_t;
+
+  head_state_t head_state;
+  logic [5:0]  head_conn;
+  logic [23:0] head_psn;
+  logic [31:0] head_offset;
+  logic [31:0] head_remaining;
+  logic [31:0] head_remaining_next;
+  logic [31:0] head_length;
+  logic        head_signal;
+  logic [15:0] head_wr_id;
+  logic [1:0]  head_word;
+  logic        head_word_valid_q;
+  logic        head_word_high_q;
+  logic        acked_settle;
+  logic        acked_fresh;
+  logic [23:0] acked_value;
+  logic [23:0] acked_distance;
+  logic        frame_acked;
+  logic        head_last;
+  logic        head_retire;
+  logic        head_started;
+  logic [7:0]  retry_timer;
+  logic        timeout;
+
+  // ===========================================================================
+  // Connection psn tables
+  // ===========================================================================
+  logic        next_wr_en;
+  logic [5:0]  next_wr_addr;
+  logic [23:0] next_wr_data;
+  logic        next_rd_en;
+  logic [5:0]  next_rd_addr;
+  logic [23:0] next_rd_data;
+
+  transport_table #(
+    .WIDTH (24),
+    .DEPTH (CONNECTIONS)
+  ) next_psn_table (
+    .clk     (clk),
+    .wr_en   (next_wr_en),
+    .wr_addr (next_wr_addr),
+    .wr_data (next_wr_data),
+    .rd_en   (next_rd_en),
+    .rd_addr (next_rd_addr),
+    .rd_data (next_rd_data)
+  );
+
+  logic        acked_wr_en;
+  logic [5:0]  acked_wr_addr;
+  logic [23:0] acked_wr_data;
+  logic [23:0] acked_rd_data;
+
+  transport_table #(
+    .WIDTH (24),
+    .DEPTH (CONNECTIONS)
+  ) acked_psn_table (
+    .clk     (clk),
+    .wr_en   (acked_wr_en),
+    .wr_addr (acked_wr_addr),
+    .wr_data (acked_wr_data),
+    .rd_en   (1'b1),
+    .rd_addr (head_conn),
+    .rd_data (acked_rd_data)
+  );
+
+  // A register write takes precedence, and an ack lost to it comes again
+  always_comb begin
+    acked_wr_en   = conn_ctrl_write || node_ack_valid;
+    acked_wr_addr = conn_ctrl_write ? conn_ctrl[5:0] : node_ack_conn;
+    acked_wr_data = conn_ctrl_write ? conn_ctrl[31:8] : node_ack_psn;
+  end
+
+  // ===========================================================================
+  // Frame builder
+  // ===========================================================================
+  typedef enum logic [2:0] {
+    BUILD_IDLE,
+    BUILD_LOAD,
+    BUILD_PSN,
+    BUILD_PSN_WAIT,
+    BUILD_FRAME
+  } build_state_t;
+
+  build_state_t build_state;
+
+  logic [5:0]  cursor_slot;
+  logic [5:0]  issue_slot;
+  logic [3:0]  load_word;
+  logic        resume;
+  logic [23:0] cursor_psn;
+  logic [31:0] cursor_offset;
+
+  logic [47:0] local_va;
+  logic [31:0] local_key;
+  logic [31:0] request_length;
+  logic [47:0] remote_va;
+  logic [31:0] remote_key;
+  logic [5:0]  request_conn;
+  logic        request_notify;
+
+  logic [31:0] remaining;
+  logic        last_frame;
+  logic [15:0] frame_length;
+  logic        queue_wr_valid;
+  logic        queue_wr_ready;
+  logic [112:0] queue_wr_data;
+  logic        issue;
+  logic        cache_grant_build;
+  logic        rewind_request;
+  logic        rewind_apply;
+  logic        rewind_skip;
+  logic        cursor_behind;
+  logic        build_settled;
+
+  assign remaining    = request_length - cursor_offset;
+  assign last_frame   = remaining <= FRAME_BYTES;
+  assign frame_length = last_frame ? remaining[15:0] : FRAME_BYTES[15:0];
+
+  // A cursor behind the head may hold fields of a freed slot, so it never
+  // issues and is moved to the head first. The flag is registered for
+  // timing. The one cycle of lag is safe because a freed slot is refilled
+  // only after a host read, hundreds of cycles later.
+  always_ff @(posedge clk) begin
+    if (rst)
+      cursor_behind <= 1'b0;
+    else
+      cursor_behind <= 6'(cursor_slot - head_slot) > 6'(fill_slot - head_slot) &&
+                       !rewind_apply && !rewind_skip;
+  end
+  assign build_settled = build_state == BUILD_IDLE || build_state == BUILD_PSN ||
+                         build_state == BUILD_FRAME;
+
+  assign issue = build_state == BUILD_FRAME && !rewind_request && !cursor_behind && run &&
+                 !conn_ctrl_write && queue_wr_ready && !cmd_pending;
+
+  assign queue_wr_valid = issue;
+  assign queue_wr_data  = {frame_length == 16'd0, request_conn, cursor_psn,
+                           last_frame && request_notify, last_frame || cursor_psn[2:0] == 3'd7, remote_key,
+                           remote_va + 48'(cursor_offset)};
+
+  // A rewind in the cycle the head retires its slot points the cursor at
+  // that slot. The cursor is then behind the head, and the flag above stops
+  // it before it issues, since a load takes nine cycles.
+  assign rewind_apply = rewind_request && build_settled && head_state == HEAD_RUN;
+  assign rewind_skip  = rewind_request && !head_started && (build_settled || cursor_slot == head_slot);
+
+  assign cache_grant_build = build_state == BUILD_LOAD && load_word < 4'd8;
+
+  logic [3:0] load_word_q;
+  logic       load_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      build_state <= BUILD_IDLE;
+      cursor_slot <= '0;
+      issue_slot  <= '0;
+      resume      <= 1'b0;
+      cmd_pending <= 1'b0;
+      load_valid_q <= 1'b0;
+    end else begin
+      load_valid_q <= cache_grant_build;
+      load_word_q  <= load_word;
+
+      if (cmd_valid && cmd_ready)
+        cmd_pending <= 1'b0;
+
+      if (flush) begin
+        build_state <= BUILD_IDLE;
+        cmd_pending <= 1'b0;
+      end else if (rewind_apply) begin
+        build_state   <= BUILD_LOAD;
+        load_word     <= '0;
+        cursor_slot   <= head_slot;
+        cursor_psn    <= head_psn;
+        cursor_offset <= head_offset;
+        resume        <= 1'b1;
+      end else if (rewind_skip && cursor_slot != head_slot) begin
+        build_state <= BUILD_IDLE;
+        cursor_slot <= head_slot;
+        resume      <= 1'b0;
+      end else begin
+        case (build_state)
+          BUILD_IDLE: begin
+            if (!rewind_request && run && cursor_slot != fill_slot) begin
+              build_state <= BUILD_LOAD;
+              load_word   <= '0;
+            end
+          end
+
+          BUILD_LOAD: begin
+            if (load_word < 4'd8)
+              load_word <= load_word + 4'd1;
+            if (load_valid_q && load_word_q == 4'd7)
+              build_state <= BUILD_PSN;
+          end
+
+          BUILD_PSN: begin
+            if (resume) begin
+              resume      <= 1'b0;
+              build_state <= BUILD_FRAME;
+            end else if (cursor_slot == issue_slot) begin
+              build_state <= BUILD_PSN_WAIT;
+            end else if (head_state != HEAD_LOAD_WAIT) begin
+              cursor_psn    <= first_psn_read;
+              cursor_offset <= '0;
+              build_state   <= BUILD_FRAME;
+            end
+          end
+
+          BUILD_PSN_WAIT: begin
+            cursor_psn    <= next_rd_data;
+            cursor_offset <= '0;
+            issue_slot    <= issue_slot + 6'd1;
+            build_state   <= BUILD_FRAME;
+          end
+
+          default: begin
+            if (issue) begin
+              cmd_pending   <= frame_length != 16'd0;
+              cmd_key       <= local_key;
+              cmd_va        <= local_va + 48'(cursor_offset);
+              cmd_len       <= frame_length;
+              cmd_tag       <= cursor_psn[15:0];
+              cursor_psn    <= cursor_psn + 24'd1;
+              cursor_offset <= cursor_offset + FRAME_BYTES;
+              if (last_frame) begin
+                cursor_slot <= cursor_slot + 6'd1;
+                build_state <= BUILD_IDLE;
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // One read port, shared by the builder and the head. The head goes first
+  // and the builder waits a cycle.
+  assign first_psn_addr = (head_state == HEAD_LOAD_WAIT) ? head_slot[4:0] : cursor_slot[4:0];
+  assign first_psn_read = first_psn[first_psn_addr];
+
+  // New slots take the connection's next psn
+  always_ff @(posedge clk) begin
+    if (build_state == BUILD_PSN_WAIT)
+      first_psn[cursor_slot[4:0]] <= next_rd_data;
+  end
+
+  // Request fields
+  always_ff @(posedge clk) begin
+    if (load_valid_q) begin
+      case (load_word_q[2:0])
+        3'd0: local_va[31:0]   <= cache_rd_data;
+        3'd1: local_va[47:32]  <= cache_rd_data[15:0];
+        3'd2: local_key        <= cache_rd_data;
+        3'd3: request_length   <= cache_rd_data;
+        3'd4: remote_va[31:0]  <= cache_rd_data;
+        3'd5: remote_va[47:32] <= cache_rd_data[15:0];
+        3'd6: remote_key       <= cache_rd_data;
+        default: begin
+          request_conn   <= cache_rd_data[5:0];
+          request_notify <= cache_rd_data[8];
+        end
+      endcase
+    end
+  end
+
+  // Only the newest started slot moves the next psn. A replay of an older
+  // slot must not write, because a rewind can later move the cursor past
+  // the newer slots of the same connection without replaying them.
+  always_comb begin
+    next_rd_en    = build_state == BUILD_PSN && !resume && cursor_slot == issue_slot;
+    next_rd_addr  = request_conn;
+    next_wr_en    = conn_ctrl_write || (issue && last_frame && cursor_slot == issue_slot - 6'd1);
+    next_wr_addr  = conn_ctrl_write ? conn_ctrl[5:0] : request_conn;
+    next_wr_data  = conn_ctrl_write ? conn_ctrl[31:8] : cursor_psn + 24'd1;
+  end
+
+  // ===========================================================================
+  // Frame queue
+  // ===========================================================================
+  logic         queue_rd_valid;
+  logic         queue_rd_ready;
+  logic [112:0] queue_rd_data;
+  logic [QUEUE_LOG2:0] queue_level;
+
+  sync_fifo #(
+    .WIDTH      (113),
+    .DEPTH_LOG2 (QUEUE_LOG2)
+  ) frame_queue (
+    .clk      (clk),
+    .rst      (rst || flush),
+    .wr_valid (queue_wr_valid),
+    .wr_ready (queue_wr_ready),
+    .wr_data  (queue_wr_data),
+    .rd_valid (queue_rd_valid),
+    .rd_ready (queue_rd_ready),
+    .rd_data  (queue_rd_data),
+    .level    (queue_level)
+  );
+
+  assign piggy_conn = queue_rd_data[111:106];
+
+  // ===========================================================================
+  // Frame emitter
+  // ===========================================================================
+  typedef enum logic [2:0] {
+    EMIT_IDLE,
+    EMIT_HEADER,
+    EMIT_BODY,
+    EMIT_TAIL,
+    EMIT_ABORT
+  } emit_state_t;
+
+  emit_state_t emit_state;
+
+  logic [2:0]  emit_beat;
+  logic        frame_payload;
+  logic [7:0]  frame_opcode;
+  logic [7:0]  frame_flags;
+  logic [5:0]  frame_conn;
+  logic [23:0] frame_psn;
+  logic        frame_ack_valid;
+  logic [23:0] frame_ack_psn;
+  logic [31:0] frame_rkey;
+  logic [47:0] frame_va;
+  logic [47:0] carry;
+  logic [2:0]  tail_bytes;
+  logic        frame_error;
+
+  logic [47:0] peer_wire;
+  logic [47:0] port_wire;
+  logic [63:0] header_beat;
+  logic        start_control;
+  logic        start_data;
+  logic        pay_short;
+
+  function automatic logic [47:0] wire_mac(input logic [47:0] mac);
+    wire_mac = {mac[7:0], mac[15:8], mac[23:16], mac[31:24], mac[39:32], mac[47:40]};
+  endfunction
+
+  assign peer_wire = wire_mac(port_peer);
+  assign port_wire = wire_mac(port_mac);
+
+  always_comb begin
+    case (emit_beat)
+      3'd0: header_beat = {port_wire[15:0], peer_wire};
+      3'd1: header_beat = {frame_flags, frame_opcode, ETHERTYPE_RNIC[7:0], ETHERTYPE_RNIC[15:8],
+                           port_wire[47:16]};
+      3'd2: header_beat = {frame_ack_psn[23:16], frame_ack_valid, 7'd0, frame_psn[7:0],
+                           frame_psn[15:8], frame_psn[23:16], 8'd0, 2'd0, frame_conn, 8'd0};
+      3'd3: header_beat = {16'd0, frame_rkey[7:0], frame_rkey[15:8], frame_rkey[23:16],
+                           frame_rkey[31:24], frame_ack_psn[7:0], frame_ack_psn[15:8]};
+      default: header_beat = {16'd0, frame_va[7:0], frame_va[15:8], frame_va[23:16],
+                              frame_va[31:24], frame_va[39:32], frame_va[47:40]};
+    endcase
+  end
+
+  // Control frames go first, since a held ack stalls the node
+  assign start_control  = emit_state == EMIT_IDLE && !flush && run && control_valid;
+  assign start_data     = emit_state == EMIT_IDLE && !flush && run && !control_valid && queue_rd_valid;
+  assign control_take   = start_control;
+  assign queue_rd_ready = start_data;
+  assign piggy_take     = start_data && piggy_valid;
+
+  // Payload of one or two bytes ends in the beat that carries it
+  assign pay_short = pay_bytes == 3'd1 || pay_bytes == 3'd2;
+
+  always_comb begin
+    tx_valid  = 1'b0;
+    tx_data   = header_beat;
+    tx_sop    = emit_state == EMIT_HEADER && emit_beat == 3'd0;
+    tx_eop    = 1'b0;
+    tx_bytes  = 3'd0;
+    tx_error  = 1'b0;
+    pay_ready = 1'b0;
+    case (emit_state)
+      EMIT_HEADER: begin
+        if (emit_beat != 3'd4) begin
+          tx_valid = 1'b1;
+        end else if (!frame_payload) begin
+          tx_valid = 1'b1;
+          tx_eop   = 1'b1;
+          tx_bytes = 3'd6;
+        end else begin
+          tx_valid  = pay_valid;
+          tx_data   = {pay_data[15:0], header_beat[47:0]};
+          tx_eop    = pay_last && pay_short;
+          tx_bytes  = pay_bytes + 3'd6;
+          tx_error  = frame_error || pay_error;
+          pay_ready = tx_ready;
+        end
+      end
+      EMIT_BODY: begin
+        tx_valid  = pay_valid;
+        tx_data   = {pay_data[15:0], carry};
+        tx_eop    = pay_last && pay_short;
+        tx_bytes  = pay_bytes + 3'd6;
+        tx_error  = frame_error || pay_error;
+        pay_ready = tx_ready;
+      end
+      EMIT_TAIL: begin
+        tx_valid = 1'b1;
+        tx_data  = {16'd0, carry};
+        tx_eop   = 1'b1;
+        tx_bytes = tail_bytes - 3'd2;
+        tx_error = frame_error;
+      end
+      EMIT_ABORT: begin
+        tx_valid = 1'b1;
+        tx_data  = '0;
+        tx_eop   = 1'b1;
+        tx_bytes = 3'd0;
+        tx_error = 1'b1;
+      end
+      default: ;
+    endcase
+
+    // Nothing is taken in the cycle of a drop, so the frame state below
+    // knows exactly whether the frame was opened.
+    if (flush && (emit_state == EMIT_HEADER || emit_state == EMIT_BODY)) begin
+      tx_valid  = 1'b0;
+      pay_ready = 1'b0;
+    end
+  end
+
+  // A drop in mid-frame ends the frame with an error beat, because the
+  // mover sends no more payload for it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      emit_state <= EMIT_IDLE;
+      emit_beat  <= '0;
+    end else begin
+      case (emit_state)
+        EMIT_IDLE: begin
+          emit_beat <= '0;
+          if (start_control || start_data)
+            emit_state <= EMIT_HEADER;
+        end
+
+        EMIT_HEADER: begin
+          if (flush && emit_beat != 3'd0) begin
+            emit_state <= EMIT_ABORT;
+          end else if (flush) begin
+            emit_state <= EMIT_IDLE;
+          end else if (tx_valid && tx_ready) begin
+            emit_beat <= emit_beat + 3'd1;
+            if (tx_eop)
+              emit_state <= EMIT_IDLE;
+            else if (emit_beat == 3'd4)
+              emit_state <= pay_last ? EMIT_TAIL : EMIT_BODY;
+          end
+        end
+
+        EMIT_BODY: begin
+          if (flush)
+            emit_state <= EMIT_ABORT;
+          else if (tx_valid && tx_ready) begin
+            if (tx_eop)
+              emit_state <= EMIT_IDLE;
+            else if (pay_last)
+              emit_state <= EMIT_TAIL;
+          end
+        end
+
+        default: begin
+          if (tx_ready)
+            emit_state <= EMIT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_control) begin
+      frame_payload   <= 1'b0;
+      frame_opcode    <= control_nak ? OP_NAK : OP_ACK;
+      frame_flags     <= '0;
+      frame_conn      <= control_conn;
+      frame_psn       <= control_nak ? control_psn : 24'd0;
+      frame_ack_valid <= !control_nak;
+      frame_ack_psn   <= control_psn;
+      frame_rkey      <= '0;
+      frame_va        <= '0;
+      frame_error     <= 1'b0;
+    end else if (start_data) begin
+      {frame_payload, frame_conn, frame_psn, frame_flags[0], frame_flags[1], frame_rkey, frame_va} <=
+        {!queue_rd_data[112], queue_rd_data[111:0]};
+      frame_flags[7:2] <= '0;
+      frame_opcode     <= OP_WRITE;
+      frame_ack_valid  <= piggy_valid;
+      frame_ack_psn    <= piggy_psn;
+      frame_error      <= 1'b0;
+    end else if (pay_valid && pay_ready) begin
+      frame_error <= frame_error || pay_error;
+    end
+    if (pay_valid && pay_ready) begin
+      carry      <= pay_data[63:16];
+      tail_bytes <= pay_bytes;
+    end
+  end
+
+  // ===========================================================================
+  // Window head advance
+  // ===========================================================================
+  assign head_started   = head_slot != issue_slot;
+  // The table output is registered before the compare, so a head that
+  // enters a slot waits two cycles for the acked psn of its connection.
+  always_ff @(posedge clk)
+    acked_value <= acked_rd_data;
+
+  assign acked_distance = acked_value - head_psn;
+  assign frame_acked    = head_state == HEAD_RUN && acked_fresh && acked_distance != 24'd0 &&
+                          !acked_distance[23];
+  assign head_remaining_next = head_remaining - FRAME_BYTES;
+  assign head_retire    = frame_acked && head_last && (!head_signal || scpl_ready);
+
+  assign scpl_valid = frame_acked && head_last && head_signal;
+  assign scpl_entry = {64'd0, head_length, 8'd0, 2'd0, head_conn, head_wr_id};
+
+  always_comb begin
+    cache_rd_en   = 1'b0;
+    cache_rd_addr = {cursor_slot[4:0], load_word[2:0]};
+    if (cache_grant_build) begin
+      cache_rd_en = 1'b1;
+    end else if (head_state == HEAD_LOAD && head_started && head_word != 2'd2) begin
+      cache_rd_en   = 1'b1;
+      cache_rd_addr = {head_slot[4:0], head_word[0] ? 3'd7 : 3'd3};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_state        <= HEAD_LOAD;
+      head_slot         <= '0;
+      head_word         <= '0;
+      head_word_valid_q <= 1'b0;
+      acked_settle      <= 1'b0;
+      acked_fresh       <= 1'b0;
+    end else begin
+      head_word_valid_q <= 1'b0;
+      acked_settle      <= head_state == HEAD_RUN;
+      acked_fresh       <= acked_settle && head_state == HEAD_RUN;
+      case (head_state)
+        HEAD_LOAD: begin
+          if (cache_rd_en && !cache_grant_build) begin
+            head_word_valid_q <= 1'b1;
+            head_word_high_q  <= head_word[0];
+            head_word         <= head_word + 2'd1;
+            if (head_word == 2'd1)
+              head_state <= HEAD_LOAD_WAIT;
+          end
+        end
+
+        HEAD_LOAD_WAIT: begin
+          head_word      <= '0;
+          head_psn       <= first_psn_read;
+          head_offset    <= '0;
+          head_remaining <= head_length;
+          head_last      <= head_length <= FRAME_BYTES;
+          head_state     <= HEAD_RUN;
+        end
+
+        default: begin
+          if (head_retire) begin
+            head_slot   <= head_slot + 6'd1;
+            head_state  <= HEAD_LOAD;
+            acked_settle <= 1'b0;
+            acked_fresh  <= 1'b0;
+          end else if (frame_acked && !head_last) begin
+            head_psn       <= head_psn + 24'd1;
+            head_offset    <= head_offset + FRAME_BYTES;
+            head_remaining <= head_remaining_next;
+            head_last      <= head_remaining_next <= FRAME_BYTES;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_word_valid_q) begin
+      if (head_word_high_q) begin
+        head_conn   <= cache_rd_data[5:0];
+        head_signal <= cache_rd_data[9];
+        head_wr_id  <= cache_rd_data[31:16];
+      end else begin
+        head_length <= cache_rd_data;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Go-back-N
+  // ===========================================================================
+  // Every NAK and every time-out resends the port from the head of its
+  // window, frames of other connections included. The node treats those as
+  // duplicates and acknowledges them again.
+  assign timeout = int'(retry_timer) >= RETRY_TIMEOUT_US;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rewind_request <= 1'b0;
+      retry_timer    <= '0;
+    end else begin
+      if (head_state != HEAD_RUN || frame_acked || rewind_apply)
+        retry_timer <= '0;
+      else if (tick_us && !timeout)
+        retry_timer <= retry_timer + 8'd1;
+
+      if (rewind_apply || rewind_skip)
+        rewind_request <= 1'b0;
+      else if (node_nak_valid || timeout || flush || cursor_behind)
+        rewind_request <= 1'b1;
+    end
+  end
+
+  // Done status repeats what pay_error already reported
+  logic unused;
+  assign unused = ^{done_valid, done_status, done_tag, node_nak_conn, conn_ctrl[7:6], queue_level};
+
+endmodule
