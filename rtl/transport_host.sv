@@ -28,11 +28,11 @@ module transport_host
   // ---------------------------------------------------------------------------
   // Registers and link
   // ---------------------------------------------------------------------------
-  input  logic [63:0]  sq_base,
+  input  logic [63:0]  sq_base_in,
   input  logic         sq_doorbell,
   input  logic [15:0]  sq_producer,
-  input  logic [63:0]  cq_base,
-  input  logic [15:0]  cq_head,
+  input  logic [63:0]  cq_base_in,
+  input  logic [15:0]  cq_head_in,
 
   input  logic         link_up,
   input  logic         link_down,
@@ -60,6 +60,21 @@ module transport_host
   output logic         rcpl_ready,
   input  logic [127:0] rcpl_entry
 );
+
+  // ---------------------------------------------------------------------------
+  // Register copies
+  // ---------------------------------------------------------------------------
+  // The ring registers are copied into this unit, so that the paths from
+  // the register bridge end here and the ring arithmetic starts at a flop.
+  logic [63:0] sq_base;
+  logic [63:0] cq_base;
+  logic [15:0] cq_head;
+
+  always_ff @(posedge clk) begin
+    sq_base <= sq_base_in;
+    cq_base <= cq_base_in;
+    cq_head <= cq_head_in;
+  end
 
   localparam int         WR_SLOTS    = 32;
   localparam int         FETCH_MAX   = MAX_READ_BYTES / 32;
