@@ -165,6 +165,13 @@ CHECKS = {
 }
 
 
+def check_command(row):
+    if row["check"] == "unit":
+        module = os.path.splitext(os.path.basename(row["file"]))[0]
+        return ["make", "-s", "-C", "tests/unit", module]
+    return CHECKS[row["check"]]
+
+
 def run_one(row, base):
     tree = os.path.join(base, row["id"])
     shutil.rmtree(tree, ignore_errors=True)
@@ -174,7 +181,7 @@ def run_one(row, base):
     line, how, text = plant(row, tree)
     log = os.path.join(base, row["id"] + ".log")
     with open(log, "w") as handle:
-        process = subprocess.Popen(CHECKS[row["check"]], cwd=tree, stdout=handle, stderr=subprocess.STDOUT)
+        process = subprocess.Popen(check_command(row), cwd=tree, stdout=handle, stderr=subprocess.STDOUT)
     return process, line, how, text, log
 
 
