@@ -1,0 +1,816 @@
+// =============================================================================
+// host_bridge.sv : host bridge model, LVDS link layer and host memory
+// =============================================================================
+`timescale 1ns / 1ps
+
+module host_bridge (
+  output logic [9:0] hrx_data,
+  output logic       hrx_clk,
+  input  logic [9:0] htx_data,
+  input  logic       htx_clk
+);
+  import tb_pkg::*;
+  import ref_model_pkg::*;
+  import rnic_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Settings
+  // ---------------------------------------------------------------------------
+  real     ppm;
+  bit      clock_running     = 1'b1;
+  bit      break_ordering;
+  realtime broken_delay_ns   = 3000;
+  realtime completion_ns     = 400;
+  realtime replay_timeout_ns = 20000;
+  realtime credit_resend_ns  = 2000;
+  realtime ack_delay_ns      = 200;
+  realtime clock_loss_ns     = 2000;
+  int      host_credits      = 32;
+  int      rx_error_next;
+  int      tx_error_next;
+  bit      hold_class[NUM_CLASSES];
+  int      credit_window[NUM_CLASSES];
+  bit      hold_acks;
+  bit      no_register_poll;
+  bit      drop_next_retire;
+  bit      drop_next_completion_write;
+  bit      drop_next_data_write;
+  bit      retire_dropped;
+  bit      write_dropped;
+  bit      rx_frozen;
+  int      first_tlp_type;
+  bit      retire_watch;
+  realtime retire_watch_time;
+  realtime retire_watch_last_write;
+
+  // ---------------------------------------------------------------------------
+  // Status and counters
+  // ---------------------------------------------------------------------------
+  typedef enum int { LINK_TRAIN, LINK_DONE, LINK_UP } link_state_t;
+
+  link_state_t state;
+  int          session;
+  int          trainings;
+  int          tlps_received;
+  int          tlps_sent;
+  int          crc_errors_seen;
+  int          poisoned_seen;
+  int          duplicates_seen;
+  int          naks_sent;
+  int          naks_received;
+  int          replays;
+  int          retires_seen;
+  int          unexpected;
+  longint unsigned last_retired;
+  bit          retired_valid;
+
+  initial begin
+    state = LINK_TRAIN;
+    ppm   = 0;
+    foreach (credit_window[c]) credit_window[c] = host_credits;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Transmit toward the device
+  // ---------------------------------------------------------------------------
+  typedef struct {
+    bytes_t tlp;
+    int     packet_class;
+    int     seq;
+    bit     resend_on_retrain;
+  } tlp_item_t;
+
+  tlp_item_t   tx_pending[$];
+  tlp_item_t   replay_buffer[$];
+  int          replay_at;
+  int          tx_seq;
+  int          tx_credit_limit[NUM_CLASSES];
+  int          tx_sent[NUM_CLASSES];
+  bit          tx_credit_known;
+  int          peer_last_accepted;
+  bytes_t      tx_bytes;
+  int          done_symbols;
+  int          train_symbol;
+  realtime     last_credit_sent;
+  realtime     last_ack_progress;
+
+  // receive state that the transmitter reports
+  int          rx_expected;
+  int          rx_received[NUM_CLASSES];
+  bit          ack_owed;
+  realtime     ack_owed_since;
+  bit          nak_owed;
+  bit          nak_scheduled;
+  bit          peer_done;
+
+  function automatic bit has_credit(int packet_class);
+    return tx_credit_known && ((tx_credit_limit[packet_class] - tx_sent[packet_class]) & 16'hFFFF) != 0 &&
+           ((tx_credit_limit[packet_class] - tx_sent[packet_class]) & 16'hFFFF) < 16'h8000;
+  endfunction
+
+  function automatic void frame_to_symbols(ref bytes_t frame);
+    while (frame.size() % 5 != 0) frame.push_back(LINK_IDLE);
+    foreach (frame[i]) tx_bytes.push_back(frame[i]);
+  endfunction
+
+  function automatic void send_tlp_frame(tlp_item_t item, bit corrupt);
+    bytes_t      frame;
+    int unsigned crc;
+    frame.push_back(LINK_SOF);
+    frame.push_back(FRAME_TLP);
+    put_le(frame, item.seq, 2);
+    foreach (item.tlp[i]) frame.push_back(item.tlp[i]);
+    crc = crc32(frame, 1);
+    if (corrupt) crc ^= 32'h0000_0100;
+    put_le(frame, crc, 4);
+    frame.push_back(LINK_EOF);
+    frame_to_symbols(frame);
+  endfunction
+
+  function automatic void send_control(logic [7:0] frame_type, bytes_t body);
+    bytes_t frame;
+    frame.push_back(LINK_SOF);
+    frame.push_back(frame_type);
+    foreach (body[i]) frame.push_back(body[i]);
+    put_le(frame, crc32(frame, 1), 4);
+    frame.push_back(LINK_EOF);
+    frame_to_symbols(frame);
+  endfunction
+
+  int advertised[NUM_CLASSES];
+
+  // a held class keeps its last limit, because cumulative counts never go back
+  function automatic void send_credit();
+    bytes_t body;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (!hold_class[c]) advertised[c] = (rx_received[c] + credit_window[c]) & 16'hFFFF;
+      put_le(body, advertised[c], 2);
+    end
+    send_control(FRAME_CREDIT, body);
+    last_credit_sent = $realtime;
+  endfunction
+
+  // one 40-bit symbol per htx_sclk period, chosen at its start
+  function automatic logic [39:0] next_symbol();
+    logic [39:0] symbol;
+    if (state == LINK_TRAIN) begin
+      symbol = (train_symbol % TRAIN_PERIOD == 0) ? TRAIN_MARK : TRAIN_FILL;
+      train_symbol++;
+      return symbol;
+    end
+    if (state == LINK_DONE) begin
+      if (done_symbols < TRAIN_DONE_COUNT) begin
+        done_symbols++;
+        begin
+          logic [15:0] accepted;
+          accepted = 16'((rx_expected - 1) & 16'hFFFF);
+          return {accepted[7:0] ^ accepted[15:8], accepted, TRAIN_DONE_ID};
+        end
+      end
+      return IDLE_WORD;
+    end
+
+    if (tx_bytes.size() == 0) fill_tx();
+    if (tx_bytes.size() == 0) return IDLE_WORD;
+    for (int j = 0; j < 5; j++) symbol[8 * j +: 8] = tx_bytes.pop_front();
+    return symbol;
+  endfunction
+
+  function automatic void fill_tx();
+    bytes_t body;
+
+    if (nak_owed) begin
+      put_le(body, rx_expected & 16'hFFFF, 2);
+      send_control(FRAME_NAK, body);
+      nak_owed = 1'b0;
+      ack_owed = 1'b0;
+      naks_sent++;
+      return;
+    end
+    if (ack_owed && !hold_acks && ($realtime - ack_owed_since >= ack_delay_ns)) begin
+      put_le(body, (rx_expected - 1) & 16'hFFFF, 2);
+      send_control(FRAME_ACK, body);
+      ack_owed = 1'b0;
+      return;
+    end
+    if ($realtime - last_credit_sent >= credit_resend_ns) begin
+      send_credit();
+      return;
+    end
+
+    // go-back-N replay, then new packets of any class that has credit
+    if (replay_at < replay_buffer.size()) begin
+      send_tlp_frame(replay_buffer[replay_at], 1'b0);
+      replay_at++;
+      return;
+    end
+    for (int i = 0; i < tx_pending.size(); i++) begin
+      bit blocked;
+      blocked = 1'b0;
+      for (int j = 0; j < i; j++) if (tx_pending[j].packet_class == tx_pending[i].packet_class) blocked = 1'b1;
+      if (blocked || !has_credit(tx_pending[i].packet_class)) continue;
+      begin
+        tlp_item_t item;
+        bit        corrupt;
+        item = tx_pending[i];
+        tx_pending.delete(i);
+        item.seq = tx_seq;
+        tx_seq   = (tx_seq + 1) & 16'hFFFF;
+        tx_sent[item.packet_class] = (tx_sent[item.packet_class] + 1) & 16'hFFFF;
+        replay_buffer.push_back(item);
+        replay_at = replay_buffer.size();
+        if (replay_buffer.size() == 1) last_ack_progress = $realtime;
+        corrupt = tx_error_next > 0;
+        if (corrupt) tx_error_next--;
+        send_tlp_frame(item, corrupt);
+        tlps_sent++;
+        return;
+      end
+    end
+  endfunction
+
+  // lanes change mid-way between forwarded clock edges
+  initial begin
+    hrx_clk  = 1'b0;
+    hrx_data = '0;
+    forever begin
+      logic [39:0] symbol;
+      real         half;
+      half = 1.0 * (1.0 + ppm * 1.0e-6);
+      if (!clock_running) begin
+        hrx_clk  = 1'b0;
+        hrx_data = '0;
+        #(8.0);
+        continue;
+      end
+      symbol = next_symbol();
+      for (int b = 0; b < 4; b++) begin
+        for (int k = 0; k < LANES; k++) hrx_data[k] = symbol[4 * k + b];
+        #(half);
+        hrx_clk = !hrx_clk;
+        #(half);
+      end
+    end
+  end
+
+  // replay time-out and ack coalescing
+  initial begin
+    forever begin
+      #(500.0);
+      if (state == LINK_UP && replay_buffer.size() > 0 && replay_at >= replay_buffer.size() &&
+          $realtime - last_ack_progress > replay_timeout_ns) begin
+        replay_at = 0;
+        replays++;
+        last_ack_progress = $realtime;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Receive from the device: capture, alignment and deskew
+  // ---------------------------------------------------------------------------
+  logic [9:0]  rx_q;
+  logic        rx_rise;
+  logic        rx_strobe;
+  logic [63:0] lane_history[LANES];
+  longint      bit_count;
+  longint      mark_at[LANES];
+  int          lane_delay[LANES];
+  bit          aligned;
+  longint      symbol_phase;
+  int          marks_seen;
+  realtime     last_strobe;
+
+  ddr_capture #(.WIDTH(10)) rx_capture (
+    .clk    (htx_clk),
+    .data   (htx_data),
+    .q      (rx_q),
+    .q_rise (rx_rise),
+    .strobe (rx_strobe)
+  );
+
+  function automatic logic [3:0] lane_nibble(int lane, int delay);
+    // history bit 0 is the newest, so the first bit in time is the highest
+    logic [3:0] nibble;
+    for (int b = 0; b < 4; b++) nibble[b] = lane_history[lane][delay + 3 - b];
+    return nibble;
+  endfunction
+
+  always @(rx_strobe) begin
+    last_strobe = $realtime;
+    bit_count++;
+    for (int k = 0; k < LANES; k++) lane_history[k] = {lane_history[k][62:0], rx_q[k]};
+
+    if (!aligned) begin
+      hunt_marks();
+    end else if ((bit_count - symbol_phase) % 4 == 0) begin
+      logic [39:0] symbol;
+      for (int k = 0; k < LANES; k++) symbol[4 * k +: 4] = lane_nibble(k, lane_delay[k]);
+      receive_symbol(symbol);
+    end
+  end
+
+  function automatic void hunt_marks();
+    longint latest;
+    longint earliest;
+    for (int k = 0; k < LANES; k++)
+      if (lane_nibble(k, 0) == TRAIN_MARK[3:0] && lane_nibble(k, 4) == TRAIN_FILL[3:0]) mark_at[k] = bit_count;
+    latest   = mark_at[0];
+    earliest = mark_at[0];
+    for (int k = 1; k < LANES; k++) begin
+      if (mark_at[k] > latest) latest = mark_at[k];
+      if (mark_at[k] < earliest) earliest = mark_at[k];
+    end
+    if (latest != bit_count || earliest <= 0 || latest - earliest > 12) return;
+    for (int k = 0; k < LANES; k++) lane_delay[k] = int'(latest - mark_at[k]);
+    symbol_phase = bit_count;
+    aligned      = 1'b1;
+    marks_seen   = 0;
+    note("host bridge: receive lanes aligned");
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Receive: symbols, link frames
+  // ---------------------------------------------------------------------------
+  bytes_t rx_frame;
+  bit     in_frame;
+  int     train_after_up;
+
+  function automatic void receive_symbol(logic [39:0] symbol);
+    if (symbol == TRAIN_MARK || symbol == TRAIN_FILL) begin
+      if (symbol == TRAIN_MARK) marks_seen++;
+      train_after_up++;
+      if (state == LINK_UP && train_after_up >= 2 * TRAIN_PERIOD) link_down("device trains again");
+      start_done();
+      return;
+    end
+    train_after_up = 0;
+    // byte 4 of a TRAIN_DONE symbol checks the two sequence bytes
+    if (symbol[15:0] == TRAIN_DONE_ID && symbol[39:32] == (symbol[23:16] ^ symbol[31:24]) && !in_frame) begin
+      if (!peer_done) begin
+        peer_done          = 1'b1;
+        peer_last_accepted = symbol[31:16];
+      end
+      start_done();
+      return;
+    end
+    if (state != LINK_UP) return;
+
+    for (int j = 0; j < 5; j++) begin
+      logic [7:0] value;
+      value = symbol[8 * j +: 8];
+      if (!in_frame) begin
+        if (j == 0 && value == LINK_SOF) begin
+          in_frame = 1'b1;
+          rx_frame.delete();
+          rx_frame.push_back(value);
+        end else if (value != LINK_IDLE) begin
+          unexpected++;
+          check(1'b0, $sformatf("host link: byte 0x%02h outside a frame", value));
+          break;
+        end else break;
+      end else begin
+        rx_frame.push_back(value);
+        if (frame_complete()) begin
+          in_frame = 1'b0;
+          link_frame(rx_frame);
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // training goes on until the device reports its own receiver trained,
+  // because the device may still be scanning its eye
+  function automatic void start_done();
+    if (state == LINK_TRAIN && marks_seen >= 2 && (peer_done || loopback)) begin
+      state        = LINK_DONE;
+      done_symbols = 0;
+    end
+  endfunction
+
+  function automatic int tlp_payload(const ref bytes_t frame);
+    int packet_type;
+    int length;
+    packet_type = frame[4] & 4'hF;
+    length      = get_le(frame, 4, 4) >> 16 & 13'h1FFF;
+    if (packet_type == PKT_MWR || packet_type == PKT_CPLD) return length;
+    return 0;
+  endfunction
+
+  function automatic int frame_length(const ref bytes_t frame);
+    if (frame.size() < 2) return 0;
+    case (frame[1])
+      FRAME_TLP:     return frame.size() < 12 ? 0 : 2 + 2 + 16 + tlp_payload(frame) + 4 + 1;
+      FRAME_ACK,
+      FRAME_NAK,
+      FRAME_RETRAIN: return 9;
+      FRAME_CREDIT:  return 2 + 2 * NUM_CLASSES + 4 + 1;
+      default:       return -1;
+    endcase
+  endfunction
+
+  function automatic bit frame_complete();
+    int length;
+    length = frame_length(rx_frame);
+    if (length < 0) begin
+      check(1'b0, $sformatf("host link: unknown frame type 0x%02h", rx_frame[1]));
+      unexpected++;
+      in_frame = 1'b0;
+      return 1'b0;
+    end
+    return length > 0 && rx_frame.size() >= length;
+  endfunction
+
+  // a test may lose one packet on the wire and then drop the link before its replay
+  function automatic bit drop_this(const ref bytes_t frame);
+    logic [3:0]      packet_type;
+    longint unsigned address;
+    bit              completion_ring;
+    packet_type     = frame[4] & 4'hF;
+    address         = get_le(frame, 12, 6);
+    completion_ring = address >= CQ_AREA && address < LIST_AREA;
+    if (drop_next_retire && packet_type == PKT_RETIRE) begin
+      drop_next_retire = 1'b0;
+      retire_dropped   = 1'b1;
+      return 1'b1;
+    end
+    if (drop_next_completion_write && packet_type == PKT_MWR && completion_ring) begin
+      drop_next_completion_write = 1'b0;
+      write_dropped              = 1'b1;
+      return 1'b1;
+    end
+    if (drop_next_data_write && packet_type == PKT_MWR && !driver_address(address)) begin
+      drop_next_data_write = 1'b0;
+      write_dropped        = 1'b1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void link_frame(bytes_t frame);
+    int          length;
+    int unsigned crc;
+    int unsigned good;
+    int          seq;
+    length = frame_length(frame);
+    while (frame.size() > length) void'(frame.pop_back());
+    good = crc32(frame, 1, length - 6);
+    crc  = get_le(frame, length - 5, 4);
+    if (rx_error_next > 0 && frame[1] == FRAME_TLP) begin
+      rx_error_next--;
+      crc ^= 32'h0001_0000;
+    end
+    if (frame[length - 1] != LINK_EOF) crc = ~good ^ 32'h1;
+
+    case (frame[1])
+      FRAME_TLP: begin
+        seq = get_le(frame, 2, 2);
+        if (rx_frozen) return;
+        if (crc == good && seq == rx_expected && drop_this(frame)) begin
+          crc_errors_seen++;
+          rx_frozen = 1'b1;
+          return;
+        end
+        // A poisoned packet keeps its sequence number in the device's replay
+        // buffer, so it is acknowledged like any other and never executed.
+        if (crc == ~good && seq == rx_expected) begin
+          poisoned_seen++;
+          rx_expected   = (rx_expected + 1) & 16'hFFFF;
+          nak_scheduled = 1'b0;
+          if (!ack_owed) ack_owed_since = $realtime;
+          ack_owed = 1'b1;
+          return;
+        end
+        if (crc != good) begin
+          crc_errors_seen++;
+          if (!nak_scheduled) begin
+            nak_owed      = 1'b1;
+            nak_scheduled = 1'b1;
+          end
+          return;
+        end
+        if (seq != rx_expected) begin
+          if (((rx_expected - seq) & 16'hFFFF) < 16'h8000) begin
+            duplicates_seen++;
+            if (!ack_owed) ack_owed_since = $realtime;
+            ack_owed = 1'b1;
+          end else if (!nak_scheduled) begin
+            nak_owed      = 1'b1;
+            nak_scheduled = 1'b1;
+          end
+          return;
+        end
+        rx_expected   = (rx_expected + 1) & 16'hFFFF;
+        nak_scheduled = 1'b0;
+        if (!ack_owed) ack_owed_since = $realtime;
+        ack_owed = 1'b1;
+        tlps_received++;
+        if (first_tlp_type < 0) first_tlp_type = frame[4] & 4'hF;
+        begin
+          bytes_t tlp;
+          for (int i = 4; i < length - 5; i++) tlp.push_back(frame[i]);
+          execute(tlp, seq);
+        end
+      end
+      FRAME_ACK, FRAME_NAK: begin
+        if (crc != good || rx_frozen) return;
+        seq = get_le(frame, 2, 2);
+        if (frame[1] == FRAME_NAK) begin
+          naks_received++;
+          seq = (seq - 1) & 16'hFFFF;
+        end
+        while (replay_buffer.size() > 0 && ((seq - replay_buffer[0].seq) & 16'hFFFF) < 16'h8000) begin
+          void'(replay_buffer.pop_front());
+          if (replay_at > 0) replay_at--;
+          last_ack_progress = $realtime;
+        end
+        if (frame[1] == FRAME_NAK && replay_buffer.size() > 0) begin
+          replay_at = 0;
+          replays++;
+        end
+      end
+      FRAME_CREDIT: begin
+        if (crc != good) return;
+        for (int c = 0; c < NUM_CLASSES; c++) tx_credit_limit[c] = get_le(frame, 2 + 2 * c, 2);
+        tx_credit_known = 1'b1;
+      end
+      FRAME_RETRAIN: begin
+        if (crc != good) return;
+        link_down("RETRAIN frame from the device");
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Link up and down
+  // ---------------------------------------------------------------------------
+  initial begin
+    forever begin
+      #(8.0);
+      if (state == LINK_DONE && aligned && peer_done && done_symbols >= TRAIN_DONE_COUNT) link_up();
+      if (state != LINK_TRAIN && $realtime - last_strobe > clock_loss_ns) link_down("forwarded clock lost");
+    end
+  end
+
+  function automatic void link_up();
+    tlp_item_t keep[$];
+    state   = LINK_UP;
+    session++;
+    trainings++;
+    note($sformatf("host bridge: link up, session %0d", session));
+
+    // packets of the old session that the device did not accept are sent again
+    foreach (replay_buffer[i])
+      if (((peer_last_accepted - replay_buffer[i].seq) & 16'hFFFF) >= 16'h8000 && replay_buffer[i].resend_on_retrain)
+        keep.push_back(replay_buffer[i]);
+    foreach (tx_pending[i]) keep.push_back(tx_pending[i]);
+    tx_pending = keep;
+    replay_buffer.delete();
+    replay_at = 0;
+    tx_seq    = 0;
+    foreach (tx_sent[c]) tx_sent[c] = 0;
+    foreach (tx_credit_limit[c]) tx_credit_limit[c] = 0;
+    tx_credit_known = 1'b0;
+    rx_expected     = 0;
+    foreach (rx_received[c]) rx_received[c] = 0;
+    ack_owed        = 1'b0;
+    nak_owed        = 1'b0;
+    nak_scheduled   = 1'b0;
+    last_credit_sent = 0;
+    first_tlp_type   = -1;
+    rx_frozen        = 1'b0;
+    if (!loopback) model.link_session_change(session);
+  endfunction
+
+  function automatic void link_down(string reason);
+    if (state == LINK_TRAIN) return;
+    note($sformatf("host bridge: link down, %s", reason));
+    state          = LINK_TRAIN;
+    aligned        = 1'b0;
+    peer_done      = 1'b0;
+    in_frame       = 1'b0;
+    train_symbol   = 0;
+    marks_seen     = 0;
+    train_after_up = 0;
+    foreach (mark_at[k]) mark_at[k] = 0;
+    tx_bytes.delete();
+    completions.delete();
+  endfunction
+
+  task automatic drop_link(realtime duration);
+    clock_running = 1'b0;
+    link_down("forwarded clock stopped by the bench");
+    #(duration);
+    clock_running = 1'b1;
+  endtask
+
+  function automatic void request_retrain();
+    bytes_t body;
+    put_le(body, 0, 2);
+    send_control(FRAME_RETRAIN, body);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Transaction layer: execute in link order
+  // ---------------------------------------------------------------------------
+  typedef struct {
+    bytes_t  tlp;
+    realtime due;
+  } completion_t;
+
+  typedef struct {
+    longint unsigned address;
+    bytes_t          data;
+    int              session;
+    int              seq;
+    realtime         due;
+  } deferred_write_t;
+
+  completion_t     completions[$];
+  deferred_write_t deferred[$];
+  longint unsigned register_data[int];
+  bit              register_done[int];
+  longint unsigned register_address[int];
+  int              next_tag;
+  int              writes_executed;
+  int              reads_executed;
+
+  function automatic bytes_t make_tlp(logic [3:0] packet_type, logic [7:0] tag, int length,
+                                      logic [2:0] status, logic [31:0] upper, longint unsigned beat1);
+    bytes_t tlp;
+    put_le(tlp, make_header(packet_type, tag, 13'(length), status, upper), 8);
+    put_le(tlp, beat1, 8);
+    return tlp;
+  endfunction
+
+  function automatic void write_memory(longint unsigned address, bytes_t data, int data_session, int seq);
+    foreach (data[i]) host_mem[address + i] = data[i];
+    writes_executed++;
+    if (retire_watch && !driver_address(address)) retire_watch_last_write = $realtime;
+    if (!loopback) judged(model.host_access(1'b1, address, data.size(), data_session, seq));
+  endfunction
+
+  function automatic void execute(bytes_t tlp, int seq);
+    logic [63:0]     beat0;
+    logic [63:0]     beat1;
+    logic [3:0]      packet_type;
+    int              length;
+    longint unsigned address;
+    beat0       = get_le(tlp, 0, 8);
+    beat1       = get_le(tlp, 8, 8);
+    packet_type = beat0[3:0];
+    length      = beat0[28:16];
+    address     = beat1[47:0];
+    rx_received[packet_class(packet_type)] = (rx_received[packet_class(packet_type)] + 1) & 16'hFFFF;
+
+    if (loopback) return;
+    case (packet_type)
+      PKT_MWR: begin
+        bytes_t data;
+        for (int i = 0; i < length; i++) data.push_back(tlp[16 + i]);
+        check(length >= 1 && length <= MAX_WRITE_BYTES,
+              $sformatf("host link: MWR of %0d bytes", length));
+        if (break_ordering) begin
+          deferred_write_t item;
+          item.address = address;
+          item.data    = data;
+          item.session = session;
+          item.seq     = seq;
+          item.due     = $realtime + broken_delay_ns;
+          deferred.push_back(item);
+        end else begin
+          write_memory(address, data, session, seq);
+        end
+      end
+      PKT_MRD: begin
+        completion_t item;
+        check(length >= 1 && length <= MAX_READ_BYTES, $sformatf("host link: MRD of %0d bytes", length));
+        judged(model.host_access(1'b0, address, length, session, seq));
+        reads_executed++;
+        item.tlp = make_tlp(PKT_CPLD, beat0[15:8], length, 3'd0, 32'd0, address & 7);
+        for (int i = 0; i < length; i++) item.tlp.push_back(mem_byte(address + i));
+        item.due = $realtime + completion_ns;
+        completions.push_back(item);
+      end
+      PKT_REGCPL: begin
+        int tag;
+        tag = beat0[15:8];
+        if (!register_address.exists(tag) || register_done.exists(tag)) begin
+          check(1'b0, $sformatf("host link: REGCPL with unknown tag %0d", tag));
+          return;
+        end
+        check(beat0[47:32] == register_address[tag][15:0],
+              $sformatf("host link: REGCPL address 0x%04h for a read of 0x%04h", beat0[47:32], register_address[tag]));
+        register_data[tag] = beat1;
+        register_done[tag] = 1'b1;
+        if (verbosity > 1) note($sformatf("host bridge: REGCPL 0x%04h = 0x%016h", register_address[tag], beat1));
+        if (register_address[tag] == REG_RETIRED) judged(model.retire_delivered(beat1[31:0], 1'b1));
+        if (register_address[tag] == REG_EPOCH) judged(model.epoch_read(beat1[31:0]));
+      end
+      PKT_RETIRE: begin
+        retires_seen++;
+        if (retire_watch) begin
+          retire_watch      = 1'b0;
+          retire_watch_time = $realtime;
+        end
+        last_retired  = beat1[31:0];
+        retired_valid = 1'b1;
+        judged(model.retire_delivered(beat1[31:0]));
+        note($sformatf("host bridge: RETIRE 0x%08h", beat1[31:0]));
+      end
+      default: begin
+        unexpected++;
+        check(1'b0, $sformatf("host link: packet type %0d from the device", packet_type));
+      end
+    endcase
+  endfunction
+
+  // completions and, when ordering is broken on purpose, the late writes
+  initial begin
+    forever begin
+      #(20.0);
+      while (completions.size() > 0 && completions[0].due <= $realtime) begin
+        tlp_item_t item;
+        item.tlp          = completions[0].tlp;
+        item.packet_class = CLASS_COMPLETION;
+        item.resend_on_retrain = 1'b0;
+        tx_pending.push_back(item);
+        void'(completions.pop_front());
+      end
+      while (deferred.size() > 0 && deferred[0].due <= $realtime) begin
+        deferred_write_t item;
+        item = deferred.pop_front();
+        write_memory(item.address, item.data, item.session, item.seq);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Driver access
+  // ---------------------------------------------------------------------------
+  function automatic void queue_tlp(bytes_t tlp, int packet_class, bit resend_on_retrain = 1'b1);
+    tlp_item_t item;
+    item.tlp               = tlp;
+    item.packet_class      = packet_class;
+    item.resend_on_retrain = resend_on_retrain;
+    tx_pending.push_back(item);
+  endfunction
+
+  function automatic void reg_write(logic [15:0] address, longint unsigned data);
+    queue_tlp(make_tlp(PKT_REGWR, 8'd0, 0, 3'd0, {16'd0, address}, data), CLASS_REGISTER);
+  endfunction
+
+  task automatic reg_read(logic [15:0] address, output longint unsigned data, input realtime timeout = 200000);
+    int      tag;
+    int      read_session;
+    realtime start;
+    tag = next_tag;
+    next_tag = (next_tag + 1) % 128;
+    register_done.delete(tag);
+    register_address[tag] = address;
+    // reads are asked for again by the loop below, so the link does not resend them
+    queue_tlp(make_tlp(PKT_REGRD, 8'(tag), 0, 3'd0, {16'd0, address}, 64'd0), CLASS_REGISTER, 1'b0);
+    start = $realtime;
+    read_session = session;
+    while (!register_done.exists(tag) && $realtime - start < timeout) begin
+      #(50.0);
+      // a response lost with the link is asked for again in the new session
+      if (session != read_session && state == LINK_UP && !register_done.exists(tag)) begin
+        read_session = session;
+        for (int i = tx_pending.size() - 1; i >= 0; i--)
+          if ((tx_pending[i].tlp[0] & 8'h0F) == PKT_REGRD && tx_pending[i].tlp[1] == 8'(tag)) tx_pending.delete(i);
+        queue_tlp(make_tlp(PKT_REGRD, 8'(tag), 0, 3'd0, {16'd0, address}, 64'd0), CLASS_REGISTER, 1'b0);
+      end
+    end
+    check(register_done.exists(tag), $sformatf("host link: no REGCPL for a read of 0x%04h", address));
+    data = register_done.exists(tag) ? register_data[tag] : 64'hDEAD_DEAD_DEAD_DEAD;
+    register_address.delete(tag);
+  endtask
+
+  function automatic int unsigned send_invalidate(int index, int key_generation);
+    queue_tlp(make_tlp(PKT_INVAL, 8'd0, 0, 3'd0, 32'd0, {45'd0, 8'(key_generation), 11'(index)}),
+              CLASS_INVALIDATE);
+    return loopback ? 0 : model.invalidate_sent(index, key_generation);
+  endfunction
+
+  function automatic void mark_retire_watch();
+    retire_watch            = 1'b1;
+    retire_watch_last_write = $realtime;
+  endfunction
+
+  function automatic bit idle();
+    return tx_pending.size() == 0 && replay_buffer.size() == 0 && completions.size() == 0 &&
+           deferred.size() == 0;
+  endfunction
+
+  // drops every request of a session that a core reset ended
+  function automatic void forget_requests();
+    tx_pending.delete();
+    replay_buffer.delete();
+    replay_at = 0;
+    completions.delete();
+  endfunction
+
+endmodule

@@ -1,0 +1,548 @@
+// =============================================================================
+// rgmii_phy.sv : RGMII PHY model with a node transport peer
+// =============================================================================
+`timescale 1ns / 1ps
+
+module rgmii_phy #(
+  parameter int PORT = 0
+) (
+  output logic       rxc,
+  output logic [3:0] rxd,
+  output logic       rx_ctl,
+  input  logic       txc,
+  input  logic [3:0] txd,
+  input  logic       tx_ctl,
+  output logic       int_n,
+  input  logic       reset_n
+);
+  import tb_pkg::*;
+  import ref_model_pkg::*;
+  import rnic_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Settings
+  // ---------------------------------------------------------------------------
+  real             ppm;
+  real             period_ns     = 8.0;
+  bit              clock_running = 1'b1;
+  bit              link_up       = 1'b1;
+  int              stall_max     = 0;
+  int              fcs_error_every;
+  int              window        = 8;
+  realtime         retransmit_ns = 30000;
+  longint unsigned node_mac;
+  longint unsigned device_mac;
+
+  // ---------------------------------------------------------------------------
+  // Counters
+  // ---------------------------------------------------------------------------
+  int frames_sent;
+  int frames_received;
+  int fcs_errors_sent;
+  int writes_acked;
+  int writes_checked;
+  int writes_unjudged;
+  int writes_executed;
+  int sends_checked;
+  int retransmits;
+  int naks_received;
+  int bad_frames;
+  int bad_fcs_seen;
+  bit bad_fcs_planted;
+
+  // ---------------------------------------------------------------------------
+  // Receive clock with drift
+  // ---------------------------------------------------------------------------
+  initial begin
+    ppm = 0;
+    node_mac   = 48'h02_00_00_00_10_00 | PORT;
+    device_mac = 48'h02_00_00_00_20_00 | PORT;
+    rxc = 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // PHY transmit toward the device
+  // ---------------------------------------------------------------------------
+  typedef struct {
+    bytes_t frame;
+    bit     corrupt;
+  } wire_frame_t;
+
+  wire_frame_t wire_queue[$];
+  logic [7:0]  rx_byte;
+  logic        rx_dv;
+  logic        rx_er;
+
+  initial begin
+    rx_byte = 8'h00;
+    rx_dv   = 1'b0;
+    rx_er   = 1'b0;
+    rxd     = 4'h0;
+    rx_ctl  = 1'b0;
+  end
+
+  // Data is launched a quarter period after each edge, so it is centred on
+  // the receive clock as from a PHY with its internal RX delay enabled.
+  initial begin
+    forever begin
+      real quarter;
+      quarter = period_ns * (1.0 + ppm * 1.0e-6) / 4.0;
+      if (!clock_running || !reset_n) begin
+        rxc = 1'b0;
+        #(quarter);
+        continue;
+      end
+      rxc = 1'b1;
+      #(quarter);
+      rxd    = rx_dv ? rx_byte[7:4] : status_nibble();
+      rx_ctl = rx_dv ^ rx_er;
+      #(quarter);
+      rxc = 1'b0;
+      #(quarter);
+      next_byte();
+      rxd    = rx_dv ? rx_byte[3:0] : status_nibble();
+      rx_ctl = rx_dv;
+      #(quarter);
+    end
+  end
+
+  function automatic logic [3:0] status_nibble();
+    return {1'b1, 2'b10, link_up};
+  endfunction
+
+  int     gap_count;
+  bytes_t current;
+  int     current_at;
+
+  function automatic void next_byte();
+    if (current_at < current.size()) begin
+      rx_byte = current[current_at++];
+      rx_dv   = 1'b1;
+      return;
+    end
+    rx_dv = 1'b0;
+    if (gap_count > 0) begin
+      gap_count--;
+      return;
+    end
+    if (wire_queue.size() == 0 || !link_up) return;
+    begin
+      wire_frame_t item;
+      item = wire_queue.pop_front();
+      current.delete();
+      repeat (7) current.push_back(8'h55);
+      current.push_back(8'hD5);
+      foreach (item.frame[i]) current.push_back(item.frame[i]);
+      if (item.corrupt) begin
+        int last;
+        last = current.size() - 1;
+        current[last] ^= 8'h01;
+        fcs_errors_sent++;
+      end
+      current_at = 0;
+      rx_byte    = current[current_at++];
+      rx_dv      = 1'b1;
+      gap_count  = 12 + (stall_max > 0 ? pick(0, stall_max) : 0);
+      frames_sent++;
+    end
+  endfunction
+
+  function automatic bytes_t ethernet_frame(bytes_t body);
+    bytes_t      frame;
+    int unsigned fcs;
+    put_be(frame, device_mac, 6);
+    put_be(frame, node_mac, 6);
+    put_be(frame, ETHERTYPE_RNIC, 2);
+    foreach (body[i]) frame.push_back(body[i]);
+    while (frame.size() < 60) frame.push_back(8'h00);
+    fcs = crc32(frame);
+    put_le(frame, fcs, 4);
+    return frame;
+  endfunction
+
+  function automatic void send_frame(bytes_t frame, bit corrupt);
+    wire_frame_t item;
+    item.frame   = frame;
+    item.corrupt = corrupt;
+    wire_queue.push_back(item);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Device transmit capture
+  // ---------------------------------------------------------------------------
+  logic [3:0] tx_q;
+  logic       tx_rise;
+  logic       tx_strobe;
+  logic [3:0] low_nibble;
+  logic       tx_en;
+  bytes_t     tx_collect;
+  bit         in_frame;
+  logic       tx_en_sample;
+
+  ddr_capture #(.WIDTH(5)) tx_capture (
+    .clk    (txc),
+    .data   ({tx_ctl, txd}),
+    .q      ({tx_en_sample, tx_q}),
+    .q_rise (tx_rise),
+    .strobe (tx_strobe)
+  );
+
+  always @(tx_strobe) begin
+    if (tx_rise) begin
+      low_nibble = tx_q;
+      tx_en      = tx_en_sample;
+    end else begin
+      if (tx_en && (tx_en_sample != tx_en)) begin
+        bad_frames++;
+        check(1'b0, $sformatf("port %0d: TX_ER asserted by the device", PORT));
+      end
+      if (tx_en) begin
+        tx_collect.push_back({tx_q, low_nibble});
+        in_frame = 1'b1;
+      end else if (in_frame) begin
+        in_frame = 1'b0;
+        device_frame(tx_collect);
+        tx_collect.delete();
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Node transport state
+  // ---------------------------------------------------------------------------
+  typedef struct {
+    int unsigned     key;
+    longint unsigned va;
+    bytes_t          payload;
+    bit              notify;
+    int              psn;
+    int              dma_ids[$];
+    realtime         sent_at;
+    int              tries;
+    longint unsigned pas[$];
+  } node_write_t;
+
+  typedef struct {
+    int unsigned     rkey;
+    longint unsigned va;
+    bytes_t          payload;
+    bit              notify;
+  } expected_send_t;
+
+  node_write_t     pending[int][$];
+  node_write_t     unacked[int][$];
+  int              next_psn[int];
+  int              expected_psn[int];
+  expected_send_t  expected_sends[int][$];
+  int              connection_list[$];
+  int              resend_from[int];
+
+  function automatic void open_connection(int connection, int initial_psn);
+    connection_list.push_back(connection);
+    next_psn[connection]     = initial_psn;
+    expected_psn[connection] = initial_psn;
+    resend_from[connection]  = -1;
+  endfunction
+
+  function automatic void queue_write(int connection, int unsigned key, longint unsigned va,
+                                      bytes_t payload, bit notify);
+    node_write_t item;
+    item.key     = key;
+    item.va      = va;
+    item.payload = payload;
+    item.notify  = notify;
+    item.tries   = 0;
+    pending[connection].push_back(item);
+  endfunction
+
+  function automatic void expect_send(int connection, int unsigned rkey, longint unsigned va,
+                                      bytes_t payload, bit notify);
+    expected_send_t item;
+    item.rkey    = rkey;
+    item.va      = va;
+    item.payload = payload;
+    item.notify  = notify;
+    expected_sends[connection].push_back(item);
+  endfunction
+
+  function automatic void forget_send(int connection, int unsigned rkey, longint unsigned va);
+    foreach (expected_sends[connection][i])
+      if (expected_sends[connection][i].rkey == rkey && expected_sends[connection][i].va == va) begin
+        expected_sends[connection].delete(i);
+        return;
+      end
+  endfunction
+
+  function automatic bit wire_idle();
+    int unsent = 0;
+    foreach (pending[c]) unsent += pending[c].size();
+    return unsent == 0 && wire_queue.size() == 0 && current_at >= current.size();
+  endfunction
+
+  function automatic int outstanding();
+    int count = 0;
+    foreach (pending[c]) count += pending[c].size();
+    foreach (unacked[c]) count += unacked[c].size();
+    return count + to_check.size();
+  endfunction
+
+  function automatic int sends_outstanding();
+    int count = 0;
+    foreach (expected_sends[c]) count += expected_sends[c].size();
+    return count;
+  endfunction
+
+  function automatic bytes_t write_body(int connection, node_write_t item);
+    bytes_t body;
+    body.push_back(OP_WRITE);
+    body.push_back({6'd0, 1'b1, item.notify});
+    put_be(body, connection, 2);
+    put_be(body, item.psn, 4);
+    put_be(body, 32'h8000_0000 | expected_psn[connection], 4);
+    put_be(body, item.key, 4);
+    put_be(body, item.va, 8);
+    foreach (item.payload[i]) body.push_back(item.payload[i]);
+    return body;
+  endfunction
+
+  function automatic bytes_t control_body(int connection, bit nak, int psn);
+    bytes_t body;
+    body.push_back(nak ? OP_NAK : OP_ACK);
+    body.push_back(8'h00);
+    put_be(body, connection, 2);
+    put_be(body, psn, 4);
+    put_be(body, 32'h8000_0000 | (psn & 24'hFFFFFF), 4);
+    put_be(body, 0, 4);
+    put_be(body, 0, 8);
+    return body;
+  endfunction
+
+  function automatic void transmit_write(int connection, ref node_write_t item);
+    bit corrupt;
+    item.tries++;
+    item.sent_at = $realtime;
+    corrupt = fcs_error_every > 0 && (pick(1, fcs_error_every) == 1);
+    if (!loopback && !corrupt) item.dma_ids.push_back(model.dma_started(item.key, item.va, item.payload.size(), 1'b1, PORT));
+    send_frame(ethernet_frame(write_body(connection, item)), corrupt);
+    if (item.tries > 1) retransmits++;
+  endfunction
+
+  // sender: new writes within the window, go-back-N on NAK or time-out
+  initial begin
+    forever begin
+      #(64.0);
+      if (!link_up || !reset_n || wire_queue.size() > 2) continue;
+      foreach (connection_list[k]) begin
+        int connection;
+        connection = connection_list[k];
+        if (resend_from[connection] >= 0 ||
+            (unacked[connection].size() > 0 && $realtime - unacked[connection][0].sent_at > retransmit_ns)) begin
+          if (verbosity > 1 && unacked[connection].size() > 0)
+            note($sformatf("port %0d: go-back-N from psn %0d, %0d frames", PORT, unacked[connection][0].psn,
+                           unacked[connection].size()));
+          for (int i = 0; i < unacked[connection].size(); i++) begin
+            node_write_t item;
+            item = unacked[connection][i];
+            transmit_write(connection, item);
+            unacked[connection][i] = item;
+          end
+          resend_from[connection] = -1;
+          continue;
+        end
+        if (pending[connection].size() > 0 && unacked[connection].size() < window) begin
+          node_write_t item;
+          item = pending[connection].pop_front();
+          item.psn = next_psn[connection];
+          next_psn[connection] = (next_psn[connection] + 1) & 24'hFFFFFF;
+          transmit_write(connection, item);
+          unacked[connection].push_back(item);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frames from the device
+  // ---------------------------------------------------------------------------
+  function automatic void acked_through(int connection, int psn);
+    while (unacked[connection].size() > 0 &&
+           ((psn - unacked[connection][0].psn) & 24'hFFFFFF) < 24'h800000) begin
+      node_write_t item;
+      longint unsigned pa;
+      bit              same;
+      item = unacked[connection].pop_front();
+      writes_acked++;
+      foreach (item.dma_ids[i]) model.dma_done(item.dma_ids[i]);
+      if (loopback) continue;
+      // a WRITE on a key that was already dead is refused, with an error completion
+      if (item.dma_ids.size() == 0 || model.dma_outcome(item.dma_ids[item.dma_ids.size() - 1]) == OUTCOME_FAIL) begin
+        writes_unjudged++;
+        continue;
+      end
+      // translated now, because the key may be retired by the time of the check
+      item.sent_at = $realtime;
+      item.pas.delete();
+      for (int i = 0; i < item.payload.size(); i++) begin
+        longint unsigned pa;
+        if (!model.dma_translate(item.dma_ids[item.dma_ids.size() - 1], item.va + i, pa)) pa = '1;
+        item.pas.push_back(pa);
+      end
+      to_check.push_back(item);
+    end
+  endfunction
+
+  // The data of an acked WRITE is compared a while later, because a WRITE
+  // that failed in the device is acked too and reported by an error completion.
+  node_write_t to_check[$];
+
+  initial begin
+    forever begin
+      #(1000.0);
+      while (to_check.size() > 0 && $realtime - to_check[0].sent_at > 8000.0) begin
+        node_write_t     item;
+        bit              same;
+        item = to_check.pop_front();
+        if (receive_error.exists(receive_key(PORT, item.psn))) begin
+          receive_error.delete(receive_key(PORT, item.psn));
+          writes_unjudged++;
+          continue;
+        end
+        same = 1'b1;
+        for (int i = 0; i < item.payload.size(); i++) begin
+          if (item.pas[i] == '1 || mem_byte(item.pas[i]) != item.payload[i]) begin
+            same = 1'b0;
+            break;
+          end
+        end
+        check(same, $sformatf("port %0d: host memory differs from acked WRITE psn %0d key 0x%08h va 0x%012h, no error completion",
+                              PORT, item.psn, item.key, item.va));
+        writes_checked++;
+        foreach (item.dma_ids[i]) if (model.dma_accessed(item.dma_ids[i])) writes_executed++;
+      end
+    end
+  end
+
+  function automatic void device_frame(bytes_t raw);
+    bytes_t          frame;
+    int              at;
+    int unsigned     fcs;
+    int              opcode;
+    int              connection;
+    int              psn;
+    int              ack_field;
+    at = 0;
+    while (at < raw.size() && raw[at] == 8'h55) at++;
+    if (at != 7 || at >= raw.size() || raw[at] != 8'hD5) begin
+      bad_frames++;
+      check(1'b0, $sformatf("port %0d: bad preamble from the device (%0d bytes of 0x55, then 0x%02h of %0d)", PORT, at, at < raw.size() ? raw[at] : 0, raw.size()));
+      return;
+    end
+    for (int i = at + 1; i < raw.size(); i++) frame.push_back(raw[i]);
+    frames_received++;
+    if (frame.size() < 64 || frame.size() > 1518) begin
+      bad_frames++;
+      check(1'b0, $sformatf("port %0d: device frame of %0d bytes", PORT, frame.size()));
+      return;
+    end
+    fcs = crc32(frame, 0, frame.size() - 4);
+    if (fcs != get_le(frame, frame.size() - 4, 4)) begin
+      bad_fcs_seen++;
+      if (!bad_fcs_planted) begin
+        bad_frames++;
+        check(1'b0, $sformatf("port %0d: device frame with bad FCS", PORT));
+      end
+      return;
+    end
+    if (loopback) begin
+      check(get_be(frame, 12, 2) == ETHERTYPE_RNIC, $sformatf("port %0d: loopback frame type", PORT));
+      return;
+    end
+    check(get_be(frame, 0, 6) == node_mac && get_be(frame, 6, 6) == device_mac &&
+          get_be(frame, 12, 2) == ETHERTYPE_RNIC,
+          $sformatf("port %0d: device frame addresses or type wrong (dst %012h src %012h type %04h)", PORT,
+                    get_be(frame, 0, 6), get_be(frame, 6, 6), get_be(frame, 12, 2)));
+    opcode     = frame[14];
+    connection = get_be(frame, 16, 2);
+    psn        = get_be(frame, 18, 4) & 24'hFFFFFF;
+    ack_field  = get_be(frame, 22, 4);
+
+    // an ACK or NAK carries the next psn expected, so it covers every psn before it
+    if (opcode == OP_ACK || opcode == OP_NAK || ack_field[31]) begin
+      int acked;
+      acked = ack_field[31] ? ack_field & 24'hFFFFFF : psn;
+      if (verbosity > 1)
+        note($sformatf("port %0d: %s psn %0d on connection %0d", PORT,
+                       opcode == OP_NAK ? "NAK" : opcode == OP_ACK ? "ACK" : "piggybacked ACK", acked, connection));
+      acked_through(connection, (acked - 1) & 24'hFFFFFF);
+      if (opcode == OP_NAK) begin
+        naks_received++;
+        resend_from[connection] = acked;
+      end
+    end
+    if (opcode == OP_WRITE) device_write(frame, connection, psn);
+    else if (opcode != OP_ACK && opcode != OP_NAK)
+      check(1'b0, $sformatf("port %0d: unknown opcode 0x%02h from the device", PORT, opcode));
+  endfunction
+
+  function automatic void device_write(bytes_t frame, int connection, int psn);
+    expected_send_t  expected;
+    int              length;
+    bit              same;
+    if (!expected_psn.exists(connection)) begin
+      check(1'b0, $sformatf("port %0d: WRITE on closed connection %0d", PORT, connection));
+      return;
+    end
+    // a retransmission of an accepted frame is acked again, a gap is refused
+    if (psn != expected_psn[connection]) begin
+      send_frame(ethernet_frame(control_body(connection,
+                 ((psn - expected_psn[connection]) & 24'hFFFFFF) < 24'h800000, expected_psn[connection])), 1'b0);
+      return;
+    end
+    expected_psn[connection] = (psn + 1) & 24'hFFFFFF;
+    send_frame(ethernet_frame(control_body(connection, 1'b0, expected_psn[connection])), 1'b0);
+    // a send refused by its lookup never reaches the node, so match on key and address
+    begin
+      int found = -1;
+      foreach (expected_sends[connection][i])
+        if (found < 0 && expected_sends[connection][i].rkey == get_be(frame, 26, 4) &&
+            expected_sends[connection][i].va == get_be(frame, 30, 8)) found = i;
+      if (found < 0) begin
+        check(1'b0, $sformatf("port %0d: WRITE psn %0d rkey 0x%08h va 0x%012h matches no send posted", PORT, psn,
+                              get_be(frame, 26, 4), get_be(frame, 30, 8)));
+        return;
+      end
+      expected = expected_sends[connection][found];
+      expected_sends[connection].delete(found);
+    end
+    length   = frame.size() - 14 - TRANSPORT_HEADER_BYTES - 4;
+    same     = get_be(frame, 26, 4) == expected.rkey && get_be(frame, 30, 8) == expected.va &&
+               frame[15][0] == expected.notify;
+    if (expected.payload.size() < 22) begin
+      same &= length == 22;
+    end else begin
+      same &= length == expected.payload.size();
+    end
+    for (int i = 0; i < expected.payload.size() && i < length; i++)
+      if (frame[38 + i] != expected.payload[i]) same = 1'b0;
+    check(same, $sformatf("port %0d: WRITE psn %0d differs from the send posted (rkey %08h/%08h va %012h/%012h length %0d/%0d)",
+                          PORT, psn, get_be(frame, 26, 4), expected.rkey, get_be(frame, 30, 8), expected.va,
+                          length, expected.payload.size()));
+    sends_checked++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Fault injection
+  // ---------------------------------------------------------------------------
+  task automatic drop_link(realtime duration, bit stop_clock);
+    link_up = 1'b0;
+    int_n   = 1'b0;
+    if (stop_clock) clock_running = 1'b0;
+    #(duration);
+    clock_running = 1'b1;
+    link_up       = 1'b1;
+    int_n         = 1'b1;
+  endtask
+
+  initial int_n = 1'b1;
+
+endmodule

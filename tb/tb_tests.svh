@@ -1,0 +1,691 @@
+// =============================================================================
+// tb_tests.svh : scenarios of tb_top, selected with +test=
+// =============================================================================
+
+  // ---------------------------------------------------------------------------
+  // Common steps
+  // ---------------------------------------------------------------------------
+  localparam int CONNECTION = 1;
+
+  int plus_frames;
+  int receive_index[4];
+  int transmit_index[4];
+
+  function automatic int plus_int(string name, int fallback);
+    int value;
+    if ($value$plusargs({name, "=%d"}, value)) return value;
+    return fallback;
+  endfunction
+
+  task automatic bring_up();
+    longint unsigned value;
+    board_reset_n = 1'b0;
+    #(500.0);
+    check_controls_known();
+    #(1500.0);
+    board_reset_n = 1'b1;
+    #(200.0);
+    check_controls_known();
+    wait_link_up(300000);
+    if (bridge.state != bridge.LINK_UP) return;
+    read_register(REG_ID, value);
+    check(value == ADAPTER_ID, $sformatf("ID register 0x%016h", value));
+    begin
+      realtime start;
+      start = $realtime;
+      do begin
+        read_register(REG_STATUS, value);
+        if (!value[5]) #(2000.0);
+      end while (!value[5] && $realtime - start < 100000);
+    end
+    check(value[0] && value[5], $sformatf("STATUS 0x%016h after reset, expected link up and key sweep done", value));
+
+    // traffic waits for every port to report up
+    begin
+      realtime start;
+      start = $realtime;
+      while (value[4:1] != 4'hF && $realtime - start < 400000) begin
+        #(5000.0);
+        read_register(REG_STATUS, value);
+      end
+    end
+    check(value[4:1] == 4'hF, $sformatf("STATUS 0x%016h, not every port up", value));
+    read_register(REG_EPOCH, value);
+    check(value == 0, $sformatf("EPOCH 0x%016h after reset", value));
+    read_register(REG_RETIRED, value);
+    for (int port = 0; port < 4; port++) setup_port(port, CONNECTION, 100 * port);
+    fork
+      poll_completions(0);
+      poll_completions(1);
+      poll_completions(2);
+      poll_completions(3);
+    join_none
+  endtask
+
+  // one receive key and one transmit key per port, regions apart in the table
+  task automatic register_port_keys(int pages);
+    bit ok;
+    for (int port = 0; port < 4; port++) begin
+      receive_index[port]  = 16 + port;
+      transmit_index[port] = 32 + port;
+      register_region(receive_index[port], 48'h1000_0000 + 48'h100_0000 * port + 48'h123, 1'b0, 1'b1,
+                      port * 64, pages, ok);
+      register_region(transmit_index[port], 48'h2000_0000 + 48'h100_0000 * port, 1'b1, 1'b0,
+                      512 + port * 64, pages, ok);
+    end
+  endtask
+
+  // node WRITEs and posted sends on one port, with the keys current at each step
+  task automatic port_traffic(int port, int frames, int send_every, realtime gap_ns);
+    for (int i = 0; i < frames; i++) begin
+      if (keys.exists(receive_index[port])) random_write(port, CONNECTION, receive_index[port], short_length());
+      if (send_every > 0 && i % send_every == 0 && keys.exists(transmit_index[port]))
+        random_send(port, CONNECTION, transmit_index[port], short_length());
+      #(gap_ns * (0.5 + ($urandom % 100) / 100.0));
+    end
+  endtask
+
+  // A sweep must see WRITEs on both sides of the invalidate, or it missed the window.
+  task automatic race_window_check(string name);
+    int executed;
+    int refused;
+    // the data checks run 8 us after each ACK
+    #(10000.0);
+    executed = phy0.writes_executed + phy1.writes_executed + phy2.writes_executed + phy3.writes_executed;
+    refused  = error_completions[0] + error_completions[1] + error_completions[2] + error_completions[3];
+    $display("tb_top: %s race: %0d WRITEs executed, %0d refused", name, executed, refused);
+    check(executed > 0 && refused > 0, $sformatf("%s: the sweep never reached both outcomes (%0d executed, %0d refused)",
+                                                 name, executed, refused));
+  endtask
+
+  task automatic final_fence_check();
+    longint unsigned epoch;
+    longint unsigned retired;
+    bit              done;
+    if (model.epoch_expected() > 0) wait_retired(model.epoch_expected() - 1, 200000, done);
+    read_register(REG_EPOCH, epoch);
+    read_register(REG_RETIRED, retired);
+    check(epoch[31:0] == model.epoch_expected(), $sformatf("EPOCH %0d at the end, %0d invalidates accepted",
+                                                           epoch, model.epoch_expected()));
+    check(retired[31:0] == model.retired_expected(), $sformatf("RETIRED 0x%08h at the end, expected 0x%08h",
+                                                               retired, model.retired_expected()));
+  endtask
+
+  // re-registers an index after its invalidate retired, on the same table region
+  task automatic reuse_index(int index);
+    bit ok;
+    key_info_t old;
+    old = keys[index];
+    register_region(index, old.va_start, old.right_read, old.right_write, old.table_base, old.pages, ok);
+    check(ok, $sformatf("re-registration of index %0d after its retire was refused", index));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Dispatch
+  // ---------------------------------------------------------------------------
+  // Each test runs in its own process, which keeps every generated C++
+  // function small enough to compile in reasonable time.
+  bit test_started;
+  bit test_finished;
+
+  `define TB_TEST(NAME, CALL) \
+    initial begin \
+      wait (test_started); \
+      if (test_name == NAME) begin \
+        CALL; \
+        test_finished = 1'b1; \
+      end \
+    end
+
+  `TB_TEST("loopback",           test_loopback())
+  `TB_TEST("ci",                 test_ci())
+  `TB_TEST("dr01_bus_epoch",     test_race_sweep(1, 0, 40, 100.0))
+  `TB_TEST("dr02_stamp_push",    test_race_sweep(1, 1, 40, 100.0))
+  `TB_TEST("dr03_fence_sample",  test_fence_sample())
+  `TB_TEST("dr04_inval_rmw",     test_race_sweep(4, 0, 48, 75.0))
+  `TB_TEST("dr05_stale_fill",    test_stale_fill())
+  `TB_TEST("dr07_abort_late",    test_abort_late())
+  `TB_TEST("dr09_pending_reuse", test_pending_reuse())
+  `TB_TEST("dr11_retire_bound",  test_retire_bound())
+  `TB_TEST("dr13_retire_drop",   test_retire_drop())
+  `TB_TEST("dr19_reset_unit",    test_reset_unit())
+  `TB_TEST("retire_overtake",    test_retire_overtake())
+  `TB_TEST("link_drop_replay",   test_link_drop_replay())
+  `TB_TEST("sram_reset_reg",     test_sram_reset_registration())
+  `TB_TEST("trace",              test_trace())
+
+  localparam string TEST_NAMES = {" loopback ci dr01_bus_epoch dr02_stamp_push dr03_fence_sample dr04_inval_rmw",
+                                  " dr05_stale_fill dr07_abort_late dr09_pending_reuse dr11_retire_bound",
+                                  " dr13_retire_drop dr19_reset_unit retire_overtake link_drop_replay",
+                                  " sram_reset_reg trace "};
+
+  task automatic run_test(string name);
+    bit known;
+    plus_frames = plus_int("frames", 24);
+    known = 1'b0;
+    for (int i = 0; i + name.len() + 2 <= TEST_NAMES.len(); i++)
+      if (TEST_NAMES.substr(i, i + name.len() + 1) == {" ", name, " "}) known = 1'b1;
+    if (!known) begin
+      check(1'b0, $sformatf("unknown test %s", name));
+      return;
+    end
+    test_started = 1'b1;
+    wait (test_finished);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Loopback of the bench against itself, used before the RTL exists
+  // ---------------------------------------------------------------------------
+  task automatic test_loopback();
+    board_reset_n = 1'b0;
+    #(500.0);
+    board_reset_n = 1'b1;
+    wait_link_up(50000);
+    for (int i = 0; i < 40; i++) bridge.reg_write(16'h0100, 64'(i));
+    bridge.tx_error_next = 2;
+    for (int i = 0; i < 40; i++) bridge.reg_write(16'h0108, 64'(i));
+    #(20000.0);
+    check(bridge.tlps_received == 80, $sformatf("loopback: %0d TLPs came back of 80", bridge.tlps_received));
+    check(bridge.crc_errors_seen == 2 && bridge.replays >= 1,
+          $sformatf("loopback: %0d CRC errors and %0d replays", bridge.crc_errors_seen, bridge.replays));
+    check(bridge.idle(), "loopback: replay buffer not empty");
+    node_settings(20, 0);
+    node_open(0, CONNECTION, 0);
+    for (int i = 0; i < 10; i++) node_write(0, CONNECTION, 32'h805, 48'h1000, random_payload(short_length()), 1'b0);
+    #(60000.0);
+    check(phy0.frames_received >= 10, $sformatf("loopback: %0d frames came back of 10", phy0.frames_received));
+    check(phy0.bad_fcs_seen == 0, "loopback: FCS error without one planted");
+
+    // the frame checker must see a planted FCS error
+    phy0.bad_fcs_planted = 1'b1;
+    phy0.send_frame(phy0.ethernet_frame(random_payload(40)), 1'b1);
+    #(5000.0);
+    check(phy0.bad_fcs_seen == 1, $sformatf("loopback: %0d FCS errors seen of 1 planted", phy0.bad_fcs_seen));
+    phy0.bad_fcs_planted = 1'b0;
+    check(sram.peek(3) == 36'h1_2345_6783 && sram.writes == 8,
+          $sformatf("loopback: SRAM word 3 is 0x%09h after %0d writes", sram.peek(3), sram.writes));
+    bridge.drop_link(2000);
+    wait_link_up(50000);
+    check(bridge.session == 2, "loopback: no second session after a link drop");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // CI: traffic with stalls and errors, a retrain, fences racing DMAs
+  // ---------------------------------------------------------------------------
+  task automatic test_ci();
+    bit done;
+    longint unsigned value;
+    bring_up();
+    if (bridge.state != bridge.LINK_UP) return;
+    register_port_keys(8);
+    node_settings(48, 12);
+
+    fork
+      port_traffic(0, plus_frames, 3, 1500);
+      port_traffic(1, plus_frames, 3, 1500);
+      port_traffic(2, plus_frames, 3, 1500);
+      port_traffic(3, plus_frames, 3, 1500);
+      begin
+        int unsigned epoch_a;
+        int unsigned epoch_b;
+
+        // link CRC errors both ways
+        #(8000.0);
+        bridge.tx_error_next = 1;
+        bridge.rx_error_next = 1;
+
+        // fences on keys in use on every slice, then reuse of the indexes
+        #(6000.0);
+        epoch_a = invalidate_key(receive_index[0]);
+        epoch_b = invalidate_key(transmit_index[1]);
+        void'(invalidate_key(receive_index[2]));
+        void'(invalidate_key(transmit_index[3]));
+        wait_retired(model.epoch_expected() - 1, 100000, done);
+        reuse_index(receive_index[0]);
+        reuse_index(transmit_index[1]);
+        reuse_index(receive_index[2]);
+        reuse_index(transmit_index[3]);
+
+        // host link retrain in mid-traffic, then a read in its first cycle up
+        #(4000.0);
+        fork bridge.drop_link(3000); join_none
+        #(10.0);
+        wait (bridge.state == bridge.LINK_UP);
+        read_register(REG_ID, value);
+        check(value == ADAPTER_ID, $sformatf("ID read right after the retrain gave 0x%016h", value));
+        void'(invalidate_key(transmit_index[0]));
+        void'(invalidate_key(receive_index[1]));
+      end
+    join
+
+    wait_until_idle(400000);
+    final_fence_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-01, DR-02, DR-04: one WRITE per round against an invalidate of its key,
+  // the invalidate moved by `step_ns` each round
+  // ---------------------------------------------------------------------------
+  task automatic test_race_sweep(int ports, bit cold_cache, int rounds, real step_ns);
+    bit done;
+    bring_up();
+    if (bridge.state != bridge.LINK_UP) return;
+    register_port_keys(4);
+    for (int round = 0; round < rounds; round++) begin
+      // the sweep starts at the last byte of the frame, so the lookup falls inside it
+      for (int port = 0; port < ports; port++) random_write(port, CONNECTION, receive_index[port], 512 + 64 * (round % 16));
+      wait_wire_idle();
+      #(step_ns * round);
+      for (int port = 0; port < ports; port++) void'(invalidate_key(receive_index[port]));
+      wait_retired(model.epoch_expected() - 1, 100000, done);
+      wait_until_idle(200000);
+      for (int port = 0; port < ports; port++) begin
+        bit ok;
+        key_info_t old;
+        old = keys[receive_index[port]];
+        // a fresh table region keeps the cache cold for DR-02
+        register_region(old.index, old.va_start, 1'b0, 1'b1,
+                        cold_cache ? (old.table_base + 8) % 256 + 1024 : old.table_base, old.pages, ok);
+      end
+    end
+    race_window_check(test_name);
+    final_fence_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-03: back-to-back invalidates while other slices hold older DMAs
+  // ---------------------------------------------------------------------------
+  task automatic test_fence_sample();
+    bit done;
+    bring_up();
+    if (bridge.state != bridge.LINK_UP) return;
+    register_port_keys(8);
+    node_settings(0, 0);
+    for (int round = 0; round < 8; round++) begin
+      for (int port = 0; port < 4; port++)
+        for (int i = 0; i < 4; i++) random_write(port, CONNECTION, receive_index[port], MAX_FRAME_PAYLOAD);
+      #(2000.0);
+      for (int i = 0; i < 6; i++) void'(invalidate_key(100 + i));
+      for (int port = 0; port < 4; port++) random_send(port, CONNECTION, transmit_index[port], 1024);
+      wait_retired(model.epoch_expected() - 1, 100000, done);
+      wait_until_idle(200000);
+    end
+    final_fence_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-05: fill requested after the flush behind a registration, then key reuse
+  // ---------------------------------------------------------------------------
+  task automatic test_stale_fill();
+    bit done;
+    bit ok;
+    bring_up();
+    if (bridge.state != bridge.LINK_UP) return;
+    register_port_keys(4);
+    for (int round = 0; round < 6; round++) begin
+      // a large registration fills the SRAM write queue while WRITEs miss
+      fork
+        register_region(200 + round, 48'h4000_0000, 1'b1, 1'b1, 2048 + round * 512, 256, ok);
+        begin
+          for (int port = 0; port < 4; port++) random_write(port, CONNECTION, receive_index[port], 700);
+          #(1500.0 + 300.0 * round);
+          void'(invalidate_key(receive_index[0]));
+        end
+      join
+      wait_retired(model.epoch_expected() - 1, 100000, done);
+      wait_until_idle(200000);
+      reuse_index(receive_index[0]);
+      for (int i = 0; i < 4; i++) random_write(0, CONNECTION, receive_index[0], 300);
+      void'(invalidate_key(200 + round));
+      wait_until_idle(200000);
+    end
+    final_fence_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-07: a PHY drop aborts its slices with lookups and fills in flight
+  // ---------------------------------------------------------------------------
+  task automatic test_abort_late();
+    bit done;
+    bring_up();
+    if (bridge.state != bridge.LINK_UP) return;
+    register_port_keys(8);
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 6; i++) begin
+        random_write(round % 4, CONNECTION, receive_index[round % 4], MAX_FRAME_PAYLOAD);
+        random_send(round % 4, CONNECTION, transmit_index[round % 4], 800);
+      end
+      #(3000.0 + 700.0 * round);
+      fork phy_drop(round % 4, 20000, round[0]); join_none
+      #(2000.0);
+      // every epoch of the aborted slices must be released well inside 100 us
+      void'(invalidate_key(300 + round));
+      wait_retired(model.epoch_expected() - 1, 100000, done);
+      wait_until_idle(400000);
+    end
+    final_fence_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-09: an index whose invalidate is pending refuses registration
+  // ---------------------------------------------------------------------------
+  task automatic test_pending_reuse();
+    bit done;
+    bit ok;
+    int unsigned epoch;
+    key_info_t old;
+    bridge.credit_window[CLASS_POSTED] = 2;
+    bring_up();
+    if (bridge.state != bridge.LINK_UP) return;
+    register_port_keys(4);
+
+    // posted credits held back, so the WRITE stays live behind the arbiter
+    bridge.hold_class[CLASS_POSTED] = 1'b1;
+    random_write(0, CONNECTION, receive_index[0], 1000);
+    #(8000.0);
+    old   = keys[receive_index[0]];
+    epoch = invalidate_key(receive_index[0]);
+    #(4000.0);
+    check(!model.epoch_retired(epoch), "DR-09: invalidate retired while a DMA stamped before it was held");
+    register_region(old.index, old.va_start, 1'b0, 1'b1, old.table_base, old.pages, ok);
+    check(!ok, "DR-09: registration of an index with a pending invalidate was accepted");
+
+    bridge.hold_class[CLASS_POSTED] = 1'b0;
+    wait_retired(epoch, 100000, done);
+    wait_until_idle(200000);
+    register_region(old.index, old.va_start, 1'b0, 1'b1, old.table_base, old.pages, ok);
+    check(ok, "DR-09: registration after the retire was refused");
+    random_write(0, CONNECTION, receive_index[0], 300);
+    wait_until_idle(200000);
+    final_fence_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-11: retire within 2 us of the last older DMA at full load
+  // ---------------------------------------------------------------------------
+  task automatic test_retire_bound();
+    bit done;
+    realtime worst;
+    bring_up();
+    if (bridge.state != bridge.LINK_UP) return;
+    register_port_keys(16);
+    node_settings(0, 0);
+    worst = 0;
+    for (int round = 0; round < 6; round++) begin
+      int unsigned epoch;
+      realtime     gap;
+      for (int port = 0; port < 4; port++)
+        for (int i = 0; i < 2; i++) random_write(port, CONNECTION, receive_index[port], MAX_FRAME_PAYLOAD);
+      // the invalidate follows the last byte of the last frame, so every DMA is older
+      wait_wire_idle();
+      #(97.0 * round);
+      epoch = invalidate_key(400 + round);
+      bridge.mark_retire_watch();
+      wait_retired(epoch, 100000, done);
+      gap = bridge.retire_watch_time - bridge.retire_watch_last_write;
+      if (gap > worst) worst = gap;
+      check(gap <= 2000.0, $sformatf("DR-11: retire %0.0f ns after the last older write executed", gap));
+      wait_until_idle(200000);
+    end
+    $display("tb_top: DR-11 worst retire after the last older write: %0.0f ns", worst);
+    final_fence_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-13: the retire is lost with the link, retirement must be resent
+  // ---------------------------------------------------------------------------
+  task automatic test_retire_drop();
+    bit done;
+    bring_up();
+    if (bridge.state != bridge.LINK_UP) return;
+    register_port_keys(4);
+    for (int round = 0; round < 4; round++) begin
+      int unsigned epoch;
+      random_write(round, CONNECTION, receive_index[round], 600);
+      #(3000.0);
+      // the next RETIRE is damaged on the wire and the link drops before its replay
+      bridge.drop_next_retire = 1'b1;
+      epoch = invalidate_key(500 + round);
+      wait (bridge.retire_dropped);
+      bridge.retire_dropped = 1'b0;
+      fork bridge.drop_link(2000); join_none
+      #(10.0);
+      wait (bridge.state == bridge.LINK_UP);
+      bridge.no_register_poll = 1'b1;
+      wait_retired(epoch, 20000, done);
+      bridge.no_register_poll = 1'b0;
+      check(bridge.first_tlp_type == PKT_RETIRE,
+            $sformatf("DR-13: first packet after the retrain has type %0d, not RETIRE", bridge.first_tlp_type));
+      wait_until_idle(200000);
+    end
+    final_fence_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DR-19: retrains and domain resets in heavy traffic re-execute nothing
+  // ---------------------------------------------------------------------------
+  task automatic test_reset_unit();
+    bring_up();
+    if (bridge.state != bridge.LINK_UP) return;
+    register_port_keys(8);
+    node_settings(16, 0);
+    fork
+      port_traffic(0, plus_frames, 2, 800);
+      port_traffic(1, plus_frames, 2, 800);
+      port_traffic(2, plus_frames, 2, 800);
+      port_traffic(3, plus_frames, 2, 800);
+      begin
+        for (int i = 0; i < 3; i++) begin
+          #(7000.0 + 1300.0 * i);
+          fork bridge.drop_link(1500 + 500 * i); join_none
+          #(10.0);
+          wait (bridge.state == bridge.LINK_UP);
+          for (int port = 0; port < 4; port++)
+            bridge.reg_write(port_register(port, PORT_CQ_HEAD), 64'(cq_consumer[port] & 16'hFFFF));
+        end
+        #(5000.0);
+        domain_reset("sram", 2000);
+      end
+    join
+    wait_until_idle(400000);
+    final_fence_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A bridge that lets a retire overtake an older write: the model must object
+  // ---------------------------------------------------------------------------
+  task automatic test_retire_overtake();
+    bit done;
+    bring_up();
+    if (bridge.state != bridge.LINK_UP) return;
+    register_port_keys(4);
+    bridge.break_ordering = 1'b1;
+    for (int i = 0; i < 6; i++) random_write(0, CONNECTION, receive_index[0], MAX_FRAME_PAYLOAD);
+
+    // the invalidate goes out once the first write of a DMA is held in the bridge
+    begin
+      realtime start;
+      start = $realtime;
+      while (bridge.deferred.size() == 0 && $realtime - start < 200000) #(10.0);
+      check(bridge.deferred.size() > 0, "retire_overtake: no host write reached the bridge");
+    end
+    void'(invalidate_key(receive_index[0]));
+    wait_retired(model.epoch_expected() - 1, 100000, done);
+    #(8000.0);
+    bridge.break_ordering = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Link drop with a send completion and an unacknowledged write in the replay buffer
+  // ---------------------------------------------------------------------------
+  task automatic test_link_drop_replay();
+    bring_up();
+    if (bridge.state != bridge.LINK_UP) return;
+    register_port_keys(4);
+    for (int round = 0; round < 6; round++) begin
+      realtime start;
+      random_send(round % 4, CONNECTION, transmit_index[round % 4], 200);
+      random_write(round % 4, CONNECTION, receive_index[round % 4], 400);
+      // the packet is lost on the wire, so it waits in the replay buffer when the link drops
+      if (round[0]) bridge.drop_next_completion_write = 1'b1;
+      else bridge.drop_next_data_write = 1'b1;
+      start = $realtime;
+      while (!bridge.write_dropped && $realtime - start < 100000) #(20.0);
+      check(bridge.write_dropped, $sformatf("round %0d: no %s write to lose", round,
+                                            round[0] ? "completion" : "data"));
+      bridge.write_dropped              = 1'b0;
+      bridge.drop_next_completion_write = 1'b0;
+      bridge.drop_next_data_write       = 1'b0;
+      fork bridge.drop_link(2000); join_none
+      #(10.0);
+      wait (bridge.state == bridge.LINK_UP);
+      wait_until_idle(200000);
+    end
+    final_fence_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // SRAM domain reset during a registration
+  // ---------------------------------------------------------------------------
+  task automatic test_sram_reset_registration();
+    bit ok;
+    bring_up();
+    if (bridge.state != bridge.LINK_UP) return;
+    register_port_keys(4);
+    for (int round = 0; round < 3; round++) begin
+      fork
+        register_region(600 + round, 48'h6000_0000, 1'b1, 1'b1, 4096 + 512 * round, 384, ok, 1'b0, 400000, 1'b0);
+        begin
+          #(3000.0 + 2000.0 * round);
+          model.sram_reset();
+          domain_reset("sram", 1500);
+        end
+      join
+      check(!ok, $sformatf("registration of index %0d survived an SRAM domain reset", 600 + round));
+      // the key must not be valid: a WRITE with the generation it would have had fails
+      node_write(0, CONNECTION, {13'd0, 8'd1, 11'(600 + round)}, 48'h6000_0000, random_payload(64), 1'b0);
+      wait_until_idle(200000);
+      for (int i = 0; i < 4; i++) random_write(0, CONNECTION, receive_index[0], 200);
+      wait_until_idle(200000);
+    end
+    final_fence_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Traces from the protocol models, tests/cases/model_*.txt
+  // ---------------------------------------------------------------------------
+  task automatic test_trace();
+    string path;
+    if (!$value$plusargs("trace=%s", path)) begin
+      check(1'b0, "test trace needs +trace=FILE");
+      return;
+    end
+    run_trace(path);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Trace interpreter, one bench step per line, with nested loops
+  // ---------------------------------------------------------------------------
+  task automatic run_trace(string path);
+    int    file;
+    string text;
+    string lines[$];
+    int    loop_start[$];
+    int    loop_left[$];
+    int    loop_index[$];
+    int    at;
+    int    a, b, c;
+    string command;
+    string word;
+    string expect_word;
+    bit    ok;
+    bit    done;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      check(1'b0, $sformatf("trace %s not found", path));
+      return;
+    end
+    while ($fgets(text, file)) lines.push_back(text);
+    $fclose(file);
+
+    at = 0;
+    while (at < lines.size()) begin
+      string line;
+      line    = lines[at];
+      command = "";
+      void'($sscanf(line, "%s", command));
+      at++;
+      if (command == "" || command.substr(0, 0) == "#" || command == "test" || command == "plusargs") continue;
+      a = 0; b = 0; c = 0; word = ""; expect_word = "";
+      case (command)
+        "loop": begin
+          void'($sscanf(line, "%s %d", command, a));
+          loop_start.push_back(at);
+          loop_left.push_back(a);
+          loop_index.push_back(0);
+        end
+        "end": begin
+          if (loop_left.size() == 0) begin
+            check(1'b0, $sformatf("%s:%0d: end without loop", path, at));
+          end else if (loop_left[$] > 1) begin
+            loop_left[$] = loop_left[$] - 1;
+            loop_index[$] = loop_index[$] + 1;
+            at = loop_start[$];
+          end else begin
+            void'(loop_start.pop_back());
+            void'(loop_left.pop_back());
+            void'(loop_index.pop_back());
+          end
+        end
+        "bring_up":   bring_up();
+        "keys":       begin void'($sscanf(line, "%s %d", command, a)); register_port_keys(a); end
+        "register": begin
+          // register INDEX RIGHTS BASE PAGES [ok|refused]
+          void'($sscanf(line, "%s %d %s %d %d %s", command, a, word, b, c, expect_word));
+          register_region(a, 48'h3000_0000 + 48'h10_0000 * a, word == "r" || word == "rw",
+                          word == "w" || word == "rw", b, c, ok);
+          if (expect_word == "ok") check(ok, $sformatf("%s:%0d: registration refused", path, at));
+          if (expect_word == "refused") check(!ok, $sformatf("%s:%0d: registration accepted", path, at));
+        end
+        "write": begin
+          // write PORT INDEX LENGTH, with the current key of the index or generation 1
+          void'($sscanf(line, "%s %d %d %d", command, a, b, c));
+          if (keys.exists(b)) random_write(a, CONNECTION, b, c);
+          else node_write(a, CONNECTION, {13'd0, 8'd1, 11'(b)}, 48'h3000_0000 + 48'h10_0000 * b,
+                          random_payload(c), 1'b0);
+        end
+        "send": begin
+          void'($sscanf(line, "%s %d %d %d", command, a, b, c));
+          if (keys.exists(b)) random_send(a, CONNECTION, b, c);
+        end
+        "invalidate": begin void'($sscanf(line, "%s %d", command, a)); void'(invalidate_key(a)); end
+        "retire":     if (model.epoch_expected() > 0) wait_retired(model.epoch_expected() - 1, 100000, done);
+        "wait":       begin void'($sscanf(line, "%s %d", command, a)); #(1.0 * a); end
+        "wait_wire":  wait_wire_idle();
+        "wait_step": begin
+          // wait_step BASE STEP: BASE plus STEP for each pass of the innermost loop, in ns
+          void'($sscanf(line, "%s %d %d", command, a, b));
+          #(1.0 * a + 1.0 * b * (loop_index.size() > 0 ? loop_index[$] : 0));
+        end
+        "drop_link":  begin void'($sscanf(line, "%s %d", command, a)); fork bridge.drop_link(a); join_none #(10.0); end
+        "wait_link":  wait_link_up(300000);
+        "phy_drop":   begin void'($sscanf(line, "%s %d %d", command, a, b)); fork phy_drop(a, b, 1'b0); join_none end
+        "reset": begin
+          void'($sscanf(line, "%s %s %d", command, word, a));
+          if (word == "sram") model.sram_reset();
+          if (word == "core") begin
+            model.core_reset();
+            bridge.forget_requests();
+          end
+          domain_reset(word, a);
+        end
+        "hold":       begin void'($sscanf(line, "%s %d %d", command, a, b)); bridge.hold_class[a] = b[0]; end
+        "window":     begin void'($sscanf(line, "%s %d %d", command, a, b)); bridge.credit_window[a] = b; end
+        "idle":       wait_until_idle(400000);
+        "finish":     final_fence_check();
+        "race_hit":   race_window_check(path);
+        default:      check(1'b0, $sformatf("%s:%0d: unknown step '%s'", path, at, command));
+      endcase
+    end
+  endtask

@@ -1,0 +1,196 @@
+# Adapter Testbench
+
+## 1 Design
+
+The testbench `tb/tb_top.sv` drives the pins of `rnic_top` and nothing inside
+it, except where a test forces the reset of one clock domain. It contains the
+models below.
+
+| Model | File | Function |
+|---|---|---|
+| RGMII PHY and node peer, four instances | `tb/rgmii_phy.sv` | 125 MHz DDR receive clock with drift, in-band status, FCS, FCS error injection, link drops; transport WRITE, ACK and NAK with go-back-N retransmission; checks every frame the device sends |
+| Host bridge | `tb/host_bridge.sv` | ten LVDS lanes at 500 Mb/s with a forwarded clock, training, framing, CRC-32, sequence numbers, ACK and NAK, replay, cumulative credits, CRC error injection, link drop and retrain; host memory; the driver's register, invalidate and ring accesses |
+| SRAM | `tb/sram_model.sv` | pipelined synchronous SRAM, 1M x 36, read latency 2, sparse contents |
+| Reference model | `tb/ref_model_pkg.sv` | bit-exact translation and fencing, judges every host memory access |
+| Driver sequences | `tb/tb_driver.svh` | registration through the REG_* registers, invalidates, send rings and doorbells, completion ring polling, EPOCH and RETIRED reads |
+| Scenarios | `tb/tb_tests.svh` | the CI scenario, the directed tests and the trace interpreter |
+
+Every clock drifts by a random offset within 100 ppm (ref_clk, the host
+forwarded clock and each PHY receive clock), drawn from the seed unless given
+with `+ref_ppm=`, `+host_ppm=` or `+phyN_ppm=`. The capture of the device's
+DDR outputs centres itself on the eye from the phase of the data transitions,
+so it takes edge-aligned and centre-aligned outputs alike.
+
+The host bridge executes memory requests as it accepts them, in link order,
+and delivers a RETIRE or a REGCPL to the driver at once, so it meets the
+ordering rule of the host bridge. The test `retire_overtake` switches it to
+hold writes back for 3 us while retires pass, which breaks that rule on
+purpose.
+
+## 2 Reference Model
+
+The model is a class, `rnic_ref_model`, with the API listed at the top of its
+file. The bench calls it at the point where each event becomes visible: a
+registration when REG_GO is written and when REG_RESULT reads back done, an
+invalidate when it is placed on the link, a retire when a RETIRE or a RETIRED
+read response reaches the driver, a DMA when the node sends a WRITE or the
+driver posts a send, and a host memory access after the bridge has executed
+it.
+
+An access is legal only if all of the rules below hold for at least one DMA
+that covers it.
+
+| Rule | Violation reported |
+|---|---|
+| The physical address is `{pfn, va[11:0]}` of the DMA's key, with the pfn from the page list | no live DMA translates to the address |
+| The access stays inside the DMA, its registration and one page | outside the registration, or crosses a page |
+| The direction matches (node WRITE to host write, send to host read) | no live DMA translates to the address |
+| The registration's invalidate has not retired at the driver | accessed the registration after its retire |
+| A WRITE DMA whose first access came before an invalidate was sent makes no access after that invalidate's retire | stamped before the invalidate |
+| A WRITE DMA stays in the link session of its first access | continued in a later session |
+| A WRITE DMA writes each byte once, and no DMA accesses memory after it completed | wrote a byte twice, or accessed after it completed |
+| Sequence numbers of executed requests increase within a session | executed twice or out of link order |
+
+Send rings, completion rings and page lists are declared to the model as
+untranslated regions with their direction.
+
+The model counts invalidates in the order they are sent, so the epoch of each
+is exact. It takes the retired-through epoch as inclusive (an invalidate of
+epoch e has retired when the value is e or later, modulo 2^32), with
+0xFFFF_FFFF before any retire. A RETIRE message that goes back is an error,
+while an older value from a RETIRED read is ignored, because a read response
+can arrive behind a newer RETIRE. Registration must be refused for an index
+that is valid, must be accepted for a free index, and may go either way while
+an invalidate of the index has not retired at the driver. A registration in
+flight during an SRAM domain reset must be refused, and during a host link
+drop it may go either way.
+
+## 3 Running
+
+The targets of `tb/Makefile` are listed below. Builds go to `build/tb/`.
+
+| Target | Function |
+|---|---|
+| `make -C tb ci` | reference model self-test, then the CI scenario with seed 1 |
+| `make -C tb tests` | every case file in `tests/cases/` except the `model_*` traces, with a summary line |
+| `make -C tb selftest` | legal and illegal event traces against the reference model |
+| `make -C tb four-state` | Icarus run that checks the control outputs for unknown values after reset |
+| `make -C tb stub` | the bench against a loopback stub in `build/tb/stub/`, which is not kept in the repository (test `loopback`, with a planted FCS and link CRC error) |
+
+`SEED=n` picks the seed and `TIMEOUT=s` the wall-clock limit of each run. A
+run ends with the line `N passed, N failed` over its checks and exits non-zero
+on any failed check, an unknown control output after reset, a time-out or a
+missing file. The Verilator build takes about four minutes with two compile
+jobs, most of it in the C++ compiler. `make -C tb tests` runs two cases at a
+time (`JOBS=2`) and takes about fifteen minutes.
+
+## 4 Case Files
+
+A case file holds one test. Lines starting with `#` are comments, `test`
+names the scenario and `plusargs` adds arguments to the run. The scenario
+`trace` reads the rest of the file as bench steps, one per line, listed below.
+
+| Step | Action |
+|---|---|
+| `bring_up` | board reset, link training, ID and STATUS checks, port and ring set-up |
+| `keys PAGES` | one receive key (indexes 16 to 19) and one transmit key (32 to 35) per port |
+| `register INDEX RIGHTS BASE PAGES [ok or refused]` | registration with rights `r`, `w` or `rw` at table entry BASE |
+| `write PORT INDEX LENGTH` | node WRITE with the current key of the index |
+| `send PORT INDEX LENGTH` | send work request with the current key of the index |
+| `invalidate INDEX` | invalidate packet |
+| `retire` | wait until every invalidate sent has retired at the driver |
+| `wait NS`, `wait_step BASE STEP` | delay, the second growing by STEP on each pass of the innermost loop |
+| `loop N` ... `end` | repeat the steps between |
+| `drop_link NS`, `wait_link` | stop the forwarded clock for NS, wait for the retrain |
+| `phy_drop PORT NS` | PHY link down (in-band status and interrupt) for NS |
+| `reset DOMAIN NS` | force the reset of one clock domain (`sram`, `core`) |
+| `hold CLASS 0 or 1`, `window CLASS N` | freeze the bridge's credits of a class, set its credit window |
+| `wait_wire` | wait until every PHY has sent its last queued byte |
+| `race_hit` | fail unless WRITEs both executed and were refused, so a sweep hit its window |
+| `idle`, `finish` | wait for all traffic to complete, final EPOCH and RETIRED check |
+
+## 5 Tests
+
+The tests are listed below with what they exercise.
+
+| Case | Exercises |
+|---|---|
+| `ci` | four ports of short frames with stalls, FCS errors every 12 frames on average, one link CRC error each way, invalidates of keys in use on all eight slices and reuse of their indexes, a host link retrain in mid-traffic with a register read in the first cycle after it |
+| `dr01_bus_epoch` | DR-01, an invalidate swept in 100 ns steps from the end of a frame across its lookup, on a quiet bus |
+| `dr02_stamp_push` | DR-02, the same with a cold cache, so the lookup misses |
+| `dr03_fence_sample` | DR-03, bursts of invalidates while every slice holds older DMAs |
+| `dr04_inval_rmw` | DR-04, invalidates swept in 75 ns steps against lookups of the same key on four ports |
+| `dr05_stale_fill` | DR-05, fills queued behind a large registration, invalidate, retire and reuse of the index |
+| `dr07_abort_late` | DR-07, PHY drops with lookups and fills in flight, then an invalidate that must retire |
+| `dr09_pending_reuse` | DR-09, registration of an index with a pending invalidate must be refused |
+| `dr11_retire_bound` | DR-11, retire within 2 us of the last older write at full load of maximum frames |
+| `dr13_retire_drop` | DR-13, the RETIRE lost with the link, retirement sent first after the retrain |
+| `dr19_reset_unit` | DR-19, three retrains and an SRAM domain reset in heavy traffic |
+| `retire_overtake` | the bridge breaks the ordering rule and the model must flag it |
+| `link_drop_replay` | a send completion, or the write of a received frame, lost with the link |
+| `sram_reset_reg` | an SRAM domain reset during a registration |
+| `trace_pipeline_1` to `_8` | the counterexamples of the pipeline model, played at the pins |
+
+## 6 Conventions Taken From the Design
+
+The integration contract leaves some wire-level details open. The bench
+follows the design, as listed below, and each point should be written into
+the specification.
+
+| Point | Convention used |
+|---|---|
+| Transport ACK and NAK psn | the next psn expected, so an ACK covers every psn before it |
+| Poisoned TLP | keeps its sequence number, is acknowledged and is never executed |
+| TRAIN_DONE symbol | bytes 0 and 1 TRAIN_DONE_ID, bytes 2 and 3 the last sequence number accepted, byte 4 the XOR of bytes 2 and 3, sent TRAIN_DONE_COUNT (16) times |
+| Error completion (kind 2) | a send's when its va field is zero, a received WRITE's otherwise |
+| Retired-through epoch | inclusive, 0xFFFF_FFFF after reset |
+| SRAM read | data driven tCO (2.6 ns, assumed) after the second SRAM clock edge that follows the address, writes take data with the address |
+| Device reads | may be widened to 8-byte words inside the registered pages |
+
+## 7 Known Issues and Limits
+
+The failing tests are listed below with the cause seen at the pins.
+
+| Case | Failure |
+|---|---|
+| `ci` | posted sends stop completing: a send whose lkey was invalidated gets no completion, and no later send on that port completes. With seed 1 this also happens on port 2 from its second send, whose key is valid |
+| `dr09_pending_reuse` | with posted credits held by the host, the RETIRE passes posted writes that have already passed the arbiter, so the invalidate retires while a DMA stamped before it is still waiting. The index is then accepted for registration, and the held writes land after the retire (reported by the reference model) |
+| `dr19_reset_unit` | after a retrain in traffic, WRITEs are acked to the node with no error completion while their data never reached host memory, and the sends of port 2 stop completing |
+| `link_drop_replay` | a send completion lost with the link is not posted again after the retrain |
+| `trace_pipeline_1` | the same cause as `dr09_pending_reuse` |
+
+The limits of the bench are listed below.
+
+* The reference model counts, and does not fail, a host read by a send after
+  the driver has polled its completion, because the specification does not
+  say when a send completes. Such reads are seen after retrains and PHY drops.
+* The sweeps start at the last byte of the frame and move by 75 ns to
+  170 ns, so a window of two or three core cycles is hit by chance only. Each
+  sweep fails unless it sees WRITEs both executed and refused.
+* The counterexamples of the pipeline model fail inside the slice (a stale
+  cache line, a beat matched by a reused abort generation). Played at the pins,
+  a stale line is not reachable while every invalidate flushes every cache and
+  the tag holds the generation, so `trace_pipeline_2`, `_3` and `_6` judge the
+  fence and the data only and cannot show the internal failure.
+* DR-11 is measured at host memory, from the last write executed before the
+  RETIRE to the RETIRE. The bound in the specification is from the arbiter.
+* The domain-reset steps force `sram_rst` and `core_rst` inside `rnic_top`,
+  which is the only way to reset one domain alone from the bench. No test
+  resets the core domain alone yet. The access in the first cycle after a
+  reset is exact for the host link (a register read queued at link up) and
+  approximate for the SRAM domain (traffic continues through the release).
+* The transmit rule of the reference model is weaker than the receive rule:
+  the device retransmits sends by itself, so a send's reads are judged by its
+  registration only, not by its first access or its link session.
+* Receive completions with notify (kind 1) are counted, not matched to the
+  WRITEs that asked for them.
+* Send work requests are kept within one frame (1,476 bytes), because the
+  bench does not know how the device splits longer ones.
+* The PHY models send centre-aligned receive data only and do not fall back to
+  25 or 2.5 MHz. MDIO has a pull-up and no PHY register model.
+* Verilator is two-state, so the unknown-value checks of `tb_top` pass
+  trivially. `make -C tb four-state` is the check for unknown outputs, and it
+  fails today because Icarus does not elaborate `rtl/transport_tx.sv` (line
+  585) and `rtl/hlink_tx_link.sv` (line 479), which assign an enum from an
+  expression without a cast.
+* Every result above is for seed 1.
