@@ -26,6 +26,7 @@ module reg_bridge_tb;
   logic                     sweep_done = 1'b0;
   logic                     stamp_parity_error = 1'b0;
   logic                     sram_ok = 1'b0;
+  logic [4:0]               health = '0;
   logic [31:0]              epoch = '0;
   logic [31:0]              retired_through = '0;
   logic [9:0]               pending_count = '0;
@@ -93,7 +94,7 @@ module reg_bridge_tb;
     port = port_of(address);
     case (address)
       REG_ID:           return ADAPTER_ID;
-      REG_STATUS:       return {56'd0, sram_ok, stamp_parity_error, sweep_done, port_up, link_up};
+      REG_STATUS:       return {51'd0, health, sram_ok, stamp_parity_error, sweep_done, port_up, link_up};
       REG_EPOCH:        return {32'd0, epoch};
       REG_RETIRED:      return {32'd0, retired_through};
       REG_FENCE_STATUS: return {54'd0, pending_count};
@@ -344,7 +345,7 @@ module reg_bridge_tb;
 
   task automatic randomize_status();
     link_up = 1'($urandom()); port_up = 4'($urandom()); sweep_done = 1'($urandom());
-    stamp_parity_error = 1'($urandom()); sram_ok = 1'($urandom());
+    stamp_parity_error = 1'($urandom()); sram_ok = 1'($urandom()); health = 5'($urandom());
     epoch = $urandom(); retired_through = $urandom(); pending_count = 10'($urandom());
     reg_result = {$urandom(), $urandom()};
     for (int port = 0; port < NUM_PORTS; port++) port_counters[port*64 +: 64] = {$urandom(), $urandom()};
