@@ -143,8 +143,16 @@ rams:
 # ---------------------------------------------------------------------------
 # Testbench and protocol models
 # ---------------------------------------------------------------------------
+# The CI scenario passes when every failing check is a listed known failure
 sim:
-	$(MAKE) -C tb
+	@mkdir -p $(BUILD)/sim
+	@if $(MAKE) --no-print-directory -C tb ci > $(BUILD)/sim/ci.log 2>&1; then \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed' $(BUILD)/sim/ci.log; echo "sim: ok   ci"; \
+	elif python3 scripts/known_failures.py tb ci $(BUILD)/sim/ci.log; then \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed' $(BUILD)/sim/ci.log; echo "sim: ok   ci, with the known failures above"; \
+	else \
+	  tail -40 $(BUILD)/sim/ci.log; echo "sim: FAIL ci"; exit 1; \
+	fi
 
 model:
 	$(MAKE) -C model

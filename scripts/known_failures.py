@@ -48,12 +48,37 @@ def unit_failures(log):
     return failed
 
 
+def bench(name, log):
+    """Top-level testbench: every FAIL line must match a listed pattern."""
+    if not re.search(r"^\d+ passed, \d+ failed", log, re.M):
+        print("tb: FAIL %s, the run ended without its closing line" % name)
+        return 1
+    messages = [re.sub(r"^FAIL\s+\d+:\s*", "", line).strip()
+                for line in log.splitlines() if line.startswith("FAIL ")]
+    patterns = sorted(known("tb", name))
+    status = 0
+    for message in messages:
+        match = [pattern for pattern in patterns if re.search(pattern, message)]
+        if match:
+            print("tb: known failure %s: %s" % (name, message))
+        else:
+            print("tb: FAIL %s: %s" % (name, message))
+            status = 1
+    for pattern in patterns:
+        if not any(re.search(pattern, message) for message in messages):
+            print("tb: FAIL %s, listed failure \"%s\" now passes, so remove it from the list" % (name, pattern))
+            status = 1
+    return status
+
+
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] != "unit":
-        sys.exit("usage: known_failures.py unit NAME LOG")
+    if len(sys.argv) != 4 or sys.argv[1] not in ("unit", "tb"):
+        sys.exit("usage: known_failures.py unit|tb NAME LOG")
     kind, name, path = sys.argv[1:]
     with open(path) as handle:
         log = handle.read()
+    if kind == "tb":
+        return bench(name, log)
     if not re.search(r"^check\s+passed\s+failed", log, re.M):
         print("%s: FAIL %s, no check table in its log" % (kind, name))
         return 1
