@@ -268,3 +268,4 @@ ci:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth pnr pack pack_check lint lpf models common ooc) $(BUILD)/*.log
+include flow/release.mk

@@ -44,6 +44,10 @@ module rgmii_tx (
   logic        out_en;
   logic        out_er;
 
+  // The data byte has no reset, so it takes a power-up value to keep the
+  // pins known while the port idles
+  initial out_byte = '0;
+
   // ===========================================================================
   // Byte selection
   // ===========================================================================

@@ -241,6 +241,7 @@ module sram_ctrl
   // Crossing FIFOs
   // ===========================================================================
   logic             side_rst;
+  logic             scheduler_rst;
   logic             req_rd_valid;
   logic             req_rd_ready;
   logic [REQ_W-1:0] req_rd_data;
@@ -257,7 +258,7 @@ module sram_ctrl
     .wr_data  (stage_data),
     .wr_level (req_wr_level_unused),
     .rd_clk   (sram_clk),
-    .rd_rst   (side_rst),
+    .rd_rst   (scheduler_rst),
     .rd_valid (req_rd_valid),
     .rd_ready (req_rd_ready),
     .rd_data  (req_rd_data)
@@ -313,8 +314,19 @@ module sram_ctrl
 
   logic [2:0] beat_count;
 
+  // The scheduler and the request FIFO read side take their own copy of the
+  // side reset. One flop could not sit near both them and the read pipeline
+  // along the pin edge. Both copies carry keep, because synthesis merges
+  // equal flops unless each of them is kept.
+  (* keep *) always_ff @(posedge sram_clk) begin
+    side_rst <= sram_rst || link_reset_sync;
+  end
+
+  (* keep *) always_ff @(posedge sram_clk) begin
+    scheduler_rst <= sram_rst || link_reset_sync;
+  end
+
   always_ff @(posedge sram_clk) begin
-    side_rst   <= sram_rst || link_reset_sync;
     side_alive <= !(sram_rst || link_reset_sync);
     if (side_rst)
       beat_count <= '0;
@@ -351,7 +363,7 @@ module sram_ctrl
   assign ack_count_next = side_ack_count + 1'b1;
 
   assign request_write = req_rd_data[REQ_W-1];
-  assign entry_start   = !side_rst && !entry_second && req_rd_valid &&
+  assign entry_start   = !scheduler_rst && !entry_second && req_rd_valid &&
                          (request_write ? (read_gap == '0) : read_room);
   assign req_rd_ready  = entry_start;
 
@@ -363,7 +375,7 @@ module sram_ctrl
   logic [META_W-1:0]      cmd_meta;
 
   always_ff @(posedge sram_clk) begin
-    if (side_rst) begin
+    if (scheduler_rst) begin
       entry_second    <= 1'b0;
       read_room       <= 1'b0;
       cmd_valid       <= 1'b0;
@@ -465,6 +477,7 @@ module sram_ctrl
   // Power-up values deselect the SRAM until the first sram_clk edges have
   // loaded the pin registers from the reset command state.
   initial begin
+    pin_addr = '0;
     pin_bw_n = '1;
     pin_we_n = 1'b1;
     pin_ce_n = 1'b1;
