@@ -201,12 +201,17 @@ pnr: $(PNR_STAMP)
 
 $(PNR_STAMP): $(SYNTH_STAMP)
 	rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR)
+	@# A run that misses timing still leaves its report, netlist and picture,
+	@# and the recipe then fails on nextpnr's status.
+	status=0; \
 	CLOCK_ROUTES_OUT=$(PNR_DIR)/clock_routes.txt \
 	nextpnr-ecp5 $(PNR_OPTS) --threads $(JOBS) --json $(SYNTH_JSON) --lpf $(LPF) \
 	  --report $(PNR_DIR)/report.json --textcfg $(PNR_DIR)/$(TOP).config --write $(PNR_DIR)/routed.json \
-	  --post-route flow/clock_routes.py -l $(PNR_DIR)/nextpnr.log > /dev/null
-	python3 flow/check_crossings.py $(PNR_DIR)/report.json > $(PNR_DIR)/crossings.txt
-	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
+	  --post-route flow/clock_routes.py -l $(PNR_DIR)/nextpnr.log > /dev/null || status=$$?; \
+	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png || status=1; \
+	python3 flow/check_crossings.py $(PNR_DIR)/report.json > $(PNR_DIR)/crossings.txt || status=1; \
+	grep -q '^[0-9]* clock nets, 0 failures' $(PNR_DIR)/clock_routes.txt || status=1; \
+	exit $$status
 	touch $@
 
 # The packer alone checks the LPF against the netlist in seconds.

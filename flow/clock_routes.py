@@ -78,5 +78,5 @@ with open(out_path, "w") as handle:
         handle.write("FAIL " + failure + "\n")
     handle.write(f"{len(report)} clock nets, {len(failures)} failures\n")
 
-if failures:
-    raise RuntimeError("clock routing check failed: " + "; ".join(failures))
+# The verdict is taken from the summary line after nextpnr has written its
+# report and netlist, so that a failing design can still be examined.
