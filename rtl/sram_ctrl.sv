@@ -489,7 +489,8 @@ module sram_ctrl
   // Registers with equal inputs are kept apart, so that each one can be
   // placed in the I/O cell of its own pin.
   (* keep *) always_ff @(posedge sram_clk) begin
-    pin_addr  <= issue_addr;
+    if (issue_valid)
+      pin_addr <= issue_addr;
     pin_ce_n  <= !issue_valid;
     pin_adv_n <= 1'b0;
     pin_oe_n  <= !(read_launch[1] || read_launch[2]);
