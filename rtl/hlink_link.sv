@@ -146,6 +146,9 @@ module hlink_link
   assign clock_lost     = clock_silent == 2'(CLOCK_LOSS_US);
   assign clock_present  = !clock_lost && clock_edges == 3'd7;
 
+  // A loss of lock of PLL_HTX takes the link down like a loss of the
+  // forwarded clock. No RETRAIN is sent, because the transmit clock is not
+  // trusted until the PLL locks again.
   logic pll_lock;
 
   sync_bit #(.STAGES(2)) pll_lock_sync_bit (
@@ -204,7 +207,7 @@ module hlink_link
   logic        drop_cause;
   logic [15:0] done_seq;
 
-  assign drop_cause = peer_retrain || clock_lost || replay_expired || credit_expired;
+  assign drop_cause = peer_retrain || clock_lost || !pll_lock || replay_expired || credit_expired;
 
   always_ff @(posedge clk) begin
     link_down <= 1'b0;
@@ -298,7 +301,7 @@ module hlink_link
         L_TRAIN: begin
           if (tick)
             train_us <= train_us + 11'd1;
-          if (clock_lost || train_us == 11'(TRAIN_TIMEOUT_US)) begin
+          if (clock_lost || !pll_lock || train_us == 11'(TRAIN_TIMEOUT_US)) begin
             cycles <= '0;
             state  <= L_RESET;
           end else if (rx_aligned) begin
@@ -316,7 +319,7 @@ module hlink_link
             done_seen <= 1'b1;
             cycles    <= '0;
           end
-          if (clock_lost || train_us == 11'(TRAIN_TIMEOUT_US)) begin
+          if (clock_lost || !pll_lock || train_us == 11'(TRAIN_TIMEOUT_US)) begin
             cycles <= '0;
             state  <= L_RESET;
           end else if (done_seen && cycles == 8'(DONE_HOLD_CYCLES)) begin
@@ -334,7 +337,7 @@ module hlink_link
             link_up      <= 1'b0;
             link_down    <= 1'b1;
             rx_enable    <= 1'b0;
-            drop_local   <= !peer_retrain && !clock_lost;
+            drop_local   <= !peer_retrain && !clock_lost && pll_lock;
             state        <= L_DROP;
           end
         end

@@ -111,11 +111,12 @@ module hlink_rx_link
 
   assign length_field = {sym[20:16], sym[15:8]};
   assign payload      = (tlp_type == PKT_MWR || tlp_type == PKT_CPLD) ? length_field : 13'd0;
-  assign length_bad   = payload_held > 13'(MAX_PAYLOAD);
 
   always_ff @(posedge clk) begin
-    if (sym_index == 2'd1)
+    if (sym_index == 2'd1) begin
       payload_held <= payload;
+      length_bad   <= payload > 13'(MAX_PAYLOAD);
+    end
   end
 
   // Position of EOF in the next symbol, and what it means for that symbol.
@@ -291,13 +292,30 @@ module hlink_rx_link
   logic [63:0] final_data;
   logic        beat_lost;
 
+  // Whether a beat fills (8 bytes or more) or overflows (more than 8), for
+  // every count the buffer can hold, so the decision is a lookup on the
+  // count rather than an add and a compare
+  logic [7:0]  fill_at;
+  logic [7:0]  over_at;
+  logic [2:0]  unpack_base;
+  logic        unpack_full;
+  logic        unpack_over;
+
   always_ff @(posedge clk) begin
     unpack_valid <= !rst && tlp_bytes != 3'd0;
     unpack_sof   <= sof_here;
     unpack_last  <= tlp_last;
     unpack_bytes <= tlp_bytes;
     unpack_in    <= sof_here ? {32'd0, sym[39:32]} : sym;
+    for (int c = 0; c < 8; c++) begin
+      fill_at[c] <= 4'(tlp_bytes) >= 4'(8 - c);
+      over_at[c] <= 4'(tlp_bytes) > 4'(8 - c);
+    end
   end
+
+  assign unpack_base = unpack_sof ? 3'd0 : unpack_count[2:0];
+  assign unpack_full = fill_at[unpack_base];
+  assign unpack_over = over_at[unpack_base];
 
   assign unpack_merged = (unpack_sof ? 96'd0 : unpack_buffer)
                        | ({56'd0, unpack_in} << (8 * (unpack_sof ? 4'd0 : unpack_count)));
@@ -477,10 +495,10 @@ module hlink_rx_link
       if (unpack_valid) begin
         if (unpack_sof)
           first_beat <= 1'b1;
-        if (unpack_last && unpack_total <= 4'd8) begin
+        if (unpack_last && !unpack_over) begin
           final_data   <= unpack_merged_masked[63:0];
           unpack_count <= '0;
-        end else if (unpack_total >= 4'd8) begin
+        end else if (unpack_full) begin
           beat_valid   <= 1'b1;
           beat_data    <= unpack_merged_masked[63:0];
           beat_sop     <= unpack_sof || first_beat;

@@ -58,6 +58,13 @@ module hlink_tx_link
   localparam int CREDIT_RESEND_CYCLES  = 256;
   localparam int PACK_BYTES            = 20;
 
+  // A frame may leave before its last beat has arrived. The core fills the
+  // buffer at 8 bytes per 12.5 ns, faster than the 5 bytes per 8 ns that
+  // leave, but in bursts, and the crossing adds a cycle of jitter, so the
+  // writer can fall up to 16 bytes behind its average. A frame therefore
+  // starts with 5 symbols of lead, and an underrun still costs one replay.
+  localparam int START_SYMBOLS         = 5;
+
   localparam logic [1:0] MODE_DONE  = 2'd1;
   localparam logic [1:0] MODE_UP    = 2'd3;
 
@@ -71,7 +78,13 @@ module hlink_tx_link
   logic rewind_apply;
   logic busy;
 
-  assign up = mode == MODE_UP;
+  // Registered, since mode comes straight from its synchronizers
+  always_ff @(posedge clk) begin
+    if (rst)
+      up <= 1'b0;
+    else
+      up <= mode == MODE_UP;
+  end
 
   // ===========================================================================
   // Sequence state
@@ -197,7 +210,10 @@ module hlink_tx_link
       skid_spare <= {in_poison, in_eop, in_sop, in_data};
   end
 
-  // Byte count of each beat, from the payload length in the header
+  // Byte count of each beat, from the payload length in the header. The
+  // beat count also comes from the header, so the frame is framed to the
+  // length that the receiver and the arbiter take from it, whatever the
+  // position of eop.
   logic [63:0] head_data;
   logic        head_sop;
   logic        head_eop;
@@ -205,20 +221,40 @@ module hlink_tx_link
   logic [2:0]  head_tail;
   logic [2:0]  head_tail_now;
   logic [3:0]  head_bytes;
+  logic [12:0] head_payload;
+  logic [9:0]  head_expect;
+  logic [9:0]  head_expect_now;
+  logic        head_last;
 
   assign head_data     = skid_head[63:0];
   assign head_sop      = skid_head[64];
   assign head_eop      = skid_head[65];
-  assign head_tail_now = !head_sop ? head_tail
-                       : (head_data[3:0] == PKT_MWR || head_data[3:0] == PKT_CPLD) ? head_data[18:16] : 3'd0;
-  assign head_bytes    = (head_eop && !head_sop && head_index == 2'd2 && head_tail != 3'd0)
-                       ? {1'b0, head_tail} : 4'd8;
+  assign head_payload  = (head_data[3:0] == PKT_MWR || head_data[3:0] == PKT_CPLD) ? head_data[28:16] : 13'd0;
+  assign head_tail_now = head_sop ? head_payload[2:0] : head_tail;
+  assign head_last     = !head_sop && head_expect == 10'd1;
+  assign head_bytes    = (head_last && head_index == 2'd2 && head_tail != 3'd0) ? {1'b0, head_tail} : 4'd8;
+
+  // Beats still expected after this one
+  always_comb begin
+    if (head_sop)
+      head_expect_now = 10'd1 + 10'((head_payload + 13'd7) >> 3);
+    else if (head_expect != 10'd0)
+      head_expect_now = head_expect - 10'd1;
+    else
+      head_expect_now = 10'd0;
+  end
+
+  logic        prep_last;
+  logic [9:0]  prep_left;
+  logic [2:0]  prep_tail;
+  logic [9:0]  prep_span;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      prep_valid <= 1'b0;
-      head_index <= '0;
-      head_tail  <= '0;
+      prep_valid  <= 1'b0;
+      head_index  <= '0;
+      head_tail   <= '0;
+      head_expect <= '0;
     end else if (skid_pop) begin
       prep_valid  <= 1'b1;
       prep_sop    <= head_sop;
@@ -226,10 +262,15 @@ module hlink_tx_link
       prep_poison <= skid_head[66];
       prep_bytes  <= head_bytes;
       prep_credit <= credit_index(head_data[3:0]);
+      prep_last   <= head_last;
+      prep_left   <= head_expect_now;
+      prep_tail   <= head_tail_now;
+      prep_span   <= 10'(head_payload) + 10'd29;
       for (int b = 0; b < 8; b++)
         prep_data[8*b +: 8] <= (4'(b) < head_bytes) ? head_data[8*b +: 8] : 8'h00;
-      head_tail  <= head_tail_now;
-      head_index <= head_sop ? 2'd1 : (head_index == 2'd2) ? 2'd2 : head_index + 2'd1;
+      head_tail   <= head_tail_now;
+      head_expect <= head_expect_now;
+      head_index  <= head_sop ? 2'd1 : (head_index == 2'd2) ? 2'd2 : head_index + 2'd1;
     end else if (prep_take) begin
       prep_valid <= 1'b0;
     end
@@ -241,8 +282,11 @@ module hlink_tx_link
   // Frames are stored without their FCS, which the sender fills in on every
   // transmission. The tail chunk carries the FCS place, EOF and the idle
   // padding, so every frame ends on a symbol boundary inside the packer and
-  // the next frame can follow at once.
-  typedef enum logic [1:0] {W_IDLE, W_PREFIX, W_BODY, W_TAIL} writer_t;
+  // the next frame can follow at once. A packet that ends early (a poisoned
+  // end after an abort) is padded with zero beats to its header length, and
+  // one that runs past it is cut, so the sender can trust the header length
+  // before the frame is complete.
+  typedef enum logic [2:0] {W_IDLE, W_PREFIX, W_BODY, W_PAD, W_DRAIN, W_TAIL} writer_t;
 
   writer_t      writer;
   logic [1:0]   head_credit;
@@ -259,6 +303,14 @@ module hlink_tx_link
   logic         chunk_room;
 
   logic         body_take;
+  logic         body_end;
+  logic         pad_push;
+  logic [9:0]   pad_left;
+  logic [2:0]   pad_tail;
+  logic [3:0]   pad_bytes;
+  logic         pad_last;
+  logic         padding;
+  logic [3:0]   fill_bytes;
   logic [2:0]   tail_pad;
   logic         tail_push;
 
@@ -270,10 +322,12 @@ module hlink_tx_link
   logic [3:0]        end_shifted;
   logic [3:0]        start_effective;
   logic [3:0]        end_effective;
-  logic [ADDR_W-1:0] frame_first_addr;
   logic [5:0]        frame_symbols;
-  logic [8:0]   commit_fcs;
-  logic         commit_poison;
+
+  // Frame length and FCS place from the header, published with the first
+  // symbol
+  logic [5:0]   build_length;
+  logic [8:0]   build_fcs;
 
   logic [4:0]   pack_count;
   logic         pack_out;
@@ -314,12 +368,13 @@ module hlink_tx_link
   assign credit_blocked = writer == W_IDLE && up && prep_valid && prep_sop && !credit_open[head_credit];
 
   // Idle bytes that bring FCS and EOF to a symbol boundary. The tail chunk
-  // is built when the last beat is taken, so it is ready masked.
+  // is built with the last body chunk, so it is ready masked.
   logic [2:0]  frame_mod5_next;
   logic [71:0] tail_chunk;
   logic [3:0]  tail_bytes;
 
-  assign frame_mod5_next = 3'(({1'b0, frame_mod5} + prep_bytes) % 4'd5);
+  assign fill_bytes      = padding ? pad_bytes : prep_bytes;
+  assign frame_mod5_next = 3'(({1'b0, frame_mod5} + fill_bytes) % 4'd5);
 
   always_comb begin
     case (frame_mod5_next)
@@ -331,21 +386,24 @@ module hlink_tx_link
     endcase
   end
 
+  assign body_take  = writer == W_BODY && prep_valid && chunk_room;
+  assign pad_push   = writer == W_PAD && chunk_room;
+  assign body_end   = (body_take && prep_last) || (pad_push && pad_last);
+  assign commit_now = commit_pending && pack_out && end_effective[0];
+  assign tail_push  = writer == W_TAIL && chunk_room && !commit_pending;
+
   always_ff @(posedge clk) begin
-    if (body_take && prep_eop) begin
+    if (body_end) begin
       tail_bytes <= 4'd5 + {1'b0, tail_pad};
       for (int b = 0; b < 9; b++)
         tail_chunk[8*b +: 8] <= (b < 4) ? 8'h00 : (b == 4) ? LINK_EOF : (b < 5 + int'(tail_pad)) ? LINK_IDLE : 8'h00;
     end
   end
 
-  assign body_take = writer == W_BODY && prep_valid && chunk_room;
-  assign commit_now = commit_pending && pack_out && end_effective[0];
-  assign tail_push  = writer == W_TAIL && chunk_room && !commit_pending;
-
   // Beats outside a frame are dropped, so a stream that starts mid-packet
   // after a reset cannot be framed.
-  assign prep_take = body_take || (writer == W_IDLE && prep_valid && !prep_sop);
+  assign prep_take = body_take || (writer == W_DRAIN && prep_valid)
+                  || (writer == W_IDLE && prep_valid && !prep_sop);
 
   always_comb begin
     chunk_valid = 1'b0;
@@ -362,6 +420,10 @@ module hlink_tx_link
         chunk_data  = {8'd0, prep_data};
         chunk_bytes = prep_bytes;
       end
+      W_PAD: begin
+        chunk_valid = pad_push;
+        chunk_bytes = pad_bytes;
+      end
       W_TAIL: begin
         chunk_valid = tail_push;
         chunk_data  = tail_chunk;
@@ -371,21 +433,10 @@ module hlink_tx_link
     endcase
   end
 
-  // Whole symbols in a byte count that is a multiple of five
-  function automatic logic [2:0] symbols_of(input logic [4:0] bytes);
-    case (bytes)
-      5'd0:    symbols_of = 3'd0;
-      5'd5:    symbols_of = 3'd1;
-      5'd10:   symbols_of = 3'd2;
-      5'd15:   symbols_of = 3'd3;
-      default: symbols_of = 3'd4;
-    endcase
-  endfunction
-
-
   always_ff @(posedge clk) begin
     if (rst) begin
       writer         <= W_IDLE;
+      padding        <= 1'b0;
       build_seq      <= '0;
       write_seq      <= '0;
       commit_pending <= 1'b0;
@@ -394,11 +445,12 @@ module hlink_tx_link
       // frame may already be under way, but its tail waits for this commit.
       if (commit_now) begin
         commit_pending <= 1'b0;
-        slot_start[write_seq[SLOT_W-1:0]]  <= frame_first_addr;
-        slot_length[write_seq[SLOT_W-1:0]] <= frame_symbols + 6'd1;
-        slot_fcs[write_seq[SLOT_W-1:0]]    <= commit_fcs;
-        slot_poison[write_seq[SLOT_W-1:0]] <= commit_poison;
-        write_seq <= write_seq + 16'd1;
+        write_seq      <= write_seq + 16'd1;
+      end
+
+      if (body_take || pad_push) begin
+        tlp_bytes  <= tlp_bytes + 9'(fill_bytes);
+        frame_mod5 <= frame_mod5_next;
       end
 
       case (writer)
@@ -417,19 +469,44 @@ module hlink_tx_link
         end
         W_BODY: begin
           if (body_take) begin
-            tlp_bytes  <= tlp_bytes + 9'(prep_bytes);
-            frame_mod5 <= frame_mod5_next;
-            if (prep_eop) begin
-              poison_frame <= prep_poison;
-              writer       <= W_TAIL;
+            if (prep_sop) begin
+              build_length <= 6'((18'(prep_span) * 18'd205) >> 10);
+              build_fcs    <= 9'(prep_span) - 9'd9;
+              poison_frame <= 1'b0;
+            end
+            if (prep_last) begin
+              poison_frame <= poison_frame || prep_poison || !prep_eop;
+              writer       <= prep_eop ? W_TAIL : W_DRAIN;
+            end else if (prep_eop) begin
+              poison_frame <= 1'b1;
+              pad_left     <= prep_left;
+              pad_last     <= prep_left == 10'd1;
+              pad_bytes    <= (prep_left == 10'd1 && prep_tail != 3'd0) ? {1'b0, prep_tail} : 4'd8;
+              pad_tail     <= prep_tail;
+              padding      <= 1'b1;
+              writer       <= W_PAD;
             end
           end
+        end
+        W_PAD: begin
+          if (pad_push) begin
+            pad_left  <= pad_left - 10'd1;
+            pad_last  <= pad_left == 10'd2;
+            pad_bytes <= (pad_left == 10'd2 && pad_tail != 3'd0) ? {1'b0, pad_tail} : 4'd8;
+            if (pad_last) begin
+              padding <= 1'b0;
+              writer  <= W_TAIL;
+            end
+          end
+        end
+        W_DRAIN: begin
+          if (prep_valid && prep_eop)
+            writer <= W_TAIL;
         end
         W_TAIL: begin
           if (tail_push) begin
             commit_pending <= 1'b1;
-            commit_fcs     <= tlp_bytes + 9'd4;
-            commit_poison  <= poison_frame;
+            slot_poison[build_seq[SLOT_W-1:0]] <= poison_frame;
             build_seq      <= build_seq + 16'd1;
             writer         <= W_IDLE;
           end
@@ -444,6 +521,12 @@ module hlink_tx_link
   always_ff @(posedge clk) begin
     if (!rst && commit_now && frame_symbols >= 6'd63)
       $error("hlink_tx_link: frame longer than 63 symbols");
+    if (!rst && commit_now && frame_symbols + 6'd1 != slot_length[write_seq[SLOT_W-1:0]])
+      $error("hlink_tx_link: frame of %0d symbols, header gives %0d", frame_symbols + 6'd1,
+             slot_length[write_seq[SLOT_W-1:0]]);
+    if (!rst && body_end && tlp_bytes + 9'(fill_bytes) + 9'd4 != build_fcs)
+      $error("hlink_tx_link: frame body of %0d bytes, header gives %0d", tlp_bytes + 9'(fill_bytes),
+             build_fcs - 9'd4);
   end
 `endif
 
@@ -518,11 +601,32 @@ module hlink_tx_link
     end
     if (pack_out) begin
       if (start_effective[0]) begin
-        frame_first_addr <= write_addr;
         frame_symbols    <= 6'd1;
+        slot_start[write_seq[SLOT_W-1:0]]  <= write_addr;
+        slot_length[write_seq[SLOT_W-1:0]] <= build_length;
+        slot_fcs[write_seq[SLOT_W-1:0]]    <= build_fcs;
       end else begin
         frame_symbols <= frame_symbols + 6'd1;
       end
+    end
+  end
+
+  // The frame being written may be sent once START_SYMBOLS of it are in the
+  // buffer. Both flags drop in the commit cycle, so the next frame never
+  // sees them.
+  logic open_started;
+  logic open_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_started <= 1'b0;
+      open_ready   <= 1'b0;
+    end else begin
+      if (commit_now)
+        open_started <= 1'b0;
+      else if (pack_out && start_effective[0])
+        open_started <= 1'b1;
+      open_ready <= open_started && !commit_now && frame_symbols >= 6'(START_SYMBOLS);
     end
   end
 
@@ -643,14 +747,12 @@ module hlink_tx_link
   logic               frame_is_tlp;
   logic [5:0]         remaining;
   logic [ADDR_W-1:0]  next_addr;
-  logic [15:0]        frame_seq;
+  logic [SLOT_W-1:0]  frame_slot;
   logic [15:0]        frame_seq_next;
-  logic [5:0]         frame_length;
   logic [2:0]         train_phase;
   logic [1:0]         control_index;
   logic [159:0]       control_buffer;
   logic signed [9:0]  fcs_rel;
-  logic               frame_poison;
 
   logic [15:0] ack_sent;
   logic [3:0]  ack_sent_serial;
@@ -684,7 +786,6 @@ module hlink_tx_link
   logic [5:0]        candidate_length;
   logic [8:0]        candidate_fcs;
   logic signed [9:0] candidate_fcs_next;
-  logic              candidate_poison;
 
   assign rewind_apply = !busy && up && rewind;
   assign boundary     = !busy && up && !rewind;
@@ -733,10 +834,11 @@ module hlink_tx_link
   logic [ADDR_W-1:0] slot_start_q;
   logic [5:0]        slot_length_q;
   logic [8:0]        slot_fcs_q;
-  logic              slot_poison_q;
   logic              slot_due;
+  logic [6:0]        slot_behind;
 
   assign candidate_slot = candidate_seq_q[SLOT_W-1:0];
+  assign slot_behind    = 7'(write_seq[6:0] - candidate_seq_q[6:0]);
 
   always_ff @(posedge clk) begin
     candidate_seq_q <= candidate_from;
@@ -745,15 +847,13 @@ module hlink_tx_link
     slot_start_q  <= slot_start[candidate_slot];
     slot_length_q <= slot_length[candidate_slot];
     slot_fcs_q    <= slot_fcs[candidate_slot];
-    slot_poison_q <= slot_poison[candidate_slot];
-    slot_due      <= candidate_seq_q != write_seq;
+    slot_due      <= (slot_behind != 7'd0 && !slot_behind[6]) || (slot_behind == 7'd0 && open_ready);
 
     candidate_pick       <= slot_seq;
     candidate_start      <= slot_start_q;
     candidate_length     <= slot_length_q;
     candidate_fcs        <= slot_fcs_q;
     candidate_fcs_next   <= $signed({1'b0, slot_fcs_q}) - 10'sd5;
-    candidate_poison     <= slot_poison_q;
     candidate_due        <= slot_due;
     candidate_cover      <= cover_of($signed({1'b0, slot_fcs_q}), 1'b1);
     candidate_cover_next <= cover_of($signed({1'b0, slot_fcs_q}) - 10'sd5, 1'b0);
@@ -790,6 +890,8 @@ module hlink_tx_link
   logic               issue_first;
   logic signed [9:0]  issue_fcs_rel;
   logic               issue_poison;
+  logic               issue_broken;
+  logic               issue_count;
   logic [39:0]        issue_symbol;
   logic [159:0]       pick_control;
   logic [39:0]        train_symbol;
@@ -828,10 +930,21 @@ module hlink_tx_link
   assign read_enable = 1'b1;
   assign read_addr   = busy ? next_addr : candidate_start;
 
+  // Underrun of a frame sent while it is written. The symbol read at the
+  // write address is stale, so the rest of the frame goes out with its
+  // EOF and idles made up and its FCS spoiled, and the peer NAKs it.
+  logic underrun;
+  logic frame_broken;
+  logic frame_first;
+
+  assign underrun = busy && frame_is_tlp && next_addr == write_addr;
+
   assign issue_ram     = busy ? frame_is_tlp : pick_tlp;
   assign issue_frame   = busy || pick_any;
   assign issue_first   = !busy && pick_any;
-  assign issue_poison  = busy ? frame_poison : pick_tlp && candidate_poison;
+  assign issue_poison  = busy && frame_is_tlp && slot_poison[frame_slot];
+  assign issue_broken  = busy && frame_is_tlp && (frame_broken || underrun);
+  assign issue_count   = busy && frame_is_tlp && frame_first;
   assign issue_fcs_rel = busy        ? fcs_rel
                        : pick_credit ? 10'sd14
                        : pick_tlp    ? $signed({1'b0, candidate_fcs})
@@ -853,7 +966,7 @@ module hlink_tx_link
       busy            <= 1'b0;
       send_seq        <= '0;
       high_seq        <= '0;
-      session_bytes   <= '0;
+      frame_broken    <= 1'b0;
       ack_sent_any    <= 1'b0;
       ack_sent        <= '0;
       ack_sent_serial <= '0;
@@ -879,22 +992,21 @@ module hlink_tx_link
         control_index <= control_index + 2'd1;
         fcs_rel       <= fcs_rel - 10'sd5;
         remaining     <= remaining - 6'd1;
+        if (underrun)
+          frame_broken <= 1'b1;
         if (remaining == 6'd1) begin
           busy <= 1'b0;
           if (frame_is_tlp) begin
             send_seq <= frame_seq_next;
-            if (frame_seq == high_seq) begin
-              high_seq      <= high_seq + 16'd1;
-              session_bytes <= session_bytes + 24'({frame_length, 2'b00}) + 24'(frame_length);
-            end
+            if (frame_first)
+              high_seq <= high_seq + 16'd1;
           end
         end
       end else if (pick_any) begin
         busy          <= 1'b1;
         control_index <= 2'd1;
         frame_is_tlp  <= pick_tlp;
-        frame_poison  <= pick_tlp && candidate_poison;
-        control_buffer <= pick_control;
+        frame_broken  <= 1'b0;
         if (pick_credit) begin
           remaining <= 6'd3;
           fcs_rel   <= 10'sd9;
@@ -906,6 +1018,10 @@ module hlink_tx_link
           fcs_rel   <= -10'sd1;
         end
       end
+
+      // Loaded in every cycle between frames, so the pick is not its enable
+      if (!busy)
+        control_buffer <= pick_control;
 
       if (pick_nak)
         nak_sent_serial <= rx_nak_serial;
@@ -921,9 +1037,9 @@ module hlink_tx_link
         credit_timer    <= '0;
       end
       if (pick_tlp) begin
-        frame_seq      <= candidate_pick;
+        frame_slot     <= candidate_pick[SLOT_W-1:0];
         frame_seq_next <= candidate_pick + 16'd1;
-        frame_length   <= candidate_length;
+        frame_first    <= candidate_pick == high_seq;
         next_addr      <= candidate_start + 1'b1;
       end
     end
@@ -975,6 +1091,9 @@ module hlink_tx_link
   logic              t1_frame;
   logic signed [9:0] t1_fcs_rel;
   logic              t1_poison;
+  logic              t1_broken;
+  logic              t1_count;
+  logic              t1_pick;
 
 
   always_ff @(posedge clk) begin
@@ -1007,6 +1126,9 @@ module hlink_tx_link
     t1_frame   <= issue_frame;
     t1_fcs_rel <= issue_fcs_rel;
     t1_poison  <= issue_poison;
+    t1_broken  <= issue_broken;
+    t1_count   <= issue_count;
+    t1_pick    <= pick_tlp;
     t1_update  <= issue_cover[8];
     t1_zeros   <= issue_cover[7:5];
     t1_cover   <= issue_cover[4:0];
@@ -1023,6 +1145,8 @@ module hlink_tx_link
   logic              t2_frame;
   logic signed [9:0] t2_fcs_rel;
   logic              t2_poison;
+  logic              t2_broken;
+  logic              t2_count;
 
   always_ff @(posedge clk) begin
     t2_ram     <= t1_ram;
@@ -1035,6 +1159,8 @@ module hlink_tx_link
     t2_frame   <= t1_frame;
     t2_fcs_rel <= t1_fcs_rel;
     t2_poison  <= t1_poison;
+    t2_broken  <= t1_broken;
+    t2_count   <= t1_count || (t1_pick && frame_first);
   end
 
   // Symbol chosen and masked to the covered bytes
@@ -1046,6 +1172,8 @@ module hlink_tx_link
   logic              t3_frame;
   logic signed [9:0] t3_fcs_rel;
   logic              t3_poison;
+  logic              t3_broken;
+  logic              t3_count;
   logic [39:0]       t2_chosen;
 
   assign t2_chosen = t2_ram ? t2_ram_data : t2_symbol;
@@ -1060,6 +1188,8 @@ module hlink_tx_link
     t3_frame   <= t2_frame;
     t3_fcs_rel <= t2_fcs_rel;
     t3_poison  <= t2_poison;
+    t3_broken  <= t2_broken;
+    t3_count   <= t2_count;
   end
 
   // Data part of the CRC step
@@ -1072,6 +1202,8 @@ module hlink_tx_link
   logic              t4_frame;
   logic signed [9:0] t4_fcs_rel;
   logic              t4_poison;
+  logic              t4_broken;
+  logic              t4_count;
 
   hlink_crc32 #(.BYTES(5)) data_crc (
     .crc_in  (32'd0),
@@ -1089,6 +1221,8 @@ module hlink_tx_link
     t4_frame     <= t3_frame;
     t4_fcs_rel   <= t3_fcs_rel;
     t4_poison    <= t3_poison;
+    t4_broken    <= t3_broken;
+    t4_count     <= t3_count;
   end
 
   // CRC loop
@@ -1099,6 +1233,8 @@ module hlink_tx_link
   logic              t5_frame;
   logic signed [9:0] t5_fcs_rel;
   logic              t5_poison;
+  logic              t5_broken;
+  logic              t5_count;
 
   hlink_crc32 #(.BYTES(5)) state_crc (
     .crc_in  (crc),
@@ -1116,6 +1252,8 @@ module hlink_tx_link
     t5_frame   <= t4_frame;
     t5_fcs_rel <= t4_fcs_rel;
     t5_poison  <= t4_poison;
+    t5_broken  <= t4_broken;
+    t5_count   <= t4_count;
   end
 
   // Trailing zero bytes undone
@@ -1125,6 +1263,8 @@ module hlink_tx_link
   logic              t6_frame;
   logic signed [9:0] t6_fcs_rel;
   logic              t6_poison;
+  logic              t6_broken;
+  logic              t6_count;
 
   assign undone[0] = crc;
   for (genvar k = 1; k < 5; k++) begin : g_undo
@@ -1140,17 +1280,20 @@ module hlink_tx_link
     t6_frame   <= t5_frame;
     t6_fcs_rel <= t5_fcs_rel;
     t6_poison  <= t5_poison;
+    t6_broken  <= t5_broken;
+    t6_count   <= t5_count;
   end
 
   // ===========================================================================
   // FCS insert
   // ===========================================================================
   // A poisoned frame carries the FCS inverted once more, which is the CRC
-  // register itself.
+  // register itself. A broken frame has a bit of every FCS byte flipped, so
+  // it matches neither residue.
   logic [31:0] fcs;
   logic [39:0] inserted;
 
-  assign fcs = t6_poison ? fcs_raw : ~fcs_raw;
+  assign fcs = (t6_poison ? fcs_raw : ~fcs_raw) ^ (t6_broken ? 32'h0101_0101 : 32'd0);
 
   always_comb begin
     for (int b = 0; b < 5; b++) begin
@@ -1158,16 +1301,25 @@ module hlink_tx_link
       position = $signed(10'(b)) - t6_fcs_rel;
       if (t6_frame && position >= 10'sd0 && position <= 10'sd3)
         inserted[8*b +: 8] = fcs[8*position[1:0] +: 8];
+      else if (t6_broken && position == 10'sd4)
+        inserted[8*b +: 8] = LINK_EOF;
+      else if (t6_broken && position > 10'sd4)
+        inserted[8*b +: 8] = LINK_IDLE;
       else
         inserted[8*b +: 8] = t6_symbol[8*b +: 8];
     end
   end
 
+  // Wire bytes of new TLP frames, counted as each symbol leaves
   always_ff @(posedge clk) begin
-    if (rst)
-      symbol <= IDLE_WORD;
-    else
+    if (rst) begin
+      symbol        <= IDLE_WORD;
+      session_bytes <= '0;
+    end else begin
       symbol <= inserted;
+      if (t6_count)
+        session_bytes <= session_bytes + 24'd5;
+    end
   end
 
 endmodule

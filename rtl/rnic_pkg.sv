@@ -114,7 +114,7 @@ package rnic_pkg;
 
   localparam int MAX_WRITE_BYTES     = 256;
   localparam int MAX_READ_BYTES      = 256;
-  localparam int TX_QUEUE_LIMIT_BYTES = 360;
+  localparam int TX_QUEUE_LIMIT_BYTES = 450;
 
   // ---------------------------------------------------------------------------
   // Host link wire symbols
