@@ -21,15 +21,16 @@ then fixed. The rows DR-01 to DR-30 are those faults, and the rows P1 to P8
 are the points that the review left to the specification. Rows C1 to C4
 settle four cases raised by a second reading of the plan. Rows M1 to M8 are
 rules that the protocol models showed to be needed, and rows U1 to U4 are
-faults that the unit testbenches report. Rows S1 to S7 were found when the
-specification's margins were derived from the RTL as it stands, and have not
-been through a review of their own.
+faults that the unit testbenches found, since fixed. Rows S1 to S8 were
+found when the specification's margins were derived from the RTL, S8 with
+the cut-through link, and have not been through a review of their own.
 
 Severity is high where a requirement fails, medium where it fails only in a
 plausible corner or the margin is gone, and low otherwise. Tests are named
 as in the testbench, and model runs by their counterexample traces
-(model_pipeline_n, model_fence_protocol_n). The traces are recorded among
-the test cases but are not yet replayed by the testbench. A test not yet
+(model_pipeline_n, model_fence_protocol_n). The pipeline model's traces are
+replayed at the pins as trace_pipeline_1 to 8, and the traces of the other
+models are kept among the test cases without a directed test. A test not yet
 written or a run not yet made is stated as such. The specification and the
 interface specification are cited by section.
 
@@ -143,9 +144,9 @@ The findings on the host link and ordering are listed below.
        4.0 us.
      - high
      - Writes split at 256 bytes and pages, admission by wire bytes within
-       TX_QUEUE_LIMIT_BYTES, retire with strict priority (section 12.2).
-       The limit of 360 throttles large writes (S2), and the case with a
-       replay misses (S3).
+       TX_QUEUE_LIMIT_BYTES (450), retire with strict priority, cut-through
+       link sending (section 12.2). Line rate is S2 and the case with a
+       replay is S3.
      - dr11_retire_bound, without a replay
    * - DR-12
      - The retire waited for posted credits and for a replay of the queue
@@ -190,8 +191,8 @@ The findings on the host link and ordering are listed below.
      - medium
      - Cumulative credits resent periodically, replay and credit watchdogs
        within the 100 us bound (section 12.3).
-     - replay model rules 6 to 8, whose run figures are not yet
-       recorded. A directed test is not yet written
+     - replay model rules 6 to 8 (default run 7,601,280 states, no
+       error). A directed test is not yet written
    * - DR-18
      - The gearing sequencer stopped with the forwarded clock, so the
        link could not retrain.
@@ -405,23 +406,27 @@ The four cases raised by a second reading of the plan are listed below.
      - The host reports its last accepted packet in TRAIN_DONE. Packets up
        to it count as acknowledged, later completions are posted again,
        and each connection is rewound to its first write the host did not
-       accept (section 10). The RTL does not use the report yet. The
-       transport engines get it flagged invalid and unconverted, so they
-       rewind to the first unacknowledged write and post every
-       unacknowledged completion again.
-     - model_replay_3, link_drop_replay. link_drop_replay loses packets
-       that the host never accepted, which the RTL handles. A packet
-       accepted but not acknowledged before the drop is not yet tested.
+       accept (section 10). rnic_core converts the report to the arbiter's
+       count as the count at the start of the old session plus the
+       reported sequence number plus one, and the transport engines use it.
+       Still open, because link_drop_replay fails: a send completion lost
+       with the link is not posted again after the retrain.
+     - model_replay_3, link_drop_replay (fails). A packet accepted but not
+       acknowledged before the drop is not yet tested at the pins.
    * - C3
      - The read data transfer from sram_clk_shift to sram_clk is bounded
        by the generic crossing check at 10 ns, although only the 5 ns phase
        gap is available, so a path of 6 ns would pass the check and fail
        in the device.
      - medium
-     - Listed as a synchronous transfer between related clocks, checked
-       against the phase gap with clock-to-output, setup and skew, and the
-       release fails if missed (section 2.1).
-     - not yet written. check_crossings.py still applies the 10 ns bound
+     - Listed as a synchronous transfer between related clocks.
+       check_crossings.py bounds the worst routed path of each direction by
+       the 5 ns phase gap less 0.5 ns of assumed skew, and the release fails
+       if it is missed (section 2.1). The hold relation is not computed, and
+       the skew is not taken from the routed design.
+     - crossing_phase_gap_bad (make crossing-cases), a report whose 4.94
+       ns path fails against 4.50 ns. No full routed design has yet been
+       checked with it
    * - C4
      - An SRAM domain reset or sram_clk loss during a registration can let
        a key context be written over entries that never reached the SRAM,
@@ -511,9 +516,11 @@ The rules that the protocol models showed to be needed are listed below.
 8 Faults Found by the Unit Testbenches
 ======================================
 
-The unit testbenches of the host path and fence units report the faults
-below against rules of the specification. The checks stay as they are and
-fail until the units are fixed.
+The unit testbenches of the host path and fence units found the faults
+below against rules of the specification. Each was fixed in the unit. The
+checks were kept as written, except the key table's lookup latency check,
+which now allows BUS_LATENCY + 2 cycles from the request handshake to the
+beat. The unit runs named below used seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -525,35 +532,40 @@ fail until the units are fixed.
      - Fix, or reason for none
      - Covered by
    * - U1
-     - The arbiter admits another source's packet in the cycle after
-       link_up rises, before the first retire of the session, which
-       breaks the fix of DR-13.
+     - The arbiter admitted another source's packet in the cycle after
+       link_up rose, before the first retire of the session, which broke
+       the fix of DR-13. It also accepted headers for up to ten cycles
+       after link_up fell.
      - high
-     - None yet. Every other source is held from the rise of link_up
-       until the retire has passed (section 9.7).
-     - host_arbiter unit test, fails (1,066 of 1,572 rises)
+     - No grant in the cycle of the link_up rise, and a grant whose first
+       beat has not been taken is withdrawn when the link drops (section
+       9.7).
+     - host_arbiter unit test passes (retire first after link up, 1,540
+       rises)
    * - U2
-     - A retire waiting at a packet boundary is passed over by other
-       headers for up to ten cycles.
+     - A retire waiting at a packet boundary was passed over by other
+       headers for up to 14 cycles.
      - medium
-     - None yet. A retire takes every boundary at which it waits
-       (section 5).
-     - host_arbiter unit test, fails
+     - A granted packet that has not started gives way to a retire that
+       has arrived, and the round-robin pointer moves only when a packet
+       starts (section 5).
+     - host_arbiter unit test passes (retire at boundary, 322,288
+       packets)
    * - U3
-     - A REGCPL carries the tag and address of the next register request
-       when that request arrives before the completion leaves.
+     - A REGCPL carried the tag and address of the next register request
+       when that request arrived before the completion left.
      - high
-     - None yet. The completion keeps the header of its own read
-       (interface specification, section 3).
-     - reg_bridge unit test, fails (8,260 of 10,499 reads)
+     - Tag and address are captured with the read data (interface
+       specification, section 3).
+     - reg_bridge unit test passes (completion header, 10,603 reads)
    * - U4
-     - Pending clears on consecutive cycles lose one, and the invalidate
-       port then stops.
+     - Pending clears on consecutive cycles lost one, and the invalidate
+       port then stopped.
      - low
-     - The fence engine spaces clears by three cycles, so the design does
-       not reach the case. The spacing is a rule of section 9.6.
-     - key_table unit test fails with unspaced clears and passes with
-       spaced ones
+     - Clears wait in a 16-entry queue in the key table, so they can come
+       on consecutive cycles. The fence engine still spaces them by three
+       cycles (section 9.6).
+     - key_table unit test passes with unspaced clears
 
 
 9 Points Found in the Derivations
@@ -582,34 +594,43 @@ The points found when the margins were derived are listed below.
      - section 12.1 arithmetic, full-length run not yet made
    * - S2
      - With the sent count moved at frame end and store-and-forward
-       framing, a 285-byte write is admitted only after the previous one
-       has left, so back-to-back 256-byte writes get 43 % of the link at
+       framing, a 285-byte write was admitted only after the previous one
+       had left, so back-to-back 256-byte writes got 42.3 % of the link at
        TX_QUEUE_LIMIT_BYTES = 360.
      - high
-     - None yet. Line rate needs about 1,000 bytes (600 with the count
-       moved at frame start), which breaks the 2 us bound with one replay
-       (section 12.2).
-     - arbiter and link simulation of section 12.2 (43 % at 360, 98 % at
-       1,000), full-length run not yet made
+     - The link sends cut-through from five buffered symbols, with the
+       length from the header, and counts tx_bytes_sent per symbol. The
+       limit is now 450, the smallest value measured that carries the
+       94.1 % needed (section 12.2). Open until a full-length rate run of
+       the whole design is made.
+     - arbiter and link simulation of section 12.2, measured 95.0 % at 450
+       and 75.9 % at 360. Full-length run not yet made
    * - S3
      - A replay starts only when the frame on the wire ends. At the assumed
-       400 ns NAK turnaround the NAK of the last older write arrives while
-       the next 256-byte write is on the wire, and the retire leaves about
-       2,090 ns after that write passed the arbiter.
+       400 ns NAK turnaround the retire left about 2,090 ns after the last
+       older write passed the arbiter (derived for store-and-forward at
+       360 bytes).
      - high
-     - None yet. A NAK turnaround of at most about 350 ns, or a frame cut
-       short with a poisoned end when a NAK arrives, brings it to about
-       1,650 ns (section 12.2).
-     - arbiter and link simulation of section 12.2 (1,518 ns with a 210 ns
-       turnaround). dr11_retire_bound injects no CRC error
+     - Cut-through sending shortens the path. With one replay at a 190 ns
+       turnaround it is 1,720 ns at L = 450 and F = 7, measured, and 744
+       ns without an error. At 400 ns it is about 1,930 ns, estimated by
+       adding the 210 ns difference, and not a bound, because a later NAK
+       can wait for one more 285-byte frame (section 12.2). Open.
+     - arbiter and link simulation of section 12.2. The 400 ns case did
+       not train in that bench and is not measured. dr11_retire_bound
+       injects no CRC error
    * - S4
-     - A loss of lock of PLL_HTX while the link is up is not a drop cause,
-       and a stopped transmit clock with nothing unacknowledged is caught
-       only when the host bridge notices and trains, so DMAs waiting at the
-       arbiter keep their stamps until then.
+     - A loss of lock of PLL_HTX while the link was up was not a drop
+       cause, and a stopped transmit clock with nothing unacknowledged was
+       caught only when the host bridge noticed and trained, so DMAs
+       waiting at the arbiter kept their stamps until then.
      - medium
-     - None yet. Take the link down on loss of lock (section 11.2).
-     - not yet written
+     - A loss of lock takes the link down as a loss of the forwarded clock
+       does, while up and during training, without a RETRAIN frame, and
+       training restarts once the PLL locks (sections 10 and 11.2).
+     - link loopback testbench, lock loss of 2 us in mid-traffic, with and
+       without wire errors. Not run against the design before the fix, and
+       not in the top-level testbench
    * - S5
      - The SRAM pin list has 65 pins against the 68 of the bank plan.
      - low
@@ -631,3 +652,15 @@ The points found when the margins were derived are listed below.
      - The retire path is still to be measured in the full testbench with a
        CRC error injected (section 12.2).
      - not yet measured
+   * - S8
+     - Cut-through sending assumes that a source delivers the beats of a
+       packet back to back and that the core delivers at least the link
+       rate. A pause longer than the lead of about eight symbols underruns
+       the frame, which is then sent with a bad CRC and replayed.
+     - medium
+     - Not every source has been checked for pauses inside a packet. A
+       grade-7 core keeps at least the link rate, 64 bits at 78 MHz or a
+       wider path (section 12.2).
+     - link loopback testbench, where a 62.5 MHz core replays most long
+       frames, and the arbiter and link simulation, with no underrun.
+       Underruns are not yet counted in the top-level testbench

@@ -137,7 +137,9 @@ Offset  Name          Access  Reset        Content
 ======  ============  ======  ===========  ===============================================================
 0x0000  ID            RO      constant     0x524E_4943_0001_0000
 0x0008  STATUS        RO      0            bit 0 link up, bits 4:1 port up (port 0 in bit 1), bit 5 key
-                                           sweep done, bit 6 stamp parity error, bit 7 SRAM running
+                                           sweep done, bit 6 stamp parity error, bit 7 SRAM running, bit
+                                           8 PLL_CORE locked, bit 9 PLL_IO locked, bit 10 PLL_HTX locked,
+                                           bit 11 ref_clk lost, bit 12 host link receive overflow
 0x0010  EPOCH         RO      0            current E extended to 32 bits, bits 63:32 zero
 0x0018  RETIRED       RO      0xFFFF_FFFF  retired-through epoch, 32 bits, bits 63:32 zero
 0x0020  FENCE_STATUS  RO      0            bits 9:0 pending invalidates, 0 to 512
@@ -152,6 +154,10 @@ Offset  Name          Access  Reset        Content
 0x0120  REG_RESULT    RO      0            bit 0 busy, bit 1 done, bit 2 ok, bits 10:3 generation, bits
                                            42:11 rkey
 ======  ============  ======  ===========  ===============================================================
+
+STATUS bits 8 to 10 follow the lock outputs of the PLLs and bit 11 the
+reference monitor. Bit 12 is set when a packet from the host finds its class
+buffer full, and stays set until a core reset.
 
 Each port n, 0 to 3, has the block below at 0x1000 + 0x100 x n.
 
@@ -192,6 +198,9 @@ hold only if the host bridge meets the requirements below.
 * It executes memory requests (MWR, MRD) in link order.
 * It never accepts a packet out of sequence. A packet after a lost or
   corrupted one is discarded and NAKed, and accepted only when resent.
+* It treats a frame whose CRC matches neither the good nor the poisoned
+  residue as corrupted and NAKs it. The device ends a frame that way when
+  its data did not arrive in time for cut-through sending.
 * It delivers a RETIRE, or a REGCPL of RETIRED, to the driver only after
   every memory request ahead of it in link order has executed, including
   requests it accepted before a retrain.

@@ -143,19 +143,20 @@ synchronizer. Three register paths are involved:
 * write data from sram_clk into the rising sram_clk_shift edge,
 * the drive enable, on the same path as the write data.
 
-Each path is a synchronous transfer between two related clocks and is listed
-and timed as such. Its setup relation is the phase gap to the next capturing
-edge and its hold relation is the gap to the capturing edge at or before the
-launch. The release check takes, from the routed design, the clock-to-output
-of the launching register, the route delay, the setup and hold of the
-capturing register and the skew between the two clock networks, and fails
-the release when either margin is negative. With the default offset of 5 ns
-the read data path has 5 ns for clock-to-output, route, setup and skew, and
-its hold relation is 5 ns with the data launched after the edge. When the
-SRAM read budget moves the offset, both the interface budget and this check
-are redone with the new gap. The generic crossing check, which bounds a pair
-by the period of the faster clock (10 ns here), does not cover these paths,
-because the gap is half of that or less.
+Each path is a synchronous transfer between two related clocks and is timed
+as such. Its setup relation is the phase gap to the next capturing edge, and
+its hold relation is the gap to the capturing edge at or before the launch.
+The crossing check of the release flow bounds the delay of the worst routed
+path in each direction between sram_clk and sram_clk_shift, summed over the
+steps that nextpnr reports for it, by the phase gap less 0.5 ns of skew
+between the two global networks. The skew is an assumed figure, not one read from the routed
+design. With the default offset of 5 ns the limit is 4.5 ns in both
+directions, and a path above it fails the release. The generic bound of the
+other pairs, the period of the faster clock (10 ns here), is not applied to
+these paths. The hold relation is not computed by the check. It rests on the
+launch coming 5 ns after the previous capturing edge. When the SRAM read
+budget moves the offset, the interface budget is redone and the gap in the
+check is changed with it.
 
 
 3 Pins and Banks
@@ -434,7 +435,7 @@ counts have changed. Sequence numbers and credits restart at zero after
 every training. No class waits behind another on either side of the link.
 The device receives completion, register and invalidate packets into the
 class buffers listed below, and a packet that finds its buffer full is
-dropped and counted as an overflow.
+dropped and sets the overflow bit of STATUS.
 
 ==========  ===========  =======  ===================================================
 Class       Buffer       Credits  Reason
@@ -688,9 +689,11 @@ registration of a retired index in that time is refused, and the driver
 registers it again. The queue raises back-pressure when 511 entries are
 stored, because the hub accepts its next invalidate in the cycle its
 previous one issues, so the queue holds at most 512. The fence engine's unit
-testbench saw at most 511, which keeps the bound. Pending clears are at
-least three cycles apart. A stamp parity error stops the retired-through
-epoch from moving.
+testbench saw at most 511, which keeps the bound. The fence engine sends
+pending clears at least three cycles apart, and the key table queues them
+(16 entries) behind a set in the write slot, so clears on consecutive cycles
+are also taken. A stamp parity error stops the retired-through epoch from
+moving.
 
 9.7 Retired-Through Epoch
 -------------------------
@@ -804,20 +807,37 @@ read's data.
 
 The link layer adds a sequence number and CRC to every host packet and keeps
 each frame in a replay buffer of 1,024 symbols (5,120 bytes) until it is
-acknowledged, with at most 62 frames open. A frame is sent only after it is
-completely in the buffer. A NAK, or no acknowledge progress for 1,024
-htx_sclk cycles (8.2 us), starts a go-back-N replay from the oldest
-unacknowledged frame once the frame on the wire has ended. ACK frames are
-sent at most once every 64 htx_sclk cycles when the acknowledged sequence
-number has moved. The host bridge must execute memory requests in link order
-and must never accept a packet out of sequence, so every packet after a lost
-one is resent and executed once.
+acknowledged, with at most 62 frames open. Frames are sent cut-through. The
+frame length and the CRC position are taken from the header when the first
+beat is written, and a frame may start on the wire once five symbols of it
+(START_SYMBOLS) are in the buffer. The sent count tx_bytes_sent grows by 5
+for every symbol of a new TLP frame as it enters the gearbox, so the
+arbiter's queued count is the true backlog. Replays and ACK, NAK and credit
+frames are not counted. A NAK, or no acknowledge progress for 1,024 htx_sclk
+cycles (8.2 us), starts a go-back-N replay from the oldest unacknowledged
+frame once the frame on the wire has ended. ACK frames are sent at most once
+every 64 htx_sclk cycles when the acknowledged sequence number has moved. The
+host bridge must execute memory requests in link order and must never accept
+a packet out of sequence, so every packet after a lost one is resent and
+executed once.
+
+Every packet is framed to the length in its header, because the receiver and
+the arbiter both take the length from there. A packet that ends early (a
+poisoned end after a slice abort) is padded with zero bytes, and one that runs
+past its length is cut. Both are sent poisoned. If the sender reaches a
+buffer address that the writer has not yet filled, which happens only when a
+source pauses in the middle of a packet, the rest of the frame is sent with
+its EOF and idle bytes made up and one bit of every CRC byte inverted, so the
+frame matches neither the good nor the poisoned residue. The host NAKs it and
+the frame is replayed from the buffer, which costs one replay and never
+delivers stale data. The start threshold is derived in section 12.2.
 
 The link is taken down by any of:
 
 * a RETRAIN frame, or training marks after the first good frame of the
   session, from the host,
 * no edge of the forwarded receive clock for 2 us (hrx heartbeat),
+* a loss of lock of PLL_HTX, which also restarts training that is under way,
 * no acknowledge progress for 32 us while a frame is unacknowledged (replay
   watchdog),
 * no credit progress for 32 us while a packet waits for credit (credit
@@ -828,8 +848,10 @@ When the link drops, link_up falls and link_down pulses for one core cycle.
 All eight slices and the registration engine abort on the pulse. The replay
 buffer is discarded, and packets that reach the link while it is down are
 taken and dropped, so a packet cut off by the drop finishes at the arbiter.
-The device then sends RETRAIN when the drop was its own decision, stops
-receiving, and trains again without reconfiguration. Retraining restarts
+The device then sends RETRAIN when the drop was its own decision, except
+after a loss of lock of PLL_HTX, when the transmit clock cannot be trusted.
+It stops receiving and trains again without reconfiguration. After a loss of
+lock, training starts once the PLL has locked again. Retraining restarts
 sequence numbers, credits and the completion tag session at both ends.
 
 During training each side reports, in its DONE symbols, the sequence number
@@ -886,8 +908,8 @@ core_clk        PLL_CORE loss of lock        The host link drops and retrains. E
                                              block RAM keep their contents, so the driver writes CONN_CTRL
                                              for every connection again. The driver sees the retrain and an
                                              EPOCH lower than its last read, and registers its keys again.
-htx_sclk,       a link drop (section 10)     The replay buffer, credits and sequence numbers restart, the
-hrx_sclk                                     link crossing FIFOs are reset on both sides, all slices and the
+htx_sclk,       a link drop (section 10),    The replay buffer, credits and sequence numbers restart, the
+hrx_sclk        PLL_HTX loss of lock         link crossing FIFOs are reset on both sides, all slices and the
                                              registration engine abort. Nothing else is reset.
 sram_clk        sram_clk stops (no           sram_abort_all: all slices abort, the registration engine fails
                 heartbeat for 31 core        its registration without writing the key context, the request
@@ -929,18 +951,18 @@ PHY link              PHY interrupt line, or RGMII in-band status           unde
                                                                             up to one
                                                                             frame
 sram_clk              heartbeat seen in core_clk                            0.4 us       sram_abort_all
-PLL_HTX lock          not a drop cause while the link is up                 see text     see text
+PLL_HTX lock          lock output, 2-flop synchronizer in core_clk          under 0.1    link drop, all slices abort
+                                                                            us
 ====================  ====================================================  ===========  =============================================
 
 The receive clock window is 120 to 130 MHz, which also catches a PHY that
 falls back to 25 or 2.5 MHz or stretches its clock. MDIO polling is too slow
 for the abort bound (25.6 us per read), so it only collects the cause after
-an interrupt. A loss of lock of PLL_HTX while the link is up does not take
-the link down by itself. If the transmit clock stops, the replay watchdog
-catches it only while a frame is unacknowledged. Otherwise the link goes
-down only when the host bridge sees the device's forwarded clock stop and
-starts training, which the device takes as a drop, and DMAs waiting at the
-arbiter keep their stamps until then. This is an open point (section 14).
+an interrupt. A loss of lock of PLL_HTX takes the link down in the same way
+as a loss of the forwarded receive clock, while the link is up and during
+training. The transmit link domain is held in reset until the PLL locks
+again, and training then starts without a RETRAIN frame. The lock state of
+each PLL and the loss of ref_clk are readable in STATUS.
 
 
 12 Sizes and Margins
@@ -1030,86 +1052,93 @@ The fence must retire within 2 us after the last DMA stamped before the
 invalidate completes, that is after its last packet passes the arbiter. The
 path must hold with one replay. The arbiter admits a packet only while the
 wire bytes between it and the pins, that packet included, stay within L =
-TX_QUEUE_LIMIT_BYTES (360). The link counts a frame as sent when its last
-symbol leaves, and sends a frame only once all of it is in the replay
-buffer. At L = 360 only one 285-byte write fits in the queue with a retire
-behind it, so the worst case is the last older packet X being a 256-byte
-write that the host NAKs. Its timeline is listed below from the cycle in
-which X passes the arbiter.
+TX_QUEUE_LIMIT_BYTES (450). The link sends cut-through and counts each
+symbol of a TLP frame as sent when it enters the gearbox (section 10), so a
+retire waits behind at most L - 25 bytes, 680 ns of link time.
 
-=================================================================  ===========  ==========================
-Event                                                              Time (ns)    Basis
-=================================================================  ===========  ==========================
-X passes the arbiter, its stamp is released                        0
-X complete in the replay buffer, first symbol out                  about 100    simulation
-Retire offered at the arbiter (F, 7 core cycles), admitted          88           fence engine run record
-because 285 + 25 <= 360
-X ends on the wire, the retire follows                             556 to 596
-Next 256-byte write C admitted once X is counted as sent           about 600
-C passes the arbiter (34 beats) and starts on the wire             about 1,120
-Host NAKs X (turnaround at its pins)                               +400         assumed
-NAK seen by the transmit link (receive path and NAK frame)         about 1,170  +210, simulation
-Replay starts when C ends                                          1,576
-X and the retire replayed, 310 bytes                               2,072        +496
-Retire leaves the pins (gearing)                                   about 2,090
-=================================================================  ===========  ==========================
+The start threshold of five symbols follows from the clock ratio. PLL_CORE
+and PLL_HTX take the same 25 MHz reference, so beats arrive at exactly 16
+per 25 htx_sclk cycles (128 bytes in while 125 bytes leave). Once a packet
+has started at the arbiter its beats follow back to back. The writer can
+then fall behind its average by one beat for the phase of the 80 and 125 MHz
+clocks and one beat for the pointer synchronization of the crossing, 16
+bytes or 3.2 symbols, and the sender must stay one symbol behind the writer.
+The candidate pipeline of the sender adds three cycles, so the lead when a
+frame starts is about eight symbols. The threshold holds only while the core
+delivers a packet at least as fast as the link sends it (625 MB/s, 78 MHz at
+64 bits). A source that pauses inside a packet for longer than the lead, or a
+slower core that uses up the lead within one frame, causes an underrun and
+one replay of the frame (section 10). The link loopback testbench with a
+62.5 MHz core showed a replay on most long frames.
 
-The retire path with one replay is therefore about 2,090 ns and misses 2 us
-by about 90 ns. Without an error the retire leaves about 600 ns after X. ACK
+The queue limit sets the throughput of large writes. The next 285-byte write
+is admitted once the backlog has fallen to L - 285 bytes, and the link stays
+busy only if that backlog lasts until the new write's first symbols reach
+the gearbox. The backlog is 75 bytes (120 ns) at L = 360 and 165 bytes (264
+ns) at L = 450. The limit was set from the simulation described below, and
+450 is the smallest value measured that carries the 94.1 % of the link that
+maximum frames need (section 12.1).
+
+The path was simulated in Verilator with host_arbiter and two host_link
+instances joined pin to pin through the models of the ECP5 primitives
+(SIM_SHORT). One source sends 256-byte read completions without pause, which
+the arbiter and the link treat like writes of the same length, because the
+far side grants credits only for the classes that a device receives. A
+retire is offered F core cycles after a chosen packet X passes the arbiter,
+with F swept from 0 to 40 (the fence engine needs 7). The retire latency is
+taken from X passing the arbiter to the last bit of the retire frame at the
+pins, with 18 ns of output gearing. The far end is the device's own receive
+logic, whose NAK turnaround is about 190 ns rather than the 400 ns assumed
+for the host bridge. The bench is not kept in the project. The link rate of
+back-to-back 256-byte writes against the limit is listed below.
+
+=========  ===========
+L (bytes)  Link rate
+=========  ===========
+360        75.9 %
+400        82.8 %
+420        91.3 %
+440        91.2 %
+445        91.3 %
+450        95.0 %
+455        97.6 %
+460        98.1 %
+480 - 600  98.6 %
+=========  ===========
+
+The runs at 420 and 440 bytes were made before the last timing change of the
+link, which does not alter the sequence of symbols. Store-and-forward
+framing with the sent count moved at frame end gave 42.3 % at 360 bytes.
+
+The retire latencies at L = 450 are listed below. Only the last line is an
+estimate.
+
+=========================================  ================  =========  ============
+Case                                       F from 0 to 40    F = 7      Basis
+=========================================  ================  =========  ============
+No error                                   288 to 776 ns     744 ns     simulation
+X corrupted, NAK turnaround 190 ns         1,304 to 1,720    1,720 ns   simulation
+                                           ns
+X corrupted, NAK turnaround 400 ns         not run           about      estimate
+                                                             1,930 ns
+=========================================  ================  =========  ============
+
+The retire path with one replay therefore meets 2 us in simulation with a
+190 ns turnaround, with 280 ns to spare. A 400 ns turnaround was to be made
+by delaying every signal from the far end by a further 208 ns, but with that
+delay the link did not train within the run, so no figure was measured. The
+estimate adds the 210 ns difference in turnaround to the measured 1,720 ns
+and leaves about 70 ns of margin. It is not a bound. A replay starts only
+when the frame on the wire has ended, so a later NAK that arrives after the
+sender has started the next 285-byte frame waits up to 456 ns more, and ACK
 and credit frames picked at a frame boundary during the replay add up to 48
-ns more. The host bridge's credit return is assumed fast enough that a
-retire credit is always open.
+ns. The host bridge's credit return is assumed fast enough that a retire
+credit is always open.
 
-The same path was simulated in Verilator with host_arbiter and two host_link
-instances back to back (SIM_SHORT), one source sending 256-byte packets
-without pause, a retire 10 cycles after a chosen packet passed the arbiter,
-and that packet's frame corrupted on the wire. The far end is the device's
-own receive logic, whose NAK turnaround is about 210 ns rather than 400. The
-bench was written for this derivation and is not kept in the project. Over
-41 alignments of the event the retire left at most 1,518 ns after X (the NAK
-was seen at 968 to 998 ns and the replay started 8 ns later), and 650 ns
-after X without the error. With that turnaround the NAK arrives before C
-starts, so C does not delay the replay.
+At L = 360 the same bench gave 1,434 to 1,842 ns with one replay at the 190
+ns turnaround. There a retire offered late enough (F above about 20) for
+another 256-byte write to be admitted ahead of it took the longest path.
 
-The bound with one replay holds when the host bridge's NAK turnaround is at
-most about 350 ns, so that the NAK arrives before C starts, or when the
-transmitter ends the frame on the wire at once with a poisoned end as soon
-as a NAK arrives. Either brings the path to about 1,650 ns. Neither is the
-case as the design stands, and both are listed in section 14.
-
-A derivation that sums F, two link pipelines of 150 ns, the corrupted frame,
-a 400 ns NAK turnaround and a replay of L + 25 bytes finds L <= 377. That
-sum counts F and the arbiter pipeline, which overlap the transmission of X,
-and leaves out the frame in progress when the NAK arrives, so it is not a
-bound.
-
-The queue limit also sets the throughput of large writes. The next 285-byte
-write can be admitted only once the previous one has left, and it then needs
-about 425 ns (34 beats at 80 MHz) plus the pipeline before it can start. The
-same simulation, without errors, gave the wire bytes sent per microsecond
-listed below. The bench sends read completions, because the far side grants
-credits only for the classes that a device receives. The arbiter and the
-link treat a completion and a write of the same length alike.
-
-=======  ======================  ============
-L        Payload per packet      Link rate
-=======  ======================  ============
-360      256 bytes               43.3 %
-600      256 bytes               86.6 %
-1,000    256 bytes               98.0 %
-2,000    256 bytes               98.0 %
-360      128 bytes               76.3 %
-360      22 bytes                95.0 %
-=======  ======================  ============
-
-At L = 360, 256-byte writes get 43 % of the link against the 94 % needed at
-maximum frames, so line rate is not carried. About 1,000 bytes are needed
-with the sent count moved at frame end, and a queue model with the count
-moved at frame start needs about 600. Either value puts a retire behind that
-many bytes and makes the path with one replay about 3 us. The fence bound
-with one replay and full line rate cannot both be met with store-and-forward
-framing and this admission rule. The 2 us bound of the requirements and line
-rate are kept as targets, and the conflict is listed in section 14.
 
 12.3 Link or PHY Drop to Released Epochs
 ----------------------------------------
@@ -1128,6 +1157,7 @@ PHY in-band status                               next inter-frame status       1
 PHY receive clock out of window                  up to two 8 us windows        17          83
 Host RETRAIN or training marks                   receive path                  0.2         99.8
 Host forwarded clock stopped                     2 ticks of 1 us, plus one     3           97
+PLL_HTX loss of lock                             2-flop synchronizer           0.1         99.9
 Host stops acknowledging                         replay watchdog, 32 us        33          67
 Host stops returning credits                     credit watchdog, 32 us        33          67
 Both watchdogs in turn                           32 + 32 us, plus two ticks    66          34
@@ -1150,17 +1180,18 @@ runs near its limit, packets of all four ports interleave and a frame drains
 over up to one frame time, so the FIFO can hold two frames, 3,036 bytes.
 Each direction is therefore 1,024 x 32 bits (4,096 bytes), with a frame
 token FIFO of 64 entries (4,096 / 64-byte frames). The margin is 1,060 bytes
-in the worst case. The FIFO overflows only if the link cannot
-keep up on average, which happens at large frames both while ACK and credit
-frames are spaced by 64 cycles (section 12.1) and while the queue limit
-holds 256-byte writes to 43 % of the link (section 12.2).
+in the worst case. The FIFO overflows only if the link cannot keep up on
+average, which happens at large frames while ACK and credit frames are
+spaced by 64 cycles (section 12.1). The queue limit of 450 bytes carries
+95.0 % of the link with 256-byte writes in simulation (section 12.2), which
+is above the 94.1 % that the requests need.
 
 The other FIFO depths are listed below.
 
 ====================================  ===================  ================================================
 FIFO                                  Depth                Reason
 ====================================  ===================  ================================================
-Link transmit crossing                64 x 67 bits         512 bytes, above the 360-byte queue limit
+Link transmit crossing                64 x 67 bits         512 bytes, above the 450-byte queue limit
 Link receive crossing                 32 x 67 bits         a full FIFO fails the frame, which is replayed
 Replay buffer                         1,024 symbols        5,120 bytes, 8.2 us of link time, the replay
                                                            time-out
@@ -1380,7 +1411,11 @@ is in the replay buffer, so that the report can be turned into a psn. After
 a retrain the host's credits restart at the number of free entries in its
 buffer, because writes taken before the drop may still wait there. The
 counterexample scenarios are kept among the test cases as model_replay_n.
-The run figures of this model are not yet recorded. The model has one
+The default run reached 7,601,280 states with 53,080,000 rules fired in 130
+s and found no error. With one posted credit the host bridge never sees a
+gap in that run, so the host's sequence check and its link NAK are exercised
+only in a copy with two credits, which stops on its error at once. A passing
+run with two credits did not finish within 300 s. The model has one
 connection with one host write per frame and one fault per run, does not
 model time (so the 100 us bound is not checked by it), and leaves out the
 other credit classes, register traffic and the receive direction of the
@@ -1397,27 +1432,43 @@ also rows of the design review table.
   frame in both directions (93.6 and 99.0), and line rate at maximum frames
   is not carried from device to host while ACK and credit frames are spaced
   by 64 cycles (section 12.1).
-* With TX_QUEUE_LIMIT_BYTES = 360 the retire path with one replay is
-  about 2,090 ns at the assumed 400 ns NAK turnaround, and 256-byte writes
-  get 43 % of the link in simulation. Line rate and the bound with
-  one replay cannot both be met as the link layer stands (section 12.2).
-* F, the fence engine latency (7 cycles from a stamp release to the retire
-  offer), was measured only in the fence engine's own unit testbench, and
-  the link figures of section 12.2 come from a simulation of the arbiter
-  and link alone. The retire path has not been measured in the full
-  testbench with a CRC error.
-* The host's report of its last accepted packet is not yet used. The
-  transport engines get it unconverted and flagged invalid, so connections
-  are rewound to their first write not acknowledged, which re-executes
-  writes the host had accepted, and every unacknowledged completion is
-  posted again (section 10).
-* PLL_HTX loss of lock is not a drop cause (section 11.2).
+* The retire path with one replay was measured at 1,720 ns only with the
+  device's own 190 ns NAK turnaround, in a simulation of the arbiter and the
+  link alone. At the assumed 400 ns host turnaround it is estimated at about
+  1,930 ns, which is not a bound and leaves about 70 ns. The 400 ns case did
+  not train in that bench, and the path has not been measured in the full
+  testbench with a CRC error. F (7 cycles) was measured only in the fence
+  engine's own unit testbench (section 12.2).
+* The queue limit of 450 bytes gives 95.0 % of the link with 256-byte
+  writes in the same simulation, against the 94.1 % needed. No full-length
+  rate run of the whole design has been made.
+* The cut-through start threshold assumes that every source delivers the
+  beats of a packet back to back and that the core delivers at least the link
+  rate. Not every source has been checked for pauses inside a packet, and a
+  pause longer than the lead costs one replay of the frame. A grade-7 core
+  must therefore deliver at least the link rate, 64 bits at 78 MHz or a
+  wider path (section 12.2).
+* The link logic (hlink_link) closes out of context at 132.0 MHz on
+  htx_sclk and 130.9 MHz on hrx_sclk at worst over two seeds, against the
+  166.7 MHz of the out-of-context target.
+* The host's report of its last accepted packet is converted to the
+  arbiter's count and used by the transport engines (section 10), but the
+  link_drop_replay case still fails because a send completion lost with the
+  link is not posted again after the retrain. In dr19_reset_unit, after
+  retrains in traffic, WRITEs are acknowledged to the node while their data
+  never reaches host memory.
+* The crossing check bounds the sram_clk to sram_clk_shift transfers by the
+  phase gap less an assumed skew of 0.5 ns and does not compute their hold
+  relation (section 2.1). The run records hold no crossing table of the full
+  design routed with this check.
 * The SRAM pin list has 65 pins against the architecture's 68 (section 3.2).
-* The sram_clk to sram_clk_shift transfers need their own release check
-  with the phase gap (section 2.1).
-* The unit testbenches record faults that break rules of this
-  specification: the arbiter admits another packet before the first retire
-  of a new session and lets a waiting retire wait behind other headers,
-  the register bridge answers a read with the tag and address of the next
-  request, and the key table loses a pending clear that follows another in
-  the next cycle (the fence engine spaces them by three cycles).
+* The fence engine's unit testbench expects queue_full at 512 pending
+  invalidates and the pending clears of a batch before the retired-through
+  epoch moves. The design asserts queue_full at 511 and clears the bits after
+  the retire (section 9.6), so both checks fail and are listed as known
+  failures.
+* The CI scenario of the top-level testbench fails because posted sends stop
+  completing on a port after a send whose key was invalidated. The cases
+  dr09_pending_reuse and trace_pipeline_1 fail because the driver of the case
+  registers the index again before the retire reaches it and expects a
+  refusal, which this specification does not require.
