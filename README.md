@@ -73,14 +73,15 @@ carries this README.
 | Every clock on a global or edge network | open | core_clk, gtx_clk and htx_sclk left unrouted by nextpnr | runs/pnr-grade8-run2.md |
 | Bitstream packs | open | not packed, because no run passed | |
 | Pins and I/O standards checked against the package database | met | 173 I/O, every port constrained | `make pins`, runs/top-bringup.md |
-| Every clock crossing synchronized and bounded in routed delays | met on the 10:40 trial run, not yet on a clean run | 26 pairs, no failure, SRAM capture transfer 1.65 of 4.5 ns | flow/check_crossings.py |
+| Every clock crossing synchronized and bounded in routed delays | open | 26 pairs and no failure on the trial placement, none on a clean run | runs/pnr-grade8-run1.md |
 | Protocol models pass | met | fence protocol 1.9 M states, pipeline 5.3 M, replay 7.6 M states | runs/model-*.md |
 | Reference model flags bad accesses | met | 9 of 9 bad inputs flagged | tests/ref |
 | Top-level testbench passes the CI scenario | open | see the known issues | `make sim` |
 | Line coverage of the RTL at least 90 % | open | 92.1 % over all runs, 89.7 % over the passing runs | runs/release-checks.md |
 | No unknown control output after reset (Icarus) | met for control pins | data pins of the host link unknown for 24 ns after reset | runs/release-checks.md |
 | Link bytes per minimum frame about 85 of 105 | open | 93.6 device to host, 99.0 host to device | specification, section 12 |
-| Retire within 2 us with one replay | open | about 2.09 us at the assumed 400 ns NAK turnaround | specification, section 12 |
+| Retire within 2 us with one replay | open | 1,720 ns measured at a 190 ns NAK turnaround, about 1,930 ns estimated at the assumed 400 ns | runs/host-link-throughput.md |
+| Line rate of 256-byte writes through the queue limit | met in the link bench | 95.0 % of the link at 450 bytes | runs/host-link-throughput.md |
 | Grade 7 image, 2 MB pages | not started | | |
 
 ## 4 Known Issues
@@ -104,11 +105,12 @@ a weakness found by a run or by reasoning, with its cause.
    to host and 99.0 host to device of the 105 available, against about 85,
    and at maximum frames the device-to-host direction needs 103.5 % of the
    link, because ACK and credit frames go every 64 cycles (specification,
-   section 12.1; review rows S1 and S2).
-5. **Retire bound with one replay.** The retire path is about 2.09 us at the
-   assumed 400 ns host NAK turnaround against 2 us, and the queue limit of
-   360 wire bytes gives back-to-back 256-byte writes only 43 % of the link
-   while the link counts a frame as sent at its end (review rows S2 and S3).
+   section 12.1, review row S1).
+5. **Retire bound with one replay.** With cut-through sending and a queue
+   limit of 450 wire bytes, the link bench measured 1,720 ns with one replay
+   at a 190 ns NAK turnaround. At the assumed 400 ns turnaround the path is
+   only estimated, at about 1,930 ns, and a late NAK can wait for one more
+   frame, so the 2 us bound is not shown (review rows S2, S3 and S8).
 6. **Top-level CI scenario.** Posted sends stop completing on a port after a
    send whose key was invalidated, because a send whose DMA fails is retried
    forever (`tests/README.md`).

@@ -44,3 +44,13 @@ copied into transport_host (commit df456bc). The packed logic fills 85 % of
 the cells, which leaves router2 little room, so the next runs use a second
 seed and the cross-unit fixes. Nothing of this run was checked for clock
 networks or crossings, and no bitstream was packed.
+
+## 4 Trial Placement Before Run 1
+
+A trial of the design as it stood at commit 16bc472 with the slice stubs
+removed was placed and routed with the same options outside the Makefile. It
+routed with core_clk at 37.5 MHz and converged in about 160 router
+iterations. flow/check_crossings.py on its report found 26 clock pairs and no
+failure, with the transfer from sram_clk_shift to sram_clk at 1.65 ns against
+its 4.5 ns limit. Its clock networks were not checked, and the lost global
+clocks of run 2 were very likely present there too.
