@@ -572,11 +572,15 @@ module transport_rx
   logic head_rewound;
   logic link_lost;
   logic [15:0] acked_at_drop;
+  logic        link_up_q;
+  logic        report_taken;
+  logic        report_valid;
+  logic [15:0] report_count;
 
   assign head_aborted    = head_status == DONE_ABORT;
   assign head_host_acked = reached(link_lost ? acked_at_drop : tx_acked_count, head_passed) ||
-                           (link_lost && link_up && host_accepted_valid &&
-                            reached(host_accepted_count, head_passed));
+                           (link_lost && report_taken && report_valid &&
+                            reached(report_count, head_passed));
   assign head_ready      = pending_rd_valid && !(parse_state == PARSE_REWIND && (head_rewound || head_orphan || !head_write)) &&
                            (!head_write || (done_rd_valid && !head_aborted &&
                                             (head_status != 3'd0 || head_host_acked)));
@@ -743,7 +747,7 @@ module transport_rx
   assign head_rewound = rewound[head_conn];
   assign head_lost    = head_orphan ||
                         (done_rd_valid && (head_aborted ||
-                                           (head_status == 3'd0 && !head_host_acked && link_lost && link_up)));
+                                           (head_status == 3'd0 && !head_host_acked && link_lost && report_taken)));
 
   assign rewind_ok      = parse_state == PARSE_REWIND && pending_rd_valid && head_write && !head_rewound &&
                           head_lost;
@@ -771,15 +775,31 @@ module transport_rx
     if (link_down && !link_lost)
       acked_at_drop <= tx_acked_count;
 
+  // The host's report is sampled in the first cycle of link_up. From the
+  // next cycle the core counts it from the base of the new session.
+  always_ff @(posedge clk) begin
+    if (link_up && !link_up_q) begin
+      report_count <= host_accepted_count;
+      report_valid <= host_accepted_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      link_lost <= 1'b0;
-      orphan    <= 1'b0;
+      link_lost    <= 1'b0;
+      link_up_q    <= 1'b0;
+      report_taken <= 1'b0;
+      orphan       <= 1'b0;
     end else begin
+      link_up_q <= link_up;
       if (link_down)
         link_lost <= 1'b1;
       else if (rewind_done)
         link_lost <= 1'b0;
+      if (link_down)
+        report_taken <= 1'b0;
+      else if (link_up && !link_up_q)
+        report_taken <= 1'b1;
       if (flush && cmd_pending)
         orphan <= 1'b1;
       else if (head_orphan && (rewind_entry || drop_entry))

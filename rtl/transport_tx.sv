@@ -122,16 +122,19 @@ module transport_tx
   );
 
   logic [23:0] first_psn [WR_SLOTS];
+  logic [5:0]  first_conn [WR_SLOTS];
   logic [4:0]  first_psn_addr;
   logic [23:0] first_psn_read;
 
   // ===========================================================================
   // Head of the send window
   // ===========================================================================
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     HEAD_LOAD,
     HEAD_LOAD_WAIT,
-    HEAD_RUN
+    HEAD_RUN,
+    HEAD_RENUMBER,
+    HEAD_FAIL
   } head_state_t;
 
   head_state_t head_state;
@@ -156,6 +159,28 @@ module transport_tx
   logic        head_started;
   logic [7:0]  retry_timer;
   logic        timeout;
+
+  // Failed send and renumbering
+  logic        fault_valid;
+  logic [5:0]  fault_slot;
+  logic [23:0] fault_psn;
+  logic [2:0]  fault_status;
+  logic        fault_take;
+  logic        head_fault;
+  logic        renumber;
+  logic [1:0]  numbering;
+  logic [5:0]  sweep_slot;
+  logic        sweep_read;
+  logic        sweep_write;
+  logic [4:0]  sweep_target;
+  logic [23:0] sweep_value;
+  logic [23:0] sweep_psn;
+  logic        shift_valid;
+  logic [23:0] shift;
+  logic        next_fix_read;
+  logic        fail_settled;
+  logic        fail_post;
+  logic [23:0] fail_next_psn;
 
   // ===========================================================================
   // Connection psn tables
@@ -238,7 +263,7 @@ module transport_tx
   logic [15:0] frame_length;
   logic        queue_wr_valid;
   logic        queue_wr_ready;
-  logic [112:0] queue_wr_data;
+  logic [120:0] queue_wr_data;
   logic        issue;
   logic        cache_grant_build;
   logic        rewind_request;
@@ -266,10 +291,10 @@ module transport_tx
                          build_state == BUILD_FRAME;
 
   assign issue = build_state == BUILD_FRAME && !rewind_request && !cursor_behind && run &&
-                 !conn_ctrl_write && queue_wr_ready && !cmd_pending;
+                 !conn_ctrl_write && queue_wr_ready && !cmd_pending && !renumber;
 
   assign queue_wr_valid = issue;
-  assign queue_wr_data  = {frame_length == 16'd0, request_conn, cursor_psn,
+  assign queue_wr_data  = {numbering, cursor_slot, frame_length == 16'd0, request_conn, cursor_psn,
                            last_frame && request_notify, last_frame || cursor_psn[2:0] == 3'd7, remote_key,
                            remote_va + 48'(cursor_offset)};
 
@@ -334,8 +359,9 @@ module transport_tx
               resume      <= 1'b0;
               build_state <= BUILD_FRAME;
             end else if (cursor_slot == issue_slot) begin
-              build_state <= BUILD_PSN_WAIT;
-            end else if (head_state != HEAD_LOAD_WAIT) begin
+              if (!renumber)
+                build_state <= BUILD_PSN_WAIT;
+            end else if (head_state != HEAD_LOAD_WAIT && !renumber) begin
               cursor_psn    <= first_psn_read;
               cursor_offset <= '0;
               build_state   <= BUILD_FRAME;
@@ -371,13 +397,18 @@ module transport_tx
 
   // One read port, shared by the builder and the head. The head goes first
   // and the builder waits a cycle.
-  assign first_psn_addr = (head_state == HEAD_LOAD_WAIT) ? head_slot[4:0] : cursor_slot[4:0];
+  assign first_psn_addr = (head_state == HEAD_LOAD_WAIT) ? head_slot[4:0] :
+                          (head_state == HEAD_RENUMBER)  ? sweep_slot[4:0] : cursor_slot[4:0];
   assign first_psn_read = first_psn[first_psn_addr];
 
   // New slots take the connection's next psn
   always_ff @(posedge clk) begin
-    if (build_state == BUILD_PSN_WAIT)
-      first_psn[cursor_slot[4:0]] <= next_rd_data;
+    if (build_state == BUILD_PSN_WAIT) begin
+      first_psn[cursor_slot[4:0]]  <= next_rd_data;
+      first_conn[cursor_slot[4:0]] <= request_conn;
+    end else if (sweep_write) begin
+      first_psn[sweep_target] <= sweep_psn;
+    end
   end
 
   // Request fields
@@ -403,11 +434,12 @@ module transport_tx
   // slot must not write, because a rewind can later move the cursor past
   // the newer slots of the same connection without replaying them.
   always_comb begin
-    next_rd_en    = build_state == BUILD_PSN && !resume && cursor_slot == issue_slot;
-    next_rd_addr  = request_conn;
-    next_wr_en    = conn_ctrl_write || (issue && last_frame && cursor_slot == issue_slot - 6'd1);
-    next_wr_addr  = conn_ctrl_write ? conn_ctrl[5:0] : request_conn;
-    next_wr_data  = conn_ctrl_write ? conn_ctrl[31:8] : cursor_psn + 24'd1;
+    next_rd_en    = next_fix_read || (build_state == BUILD_PSN && !resume && cursor_slot == issue_slot &&
+                                      !renumber);
+    next_rd_addr  = next_fix_read ? head_conn : request_conn;
+    next_wr_en    = conn_ctrl_write || fail_post || (issue && last_frame && cursor_slot == issue_slot - 6'd1);
+    next_wr_addr  = conn_ctrl_write ? conn_ctrl[5:0] : fail_post ? head_conn : request_conn;
+    next_wr_data  = conn_ctrl_write ? conn_ctrl[31:8] : fail_post ? fail_next_psn : cursor_psn + 24'd1;
   end
 
   // ===========================================================================
@@ -415,11 +447,11 @@ module transport_tx
   // ===========================================================================
   logic         queue_rd_valid;
   logic         queue_rd_ready;
-  logic [112:0] queue_rd_data;
+  logic [120:0] queue_rd_data;
   logic [QUEUE_LOG2:0] queue_level;
 
   sync_fifo #(
-    .WIDTH      (113),
+    .WIDTH      (121),
     .DEPTH_LOG2 (QUEUE_LOG2)
   ) frame_queue (
     .clk      (clk),
@@ -461,6 +493,8 @@ module transport_tx
   logic [47:0] carry;
   logic [2:0]  tail_bytes;
   logic        frame_error;
+  logic [5:0]  frame_slot;
+  logic [1:0]  frame_numbering;
 
   logic [47:0] peer_wire;
   logic [47:0] port_wire;
@@ -621,6 +655,8 @@ module transport_tx
       {frame_payload, frame_conn, frame_psn, frame_flags[0], frame_flags[1], frame_rkey, frame_va} <=
         {!queue_rd_data[112], queue_rd_data[111:0]};
       frame_flags[7:2] <= '0;
+      frame_slot       <= queue_rd_data[118:113];
+      frame_numbering  <= queue_rd_data[120:119];
       frame_opcode     <= OP_WRITE;
       frame_ack_valid  <= piggy_valid;
       frame_ack_psn    <= piggy_psn;
@@ -649,8 +685,11 @@ module transport_tx
   assign head_remaining_next = head_remaining - FRAME_BYTES;
   assign head_retire    = frame_acked && head_last && (!head_signal || scpl_ready);
 
-  assign scpl_valid = frame_acked && head_last && head_signal;
-  assign scpl_entry = {64'd0, head_length, 8'd0, 2'd0, head_conn, head_wr_id};
+  // An error completion is posted whether or not the request asked for one,
+  // and counts the bytes acknowledged before the failed frame.
+  assign scpl_valid = (frame_acked && head_last && head_signal) || fail_post;
+  assign scpl_entry = fail_post ? {64'd0, head_offset, 5'd0, fault_status, 2'd2, head_conn, head_wr_id} :
+                                  {64'd0, head_length, 8'd0, 2'd0, head_conn, head_wr_id};
 
   always_comb begin
     cache_rd_en   = 1'b0;
@@ -695,7 +734,7 @@ module transport_tx
           head_state     <= HEAD_RUN;
         end
 
-        default: begin
+        HEAD_RUN: begin
           if (head_retire) begin
             head_slot   <= head_slot + 6'd1;
             head_state  <= HEAD_LOAD;
@@ -706,9 +745,101 @@ module transport_tx
             head_offset    <= head_offset + FRAME_BYTES;
             head_remaining <= head_remaining_next;
             head_last      <= head_remaining_next <= FRAME_BYTES;
+          end else if (head_fault) begin
+            head_state  <= HEAD_RENUMBER;
+            sweep_slot  <= head_slot + 6'd1;
+            shift_valid <= 1'b0;
+          end
+        end
+
+        // A slot being numbered by the builder finishes first, then every
+        // started slot of the connection moves down to close the gap. A slot
+        // is read in one cycle and written in the next, for timing.
+        HEAD_RENUMBER: begin
+          if (sweep_read)
+            sweep_slot <= sweep_slot + 6'd1;
+          else if (next_fix_read)
+            head_state <= HEAD_FAIL;
+          if (sweep_write && !shift_valid) begin
+            shift_valid <= 1'b1;
+            shift       <= sweep_value - head_psn;
+          end
+        end
+
+        default: begin
+          if (fail_post && scpl_ready) begin
+            head_slot    <= head_slot + 6'd1;
+            head_state   <= HEAD_LOAD;
+            numbering    <= numbering + 2'd1;
+            acked_settle <= 1'b0;
+            acked_fresh  <= 1'b0;
           end
         end
       endcase
+    end
+  end
+
+  // ===========================================================================
+  // Failed sends
+  // ===========================================================================
+  // A send whose DMA fails never reaches the node, and its lkey will not be
+  // valid again under the same generation. The failure is recorded from the
+  // error beat of the frame. When the head stops on that frame, the request
+  // ends with an error completion and the psns it would still have used are
+  // given back, so that the node sees no gap. Only the earliest failure in
+  // the window is kept, and a resend records a lost one again.
+  assign renumber  = head_state == HEAD_RENUMBER || head_state == HEAD_FAIL;
+  assign fail_post = head_state == HEAD_FAIL && fail_settled && !conn_ctrl_write;
+  assign head_fault = head_state == HEAD_RUN && fault_valid && fault_slot == head_slot &&
+                      fault_psn == head_psn && acked_fresh && acked_distance == 24'd0;
+
+  assign sweep_read    = head_state == HEAD_RENUMBER && build_state != BUILD_PSN_WAIT &&
+                         sweep_slot != issue_slot;
+  assign sweep_psn     = shift_valid ? sweep_value - shift : head_psn;
+  assign next_fix_read = head_state == HEAD_RENUMBER && build_state != BUILD_PSN_WAIT &&
+                         sweep_slot == issue_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      sweep_write <= 1'b0;
+    else
+      sweep_write <= sweep_read && first_conn[sweep_slot[4:0]] == head_conn;
+    sweep_target <= sweep_slot[4:0];
+    sweep_value  <= first_psn_read;
+  end
+
+  // The next psn is registered after the table read, which is held while
+  // the head waits, so the post starts in the second cycle.
+  always_ff @(posedge clk) begin
+    fail_settled  <= head_state == HEAD_FAIL && !(fail_post && scpl_ready);
+    fail_next_psn <= shift_valid ? next_rd_data - shift : head_psn;
+  end
+
+  // Frames built before the last renumbering carry old psns and are not
+  // recorded. Their slots are built again after the rewind.
+  assign fault_take = pay_valid && pay_ready && pay_error && frame_numbering == numbering &&
+                      6'(frame_slot - head_slot) < 6'(fill_slot - head_slot) &&
+                      (!fault_valid || 6'(frame_slot - head_slot) < 6'(fault_slot - head_slot) ||
+                       (frame_slot == fault_slot && 24'(frame_psn - fault_psn) >= 24'h80_0000));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fault_valid <= 1'b0;
+      numbering   <= '0;
+    end else begin
+      if ((head_state == HEAD_RUN && head_slot == fault_slot &&
+           (head_retire || (frame_acked && head_psn == fault_psn))) ||
+          (fail_post && scpl_ready))
+        fault_valid <= 1'b0;
+
+      if (fault_take) begin
+        fault_valid  <= 1'b1;
+        fault_slot   <= frame_slot;
+        fault_psn    <= frame_psn;
+        fault_status <= 3'd7;
+      end else if (fault_valid && done_valid && done_status != 3'd0 && done_tag == fault_psn[15:0]) begin
+        fault_status <= done_status;
+      end
     end
   end
 
@@ -742,15 +873,16 @@ module transport_tx
       else if (tick_us && !timeout)
         retry_timer <= retry_timer + 8'd1;
 
-      if (rewind_apply || rewind_skip)
+      if (head_fault || renumber)
+        rewind_request <= 1'b1;
+      else if (rewind_apply || rewind_skip)
         rewind_request <= 1'b0;
       else if (node_nak_valid || timeout || flush || cursor_behind)
         rewind_request <= 1'b1;
     end
   end
 
-  // Done status repeats what pay_error already reported
   logic unused;
-  assign unused = ^{done_valid, done_status, done_tag, node_nak_conn, conn_ctrl[7:6], queue_level};
+  assign unused = ^{node_nak_conn, conn_ctrl[7:6], queue_level};
 
 endmodule
