@@ -29,9 +29,13 @@ EMPTY = (16, 16, 24)
 SCALE = 4
 
 
+COLOURS = dict(UNITS)
+
+
 def unit_of(name):
-    for key, colour in UNITS:
-        if re.search(r"(^|\.)%s(\.|\[|$)" % key, name) or ("." + key) in name:
+    for part in name.split("."):
+        colour = COLOURS.get(re.sub(r"\[.*", "", part))
+        if colour:
             return colour
     return OTHER
 
