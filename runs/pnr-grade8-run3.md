@@ -2,9 +2,10 @@
 
 ## 1 Run
 
-`make pnr SEED=3` ran on the tree of commit 91ac554 (cut-through host link,
-450-byte queue limit, registered ring registers in the transport engine) with
-router2 and the static placer on speed grade 8. It placed and routed in about
+`make pnr SEED=3` ran on commit 424a413 with the cut-through host link that
+later landed in 91ac554 and some timing edits still uncommitted in the tree
+(the queue limit was still 360 bytes), with router2 and the static placer on
+speed grade 8. It placed and routed in about
 35 minutes and wrote its report, netlist and placement picture
 (runs/pnr-grade8-run3.png: orange transport engines, blue movers, green
 slices, purple host link, magenta MACs, yellow key table, red fence, white
