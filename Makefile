@@ -35,7 +35,7 @@ $(shell mkdir -p $(BUILD))
 # Content key of a list of files and an option string
 key = $(shell { cat $(1) /dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
 
-.PHONY: ci lint pins pins-cases models common rams sim model synth pnr pack pack-check ooc clean
+.PHONY: ci ci-steps lint pins pins-cases crossing-cases models common rams unit faults sim model synth pnr pack pack-check global-cases ooc clean
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -190,24 +190,28 @@ $(SYNTH_STAMP):
 # Place and route
 # ---------------------------------------------------------------------------
 PNR_OPTS  := --85k --package CABGA756 --speed $(SPEED) --placer static --router router2 --seed $(SEED)
-PNR_KEY   := $(call key,$(LPF) flow/clock_routes.py flow/check_crossings.py,$(SYNTH_KEY) $(PNR_OPTS))
+PNR_KEY   := $(call key,$(LPF) flow/global_order.py flow/clock_routes.py flow/check_crossings.py,$(SYNTH_KEY) $(PNR_OPTS))
 PNR_DIR   := $(BUILD)/pnr
 PNR_STAMP := $(PNR_DIR)/$(PNR_KEY).done
 
 pnr: $(PNR_STAMP)
 	@grep -E 'Max frequency for clock' $(PNR_DIR)/nextpnr.log | tail -20
+	@tail -1 $(PNR_DIR)/global_order.txt
 	@tail -1 $(PNR_DIR)/clock_routes.txt
 	@tail -1 $(PNR_DIR)/crossings.txt
 
 $(PNR_STAMP): $(SYNTH_STAMP)
 	rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR)
 	@# A run that misses timing still leaves its report, netlist and picture,
-	@# and the recipe then fails on nextpnr's status.
+	@# and the recipe then fails on nextpnr's status. global_order.py puts the
+	@# block RAM and PLL clocks first in the global network assignment, which
+	@# nextpnr would otherwise skip without an error.
 	status=0; \
-	CLOCK_ROUTES_OUT=$(PNR_DIR)/clock_routes.txt \
+	GLOBAL_ORDER_OUT=$(PNR_DIR)/global_order.txt CLOCK_ROUTES_OUT=$(PNR_DIR)/clock_routes.txt \
 	nextpnr-ecp5 $(PNR_OPTS) --threads $(JOBS) --json $(SYNTH_JSON) --lpf $(LPF) \
 	  --report $(PNR_DIR)/report.json --textcfg $(PNR_DIR)/$(TOP).config --write $(PNR_DIR)/routed.json \
-	  --post-route flow/clock_routes.py -l $(PNR_DIR)/nextpnr.log > /dev/null || status=$$?; \
+	  --pre-route flow/global_order.py --post-route flow/clock_routes.py \
+	  -l $(PNR_DIR)/nextpnr.log > /dev/null || status=$$?; \
 	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png || status=1; \
 	python3 flow/check_crossings.py $(PNR_DIR)/report.json > $(PNR_DIR)/crossings.txt || status=1; \
 	grep -q '^[0-9]* clock nets, 0 failures' $(PNR_DIR)/clock_routes.txt || status=1; \
@@ -224,6 +228,32 @@ $(BUILD)/pack_check/$(PACK_CHECK_KEY).done: $(SYNTH_STAMP)
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(SPEED) --json $(SYNTH_JSON) --lpf $(LPF) \
 	  --pack-only -l $(BUILD)/pack_check/nextpnr.log > /dev/null
 	touch $@
+
+# The twelve-clock test design must have every clock on a global network,
+# and its variant with eleven block RAM clocks must stop in global_order.py.
+# Each run takes about a minute, so the cases are not part of CI.
+GLOBAL_CASE := tests/cases/global_clocks
+GLOBAL_DIR  := $(BUILD)/global_cases
+
+global-cases:
+	rm -rf $(GLOBAL_DIR) && mkdir -p $(GLOBAL_DIR)
+	for case in good bad; do \
+	  params=""; if [ $$case = bad ]; then params="-G BLOCK_RAM=4094"; fi; \
+	  TMPDIR=/tmp yosys -q -l $(GLOBAL_DIR)/$$case-yosys.log -p "read_slang -v $(ECP5_CELLS) --top global_clocks \
+	    $$params $(GLOBAL_CASE).sv; synth_ecp5 -nowidelut -top global_clocks -json $(GLOBAL_DIR)/$$case.json"; \
+	done
+	GLOBAL_ORDER_OUT=$(GLOBAL_DIR)/good_order.txt CLOCK_ROUTES_OUT=$(GLOBAL_DIR)/good_routes.txt \
+	nextpnr-ecp5 $(PNR_OPTS) --threads 1 --json $(GLOBAL_DIR)/good.json --lpf $(GLOBAL_CASE).lpf \
+	  --pre-route flow/global_order.py --post-route flow/clock_routes.py -l $(GLOBAL_DIR)/good.log > /dev/null
+	grep -q '^12 global clocks, 8 with fabric pins, 0 failures' $(GLOBAL_DIR)/good_order.txt
+	grep -q '^[0-9]* clock nets, 0 failures' $(GLOBAL_DIR)/good_routes.txt
+	@if GLOBAL_ORDER_OUT=$(GLOBAL_DIR)/bad_order.txt nextpnr-ecp5 $(PNR_OPTS) --threads 1 \
+	    --json $(GLOBAL_DIR)/bad.json --lpf $(GLOBAL_CASE).lpf --pre-route flow/global_order.py \
+	    -l $(GLOBAL_DIR)/bad.log > /dev/null 2>&1; then \
+	  echo "global-cases: FAIL eleven block RAM clocks passed"; exit 1; \
+	fi
+	grep -q '^FAIL 11 clocks drive fabric pins' $(GLOBAL_DIR)/bad_order.txt
+	@echo "global-cases: ok   every clock on a network, eleven block RAM clocks rejected"
 
 # ---------------------------------------------------------------------------
 # Bitstream
