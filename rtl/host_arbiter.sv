@@ -80,18 +80,25 @@ module host_arbiter
   // Wire bytes of each head packet
   // ---------------------------------------------------------------------------
   // A frame is rounded up to whole 5-byte symbols. The remainder by 5 is
-  // taken from the sum of the hexadecimal digits, because 16 is 1 mod 5,
-  // which avoids a divider in the grant path.
+  // taken from the sum of the hexadecimal digits, because 16 is 1 mod 5.
+  // The 25 fixed bytes are a multiple of 5, so the padding depends on the
+  // payload alone. The fixed bytes and padding are read from a table by the
+  // digit sum and join the payload in one adder. A remainder operator here
+  // was built as a chain of subtractors, and the beat sized here comes from
+  // another unit, so the path is never timed out of context.
+  function automatic logic [64*5-1:0] fixed_table();
+    for (int digits = 0; digits < 64; digits++)
+      fixed_table[digits*5 +: 5] = (digits % 5 == 0) ? 5'd25 : 5'(30 - digits % 5);
+  endfunction
+
+  localparam logic [64*5-1:0] FIXED_BYTES = fixed_table();
+
   function automatic logic [12:0] symbol_bytes(input logic [3:0] packet_type, input logic [12:0] length);
     logic [12:0] payload;
-    logic [12:0] raw;
     logic [5:0]  digits;
-    logic [2:0]  remainder;
     payload   = (packet_type == PKT_MWR || packet_type == PKT_CPLD) ? length : 13'd0;
-    raw       = 13'd25 + payload;
-    digits    = 6'(raw[3:0]) + 6'(raw[7:4]) + 6'(raw[11:8]) + 6'(raw[12]);
-    remainder = 3'(digits % 6'd5);
-    symbol_bytes = (remainder == 3'd0) ? raw : raw + 13'(3'd5 - remainder);
+    digits    = 6'(payload[3:0]) + 6'(payload[7:4]) + 6'(payload[11:8]) + 6'(payload[12]);
+    symbol_bytes = payload + 13'(FIXED_BYTES[digits*5 +: 5]);
   endfunction
 
   logic [SOURCES*13-1:0] head_bytes;

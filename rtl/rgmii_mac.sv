@@ -76,11 +76,35 @@ module rgmii_mac #(
   logic [31:0] snap_overruns;
   logic [31:0] snap_frame_errors;
 
+  // Local reset copies
+  // Both domain resets are synchronized outside the port, and gtx_rst is
+  // shared by all four ports across the die. Each is copied here next to
+  // the FIFO control it reaches. A copy asserts with its reset and releases
+  // one cycle later, and every flop of the port in that domain uses it. The
+  // copies carry keep, so that synthesis does not merge the gtx_clk copies
+  // of the four ports into one flop.
+  logic rx_reset_copy;
+  logic gtx_reset_copy;
+
+  (* keep *) always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst)
+      rx_reset_copy <= 1'b1;
+    else
+      rx_reset_copy <= 1'b0;
+  end
+
+  (* keep *) always_ff @(posedge gtx_clk or posedge gtx_rst) begin
+    if (gtx_rst)
+      gtx_reset_copy <= 1'b1;
+    else
+      gtx_reset_copy <= 1'b0;
+  end
+
   rgmii_rx #(
     .RX_DELAY_TAPS (RX_DELAY_TAPS)
   ) receiver (
     .rx_clk            (rx_clk),
-    .rx_rst            (rx_rst),
+    .rx_rst            (rx_reset_copy),
     .rgmii_rxd         (rgmii_rxd),
     .rgmii_rx_ctl      (rgmii_rx_ctl),
     .fifo_hold         (rxf_wr_hold),
@@ -114,7 +138,7 @@ module rgmii_mac #(
     .TOKEN_LOG2  (6)
   ) rx_fifo (
     .wr_clk         (rx_clk),
-    .wr_rst         (rx_rst),
+    .wr_rst         (rx_reset_copy),
     .wr_hold        (rxf_wr_hold),
     .wr_valid       (rxf_word_valid),
     .wr_ready       (rxf_word_ready),
@@ -365,7 +389,7 @@ module rgmii_mac #(
     .wr_token_ready (txf_token_ready),
     .wr_token       (txf_token),
     .rd_clk         (gtx_clk),
-    .rd_rst         (gtx_rst),
+    .rd_rst         (gtx_reset_copy),
     .rd_hold        (txf_rd_hold),
     .rd_valid       (txf_rd_valid),
     .rd_ready       (txf_rd_ready),
@@ -380,7 +404,7 @@ module rgmii_mac #(
   // ===========================================================================
   rgmii_tx transmitter (
     .gtx_clk      (gtx_clk),
-    .gtx_rst      (gtx_rst),
+    .gtx_rst      (gtx_reset_copy),
     .fifo_hold    (txf_rd_hold),
     .word_valid   (txf_rd_valid),
     .word_ready   (txf_rd_ready),

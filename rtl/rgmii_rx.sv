@@ -312,6 +312,21 @@ module rgmii_rx #(
   always_ff @(posedge rx_clk)
     dropped_at_start <= (state == S_PREAMBLE) && dv && (rx_byte == 8'hD5) && !token_ready;
 
+  // The counters are placed near the snapshot and the core, far from the
+  // receiver, so each increment is registered first and lands one cycle
+  // after the frame ends.
+  logic count_good;
+  logic count_fcs_error;
+  logic count_overrun;
+  logic count_frame_error;
+
+  always_ff @(posedge rx_clk) begin
+    count_good        <= frame_end && end_good;
+    count_fcs_error   <= frame_end && end_fcs_error;
+    count_overrun     <= (frame_end && end_overrun) || dropped_at_start;
+    count_frame_error <= frame_end && end_frame_error;
+  end
+
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
       frames_ok    <= '0;
@@ -319,13 +334,13 @@ module rgmii_rx #(
       overruns     <= '0;
       frame_errors <= '0;
     end else begin
-      if (frame_end && end_good)
+      if (count_good)
         frames_ok <= frames_ok + 1'b1;
-      if (frame_end && end_fcs_error)
+      if (count_fcs_error)
         fcs_errors <= fcs_errors + 1'b1;
-      if ((frame_end && end_overrun) || dropped_at_start)
+      if (count_overrun)
         overruns <= overruns + 1'b1;
-      if (frame_end && end_frame_error)
+      if (count_frame_error)
         frame_errors <= frame_errors + 1'b1;
     end
   end

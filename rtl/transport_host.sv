@@ -132,7 +132,8 @@ module transport_host
   // ===========================================================================
   // Completions stay here until the host link has acknowledged them, so a
   // drop can send them again to the same ring slot.
-  logic [143:0]          store_entry  [STORE_DEPTH];
+  logic [127:0]          store_entry  [STORE_DEPTH];
+  logic [15:0]           store_slot   [STORE_DEPTH];
   logic [15:0]           store_passed [STORE_DEPTH];
   logic [STORE_LOG2:0]   store_head;
   logic [STORE_LOG2:0]   store_send;
@@ -146,7 +147,7 @@ module transport_host
   logic [127:0]          append_entry;
   logic                  prefer_send;
   logic                  head_acked;
-  logic [143:0]          send_entry;
+  logic [127:0]          send_entry;
 
   assign cq_mask    = 16'((17'd1 << cq_base[63:60]) - 17'd1);
   assign store_room = (store_tail - store_head) != (STORE_LOG2 + 1)'(STORE_DEPTH);
@@ -195,8 +196,10 @@ module transport_host
   assign send_entry    = store_entry[store_send[STORE_LOG2-1:0]];
 
   always_ff @(posedge clk) begin
-    if (append)
-      store_entry[store_tail[STORE_LOG2-1:0]] <= {cq_tail, append_entry};
+    if (append) begin
+      store_entry[store_tail[STORE_LOG2-1:0]] <= append_entry;
+      store_slot[store_tail[STORE_LOG2-1:0]]  <= cq_tail;
+    end
   end
 
   // ===========================================================================
@@ -226,11 +229,26 @@ module transport_host
   logic        link_up_q;
   logic        resume;
   logic [STORE_LOG2-1:0] passed_index;
+  logic [15:0] send_slot;
   logic [47:0] read_address;
   logic [47:0] write_address;
+  logic        address_stale;
+  logic [15:0] accepted_count;
+  logic        accepted_valid;
 
-  assign read_address  = sq_base[47:0] + {27'd0, sq_position, 5'd0};
-  assign write_address = cq_base[47:0] + {28'd0, send_entry[143:128] & cq_mask, 4'd0};
+  // The address beats come from registers, because the arbiter sizes every
+  // beat it is offered and an adder here would run on into its grant path.
+  // The fetch index is held for at least three cycles before a read starts.
+  // The write address follows store_send one cycle late, with a bypass for
+  // an entry written in the same cycle. Only the resume can move store_send
+  // under a waiting packet, so the address beat after it waits one cycle.
+  assign send_slot = (append && store_tail == store_send) ? cq_tail :
+                     store_slot[store_send[STORE_LOG2-1:0]];
+
+  always_ff @(posedge clk) begin
+    read_address  <= sq_base[47:0] + {27'd0, sq_position, 5'd0};
+    write_address <= cq_base[47:0] + {28'd0, send_slot & cq_mask, 4'd0};
+  end
 
   always_comb begin
     host_valid  = 1'b0;
@@ -247,7 +265,7 @@ module transport_host
                      {16'd0, read_address};
       end
       SEND_WRITE: begin
-        host_valid = 1'b1;
+        host_valid = !(send_beat == 2'd1 && address_stale);
         host_eop   = send_beat == 2'd3;
         case (send_beat)
           2'd0:    host_data = make_header(PKT_MWR, {HOST_ID, 3'd0}, 13'd16, 3'd0, 32'd0);
@@ -271,6 +289,7 @@ module transport_host
       fetch_settle   <= 2'd3;
       fetch_tag      <= '0;
       passed_pending <= 1'b0;
+      address_stale  <= 1'b0;
       link_up_q      <= 1'b0;
       resume         <= 1'b0;
       store_head     <= '0;
@@ -286,6 +305,7 @@ module transport_host
 
       // The passed count includes this packet from the cycle after its end
       passed_pending <= 1'b0;
+      address_stale  <= 1'b0;
       if (passed_pending)
         store_passed[passed_index] <= arb_passed_count;
 
@@ -351,14 +371,24 @@ module transport_host
       if (link_up && !link_up_q) begin
         resume <= 1'b1;
       end else if (resume) begin
-        if (store_head != store_send && host_accepted_valid &&
-            reached(host_accepted_count, store_passed[store_head[STORE_LOG2-1:0]])) begin
+        if (store_head != store_send && accepted_valid &&
+            reached(accepted_count, store_passed[store_head[STORE_LOG2-1:0]])) begin
           store_head <= store_head + 1'b1;
         end else begin
-          store_send <= store_head;
-          resume     <= 1'b0;
+          store_send    <= store_head;
+          resume        <= 1'b0;
+          address_stale <= 1'b1;
         end
       end
+    end
+  end
+
+  // The host's report is sampled in the first cycle of link_up. From the
+  // next cycle the core counts it from the base of the new session.
+  always_ff @(posedge clk) begin
+    if (link_up && !link_up_q) begin
+      accepted_count <= host_accepted_count;
+      accepted_valid <= host_accepted_valid;
     end
   end
 

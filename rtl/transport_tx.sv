@@ -770,7 +770,6 @@ module transport_tx
           if (fail_post && scpl_ready) begin
             head_slot    <= head_slot + 6'd1;
             head_state   <= HEAD_LOAD;
-            numbering    <= numbering + 2'd1;
             acked_settle <= 1'b0;
             acked_fresh  <= 1'b0;
           end
@@ -827,6 +826,10 @@ module transport_tx
       fault_valid <= 1'b0;
       numbering   <= '0;
     end else begin
+      // The failed request is ended in this cycle by the head logic
+      if (fail_post && scpl_ready)
+        numbering <= numbering + 2'd1;
+
       if ((head_state == HEAD_RUN && head_slot == fault_slot &&
            (head_retire || (frame_acked && head_psn == fault_psn))) ||
           (fail_post && scpl_ready))

@@ -699,6 +699,10 @@ module xlate_slice
   logic [STAMP_PTR_W-1:0] stamp_wr_ptr;
   logic [STAMP_PTR_W-1:0] stamp_rd_ptr;
   logic [STAMP_PTR_W-1:0] stamp_rd_ptr_next;
+  logic [STAMP_PTR_W-1:0] stamp_ahead;
+  logic [STAMP_PTR_W-1:0] stamp_ahead_two;
+  logic [STAMP_PTR_W-1:0] stamp_read_addr;
+  logic [STAMP_PTR_W-1:0] stamp_ahead_two_next;
   logic [STAMP_W-1:0]     stamp_head;
   logic [STAMP_W-1:0]     stamp_head_next;
   logic [STAMP_W-1:0]     stamp_word;
@@ -712,9 +716,15 @@ module xlate_slice
   assign stamp_pop    = stamp_release && !stamp_empty;
   assign stamp_second = stamp_bypass_valid ? stamp_bypass : stamp_read;
 
+  // The release comes from the mover through the arbiter grant, late in
+  // the cycle, so the read pointer and the read-ahead address are kept as
+  // registered copies one and two ahead. The release then only selects
+  // between them, and no adder follows it.
   always_comb begin
-    stamp_count_next    = stamp_count + (STAMP_PTR_W+1)'(stamp_push) - (STAMP_PTR_W+1)'(stamp_pop);
-    stamp_rd_ptr_next   = stamp_rd_ptr + STAMP_PTR_W'(stamp_pop);
+    stamp_count_next     = stamp_count + (STAMP_PTR_W+1)'(stamp_push) - (STAMP_PTR_W+1)'(stamp_pop);
+    stamp_rd_ptr_next    = stamp_pop ? stamp_ahead : stamp_rd_ptr;
+    stamp_read_addr      = stamp_pop ? stamp_ahead_two : stamp_ahead;
+    stamp_ahead_two_next = stamp_pop ? stamp_ahead_two + 1'b1 : stamp_ahead_two;
 
     if (stamp_empty || (stamp_single && stamp_pop))
       stamp_head_next = stamp_push ? stamp_word : stamp_head;
@@ -726,9 +736,11 @@ module xlate_slice
     stamp_empty_next = !stamp_push && (stamp_empty || (stamp_single && stamp_pop));
 
     if (rst || abort) begin
-      stamp_count_next  = '0;
-      stamp_rd_ptr_next = '0;
-      stamp_empty_next  = 1'b1;
+      stamp_count_next     = '0;
+      stamp_rd_ptr_next    = '0;
+      stamp_read_addr      = STAMP_PTR_W'(1);
+      stamp_ahead_two_next = STAMP_PTR_W'(2);
+      stamp_empty_next     = 1'b1;
     end
   end
 
@@ -741,7 +753,7 @@ module xlate_slice
     .wr_addr (stamp_wr_ptr),
     .wr_data (stamp_word),
     .rd_en   (1'b1),
-    .rd_addr (stamp_rd_ptr_next + 1'b1),
+    .rd_addr (stamp_read_addr),
     .rd_data (stamp_read)
   );
 
@@ -750,9 +762,11 @@ module xlate_slice
     stamp_empty        <= stamp_empty_next;
     stamp_single       <= stamp_count_next == (STAMP_PTR_W+1)'(1);
     stamp_rd_ptr       <= stamp_rd_ptr_next;
+    stamp_ahead        <= stamp_read_addr;
+    stamp_ahead_two    <= stamp_ahead_two_next;
     stamp_head         <= stamp_head_next;
     stamp_bypass       <= stamp_word;
-    stamp_bypass_valid <= stamp_push && stamp_wr_ptr == stamp_rd_ptr_next + 1'b1;
+    stamp_bypass_valid <= stamp_push && stamp_wr_ptr == stamp_read_addr;
     low_water          <= stamp_empty_next ? beat_epoch : stamp_head_next[EPOCH_W-1:0];
 
     // Stamps held plus stamps reserved. A push moves a stamp from one to
