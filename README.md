@@ -60,28 +60,31 @@ against the LPF. Its last line counts the steps as `N passed, N failed`.
 
 ## 3 Status
 
-The figures below come from the runs named in each row. Place and route
-figures are from `runs/pnr-grade8-run2.md` (commit df456bc), unit timing from
-the `runs/ooc-*.md` records, and simulation results from the commit that
-carries this README.
+Each figure below names the run that made it. The place and route runs are
+recorded in `runs/pnr-grade8-run2.md`, `runs/pnr-grade8-run3.md`,
+`runs/pnr-closure-grade8.md` and `runs/global-clocks.md`, the unit timing in
+the `runs/ooc-*.md` records, and the simulation results are those of `make ci`
+on commit 2f3461a.
 
 | Target | State | Figure | Run |
 |---|---|---|---|
-| Every unit closes at 107 MHz out of context, grade 8 | met for every core unit except the host link | key_table 115.7, fence_engine 116.4, xlate_slice 124.8, dma_mover 111.1, transport_engine 115.1, registration_engine 131.9 MHz | runs/ooc-*.md |
-| Host link logic at 1.33 x 125 MHz out of context | open | htx_sclk 129.9, hrx_sclk 112.0 MHz worst seed | runs/ooc-host_link.md |
-| Full design meets every clock on grade 8 | open | core_clk 42.4 MHz, gtx_clk 113.7, htx_sclk 103.1, hrx_sclk 101.2, rx_clk port 1 119.1 MHz | runs/pnr-grade8-run2.md |
-| Every clock on a global or edge network | open | core_clk, gtx_clk and htx_sclk left unrouted by nextpnr | runs/pnr-grade8-run2.md |
-| Bitstream packs | open | not packed, because no run passed | |
+| Every core unit closes at 107 MHz out of context, grade 8 | met before the closure edits of 2f3461a, not rerun since | key_table 115.7, fence_engine 116.4, xlate_slice 124.8, dma_mover 111.1, transport_engine 110.7, registration_engine 131.9 MHz (worst seed) | runs/ooc-*.md, runs/transport-fixes.md |
+| Host link logic at 1.33 x 125 MHz out of context | open | htx_sclk 132.0, hrx_sclk 130.9 MHz against 166.7 | runs/host-link-throughput.md |
+| Full design meets every clock on grade 8 | open | core_clk 48.4 MHz, htx_sclk 110.6, hrx_sclk 107.0 MHz; gtx_clk, rx_clk and sram_clk met | runs/pnr-closure-grade8.md |
+| Every clock on a global or edge network | met with flow/global_order.py on one full run | 31 clock nets, 0 failures (seed 4, run 2 netlist) | runs/global-clocks.md |
+| Bitstream packs | open | no run has met timing | |
 | Pins and I/O standards checked against the package database | met | 173 I/O, every port constrained | `make pins`, runs/top-bringup.md |
-| Every clock crossing synchronized and bounded in routed delays | open | 26 pairs and no failure on the trial placement, none on a clean run | runs/pnr-grade8-run1.md |
-| Protocol models pass | met | fence protocol 1.9 M states, pipeline 5.3 M, replay 7.6 M states | runs/model-*.md |
-| Reference model flags bad accesses | met | 9 of 9 bad inputs flagged | tests/ref |
-| Top-level testbench passes the CI scenario | open | see the known issues | `make sim` |
-| Line coverage of the RTL at least 90 % | open | 92.1 % over all runs, 89.7 % over the passing runs | runs/release-checks.md |
-| No unknown control output after reset (Icarus) | met for control pins | data pins of the host link unknown for 24 ns after reset | runs/release-checks.md |
-| Link bytes per minimum frame about 85 of 105 | open | 93.6 device to host, 99.0 host to device | specification, section 12 |
-| Retire within 2 us with one replay | open | 1,720 ns measured at a 190 ns NAK turnaround, about 1,930 ns estimated at the assumed 400 ns | runs/host-link-throughput.md |
+| Every clock crossing synchronized and bounded in routed delays | open | 25 of 26 pairs, core_clk to rx_clk port 2 at 8.27 ns against 8.0 | runs/pnr-grade8-run3.md |
+| SRAM capture transfer within its phase gap | met on run 3 | 1.67 of 4.5 ns | runs/pnr-grade8-run3.md |
+| Protocol models pass | met | fence protocol 1.9 M states, pipeline 5.3 M, replay 7.6 M | runs/model-*.md |
+| Reference model flags bad inputs | met | 9 of 9 | tests/ref |
+| Top-level CI scenario passes | met on seed 1 | seeds 2 and 3 fail, known issue 6 | `make sim` |
+| Directed top-level cases pass | open | 20 of 22 | runs/transport-fixes.md |
+| Line coverage of the RTL at least 90 % | open | 92.1 % over all runs, 89.7 % over the passing runs, measured before the transport fixes | runs/release-checks.md |
+| No unknown control output after reset (Icarus) | met for control pins | host link data pins unknown for 24 ns after reset | `make four-state` |
+| Link bytes per minimum frame about 85 of 105 | open | 93.6 device to host, 99.0 host to device | specification, section 12.1 |
 | Line rate of 256-byte writes through the queue limit | met in the link bench | 95.0 % of the link at 450 bytes | runs/host-link-throughput.md |
+| Retire within 2 us with one replay | open | 1,720 ns measured at a 190 ns NAK turnaround, about 1,930 ns estimated at the assumed 400 ns | runs/host-link-throughput.md |
 | Grade 7 image, 2 MB pages | not started | | |
 
 ## 4 Known Issues
@@ -89,31 +92,39 @@ carries this README.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a run or by reasoning, with its cause.
 
-1. **Global clocks lost in place and route.** nextpnr-ecp5 0.11.1 leaves
-   core_clk, gtx_clk and htx_sclk without any routed clock wire and reports no
-   error, because only eight global networks can reach block RAM clock pins
-   and clocks that need none of them take them first
-   (`runs/pnr-grade8-run2.md`). flow/clock_routes.py fails the run on it.
-2. **Full-design timing on grade 8.** core_clk routes at 42.4 MHz against 80
-   MHz. The worst paths cross unit boundaries (arbiter grant into a source's
-   ready, the fence and a slice's stamp RAM), where out-of-context runs time
-   nothing. gtx_clk, htx_sclk, hrx_sclk and one receive clock also miss 125
-   MHz. The design packs into 85 % of the logic cells.
-3. **Host link out of context.** htx_sclk and hrx_sclk miss 1.33 x 125 MHz
-   (`runs/ooc-host_link.md`).
+1. **Full-design timing on grade 8.** core_clk reaches about 48 MHz against
+   80 MHz. The worst paths cross unit boundaries, where out-of-context runs
+   time nothing: the arbiter grant through a mover to a slice's stamp
+   release, the core reset through a MAC's transmit ready into a read mover,
+   and a mover's completion ready through the receive router to the link's
+   credit return. htx_sclk and hrx_sclk miss 125 MHz on the link packer,
+   unpacker and CRC. The design packs into 85 to 87 % of the logic cells.
+2. **Global clocks depend on an undocumented tool behaviour.** nextpnr-ecp5
+   0.11.1 skips, without an error, a block RAM or PLL clock once global
+   networks 0 to 7 are taken. flow/global_order.py reorders the DCCA cells
+   before routing and stops the run when more than eight clocks need those
+   networks. The design uses exactly eight, so there is no margin, and only
+   one full run (seed 4) has shown every clock routed.
+3. **Host link out of context.** htx_sclk and hrx_sclk miss 1.33 x 125 MHz.
 4. **Link byte budget.** At minimum frames the link carries 93.6 bytes device
    to host and 99.0 host to device of the 105 available, against about 85,
    and at maximum frames the device-to-host direction needs 103.5 % of the
-   link, because ACK and credit frames go every 64 cycles (specification,
+   link while ACK and credit frames go every 64 cycles (specification,
    section 12.1, review row S1).
 5. **Retire bound with one replay.** With cut-through sending and a queue
    limit of 450 wire bytes, the link bench measured 1,720 ns with one replay
    at a 190 ns NAK turnaround. At the assumed 400 ns turnaround the path is
    only estimated, at about 1,930 ns, and a late NAK can wait for one more
-   frame, so the 2 us bound is not shown (review rows S2, S3 and S8).
-6. **Top-level CI scenario.** Posted sends stop completing on a port after a
-   send whose key was invalidated, because a send whose DMA fails is retried
-   forever (`tests/README.md`).
+   frame, so the 2 us bound is not shown (review rows S2, S3 and S8). The
+   cut-through start assumes that every source sends a packet's beats back to
+   back.
+6. **CI scenario on seeds 2 and 3.** From about 271 us of seed 2 the device
+   sends frames on all four ports with a six-byte preamble or a bad FCS, and
+   the nodes then see WRITEs that match no posted send. The cause was not
+   found. The scenario's only domain reset is of the SRAM domain, so a
+   transmit reset is not the cause; the transmit path from the transport
+   engines through the MAC transmit FIFOs is the first suspect. CI runs
+   seed 1.
 7. **dr09_pending_reuse and trace_pipeline_1 fail.** With posted credits held
    by the host, the device retires the invalidate once the older writes have
    passed the arbiter, which is where the architecture places a DMA's touch
@@ -121,36 +132,44 @@ a weakness found by a run or by reasoning, with its cause.
    driver then registers the index again before the RETIRE reaches it, which
    the device accepts and the reference model flags. The specification allows
    the device's behaviour, and the case expects a refusal.
-8. **dr19_reset_unit fails.** After retrains in traffic, WRITEs are
-   acknowledged to the node with no error completion while their data never
-   reached host memory, and the sends of port 2 stop completing.
-9. **link_drop_replay fails.** A send completion lost with the link is not
-   posted again after the retrain (second-reading case 2).
-10. **Fence unit checks.** queue_full is asserted at 511 pending invalidates,
-    one entry being kept for the invalidate in the hub's write slot, where the
-    unit testbench expects 512, and the retired-through epoch moves before
-    the pending bits of the batch are cleared (one every 3 cycles), so a
-    registration made right after a RETIRE of a large batch can be refused for
-    up to about 19 us and must be retried. Both are listed in
-    `tests/known_failures.txt`.
-11. **Model counterexamples.** The pipeline model's eight counterexamples are
+8. **Transport corner cases.** A work-request fetch that returns an error is
+   read again for ever, any failed send DMA ends its request (a transient
+   abort too), and a second link drop before the recovery from the first one
+   has finished can misjudge what the host accepted (runs/transport-fixes.md).
+9. **Fence unit checks.** queue_full is asserted at 511 pending invalidates,
+   one entry being kept for the invalidate in the hub's write slot, where the
+   unit testbench expects 512, and the retired-through epoch moves before the
+   pending bits of the batch are cleared (one every 3 cycles), so a
+   registration made right after a RETIRE of a large batch can be refused for
+   up to about 19 us and must be retried. Both are listed in
+   `tests/known_failures.txt`.
+10. **Model counterexamples.** The pipeline model's eight counterexamples are
     replayed by the testbench (`trace_pipeline_*`), but those of the fence
     protocol and replay models are kept as scenario files only and have no
     directed test yet.
-12. **Model cuts.** Each model is cut down to finish within five minutes, and
+11. **Model cuts.** Each model is cut down to finish within five minutes, and
     each run record lists what it leaves out (scrub, sweep, parity, more than
     three host operations, one connection in the replay model).
-13. **Registration before the refusal check.** The registration engine writes
+12. **Registration before the refusal check.** The registration engine writes
     the translation entries before the hub checks the index, so a refused
     registration has already overwritten its table region. The driver must
     reuse a region only after the retire of the key that held it.
-14. **Resources.** The movers pack 24 % and 51 % over their estimates, the
+13. **Resources.** The movers pack 24 % and 51 % over their estimates, the
     host link about twice its estimate, the transport engine about 55 % over
     it, and the key table uses 17 EBRs against 16.
-15. **SRAM pins.** The SRAM signal list has 65 pins against 68 in the bank
-    plan, and the SRAM part, and with it the read capture phase, is assumed.
-16. **Four-state run.** The host link data pins are unknown for 24 ns after
+14. **SRAM.** The SRAM signal list has 65 pins against 68 in the bank plan,
+    and the part, its read latency and with it the capture phase are
+    assumed. The testbench's SRAM model follows the controller's timing.
+15. **Four-state run.** The host link data pins are unknown for 24 ns after
     reset. Control pins and enables stay known.
-17. **Coverage.** 89.7 % over the passing runs against 90 %.
-18. **Not started.** Grade-7 closure, 2 MB pages, full-length rate runs in
-    Verilator, seeds 3 and 4 on a clean design, and the golden image.
+16. **Coverage.** 89.7 % over the passing runs against 90 %, measured before
+    the transport fixes.
+17. **Not started.** Grade-7 closure, 2 MB pages, full-length rate runs in
+    Verilator, seeds 2 to 4 on a clean design, and the golden image.
+
+## 5 Runs
+
+The records in `runs/` are short: what ran, the figures, the cause of each
+failure and the fix that followed. The planted faults of CI are listed in
+`tests/faults.tsv`, and checks that fail on the design as it stands in
+`tests/known_failures.txt`.

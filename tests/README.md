@@ -153,10 +153,8 @@ The failing tests are listed below with the cause seen at the pins.
 
 | Case | Failure |
 |---|---|
-| `ci` | posted sends stop completing: a send whose lkey was invalidated gets no completion, and no later send on that port completes. With seed 1 this also happens on port 2 from its second send, whose key is valid |
+| `ci`, seeds 2 and 3 | from about 271 us of seed 2 the device sends frames on every port with a six-byte preamble or a bad FCS, and the nodes see WRITEs that match no posted send (cause not found) |
 | `dr09_pending_reuse` | with posted credits held by the host, the RETIRE passes posted writes that have already passed the arbiter, so the invalidate retires while a DMA stamped before it is still waiting. The index is then accepted for registration, and the held writes land after the retire (reported by the reference model) |
-| `dr19_reset_unit` | after a retrain in traffic, WRITEs are acked to the node with no error completion while their data never reached host memory, and the sends of port 2 stop completing |
-| `link_drop_replay` | a send completion lost with the link is not posted again after the retrain |
 | `trace_pipeline_1` | the same cause as `dr09_pending_reuse` |
 
 The limits of the bench are listed below.
