@@ -164,7 +164,10 @@ a weakness found by a run or by reasoning, with its cause.
     reset. Control pins and enables stay known.
 16. **Coverage.** 89.7 % over the passing runs against 90 %, measured before
     the transport fixes.
-17. **Not started.** Grade-7 closure, 2 MB pages, full-length rate runs in
+17. **Hold.** nextpnr-ecp5 0.11.1 prints no hold analysis for this design
+    and its report holds no minimum-delay figures, so hold is unchecked on
+    every run.
+18. **Not started.** Grade-7 closure, 2 MB pages, full-length rate runs in
     Verilator, seeds 2 to 4 on a clean design, and the golden image.
 
 ## 5 Runs

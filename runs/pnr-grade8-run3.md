@@ -38,6 +38,9 @@ $glbnet$core_clk   $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN   8.27   8.00  FAIL
 check_crossings: 26 clock pairs, 1 failures
 ```
 
+nextpnr printed no hold analysis, and its report holds no minimum-delay
+figures, so hold was not checked.
+
 ## 3 Next Step
 
 The timing figures of core_clk, gtx_clk and htx_sclk are not meaningful while
