@@ -18,12 +18,14 @@ module ddr_capture #(
   realtime last_change;
   realtime previous_edge;
   realtime ui;
+  realtime phase_held;
 
   initial begin
     strobe        = 1'b0;
     last_change   = 0;
     previous_edge = 0;
     ui            = 0;
+    phase_held    = 0;
   end
 
   // a timed process, because Verilator folds a plain always @(data) into logic
@@ -42,9 +44,18 @@ module ddr_capture #(
     if (previous_edge > 0 && edge_time - previous_edge < 100.0) ui = edge_time - previous_edge;
     previous_edge = edge_time;
     if (ui > 0) begin
-      phase = edge_time - last_change;
-      while (phase >= ui) phase -= ui;
-      if (ui - phase < 0.02) phase = 0;
+      // The measured UI is rounded to the time precision, so a phase taken
+      // from a transition many UIs back drifts with the clock offset. The
+      // phase is therefore taken only from a transition of the last four
+      // UIs and held otherwise.
+      if (edge_time - last_change < 4 * ui) begin
+        phase = edge_time - last_change;
+        while (phase >= ui) phase -= ui;
+        if (ui - phase < 0.02) phase = 0;
+        phase_held = phase;
+      end else begin
+        phase = phase_held;
+      end
       wait_time = ui / 2 - phase;
       if (wait_time > 0.001) #(wait_time);
       q      = data;

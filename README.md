@@ -64,21 +64,22 @@ Each figure below names the run that made it. The place and route runs are
 recorded in `runs/pnr-grade8-run2.md`, `runs/pnr-grade8-run3.md`,
 `runs/pnr-closure-grade8.md` and `runs/global-clocks.md`, the unit timing in
 the `runs/ooc-*.md` records, and the simulation results are those of `make ci`
-on commit 2f3461a.
+on commit 2f3461a, with the seed 2 and 3 runs of the CI scenario after the
+testbench capture fix.
 
 | Target | State | Figure | Run |
 |---|---|---|---|
 | Every core unit closes at 107 MHz out of context, grade 8 | met before the closure edits of 2f3461a, not rerun since | key_table 115.7, fence_engine 116.4, xlate_slice 124.8, dma_mover 111.1, transport_engine 110.7, registration_engine 131.9 MHz (worst seed) | runs/ooc-*.md, runs/transport-fixes.md |
 | Host link logic at 1.33 x 125 MHz out of context | open | htx_sclk 132.0, hrx_sclk 130.9 MHz against 166.7 | runs/host-link-throughput.md |
-| Full design meets every clock on grade 8 | open | core_clk 48.4 MHz, htx_sclk 110.6, hrx_sclk 107.0 MHz; gtx_clk, rx_clk and sram_clk met | runs/pnr-closure-grade8.md |
-| Every clock on a global or edge network | met with flow/global_order.py on one full run | 31 clock nets, 0 failures (seed 4, run 2 netlist) | runs/global-clocks.md |
+| Full design meets every clock on grade 8 | open | core_clk 47.7 MHz, htx_sclk 106.2, hrx_sclk 103.3, rx_clk port 1 120.5 MHz; gtx_clk and sram_clk met | runs/pnr-grade8-run4.md |
+| Every clock on a global or edge network | met with flow/global_order.py | 31 clock nets, 0 failures | runs/pnr-grade8-run4.md, runs/global-clocks.md |
 | Bitstream packs | open | no run has met timing | |
 | Pins and I/O standards checked against the package database | met | 173 I/O, every port constrained | `make pins`, runs/top-bringup.md |
-| Every clock crossing synchronized and bounded in routed delays | open | 25 of 26 pairs, core_clk to rx_clk port 2 at 8.27 ns against 8.0 | runs/pnr-grade8-run3.md |
+| Every clock crossing synchronized and bounded in routed delays | open | 23 of 26 pairs, core_clk to rx_clk ports 1 to 3 at up to 9.27 ns against 8.0 | runs/pnr-grade8-run4.md |
 | SRAM capture transfer within its phase gap | met on run 3 | 1.67 of 4.5 ns | runs/pnr-grade8-run3.md |
 | Protocol models pass | met | fence protocol 1.9 M states, pipeline 5.3 M, replay 7.6 M | runs/model-*.md |
 | Reference model flags bad inputs | met | 9 of 9 | tests/ref |
-| Top-level CI scenario passes | met on seed 1 | seeds 2 and 3 fail, known issue 6 | `make sim` |
+| Top-level CI scenario passes | met | seeds 1, 2 and 3 pass (1147, 1189 and 1158 checks) | `make sim`, runs/mac-transmit-fault.md |
 | Directed top-level cases pass | open | 20 of 22 | runs/transport-fixes.md |
 | Line coverage of the RTL at least 90 % | open | 92.1 % over all runs, 89.7 % over the passing runs, measured before the transport fixes | runs/release-checks.md |
 | No unknown control output after reset (Icarus) | met for control pins | host link data pins unknown for 24 ns after reset | `make four-state` |
@@ -103,28 +104,26 @@ a weakness found by a run or by reasoning, with its cause.
    0.11.1 skips, without an error, a block RAM or PLL clock once global
    networks 0 to 7 are taken. flow/global_order.py reorders the DCCA cells
    before routing and stops the run when more than eight clocks need those
-   networks. The design uses exactly eight, so there is no margin, and only
-   one full run (seed 4) has shown every clock routed.
-3. **Host link out of context.** htx_sclk and hrx_sclk miss 1.33 x 125 MHz.
-4. **Link byte budget.** At minimum frames the link carries 93.6 bytes device
+   networks. The design uses exactly eight, so there is no margin. Two full
+   runs (runs/global-clocks.md and runs/pnr-grade8-run4.md) have shown every
+   clock routed.
+3. **Crossings into the receive clocks.** Three core_clk to rx_clk paths take
+   8.14 to 9.27 ns into their first synchronizer stage against the 8 ns
+   period (run 4), because the MACs sit beside their pins in the lower
+   corners while the core logic that feeds them is spread over the die.
+4. **Host link out of context.** htx_sclk and hrx_sclk miss 1.33 x 125 MHz.
+5. **Link byte budget.** At minimum frames the link carries 93.6 bytes device
    to host and 99.0 host to device of the 105 available, against about 85,
    and at maximum frames the device-to-host direction needs 103.5 % of the
    link while ACK and credit frames go every 64 cycles (specification,
    section 12.1, review row S1).
-5. **Retire bound with one replay.** With cut-through sending and a queue
+6. **Retire bound with one replay.** With cut-through sending and a queue
    limit of 450 wire bytes, the link bench measured 1,720 ns with one replay
    at a 190 ns NAK turnaround. At the assumed 400 ns turnaround the path is
    only estimated, at about 1,930 ns, and a late NAK can wait for one more
    frame, so the 2 us bound is not shown (review rows S2, S3 and S8). The
    cut-through start assumes that every source sends a packet's beats back to
    back.
-6. **CI scenario on seeds 2 and 3.** From about 271 us of seed 2 the device
-   sends frames on all four ports with a six-byte preamble or a bad FCS, and
-   the nodes then see WRITEs that match no posted send. The cause was not
-   found. The scenario's only domain reset is of the SRAM domain, so a
-   transmit reset is not the cause; the transmit path from the transport
-   engines through the MAC transmit FIFOs is the first suspect. CI runs
-   seed 1.
 7. **dr09_pending_reuse and trace_pipeline_1 fail.** With posted credits held
    by the host, the device retires the invalidate once the older writes have
    passed the arbiter, which is where the architecture places a DMA's touch

@@ -153,7 +153,6 @@ The failing tests are listed below with the cause seen at the pins.
 
 | Case | Failure |
 |---|---|
-| `ci`, seeds 2 and 3 | from about 271 us of seed 2 the device sends frames on every port with a six-byte preamble or a bad FCS, and the nodes see WRITEs that match no posted send (cause not found) |
 | `dr09_pending_reuse` | with posted credits held by the host, the RETIRE passes posted writes that have already passed the arbiter, so the invalidate retires while a DMA stamped before it is still waiting. The index is then accepted for registration, and the held writes land after the retire (reported by the reference model) |
 | `trace_pipeline_1` | the same cause as `dr09_pending_reuse` |
 
