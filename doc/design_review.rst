@@ -152,9 +152,13 @@ The findings on the host link and ordering are listed below.
      - The retire waited for posted credits and for a replay of the queue
        after one CRC error.
      - medium
-     - Retire class with its own credit, queue limit derived over one
-       replay with assumed host figures (section 12.2).
-     - dr09_pending_reuse holds posted credits, replay case not yet
+     - Retire class with its own credit, and the arbiter admits a packet
+       only with a credit of its class open, so nothing past it waits for
+       a credit and a retire is never queued behind a posted write
+       (sections 5 and 6.4). Queue limit derived over one replay with
+       assumed host figures (section 12.2).
+     - host_arbiter unit testbench for the credit admission,
+       dr09_pending_reuse holds posted credits, replay case not yet
        written
    * - DR-13
      - A retire waiting in the replay buffer was lost with the link, and

@@ -320,8 +320,11 @@ stay in order through the crossing FIFO, the link layer and the pins, and
 the host bridge executes memory requests in link order. A DMA touches host
 memory when its request passes this point. Retire messages have strict
 priority at the arbiter and a traffic class of their own. A packet is
-admitted only while the wire bytes queued between the arbiter and the pins,
-that packet included, stay within TX_QUEUE_LIMIT_BYTES (section 12.2).
+admitted only while the host has a credit open for its class (section 6.4)
+and while the wire bytes queued between the arbiter and the pins, that
+packet included, stay within TX_QUEUE_LIMIT_BYTES (section 12.2). Nothing
+past the arbiter waits for a credit, so a write without a posted credit
+keeps its DMA live and its stamp held, and never holds up a retire.
 
 
 6 Packet Formats
@@ -446,7 +449,15 @@ invalidate  32 beats     16       two beats each
 ==========  ===========  =======  ===================================================
 
 The retire class has its own credit from the host bridge, so a retire never
-waits for posted credits taken by port traffic.
+waits for posted credits taken by port traffic. The arbiter counts the
+packets it admits in each class sent to the host (posted, non-posted,
+completion and retire) from zero at every link up, and admits a packet only
+while that count is below the host's cumulative count, which reaches the
+core clock through a latest-value crossing and so can only be older than the
+true one. A source whose class has no credit open is passed over, so no
+class waits behind another at the arbiter either. The link layer keeps its
+own check at the head of the transmit buffer, which the arbiter's check
+leaves idle.
 
 6.5 Training
 ------------
@@ -840,8 +851,8 @@ The link is taken down by any of:
 * a loss of lock of PLL_HTX, which also restarts training that is under way,
 * no acknowledge progress for 32 us while a frame is unacknowledged (replay
   watchdog),
-* no credit progress for 32 us while a packet waits for credit (credit
-  watchdog),
+* no credit progress for 32 us while a packet waits for credit at the
+  arbiter or at the link (credit watchdog),
 * a core reset.
 
 When the link drops, link_up falls and link_down pulses for one core cycle.

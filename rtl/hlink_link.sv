@@ -38,6 +38,9 @@ module hlink_link
   input  logic              tx_sop,
   input  logic              tx_eop,
   input  logic              tx_poison,
+  input  logic              tx_credit_wait,
+  output logic              host_credit_valid,
+  output logic [63:0]       host_credit,
 
   // Core receive streams
   output logic              rx_cpl_valid,
@@ -160,7 +163,7 @@ module hlink_link
   // ===========================================================================
   // Link domain status in core_clk
   // ===========================================================================
-  logic [34:0] rx_status;
+  logic [99:0] rx_status;
   logic        rx_aligned;
   logic        peer_done;
   logic        peer_retrain;
@@ -174,7 +177,8 @@ module hlink_link
   logic        credit_blocked;
   logic [7:0]  credit_progress;
 
-  assign {rx_aligned, peer_done, peer_retrain, peer_last_seq, own_last_accepted} = rx_status;
+  assign {host_credit_valid, host_credit, rx_aligned, peer_done, peer_retrain, peer_last_seq,
+          own_last_accepted} = rx_status;
   assign {session_bytes, session_acked, unacked, credit_blocked, credit_progress} = tx_status;
 
   // ===========================================================================
@@ -376,7 +380,7 @@ module hlink_link
       replay_us <= '0;
     else if (tick && replay_us != 6'(REPLAY_WATCHDOG_US))
       replay_us <= replay_us + 6'd1;
-    if (rst || state != L_UP || !credit_blocked || credit_progress != progress_seen)
+    if (rst || state != L_UP || !(credit_blocked || tx_credit_wait) || credit_progress != progress_seen)
       credit_us <= '0;
     else if (tick && credit_us != 6'(CREDIT_WATCHDOG_US))
       credit_us <= credit_us + 6'd1;
@@ -552,7 +556,7 @@ module hlink_link
   );
 
   logic [49:0] htx_status;
-  logic [34:0] hrx_status;
+  logic [99:0] hrx_status;
 
   hlink_bus_sync #(.WIDTH(50)) tx_to_core (
     .src_clk  (htx_sclk),
@@ -563,7 +567,7 @@ module hlink_link
     .dst_data (tx_status)
   );
 
-  hlink_bus_sync #(.WIDTH(35)) rx_to_core (
+  hlink_bus_sync #(.WIDTH(100)) rx_to_core (
     .src_clk  (hrx_sclk),
     .src_rst  (hrx_rst),
     .src_data (hrx_status),
@@ -704,8 +708,8 @@ module hlink_link
     .last_accepted     (hrx_last_accepted)
   );
 
-  assign hrx_status = {hrx_aligned, hrx_peer_done, hrx_peer_retrain, hrx_peer_last_seq,
-                       hrx_last_accepted};
+  assign hrx_status = {peer_credit_valid, peer_credit, hrx_aligned, hrx_peer_done, hrx_peer_retrain,
+                       hrx_peer_last_seq, hrx_last_accepted};
 
   // ===========================================================================
   // Receive crossing and class buffers

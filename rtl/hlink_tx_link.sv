@@ -68,12 +68,6 @@ module hlink_tx_link
   localparam logic [1:0] MODE_DONE  = 2'd1;
   localparam logic [1:0] MODE_UP    = 2'd3;
 
-  // Peer credit fields, only the classes sent to the host
-  localparam int PEER_POSTED     = 0;
-  localparam int PEER_NONPOSTED  = 1;
-  localparam int PEER_COMPLETION = 2;
-  localparam int PEER_RETIRE     = 3;
-
   logic up;
   logic rewind_apply;
   logic busy;
@@ -138,15 +132,6 @@ module hlink_tx_link
     for (int c = 0; c < 4; c++)
       credit_open[c] <= peer_credit_valid && credit_margin[c] != 16'd0 && !credit_margin[c][15];
   end
-
-  function automatic logic [1:0] credit_index(input logic [3:0] packet_type);
-    case (packet_class(packet_type))
-      CLASS_POSTED:    credit_index = 2'(PEER_POSTED);
-      CLASS_NONPOSTED: credit_index = 2'(PEER_NONPOSTED);
-      CLASS_RETIRE:    credit_index = 2'(PEER_RETIRE);
-      default:         credit_index = 2'(PEER_COMPLETION);
-    endcase
-  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin

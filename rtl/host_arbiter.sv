@@ -27,11 +27,15 @@ module host_arbiter
 
   input  logic                 link_up,
   input  logic [23:0]          tx_bytes_sent,
+  input  logic                 credit_valid,
+  input  logic [63:0]          credit_limit,
+  output logic                 credit_wait,
   output logic [15:0]          arb_passed_count,
   output logic [23:0]          queued_bytes
 );
 
   localparam int SEL_W = $clog2(SOURCES);
+
 
   // ---------------------------------------------------------------------------
   // Registered view of the packet heads
@@ -102,10 +106,46 @@ module host_arbiter
   endfunction
 
   logic [SOURCES*13-1:0] head_bytes;
+  logic [SOURCES*2-1:0]  head_credit;
 
   always_ff @(posedge clk) begin
-    for (int source = 0; source < SOURCES; source++)
+    for (int source = 0; source < SOURCES; source++) begin
       head_bytes[source*13 +: 13] <= symbol_bytes(src_data[source*64 +: 4], src_data[source*64 + 16 +: 13]);
+      head_credit[source*2 +: 2]  <= credit_index(src_data[source*64 +: 4]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Host credits
+  // ---------------------------------------------------------------------------
+  // A packet is admitted only with a credit of its class open, so nothing
+  // past this point waits for the host and a retire is never queued behind
+  // a write that has no credit. The host's cumulative counts arrive through
+  // a latest-value crossing and can only be older, never larger, than the
+  // true ones. The open bits are one cycle old, which is safe for the same
+  // reason as the room below.
+  logic [15:0] credit_granted [4];
+  logic [3:0]  credit_open;
+  logic [SOURCES-1:0] source_credit;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      logic [15:0] margin;
+      margin = credit_limit[16*c +: 16] - credit_granted[c];
+      credit_open[c] <= !rst && link_up && credit_valid && margin != 16'd0 && !margin[15];
+    end
+  end
+
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++)
+      source_credit[source] = credit_open[head_credit[source*2 +: 2]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      credit_wait <= 1'b0;
+    else
+      credit_wait <= link_up && |(head_seen & ~source_credit);
   end
 
   logic [23:0] admitted_bytes;
@@ -130,6 +170,7 @@ module host_arbiter
   logic             busy;
   logic             started;
   logic [12:0]      granted_bytes;
+  logic [1:0]       granted_credit;
   logic [SEL_W-1:0] grant;
   logic [SEL_W-1:0] last_grant;
   logic             pick_valid;
@@ -139,7 +180,8 @@ module host_arbiter
   logic [SOURCES-1:0] eligible;
   logic [SOURCES-1:0] after_last;
 
-  assign eligible = (retire_owed || (link_up && !link_up_q)) ? '0 : head_seen & ~(SOURCES'(1) << RETIRE_PORT);
+  assign eligible = (retire_owed || (link_up && !link_up_q)) ? '0
+                  : head_seen & source_credit & ~(SOURCES'(1) << RETIRE_PORT);
 
   always_comb begin
     for (int source = 0; source < SOURCES; source++)
@@ -160,16 +202,18 @@ module host_arbiter
         pick       = SEL_W'(source);
       end
     end
-    if (head_seen[RETIRE_PORT]) begin
+    if (head_seen[RETIRE_PORT] && source_credit[RETIRE_PORT]) begin
       pick_valid = 1'b1;
       pick       = SEL_W'(RETIRE_PORT);
     end
   end
 
   logic [12:0] pick_bytes;
+  logic [1:0]  pick_credit;
   logic        pick_fits;
 
-  assign pick_bytes = head_bytes[pick*13 +: 13];
+  assign pick_bytes  = head_bytes[pick*13 +: 13];
+  assign pick_credit = head_credit[pick*2 +: 2];
   assign pick_fits  = link_up && !room[24] && {12'd0, pick_bytes} <= room;
 
   // ---------------------------------------------------------------------------
@@ -184,7 +228,7 @@ module host_arbiter
   logic retire_request;
   logic may_start;
 
-  assign retire_request = src_valid[RETIRE_PORT] && src_sop[RETIRE_PORT];
+  assign retire_request = src_valid[RETIRE_PORT] && src_sop[RETIRE_PORT] && credit_open[PEER_RETIRE];
   assign may_start      = link_up && (grant == SEL_W'(RETIRE_PORT) || !retire_request);
   assign beat_valid     = busy && src_valid[grant] && (started || may_start);
   assign take          = beat_valid && (!out_valid || out_ready);
@@ -210,6 +254,8 @@ module host_arbiter
       last_grant       <= '0;
       admitted_bytes   <= '0;
       arb_passed_count <= '0;
+      for (int c = 0; c < 4; c++)
+        credit_granted[c] <= '0;
       out_valid        <= 1'b0;
     end else begin
       if (out_valid && out_ready)
@@ -231,18 +277,23 @@ module host_arbiter
       // grant whose first beat has not been taken is withdrawn.
       if (!link_up) begin
         admitted_bytes <= tx_bytes_sent;
+        for (int c = 0; c < 4; c++)
+          credit_granted[c] <= '0;
         if (busy && !started)
           busy <= 1'b0;
       end else if (busy && !started && !may_start) begin
         busy           <= 1'b0;
         admitted_bytes <= admitted_bytes - 24'(granted_bytes);
+        credit_granted[granted_credit] <= credit_granted[granted_credit] - 16'd1;
       end
 
       if (!busy && pick_valid && pick_fits) begin
         busy           <= 1'b1;
         grant          <= pick;
         granted_bytes  <= pick_bytes;
+        granted_credit <= pick_credit;
         admitted_bytes <= admitted_bytes + 24'(pick_bytes);
+        credit_granted[pick_credit] <= credit_granted[pick_credit] + 16'd1;
       end
     end
   end

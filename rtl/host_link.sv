@@ -29,6 +29,9 @@ module host_link
   input  logic              tx_sop,
   input  logic              tx_eop,
   input  logic              tx_poison,
+  input  logic              tx_credit_wait,
+  output logic              host_credit_valid,
+  output logic [63:0]       host_credit,
 
   // Core receive streams
   output logic              rx_cpl_valid,
@@ -130,6 +133,9 @@ module host_link
     .tx_sop              (tx_sop),
     .tx_eop              (tx_eop),
     .tx_poison           (tx_poison),
+    .tx_credit_wait      (tx_credit_wait),
+    .host_credit_valid   (host_credit_valid),
+    .host_credit         (host_credit),
     .rx_cpl_valid        (rx_cpl_valid),
     .rx_cpl_ready        (rx_cpl_ready),
     .rx_cpl_data         (rx_cpl_data),

@@ -102,6 +102,21 @@ package rnic_pkg;
     endcase
   endfunction
 
+  // Host credit fields, the four classes that the device sends
+  localparam int PEER_POSTED     = 0;
+  localparam int PEER_NONPOSTED  = 1;
+  localparam int PEER_COMPLETION = 2;
+  localparam int PEER_RETIRE     = 3;
+
+  function automatic logic [1:0] credit_index(input logic [3:0] packet_type);
+    case (packet_class(packet_type))
+      CLASS_POSTED:    credit_index = 2'(PEER_POSTED);
+      CLASS_NONPOSTED: credit_index = 2'(PEER_NONPOSTED);
+      CLASS_RETIRE:    credit_index = 2'(PEER_RETIRE);
+      default:         credit_index = 2'(PEER_COMPLETION);
+    endcase
+  endfunction
+
   function automatic logic [63:0] make_header(input logic [3:0] packet_type, input logic [7:0] tag,
                                               input logic [12:0] length, input logic [2:0] status,
                                               input logic [31:0] upper);

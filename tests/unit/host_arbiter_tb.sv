@@ -34,8 +34,27 @@ module host_arbiter_tb;
   logic [23:0]            tx_bytes_sent = '0;
   logic [15:0]            arb_passed_count;
   logic [23:0]            queued_bytes;
+  logic                   credit_valid = 1'b1;
+  logic [63:0]            credit_limit;
+  logic                   credit_wait;
 
   always #6.25 clk = ~clk;
+
+  // ---------------------------------------------------------------------------
+  // Host credits, a fixed window over the packets taken in each class
+  // ---------------------------------------------------------------------------
+  int          credit_window = 64;
+  logic [15:0] class_taken [4];
+
+  always @(posedge clk) begin
+    if (!link_up)
+      foreach (class_taken[c]) class_taken[c] <= '0;
+    else if (out_valid && out_ready && out_sop)
+      class_taken[credit_index(out_data[3:0])] <= class_taken[credit_index(out_data[3:0])] + 16'd1;
+  end
+
+  always_comb
+    for (int c = 0; c < 4; c++) credit_limit[16*c +: 16] = class_taken[c] + 16'(credit_window);
 
   host_arbiter #(
     .SOURCES     (SOURCES),

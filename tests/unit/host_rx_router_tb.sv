@@ -59,8 +59,19 @@ module host_rx_router_tb;
     .src_sop (arb_src_sop), .src_eop (arb_src_eop), .src_poison (2'b00),
     .out_valid (arb_out_valid), .out_ready (1'b1), .out_data (arb_out_data),
     .out_sop (arb_out_sop), .out_eop (arb_out_eop), .out_poison (arb_out_poison),
-    .link_up, .tx_bytes_sent (arb_sent), .arb_passed_count, .queued_bytes (arb_queued_bytes)
+    .link_up, .tx_bytes_sent (arb_sent), .credit_valid (1'b1), .credit_limit ({4{arb_credit}}),
+    .credit_wait (), .arb_passed_count, .queued_bytes (arb_queued_bytes)
   );
+
+  // every class keeps 64 credits open over the packets sent
+  logic [15:0] arb_credit;
+  logic [15:0] arb_packets = '0;
+
+  always @(posedge clk)
+    if (!link_up) arb_packets <= '0;
+    else if (arb_out_valid && arb_out_sop) arb_packets <= arb_packets + 16'd1;
+
+  assign arb_credit = arb_packets + 16'd64;
 
   logic [23:0] arb_sent = '0;
   int          arb_mrd_bit = -1;
