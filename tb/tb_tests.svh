@@ -369,6 +369,17 @@
   // ---------------------------------------------------------------------------
   // DR-09: an index whose invalidate is pending refuses registration
   // ---------------------------------------------------------------------------
+  int posted_mark;
+
+  // waits for a posted packet past the count in posted_mark
+  task automatic wait_posted(realtime timeout_ns);
+    realtime start;
+    start = $realtime;
+    while (bridge.rx_received[CLASS_POSTED] == posted_mark && $realtime - start < timeout_ns) #(20.0);
+    check(bridge.rx_received[CLASS_POSTED] != posted_mark,
+          $sformatf("no host write within %0.0f us", timeout_ns / 1000.0));
+  endtask
+
   task automatic test_pending_reuse();
     bit done;
     bit ok;
@@ -379,15 +390,20 @@
     if (bridge.state != bridge.LINK_UP) return;
     register_port_keys(4);
 
-    // posted credits held back, so the WRITE stays live behind the arbiter
+    // Posted credits are held back, so the WRITE stays live before the arbiter.
+    // The frame takes over 8 us on the wire, so the invalidate waits for its
+    // first host write, which makes the DMA older than the invalidate.
     bridge.hold_class[CLASS_POSTED] = 1'b1;
+    posted_mark = bridge.rx_received[CLASS_POSTED];
     random_write(0, CONNECTION, receive_index[0], 1000);
-    #(8000.0);
+    wait_posted(50000);
     old   = keys[receive_index[0]];
     epoch = invalidate_key(receive_index[0]);
     #(4000.0);
     check(!model.epoch_retired(epoch), "DR-09: invalidate retired while a DMA stamped before it was held");
-    register_region(old.index, old.va_start, 1'b0, 1'b1, old.table_base, old.pages, ok);
+
+    // a fresh table region, because the region of a key is reused only after its retire
+    register_region(old.index, old.va_start, 1'b0, 1'b1, old.table_base + 1024, old.pages, ok);
     check(!ok, "DR-09: registration of an index with a pending invalidate was accepted");
 
     bridge.hold_class[CLASS_POSTED] = 1'b0;
@@ -680,7 +696,12 @@
           end
           domain_reset(word, a);
         end
-        "hold":       begin void'($sscanf(line, "%s %d %d", command, a, b)); bridge.hold_class[a] = b[0]; end
+        "hold": begin
+          void'($sscanf(line, "%s %d %d", command, a, b));
+          bridge.hold_class[a] = b[0];
+          posted_mark = bridge.rx_received[CLASS_POSTED];
+        end
+        "wait_posted": wait_posted(50000);
         "window":     begin void'($sscanf(line, "%s %d %d", command, a, b)); bridge.credit_window[a] = b; end
         "idle":       wait_until_idle(400000);
         "finish":     final_fence_check();
