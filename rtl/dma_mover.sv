@@ -127,6 +127,23 @@ module dma_mover #(
   );
 
   // ===========================================================================
+  // Stamp release
+  // ===========================================================================
+  // The release leaves a register, one cycle after the DMA's last beat
+  // passes the arbiter, so the arbiter's grant and ready logic does not run
+  // on into the slice's stamp FIFO and low-water mark. A later release only
+  // holds the fence longer. An abort in that cycle empties the stamp FIFO,
+  // so the release is dropped then.
+  logic release_pulse;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stamp_release <= 1'b0;
+    else
+      stamp_release <= release_pulse && !slice_abort;
+  end
+
+  // ===========================================================================
   // Direction
   // ===========================================================================
   if (DIR == 1'b0) begin : g_write
@@ -158,7 +175,7 @@ module dma_mover #(
       .host_eop          (host_eop),
       .host_poison       (host_poison),
       .arb_passed_count  (arb_passed_count),
-      .stamp_release     (stamp_release),
+      .stamp_release     (release_pulse),
       .done_valid        (done_valid),
       .done_status       (done_status),
       .done_tag          (done_tag),
@@ -218,7 +235,7 @@ module dma_mover #(
       .read_last         (read_last),
       .read_bytes        (read_bytes),
       .read_error        (read_error),
-      .stamp_release     (stamp_release),
+      .stamp_release     (release_pulse),
       .done_valid        (done_valid),
       .done_status       (done_status),
       .done_tag          (done_tag),

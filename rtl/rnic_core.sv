@@ -7,10 +7,7 @@ module rnic_core
   parameter bit SIM_SHORT = 1'b0
 ) (
   input  logic        core_clk,
-  // core_rst also asserts the receive clock resets asynchronously
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        core_rst,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic        gtx_clk,
   input  logic        gtx_rst,
   input  logic        sram_clk,
@@ -66,7 +63,16 @@ module rnic_core
   logic rst;
 
   assign clk = core_clk;
-  assign rst = core_rst;
+
+  // Core reset copies, one for the shared units and one per port, each
+  // placed near its loads. The single net from the clock unit reached every
+  // corner of the die and started the longest core paths.
+  (* keep *) logic center_rst;
+
+  always_ff @(posedge clk)
+    center_rst <= core_rst;
+
+  assign rst = center_rst;
 
   // ---------------------------------------------------------------------------
   // Host link
@@ -554,14 +560,25 @@ module rnic_core
     localparam int RX_SLICE = 2 * port;
     localparam int TX_SLICE = 2 * port + 1;
 
-    // Receive clock domain reset
+    (* keep *) logic port_rst;
+
+    always_ff @(posedge clk)
+      port_rst <= core_rst;
+
+    // Receive clock domain reset. The request has a copy of its own, whose
+    // only loads are the receive reset flops, so that it is placed beside
+    // them and the asynchronous request stays short.
     logic rx_rst;
+    (* keep *) logic rx_reset_request;
+
+    always_ff @(posedge clk)
+      rx_reset_request <= core_rst;
 
     clock_reset_domain #(
       .STRETCH_LOG2 (4)
     ) rx_reset (
       .clk     (rgmii_rxc[port]),
-      .request (core_rst),
+      .request (rx_reset_request),
       .rst     (rx_rst)
     );
 
@@ -580,7 +597,7 @@ module rnic_core
       .SIM_SHORT (SIM_SHORT)
     ) mac (
       .clk                (clk),
-      .rst                (rst),
+      .rst                (port_rst),
       .rx_clk             (rgmii_rxc[port]),
       .rx_rst             (rx_rst),
       .gtx_clk            (gtx_clk),
@@ -620,7 +637,7 @@ module rnic_core
     logic [63:0] counters;
 
     always_ff @(posedge clk) begin
-      if (rst)
+      if (port_rst)
         counters <= '0;
       else if (stats_valid)
         counters <= {stats_fcs_errors, stats_frames_ok};
@@ -660,7 +677,7 @@ module rnic_core
       .SIM_SHORT (SIM_SHORT)
     ) transport (
       .clk                    (clk),
-      .rst                    (rst),
+      .rst                    (port_rst),
       .rx_valid               (mac_rx_valid),
       .rx_ready               (mac_rx_ready),
       .rx_data                (mac_rx_data),
@@ -796,12 +813,23 @@ module rnic_core
         assign pay_data         = '0;
         assign pay_last         = 1'b0;
         assign pay_bytes        = '0;
-        assign send_pay_valid   = read_valid;
-        assign read_ready       = send_pay_ready;
-        assign send_pay_data    = read_data;
-        assign send_pay_last    = read_last;
-        assign send_pay_bytes   = read_bytes;
-        assign send_pay_error   = read_error;
+        // The payload passes a register slice, because the transmit ready
+        // of the MAC and the transport engine otherwise runs deep into the
+        // read mover. The slice abort is the transport engine's flush, so
+        // the slice drops a frame's beats exactly when both its ends do.
+        stream_slice #(
+          .WIDTH (69)
+        ) payload_slice (
+          .clk       (clk),
+          .rst       (port_rst),
+          .flush     (slice_abort[SLICE]),
+          .in_valid  (read_valid),
+          .in_ready  (read_ready),
+          .in_data   ({read_error, read_bytes, read_last, read_data}),
+          .out_valid (send_pay_valid),
+          .out_ready (send_pay_ready),
+          .out_data  ({send_pay_error, send_pay_bytes, send_pay_last, send_pay_data})
+        );
         assign cpl_valid        = req_cpl_valid[REQ_TX_MOVER + port];
         assign req_cpl_ready[REQ_TX_MOVER + port] = cpl_ready;
         assign send_done_valid  = done_valid;
@@ -814,7 +842,7 @@ module rnic_core
         .PORT (port)
       ) mover (
         .clk               (clk),
-        .rst               (rst),
+        .rst               (port_rst),
         .slice_abort       (slice_abort[SLICE]),
         .link_down         (link_down),
         .cmd_valid         (cmd_valid),
@@ -867,7 +895,7 @@ module rnic_core
         .SLICE (SLICE)
       ) slice (
         .clk                (clk),
-        .rst                (rst),
+        .rst                (port_rst),
         .abort              (slice_abort[SLICE]),
         .xl_req_valid       (xl_req_valid),
         .xl_req_ready       (xl_req_ready),
