@@ -35,7 +35,7 @@ $(shell mkdir -p $(BUILD))
 # Content key of a list of files and an option string
 key = $(shell { cat $(1) /dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
 
-.PHONY: ci ci-steps lint pins pins-cases crossing-cases models common rams unit faults sim model synth pnr pack pack-check global-cases ooc clean
+.PHONY: ci ci-steps lint pins pins-cases crossing-cases models common rams unit faults sim model synth pnr pack pack-check global-cases ooc depth clean
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -190,7 +190,7 @@ $(SYNTH_STAMP):
 # Place and route
 # ---------------------------------------------------------------------------
 PNR_OPTS  := --85k --package CABGA756 --speed $(SPEED) --placer static --router router2 --seed $(SEED)
-PNR_KEY   := $(call key,$(LPF) flow/global_order.py flow/clock_routes.py flow/check_crossings.py,$(SYNTH_KEY) $(PNR_OPTS))
+PNR_KEY   := $(call key,$(LPF) flow/floorplan.py flow/global_order.py flow/clock_routes.py flow/check_crossings.py,$(SYNTH_KEY) $(PNR_OPTS))
 PNR_DIR   := $(BUILD)/pnr
 PNR_STAMP := $(PNR_DIR)/$(PNR_KEY).done
 
@@ -203,18 +203,21 @@ pnr: $(PNR_STAMP)
 $(PNR_STAMP): $(SYNTH_STAMP)
 	rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR)
 	@# A run that misses timing still leaves its report, netlist and picture,
-	@# and the recipe then fails on nextpnr's status. global_order.py puts the
-	@# block RAM and PLL clocks first in the global network assignment, which
+	@# and the recipe then fails on nextpnr's status. floorplan.py keeps the
+	@# I/O clock domains beside their banks. global_order.py puts the block
+	@# RAM and PLL clocks first in the global network assignment, which
 	@# nextpnr would otherwise skip without an error.
 	status=0; \
+	FLOORPLAN_OUT=$(PNR_DIR)/floorplan.txt \
 	GLOBAL_ORDER_OUT=$(PNR_DIR)/global_order.txt CLOCK_ROUTES_OUT=$(PNR_DIR)/clock_routes.txt \
 	nextpnr-ecp5 $(PNR_OPTS) --threads $(JOBS) --json $(SYNTH_JSON) --lpf $(LPF) \
 	  --report $(PNR_DIR)/report.json --textcfg $(PNR_DIR)/$(TOP).config --write $(PNR_DIR)/routed.json \
-	  --pre-route flow/global_order.py --post-route flow/clock_routes.py \
+	  --pre-place flow/floorplan.py --pre-route flow/global_order.py --post-route flow/clock_routes.py \
 	  -l $(PNR_DIR)/nextpnr.log > /dev/null || status=$$?; \
 	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png || status=1; \
 	python3 flow/check_crossings.py $(PNR_DIR)/report.json > $(PNR_DIR)/crossings.txt || status=1; \
 	grep -q '^[0-9]* clock nets, 0 failures' $(PNR_DIR)/clock_routes.txt || status=1; \
+	grep -q '^[0-9]* regions, 0 empty' $(PNR_DIR)/floorplan.txt || status=1; \
 	exit $$status
 	touch $@
 
@@ -253,7 +256,14 @@ global-cases:
 	  echo "global-cases: FAIL eleven block RAM clocks passed"; exit 1; \
 	fi
 	grep -q '^FAIL 11 clocks drive fabric pins' $(GLOBAL_DIR)/bad_order.txt
-	@echo "global-cases: ok   every clock on a network, eleven block RAM clocks rejected"
+	@# The case has none of the adapter's units, so every floorplan region is empty
+	@if FLOORPLAN_OUT=$(GLOBAL_DIR)/floorplan.txt nextpnr-ecp5 $(PNR_OPTS) --threads 1 \
+	    --json $(GLOBAL_DIR)/good.json --lpf $(GLOBAL_CASE).lpf --pre-place flow/floorplan.py \
+	    -l $(GLOBAL_DIR)/floorplan.log > /dev/null 2>&1; then \
+	  echo "global-cases: FAIL a floorplan with empty regions passed"; exit 1; \
+	fi
+	grep -q '^4 regions, 4 empty' $(GLOBAL_DIR)/floorplan.txt
+	@echo "global-cases: ok   every clock on a network, eleven block RAM clocks rejected, empty regions rejected"
 
 # ---------------------------------------------------------------------------
 # Bitstream
@@ -266,6 +276,27 @@ $(PACK_STAMP): $(PNR_STAMP)
 	rm -rf $(BUILD)/pack && mkdir -p $(BUILD)/pack
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(BUILD)/pack/$(TOP).bit
 	touch $@
+
+# ---------------------------------------------------------------------------
+# Logic depth between registers, whole design or one unit
+# ---------------------------------------------------------------------------
+# Out-of-context timing leaves out the logic behind a unit's ports, so the
+# depth report counts LUT levels from every register, RAM output or port.
+DEPTH_LEVELS ?= 9
+
+depth:
+	@mkdir -p $(BUILD)/depth
+	@if [ -z "$(UNIT)" ]; then \
+	  $(MAKE) --no-print-directory synth && \
+	  python3 flow/logic_depth.py $(SYNTH_JSON) --clock clocks.core_clk --levels $(DEPTH_LEVELS) \
+	    > $(BUILD)/depth/core_clk.txt; \
+	else \
+	  TMPDIR=/tmp yosys -q -l $(BUILD)/depth/$(UNIT).log -p "read_slang -v $(ECP5_CELLS) --top $(UNIT) $(RTL); \
+	    synth_ecp5 -nowidelut -top $(UNIT) -json $(BUILD)/depth/$(UNIT).json" && \
+	  python3 flow/logic_depth.py $(BUILD)/depth/$(UNIT).json --clock clk --levels $(DEPTH_LEVELS) \
+	    > $(BUILD)/depth/$(UNIT).txt; \
+	fi
+	@head -1 $(BUILD)/depth/$(or $(UNIT),core_clk).txt
 
 # ---------------------------------------------------------------------------
 # Out-of-context timing of one core_clk unit at 107 MHz

@@ -776,6 +776,10 @@ write was asked for.
 
 A stamp is released exactly once for every DMA, on whichever end comes
 first. The ways a DMA can end are listed below with the point of release.
+The mover sends the release from a register, so it reaches the slice one
+core cycle after that point, which only holds the fence a cycle longer. A
+release whose point falls in the cycle of a slice abort, or in the cycle
+before it, pops nothing, because the abort empties the stamp FIFO.
 
 ==========================================  ===========================================================
 End                                         Stamp release
