@@ -134,6 +134,7 @@ module host_bridge (
     foreach (body[i]) frame.push_back(body[i]);
     put_le(frame, crc32(frame, 1), 4);
     frame.push_back(LINK_EOF);
+    reply_hook(frame_type, body, frame);
     frame_to_symbols(frame);
   endfunction
 
@@ -163,7 +164,7 @@ module host_bridge (
         done_symbols++;
         begin
           logic [15:0] accepted;
-          accepted = 16'((rx_expected - 1) & 16'hFFFF);
+          accepted = 16'((rx_expected - 1 - report_offset()) & 16'hFFFF);
           return {accepted[7:0] ^ accepted[15:8], accepted, TRAIN_DONE_ID};
         end
       end
@@ -461,6 +462,7 @@ module host_bridge (
       rx_error_next--;
       crc ^= 32'h0001_0000;
     end
+    crc ^= receive_fault(frame, crc, good);
     if (frame[length - 1] != LINK_EOF) crc = ~good ^ 32'h1;
 
     case (frame[1])
@@ -490,6 +492,7 @@ module host_bridge (
           end
           return;
         end
+        if (seq != rx_expected && ahead_hook(frame, seq, length)) return;
         if (seq != rx_expected) begin
           if (((rx_expected - seq) & 16'hFFFF) < 16'h8000) begin
             duplicates_seen++;
@@ -542,6 +545,201 @@ module host_bridge (
       default: ;
     endcase
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Replay trace knobs
+  // ---------------------------------------------------------------------------
+  // log_writes: keeps every data write and the time the link acknowledged it,
+  //   by an ACK or NAK frame or by the report in the DONE symbols
+  // check_credits: counts device packets beyond the credits granted
+  // corrupt_replies: every ACK and NAK frame to the device has a bad CRC
+  // lane_bad: every TLP frame from the device fails its CRC
+  // credit_errors_next: corrupts the next credit frames whose posted count moved
+  // data_write_errors_next: corrupts the next in-sequence data writes
+  // take_ahead: executes a packet ahead of sequence and NAKs it, which breaks
+  //   the rule that the host accepts packets in sequence only
+  // credit_changes_only: credit frames go only when a count changes, and a
+  //   corrupted posted increment is never sent again, as with incremental updates
+  // report_behind: the DONE symbols report this many packets fewer than the
+  //   host accepted, which breaks the report rule
+  // Training repairs the link, so corrupt_replies and lane_bad clear when it goes down.
+  bit              log_writes;
+  bit              check_credits;
+  bit              corrupt_replies;
+  bit              lane_bad;
+  int              credit_errors_next;
+  int              data_write_errors_next;
+  bit              take_ahead;
+  bit              credit_changes_only;
+  bit              posted_lost;
+  int              report_behind;
+
+  int              ahead_seen;
+  int              replies_corrupted;
+  int              lane_errors;
+  int              data_write_errors;
+  int              credit_errors_sent;
+  int              credit_violations;
+  realtime         link_down_at;
+  int              granted[NUM_CLASSES];
+  int              granted_session;
+  int              last_posted_sent = -1;
+  longint unsigned logged_address[$];
+  int              logged_length[$];
+  int              logged_session[$];
+  int              logged_seq[$];
+  realtime         logged_at[$];
+  realtime         logged_acked_at[$];
+
+  function automatic void log_write(longint unsigned address, int length, int data_session, int seq);
+    if (driver_address(address)) return;
+    logged_address.push_back(address);
+    logged_length.push_back(length);
+    logged_session.push_back(data_session);
+    logged_seq.push_back(seq);
+    logged_at.push_back($realtime);
+    logged_acked_at.push_back(-1.0);
+    note($sformatf("host bridge: data write 0x%012h+%0d, session %0d seq %0d", address, length, data_session, seq));
+  endfunction
+
+  function automatic void acknowledged_through(int seq);
+    foreach (logged_address[i])
+      if (logged_acked_at[i] < 0 && logged_session[i] == session &&
+          ((seq - logged_seq[i]) & 16'hFFFF) < 16'h8000) logged_acked_at[i] = $realtime;
+  endfunction
+
+  function automatic void new_credit_session();
+    if (granted_session == session) return;
+    granted_session = session;
+    foreach (granted[c]) granted[c] = 0;
+  endfunction
+
+  function automatic void reply_hook(logic [7:0] frame_type, bytes_t body, ref bytes_t frame);
+    int crc_at;
+    int posted;
+    crc_at = 2 + body.size();
+    case (frame_type)
+      FRAME_ACK, FRAME_NAK: begin
+        if (corrupt_replies) begin
+          frame[crc_at] ^= 8'h01;
+          replies_corrupted++;
+          return;
+        end
+        if (verbosity > 1)
+          note($sformatf("host bridge: %s %0d sent", frame_type == FRAME_NAK ? "NAK" : "ACK", get_le(body, 0, 2)));
+        acknowledged_through(frame_type == FRAME_NAK ? (get_le(body, 0, 2) - 1) & 16'hFFFF : get_le(body, 0, 2));
+      end
+      FRAME_CREDIT: begin
+        posted = get_le(body, 0, 2);
+        if (credit_errors_next > 0 && posted != last_posted_sent) begin
+          credit_errors_next--;
+          credit_errors_sent++;
+          if (credit_changes_only && last_posted_sent >= 0) begin
+            advertised[CLASS_POSTED]  = last_posted_sent;
+            hold_class[CLASS_POSTED] = 1'b1;
+            posted_lost              = 1'b1;
+          end
+          last_posted_sent = posted;
+          frame[crc_at] ^= 8'h01;
+          return;
+        end
+        last_posted_sent = posted;
+        new_credit_session();
+        for (int c = 0; c < NUM_CLASSES; c++) granted[c] = get_le(body, 2 * c, 2);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void credit_hook(int class_index);
+    int excess;
+    new_credit_session();
+    excess = (rx_received[class_index] - granted[class_index]) & 16'hFFFF;
+    if (excess != 0 && excess < 16'h8000) begin
+      credit_violations++;
+      $display("%0t: host bridge: class %0d packet %0d taken with %0d granted", $time, class_index,
+               rx_received[class_index], granted[class_index]);
+    end
+  endfunction
+
+  function automatic int unsigned receive_fault(const ref bytes_t frame, input int unsigned crc,
+                                                input int unsigned good);
+    if (frame[1] != FRAME_TLP || rx_frozen) return 0;
+    if (lane_bad) begin
+      lane_errors++;
+      return 32'h0001_0000;
+    end
+    if (data_write_errors_next > 0 && crc == good && get_le(frame, 2, 2) == rx_expected &&
+        (frame[4] & 4'hF) == PKT_MWR && !driver_address(get_le(frame, 12, 6))) begin
+      data_write_errors_next--;
+      data_write_errors++;
+      return 32'h0001_0000;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit ahead_hook(bytes_t frame, int seq, int length);
+    bytes_t tlp;
+    if (((rx_expected - seq) & 16'hFFFF) < 16'h8000) return 1'b0;
+    ahead_seen++;
+    if (!take_ahead) return 1'b0;
+    if (!nak_scheduled) begin
+      nak_owed      = 1'b1;
+      nak_scheduled = 1'b1;
+    end
+    for (int i = 4; i < length - 5; i++) tlp.push_back(frame[i]);
+    execute(tlp, seq);
+    return 1'b1;
+  endfunction
+
+  function automatic int report_offset();
+    return report_behind;
+  endfunction
+
+  function automatic void send_credit_now();
+    last_credit_sent = $realtime - credit_resend_ns;
+  endfunction
+
+  // pairs of data writes that overlap, each a duplicate host write
+  function automatic int duplicate_writes();
+    int count = 0;
+    foreach (logged_address[i])
+      for (int j = i + 1; j < logged_address.size(); j++)
+        if (logged_address[i] < logged_address[j] + logged_length[j] &&
+            logged_address[j] < logged_address[i] + logged_length[i]) begin
+          count++;
+          $display("tb_top: host write 0x%012h+%0d at %0t repeats 0x%012h+%0d at %0t", logged_address[j],
+                   logged_length[j], logged_at[j], logged_address[i], logged_length[i], logged_at[i]);
+        end
+    return count;
+  endfunction
+
+  // holds back the periodic resend unless a count has moved since the last frame
+  initial begin
+    forever begin
+      #(20.0);
+      if (credit_changes_only) begin
+        bit moved = 1'b0;
+        for (int c = 0; c < NUM_CLASSES; c++)
+          if (!hold_class[c] && advertised[c] != ((rx_received[c] + credit_window[c]) & 16'hFFFF)) moved = 1'b1;
+        if (moved) send_credit_now();
+        else if ($realtime - last_credit_sent > credit_resend_ns / 2) last_credit_sent = $realtime;
+      end
+    end
+  end
+
+  // The host report in the DONE symbols covers every packet the host executed.
+  always @(state) begin
+    if (state == LINK_DONE)
+      foreach (logged_address[i]) if (logged_acked_at[i] < 0) logged_acked_at[i] = $realtime;
+    if (state == LINK_TRAIN) begin
+      link_down_at    = $realtime;
+      lane_bad        = 1'b0;
+      corrupt_replies = 1'b0;
+      if (posted_lost) hold_class[CLASS_POSTED] = 1'b0;
+      posted_lost = 1'b0;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Link up and down
@@ -648,6 +846,7 @@ module host_bridge (
   function automatic void write_memory(longint unsigned address, bytes_t data, int data_session, int seq);
     foreach (data[i]) host_mem[address + i] = data[i];
     writes_executed++;
+    if (log_writes) log_write(address, data.size(), data_session, seq);
     if (retire_watch && !driver_address(address)) retire_watch_last_write = $realtime;
     if (!loopback) judged(model.host_access(1'b1, address, data.size(), data_session, seq));
   endfunction
@@ -664,6 +863,7 @@ module host_bridge (
     length      = beat0[28:16];
     address     = beat1[47:0];
     rx_received[packet_class(packet_type)] = (rx_received[packet_class(packet_type)] + 1) & 16'hFFFF;
+    if (check_credits) credit_hook(packet_class(packet_type));
 
     if (loopback) return;
     case (packet_type)

@@ -321,6 +321,7 @@ module rgmii_phy #(
     bit corrupt;
     item.tries++;
     item.sent_at = $realtime;
+    if (frame_lost()) return;
     corrupt = fcs_error_every > 0 && (pick(1, fcs_error_every) == 1);
     if (!loopback && !corrupt) item.dma_ids.push_back(model.dma_started(item.key, item.va, item.payload.size(), 1'b1, PORT));
     send_frame(ethernet_frame(write_body(connection, item)), corrupt);
@@ -372,6 +373,7 @@ module rgmii_phy #(
       bit              same;
       item = unacked[connection].pop_front();
       writes_acked++;
+      if (log_acks) log_ack(item);
       foreach (item.dma_ids[i]) model.dma_done(item.dma_ids[i]);
       if (loopback) continue;
       // a WRITE on a key that was already dead is refused, with an error completion
@@ -465,6 +467,7 @@ module rgmii_phy #(
     connection = get_be(frame, 16, 2);
     psn        = get_be(frame, 18, 4) & 24'hFFFFFF;
     ack_field  = get_be(frame, 22, 4);
+    if (replay_frame_hook(opcode, connection, psn, ack_field)) return;
 
     // an ACK or NAK carries the next psn expected, so it covers every psn before it
     if (opcode == OP_ACK || opcode == OP_NAK || ack_field[31]) begin
@@ -528,6 +531,73 @@ module rgmii_phy #(
                           PORT, psn, get_be(frame, 26, 4), expected.rkey, get_be(frame, 30, 8), expected.va,
                           length, expected.payload.size()));
     sends_checked++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Replay trace knobs
+  // ---------------------------------------------------------------------------
+  // lose_skip, lose_frames: after lose_skip more WRITE transmissions, the next
+  //   lose_frames are lost on the wire
+  // lose_acks: every ACK and NAK frame from the device is lost while set
+  // nak_ack_field: a NAK acknowledges only through its ack field (bit 31)
+  // log_acks: keeps the psn, time and first and last host bytes of every
+  //   acknowledged WRITE
+  int              lose_skip;
+  int              lose_frames;
+  bit              lose_acks;
+  bit              nak_ack_field;
+  bit              log_acks;
+  int              frames_lost;
+  int              acks_lost;
+  int              acked_psn[$];
+  realtime         acked_at[$];
+  longint unsigned acked_first_pa[$];
+  longint unsigned acked_last_pa[$];
+
+  function automatic bit frame_lost();
+    if (lose_frames == 0) return 1'b0;
+    if (lose_skip > 0) begin
+      lose_skip--;
+      return 1'b0;
+    end
+    lose_frames--;
+    frames_lost++;
+    return 1'b1;
+  endfunction
+
+  // Without nak_ack_field the node takes the psn of a NAK as a cumulative
+  // ack, which is the rule the replay model shows to be wrong.
+  function automatic bit replay_frame_hook(int opcode, int connection, int psn, int ack_field);
+    if (lose_acks && (opcode == OP_ACK || opcode == OP_NAK)) begin
+      acks_lost++;
+      return 1'b1;
+    end
+    if (nak_ack_field && opcode == OP_NAK && !ack_field[31]) begin
+      naks_received++;
+      resend_from[connection] = psn;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void log_ack(node_write_t item);
+    longint unsigned first;
+    longint unsigned pa;
+    int              last;
+    last = item.dma_ids.size() - 1;
+    if (last < 0 || !model.dma_translate(item.dma_ids[last], item.va, first)) first = '1;
+    if (last < 0 || !model.dma_translate(item.dma_ids[last], item.va + item.payload.size() - 1, pa)) pa = '1;
+    acked_psn.push_back(item.psn);
+    acked_at.push_back($realtime);
+    acked_first_pa.push_back(first);
+    acked_last_pa.push_back(pa);
+  endfunction
+
+  // go-back-N at once, as when the retransmit timer runs out
+  function automatic bit resend_now(int connection);
+    if (unacked[connection].size() == 0) return 1'b0;
+    resend_from[connection] = unacked[connection][0].psn;
+    return 1'b1;
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -685,7 +685,391 @@
         "idle":       wait_until_idle(400000);
         "finish":     final_fence_check();
         "race_hit":   race_window_check(path);
-        default:      check(1'b0, $sformatf("%s:%0d: unknown step '%s'", path, at, command));
+        default: begin
+          replay_step(line, path, at, ok);
+          if (!ok) check(1'b0, $sformatf("%s:%0d: unknown step '%s'", path, at, command));
+        end
       endcase
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Replay traces: steps and checks
+  // ---------------------------------------------------------------------------
+  int              replay_session;
+  realtime         replay_origin;
+  longint unsigned frame_last_pa[$];
+  int              naks_at_loss;
+  int              nak_first;
+  int              resend_first;
+  int              resend_link_down;
+  int              resend_link_up;
+
+  // which watchdog took the link down, seen inside the device
+  int credit_expiries;
+  int replay_expiries;
+
+  initial begin
+    forever begin
+      @(posedge dut.core.link.link.credit_expired or posedge dut.core.link.link.replay_expired);
+      if (dut.core.link.link.credit_expired) credit_expiries++;
+      if (dut.core.link.link.replay_expired) replay_expiries++;
+      if (!bridge.log_writes && verbosity == 0) continue;
+      $display("%0t: device %s watchdog expired, unacked %0d, acked through %0d, waiting for credit %0d",
+               $time, dut.core.link.link.credit_expired ? "credit" : "replay", dut.core.link.link.unacked,
+               dut.core.link.link.session_acked, dut.core.link.link.credit_blocked);
+      $display("%0t: bridge session %0d expects seq %0d", $time, bridge.session, bridge.rx_expected);
+      $display("%0t: device link ACK seen %0d/%0d at the receiver, %0d/%0d at the transmitter", $time,
+               dut.core.link.link.peer_ack_valid, dut.core.link.link.peer_ack_seq,
+               dut.core.link.link.sync_peer_ack_valid, dut.core.link.link.sync_peer_ack_seq);
+    end
+  end
+
+  // Watchdog and training times come from the link RTL, so they follow SIM_SHORT.
+  function automatic int watchdog_us(string kind);
+    if (kind == "credit") return dut.core.link.link.CREDIT_WATCHDOG_US;
+    return dut.core.link.link.REPLAY_WATCHDOG_US;
+  endfunction
+
+  function automatic void phy_knob(int port, string knob, int value);
+    case (port)
+      0: case (knob)
+           "lose_skip":   phy0.lose_skip = value;
+           "lose_frames": phy0.lose_frames = value;
+           "lose_acks":   phy0.lose_acks = value[0];
+           "nak_rule":    phy0.nak_ack_field = value[0];
+           "log":         phy0.log_acks = value[0];
+         endcase
+      1: case (knob)
+           "lose_skip":   phy1.lose_skip = value;
+           "lose_frames": phy1.lose_frames = value;
+           "lose_acks":   phy1.lose_acks = value[0];
+           "nak_rule":    phy1.nak_ack_field = value[0];
+           "log":         phy1.log_acks = value[0];
+         endcase
+      2: case (knob)
+           "lose_skip":   phy2.lose_skip = value;
+           "lose_frames": phy2.lose_frames = value;
+           "lose_acks":   phy2.lose_acks = value[0];
+           "nak_rule":    phy2.nak_ack_field = value[0];
+           "log":         phy2.log_acks = value[0];
+         endcase
+      3: case (knob)
+           "lose_skip":   phy3.lose_skip = value;
+           "lose_frames": phy3.lose_frames = value;
+           "lose_acks":   phy3.lose_acks = value[0];
+           "nak_rule":    phy3.nak_ack_field = value[0];
+           "log":         phy3.log_acks = value[0];
+         endcase
+    endcase
+  endfunction
+
+  function automatic int phy_count(int port, string name);
+    case (port)
+      0: case (name) "frames_lost": return phy0.frames_lost; "acks_lost": return phy0.acks_lost;
+                     "retransmits": return phy0.retransmits; "naks": return phy0.naks_received; endcase
+      1: case (name) "frames_lost": return phy1.frames_lost; "acks_lost": return phy1.acks_lost;
+                     "retransmits": return phy1.retransmits; "naks": return phy1.naks_received; endcase
+      2: case (name) "frames_lost": return phy2.frames_lost; "acks_lost": return phy2.acks_lost;
+                     "retransmits": return phy2.retransmits; "naks": return phy2.naks_received; endcase
+      3: case (name) "frames_lost": return phy3.frames_lost; "acks_lost": return phy3.acks_lost;
+                     "retransmits": return phy3.retransmits; "naks": return phy3.naks_received; endcase
+    endcase
+    return -1;
+  endfunction
+
+  function automatic int bridge_count(string name);
+    case (name)
+      "ahead":         return bridge.ahead_seen;
+      "credit_errors": return bridge.credit_errors_sent;
+      "lane_errors":   return bridge.lane_errors;
+      "replies":       return bridge.replies_corrupted;
+      "write_errors":  return bridge.data_write_errors;
+    endcase
+    return -1;
+  endfunction
+
+  function automatic bit phy_resend(int port);
+    case (port)
+      0: return phy0.resend_now(CONNECTION);
+      1: return phy1.resend_now(CONNECTION);
+      2: return phy2.resend_now(CONNECTION);
+      3: return phy3.resend_now(CONNECTION);
+    endcase
+    return 1'b0;
+  endfunction
+
+  function automatic void acked_log(int port, ref int psns[$], ref realtime times[$], ref longint unsigned firsts[$],
+                                    ref longint unsigned pas[$]);
+    case (port)
+      0: begin psns = phy0.acked_psn; times = phy0.acked_at; firsts = phy0.acked_first_pa; pas = phy0.acked_last_pa; end
+      1: begin psns = phy1.acked_psn; times = phy1.acked_at; firsts = phy1.acked_first_pa; pas = phy1.acked_last_pa; end
+      2: begin psns = phy2.acked_psn; times = phy2.acked_at; firsts = phy2.acked_first_pa; pas = phy2.acked_last_pa; end
+      3: begin psns = phy3.acked_psn; times = phy3.acked_at; firsts = phy3.acked_first_pa; pas = phy3.acked_last_pa; end
+    endcase
+  endfunction
+
+  // first execution and first link acknowledge of the data write holding a byte
+  function automatic void host_write_times(longint unsigned pa, output realtime written, output realtime acked);
+    written = -1.0;
+    acked   = -1.0;
+    foreach (bridge.logged_address[i])
+      if (pa >= bridge.logged_address[i] && pa < bridge.logged_address[i] + bridge.logged_length[i]) begin
+        if (written < 0 || bridge.logged_at[i] < written) written = bridge.logged_at[i];
+        if (bridge.logged_acked_at[i] >= 0 && (acked < 0 || bridge.logged_acked_at[i] < acked))
+          acked = bridge.logged_acked_at[i];
+      end
+  endfunction
+
+  // node acks that came before the host link acknowledged the frame's last write
+  function automatic int early_acks();
+    int count = 0;
+    for (int port = 0; port < 4; port++) begin
+      int              psns[$];
+      realtime         times[$];
+      longint unsigned firsts[$];
+      longint unsigned pas[$];
+      acked_log(port, psns, times, firsts, pas);
+      foreach (psns[i]) begin
+        realtime written;
+        realtime acked;
+        host_write_times(pas[i], written, acked);
+        if (written < 0 || acked < 0 || acked > times[i]) begin
+          count++;
+          $display("tb_top: port %0d psn %0d acked at %0t, its last write %s", port, psns[i], times[i],
+                   written < 0 ? "never executed" :
+                   acked < 0 ? "never acknowledged on the link" :
+                   $sformatf("acknowledged on the link at %0t", acked));
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // Host writes of one port taken in psn order and, inside a frame, in address
+  // order, because the mover writes a frame from its first byte. Each write
+  // counts at its first execution, so a duplicate is left to no_duplicates.
+  function automatic int writes_out_of_order(int port);
+    int              count = 0;
+    int              psns[$];
+    realtime         times[$];
+    longint unsigned firsts[$];
+    longint unsigned pas[$];
+    realtime         previous = -1.0;
+    acked_log(port, psns, times, firsts, pas);
+    foreach (psns[i]) begin
+      longint unsigned addresses[$];
+      realtime         executed[$];
+      longint unsigned low;
+      longint unsigned high;
+      low  = firsts[i];
+      high = pas[i];
+      // a frame across a page boundary is taken from its last page only
+      if (low == '1 || high < low || high - low >= 4096) low = high & ~64'hFFF;
+      foreach (bridge.logged_address[j])
+        if (bridge.logged_address[j] <= high && low < bridge.logged_address[j] + bridge.logged_length[j]) begin
+          int found = -1;
+          foreach (addresses[k]) if (addresses[k] == bridge.logged_address[j]) found = k;
+          if (found < 0) begin
+            int place = addresses.size();
+            foreach (addresses[k]) if (place == addresses.size() && bridge.logged_address[j] < addresses[k]) place = k;
+            addresses.insert(place, bridge.logged_address[j]);
+            executed.insert(place, bridge.logged_at[j]);
+          end else if (bridge.logged_at[j] < executed[found]) begin
+            executed[found] = bridge.logged_at[j];
+          end
+        end
+      foreach (addresses[k]) begin
+        note($sformatf("port %0d psn %0d: write 0x%012h first executed at %0t", port, psns[i], addresses[k],
+                       executed[k]));
+        if (previous >= 0 && executed[k] < previous) begin
+          count++;
+          $display("tb_top: port %0d psn %0d write 0x%012h executed at %0t, before an earlier write at %0t", port,
+                   psns[i], addresses[k], executed[k], previous);
+        end
+        if (executed[k] > previous) previous = executed[k];
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void expect_count(string what, int count, string expect_word);
+    if (expect_word == "violated") begin
+      $display("tb_top: %s: %0d violations, as planted", what, count);
+      check(count > 0, $sformatf("%s: the planted violation was not caught", what));
+    end else begin
+      check(count == 0, $sformatf("%s: %0d violations", what, count));
+    end
+  endfunction
+
+  task automatic wait_frames_written(string path, int at);
+    realtime start;
+    bit      all;
+    start = $realtime;
+    do begin
+      all = 1'b1;
+      foreach (frame_last_pa[i]) begin
+        realtime written;
+        realtime acked;
+        host_write_times(frame_last_pa[i], written, acked);
+        if (written < 0) all = 1'b0;
+      end
+      if (!all) #(20.0);
+    end while (!all && $realtime - start < 150000);
+    check(all, $sformatf("%s:%0d: a frame was not written to host memory within 150 us", path, at));
+  endtask
+
+  // Link drop by a watchdog, timed from the last mark, then the retrain. The
+  // watchdog that expired is read inside the device.
+  task automatic watchdog_drop(string kind, string path, int at);
+    int      limit_us;
+    int      expiries;
+    realtime start;
+    realtime delay;
+    limit_us = watchdog_us(kind);
+    expiries = kind == "credit" ? credit_expiries : replay_expiries;
+    start = $realtime;
+    while (bridge.state == bridge.LINK_UP && $realtime - start < 1000.0 * (limit_us + 40)) #(10.0);
+    delay = $realtime - replay_origin;
+    $display("tb_top: %s watchdog (%0d us in this build): link down %0.0f ns after the mark", kind, limit_us, delay);
+    check(bridge.state != bridge.LINK_UP, $sformatf("%s:%0d: the %s watchdog never took the link down", path, at, kind));
+    check(delay >= 1000.0 * (limit_us - 1) && delay <= 1000.0 * (limit_us + 2),
+          $sformatf("%s:%0d: link down %0.0f ns after the mark, %s watchdog is %0d us", path, at, delay, kind,
+                    limit_us));
+    check((kind == "credit" ? credit_expiries : replay_expiries) > expiries,
+          $sformatf("%s:%0d: the link went down, but not by the %s watchdog", path, at, kind));
+    foreach (bridge.hold_class[c]) bridge.hold_class[c] = 1'b0;
+    bridge.hold_acks = 1'b0;
+    wait_link_up(1000.0 * dut.core.link.link.TRAIN_TIMEOUT_US);
+    $display("tb_top: link up again %0.0f ns after the drop", $realtime - bridge.link_down_at);
+  endtask
+
+  task automatic replay_step(string line, string path, int at, output bit known);
+    string command;
+    string word;
+    string expect_word;
+    int    a, b, c;
+    known = 1'b1;
+    a = 0; b = 0; c = 0; word = ""; expect_word = "";
+    void'($sscanf(line, "%s", command));
+    case (command)
+      "replay_checks": begin
+        for (int port = 0; port < 4; port++) begin
+          phy_knob(port, "log", 1);
+          phy_knob(port, "nak_rule", 1);
+        end
+        bridge.log_writes    = 1'b1;
+        bridge.check_credits = 1'b1;
+        replay_session       = bridge.session;
+      end
+      "frame": begin
+        // frame PORT INDEX LENGTH: one WRITE without notify on the current key
+        longint unsigned va;
+        longint unsigned pa;
+        void'($sscanf(line, "%s %d %d %d", command, a, b, c));
+        va = next_va(b, c);
+        node_write(a, CONNECTION, keys[b].key, va, random_payload(c), 1'b0);
+        if (model.translate(keys[b].key, va + c - 1, pa)) frame_last_pa.push_back(pa);
+        else check(1'b0, $sformatf("%s:%0d: index %0d does not translate", path, at, b));
+      end
+      "nak_rule":    begin void'($sscanf(line, "%s %d %d", command, a, b)); phy_knob(a, "nak_rule", b); end
+      "lose_acks":   begin void'($sscanf(line, "%s %d %d", command, a, b)); phy_knob(a, "lose_acks", b); end
+      "lose": begin
+        // lose PORT AFTER COUNT: AFTER transmissions pass, then COUNT are lost
+        void'($sscanf(line, "%s %d %d %d", command, a, b, c));
+        phy_knob(a, "lose_skip", b);
+        phy_knob(a, "lose_frames", c);
+        naks_at_loss = phy_count(a, "naks");
+      end
+      "resend": begin
+        void'($sscanf(line, "%s %d", command, a));
+        if (phy_resend(a)) begin
+          if (phy_count(a, "naks") > naks_at_loss) nak_first++;
+          else resend_first++;
+          if (bridge.state == bridge.LINK_UP) resend_link_up++;
+          else resend_link_down++;
+        end
+      end
+      "crossed": begin
+        // crossed nak|link: the sweep reached both sides of the NAK or of the link up
+        void'($sscanf(line, "%s %s", command, word));
+        if (word == "nak") begin
+          $display("tb_top: %s: NAK first in %0d passes, retransmit first in %0d", path, nak_first, resend_first);
+          check(nak_first > 0 && resend_first > 0, $sformatf("%s: the retransmit never crossed the NAK both ways", path));
+        end else begin
+          $display("tb_top: %s: retransmit with the link down in %0d passes, up in %0d", path, resend_link_down,
+                   resend_link_up);
+          check(resend_link_down > 0 && resend_link_up > 0,
+                $sformatf("%s: the retransmit never fell on both sides of the link up", path));
+        end
+      end
+      "hold_acks":   begin void'($sscanf(line, "%s %d", command, a)); bridge.hold_acks = a[0]; end
+      "wait_written": wait_frames_written(path, at);
+      "wait_retransmit": begin
+        // wait_retransmit PORT COUNT
+        realtime start;
+        void'($sscanf(line, "%s %d %d", command, a, b));
+        start = $realtime;
+        while (phy_count(a, "retransmits") < b && $realtime - start < 100000) #(20.0);
+        check(phy_count(a, "retransmits") >= b, $sformatf("%s:%0d: no retransmit from the node", path, at));
+      end
+      "corrupt_credit": begin void'($sscanf(line, "%s %d", command, a)); bridge.credit_errors_next = a; end
+      "corrupt_write":  begin void'($sscanf(line, "%s %d", command, a)); bridge.data_write_errors_next = a; end
+      "take_ahead":     begin void'($sscanf(line, "%s %d", command, a)); bridge.take_ahead = a[0]; end
+      "report_behind":  begin void'($sscanf(line, "%s %d", command, a)); bridge.report_behind = a; end
+      "wait_credit_error": begin
+        realtime start;
+        start = $realtime;
+        while (bridge.credit_errors_next > 0 && $realtime - start < 20000) #(20.0);
+        check(bridge.credit_errors_next == 0, $sformatf("%s:%0d: no credit frame was corrupted", path, at));
+      end
+      "release": begin
+        // release CLASS: the held class gets its credits back in a credit frame sent at once
+        void'($sscanf(line, "%s %d", command, a));
+        bridge.hold_class[a] = 1'b0;
+        bridge.send_credit_now();
+      end
+      "link_fault": begin
+        void'($sscanf(line, "%s %s %d", command, word, a));
+        if (word == "lane") bridge.lane_bad = a[0];
+        else if (word == "replies") bridge.corrupt_replies = a[0];
+        else check(1'b0, $sformatf("%s:%0d: unknown link fault %s", path, at, word));
+      end
+      "mark":           replay_origin = $realtime;
+      "watchdog_drop":  begin void'($sscanf(line, "%s %s", command, word)); watchdog_drop(word, path, at); end
+      "sessions": begin
+        // sessions COUNT [violated]: retrains since replay_checks
+        void'($sscanf(line, "%s %d %s", command, a, expect_word));
+        $display("tb_top: %0d retrains", bridge.session - replay_session);
+        if (expect_word == "violated")
+          check(bridge.session - replay_session != a, $sformatf("%s:%0d: the planted stall caused no retrain", path, at));
+        else
+          check(bridge.session - replay_session == a, $sformatf("%s:%0d: %0d retrains, expected %0d", path, at,
+                                                                bridge.session - replay_session, a));
+      end
+      "credit_changes_only": begin void'($sscanf(line, "%s %d", command, a)); bridge.credit_changes_only = a[0]; end
+      "at_least": begin
+        // at_least COUNTER MIN, port 0 for node counters
+        int count;
+        void'($sscanf(line, "%s %s %d", command, word, a));
+        count = bridge_count(word);
+        if (count < 0) count = phy_count(0, word);
+        $display("tb_top: %s %0d", word, count);
+        check(count >= a, $sformatf("%s:%0d: %s is %0d, expected at least %0d", path, at, word, count, a));
+      end
+      "acks_after_link": begin
+        void'($sscanf(line, "%s %s", command, expect_word));
+        expect_count("node acks before the host link acknowledged the write", early_acks(), expect_word);
+      end
+      "no_duplicates": begin
+        void'($sscanf(line, "%s %s", command, expect_word));
+        expect_count("duplicate host writes", bridge.duplicate_writes(), expect_word);
+      end
+      "in_order": begin
+        void'($sscanf(line, "%s %d %s", command, a, expect_word));
+        expect_count($sformatf("port %0d writes out of psn order", a), writes_out_of_order(a), expect_word);
+      end
+      "within_credits": expect_count("device packets beyond the credits granted", bridge.credit_violations, "");
+      default: known = 1'b0;
+    endcase
   endtask
