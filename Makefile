@@ -35,7 +35,7 @@ $(shell mkdir -p $(BUILD))
 # Content key of a list of files and an option string
 key = $(shell { cat $(1) /dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
 
-.PHONY: ci ci-steps lint pins pins-cases crossing-cases models common rams unit faults sim model synth pnr pack pack-check global-cases ooc depth clean
+.PHONY: ci ci-steps lint pins pins-cases crossing-cases models common rams unit unit-faults faults sim model synth pnr pack pack-check global-cases ooc depth clean
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -162,6 +162,10 @@ model:
 # ---------------------------------------------------------------------------
 unit:
 	$(MAKE) --no-print-directory -C tests/unit all
+
+# The unit testbenches' own planted faults, outside the CI set
+unit-faults:
+	$(MAKE) --no-print-directory -C tests/unit faults
 
 # Every active row of tests/faults.tsv must make its check fail
 faults:

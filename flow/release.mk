@@ -11,7 +11,7 @@ RELEASE_MAKEFILES := $(addprefix -f ,$(MAKEFILE_LIST))
 
 release-checks:
 	@passed=0; failed=0; failures=""; \
-	for step in gate-cells gate-sim four-state coverage; do \
+	for step in unit-faults gate-cells gate-sim four-state coverage; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $(RELEASE_MAKEFILES) $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \

@@ -80,10 +80,12 @@ all:
 # Each fault is a Perl substitution on a copy of one unit and the check that
 # must then fail. A substitution that no longer matches fails the target, so
 # a fault is never silently dropped when the unit is rewritten.
-FAULTS := host_arbiter.limit host_rx_router.session reg_bridge.readback key_table.clear fence_engine.rule
+FAULTS := host_arbiter.limit host_arbiter.credit host_rx_router.session reg_bridge.readback key_table.clear fence_engine.rule
 
 FAULT_host_arbiter.limit      := s/25\x27\(LIMIT_BYTES\)/25\x27(LIMIT_BYTES + 100)/
 CHECK_host_arbiter.limit      := queue limit
+FAULT_host_arbiter.credit     := s/(source_credit\[source\] = credit_open\[head_credit\[source\*2 \+: 2\]\])/$${1} || head_credit[source*2 +: 2] == 2\x27(PEER_POSTED)/
+CHECK_host_arbiter.credit     := host credit limit
 FAULT_host_rx_router.session  := s/cpl_data\[15\] != session \|\|/1\x27b0 ||/
 CHECK_host_rx_router.session  := stale session dropped
 FAULT_reg_bridge.readback     := s/(REG_REG_PARAM: +read_value = )reg_param;/$${1}{reg_param[63:1], 1\x27b0};/
@@ -100,6 +102,7 @@ faults:
 	  rm -rf $$dir && mkdir -p $$dir; \
 	  case $$fault in \
 	    host_arbiter.limit)     expression='$(FAULT_host_arbiter.limit)';     check='$(CHECK_host_arbiter.limit)' ;; \
+	    host_arbiter.credit)    expression='$(FAULT_host_arbiter.credit)';    check='$(CHECK_host_arbiter.credit)' ;; \
 	    host_rx_router.session) expression='$(FAULT_host_rx_router.session)'; check='$(CHECK_host_rx_router.session)' ;; \
 	    reg_bridge.readback)    expression='$(FAULT_reg_bridge.readback)';    check='$(CHECK_reg_bridge.readback)' ;; \
 	    key_table.clear)        expression='$(FAULT_key_table.clear)';        check='$(CHECK_key_table.clear)' ;; \

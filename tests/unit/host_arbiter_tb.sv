@@ -1,5 +1,5 @@
 // =============================================================================
-// host_arbiter_tb.sv : ordering, priority and queue limit of host_arbiter
+// host_arbiter_tb.sv : ordering, priority, queue limit and credits of host_arbiter
 // =============================================================================
 `timescale 1ns / 1ps
 
@@ -34,27 +34,134 @@ module host_arbiter_tb;
   logic [23:0]            tx_bytes_sent = '0;
   logic [15:0]            arb_passed_count;
   logic [23:0]            queued_bytes;
-  logic                   credit_valid = 1'b1;
-  logic [63:0]            credit_limit;
+  logic                   credit_valid = 1'b0;
+  logic [63:0]            credit_limit = '0;
   logic                   credit_wait;
 
   always #6.25 clk = ~clk;
 
   // ---------------------------------------------------------------------------
-  // Host credits, a fixed window over the packets taken in each class
+  // Host credit model
   // ---------------------------------------------------------------------------
-  int          credit_window = 64;
-  logic [15:0] class_taken [4];
+  // Each class has a buffer of credit_window entries at the host. A packet
+  // taken at the output fills an entry and the host frees entries at
+  // drain_percent per cycle. The cumulative count is the packets received
+  // plus the free entries, it never goes back within a session, and it is
+  // held while the class is frozen. Entries still held at a link drop stay
+  // held, so the first count of a session is the free entries only.
+  localparam int CROSSING_DEPTH = 64;
 
-  always @(posedge clk) begin
-    if (!link_up)
-      foreach (class_taken[c]) class_taken[c] <= '0;
-    else if (out_valid && out_ready && out_sop)
-      class_taken[credit_index(out_data[3:0])] <= class_taken[credit_index(out_data[3:0])] + 16'd1;
+  // A frame is resent every 2.048 us and follows a change after 0.512 us at
+  // the earliest, 164 and 41 cycles of the 80 MHz core clock.
+  localparam int FRAME_REPEAT   = 164;
+  localparam int FRAME_SPACING  = 41;
+
+  int     credit_window [4]   = '{64, 64, 64, 64};
+  int     drain_percent [4]   = '{100, 100, 100, 100};
+  bit     credit_frozen [4]   = '{0, 0, 0, 0};
+  bit     freeze_at_frame [4] = '{0, 0, 0, 0};
+  int     freeze_cycles [4]   = '{0, 0, 0, 0};
+  int     frame_spacing       = 1;
+  int     credit_lag          = 0;
+  int     first_frame_min     = 0;
+  int     first_frame_max     = 100;
+
+  longint host_arrivals [4]   = '{0, 0, 0, 0};
+  longint arrivals_seen [4]   = '{0, 0, 0, 0};
+  int     host_received [4]   = '{0, 0, 0, 0};
+  int     host_occupancy [4]  = '{0, 0, 0, 0};
+  int     host_count [4]      = '{0, 0, 0, 0};
+  bit     host_valid          = 1'b0;
+  int     first_frame_wait    = 0;
+  int     frame_age           = 0;
+  int     frame_count [4]     = '{0, 0, 0, 0};
+  bit     frame_valid         = 1'b0;
+
+  int     crossing_count [CROSSING_DEPTH][4];
+  bit     crossing_valid [CROSSING_DEPTH];
+  longint crossing_write      = 0;
+  longint crossing_read       = 0;
+  int     port_count [4]      = '{0, 0, 0, 0};
+
+  function automatic int credit_field(input logic [3:0] packet_type);
+    case (packet_class(packet_type))
+      CLASS_POSTED:    return 0;
+      CLASS_NONPOSTED: return 1;
+      CLASS_RETIRE:    return 3;
+      default:         return 2;
+    endcase
+  endfunction
+
+  initial
+    foreach (crossing_valid[entry]) crossing_valid[entry] = 1'b0;
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      bit changed;
+
+      // arrivals and drain
+      for (int c = 0; c < 4; c++) begin
+        int arrived;
+        arrived = int'(host_arrivals[c] - arrivals_seen[c]);
+        arrivals_seen[c] = host_arrivals[c];
+        host_occupancy[c] += arrived;
+        host_received[c] += arrived;
+        if (host_occupancy[c] > 0 && $urandom_range(99) < drain_percent[c])
+          host_occupancy[c]--;
+        if (freeze_cycles[c] > 0) begin
+          freeze_cycles[c]--;
+          if (freeze_cycles[c] == 0) credit_frozen[c] = 1'b0;
+        end
+      end
+
+      // session and frames
+      if (!link_up) begin
+        host_valid = 1'b0;
+        frame_valid = 1'b0;
+        foreach (host_count[c]) begin
+          host_received[c] = 0;
+          host_count[c] = 0;
+        end
+        first_frame_wait = $urandom_range(first_frame_max, first_frame_min);
+      end else if (!host_valid && first_frame_wait > 0) begin
+        first_frame_wait--;
+      end else begin
+        changed = !host_valid;
+        for (int c = 0; c < 4; c++) begin
+          int open_count;
+          open_count = host_received[c] + credit_window[c] - host_occupancy[c];
+          if (!credit_frozen[c] && open_count > host_count[c]) host_count[c] = open_count;
+          if (host_count[c] != frame_count[c]) changed = 1'b1;
+          if (!host_valid && freeze_at_frame[c]) begin
+            credit_frozen[c] = 1'b1;
+            freeze_at_frame[c] = 1'b0;
+          end
+        end
+        host_valid = 1'b1;
+        frame_age++;
+        if (!frame_valid || frame_age >= FRAME_REPEAT || (changed && frame_age >= frame_spacing)) begin
+          frame_valid = 1'b1;
+          frame_count = host_count;
+          frame_age = 0;
+        end
+      end
+
+      // The crossing is a latest-value register. Its read point trails the
+      // write point by credit_lag cycles and never moves back, so a longer
+      // lag set in the middle of a run holds the count rather than returning
+      // an older one.
+      crossing_valid[crossing_write % CROSSING_DEPTH] = frame_valid;
+      crossing_count[crossing_write % CROSSING_DEPTH] = frame_count;
+      if (crossing_write - credit_lag > crossing_read) crossing_read = crossing_write - credit_lag;
+      crossing_write++;
+      credit_valid = crossing_valid[crossing_read % CROSSING_DEPTH];
+      port_count = crossing_count[crossing_read % CROSSING_DEPTH];
+
+      // The fields are undefined while credit_valid is low, so they carry noise.
+      for (int c = 0; c < 4; c++)
+        credit_limit[16*c +: 16] = credit_valid ? port_count[c][15:0] : 16'($urandom());
+    end
   end
-
-  always_comb
-    for (int c = 0; c < 4; c++) credit_limit[16*c +: 16] = class_taken[c] + 16'(credit_window);
 
   host_arbiter #(
     .SOURCES     (SOURCES),
@@ -88,6 +195,7 @@ module host_arbiter_tb;
   bit          generate_enable = 1'b0;
   int          load_percent = 10;
   int          retire_delay = -1;
+  int          retire_per_mille = 3;
 
   task automatic make_packet(input int source);
     logic [3:0]  kind;
@@ -140,7 +248,7 @@ module host_arbiter_tb;
         if (pending_size[source] == 0) begin
           src_valid[source] = 1'b0;
           if (source == RETIRE_PORT) begin
-            if (retire_delay == 0 || (generate_enable && $urandom_range(999) < 3))
+            if (retire_delay == 0 || (generate_enable && $urandom_range(999) < retire_per_mille))
               make_packet(source);
           end else if (generate_enable && $urandom_range(99) < load_percent) begin
             make_packet(source);
@@ -221,6 +329,9 @@ module host_arbiter_tb;
     logic        mrd_header;
     logic        session;
     logic [15:0] link_period;
+    logic [3:0]  source;
+    logic        credit_valid;
+    logic [31:0] credit_count;
   } beat_t;
 
   beat_t  expected [$];
@@ -238,6 +349,10 @@ module host_arbiter_tb;
   int     session_base = -1;
   int     others_passed [SOURCES];
   int     wait_mark [SOURCES];
+  int     same_class_passed [SOURCES];
+  int     same_class_mark [SOURCES];
+  int     longest_same_class_wait = 0;
+  int     open_class = 0;
   bit     waiting [SOURCES];
   int     source_packets [SOURCES];
   int     idle_cycles = 0;
@@ -251,6 +366,27 @@ module host_arbiter_tb;
   int     retire_boundaries = 0;
   int     fullest = 0;
   bit     link_up_previous = 1'b0;
+
+  // credit state, counts of the current link session
+  longint cycle_count = 0;
+  int     started_class [4] = '{0, 0, 0, 0};
+  int     output_class [4] = '{0, 0, 0, 0};
+  longint class_starts_total [4] = '{0, 0, 0, 0};
+  int     session_peak [4] = '{0, 0, 0, 0};
+  bit     class_blocked [4] = '{0, 0, 0, 0};
+  int     credit_steady [SOURCES];
+  bit     credit_at_open [SOURCES];
+  logic [3:0] blocked_history = '0;
+  logic [4:0] short_history = '0;
+  logic [1:0] retire_credit_history = '0;
+  longint credit_wait_cycles = 0;
+  longint blocked_cycles = 0;
+
+  // retire release watch
+  bit     retire_watch = 1'b0;
+  longint retire_credit_mark = -1;
+  int     starts_after_credit = 0;
+  longint retire_return_latency = -1;
 
   initial begin
     declare_check("beat order and content");
@@ -269,9 +405,23 @@ module host_arbiter_tb;
     declare_check("no stall");
     declare_check("all packets delivered");
     declare_check("counters wrapped");
+    declare_check("host credit limit");
+    declare_check("credit_valid at start");
+    declare_check("credit_wait while blocked");
+    declare_check("credit_wait only while blocked");
+    declare_check("posted held while frozen");
+    declare_check("non-posted past posted freeze");
+    declare_check("retire past posted freeze");
+    declare_check("credit_wait in posted freeze");
+    declare_check("posted resumes after release");
+    declare_check("others pass retire freeze");
+    declare_check("retire on credit return");
+    declare_check("credits restart at link up");
+    declare_check("credit counts wrapped");
     for (int source = 0; source < SOURCES; source++) begin
       others_passed[source] = 0; waiting[source] = 0; source_packets[source] = 0; taken[source] = 0;
       pending_size[source] = 0;
+      same_class_passed[source] = 0; credit_steady[source] = 0; credit_at_open[source] = 0;
     end
   end
 
@@ -309,11 +459,76 @@ module host_arbiter_tb;
       check(queued_bytes <= 24'(LIMIT_BYTES), "queued_bytes within limit",
             $sformatf("queued_bytes %0d", queued_bytes));
 
+      // Credit view of this cycle, from the counts at the port and the
+      // packets started before it. The arbiter counts a packet at its grant,
+      // at most one grant ahead of the starts, and sees the port and link_up
+      // a little late, so a class with no credit here has none at the arbiter
+      // either, and one with two or more has at least one there. A packet
+      // waiting while the link is down counts as short of credit.
+      cycle_count++;
+      if (!link_up)
+        foreach (started_class[c]) begin
+          started_class[c] = 0;
+          output_class[c] = 0;
+        end
+      begin
+        bit blocked_now;
+        bit short_now;
+        bit open_now [4];
+        bit slack_now [4];
+        bit short_class [4];
+        for (int c = 0; c < 4; c++) begin
+          open_now[c]  = link_up && credit_valid && port_count[c] > started_class[c];
+          slack_now[c] = link_up && credit_valid && port_count[c] >= started_class[c] + 2;
+          short_class[c] = !(credit_valid && port_count[c] > started_class[c] + 1);
+          class_blocked[c] = 1'b0;
+        end
+        blocked_now = 1'b0;
+        short_now = 1'b0;
+        for (int source = 0; source < SOURCES; source++) begin
+          int c;
+          c = credit_field(src_data[source*64 +: 4]);
+          if (src_valid[source] && src_sop[source] && !src_ready[source]) begin
+            if (!open_now[c]) begin
+              blocked_now = link_up;
+              class_blocked[c] = link_up;
+            end
+            if (short_class[c] || !link_up) short_now = 1'b1;
+          end
+          // A source without credit is passed over, so its wait starts again
+          if (src_valid[source] && src_sop[source] && !slack_now[c]) begin
+            credit_steady[source] = 0;
+            wait_mark[source] = others_passed[source];
+          end else begin
+            credit_steady[source]++;
+          end
+        end
+        blocked_history = {blocked_history[2:0], blocked_now};
+        short_history = {short_history[3:0], short_now};
+        retire_credit_history = {retire_credit_history[0], open_now[3]};
+        if (blocked_now) blocked_cycles++;
+        if (credit_wait) credit_wait_cycles++;
+
+        check(!(&blocked_history) || credit_wait, "credit_wait while blocked",
+              $sformatf("a packet has waited 4 cycles with no credit for its class, credit_valid %b, counts %0d %0d %0d %0d, started %0d %0d %0d %0d",
+                        credit_valid, port_count[0], port_count[1], port_count[2], port_count[3],
+                        started_class[0], started_class[1], started_class[2], started_class[3]));
+        check(!credit_wait || |short_history, "credit_wait only while blocked",
+              $sformatf("credit_wait high with no waiting packet short of credit for 5 cycles, counts %0d %0d %0d %0d, started %0d %0d %0d %0d",
+                        port_count[0], port_count[1], port_count[2], port_count[3],
+                        started_class[0], started_class[1], started_class[2], started_class[3]));
+
+        if (retire_watch && retire_credit_mark < 0 && open_now[3] &&
+            src_valid[RETIRE_PORT] && src_sop[RETIRE_PORT] && !src_ready[RETIRE_PORT])
+          retire_credit_mark = cycle_count;
+      end
+
       // waiting sources
       for (int source = 0; source < SOURCES; source++) begin
         if (src_valid[source] && src_sop[source] && !waiting[source]) begin
           waiting[source] = 1'b1;
           wait_mark[source] = others_passed[source];
+          same_class_mark[source] = same_class_passed[source];
         end
       end
 
@@ -331,7 +546,22 @@ module host_arbiter_tb;
 
           if (src_sop[source]) begin
             int packet_wire;
+            int c;
             packet_wire = wire_bytes(data);
+            c = credit_field(data[3:0]);
+            started_class[c]++;
+            class_starts_total[c]++;
+            if (started_class[c] > session_peak[c]) session_peak[c] = started_class[c];
+            check(credit_valid || !link_up, "credit_valid at start",
+                  $sformatf("source %0d started a class %0d packet with credit_valid low", source, c));
+            foreach (credit_at_open[other]) credit_at_open[other] = credit_steady[other] >= 8;
+            if (retire_watch && retire_credit_mark >= 0) begin
+              if (source == RETIRE_PORT) begin
+                if (retire_return_latency < 0) retire_return_latency = cycle_count - retire_credit_mark;
+              end else if (cycle_count > retire_credit_mark + 1 && retire_return_latency < 0) begin
+                starts_after_credit++;
+              end
+            end
             admitted_total += packet_wire;
             if (!link_up && down_cycles >= 2) admitted_down_late++;
             check(link_up, "no admission link down",
@@ -357,10 +587,13 @@ module host_arbiter_tb;
               check(1'b1, "retire at boundary", "");
             end
             open_source = source;
+            open_class = c;
             if (waiting[source]) begin
               int waited;
               waited = others_passed[source] - wait_mark[source];
               if (waited > longest_wait) longest_wait = waited;
+              if (same_class_passed[source] - same_class_mark[source] > longest_same_class_wait)
+                longest_same_class_wait = same_class_passed[source] - same_class_mark[source];
               check(waited <= FAIR_PACKETS, "round-robin wait",
                     $sformatf("source %0d waited for %0d packets of others", source, waited));
               waiting[source] = 1'b0;
@@ -374,19 +607,32 @@ module host_arbiter_tb;
           beat.mrd_header = src_sop[source] && data[3:0] == PKT_MRD;
           beat.session = session_now[0];
           beat.link_period = 16'(rising_edges);
+          beat.source = 4'(source);
+          beat.credit_valid = credit_valid;
+          beat.credit_count = src_sop[source] ? 32'(port_count[credit_field(data[3:0])]) : '0;
           expected.push_back(beat);
 
           if (src_eop[source]) begin
             open_source = -1;
             passed_total++;
             source_packets[source]++;
+            // A packet counts against a waiting source only while that
+            // source's class had credit, because the arbiter passes over a
+            // source without one. The same-class count has no such gate and
+            // is reported only.
             if (source != RETIRE_PORT)
               for (int other = 0; other < SOURCES; other++)
-                if (other != source) others_passed[other]++;
+                if (other != source) begin
+                  if (src_valid[other] && src_sop[other] && credit_field(src_data[other*64 +: 4]) == open_class)
+                    same_class_passed[other]++;
+                  if (credit_at_open[other] && credit_steady[other] > 0) others_passed[other]++;
+                end
           end
         end
       end
-      retire_waiting_previous = src_valid[RETIRE_PORT] && src_sop[RETIRE_PORT] && !src_ready[RETIRE_PORT];
+      // a retire waits at a boundary only with its credit open
+      retire_waiting_previous = src_valid[RETIRE_PORT] && src_sop[RETIRE_PORT] && !src_ready[RETIRE_PORT] &&
+                                (&retire_credit_history);
 
       // output side
       if (out_valid && out_ready) begin
@@ -412,6 +658,15 @@ module host_arbiter_tb;
           if (out_sop) begin
             out_packet_wire = wire_bytes(out_data);
             out_packet_period = int'(want.link_period);
+            if (link_up && int'(want.link_period) == rising_edges) begin
+              int c;
+              c = credit_field(out_data[3:0]);
+              output_class[c]++;
+              host_arrivals[c]++;
+              check(want.credit_valid && output_class[c] <= int'(want.credit_count), "host credit limit",
+                    $sformatf("class %0d packet %0d of the session from source %0d passed, the host count was %0d (credit_valid %b) when it started",
+                              c, output_class[c], want.source, want.credit_count, want.credit_valid));
+            end
           end
           out_in_packet = !out_eop;
           if (out_eop) begin
@@ -422,15 +677,196 @@ module host_arbiter_tb;
         end
       end
 
-      // stall watchdog
-      if (!any_transfer && link_up && (|src_valid) && stall_cycles == 0) idle_cycles++;
-      else idle_cycles = 0;
+      // stall watchdog, over sources that could move
+      begin
+        bit could_move;
+        could_move = 1'b0;
+        for (int source = 0; source < SOURCES; source++) begin
+          int c;
+          c = credit_field(src_data[source*64 +: 4]);
+          if (src_valid[source] && !src_sop[source]) could_move = 1'b1;
+          if (src_valid[source] && src_sop[source] && (!retire_first_due || source == RETIRE_PORT) &&
+              credit_valid && port_count[c] > started_class[c])
+            could_move = 1'b1;
+        end
+        if (!any_transfer && link_up && could_move && stall_cycles == 0) idle_cycles++;
+        else idle_cycles = 0;
+      end
       if (idle_cycles == 2000) stalls++;
       if (idle_cycles == 2000)
         $display("FAIL no stall at %0t: %s", $time, $sformatf("no transfer for 2000 cycles, valid %b, queued %0d",
                                           src_valid, admitted_total - sent_total));
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Credit phases
+  // ---------------------------------------------------------------------------
+  localparam int HOLD_CYCLES    = 5000;
+  localparam int RELEASE_CYCLES = 3000;
+
+  task automatic default_credits();
+    for (int c = 0; c < 4; c++) begin
+      credit_window[c] = 64;
+      drain_percent[c] = 100;
+      credit_frozen[c] = 1'b0;
+      freeze_at_frame[c] = 1'b0;
+      freeze_cycles[c] = 0;
+    end
+    frame_spacing = 1;
+    credit_lag = 0;
+    first_frame_min = 0;
+    first_frame_max = 100;
+  endtask
+
+  task automatic random_credits();
+    int windows [8] = '{1, 2, 3, 4, 8, 16, 64, 256};
+    for (int c = 0; c < 4; c++) begin
+      credit_window[c] = windows[$urandom_range(7)];
+      drain_percent[c] = $urandom_range(100, 5);
+    end
+    frame_spacing = $urandom_range(FRAME_SPACING, 1);
+    credit_lag = $urandom_range(12);
+  endtask
+
+  // Wait for a class to use up its frozen count with a packet of it waiting
+  task automatic use_up(input int c, input int limit_cycles, output bit used_up);
+    used_up = 1'b0;
+    for (int cycle = 0; cycle < limit_cycles && !used_up; cycle++) begin
+      @(negedge clk);
+      used_up = started_class[c] >= host_count[c] && class_blocked[c];
+    end
+  endtask
+
+  task automatic posted_freeze_phase();
+    longint starts [4];
+    longint wait_high;
+    bit     used_up;
+
+    load_percent = 20;
+    out_ready_percent = 90;
+    link_rate = 12;
+    retire_per_mille = 20;
+    credit_lag = 6;
+    frame_spacing = 20;
+    repeat (2000) @(negedge clk);
+
+    credit_frozen[0] = 1'b1;
+    use_up(0, 20000, used_up);
+    starts = class_starts_total;
+    wait_high = credit_wait_cycles;
+    repeat (HOLD_CYCLES) @(negedge clk);
+    check(used_up && class_starts_total[0] == starts[0], "posted held while frozen",
+          $sformatf("posted count used up %b, %0d posted packets started in %0d cycles after it",
+                    used_up, class_starts_total[0] - starts[0], HOLD_CYCLES));
+    check(used_up && class_starts_total[1] - starts[1] >= 20, "non-posted past posted freeze",
+          $sformatf("posted count used up %b, %0d non-posted packets started in %0d cycles",
+                    used_up, class_starts_total[1] - starts[1], HOLD_CYCLES));
+    check(used_up && class_starts_total[3] - starts[3] >= 3, "retire past posted freeze",
+          $sformatf("posted count used up %b, %0d retires started in %0d cycles",
+                    used_up, class_starts_total[3] - starts[3], HOLD_CYCLES));
+    check(used_up && credit_wait_cycles - wait_high == HOLD_CYCLES, "credit_wait in posted freeze",
+          $sformatf("credit_wait high in %0d of %0d cycles with posted packets waiting",
+                    credit_wait_cycles - wait_high, HOLD_CYCLES));
+
+    credit_frozen[0] = 1'b0;
+    starts = class_starts_total;
+    repeat (RELEASE_CYCLES) @(negedge clk);
+    check(class_starts_total[0] - starts[0] >= 10, "posted resumes after release",
+          $sformatf("%0d posted packets started in %0d cycles after the release",
+                    class_starts_total[0] - starts[0], RELEASE_CYCLES));
+    retire_per_mille = 3;
+  endtask
+
+  task automatic retire_freeze_phase();
+    longint starts [4];
+    bit     used_up;
+
+    load_percent = 20;
+    out_ready_percent = 90;
+    retire_per_mille = 50;
+    credit_lag = 6;
+    frame_spacing = 20;
+    repeat (2000) @(negedge clk);
+
+    credit_frozen[3] = 1'b1;
+    use_up(3, 20000, used_up);
+    starts = class_starts_total;
+    repeat (HOLD_CYCLES) @(negedge clk);
+    check(used_up && class_starts_total[3] == starts[3] && class_starts_total[0] - starts[0] >= 20 &&
+          class_starts_total[1] - starts[1] >= 20 && class_starts_total[2] - starts[2] >= 5,
+          "others pass retire freeze",
+          $sformatf("retire count used up %b, started in %0d cycles: %0d posted, %0d non-posted, %0d completion, %0d retire",
+                    used_up, HOLD_CYCLES, class_starts_total[0] - starts[0], class_starts_total[1] - starts[1],
+                    class_starts_total[2] - starts[2], class_starts_total[3] - starts[3]));
+
+    // The retire must be the next packet to start once its credit is at the port
+    retire_credit_mark = -1;
+    starts_after_credit = 0;
+    retire_return_latency = -1;
+    retire_watch = 1'b1;
+    credit_frozen[3] = 1'b0;
+    for (int cycle = 0; cycle < RELEASE_CYCLES && retire_return_latency < 0; cycle++) @(negedge clk);
+    retire_watch = 1'b0;
+    check(used_up && retire_return_latency >= 0 && starts_after_credit == 0, "retire on credit return",
+          $sformatf("retire started %0d cycles after its credit returned (-1: not within %0d cycles), %0d other packets started first",
+                    retire_return_latency, RELEASE_CYCLES, starts_after_credit));
+    $display("retire started %0d cycles after its credit returned", retire_return_latency);
+    retire_per_mille = 3;
+  endtask
+
+  // Drop the link while a packet is under way. The host's first count of
+  // the new session is held, and the arbiter must take exactly that many
+  // posted packets, which it can only do if its own count began at zero.
+  task automatic link_restart_phase();
+    int  limit;
+    bit  reached;
+    int  down_for;
+
+    load_percent = 20;
+    out_ready_percent = 90;
+    credit_lag = 6;
+    frame_spacing = 20;
+    first_frame_min = 40;
+    first_frame_max = 120;
+    for (int cycle = 0; cycle < 20000 && started_class[0] < 100; cycle++) @(negedge clk);
+    while (open_source < 0) @(negedge clk);
+
+    freeze_at_frame[0] = 1'b1;
+    down_for = $urandom_range(150, 30);
+    $display("link drop at %0t with %0d posted packets started in the session, down for %0d cycles",
+             $time, started_class[0], down_for);
+    link_up = 1'b0;
+    repeat (down_for) @(negedge clk);
+    raise_link();
+    while (!host_valid) @(negedge clk);
+    limit = host_count[0];
+
+    reached = 1'b0;
+    for (int cycle = 0; cycle < 10000 && !reached; cycle++) begin
+      @(negedge clk);
+      reached = started_class[0] >= limit && class_blocked[0];
+    end
+    repeat (500) @(negedge clk);
+    check(reached && limit >= 8 && started_class[0] == limit, "credits restart at link up",
+          $sformatf("host's first posted count %0d, %0d posted packets started (reached %b)",
+                    limit, started_class[0], reached));
+    credit_frozen[0] = 1'b0;
+    first_frame_min = 0;
+    first_frame_max = 100;
+  endtask
+
+  // One long session with posted traffic frozen, so short packets carry
+  // the non-posted count past 16 bits
+  task automatic long_session_phase();
+    load_percent = 40;
+    out_ready_percent = 100;
+    link_rate = 12;
+    credit_frozen[0] = 1'b1;
+    for (int cycle = 0; cycle < 2000000 && session_peak[1] <= 70000; cycle += 1000)
+      repeat (1000) @(negedge clk);
+    credit_frozen[0] = 1'b0;
+  endtask
 
   // ---------------------------------------------------------------------------
   // Sequence
@@ -449,20 +885,40 @@ module host_arbiter_tb;
     generate_enable = 1'b1;
     repeat (200) @(negedge clk);
     raise_link();
-    link_drops_enable = 1'b1;
 
+    // directed credit phases, no random link drops
+    repeat (3000) @(negedge clk);
+    posted_freeze_phase();
+    default_credits();
+    retire_freeze_phase();
+    default_credits();
+    link_restart_phase();
+    default_credits();
+
+    // random traffic, credits and link drops
+    link_drops_enable = 1'b1;
     for (longint cycle = 0; cycle < cycles; cycle += 1000) begin
       if ($urandom_range(9) == 0) begin
         load_percent = $urandom_range(40, 1);
         out_ready_percent = $urandom_range(100, 30);
         link_rate = $urandom_range(12, 4);
       end
+      if ($urandom_range(9) == 0) random_credits();
+      if ($urandom_range(19) == 0) begin
+        int c;
+        c = $urandom_range(3);
+        credit_frozen[c] = 1'b1;
+        freeze_cycles[c] = $urandom_range(4000, 200);
+      end
       repeat (1000) @(negedge clk);
     end
 
+    link_drops_enable = 1'b0;
+    default_credits();
+    long_session_phase();
+
     // drain
     generate_enable = 1'b0;
-    link_drops_enable = 1'b0;
     out_ready_percent = 100;
     repeat (5000) @(negedge clk);
     check(expected.size() == 0 && src_valid == '0, "all packets delivered",
@@ -473,6 +929,10 @@ module host_arbiter_tb;
     check(sent_total > 64'd1 << 24 && passed_total > 64'd1 << 16, "counters wrapped",
           $sformatf("%0d wire bytes sent and %0d packets passed, too few to wrap tx_bytes_sent and arb_passed_count",
                     sent_total, passed_total));
+    check(session_peak[0] > 65536 || session_peak[1] > 65536 || session_peak[2] > 65536 || session_peak[3] > 65536,
+          "credit counts wrapped",
+          $sformatf("most packets of one class in a session %0d %0d %0d %0d, too few to wrap the 16-bit counts",
+                    session_peak[0], session_peak[1], session_peak[2], session_peak[3]));
     for (int source = 0; source < SOURCES; source++)
       check(source_packets[source] > 10, "every source progresses",
             $sformatf("source %0d passed %0d packets", source, source_packets[source]));
@@ -481,6 +941,8 @@ module host_arbiter_tb;
              retire_passed_late, longest_retire_wait, admitted_down_late);
     $display("packets %0d, wire bytes %0d, fullest queue %0d, longest wait %0d packets, retires taken at a boundary %0d, link rises %0d",
              passed_total, out_wire_total, fullest, longest_wait, retire_boundaries, rising_edges);
+    $display("cycles with a packet short of credit %0d, credit_wait high %0d, longest wait behind its own class %0d packets, most packets of one class in a session %0d %0d %0d %0d",
+             blocked_cycles, credit_wait_cycles, longest_same_class_wait, session_peak[0], session_peak[1], session_peak[2], session_peak[3]);
     finish_checks("host_arbiter");
   end
 
