@@ -193,8 +193,9 @@ $(SYNTH_STAMP):
 # ---------------------------------------------------------------------------
 # Place and route
 # ---------------------------------------------------------------------------
+FLOORPLAN ?= 0
 PNR_OPTS  := --85k --package CABGA756 --speed $(SPEED) --placer static --router router2 --seed $(SEED)
-PNR_KEY   := $(call key,$(LPF) flow/floorplan.py flow/global_order.py flow/clock_routes.py flow/check_crossings.py,$(SYNTH_KEY) $(PNR_OPTS))
+PNR_KEY   := $(call key,$(LPF) flow/floorplan.py flow/global_order.py flow/clock_routes.py flow/check_crossings.py,$(SYNTH_KEY) $(PNR_OPTS) floorplan=$(FLOORPLAN))
 PNR_DIR   := $(BUILD)/pnr
 PNR_STAMP := $(PNR_DIR)/$(PNR_KEY).done
 
@@ -207,21 +208,22 @@ pnr: $(PNR_STAMP)
 $(PNR_STAMP): $(SYNTH_STAMP)
 	rm -rf $(PNR_DIR) && mkdir -p $(PNR_DIR)
 	@# A run that misses timing still leaves its report, netlist and picture,
-	@# and the recipe then fails on nextpnr's status. floorplan.py keeps the
-	@# I/O clock domains beside their banks. global_order.py puts the block
-	@# RAM and PLL clocks first in the global network assignment, which
-	@# nextpnr would otherwise skip without an error.
+	@# and the recipe then fails on nextpnr's status. global_order.py puts the
+	@# block RAM and PLL clocks first in the global network assignment, which
+	@# nextpnr would otherwise skip without an error. FLOORPLAN=1 adds the
+	@# placement regions of floorplan.py.
 	status=0; \
 	FLOORPLAN_OUT=$(PNR_DIR)/floorplan.txt \
 	GLOBAL_ORDER_OUT=$(PNR_DIR)/global_order.txt CLOCK_ROUTES_OUT=$(PNR_DIR)/clock_routes.txt \
 	nextpnr-ecp5 $(PNR_OPTS) --threads $(JOBS) --json $(SYNTH_JSON) --lpf $(LPF) \
 	  --report $(PNR_DIR)/report.json --textcfg $(PNR_DIR)/$(TOP).config --write $(PNR_DIR)/routed.json \
-	  --pre-place flow/floorplan.py --pre-route flow/global_order.py --post-route flow/clock_routes.py \
+	  $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py) \
+	  --pre-route flow/global_order.py --post-route flow/clock_routes.py \
 	  -l $(PNR_DIR)/nextpnr.log > /dev/null || status=$$?; \
 	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png || status=1; \
 	python3 flow/check_crossings.py $(PNR_DIR)/report.json > $(PNR_DIR)/crossings.txt || status=1; \
 	grep -q '^[0-9]* clock nets, 0 failures' $(PNR_DIR)/clock_routes.txt || status=1; \
-	grep -q '^[0-9]* regions, 0 empty' $(PNR_DIR)/floorplan.txt || status=1; \
+	if [ "$(FLOORPLAN)" = 1 ]; then grep -q '^[0-9]* regions, 0 empty' $(PNR_DIR)/floorplan.txt || status=1; fi; \
 	exit $$status
 	touch $@
 

@@ -1,13 +1,15 @@
 # =============================================================================
 # floorplan.py : placement regions for the I/O clock domains
 # =============================================================================
-# Run by nextpnr-ecp5 before placement. The host link receive logic, the
-# host link transmit logic and each MAC's receive and transmit logic run on
-# clocks from their own pins, but the placer spread them over the die
-# toward the core units they talk to (run 4 put the receive link layer 90
-# columns from its pins). Each group is kept in a region beside its bank.
-# A group that matches no cell stops the run, so a renamed unit cannot
-# leave a region empty without notice.
+# Run by nextpnr-ecp5 before placement when make pnr is given FLOORPLAN=1.
+# The host link receive logic, the host link transmit logic and each MAC's
+# receive and transmit logic run on clocks from their own pins, but the
+# placer spread them over the die toward the core units they talk to (run 4
+# put the receive link layer 90 columns from its pins). Each group is kept
+# in a region beside its bank. A group that matches no cell stops the run,
+# so a renamed unit cannot leave a region empty without notice. The regions
+# are off by default, because with them the static placer never finished
+# its strict legalisation on seed 1 of run 6, and seed 2 was no faster.
 import os
 import re
 
@@ -28,6 +30,10 @@ GROUPS = [
      r"^core\.g_port\[[23]\]\.(mac\.(receiver|transmitter|rx_fifo|tx_fifo|rx_clock_monitor)|rx_reset)"),
 ]
 
+# Only logic cells move. The I/O registers, delays and clock dividers of
+# these units have fixed sites at the die edge, outside any region.
+LOGIC_CELLS = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
+
 lines = []
 failed = []
 for name, (x0, y0, x1, y1), pattern in GROUPS:
@@ -35,7 +41,7 @@ for name, (x0, y0, x1, y1), pattern in GROUPS:
     matcher = re.compile(pattern)
     count = 0
     for cell_name, cell in ctx.cells:
-        if matcher.match(cell_name) and cell.bel is None:
+        if matcher.match(cell_name) and cell.type in LOGIC_CELLS and cell.bel is None:
             ctx.constrainCellToRegion(cell_name, name)
             count += 1
     lines.append("%-14s x %3d-%3d y %3d-%3d  %6d cells" % (name, x0, x1, y0, y1, count))

@@ -851,6 +851,14 @@ module hlink_tx_link
 
   assign candidate_valid = candidate_age == 2'd3;
 
+  // The 48-bit compare of the credit counts is registered on its own. It
+  // is a cycle late after a credit frame is picked, which the credit timer
+  // covers, because it restarts then and holds the next frame for 64 cycles.
+  logic credit_changed;
+
+  always_ff @(posedge clk)
+    credit_changed <= local_credit != credit_sent;
+
   // Control frames are due from registered state, cleared when picked
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -863,7 +871,7 @@ module hlink_tx_link
                  && (!ack_sent_any || rx_ack_seq != ack_sent || rx_ack_serial != ack_sent_serial);
       credit_due <= !pick_credit
                  && (!credit_sent_any || credit_timer >= 9'(CREDIT_RESEND_CYCLES - 1)
-                     || (local_credit != credit_sent && credit_timer >= 9'(CREDIT_INTERVAL)));
+                     || (credit_changed && credit_timer >= 9'(CREDIT_INTERVAL)));
     end
   end
 
