@@ -515,6 +515,7 @@ module host_bridge (
       end
       FRAME_ACK, FRAME_NAK: begin
         if (crc != good || rx_frozen) return;
+        if (ack_ignored(frame[1])) return;
         seq = get_le(frame, 2, 2);
         if (frame[1] == FRAME_NAK) begin
           naks_received++;
@@ -562,8 +563,10 @@ module host_bridge (
     note($sformatf("host bridge: link up, session %0d", session));
 
     // packets of the old session that the device did not accept are sent again
+    count_resends();
     foreach (replay_buffer[i])
-      if (((peer_last_accepted - replay_buffer[i].seq) & 16'hFFFF) >= 16'h8000 && replay_buffer[i].resend_on_retrain)
+      if ((resend_everything() || ((peer_last_accepted - replay_buffer[i].seq) & 16'hFFFF) >= 16'h8000) &&
+          replay_buffer[i].resend_on_retrain)
         keep.push_back(replay_buffer[i]);
     foreach (tx_pending[i]) keep.push_back(tx_pending[i]);
     tx_pending = keep;
@@ -648,6 +651,7 @@ module host_bridge (
   function automatic void write_memory(longint unsigned address, bytes_t data, int data_session, int seq);
     foreach (data[i]) host_mem[address + i] = data[i];
     writes_executed++;
+    count_write(address);
     if (retire_watch && !driver_address(address)) retire_watch_last_write = $realtime;
     if (!loopback) judged(model.host_access(1'b1, address, data.size(), data_session, seq));
   endfunction
@@ -658,6 +662,7 @@ module host_bridge (
     logic [3:0]      packet_type;
     int              length;
     longint unsigned address;
+    if (hold_in_bridge(tlp, seq)) return;
     beat0       = get_le(tlp, 0, 8);
     beat1       = get_le(tlp, 8, 8);
     packet_type = beat0[3:0];
@@ -802,7 +807,7 @@ module host_bridge (
 
   function automatic bit idle();
     return tx_pending.size() == 0 && replay_buffer.size() == 0 && completions.size() == 0 &&
-           deferred.size() == 0;
+           deferred.size() == 0 && nothing_held();
   endfunction
 
   // drops every request of a session that a core reset ended
@@ -812,5 +817,203 @@ module host_bridge (
     replay_at = 0;
     completions.delete();
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Fence trace knobs: host queues, ordering faults and counters
+  // ---------------------------------------------------------------------------
+  // Every knob is off by default.
+  realtime posted_delay_ns;          // MWRs wait this long before they execute, and deliveries behind them wait
+  bit      forget_order_on_retrain;  // fault: a delivery waits only for writes of its own link session
+  bit      ignore_retire_messages;   // RETIRE messages are taken but not delivered, so only RETIRED reads carry R
+  bit      ignore_acks;              // ACK frames are dropped, so every packet stays in the replay buffer
+  bit      resend_all_on_retrain;    // fault: the whole replay buffer is resent after a retrain
+  bit      late_as_retire;           // fault: a late RETIRED response is taken like a RETIRE message
+  realtime credit_trickle_ns[NUM_CLASSES];  // a held class gains one credit per interval, 0 off
+  bit      watched_page[longint unsigned];  // host page frames whose writes are counted
+
+  int      deliveries_held;
+  int      deliveries_held_old_session;
+  int      retired_reads_held;
+  int      retire_messages_ignored;
+  int      watched_writes;
+  int      watched_writes_at_retire;
+  int      invalidates_resent;
+  int      invalidates_not_resent;
+  int      late_reads_delivered;
+  longint unsigned late_value;
+
+  typedef enum int { HELD_WRITE, HELD_ORDERED, HELD_LATE } held_kind_t;
+
+  typedef struct {
+    bytes_t     tlp;
+    int         seq;
+    int         session;
+    realtime    due;
+    held_kind_t kind;
+  } held_item_t;
+
+  held_item_t held[$];
+  realtime    late_delay[int];
+  bit         releasing_held;
+  realtime    trickle_last[NUM_CLASSES];
+
+  function automatic bit ack_ignored(logic [7:0] frame_type);
+    return ignore_acks && frame_type == FRAME_ACK;
+  endfunction
+
+  function automatic bit resend_everything();
+    return resend_all_on_retrain;
+  endfunction
+
+  function automatic bit nothing_held();
+    return held.size() == 0;
+  endfunction
+
+  function automatic bit held_in_order();
+    foreach (held[i]) if (held[i].kind != HELD_LATE) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int writes_waiting();
+    int count = 0;
+    foreach (held[i]) if (held[i].kind == HELD_WRITE) count++;
+    return count + deferred.size();
+  endfunction
+
+  function automatic bit blocks(held_item_t earlier, int later_session);
+    return earlier.kind == HELD_WRITE && (!forget_order_on_retrain || earlier.session == later_session);
+  endfunction
+
+  // Returns 1 when the packet is kept for later, or taken without delivery.
+  function automatic bit hold_in_bridge(bytes_t tlp, int seq);
+    logic [63:0] beat0;
+    logic [3:0]  packet_type;
+    held_item_t  item;
+    bit          behind;
+    bit          behind_old;
+    if (releasing_held || loopback) return 1'b0;
+    beat0       = get_le(tlp, 0, 8);
+    packet_type = beat0[3:0];
+    if (packet_type == PKT_RETIRE && ignore_retire_messages) begin
+      rx_received[CLASS_RETIRE] = (rx_received[CLASS_RETIRE] + 1) & 16'hFFFF;
+      retire_messages_ignored++;
+      return 1'b1;
+    end
+    item.tlp     = tlp;
+    item.seq     = seq;
+    item.session = session;
+    item.due     = $realtime;
+    if (packet_type == PKT_REGCPL && late_delay.exists(beat0[15:8])) begin
+      item.kind = HELD_LATE;
+      item.due  = $realtime + late_delay[beat0[15:8]];
+      late_delay.delete(beat0[15:8]);
+      held.push_back(item);
+      return 1'b1;
+    end
+    if (posted_delay_ns == 0 && !held_in_order()) return 1'b0;
+    if (packet_type == PKT_MWR) begin
+      item.kind = HELD_WRITE;
+      item.due  = $realtime + posted_delay_ns;
+      held.push_back(item);
+      return 1'b1;
+    end
+    if (!(packet_type inside {PKT_RETIRE, PKT_REGCPL, PKT_MRD})) return 1'b0;
+    behind     = 1'b0;
+    behind_old = 1'b0;
+    foreach (held[i])
+      if (blocks(held[i], session)) begin
+        behind = 1'b1;
+        if (held[i].session != session) behind_old = 1'b1;
+      end
+    if (!behind) return 1'b0;
+    item.kind = HELD_ORDERED;
+    held.push_back(item);
+    if (packet_type != PKT_MRD) deliveries_held++;
+    if (packet_type != PKT_MRD && behind_old) deliveries_held_old_session++;
+    if (packet_type == PKT_REGCPL && beat0[47:32] == REG_RETIRED) retired_reads_held++;
+    return 1'b1;
+  endfunction
+
+  // A held packet runs in the session it arrived in, so the model sees its own sequence number.
+  function automatic void release_held(held_item_t item);
+    int current;
+    current        = session;
+    session        = item.session;
+    releasing_held = 1'b1;
+    execute(item.tlp, item.seq);
+    releasing_held = 1'b0;
+    session        = current;
+  endfunction
+
+  initial begin
+    forever begin
+      #(20.0);
+      for (int i = 0; i < held.size(); ) begin
+        bit ready;
+        ready = held[i].due <= $realtime;
+        if (held[i].kind != HELD_LATE)
+          for (int j = 0; j < i; j++)
+            if (blocks(held[j], held[i].session) || (held[j].kind == HELD_WRITE && held[i].kind == HELD_WRITE))
+              ready = 1'b0;
+        if (ready) begin
+          held_item_t item;
+          item = held[i];
+          held.delete(i);
+          if (item.kind == HELD_LATE) begin
+            late_reads_delivered++;
+            late_value = get_le(item.tlp, 8, 8);
+          end
+          if (item.kind == HELD_LATE && late_as_retire) judged(model.retire_delivered(late_value[31:0]));
+          else release_held(item);
+        end else begin
+          i++;
+        end
+      end
+    end
+  end
+
+  // a RETIRED read whose response reaches the driver delay_ns after the bridge took it
+  function automatic void late_read(logic [15:0] address, realtime delay_ns);
+    int tag;
+    tag = next_tag;
+    next_tag = (next_tag + 1) % 128;
+    register_done.delete(tag);
+    register_address[tag] = address;
+    late_delay[tag] = delay_ns;
+    queue_tlp(make_tlp(PKT_REGRD, 8'(tag), 0, 3'd0, {16'd0, address}, 64'd0), CLASS_REGISTER, 1'b0);
+  endfunction
+
+  function automatic void count_write(longint unsigned address);
+    if (!driver_address(address) && watched_page.exists(address >> 12)) watched_writes++;
+  endfunction
+
+  function automatic void count_resends();
+    foreach (replay_buffer[i])
+      if (replay_buffer[i].packet_class == CLASS_INVALIDATE) begin
+        if (((peer_last_accepted - replay_buffer[i].seq) & 16'hFFFF) >= 16'h8000) invalidates_resent++;
+        else invalidates_not_resent++;
+        note($sformatf("host bridge: invalidate seq %0d in the replay buffer, device took up to %0d",
+                       replay_buffer[i].seq, peer_last_accepted));
+      end
+  endfunction
+
+  function automatic int invalidates_waiting();
+    int count = 0;
+    foreach (tx_pending[i]) if (tx_pending[i].packet_class == CLASS_INVALIDATE) count++;
+    return count;
+  endfunction
+
+  always @(retires_seen) watched_writes_at_retire = watched_writes;
+
+  initial begin
+    forever begin
+      #(250.0);
+      for (int c = 0; c < NUM_CLASSES; c++)
+        if (credit_trickle_ns[c] > 0 && hold_class[c] && $realtime - trickle_last[c] >= credit_trickle_ns[c]) begin
+          advertised[c]   = (advertised[c] + 1) & 16'hFFFF;
+          trickle_last[c] = $realtime;
+        end
+    end
+  end
 
 endmodule

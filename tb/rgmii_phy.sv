@@ -30,6 +30,8 @@ module rgmii_phy #(
   int              fcs_error_every;
   int              window        = 8;
   realtime         retransmit_ns = 30000;
+  realtime         check_delay_ns = 8000;  // time from the ACK of a WRITE to the check of its data
+  bit              done_at_check;          // a WRITE's DMA ends in the model at its data check, not at its ACK
   longint unsigned node_mac;
   longint unsigned device_mac;
 
@@ -372,10 +374,11 @@ module rgmii_phy #(
       bit              same;
       item = unacked[connection].pop_front();
       writes_acked++;
-      foreach (item.dma_ids[i]) model.dma_done(item.dma_ids[i]);
+      if (!done_at_check || loopback) foreach (item.dma_ids[i]) model.dma_done(item.dma_ids[i]);
       if (loopback) continue;
       // a WRITE on a key that was already dead is refused, with an error completion
       if (item.dma_ids.size() == 0 || model.dma_outcome(item.dma_ids[item.dma_ids.size() - 1]) == OUTCOME_FAIL) begin
+        if (done_at_check) foreach (item.dma_ids[i]) model.dma_done(item.dma_ids[i]);
         writes_unjudged++;
         continue;
       end
@@ -398,10 +401,11 @@ module rgmii_phy #(
   initial begin
     forever begin
       #(1000.0);
-      while (to_check.size() > 0 && $realtime - to_check[0].sent_at > 8000.0) begin
+      while (to_check.size() > 0 && $realtime - to_check[0].sent_at > check_delay_ns) begin
         node_write_t     item;
         bit              same;
         item = to_check.pop_front();
+        if (done_at_check) foreach (item.dma_ids[i]) model.dma_done(item.dma_ids[i]);
         if (receive_error.exists(receive_key(PORT, item.psn))) begin
           receive_error.delete(receive_key(PORT, item.psn));
           writes_unjudged++;
@@ -544,5 +548,23 @@ module rgmii_phy #(
   endtask
 
   initial int_n = 1'b1;
+
+  // ---------------------------------------------------------------------------
+  // Connection teardown by the driver
+  // ---------------------------------------------------------------------------
+  // The node forgets its WRITEs on the connection. Their DMAs stay open in the
+  // reference model, which goes on judging whatever they still write.
+  function automatic void close_connection(int connection);
+    pending.delete(connection);
+    unacked.delete(connection);
+    expected_sends.delete(connection);
+    resend_from[connection] = -1;
+    to_check.delete();
+    foreach (connection_list[k])
+      if (connection_list[k] == connection) begin
+        connection_list.delete(k);
+        break;
+      end
+  endfunction
 
 endmodule

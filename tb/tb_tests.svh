@@ -685,7 +685,354 @@
         "idle":       wait_until_idle(400000);
         "finish":     final_fence_check();
         "race_hit":   race_window_check(path);
-        default:      check(1'b0, $sformatf("%s:%0d: unknown step '%s'", path, at, command));
+        default: begin
+          fence_trace_step(line, path, at, loop_index.size() > 0 ? loop_index[$] : 0, ok);
+          if (!ok) check(1'b0, $sformatf("%s:%0d: unknown step '%s'", path, at, command));
+        end
       endcase
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Trace steps of the fence protocol cases
+  // ---------------------------------------------------------------------------
+  int          fence_counts[string];
+  int unsigned round_epoch;
+  int          watched_at_invalidate;
+  int          reopen_psn = 4096;
+
+  function automatic logic [15:0] register_by_name(string name);
+    case (name)
+      "EPOCH":        return REG_EPOCH;
+      "RETIRED":      return REG_RETIRED;
+      "FENCE_STATUS": return REG_FENCE_STATUS;
+      default: begin
+        check(1'b0, $sformatf("trace: no register named %s", name));
+        return REG_ID;
+      end
+    endcase
+  endfunction
+
+  function automatic int count_by_name(string name);
+    case (name)
+      "held":             return bridge.deliveries_held;
+      "held_old_session": return bridge.deliveries_held_old_session;
+      "retired_reads":    return bridge.retired_reads_held;
+      "resent":           return bridge.invalidates_resent;
+      "not_resent":       return bridge.invalidates_not_resent;
+      "late":             return bridge.late_reads_delivered;
+      "ignored_retires":  return bridge.retire_messages_ignored;
+      "waiting":          return bridge.invalidates_waiting();
+      default:            return fence_counts.exists(name) ? fence_counts[name] : 0;
+    endcase
+  endfunction
+
+  function automatic void bump(string name);
+    fence_counts[name] = count_by_name(name) + 1;
+  endfunction
+
+  // every page of a key's registration, so that its writes are counted
+  function automatic void watch_key(int index);
+    bridge.watched_page.delete();
+    bridge.watched_writes = 0;
+    if (!keys.exists(index)) return;
+    for (int page = 0; page < keys[index].pages; page++) begin
+      longint unsigned pa;
+      if (model.translate(keys[index].key, keys[index].va_start / 4096 * 4096 + 4096 * page + 4095, pa))
+        bridge.watched_page[pa >> 12] = 1'b1;
+    end
+  endfunction
+
+  // signed 32-bit compare, so RETIRED before any retire reads as -1
+  task automatic register_in_range(string name, int low, int high, output bit inside_range, output int value);
+    longint unsigned data;
+    read_register(register_by_name(name), data);
+    value        = int'(data[31:0]);
+    inside_range = value >= low && value <= high && data[63:32] == 0;
+  endtask
+
+  task automatic wait_count(string what, int count, realtime timeout_ns, ref int counter);
+    realtime start;
+    start = $realtime;
+    while (counter < count && $realtime - start < timeout_ns) #(20.0);
+    check(counter >= count, $sformatf("trace: %s reached %0d of %0d within %0.0f us", what, counter, count,
+                                      timeout_ns / 1000.0));
+  endtask
+
+  // A registration cut off by a link drop, swept over its run by the loop.
+  // One that finishes first is invalidated and retired, so the index is free.
+  task automatic register_with_drop(int index, string rights, int base, int pages, int delay_ns,
+                                    int step_ns, int pass, int drop_ns);
+    bit ok;
+    bit done;
+    fork
+      register_region(index, 48'h3000_0000 + 48'h10_0000 * index, rights == "r" || rights == "rw",
+                      rights == "w" || rights == "rw", base, pages, ok);
+      begin
+        #(1.0 * delay_ns + 1.0 * step_ns * pass);
+        // inside the device: the engine has begun writing entries
+        if (dut.core.registration.entries_written != 0 && dut.core.registration.reg_result[0])
+          bump("drops_during_writes");
+        bridge.drop_link(drop_ns);
+      end
+    join
+    wait_link_up(300000);
+    if (ok) begin
+      bump("survived");
+      void'(invalidate_key(index));
+      wait_retired(model.epoch_expected() - 1, 100000, done);
+    end else begin
+      bump("aborted");
+    end
+  endtask
+
+  // Inside the device: the registration engine's acknowledge count and
+  // context request, against the entries the SRAM model holds.
+  task automatic probe_registration();
+    bit reported_idle;
+    forever begin
+      @(posedge dut.core.clk);
+      if (dut.core.registration.reg_ctx_valid && dut.core.registration.reg_ctx_ready) begin
+        bump("context_checks");
+        check(dut.core.registration.writes_unacked == 0,
+              $sformatf("registration: context of index %0d asked for with %0d SRAM writes unacknowledged",
+                        dut.core.registration.reg_ctx_index, dut.core.registration.writes_unacked));
+        if (model.in_flight != null) begin
+          registration record;
+          int          wrong;
+          record = model.in_flight;
+          wrong  = 0;
+          for (int i = 0; i < record.page_count; i++) begin
+            int entry;
+            entry = record.table_base + i;
+            if ({sram.peek(2 * entry + 1), sram.peek(2 * entry)} != model.expected_entry(record.handle, i)) wrong++;
+          end
+          check(wrong == 0, $sformatf("registration: context of index %0d asked for with %0d of %0d entries not in the SRAM",
+                                      record.index, wrong, record.page_count));
+        end
+      end
+      if (!dut.core.registration.reg_result[0] && dut.core.registration.writes_unacked != 0 && !reported_idle) begin
+        reported_idle = 1'b1;
+        check(1'b0, $sformatf("registration: REG_RESULT reads idle with %0d SRAM writes unacknowledged",
+                              dut.core.registration.writes_unacked));
+      end
+    end
+  endtask
+
+  // Inside the device: whether slice 0 has a fill open in the microsecond in
+  // which the teardown write reaches it. Slot state 4 is a fill in flight.
+  task automatic watch_fill_at_teardown();
+    bit open;
+    repeat (80) begin
+      @(posedge dut.core.clk);
+      for (int slot = 0; slot < 4; slot++)
+        if (dut.core.g_port[0].g_dir[0].slice.slot_state[slot] == 3'd4) open = 1'b1;
+    end
+    if (open) bump("teardowns_near_fill");
+  endtask
+
+  task automatic fence_trace_step(string line, string path, int at, int pass, output bit known);
+    string command;
+    string word;
+    int    a, b, c, d, e;
+    bit    done;
+    bit    inside_range;
+    int    value;
+    known = 1'b1;
+    a = 0; b = 0; c = 0; d = 0; e = 0; word = "";
+    void'($sscanf(line, "%s", command));
+    case (command)
+      "knob": begin
+        // knob NAME VALUE
+        void'($sscanf(line, "%s %s %d", command, word, a));
+        case (word)
+          "posted_delay":   bridge.posted_delay_ns = a;
+          "break_ordering": bridge.break_ordering = a[0];
+          "broken_delay":   bridge.broken_delay_ns = a;
+          "forget_order":   bridge.forget_order_on_retrain = a[0];
+          "ignore_retires": bridge.ignore_retire_messages = a[0];
+          "ignore_acks":    bridge.ignore_acks = a[0];
+          "resend_all":     bridge.resend_all_on_retrain = a[0];
+          "late_as_retire": bridge.late_as_retire = a[0];
+          "completion":     bridge.completion_ns = a;
+          "check_delay":    begin phy0.check_delay_ns = a; phy1.check_delay_ns = a;
+                                  phy2.check_delay_ns = a; phy3.check_delay_ns = a; end
+          "done_at_check":  begin phy0.done_at_check = a[0]; phy1.done_at_check = a[0];
+                                  phy2.done_at_check = a[0]; phy3.done_at_check = a[0]; end
+          "retransmit":     begin phy0.retransmit_ns = a; phy1.retransmit_ns = a;
+                                  phy2.retransmit_ns = a; phy3.retransmit_ns = a; end
+          default:          check(1'b0, $sformatf("%s:%0d: unknown knob '%s'", path, at, word));
+        endcase
+      end
+      "trickle": begin void'($sscanf(line, "%s %d %d", command, a, b)); bridge.credit_trickle_ns[a] = b; end
+
+      // host writes held in the bridge or counted on a key's pages
+      "wait_held": begin
+        void'($sscanf(line, "%s %d %d", command, a, b));
+        begin
+          realtime start;
+          start = $realtime;
+          while (bridge.writes_waiting() < a && $realtime - start < 1000.0 * b) #(10.0);
+          check(bridge.writes_waiting() >= a, $sformatf("%s:%0d: no host write held in the bridge", path, at));
+        end
+      end
+      "watch":        begin void'($sscanf(line, "%s %d", command, a)); watch_key(a); end
+      "wait_watched": begin
+        void'($sscanf(line, "%s %d %d", command, a, b));
+        wait_count("writes on the watched key", a, 1000.0 * b, bridge.watched_writes);
+      end
+      "write_at": begin
+        // write_at PORT INDEX PAGE LENGTH, starting 64 bytes into that page of the registration
+        void'($sscanf(line, "%s %d %d %d %d", command, a, b, c, d));
+        if (keys.exists(b))
+          node_write(a, CONNECTION, keys[b].key, keys[b].va_start / 4096 * 4096 + 4096 * c + 64,
+                     random_payload(d), 1'b0);
+      end
+
+      // invalidates
+      "invalidate_many": begin
+        void'($sscanf(line, "%s %d %d", command, a, b));
+        for (int i = 0; i < b; i++) void'(invalidate_key(a + i));
+      end
+      "invalidate_watched": begin
+        void'($sscanf(line, "%s %d", command, a));
+        watched_at_invalidate = bridge.watched_writes;
+        void'(invalidate_key(a));
+      end
+      "note_held": begin
+        // did writes of the watched key execute between the invalidate and its retire
+        if (bridge.watched_writes_at_retire > watched_at_invalidate) bump("held_passes");
+        else bump("clear_passes");
+      end
+      "note_written": begin
+        if (bridge.watched_writes > 0) bump("written_passes");
+        else bump("unwritten_passes");
+      end
+      "round_mark": round_epoch = model.epoch_expected();
+      "hold_check": begin
+        // EPOCH read while RETIRED still shows the first invalidate of the round pending
+        longint unsigned epoch;
+        longint unsigned retired;
+        read_register(REG_EPOCH, epoch);
+        read_register(REG_RETIRED, retired);
+        if (retired[31:0] == round_epoch - 1) begin
+          bump("hold_hits");
+          check(epoch[31:0] == round_epoch + 1,
+                $sformatf("%s:%0d: EPOCH %0d with the invalidate of epoch %0d pending, expected %0d", path, at,
+                          epoch[31:0], round_epoch, round_epoch + 1));
+        end else begin
+          bump("hold_misses");
+        end
+      end
+
+      // retire lost with the link
+      "lose_retire": bridge.drop_next_retire = 1'b1;
+      "drop_after_retire": begin
+        void'($sscanf(line, "%s %d", command, a));
+        begin
+          realtime start;
+          start = $realtime;
+          while (!bridge.retire_dropped && $realtime - start < 100000) #(10.0);
+          check(bridge.retire_dropped, $sformatf("%s:%0d: no RETIRE to lose", path, at));
+        end
+        bridge.retire_dropped = 1'b0;
+        fork bridge.drop_link(a); join_none
+        #(10.0);
+      end
+      "blind_retire": begin
+        // no register polls, so only a RETIRE message can end the wait
+        void'($sscanf(line, "%s %d", command, a));
+        wait (bridge.state == bridge.LINK_UP);
+        bridge.no_register_poll = 1'b1;
+        wait_retired(model.epoch_expected() - 1, 1000.0 * a, done);
+        bridge.no_register_poll = 1'b0;
+        check(bridge.first_tlp_type == PKT_RETIRE,
+              $sformatf("%s:%0d: first packet after the retrain has type %0d, not RETIRE", path, at,
+                        bridge.first_tlp_type));
+      end
+
+      // registers
+      "read_reg": begin
+        longint unsigned data;
+        void'($sscanf(line, "%s %s", command, word));
+        read_register(register_by_name(word), data);
+      end
+      "expect_reg": begin
+        void'($sscanf(line, "%s %s %d %d", command, word, a, b));
+        register_in_range(word, a, b, inside_range, value);
+        check(inside_range, $sformatf("%s:%0d: %s reads %0d, expected %0d to %0d", path, at, word, value, a, b));
+      end
+      "wait_reg": begin
+        realtime start;
+        void'($sscanf(line, "%s %s %d %d %d", command, word, a, b, c));
+        start = $realtime;
+        do begin
+          register_in_range(word, a, b, inside_range, value);
+          if (!inside_range) #(1000.0);
+        end while (!inside_range && $realtime - start < 1000.0 * c);
+        check(inside_range, $sformatf("%s:%0d: %s reads %0d after %0d us, expected %0d to %0d", path, at, word,
+                                      value, c, a, b));
+      end
+      "expect_epoch": begin
+        longint unsigned epoch;
+        read_register(REG_EPOCH, epoch);
+        check(epoch[31:0] == model.epoch_expected(),
+              $sformatf("%s:%0d: EPOCH %0d after %0d invalidates", path, at, epoch[31:0], model.epoch_expected()));
+      end
+      "late_read": begin
+        void'($sscanf(line, "%s %s %d", command, word, a));
+        bridge.late_read(register_by_name(word), a);
+      end
+      "wait_late": begin
+        void'($sscanf(line, "%s %d %d", command, a, b));
+        wait_count("late register responses", a, 1000.0 * b, bridge.late_reads_delivered);
+      end
+      "expect_driver_retired": begin
+        // the driver must still hold the newest retired-through epoch
+        check(model.epoch_expected() > 0 && model.epoch_retired(model.epoch_expected() - 1),
+              $sformatf("%s:%0d: the driver's retired-through went back", path, at));
+        check(bridge.late_value[31:0] != model.epoch_expected() - 1,
+              $sformatf("%s:%0d: the late RETIRED response was not older than the RETIRE before it", path, at));
+      end
+
+      // registration cut off by a link drop, with the probe inside the device
+      "register_drop": begin
+        // register_drop INDEX RIGHTS BASE PAGES DELAY STEP DROP, times in ns
+        void'($sscanf(line, "%s %d %s %d %d %d %d %d", command, a, word, b, c, d, e, value));
+        register_with_drop(a, word, b, c, d, e, pass, value);
+      end
+      "probe": begin
+        void'($sscanf(line, "%s %s", command, word));
+        if (word == "registration") fork probe_registration(); join_none
+        else check(1'b0, $sformatf("%s:%0d: unknown probe '%s'", path, at, word));
+      end
+
+      // connection teardown and a fresh start of it
+      "teardown": begin
+        void'($sscanf(line, "%s %d", command, a));
+        if (a == 0) fork watch_fill_at_teardown(); join_none
+        bridge.reg_write(port_register(a, PORT_CONN_CTRL), 64'(CONNECTION));
+        case (a)
+          0: phy0.close_connection(CONNECTION);
+          1: phy1.close_connection(CONNECTION);
+          2: phy2.close_connection(CONNECTION);
+          3: phy3.close_connection(CONNECTION);
+        endcase
+      end
+      "reopen": begin
+        void'($sscanf(line, "%s %d", command, a));
+        reopen_psn += 256;
+        bridge.reg_write(port_register(a, PORT_CONN_CTRL), 64'(CONNECTION) | 64'h40 | (64'(reopen_psn) << 8));
+        node_open(a, CONNECTION, reopen_psn);
+      end
+
+      "expect_count": begin
+        // expect_count NAME MIN
+        void'($sscanf(line, "%s %s %d", command, word, a));
+        $display("tb_top: %s count %0d", word, count_by_name(word));
+        check(count_by_name(word) >= a, $sformatf("%s:%0d: %s count %0d, expected at least %0d", path, at, word,
+                                                  count_by_name(word), a));
+      end
+      default: known = 1'b0;
+    endcase
   endtask
