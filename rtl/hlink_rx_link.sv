@@ -416,8 +416,12 @@ module hlink_rx_link
     if (beat_valid && forward && !overflow) begin
       out_valid = 1'b1;
     end else if (final_write) begin
+      // A good frame that is not accepted (the link leaving the up mode
+      // while the pipeline still holds it, when the clock returns after a
+      // drop) is written bad, so the class buffers never execute a packet
+      // that the DONE report does not count.
       out_valid = 1'b1;
-      out_data  = {verdict_poison && accept, !verdict_good, 1'b1, 1'b0, final_data};
+      out_data  = {verdict_poison && accept, !(verdict_good && accept), 1'b1, 1'b0, final_data};
     end
   end
 
