@@ -28,9 +28,11 @@ the cut-through link, and have not been through a review of their own.
 Severity is high where a requirement fails, medium where it fails only in a
 plausible corner or the margin is gone, and low otherwise. Tests are named
 as in the testbench, and model runs by their counterexample traces
-(model_pipeline_n, model_fence_protocol_n). The pipeline model's traces are
-replayed at the pins as trace_pipeline_1 to 8, and the traces of the other
-models are kept among the test cases without a directed test. A test not yet
+(model_pipeline_n, model_fence_protocol_n, model_replay_n). Every trace is
+replayed at the pins by a directed test of the same number
+(trace_pipeline_n, trace_fence_protocol_n, trace_replay_n), listed in
+section 10, and a _bad or _broken case breaks a rule of the host bridge or
+the node in the testbench to show that a check reports it. A test not yet
 written or a run not yet made is stated as such. The specification and the
 interface specification are cited by section.
 
@@ -413,10 +415,8 @@ The four cases raised by a second reading of the plan are listed below.
        accept (section 10). rnic_core converts the report to the arbiter's
        count as the count at the start of the old session plus the
        reported sequence number plus one, and the transport engines use it.
-       Still open, because link_drop_replay fails: a send completion lost
-       with the link is not posted again after the retrain.
-     - model_replay_3, link_drop_replay (fails). A packet accepted but not
-       acknowledged before the drop is not yet tested at the pins.
+     - model_replay_3, link_drop_replay, trace_replay_3 (a write accepted
+       with its ACK held when the link drops) and trace_replay_3_broken
    * - C3
      - The read data transfer from sram_clk_shift to sram_clk is bounded
        by the generic crossing check at 10 ns, although only the 5 ns phase
@@ -492,21 +492,27 @@ The rules that the protocol models showed to be needed are listed below.
        later reached a lookup that was not waiting for it.
      - medium
      - The stamp is kept until the fill returns (section 9.9).
-     - model_fence_protocol_7. A directed test is not yet written
+     - model_fence_protocol_7, trace_fence_protocol_7 (a probe in slice 0
+       sees a fill open near the teardown in three passes per seed, which
+       shows proximity rather than the exact collision)
    * - M6
      - An invalidate that the device accepted before a drop was sent again
        by the host after the retrain and executed twice.
      - medium
      - The device reports at training the last host packet it accepted,
        and the host resends only later ones (section 10).
-     - model_fence_protocol_8, link_drop_replay
+     - model_fence_protocol_8, link_drop_replay, trace_fence_protocol_8
+       and _8_bad. The case found that a frame judged after the clock came
+       back, with the link no longer up, was executed without being
+       counted in the DONE report. Fixed: the receive link layer writes
+       such a frame to the class buffers as bad
    * - M7
      - A RETIRED read response reached the driver after a newer RETIRE,
        and the driver went back to the older value.
      - medium
      - The driver keeps the newest retired-through epoch (section 9.7).
-     - model_fence_protocol_12. The testbench driver is not checked for
-       it
+     - model_fence_protocol_12, trace_fence_protocol_12 and _12_bad. The
+       32-bit wrap of the compare is not reached at the pins
    * - M8
      - A transport NAK carried the expected psn, the node took it as a
        cumulative ack, and a frame whose write was still in the replay
@@ -514,7 +520,9 @@ The rules that the protocol models showed to be needed are listed below.
      - high
      - The ack field of a NAK covers only frames whose writes the link has
        acknowledged (section 5).
-     - model_replay_1. A directed test is not yet written
+     - model_replay_1, trace_replay_1 and trace_replay_1_broken. The
+       testbench's node model keeps the rule in every test, and only the
+       broken case takes a NAK's psn as a cumulative ack
 
 
 8 Faults Found by the Unit Testbenches
@@ -668,3 +676,136 @@ The points found when the margins were derived are listed below.
      - link loopback testbench, where a 62.5 MHz core replays most long
        frames, and the arbiter and link simulation, with no underrun.
        Underruns are not yet counted in the top-level testbench
+
+
+10 Directed Tests of the Model Counterexamples
+==============================================
+
+Each counterexample of the three protocol models is replayed at the pins by
+the directed test below, with the rule that the model removed in place, so
+the test checks the outcome that the counterexample's expect line states.
+The results are those of `make -C tb tests` on seed 1 of the tree that
+merged them, and the trace cases were also run on seeds 2 and 3 when they
+were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Case
+     - What it builds and checks
+     - Result
+   * - trace_pipeline_1
+     - A second invalidate of a pending index while a DMA of its key waits
+       for posted credits; registration refused until both retire (M1)
+     - pass
+   * - trace_pipeline_2
+     - A fill returning after the flush that should block it, swept over
+       the invalidate (DR-05)
+     - pass
+   * - trace_pipeline_3
+     - Two flushes during one fill (M2)
+     - pass
+   * - trace_pipeline_4
+     - A lookup granted in the write slot of an invalidate of its key
+       (DR-04)
+     - pass
+   * - trace_pipeline_5
+     - Two aborts of one port in quick succession with lookups in flight
+       (M3)
+     - pass
+   * - trace_pipeline_6
+     - Idle beats against a lookup beat of the same key (DR-01)
+     - pass
+   * - trace_pipeline_7
+     - Stamp pushed at the lookup beat, not later (DR-02)
+     - pass
+   * - trace_pipeline_8
+     - Fence comparator uses the E it sampled (DR-03)
+     - pass
+   * - trace_fence_protocol_1, _1_bad
+     - A retire reaching the bridge behind a write still in its posted
+       queue; the bad case delivers it first (C1)
+     - pass
+   * - trace_fence_protocol_2, _2_bad
+     - A write held across a retrain, the retire lost and sent first after
+       it, delivered after the old write (C1, DR-13)
+     - pass
+   * - trace_fence_protocol_3
+     - A RETIRE lost in the replay buffer, no register polls, RETIRE first
+       after the retrain (DR-13)
+     - pass
+   * - trace_fence_protocol_4
+     - An aborted registration registered again on the same region; the
+       context is asked for only after every entry is in the SRAM (C4). The
+       pin checks did not catch the removed rule, the probes in the device
+       did
+     - pass
+   * - trace_fence_protocol_5
+     - REG_RESULT busy until the aborted registration's SRAM writes are
+       acknowledged (M4), with the same limit as case 4
+     - pass
+   * - trace_fence_protocol_6
+     - Three aborts of slices 0 and 1 with fills in flight (M3, DR-07). Two
+       link drops inside one fill cannot be made at the pins, because a
+       retrain takes about 10 us, so a PHY drop comes between them
+     - pass
+   * - trace_fence_protocol_7
+     - A connection torn down around a WRITE's lookup (M5)
+     - pass
+   * - trace_fence_protocol_8, _8_bad
+     - An invalidate in flight at a link drop executed exactly once; the
+       bad case resends the whole replay buffer (M6)
+     - pass after the receive link layer fix, failed before
+   * - trace_fence_protocol_9
+     - The retire waits for the last packet of a six-packet DMA (DR-08)
+     - pass
+   * - trace_fence_protocol_10
+     - The pending queue at its limit with posted credits held, the
+       invalidate class back-pressured and nothing retired early (DR-15)
+     - pass since the arbiter's credit admission, failed before
+   * - trace_fence_protocol_11, _11_bad
+     - A RETIRED read response ordered behind held writes (C1)
+     - pass
+   * - trace_fence_protocol_12, _12_bad
+     - An older RETIRED delivered after a newer RETIRE (M7)
+     - pass
+   * - trace_fence_protocol_13
+     - A second invalidate of a pending key held with its class (M1)
+     - pass
+   * - trace_replay_1, _1_broken
+     - A NAK acknowledges nothing beyond its ack field; a lost frame's
+       resend swept across the NAK with link ACKs held (M8)
+     - pass
+   * - trace_replay_2
+     - A frame acknowledged only after the link acknowledged its last
+       write (section 5)
+     - pass
+   * - trace_replay_3, _3_broken
+     - Rewind by the host's report after a drop, with the write taken and
+       its ACK held; no duplicate write (C2)
+     - pass
+   * - trace_replay_4, _4_broken
+     - The host takes packets only in sequence after a corrupted one; the
+       broken case executes the out-of-sequence packet (section 10)
+     - pass
+   * - trace_replay_5
+     - A duplicate frame acknowledged again without a write (section 5)
+     - pass
+   * - trace_replay_6, _6_broken
+     - A corrupted credit frame with one posted credit open; progress from
+       the cumulative resend without a retrain. The broken case sends
+       credit frames only on a change and expects the watchdog retrain
+     - trace_replay_6 passes; _6_broken fails (see trace_replay_7)
+   * - trace_replay_7
+     - A host that stops returning credits: the credit watchdog takes the
+       link down and the frame is written once after the retrain
+     - fails since the arbiter's credit admission: with one posted credit
+       per session, each session spends it on the poisoned remainder of the
+       DMA that the drop aborted, and the watchdog fires again
+   * - trace_replay_8
+     - A lane that corrupts every packet: the replay watchdog takes the
+       link down. With the shortened simulation times the watchdog expires
+       before the replay timer repeats, so the repeated replays of the
+       counterexample are not reached
+     - pass

@@ -543,13 +543,14 @@ module rgmii_phy #(
   // lose_skip, lose_frames: after lose_skip more WRITE transmissions, the next
   //   lose_frames are lost on the wire
   // lose_acks: every ACK and NAK frame from the device is lost while set
-  // nak_ack_field: a NAK acknowledges only through its ack field (bit 31)
+  // nak_ack_field: a NAK acknowledges only through its ack field (bit 31),
+  //   as the specification requires; cleared only to show the rule broken
   // log_acks: keeps the psn, time and first and last host bytes of every
   //   acknowledged WRITE
   int              lose_skip;
   int              lose_frames;
   bit              lose_acks;
-  bit              nak_ack_field;
+  bit              nak_ack_field = 1'b1;
   bit              log_acks;
   int              frames_lost;
   int              acks_lost;
@@ -570,7 +571,7 @@ module rgmii_phy #(
   endfunction
 
   // Without nak_ack_field the node takes the psn of a NAK as a cumulative
-  // ack, which is the rule the replay model shows to be wrong.
+  // ack, which the replay model shows to be wrong.
   function automatic bit replay_frame_hook(int opcode, int connection, int psn, int ack_field);
     if (lose_acks && (opcode == OP_ACK || opcode == OP_NAK)) begin
       acks_lost++;
