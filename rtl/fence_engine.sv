@@ -62,16 +62,26 @@ module fence_engine
   logic [NUM_SLICES*EPOCH_W-1:0] distance;
   logic [4*EPOCH_W-1:0]          max4;
   logic [2*EPOCH_W-1:0]          max2;
-  logic [EPOCH_W-1:0]            max1;
   logic [EPOCH_W-1:0]            distance_epoch;
   logic [EPOCH_W-1:0]            max4_epoch;
   logic [EPOCH_W-1:0]            max2_epoch;
+  logic [EPOCH_W-1:0]            max1;
   logic [EPOCH_W-1:0]            max1_epoch;
+  logic [EPOCH_W-1:0]            candidate;
+  logic [EPOCH_W-1:0]            max1_candidate;
+  logic                          max1_in_range;
 
   function automatic logic [EPOCH_W-1:0] larger(input logic [EPOCH_W-1:0] a,
                                                 input logic [EPOCH_W-1:0] b);
     larger = (a > b) ? a : b;
   endfunction
+
+  // The last level of the tree is not registered as such. Its E_s - D - 1
+  // and the range check of D are, so the retire decision starts from
+  // registers.
+  assign max1       = larger(max2[EPOCH_W-1:0], max2[2*EPOCH_W-1:EPOCH_W]);
+  assign max1_epoch = max2_epoch;
+  assign candidate  = max1_epoch - max1 - 1'b1;
 
   // The tree is reset so that the first decisions after reset see D = 0 at
   // E_s = 0, which retires nothing.
@@ -83,8 +93,8 @@ module fence_engine
       max4_epoch     <= '0;
       max2           <= '0;
       max2_epoch     <= '0;
-      max1           <= '0;
-      max1_epoch     <= '0;
+      max1_candidate <= '1;
+      max1_in_range  <= 1'b1;
     end else begin
       for (int s = 0; s < NUM_SLICES; s++)
         distance[s*EPOCH_W +: EPOCH_W] <= sample_epoch - sample_low[s*EPOCH_W +: EPOCH_W];
@@ -100,8 +110,8 @@ module fence_engine
                                              max4[(2*i+1)*EPOCH_W +: EPOCH_W]);
       max2_epoch <= max4_epoch;
 
-      max1       <= larger(max2[EPOCH_W-1:0], max2[2*EPOCH_W-1:EPOCH_W]);
-      max1_epoch <= max2_epoch;
+      max1_candidate <= candidate;
+      max1_in_range  <= max1 < HALF_RANGE - 1'b1;
     end
   end
 
@@ -111,15 +121,13 @@ module fence_engine
   // Every epoch e with 0 < E_s - e < 2^15 and E_s - e > D retires. Epochs are
   // consecutive, one per invalidate, so the newest such epoch, E_s - D - 1,
   // becomes the retired-through epoch in one step.
-  logic [EPOCH_W-1:0] candidate;
   logic [EPOCH_W-1:0] advance_by;
   logic               advance;
   logic [31:0]        retired_next;
 
-  assign candidate    = max1_epoch - max1 - 1'b1;
-  assign advance_by   = candidate - retired_through[EPOCH_W-1:0];
-  assign advance      = !held && (max1 < HALF_RANGE - 1'b1)
-                        && (advance_by != '0) && (advance_by < HALF_RANGE);
+  assign advance_by   = max1_candidate - retired_through[EPOCH_W-1:0];
+  assign advance      = !held && max1_in_range && (max1_candidate != retired_through[EPOCH_W-1:0])
+                        && !advance_by[EPOCH_W-1];
   assign retired_next = retired_through + {16'd0, advance_by};
 
   always_ff @(posedge clk) begin
@@ -213,28 +221,25 @@ module fence_engine
   // ---------------------------------------------------------------------------
   // Retire packet
   // ---------------------------------------------------------------------------
-  typedef enum logic [1:0] {
-    SEND_IDLE  = 2'd0,
-    SEND_HEAD  = 2'd1,
-    SEND_EPOCH = 2'd2
-  } send_state_t;
-
-  send_state_t send_state;
+  // The valid, start and end flags are registers of their own, because
+  // the arbiter's pick starts from them.
   logic        send_needed;
   logic        link_up_q;
   logic [31:0] packet_epoch;
   logic        start;
 
-  assign start = (send_state == SEND_IDLE) && link_up && (send_needed || advance);
+  assign start = !retire_valid && link_up && (send_needed || advance);
 
   always_ff @(posedge clk) begin
     if (start)
       packet_epoch <= advance ? retired_next : retired_through;
 
     if (rst) begin
-      send_state  <= SEND_IDLE;
-      send_needed <= 1'b0;
-      link_up_q   <= 1'b0;
+      retire_valid <= 1'b0;
+      retire_sop   <= 1'b0;
+      retire_eop   <= 1'b0;
+      send_needed  <= 1'b0;
+      link_up_q    <= 1'b0;
     end else begin
       link_up_q <= link_up;
 
@@ -244,21 +249,21 @@ module fence_engine
       else if (advance || (link_up && !link_up_q))
         send_needed <= 1'b1;
 
-      case (send_state)
-        SEND_IDLE:  if (start) send_state <= SEND_HEAD;
-        SEND_HEAD:  if (retire_ready) send_state <= SEND_EPOCH;
-        SEND_EPOCH: if (retire_ready) send_state <= SEND_IDLE;
-        default:    send_state <= SEND_IDLE;
-      endcase
+      if (start) begin
+        retire_valid <= 1'b1;
+        retire_sop   <= 1'b1;
+      end else if (retire_sop && retire_ready) begin
+        retire_sop <= 1'b0;
+        retire_eop <= 1'b1;
+      end else if (retire_eop && retire_ready) begin
+        retire_valid <= 1'b0;
+        retire_eop   <= 1'b0;
+      end
     end
   end
 
-  assign retire_valid = (send_state != SEND_IDLE);
-  assign retire_sop   = (send_state == SEND_HEAD);
-  assign retire_eop   = (send_state == SEND_EPOCH);
-  assign retire_data  = (send_state == SEND_EPOCH)
-                        ? {32'd0, packet_epoch}
-                        : make_header(PKT_RETIRE, 8'd0, 13'd0, 3'd0, 32'd0);
+  assign retire_data = retire_eop ? {32'd0, packet_epoch}
+                                  : make_header(PKT_RETIRE, 8'd0, 13'd0, 3'd0, 32'd0);
 
 `ifndef SYNTHESIS
   // ---------------------------------------------------------------------------

@@ -190,9 +190,9 @@ module key_table
   // Arbitration for the next slot
   // ---------------------------------------------------------------------------
   logic [REQUESTERS-1:0]  request;
-  logic [REQUESTERS-1:0]  request_high;
   logic [REQUESTERS-1:0]  grant;
-  logic [REQUESTERS-1:0]  rr_mask;
+  logic [REQUESTERS-1:0]  ahead      [REQUESTERS];
+  logic [REQUESTERS-1:0]  ahead_next [REQUESTERS];
   logic                   grant_any;
   logic                   grant_rmw;
   logic                   grant_scrub;
@@ -208,14 +208,23 @@ module key_table
       request[REQ_REG]        = reg_held && rmw_start_ok;
     end
 
-    // round robin: lowest request at or above the mask, else lowest overall
-    request_high = request & rr_mask;
-    if (|request_high)
-      grant = request_high & (~request_high + 1'b1);
-    else
-      grant = request & (~request + 1'b1);
+    // Round robin: the lowest request above the last winner, else the
+    // lowest overall. The order is kept as a registered matrix, ahead[i]
+    // holding the requesters that come before i, so a grant is one masked
+    // OR deep and no priority chain follows the request flops.
+    for (int i = 0; i < REQUESTERS; i++)
+      grant[i] = request[i] && !(|(request & ahead[i]));
 
-    grant_any   = |grant;
+    // order after winner w: those above w come first, each part by index
+    for (int i = 0; i < REQUESTERS; i++)
+      for (int j = 0; j < REQUESTERS; j++) begin
+        ahead_next[i][j] = 1'b0;
+        for (int w = 0; w < REQUESTERS; w++)
+          if ((j > w && i <= w) || ((j > w) == (i > w) && j < i))
+            ahead_next[i][j] |= grant[w];
+      end
+
+    grant_any   = |request;
     grant_scrub = !grant_any && sweep_done && !rmw_write_next && rmw_start_ok && scrub_due;
     grant_rmw   = grant[REQ_INVAL] || grant[REQ_REG] || grant_scrub;
 
@@ -250,7 +259,9 @@ module key_table
       slot_read   <= 1'b0;
       slot_lookup <= 1'b0;
       slot_rmw    <= RMW_NONE;
-      rr_mask     <= '1;
+      for (int i = 0; i < REQUESTERS; i++)
+        for (int j = 0; j < REQUESTERS; j++)
+          ahead[i][j] <= j < i;
       rmw_busy    <= '0;
     end else begin
       rmw_busy    <= grant_rmw ? 4'b1111 : (rmw_busy >> 1);
@@ -264,9 +275,8 @@ module key_table
         slot_rmw <= RMW_SCRUB;
       else
         slot_rmw <= RMW_NONE;
-      // positions above the winner keep priority next time
       if (grant_any)
-        rr_mask <= ~((grant << 1) - 1'b1);
+        ahead <= ahead_next;
     end
   end
 
@@ -371,9 +381,13 @@ module key_table
   end
 
   // The EBR clock-to-output leaves room only for the syndrome in t+1, so
-  // correction takes t+2 and the bus has one register stage after it.
-  logic [7:0]           syndrome0;
-  logic [7:0]           syndrome1;
+  // correction takes t+2 and the bus has one register stage after it. Each
+  // syndrome is registered as two halves, one per half of the data word,
+  // and the halves are joined at the start of t+2.
+  logic [7:0]           syndrome0_low;
+  logic [7:0]           syndrome0_high;
+  logic [7:0]           syndrome1_low;
+  logic [7:0]           syndrome1_high;
   logic                 raw_valid;
   logic                 raw_lookup;
   logic [2:0]           raw_slice;
@@ -382,20 +396,26 @@ module key_table
   logic [EPOCH_W-1:0]   raw_epoch;
   logic [63:0]          raw_word0;
   logic [63:0]          raw_word1;
-  logic [7:0]           raw_syndrome0;
-  logic [7:0]           raw_syndrome1;
+  logic [7:0]           raw_syndrome0_low;
+  logic [7:0]           raw_syndrome0_high;
+  logic [7:0]           raw_syndrome1_low;
+  logic [7:0]           raw_syndrome1_high;
   logic                 raw_pending;
 
-  assign syndrome0 = ecc_pkg::ecc64_encode(context_read[63:0])   ^ context_read[71:64];
-  assign syndrome1 = ecc_pkg::ecc64_encode(context_read[135:72]) ^ context_read[143:136];
+  assign syndrome0_low  = ecc_pkg::ecc64_encode({32'd0, context_read[31:0]}) ^ context_read[71:64];
+  assign syndrome0_high = ecc_pkg::ecc64_encode({context_read[63:32], 32'd0});
+  assign syndrome1_low  = ecc_pkg::ecc64_encode({32'd0, context_read[103:72]}) ^ context_read[143:136];
+  assign syndrome1_high = ecc_pkg::ecc64_encode({context_read[135:104], 32'd0});
 
   always_ff @(posedge clk) begin
     raw_slice     <= read_slice;
     raw_tag       <= read_tag;
     raw_word0     <= context_read[63:0];
     raw_word1     <= context_read[135:72];
-    raw_syndrome0 <= syndrome0;
-    raw_syndrome1 <= syndrome1;
+    raw_syndrome0_low  <= syndrome0_low;
+    raw_syndrome0_high <= syndrome0_high;
+    raw_syndrome1_low  <= syndrome1_low;
+    raw_syndrome1_high <= syndrome1_high;
     raw_pending   <= pending_read;
     if (rst) begin
       raw_valid  <= 1'b0;
@@ -424,8 +444,8 @@ module key_table
   logic                 dec_double;
   logic                 dec_pending;
 
-  assign correct0 = key_table_correct(raw_word0, raw_syndrome0);
-  assign correct1 = key_table_correct(raw_word1, raw_syndrome1);
+  assign correct0 = key_table_correct(raw_word0, raw_syndrome0_low ^ raw_syndrome0_high);
+  assign correct1 = key_table_correct(raw_word1, raw_syndrome1_low ^ raw_syndrome1_high);
 
   always_ff @(posedge clk) begin
     dec_slice   <= raw_slice;
@@ -500,6 +520,45 @@ module key_table
   end
 
   // ---------------------------------------------------------------------------
+  // Check bytes of the written words
+  // ---------------------------------------------------------------------------
+  // The code is linear, so each candidate's check byte is built from parts
+  // known before the decision, and the decision only selects among them.
+  localparam logic [63:0] FIELDS_SET = (64'd1 << CTX_VALID) | (64'd1 << CTX_QUARANTINE) |
+                                       (64'(GEN_W'('1)) << CTX_GEN_LSB);
+
+  logic [7:0] check0_keep;
+  logic [7:0] check0_cleared;
+  logic [7:0] check0_registered;
+  logic [7:0] check1_keep;
+  logic [7:0] check0;
+  logic [7:0] check1;
+
+  assign check0_keep       = ecc_pkg::ecc64_encode(dec_word0);
+  assign check0_cleared    = check0_keep ^ ((old_valid ^ new_word0[CTX_VALID]) ?
+                                            ecc_pkg::ecc64_encode(64'd1 << CTX_VALID) : 8'd0);
+  assign check0_registered = ecc_pkg::ecc64_encode(reg_word0_q & ~FIELDS_SET) ^
+                             ecc_pkg::ecc64_encode(64'd1 << CTX_VALID) ^
+                             ecc_pkg::ecc64_encode(64'(new_generation) << CTX_GEN_LSB);
+  assign check1_keep       = ecc_pkg::ecc64_encode(dec_word1);
+
+  always_comb begin
+    if (decide_reg) begin
+      check0 = check0_registered;
+      check1 = ecc_pkg::ecc64_encode(reg_word1_q);
+    end else if (decide_inval && dec_double) begin
+      check0 = ecc_pkg::ecc64_encode(64'd1 << CTX_QUARANTINE);
+      check1 = 8'd0;
+    end else if (decide_inval) begin
+      check0 = check0_cleared;
+      check1 = check1_keep;
+    end else begin
+      check0 = check0_keep;
+      check1 = check1_keep;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Write slot
   // ---------------------------------------------------------------------------
   logic                   write_q;
@@ -512,8 +571,7 @@ module key_table
 
   always_ff @(posedge clk) begin
     write_index_q    <= rmw_index;
-    write_data_q     <= {ecc_pkg::ecc64_encode(new_word1), new_word1,
-                         ecc_pkg::ecc64_encode(new_word0), new_word0};
+    write_data_q     <= {check1, new_word1, check0, new_word0};
     reg_ok_q         <= decide_write;
     reg_generation_q <= decide_write ? new_generation : old_generation;
     if (rst) begin

@@ -29,11 +29,11 @@ module mover_buffer #(
   logic                  pop;
   logic                  write;
 
-  // The EBR output is slow, so read words pass through two fabric
-  // registers. A word is only fetched when a register is sure to be free
-  // for it when it arrives.
-  logic [WIDTH-1:0] head;
-  logic [WIDTH-1:0] next;
+  // The EBR output is slow, so read words pass through three fabric
+  // registers. A word is fetched only while a register is sure to be free
+  // for it without counting this cycle's read, which keeps the reader's
+  // ready out of the fetch and still gives one word per cycle.
+  logic [WIDTH-1:0] held_word [3];
   logic [1:0]       held;
   logic [1:0]       held_after_pop;
 
@@ -41,9 +41,9 @@ module mover_buffer #(
   assign write          = wr_en && !rst && !clear;
   assign pop            = held != 2'd0 && rd_ready;
   assign held_after_pop = held - 2'(pop);
-  assign fetch          = !rst && !clear && (stored != '0) && ((held_after_pop + 2'(ram_valid)) < 2'd2);
+  assign fetch          = !rst && !clear && (stored != '0) && ({1'b0, held} + 3'(ram_valid)) < 3'd3;
   assign rd_valid       = held != 2'd0;
-  assign rd_data        = head;
+  assign rd_data        = held_word[0];
   assign level          = count;
 
   always_ff @(posedge clk) begin
@@ -66,14 +66,14 @@ module mover_buffer #(
     end
   end
 
+  // A read shifts the words down, and a word from the RAM lands in the
+  // first free register after the shift.
   always_ff @(posedge clk) begin
-    if (pop)
-      head <= next;
-    if (ram_valid) begin
-      if (held_after_pop == 2'd0)
-        head <= ram_data;
-      else
-        next <= ram_data;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (ram_valid && held_after_pop == 2'(slot))
+        held_word[slot] <= ram_data;
+      else if (pop && slot < 2)
+        held_word[slot] <= held_word[slot < 2 ? slot + 1 : slot];
     end
   end
 

@@ -52,15 +52,21 @@ module mover_lookup #(
   logic [12:0] to_boundary;
   logic [12:0] step_len;
   logic        step_last;
+  logic        step_valid;
   logic        issue;
   logic        full;
 
+  // The length of the next lookup is registered one cycle after the walk
+  // moves, so the boundary subtract and compare never feed the address add.
+  // Every lookup after the first starts on a page boundary, so the address
+  // then only steps its page number. This costs one idle cycle per page.
   assign to_boundary = 13'd4096 - {1'b0, va[11:0]};
-  assign step_last   = {1'b0, left} <= 17'(to_boundary);
-  assign step_len    = step_last ? left[12:0] : to_boundary;
 
   assign start_ready  = !busy && !slice_abort && !rst;
-  assign xl_req_valid = busy && !full && !slice_abort;
+  // A lookup offered in an abort cycle may be taken, and both this walk and
+  // the slice then drop it with the rest of their state, so the offer
+  // leaves the abort out and comes from registers only.
+  assign xl_req_valid = busy && step_valid && !full;
   assign xl_req_key   = key;
   assign xl_req_va    = va;
   assign xl_req_len   = {3'd0, step_len};
@@ -69,20 +75,28 @@ module mover_lookup #(
 
   always_ff @(posedge clk) begin
     if (rst || slice_abort) begin
-      busy <= 1'b0;
+      busy       <= 1'b0;
+      step_valid <= 1'b0;
     end else if (start_valid && start_ready) begin
-      busy  <= 1'b1;
-      key   <= start_key;
-      va    <= start_va;
-      left  <= start_len;
-      first <= 1'b1;
+      busy       <= 1'b1;
+      step_valid <= 1'b0;
+      key        <= start_key;
+      va         <= start_va;
+      left       <= start_len;
+      first      <= 1'b1;
     end else if (issue) begin
-      va    <= va + 48'(step_len);
-      left  <= left - 16'(step_len);
-      first <= 1'b0;
+      step_valid <= 1'b0;
+      va         <= {va[47:12] + 1'b1, 12'd0};
+      left       <= left - 16'(step_len);
+      first      <= 1'b0;
       if (step_last)
         busy <= 1'b0;
+    end else if (busy) begin
+      step_valid <= 1'b1;
     end
+
+    step_last <= {1'b0, left} <= 17'(to_boundary);
+    step_len  <= ({1'b0, left} <= 17'(to_boundary)) ? left[12:0] : to_boundary;
   end
 
   // ===========================================================================

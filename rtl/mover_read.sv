@@ -125,10 +125,13 @@ module mover_read
   logic        rq_push;
   logic        rq_space;
   logic [21:0] rq_wdata;
-  logic        rq_valid;
   logic        rq_ready;
   logic [21:0] rq_data;
   logic [3:0]  rq_level;
+  // The completion side tests the level, which the abort does not gate
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        rq_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   mover_queue #(
     .WIDTH      (22),
@@ -227,26 +230,45 @@ module mover_read
   logic         room;
   logic         tag_free;
 
+  // Requests are built in the emit register and leave through a register
+  // slice, so the arbiter's ready stops at the slice. A read counts as sent,
+  // and a DMA as ended, where its last beat leaves the slice output.
+  logic        emit_valid;
+  logic        emit_ready;
+  logic [63:0] emit_data;
+  logic        emit_sop;
+  logic        emit_eop;
+  logic        emit_last;
+  logic        host_last;
+  logic        drained;
+
   // Chunk geometry is registered one cycle behind the page position, which
   // keeps its subtract, compare and round out of the issue decision.
   logic       p_moved;
-  logic [8:0] next_len;
+  logic [9:0] reach;
+  logic       short_left;
+  logic       fits;
 
+  // The compares against the chunk boundary are made on p_left plus the
+  // offset, so no subtract feeds them.
   assign to_boundary = 9'd256 - {1'b0, p_offset[7:0]};
-  assign next_len    = (p_left < 13'(to_boundary)) ? p_left[8:0] : to_boundary;
+  assign reach       = {1'b0, p_left[8:0]} + {2'b0, p_offset[7:0]};
+  assign short_left  = p_left[12:9] == '0 && reach[9:8] == '0;
+  assign fits        = p_left[12:9] == '0 && !reach[9] && (!reach[8] || reach[7:0] == '0);
 
   // A DMA's first read starts at the 8-byte boundary below its address, so
   // the words of every DMA sit address aligned in the buffer and one shift
   // per DMA restores the byte stream. The extra bytes are in the same page
   // and are never delivered.
   always_ff @(posedge clk) begin
-    chunk_len   <= next_len;
-    read_len    <= next_len + {6'd0, p_offset[2:0]};
-    chunk_words <= 6'(({1'b0, next_len} + {7'd0, p_offset[2:0]} + 10'd7) >> 3);
-    page_end    <= p_left <= 13'(to_boundary);
+    chunk_len   <= short_left ? p_left[8:0] : to_boundary;
+    read_len    <= short_left ? p_left[8:0] + {6'd0, p_offset[2:0]} : 9'd256 - {1'b0, p_offset[7:3], 3'd0};
+    chunk_words <= short_left ? 6'(({2'b0, p_left[7:0]} + {7'd0, p_offset[2:0]} + 10'd7) >> 3)
+                              : 6'd32 - {1'b0, p_offset[7:3]};
+    page_end    <= fits;
   end
 
-  assign out_free    = !host_valid || host_ready;
+  assign out_free    = !emit_valid || emit_ready;
   assign room        = !p_moved && (reserved + (BUF_LOG2 + 1)'(chunk_words)) <= (BUF_LOG2 + 1)'(BUF_WORDS);
   assign tag_free    = (4'(rq_level) + stale) < 4'(TAGS);
 
@@ -263,8 +285,24 @@ module mover_read
                                    : {1'b0, 3'd0, chunk_words, read_len, next_tag};
   assign reserve_now = issue_read ? chunk_words : push_marker ? 6'd1 : 6'd0;
 
+  stream_slice #(
+    .WIDTH (67)
+  ) host_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .flush     (1'b0),
+    .in_valid  (emit_valid),
+    .in_ready  (emit_ready),
+    .in_data   ({emit_last, emit_sop, emit_eop, emit_data}),
+    .out_valid (host_valid),
+    .out_ready (host_ready),
+    .out_data  ({host_last, host_sop, host_eop, host_data})
+  );
+
+  // The slice holds a beat only while its output does
+  assign drained = !emit_valid && !host_valid;
+
   // Output beat bookkeeping
-  logic host_last_of_dma;
   logic abort_seen;
   logic beat_passed;
   logic read_passed;
@@ -272,28 +310,31 @@ module mover_read
 
   assign beat_passed = host_valid && host_ready;
   assign read_passed = beat_passed && host_eop && !host_poison;
-  assign end_passed  = beat_passed && host_eop && host_last_of_dma;
+  assign end_passed  = beat_passed && host_eop && host_last;
   assign host_poison = host_eop && abort_seen;
 
   assign stamp_release = !slice_abort && ((end_passed && !recovering) ||
-                                          ((issue_state == I_FAILED) && !host_valid));
+                                          ((issue_state == I_FAILED) && drained));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_state <= I_PAGE;
       p_moved     <= 1'b0;
-      host_valid  <= 1'b0;
+      emit_valid  <= 1'b0;
       abort_seen  <= 1'b0;
       dma_failed  <= 1'b0;
       next_tag    <= '0;
     end else begin
       p_moved <= 1'b0;
-      if (beat_passed)
-        host_valid <= 1'b0;
-      if (beat_passed && host_eop)
-        abort_seen <= 1'b0;
-      if (slice_abort && ((host_valid && !(beat_passed && host_eop)) || issue_state == I_HEADER))
+      if (emit_valid && emit_ready)
+        emit_valid <= 1'b0;
+
+      // Every request still on its way out after an abort ends poisoned,
+      // and no new one starts before the output has drained.
+      if (slice_abort && (!drained || issue_state == I_HEADER))
         abort_seen <= 1'b1;
+      else if (drained && issue_state != I_HEADER)
+        abort_seen <= 1'b0;
 
       case (issue_state)
         I_PAGE: begin
@@ -319,27 +360,27 @@ module mover_read
           if (slice_abort) begin
             issue_state <= I_RECOVER;
           end else if (issue_read) begin
-            host_valid       <= 1'b1;
-            host_data        <= make_header(PKT_MRD, {1'b0, REQUESTER, next_tag}, {4'd0, read_len},
-                                            3'd0, 32'd0);
-            host_sop         <= 1'b1;
-            host_eop         <= 1'b0;
-            host_last_of_dma <= 1'b0;
-            next_tag         <= next_tag + 1'b1;
-            issue_state      <= I_HEADER;
+            emit_valid  <= 1'b1;
+            emit_data   <= make_header(PKT_MRD, {1'b0, REQUESTER, next_tag}, {4'd0, read_len},
+                                       3'd0, 32'd0);
+            emit_sop    <= 1'b1;
+            emit_eop    <= 1'b0;
+            emit_last   <= 1'b0;
+            next_tag    <= next_tag + 1'b1;
+            issue_state <= I_HEADER;
           end
         end
 
         I_HEADER: begin
           if (out_free) begin
-            host_valid       <= 1'b1;
-            host_data        <= {16'd0, p_frame, p_offset[11:3], 3'd0};
-            host_sop         <= 1'b0;
-            host_eop         <= 1'b1;
-            host_last_of_dma <= page_end && p_last;
-            p_moved          <= 1'b1;
-            p_offset         <= p_offset + 12'(chunk_len);
-            p_left           <= p_left - 13'(chunk_len);
+            emit_valid <= 1'b1;
+            emit_data  <= {16'd0, p_frame, p_offset[11:3], 3'd0};
+            emit_sop   <= 1'b0;
+            emit_eop   <= 1'b1;
+            emit_last  <= page_end && p_last;
+            p_moved    <= 1'b1;
+            p_offset   <= p_offset + 12'(chunk_len);
+            p_left     <= p_left - 13'(chunk_len);
             if (slice_abort || recovering)
               issue_state <= I_RECOVER;
             else if (!page_end)
@@ -359,7 +400,7 @@ module mover_read
         I_FAILED: begin
           if (slice_abort)
             issue_state <= I_RECOVER;
-          else if (!host_valid)
+          else if (drained)
             issue_state <= I_PAGE;
         end
 
@@ -382,6 +423,28 @@ module mover_read
     C_STALE
   } cpl_state_t;
 
+  // Completions pass a register slice on the way in, so the router's
+  // valid and data stop there and the ready it sees leaves a register.
+  logic        completion_valid;
+  logic        completion_ready;
+  logic [63:0] completion_data;
+  logic        completion_sop;
+  logic        completion_eop;
+
+  stream_slice #(
+    .WIDTH (66)
+  ) completion_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .flush     (1'b0),
+    .in_valid  (cpl_valid),
+    .in_ready  (cpl_ready),
+    .in_data   ({cpl_sop, cpl_eop, cpl_data}),
+    .out_valid (completion_valid),
+    .out_ready (completion_ready),
+    .out_data  ({completion_sop, completion_eop, completion_data})
+  );
+
   cpl_state_t cpl_state;
   logic [5:0] words_left;
   logic       cpl_bad;
@@ -389,48 +452,82 @@ module mover_read
   logic       head_match;
   logic       cpl_short;
 
-  assign head_match = cpl_data[3:0] == PKT_CPLD && cpl_data[10:8] == rq_tag &&
-                      cpl_data[31:29] == 3'd0 && cpl_data[28:16] == {4'd0, rq_length};
+  assign head_match = completion_data[3:0] == PKT_CPLD && completion_data[10:8] == rq_tag &&
+                      completion_data[31:29] == 3'd0 && completion_data[28:16] == {4'd0, rq_length};
+
+  // The moves are worked out from registers alone and the abort and link
+  // drop are applied last, so they stay one gate from the buffer and the
+  // queue. The state update below sees them in its own earlier branches.
+  logic completion_accept;
+  logic write_wanted;
+  logic pop_wanted;
+  logic rq_held;
+  logic completion_live;
+
+  assign rq_held         = rq_level != '0;
+  assign completion_live = !rst && !slice_abort && !link_down;
 
   always_comb begin
-    cpl_ready = 1'b0;
-    buf_write = 1'b0;
-    buf_wdata = {2'b01, 61'd0, DONE_ABORT};
-    rq_ready  = 1'b0;
-    if (!rst && !slice_abort && !link_down) begin
-      case (cpl_state)
-        C_IDLE: begin
-          if (stale != '0) begin
-            cpl_ready = 1'b1;
-          end else if (rq_valid && rq_marker) begin
-            buf_write = 1'b1;
-            buf_wdata = {2'b11, 61'd0, rq_status};
-            rq_ready  = 1'b1;
-          end else begin
-            cpl_ready = 1'b1;
-          end
+    completion_accept = 1'b0;
+    write_wanted      = 1'b0;
+    buf_wdata         = {2'b01, 61'd0, DONE_ABORT};
+    pop_wanted        = 1'b0;
+    case (cpl_state)
+      C_IDLE: begin
+        if (stale != '0) begin
+          completion_accept = 1'b1;
+        end else if (rq_held && rq_marker) begin
+          write_wanted = 1'b1;
+          buf_wdata    = {2'b11, 61'd0, rq_status};
+          pop_wanted   = 1'b1;
+        end else begin
+          completion_accept = 1'b1;
         end
+      end
 
-        C_DATA: begin
-          cpl_ready = 1'b1;
-          buf_write = cpl_valid && (words_left != '0);
-          buf_wdata = {1'b0, cpl_bad, cpl_data};
-          rq_ready  = cpl_valid && cpl_eop && (words_left <= 6'd1);
-        end
+      C_DATA: begin
+        completion_accept = 1'b1;
+        write_wanted      = completion_valid && (words_left != '0);
+        buf_wdata         = {1'b0, cpl_bad, completion_data};
+        pop_wanted        = completion_valid && completion_eop && (words_left <= 6'd1);
+      end
 
-        C_PAD: begin
-          buf_write = 1'b1;
-          rq_ready  = words_left == 6'd1;
-        end
+      C_PAD: begin
+        write_wanted = 1'b1;
+        pop_wanted   = words_left == 6'd1;
+      end
 
-        default:
-          cpl_ready = 1'b1;
-      endcase
+      default:
+        completion_accept = 1'b1;
+    endcase
+  end
+
+  assign completion_ready = completion_accept && completion_live;
+  assign buf_write        = write_wanted && completion_live;
+  assign rq_ready         = pop_wanted && completion_live;
+  assign cpl_take         = completion_valid && completion_accept;
+  assign cpl_short = words_left > 6'd1;
+
+  // A read is counted one cycle after it passes the arbiter, which keeps
+  // the arbiter's ready out of the counts. A read that passed in an abort
+  // cycle is counted as stale.
+  logic counted_read;
+  logic counted_after_abort;
+  logic late_host;
+  logic late_stale;
+
+  always_ff @(posedge clk) begin
+    if (rst || link_down) begin
+      counted_read        <= 1'b0;
+      counted_after_abort <= 1'b0;
+    end else begin
+      counted_read        <= read_passed;
+      counted_after_abort <= slice_abort;
     end
   end
 
-  assign cpl_take  = cpl_valid && cpl_ready;
-  assign cpl_short = words_left > 6'd1;
+  assign late_host  = counted_read && !counted_after_abort;
+  assign late_stale = counted_read && counted_after_abort;
 
   // Reads still owed a completion after an abort are counted as stale and
   // their completions dropped, so that a later read never takes an older
@@ -441,39 +538,41 @@ module mover_read
       stale     <= '0;
       at_host   <= '0;
     end else if (slice_abort) begin
-      stale     <= stale + at_host + 4'(read_passed);
+      stale     <= stale + at_host + 4'(counted_read);
       at_host   <= '0;
       cpl_state <= cpl_state_t'((cpl_state == C_OFFSET || cpl_state == C_DATA) ? C_STALE : C_IDLE);
     end else begin
-      if (read_passed)
+      if (late_host)
         at_host <= at_host + 1'b1;
+      if (late_stale)
+        stale <= stale + 1'b1;
 
       case (cpl_state)
         C_IDLE: begin
-          if (cpl_take && cpl_sop) begin
+          if (cpl_take && completion_sop) begin
             if (stale != '0) begin
-              stale     <= stale - 1'b1;
-              cpl_state <= cpl_state_t'(cpl_eop ? C_IDLE : C_STALE);
-            end else if (rq_valid && !rq_marker) begin
-              at_host    <= at_host - 1'b1 + 4'(read_passed);
+              stale     <= stale - 1'b1 + 4'(late_stale);
+              cpl_state <= cpl_state_t'(completion_eop ? C_IDLE : C_STALE);
+            end else if (rq_held && !rq_marker) begin
+              at_host    <= at_host - 1'b1 + 4'(late_host);
               cpl_bad    <= !head_match;
               words_left <= rq_words;
-              cpl_state  <= cpl_state_t'(cpl_eop ? C_PAD : C_OFFSET);
+              cpl_state  <= cpl_state_t'(completion_eop ? C_PAD : C_OFFSET);
             end else begin
-              cpl_state <= cpl_state_t'(cpl_eop ? C_IDLE : C_STALE);
+              cpl_state <= cpl_state_t'(completion_eop ? C_IDLE : C_STALE);
             end
           end
         end
 
         C_OFFSET: begin
           if (cpl_take)
-            cpl_state <= cpl_state_t'(cpl_eop ? C_PAD : C_DATA);
+            cpl_state <= cpl_state_t'(completion_eop ? C_PAD : C_DATA);
         end
 
         C_DATA: begin
           if (buf_write)
             words_left <= words_left - 1'b1;
-          if (cpl_take && cpl_eop) begin
+          if (cpl_take && completion_eop) begin
             if (cpl_short) begin
               cpl_bad   <= 1'b1;
               cpl_state <= C_PAD;
@@ -490,7 +589,7 @@ module mover_read
         end
 
         default: begin
-          if (cpl_take && cpl_eop)
+          if (cpl_take && completion_eop)
             cpl_state <= C_IDLE;
         end
       endcase
@@ -539,7 +638,34 @@ module mover_read
   logic        o_need_reg;
   logic        o_final_reg;
 
-  assign o_free      = !read_valid || read_ready;
+  // Payload beats are built in the stream register and leave through a
+  // register slice, so the transport engine's ready stops at the slice. An
+  // error beat carries its DMA's status, because a later DMA can fail while
+  // the beat still waits in the slice.
+  logic        stream_valid;
+  logic        stream_ready;
+  logic [63:0] stream_data;
+  logic        stream_last;
+  logic [2:0]  stream_bytes;
+  logic        stream_error;
+  logic [2:0]  stream_status;
+  logic [2:0]  read_status;
+
+  stream_slice #(
+    .WIDTH (72)
+  ) payload_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .flush     (slice_abort),
+    .in_valid  (stream_valid),
+    .in_ready  (stream_ready),
+    .in_data   ({stream_status, stream_error, stream_bytes, stream_last, stream_data}),
+    .out_valid (read_valid),
+    .out_ready (read_ready),
+    .out_data  ({read_status, read_error, read_bytes, read_last, read_data})
+  );
+
+  assign o_free      = !stream_valid || stream_ready;
   assign o_need_next = o_need_reg;
   assign o_window    = 64'({buf_data[63:0], o_cur} >> (8 * o_shift));
   assign o_flagged   = buf_data[64];
@@ -547,6 +673,33 @@ module mover_read
   assign o_last_beat = o_final_reg;
 
   assign o_load = (out_state == O_RUN) && !o_cur_valid && buf_valid && !slice_abort;
+
+  // A marker word is also flagged, and a flagged word is popped in the run
+  // state only by a load or in place of a next word. The error branch is
+  // therefore decided without the emit and its output ready.
+  logic error_pop;
+
+  assign error_pop = (out_state == O_RUN) && !slice_abort && buf_valid && o_flagged &&
+                     (!o_cur_valid || o_need_next);
+
+  // Word count flags, kept with o_words so that no compare follows a pop.
+  // A DMA has no word when it has no byte, and one word when its bytes
+  // and alignment fit in eight.
+  logic       o_words_zero;
+  logic       o_words_one;
+  logic [4:0] start_reach;
+
+  assign start_reach = {1'b0, sq_data[3:0]} + {2'b0, sq_data[18:16]};
+
+  always_ff @(posedge clk) begin
+    if (out_state == O_IDLE) begin
+      o_words_zero <= start_reach == '0 && sq_data[15:4] == '0;
+      o_words_one  <= start_reach != '0 && start_reach <= 5'd8 && sq_data[15:4] == '0;
+    end else if (buf_pop && (out_state == O_RUN || out_state == O_SKIP)) begin
+      o_words_zero <= o_words_one;
+      o_words_one  <= o_words == 14'd2;
+    end
+  end
   assign o_emit = (out_state == O_RUN) && o_cur_valid && o_free && !slice_abort &&
                   (!o_need_next || (buf_valid && !o_flagged));
 
@@ -564,24 +717,23 @@ module mover_read
 
   assign sq_ready = (out_state == O_IDLE) && !recovering && !slice_abort;
 
-  logic       read_end;
   logic       done_owed;
   logic [2:0] done_owed_status;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_state  <= O_IDLE;
-      read_valid <= 1'b0;
+      out_state    <= O_IDLE;
+      stream_valid <= 1'b0;
       done_owed  <= 1'b0;
     end else begin
       // The transport engine flushes on the same event and takes no more
       // payload of the open DMA, so a waiting beat is withdrawn.
-      if ((read_valid && read_ready) || slice_abort)
-        read_valid <= 1'b0;
+      if ((stream_valid && stream_ready) || slice_abort)
+        stream_valid <= 1'b0;
 
-      done_owed <= read_valid && read_ready && read_end;
-      if (read_valid && read_ready && read_end)
-        done_owed_status <= read_error ? o_status : XL_OK;
+      done_owed <= read_valid && read_ready && read_last;
+      if (read_valid && read_ready && read_last)
+        done_owed_status <= read_error ? read_status : XL_OK;
 
       case (out_state)
         O_IDLE: begin
@@ -602,7 +754,7 @@ module mover_read
         O_RUN: begin
           if (slice_abort) begin
             out_state <= O_RECOVER;
-          end else if (buf_pop && (o_marker || o_flagged)) begin
+          end else if (error_pop) begin
             o_status  <= o_marker ? buf_data[2:0] : DONE_ABORT;
             o_words   <= o_words - 1'b1;
             out_state <= O_ERROR;
@@ -614,12 +766,11 @@ module mover_read
               o_cur_valid <= 1'b1;
             end
             if (o_emit) begin
-              read_valid <= 1'b1;
-              read_data  <= o_window;
-              read_last  <= o_last_beat;
-              read_bytes <= o_tail;
-              read_error <= 1'b0;
-              read_end   <= o_last_beat;
+              stream_valid <= 1'b1;
+              stream_data  <= o_window;
+              stream_last  <= o_last_beat;
+              stream_bytes <= o_tail;
+              stream_error <= 1'b0;
 
               o_left      <= o_left - 16'd8;
               o_final_reg <= o_left <= 16'd16;
@@ -629,7 +780,7 @@ module mover_read
               else
                 o_cur_valid <= 1'b0;
               if (o_last_beat)
-                out_state <= out_state_t'((buf_pop ? (o_words != 14'd1) : (o_words != '0)) ? O_SKIP : O_IDLE);
+                out_state <= out_state_t'((buf_pop ? !o_words_one : !o_words_zero) ? O_SKIP : O_IDLE);
             end
           end
         end
@@ -640,13 +791,13 @@ module mover_read
           if (slice_abort) begin
             out_state <= O_RECOVER;
           end else if (o_free) begin
-            read_valid <= 1'b1;
-            read_data  <= '0;
-            read_last  <= 1'b1;
-            read_bytes <= 3'd0;
-            read_error <= 1'b1;
-            read_end   <= 1'b1;
-            if (o_marker_seen || o_words == '0)
+            stream_valid  <= 1'b1;
+            stream_data   <= '0;
+            stream_last   <= 1'b1;
+            stream_bytes  <= 3'd0;
+            stream_error  <= 1'b1;
+            stream_status <= o_status;
+            if (o_marker_seen || o_words_zero)
               out_state <= O_IDLE;
             else
               out_state <= O_SKIP;
@@ -656,7 +807,7 @@ module mover_read
         O_SKIP: begin
           if (slice_abort)
             out_state <= O_RECOVER;
-          else if (buf_pop && (o_marker || o_words == 14'd1))
+          else if (buf_pop && (o_marker || o_words_one))
             out_state <= O_IDLE;
           if (buf_pop)
             o_words <= o_words - 1'b1;
@@ -680,11 +831,16 @@ module mover_read
   // ===========================================================================
   // Abort recovery and done status
   // ===========================================================================
+  // Once both sides have stopped in recovery they stay stopped until
+  // recovery ends, so the quiet flag is taken from a register. This keeps
+  // the arbiter's ready out of the done queue.
   logic quiet;
   logic drain;
 
-  assign quiet = (issue_state == I_RECOVER) && !host_valid &&
-                 (out_state == O_RECOVER) && !read_valid && !done_owed;
+  always_ff @(posedge clk)
+    quiet <= (issue_state == I_RECOVER) && drained &&
+             (out_state == O_RECOVER) && !stream_valid && !read_valid && !done_owed;
+
   assign drain = recovering && quiet && dq_valid;
 
   assign buf_clear = recovering && quiet;

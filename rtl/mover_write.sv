@@ -137,6 +137,29 @@ module mover_write
   // one shift per DMA realigns the stream. The transport engine drops its
   // own copy of the payload on an abort, so nothing more of an aborted DMA
   // arrives here.
+  //
+  // Payload words pass a register slice on the way in, so the transport
+  // engine's valid stops there and the ready it sees leaves a register. The
+  // slice drops its words on an abort, when the transport engine drops the
+  // rest of the stream as well.
+  logic        word_valid;
+  logic        word_ready;
+  logic [63:0] word_data;
+
+  stream_slice #(
+    .WIDTH (64)
+  ) payload_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .flush     (slice_abort),
+    .in_valid  (pay_valid),
+    .in_ready  (pay_ready),
+    .in_data   (pay_data),
+    .out_valid (word_valid),
+    .out_ready (word_ready),
+    .out_data  (word_data)
+  );
+
   logic        w_active;
   logic [15:0] w_left;
   logic [8:0]  w_chunk;
@@ -153,15 +176,21 @@ module mover_write
   logic        w_take_next;
   logic [8:0]  first_chunk;
 
-  assign w_need      = (w_chunk >= 9'd8) ? 4'd8 : w_chunk[3:0];
-  assign w_uses_next = (w_shift != 3'd0) && ({1'b0, w_need} > (5'd8 - {2'b0, w_shift}));
-  assign w_window    = 64'({pay_data, w_cur} >> (8 * w_shift));
+  // A chunk of eight bytes or more needs a whole word, which spills into
+  // the next one exactly when the stream is shifted. Written out this way,
+  // no subtract and compare stand between the chunk count and the ready.
+  logic w_chunk_full;
+
+  assign w_chunk_full = |w_chunk[8:3];
+  assign w_need       = w_chunk_full ? 4'd8 : {1'b0, w_chunk[2:0]};
+  assign w_uses_next  = w_chunk_full ? (w_shift != 3'd0) : ({1'b0, w_chunk[2:0]} + {1'b0, w_shift} > 4'd8);
+  assign w_window    = 64'({word_data, w_cur} >> (8 * w_shift));
   assign w_room      = buf_level < (BUF_LOG2 + 1)'(1 << BUF_LOG2);
 
-  assign w_load      = w_active && !w_cur_valid && pay_valid;
-  assign w_write     = w_active && w_cur_valid && w_room && (!w_uses_next || pay_valid);
+  assign w_load      = w_active && !w_cur_valid && word_valid;
+  assign w_write     = w_active && w_cur_valid && w_room && (!w_uses_next || word_valid);
   assign w_take_next = w_write && w_uses_next;
-  assign pay_ready   = (w_load || w_take_next) && !slice_abort;
+  assign word_ready  = (w_load || w_take_next) && !slice_abort;
   assign buf_write   = w_write;
   assign buf_wdata   = w_window;
 
@@ -183,7 +212,7 @@ module mover_write
       end
 
       if (w_load || w_take_next) begin
-        w_cur       <= pay_data;
+        w_cur       <= word_data;
         w_cur_valid <= 1'b1;
       end
 
@@ -233,20 +262,60 @@ module mover_write
   logic        out_free;
   logic        page_end;
 
+  // Beats are built in the emit register and leave through a register
+  // slice, so the arbiter's ready stops at the slice. The end of a DMA and
+  // the poison of an aborted packet are taken at the slice output, where
+  // the beat passes the arbiter.
+  logic        emit_valid;
+  logic        emit_ready;
+  logic [63:0] emit_data;
+  logic        emit_sop;
+  logic        emit_eop;
+  logic        emit_last;
+  logic        host_last;
+  logic        drained;
+
+  stream_slice #(
+    .WIDTH (67)
+  ) host_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .flush     (1'b0),
+    .in_valid  (emit_valid),
+    .in_ready  (emit_ready),
+    .in_data   ({emit_last, emit_sop, emit_eop, emit_data}),
+    .out_valid (host_valid),
+    .out_ready (host_ready),
+    .out_data  ({host_last, host_sop, host_eop, host_data})
+  );
+
+  // The slice holds a beat only while its output does
+  assign drained = !emit_valid && !host_valid;
+
   // Chunk geometry is registered, one cycle behind the page position, to
   // keep the subtract, compare and round out of the issue decision.
   logic p_moved;
 
+  // The compares against the chunk boundary are made on p_left plus the
+  // offset, so no subtract feeds them. A chunk that runs to the boundary
+  // has 32 words less one per 8 bytes of offset.
+  logic [9:0] reach;
+  logic       short_left;
+  logic       fits;
+
   assign to_boundary = 9'd256 - {1'b0, p_offset[7:0]};
+  assign reach       = {1'b0, p_left[8:0]} + {2'b0, p_offset[7:0]};
+  assign short_left  = p_left[12:9] == '0 && reach[9:8] == '0;
+  assign fits        = p_left[12:9] == '0 && !reach[9] && (!reach[8] || reach[7:0] == '0);
 
   always_ff @(posedge clk) begin
-    chunk_len   <= (p_left < 13'(to_boundary)) ? p_left[8:0] : to_boundary;
-    chunk_words <= 6'(({1'b0, ((p_left < 13'(to_boundary)) ? p_left[8:0] : to_boundary)} + 10'd7) >> 3);
-    page_end    <= p_left <= 13'(to_boundary);
+    chunk_len   <= short_left ? p_left[8:0] : to_boundary;
+    chunk_words <= short_left ? 6'((p_left[7:0] + 9'd7) >> 3) : 6'd32 - {1'b0, p_offset[7:3]};
+    page_end    <= fits;
   end
 
   assign chunk_ready = !p_moved && buf_level >= (BUF_LOG2 + 1)'(chunk_words);
-  assign out_free    = !host_valid || host_ready;
+  assign out_free    = !emit_valid || emit_ready;
 
   assign page_ready = (state == E_PAGE) && !recovering && !slice_abort;
 
@@ -255,49 +324,51 @@ module mover_write
   assign chunk_end = buf_valid && buf_ready && (beats_left == 6'd1);
 
   // Output beat bookkeeping
-  logic host_last_of_dma;
   logic abort_seen;
-  logic beat_passed;
   logic end_passed;
+  logic packet_open;
 
-  assign beat_passed = host_valid && host_ready;
-  assign end_passed  = beat_passed && host_eop && host_last_of_dma;
+  assign end_passed  = host_valid && host_ready && host_eop && host_last;
   assign host_poison = host_eop && abort_seen;
+  assign packet_open = state == E_HEADER || state == E_DATA;
 
   // Done reporting
   logic       done_owed;
   logic [2:0] done_owed_status;
+  logic       failed_release;
   logic       release_now;
 
-  assign release_now   = ((end_passed && !slice_abort && !recovering) ||
-                          ((state == E_FAILED) && !host_valid && !done_owed)) && !slice_abort;
-  assign stamp_release = release_now;
+  // A failed DMA releases only once the packets ahead of it are out and
+  // their done has left, so its release never merges with an earlier one.
+  assign failed_release = (state == E_FAILED) && drained && !done_owed;
+  assign release_now    = ((end_passed && !recovering) || failed_release) && !slice_abort;
+  assign stamp_release  = release_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state      <= E_PAGE;
       p_moved    <= 1'b0;
-      host_valid <= 1'b0;
+      emit_valid <= 1'b0;
       recovering <= 1'b0;
       abort_seen <= 1'b0;
       done_owed  <= 1'b0;
       dma_failed <= 1'b0;
     end else begin
-      if (beat_passed)
-        host_valid <= 1'b0;
-      if (beat_passed && host_eop)
-        abort_seen <= 1'b0;
+      if (emit_valid && emit_ready)
+        emit_valid <= 1'b0;
 
       p_moved <= 1'b0;
 
-      // A beat still waiting after an abort, or any later beat of an open
-      // packet, ends its packet poisoned. A packet that has shown its first
-      // beat is always finished, because the arbiter may have granted it.
-      if (slice_abort) begin
+      // Every packet still on its way out after an abort ends poisoned. A
+      // packet that has shown its first beat is always finished, because
+      // the arbiter may have granted it, and no new packet starts before
+      // the output has drained.
+      if (slice_abort && (!drained || packet_open))
+        abort_seen <= 1'b1;
+      else if (drained && !packet_open)
+        abort_seen <= 1'b0;
+      if (slice_abort)
         recovering <= 1'b1;
-        if ((host_valid && !(beat_passed && host_eop)) || state == E_HEADER || state == E_DATA)
-          abort_seen <= 1'b1;
-      end
 
       case (state)
         E_PAGE: begin
@@ -327,32 +398,32 @@ module mover_write
             if (dma_failed) begin
               state <= E_SKIP;
             end else if (out_free) begin
-              host_valid       <= 1'b1;
-              host_data        <= make_header(PKT_MWR, 8'd0, {4'd0, chunk_len}, 3'd0, 32'd0);
-              host_sop         <= 1'b1;
-              host_eop         <= 1'b0;
-              host_last_of_dma <= 1'b0;
-              state            <= E_HEADER;
+              emit_valid <= 1'b1;
+              emit_data  <= make_header(PKT_MWR, 8'd0, {4'd0, chunk_len}, 3'd0, 32'd0);
+              emit_sop   <= 1'b1;
+              emit_eop   <= 1'b0;
+              emit_last  <= 1'b0;
+              state      <= E_HEADER;
             end
           end
         end
 
         E_HEADER: begin
           if (out_free) begin
-            host_valid <= 1'b1;
-            host_data  <= {16'd0, p_frame, p_offset};
-            host_sop   <= 1'b0;
+            emit_valid <= 1'b1;
+            emit_data  <= {16'd0, p_frame, p_offset};
+            emit_sop   <= 1'b0;
             state      <= E_DATA;
           end
         end
 
         E_DATA: begin
           if (out_free && buf_valid) begin
-            host_valid       <= 1'b1;
-            host_data        <= buf_data;
-            host_eop         <= beats_left == 6'd1;
-            host_last_of_dma <= (beats_left == 6'd1) && page_end && p_last;
-            beats_left       <= beats_left - 1'b1;
+            emit_valid <= 1'b1;
+            emit_data  <= buf_data;
+            emit_eop   <= beats_left == 6'd1;
+            emit_last  <= (beats_left == 6'd1) && page_end && p_last;
+            beats_left <= beats_left - 1'b1;
           end
         end
 
@@ -366,12 +437,12 @@ module mover_write
         E_FAILED: begin
           if (slice_abort)
             state <= E_RECOVER;
-          else if (release_now)
+          else if (failed_release)
             state <= E_PAGE;
         end
 
         default: begin
-          if (!host_valid && dq_level == '0 && !done_owed)
+          if (drained && dq_level == '0 && !done_owed)
             state <= E_PAGE;
         end
       endcase
@@ -391,19 +462,19 @@ module mover_write
           state <= E_PAGE;
       end
 
-      if (state == E_RECOVER && !host_valid && dq_level == '0 && !done_owed)
+      if (state == E_RECOVER && drained && dq_level == '0 && !done_owed)
         recovering <= 1'b0;
 
       // Done, one cycle after the release so that the arbiter count covers
-      // the last packet
-      done_owed <= release_now;
-      if (release_now)
-        done_owed_status <= end_passed ? XL_OK : dma_status;
+      // the last packet. The status is written every cycle and read only
+      // after a release, which keeps the arbiter's ready out of its enable.
+      done_owed        <= release_now;
+      done_owed_status <= failed_release ? dma_status : XL_OK;
     end
   end
 
   // Buffer words of an aborted DMA are dropped once the open packet is out
-  assign buf_clear = (state == E_RECOVER) && !host_valid;
+  assign buf_clear = (state == E_RECOVER) && drained;
 
   // ===========================================================================
   // Done status

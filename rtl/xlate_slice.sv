@@ -134,7 +134,10 @@ module xlate_slice
   logic                 stamp_space;
   logic                 accept;
 
-  assign xl_req_ready = alive && !abort && slot_state[alloc_ptr] == SLOT_FREE && stamp_space;
+  // A lookup taken in an abort cycle is dropped with every other slot by
+  // the abort, as it is in the mover, so the ready leaves the abort out and
+  // comes from registers only.
+  assign xl_req_ready = alive && slot_state[alloc_ptr] == SLOT_FREE && stamp_space;
   assign accept       = xl_req_valid && xl_req_ready;
 
   always_ff @(posedge clk) begin
@@ -428,14 +431,23 @@ module xlate_slice
   assign c5_miss = c5_valid && c5_error == XL_OK && !c5_hit;
 
   // results per slot
-  logic [RESULT_W-1:0] result_mem [SLOTS];
-  logic [71:0]         hit_mem    [SLOTS];
+  // The check is linear, so its data and index parts are formed as words
+  // are stored and only joined at r1. Each memory keeps its part beside
+  // the word.
+  logic [RESULT_W-1:0] result_mem      [SLOTS];
+  logic [7:0]          index_part_mem  [SLOTS];
+  logic [71:0]         hit_mem         [SLOTS];
+  logic [7:0]          hit_part_mem    [SLOTS];
 
   always_ff @(posedge clk) begin
     if (c5_valid)
       result_mem[c5_slot] <= {c5_error, c5_entry, c5_tag[TAG_W-2 -: KEY_INDEX_W + GEN_W], c5_offset};
+    if (c5_valid)
+      index_part_mem[c5_slot] <= ecc_pkg::entry_parity('0, c5_entry);
     if (c5_hit)
       hit_mem[c5_slot] <= c5_data_read;
+    if (c5_hit)
+      hit_part_mem[c5_slot] <= ecc_pkg::entry_parity(c5_data_read[63:0], '0) ^ ~c5_data_read[71:64];
   end
 
   // ===========================================================================
@@ -446,12 +458,31 @@ module xlate_slice
   logic [SLOT_W-1:0]        fill_head;
   logic [SLOT_W-1:0]        fill_tail;
   logic [SLOT_W:0]          fill_count;
+  logic                     fill_offer;
   logic                     fill_fire;
 
-  assign fill_req_valid = alive && !abort && fill_count != '0;
-  assign fill_req_index = fill_queue_entry[fill_head];
-  assign fill_req_tag   = {abort_gen, fill_queue_slot[fill_head]};
-  assign fill_fire      = fill_req_valid && fill_req_ready;
+  // The request leaves from a register, so the SRAM controller's pick sees
+  // a registered valid and its ready only clears that register. A request
+  // is loaded only into an empty register, one every second cycle at most,
+  // which is still above the SRAM rate. A request held there in an abort
+  // cycle can be taken with the old generation, and its fill is then
+  // dropped on return like any other late fill.
+  assign fill_offer = alive && !abort && fill_count != '0;
+  assign fill_fire  = fill_offer && !fill_req_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      fill_req_valid <= 1'b0;
+    else if (fill_req_valid)
+      fill_req_valid <= !fill_req_ready && !abort;
+    else
+      fill_req_valid <= fill_fire;
+
+    if (fill_fire) begin
+      fill_req_index <= fill_queue_entry[fill_head];
+      fill_req_tag   <= {abort_gen, fill_queue_slot[fill_head]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -497,11 +528,14 @@ module xlate_slice
   assign return_live = return_valid && !abort && return_tag[FILL_TAG_W-1:SLOT_W] == abort_gen &&
                        slot_state[return_slot] == SLOT_FILL;
 
-  logic [71:0] fill_mem [SLOTS];
+  logic [71:0] fill_mem      [SLOTS];
+  logic [7:0]  fill_part_mem [SLOTS];
 
   always_ff @(posedge clk) begin
     if (return_live)
       fill_mem[return_slot] <= {return_check, return_data};
+    if (return_live)
+      fill_part_mem[return_slot] <= ecc_pkg::entry_parity(return_data, '0) ^ ~return_check;
   end
 
   // ===========================================================================
@@ -514,6 +548,8 @@ module xlate_slice
   logic [KEY_INDEX_W+GEN_W-1:0] r1_key;
   logic [PAGE_SHIFT-1:0]    r1_offset;
   logic [71:0]              r1_raw;
+  logic [7:0]               r1_data_part;
+  logic [7:0]               r1_index_part;
   logic                     r1_install;
   logic                     r1_flushed;
 
@@ -525,9 +561,11 @@ module xlate_slice
     else
       r1_valid <= retire;
     {r1_error, r1_entry, r1_key, r1_offset} <= result_mem[retire_ptr];
-    r1_raw     <= slot_from_fill[retire_ptr] ? fill_mem[retire_ptr] : hit_mem[retire_ptr];
-    r1_install <= slot_from_fill[retire_ptr];
-    r1_flushed <= slot_flushed[retire_ptr] || beat_flush;
+    r1_raw        <= slot_from_fill[retire_ptr] ? fill_mem[retire_ptr] : hit_mem[retire_ptr];
+    r1_data_part  <= slot_from_fill[retire_ptr] ? fill_part_mem[retire_ptr] : hit_part_mem[retire_ptr];
+    r1_index_part <= index_part_mem[retire_ptr];
+    r1_install    <= slot_from_fill[retire_ptr];
+    r1_flushed    <= slot_flushed[retire_ptr] || beat_flush;
   end
 
   logic                     r2_valid;
@@ -538,7 +576,20 @@ module xlate_slice
   logic [71:0]              r2_raw;
   logic                     r2_install;
   logic                     r2_flushed;
-  logic [7:0]               r2_syndrome;
+  logic [63:0]              r2_flip;
+  logic                     r2_weight_one;
+  logic                     r2_syndrome_zero;
+  logic [7:0]               r1_syndrome;
+  logic [63:0]              r1_flip;
+
+  // Syndrome and correction vector are taken from r1, so the r2 cycle only
+  // applies them and checks the corrected word.
+  assign r1_syndrome = r1_data_part ^ r1_index_part;
+
+  for (genvar data_bit = 0; data_bit < 64; data_bit++) begin : g_correct
+    localparam logic [7:0] COLUMN = ecc_pkg::entry_parity(64'd1 << data_bit, '0);
+    assign r1_flip[data_bit] = r1_syndrome == COLUMN;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || abort)
@@ -552,24 +603,20 @@ module xlate_slice
     r2_raw      <= r1_raw;
     r2_install  <= r1_install && r1_error == XL_OK;
     r2_flushed  <= r1_flushed || beat_flush;
-    r2_syndrome <= ecc_pkg::entry_parity(r1_raw[63:0], r1_entry) ^ ~r1_raw[71:64];
+    r2_flip          <= r1_flip;
+    r2_weight_one    <= $countones(r1_syndrome) == 1;
+    r2_syndrome_zero <= r1_syndrome == '0;
   end
 
   // correction, as ecc_pkg::entry_decode does it from the syndrome
-  logic [63:0] r2_flip;
   logic [63:0] r2_fixed;
   logic        r2_single;
   logic        r2_double;
   logic        r2_entry_bad;
 
-  for (genvar data_bit = 0; data_bit < 64; data_bit++) begin : g_correct
-    localparam logic [7:0] COLUMN = ecc_pkg::entry_parity(64'd1 << data_bit, '0);
-    assign r2_flip[data_bit] = r2_syndrome == COLUMN;
-  end
-
   assign r2_fixed  = r2_raw[63:0] ^ r2_flip;
-  assign r2_single = (|r2_flip) || $countones(r2_syndrome) == 1;
-  assign r2_double = r2_syndrome != '0 && !r2_single;
+  assign r2_single = (|r2_flip) || r2_weight_one;
+  assign r2_double = !r2_syndrome_zero && !r2_single;
 
   // A word with reserved bits set is refused as well, which catches a data
   // bus stuck high: an all-ones word decodes as a correctable error for about
@@ -695,6 +742,7 @@ module xlate_slice
   logic                   stamp_empty;
   logic                   stamp_single;
   logic                   stamp_empty_next;
+  logic                   stamp_single_next;
   logic [STAMP_PTR_W:0]   stamp_count_next;
   logic [STAMP_PTR_W-1:0] stamp_wr_ptr;
   logic [STAMP_PTR_W-1:0] stamp_rd_ptr;
@@ -726,8 +774,11 @@ module xlate_slice
     stamp_read_addr      = stamp_pop ? stamp_ahead_two : stamp_ahead;
     stamp_ahead_two_next = stamp_pop ? stamp_ahead_two + 1'b1 : stamp_ahead_two;
 
+    // An empty FIFO takes the beat's stamp whether or not it is pushed,
+    // because the head is not looked at while the FIFO stays empty. This
+    // keeps the beat decode out of the head and mark selects.
     if (stamp_empty || (stamp_single && stamp_pop))
-      stamp_head_next = stamp_push ? stamp_word : stamp_head;
+      stamp_head_next = stamp_word;
     else if (stamp_pop)
       stamp_head_next = stamp_second;
     else
@@ -735,12 +786,21 @@ module xlate_slice
 
     stamp_empty_next = !stamp_push && (stamp_empty || (stamp_single && stamp_pop));
 
+    // one stamp next cycle, picked from compares of the present count
+    case ({stamp_push, stamp_pop})
+      2'b10:   stamp_single_next = stamp_empty;
+      2'b01:   stamp_single_next = stamp_count == (STAMP_PTR_W+1)'(2);
+      default: stamp_single_next = stamp_single;
+    endcase
+
     if (rst || abort) begin
       stamp_count_next     = '0;
       stamp_rd_ptr_next    = '0;
       stamp_read_addr      = STAMP_PTR_W'(1);
       stamp_ahead_two_next = STAMP_PTR_W'(2);
       stamp_empty_next     = 1'b1;
+      stamp_single_next    = 1'b0;
+      stamp_head_next      = stamp_word;
     end
   end
 
@@ -760,14 +820,14 @@ module xlate_slice
   always_ff @(posedge clk) begin
     stamp_count        <= stamp_count_next;
     stamp_empty        <= stamp_empty_next;
-    stamp_single       <= stamp_count_next == (STAMP_PTR_W+1)'(1);
+    stamp_single       <= stamp_single_next;
     stamp_rd_ptr       <= stamp_rd_ptr_next;
     stamp_ahead        <= stamp_read_addr;
     stamp_ahead_two    <= stamp_ahead_two_next;
     stamp_head         <= stamp_head_next;
     stamp_bypass       <= stamp_word;
     stamp_bypass_valid <= stamp_push && stamp_wr_ptr == stamp_read_addr;
-    low_water          <= stamp_empty_next ? beat_epoch : stamp_head_next[EPOCH_W-1:0];
+    low_water          <= stamp_head_next[EPOCH_W-1:0];
 
     // Stamps held plus stamps reserved. A push moves a stamp from one to
     // the other, so only accepts and releases change the sum. The space
