@@ -813,23 +813,12 @@ module rnic_core
         assign pay_data         = '0;
         assign pay_last         = 1'b0;
         assign pay_bytes        = '0;
-        // The payload passes a register slice, because the transmit ready
-        // of the MAC and the transport engine otherwise runs deep into the
-        // read mover. The slice abort is the transport engine's flush, so
-        // the slice drops a frame's beats exactly when both its ends do.
-        stream_slice #(
-          .WIDTH (69)
-        ) payload_slice (
-          .clk       (clk),
-          .rst       (port_rst),
-          .flush     (slice_abort[SLICE]),
-          .in_valid  (read_valid),
-          .in_ready  (read_ready),
-          .in_data   ({read_error, read_bytes, read_last, read_data}),
-          .out_valid (send_pay_valid),
-          .out_ready (send_pay_ready),
-          .out_data  ({send_pay_error, send_pay_bytes, send_pay_last, send_pay_data})
-        );
+        assign send_pay_valid   = read_valid;
+        assign read_ready       = send_pay_ready;
+        assign send_pay_data    = read_data;
+        assign send_pay_last    = read_last;
+        assign send_pay_bytes   = read_bytes;
+        assign send_pay_error   = read_error;
         assign cpl_valid        = req_cpl_valid[REQ_TX_MOVER + port];
         assign req_cpl_ready[REQ_TX_MOVER + port] = cpl_ready;
         assign send_done_valid  = done_valid;
