@@ -40,27 +40,35 @@ module host_arbiter
   // ---------------------------------------------------------------------------
   // Registered view of the packet heads
   // ---------------------------------------------------------------------------
-  // The grant is chosen from copies of valid, sop and the header taken one
-  // cycle earlier, so that no combinational path runs from one unit through
+  // The grant is chosen from copies of valid, sop and the header taken in
+  // earlier cycles, so that no combinational path runs from one unit through
   // the grant logic into another. A source holds its beat until it is taken,
-  // and every packet has at least two beats, so a copy that shows a head is
-  // never stale while the arbiter is idle.
-  logic [SOURCES-1:0]    head_seen;
+  // and every packet has at least two beats, so a head seen in consecutive
+  // cycles is one packet. A source is taken only while it holds the grant,
+  // and a take clears its copy in the next cycle.
+  logic [SOURCES-1:0] head_seen;
+  logic [SOURCES-1:0] head_prev;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       head_seen <= '0;
-    else
+      head_prev <= '0;
+    end else begin
       head_seen <= src_valid & src_sop & ~src_ready;
+      head_prev <= head_seen;
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Session bit for read tags
   // ---------------------------------------------------------------------------
   logic link_up_q;
+  logic link_rise;
   logic session;
   logic retire_owed;
   logic retire_passed;
+
+  assign link_rise = link_up && !link_up_q;
 
   // The retired-through epoch must be the first packet of a new link
   // session, so every other source is held until it has passed.
@@ -71,7 +79,7 @@ module host_arbiter
       retire_owed <= 1'b0;
     end else begin
       link_up_q <= link_up;
-      if (link_up && !link_up_q) begin
+      if (link_rise) begin
         session     <= ~session;
         retire_owed <= 1'b1;
       end else if (retire_passed) begin
@@ -87,15 +95,15 @@ module host_arbiter
   // taken from the sum of the hexadecimal digits, because 16 is 1 mod 5.
   // The 25 fixed bytes are a multiple of 5, so the padding depends on the
   // payload alone. The fixed bytes and padding are read from a table by the
-  // digit sum and join the payload in one adder. A remainder operator here
-  // was built as a chain of subtractors, and the beat sized here comes from
-  // another unit, so the path is never timed out of context.
+  // digit sum and join the payload in one adder. The type and length are
+  // registered first, so that the sum starts from flops of this unit.
   function automatic logic [64*5-1:0] fixed_table();
     for (int digits = 0; digits < 64; digits++)
       fixed_table[digits*5 +: 5] = (digits % 5 == 0) ? 5'd25 : 5'(30 - digits % 5);
   endfunction
 
   localparam logic [64*5-1:0] FIXED_BYTES = fixed_table();
+  localparam logic [12:0]     BARE_BYTES  = 13'(FIXED_BYTES[4:0]);
 
   function automatic logic [12:0] symbol_bytes(input logic [3:0] packet_type, input logic [12:0] length);
     logic [12:0] payload;
@@ -105,14 +113,23 @@ module host_arbiter
     symbol_bytes = payload + 13'(FIXED_BYTES[digits*5 +: 5]);
   endfunction
 
+  logic [SOURCES*4-1:0]  head_type;
+  logic [SOURCES*13-1:0] head_length;
   logic [SOURCES*13-1:0] head_bytes;
   logic [SOURCES*2-1:0]  head_credit;
+  logic                  retire_bare;
 
+  // head_credit and retire_bare describe the head of the cycle before,
+  // head_bytes the head of two cycles before.
   always_ff @(posedge clk) begin
     for (int source = 0; source < SOURCES; source++) begin
-      head_bytes[source*13 +: 13] <= symbol_bytes(src_data[source*64 +: 4], src_data[source*64 + 16 +: 13]);
-      head_credit[source*2 +: 2]  <= credit_index(src_data[source*64 +: 4]);
+      head_type[source*4 +: 4]     <= src_data[source*64 +: 4];
+      head_length[source*13 +: 13] <= src_data[source*64 + 16 +: 13];
+      head_bytes[source*13 +: 13]  <= symbol_bytes(head_type[source*4 +: 4], head_length[source*13 +: 13]);
+      head_credit[source*2 +: 2]   <= credit_index(src_data[source*64 +: 4]);
     end
+    retire_bare <= src_data[RETIRE_PORT*64 + 16 +: 13] == '0 ||
+                   !(src_data[RETIRE_PORT*64 +: 4] == PKT_MWR || src_data[RETIRE_PORT*64 +: 4] == PKT_CPLD);
   end
 
   // ---------------------------------------------------------------------------
@@ -125,6 +142,10 @@ module host_arbiter
   // true ones. The open bits are one cycle old, which is safe for the same
   // reason as the room below.
   logic [15:0] credit_granted [4];
+  (* keep *) logic [15:0] credit_up [4];
+  (* keep *) logic [15:0] credit_down [4];
+  (* keep *) logic [15:0] credit_base [4];
+  (* keep *) logic [23:0] admitted_early;
   logic [3:0]  credit_open;
   logic [SOURCES-1:0] source_credit;
 
@@ -151,99 +172,319 @@ module host_arbiter
   logic [23:0] admitted_bytes;
   logic [23:0] queued;
   logic [24:0] room;
+  logic        room_bare;
+  // Only the sign is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [24:0] bare_spare;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign queued       = admitted_bytes - tx_bytes_sent;
   assign queued_bytes = queued;
+  assign bare_spare   = 25'(LIMIT_BYTES - int'(BARE_BYTES)) - {1'b0, queued};
 
-  // Room is one cycle old, which is safe because a grant is at least two
-  // cycles after the one before it and the sent count only grows.
   always_ff @(posedge clk) begin
-    if (rst)
-      room <= '0;
-    else
-      room <= 25'(LIMIT_BYTES) - {1'b0, queued};
+    if (rst) begin
+      room      <= '0;
+      room_bare <= 1'b0;
+    end else begin
+      room      <= 25'(LIMIT_BYTES) - {1'b0, queued};
+      room_bare <= !bare_spare[24];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Admission checks per source
+  // ---------------------------------------------------------------------------
+  // The credit and room checks of every head are registered, and a source
+  // is granted only if the check covers the head it still shows. A head
+  // checked untaken two cycles ago is still untaken while the arbiter is
+  // idle, because its first beat would have started a packet. The room
+  // and the open bits then lag a grant by three cycles. A grant is at least
+  // three cycles after the one before, because a packet has two beats, or
+  // two after one withdrawn, which returns the bytes and the credit it took.
+  // The sent count only grows, so an older room is never too large.
+  logic [SOURCES-1:0] credit_held;
+  logic [SOURCES-1:0] admit_class [4];
+  logic [SOURCES-1:0] room_class [4];
+  logic [SOURCES-1:0] admit;
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < SOURCES; source++) begin
+      logic ready;
+      logic fits;
+      ready = head_seen[source] && head_prev[source] && source_credit[source];
+      fits  = !room[24] && {12'd0, head_bytes[source*13 +: 13]} <= room;
+      credit_held[source] <= source_credit[source];
+      for (int c = 0; c < 4; c++) begin
+        admit_class[c][source] <= ready && head_credit[source*2 +: 2] == 2'(c);
+        room_class[c][source]  <= ready && fits && head_credit[source*2 +: 2] == 2'(c);
+      end
+    end
+  end
+
+  assign admit = room_class[0] | room_class[1] | room_class[2] | room_class[3];
+
+  // ---------------------------------------------------------------------------
+  // Round-robin pick
+  // ---------------------------------------------------------------------------
+  // Round robin over the sources after the last grant, then from zero. The
+  // sources after the last grant are kept as a mask. The eligible sources
+  // and the pick are registered, and the pick is confirmed at the grant
+  // stage below, which also holds back every source but the retire after a
+  // link up. A pick of a source whose packet has just passed is not
+  // confirmed and costs one cycle.
+  logic [SOURCES-1:0] after_last;
+  logic [SOURCES-1:0] after_prev;
+  logic [SOURCES-1:0] eligible;
+  logic [SOURCES-1:0] eligible_prev;
+  logic               pick_same;
+  logic [SOURCES-1:0] eligible_after;
+  logic [SOURCES-1:0] pick;
+  logic               pick_valid;
+
+  // The lowest request is found in groups of four. The group terms are
+  // kept, because synthesis otherwise folds the search into a chain along
+  // the sources.
+  localparam int GROUPS = (SOURCES + 3) / 4;
+
+  logic [GROUPS*4-1:0]            search [2];
+  (* keep *) logic [GROUPS-1:0]   group_any [2];
+  (* keep *) logic [GROUPS-1:0]   group_lower [2];
+  logic [GROUPS*4-1:0]            found [2];
+
+  always_comb begin
+    search[0] = (GROUPS*4)'(eligible_after);
+    search[1] = (GROUPS*4)'(eligible);
+    for (int vector = 0; vector < 2; vector++) begin
+      for (int group = 0; group < GROUPS; group++)
+        group_any[vector][group] = |search[vector][group*4 +: 4];
+      for (int group = 0; group < GROUPS; group++)
+        group_lower[vector][group] = |(group_any[vector] & ((GROUPS'(1) << group) - GROUPS'(1)));
+      for (int group = 0; group < GROUPS; group++)
+        for (int index = 0; index < 4; index++)
+          found[vector][group*4 + index] = search[vector][group*4 + index] && !group_lower[vector][group] &&
+                                           !(|(search[vector][group*4 +: 4] & ((4'(1) << index) - 4'(1))));
+    end
+  end
+
+  assign eligible_after = eligible & after_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eligible   <= '0;
+      pick       <= '0;
+      pick_valid <= 1'b0;
+      pick_same  <= 1'b0;
+    end else begin
+      eligible   <= head_seen & head_prev & credit_held & ~(SOURCES'(1) << RETIRE_PORT);
+      pick_same  <= eligible == eligible_prev && after_last == after_prev;
+      pick_valid <= eligible != '0;
+      pick       <= (group_any[0] != '0) ? found[0][SOURCES-1:0] : found[1][SOURCES-1:0];
+    end
+    eligible_prev <= eligible;
+    after_prev    <= after_last;
   end
 
   // ---------------------------------------------------------------------------
   // Grant at packet boundaries
   // ---------------------------------------------------------------------------
-  logic             busy;
-  logic             started;
-  logic [12:0]      granted_bytes;
-  logic [1:0]       granted_credit;
-  logic [SEL_W-1:0] grant;
-  logic [SEL_W-1:0] last_grant;
-  logic             pick_valid;
-  logic [SEL_W-1:0] pick;
-
-  // Round robin over the sources after the last grant, then from zero
-  logic [SOURCES-1:0] eligible;
-  logic [SOURCES-1:0] after_last;
-
-  assign eligible = (retire_owed || (link_up && !link_up_q)) ? '0
-                  : head_seen & source_credit & ~(SOURCES'(1) << RETIRE_PORT);
+  // A retire waiting with its credit open takes the grant ahead of the pick.
+  // A retire without payload needs only the bare frame bytes, so it is
+  // granted from the copy of its head of the cycle before.
+  logic               busy;
+  logic               started;
+  logic [12:0]        granted_bytes;
+  logic [1:0]         granted_credit;
+  logic [SEL_W-1:0]   grant;
+  logic               grant_retire;
+  logic [SOURCES-1:0] grant_select;
+  logic [SOURCES-1:0] grant_after;
 
   always_comb begin
     for (int source = 0; source < SOURCES; source++)
-      after_last[source] = source > int'(last_grant);
+      grant_after[source] = source > int'(grant);
   end
+
+  (* keep *) logic    retire_waiting;
+  logic               retire_fits;
+  (* keep *) logic    retire_go;
+  (* keep *) logic    pick_ready;
+  (* keep *) logic [3:0] pick_hit;
+  logic               pick_go;
+  logic [12:0]        retire_bytes;
+  logic [1:0]         retire_credit;
+  logic [12:0]        pick_bytes;
+  logic [1:0]         pick_credit;
+  logic [SEL_W-1:0]   pick_index;
+  logic [3:0]         pick_class;
+  (* keep *) logic [3:0] grant_class;
+  logic [23:0]        retire_admitted;
+  logic [23:0]        pick_admitted;
+
+  assign retire_waiting = head_seen[RETIRE_PORT] && source_credit[RETIRE_PORT];
+  assign retire_bytes   = retire_bare ? BARE_BYTES : head_bytes[RETIRE_PORT*13 +: 13];
+  assign retire_fits    = retire_bare ? room_bare : admit[RETIRE_PORT];
+  assign retire_credit  = head_credit[RETIRE_PORT*2 +: 2];
+  assign retire_go      = !busy && link_up && retire_waiting && retire_fits;
+
+  // While the backlog drains, a pick held for two cycles is also checked
+  // against the sent count of the cycle before, as the room register is,
+  // so that a packet waiting for room is admitted in the cycle after the
+  // sent count makes room for it. The sent count at which the held pick
+  // fits is kept in a register for this.
+  logic [23:0] pick_limit;
+  // Only the sign of the margin is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0] sent_margin;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        sent_fits;
+  logic        pick_held;
+
+  assign sent_margin = tx_bytes_sent - pick_limit;
+
+  always_ff @(posedge clk) begin
+    pick_limit <= admitted_bytes + 24'(pick_bytes) - 24'(LIMIT_BYTES);
+    sent_fits  <= !sent_margin[23];
+    pick_held  <= !rst && pick_same;
+  end
+
+  // The class of the pick comes with its admission check, so that each
+  // credit count is enabled by one AND-OR over the sources. The terms are
+  // kept so that synthesis builds the AND-OR as a tree beside the rest.
+  (* keep *) logic [3:0] pick_room;
+
+  assign pick_ready = !busy && link_up && pick_valid && !retire_owed && !link_rise && !retire_waiting;
 
   always_comb begin
-    pick_valid = 1'b0;
-    pick       = '0;
-    for (int source = SOURCES - 1; source >= 0; source--) begin
-      if (eligible[source]) begin
-        pick_valid = 1'b1;
-        pick       = SEL_W'(source);
-      end
-    end
-    for (int source = SOURCES - 1; source >= 0; source--) begin
-      if (eligible[source] && after_last[source]) begin
-        pick       = SEL_W'(source);
-      end
-    end
-    if (head_seen[RETIRE_PORT] && source_credit[RETIRE_PORT]) begin
-      pick_valid = 1'b1;
-      pick       = SEL_W'(RETIRE_PORT);
+    for (int c = 0; c < 4; c++) begin
+      pick_hit[c]   = |(pick & admit_class[c]);
+      pick_room[c]  = |(pick & room_class[c]);
+      pick_class[c] = pick_ready && (pick_room[c] || (pick_hit[c] && pick_same && pick_held && sent_fits));
     end
   end
 
-  logic [12:0] pick_bytes;
-  logic [1:0]  pick_credit;
-  logic        pick_fits;
+  assign pick_go     = |pick_class;
+  assign grant_class = retire_go ? 4'(1) << retire_credit : pick_class;
 
-  assign pick_bytes  = head_bytes[pick*13 +: 13];
-  assign pick_credit = head_credit[pick*2 +: 2];
-  assign pick_fits  = link_up && !room[24] && {12'd0, pick_bytes} <= room;
+  always_comb begin
+    pick_bytes  = '0;
+    pick_credit = '0;
+    pick_index  = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      pick_bytes  = pick_bytes | (head_bytes[source*13 +: 13] & {13{pick[source]}});
+      pick_credit = pick_credit | (head_credit[source*2 +: 2] & {2{pick[source]}});
+      pick_index  = pick_index | (SEL_W'(source) & {SEL_W{pick[source]}});
+    end
+  end
+
+  assign retire_admitted = admitted_bytes + 24'(retire_bytes);
+  assign pick_admitted   = admitted_bytes + 24'(pick_bytes);
 
   // ---------------------------------------------------------------------------
-  // Output register
+  // Output slice
   // ---------------------------------------------------------------------------
-  logic take;
-  logic beat_valid;
+  // The output passes a register slice, so the link's ready stops at flops
+  // and the ready returned to the sources comes from a register.
+  logic        take;
+  logic        beat_valid;
+  logic        beat_space;
   logic [63:0] beat_data;
+  logic        beat_sop;
+  logic        beat_eop;
+  logic        beat_poison;
+  logic        beat_read;
+  logic        grant_valid;
+  logic        withdraw;
+  logic        out_read;
+  logic        out_session;
+  logic [63:0] out_raw;
 
-  // A granted packet that has not started gives way to a retire that has
-  // just arrived, and starts only while the link is up.
-  logic retire_request;
+  // A granted packet that has not started gives way to a retire that waits
+  // with its credit open, and starts only while the link is up. The retire
+  // is seen from the registered copy of its head and the open bit of the
+  // retire class, so that the readies returned to the sources come from
+  // flops of this unit.
   logic may_start;
 
-  assign retire_request = src_valid[RETIRE_PORT] && src_sop[RETIRE_PORT] && credit_open[PEER_RETIRE];
-  assign may_start      = link_up && (grant == SEL_W'(RETIRE_PORT) || !retire_request);
-  assign beat_valid     = busy && src_valid[grant] && (started || may_start);
-  assign take          = beat_valid && (!out_valid || out_ready);
-  assign retire_passed = take && src_eop[grant] && grant == SEL_W'(RETIRE_PORT);
+  assign may_start      = link_up && (grant_retire || !(head_seen[RETIRE_PORT] && credit_open[PEER_RETIRE]));
+  assign grant_valid    = |(src_valid & grant_select);
+  assign beat_valid     = busy && grant_valid && (started || may_start);
+  assign take           = beat_valid && beat_space;
+  assign withdraw       = busy && !started && !may_start;
+  assign retire_passed  = take && beat_eop && grant_retire;
 
   always_comb begin
     src_ready = '0;
-    if (busy && (started || may_start) && (!out_valid || out_ready))
-      src_ready[grant] = 1'b1;
+    if (busy && (started || may_start) && beat_space)
+      src_ready = grant_select;
   end
 
   always_comb begin
-    beat_data = src_data[grant*64 +: 64];
-    if (src_sop[grant] && beat_data[3:0] == PKT_MRD)
-      beat_data[15] = session;
+    beat_data   = '0;
+    beat_sop    = 1'b0;
+    beat_eop    = 1'b0;
+    beat_poison = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      beat_data   = beat_data | (src_data[source*64 +: 64] & {64{grant_select[source]}});
+      beat_sop    = beat_sop | (src_sop[source] && grant_select[source]);
+      beat_eop    = beat_eop | (src_eop[source] && grant_select[source]);
+      beat_poison = beat_poison | (src_poison[source] && grant_select[source]);
+    end
+  end
+
+  // The session bit of a read header is written after the slice, from the
+  // session of the cycle the beat was taken in.
+  assign beat_read = beat_sop && beat_data[3:0] == PKT_MRD;
+
+  stream_slice #(
+    .WIDTH (69)
+  ) output_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .flush     (1'b0),
+    .in_valid  (take),
+    .in_ready  (beat_space),
+    .in_data   ({beat_read, session, beat_sop, beat_eop, beat_poison, beat_data}),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_data  ({out_read, out_session, out_sop, out_eop, out_poison, out_raw})
+  );
+
+  always_comb begin
+    out_data = out_raw;
+    if (out_read)
+      out_data[15] = out_session;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Grant state
+  // ---------------------------------------------------------------------------
+  // Packets queued in the link are dropped when it goes down, and a grant
+  // whose first beat has not been taken is withdrawn and gives back its
+  // bytes and credit. These terms and the increments are kept apart, so
+  // that a grant of the pick only selects between two ready values.
+  always_comb begin
+    if (!link_up)
+      admitted_early = tx_bytes_sent;
+    else if (withdraw)
+      admitted_early = admitted_bytes - 24'(granted_bytes);
+    else if (retire_go)
+      admitted_early = retire_admitted;
+    else
+      admitted_early = admitted_bytes;
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      credit_up[c]   = credit_granted[c] + 16'd1;
+      credit_down[c] = credit_granted[c] - 16'd1;
+      if (!link_up)
+        credit_base[c] = '0;
+      else if (withdraw && granted_credit == 2'(c))
+        credit_base[c] = credit_down[c];
+      else
+        credit_base[c] = credit_granted[c];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -251,59 +492,48 @@ module host_arbiter
       busy             <= 1'b0;
       started          <= 1'b0;
       grant            <= '0;
-      last_grant       <= '0;
+      grant_retire     <= 1'b0;
+      grant_select     <= '0;
+      after_last       <= '0;
       admitted_bytes   <= '0;
       arb_passed_count <= '0;
       for (int c = 0; c < 4; c++)
         credit_granted[c] <= '0;
-      out_valid        <= 1'b0;
     end else begin
-      if (out_valid && out_ready)
-        out_valid <= 1'b0;
-
       if (take) begin
-        out_valid <= 1'b1;
-        started   <= 1'b1;
+        started <= 1'b1;
         if (!started && grant != SEL_W'(RETIRE_PORT))
-          last_grant <= grant;
-        if (src_eop[grant]) begin
+          after_last <= grant_after;
+        if (beat_eop) begin
           busy             <= 1'b0;
           started          <= 1'b0;
           arb_passed_count <= arb_passed_count + 16'd1;
         end
       end
 
-      // Packets queued in the link are dropped when it goes down, and a
-      // grant whose first beat has not been taken is withdrawn.
-      if (!link_up) begin
-        admitted_bytes <= tx_bytes_sent;
-        for (int c = 0; c < 4; c++)
-          credit_granted[c] <= '0;
-        if (busy && !started)
-          busy <= 1'b0;
-      end else if (busy && !started && !may_start) begin
-        busy           <= 1'b0;
-        admitted_bytes <= admitted_bytes - 24'(granted_bytes);
-        credit_granted[granted_credit] <= credit_granted[granted_credit] - 16'd1;
-      end
+      if (withdraw)
+        busy <= 1'b0;
 
-      if (!busy && pick_valid && pick_fits) begin
+      if (retire_go) begin
         busy           <= 1'b1;
-        grant          <= pick;
+        grant          <= SEL_W'(RETIRE_PORT);
+        grant_retire   <= 1'b1;
+        grant_select   <= SOURCES'(1) << RETIRE_PORT;
+        granted_bytes  <= retire_bytes;
+        granted_credit <= retire_credit;
+      end else if (pick_go) begin
+        busy           <= 1'b1;
+        grant          <= pick_index;
+        grant_retire   <= 1'b0;
+        grant_select   <= pick;
         granted_bytes  <= pick_bytes;
         granted_credit <= pick_credit;
-        admitted_bytes <= admitted_bytes + 24'(pick_bytes);
-        credit_granted[pick_credit] <= credit_granted[pick_credit] + 16'd1;
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      out_data   <= beat_data;
-      out_sop    <= src_sop[grant];
-      out_eop    <= src_eop[grant];
-      out_poison <= src_poison[grant];
+      admitted_bytes <= pick_go ? pick_admitted : admitted_early;
+
+      for (int c = 0; c < 4; c++)
+        credit_granted[c] <= grant_class[c] ? credit_up[c] : credit_base[c];
     end
   end
 

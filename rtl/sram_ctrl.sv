@@ -184,57 +184,145 @@ module sram_ctrl
   // ===========================================================================
   // Core side: request arbitration
   // ===========================================================================
-  logic             req_wr_ready;
-  logic             stage_valid;
-  logic [REQ_W-1:0] stage_data;
-  logic             stage_load;
-  logic [SLICE_W-1:0] fill_last;
-  logic [SLICE_W-1:0] fill_pick;
-  logic             fill_any;
+  // Each slice request and the registration write wait in a register slice
+  // of their own, so that the readies returned to the slices and to the
+  // registration engine are flops and the pick starts from flops. A request
+  // held here when its slice aborts still reaches the SRAM, and its fill is
+  // dropped by the abort generation in its tag, as for one already in the
+  // request FIFO. Nothing is taken while the SRAM side is down, and the
+  // slices are emptied with the request FIFO.
+  localparam int FILL_W  = ENTRY_INDEX_W + FILL_TAG_W;
+  localparam int WRITE_W = ENTRY_INDEX_W + 64;
+
+  logic                  req_wr_ready;
+  logic                  stage_valid;
+  logic [REQ_W-1:0]      stage_data;
+  logic                  stage_load;
+  logic                  accept;
+
+  assign accept = link_run && !core_fifo_rst;
+
+  // fill request slices
+  logic [NUM_SLICES-1:0] fill_ready;
+  logic [NUM_SLICES-1:0] fill_held;
+  logic [NUM_SLICES-1:0] fill_take;
+  logic [FILL_W-1:0]     fill_entry [NUM_SLICES];
+
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_fill_slice
+    stream_slice #(
+      .WIDTH (FILL_W)
+    ) request_slice (
+      .clk       (clk),
+      .rst       (rst),
+      .flush     (core_fifo_rst),
+      .in_valid  (fill_req_valid[slice] && accept),
+      .in_ready  (fill_ready[slice]),
+      .in_data   ({fill_req_index[slice*ENTRY_INDEX_W +: ENTRY_INDEX_W],
+                   fill_req_tag[slice*FILL_TAG_W +: FILL_TAG_W]}),
+      .out_valid (fill_held[slice]),
+      .out_ready (fill_take[slice]),
+      .out_data  (fill_entry[slice])
+    );
+  end
+
+  assign fill_req_ready = fill_ready & {NUM_SLICES{accept}};
+
+  // table write slice
+  logic                     write_ready;
+  logic                     write_held;
+  logic                     write_take;
+  logic [ENTRY_INDEX_W-1:0] write_index;
+  logic [63:0]              write_data;
+
+  stream_slice #(
+    .WIDTH (WRITE_W)
+  ) write_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .flush     (core_fifo_rst),
+    .in_valid  (sw_valid && accept),
+    .in_ready  (write_ready),
+    .in_data   ({sw_index, sw_data}),
+    .out_valid (write_held),
+    .out_ready (write_take),
+    .out_data  ({write_index, write_data})
+  );
+
+  assign sw_ready = write_ready && accept;
+
+  // round robin over the held fills
+  // The first held request after the last slice served wins, else the
+  // first one from slice 0. The search runs in two groups of four. Its
+  // terms are kept, because synthesis otherwise folds the search and the
+  // data select behind it into a chain along the slices.
+  logic [SLICE_W-1:0]               fill_last;
+  logic [NUM_SLICES-1:0]            fill_after;
+  (* keep *) logic [NUM_SLICES-1:0] fill_search [2];
+  (* keep *) logic [1:0]            fill_group [2];
+  (* keep *) logic [NUM_SLICES-1:0] fill_first [2];
+  (* keep *) logic [NUM_SLICES-1:0] fill_pick;
+  logic                             fill_any;
 
   always_comb begin
-    fill_any  = 1'b0;
-    fill_pick = fill_last;
-    for (int step = 1; step <= NUM_SLICES; step++) begin
-      if (!fill_any && fill_req_valid[SLICE_W'(32'(fill_last) + step)]) begin
-        fill_any  = 1'b1;
-        fill_pick = SLICE_W'(32'(fill_last) + step);
-      end
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      fill_after[slice] = slice > int'(fill_last);
+    fill_search[0] = fill_held & fill_after;
+    fill_search[1] = fill_held;
+    for (int vector = 0; vector < 2; vector++) begin
+      fill_group[vector][0] = |fill_search[vector][3:0];
+      fill_group[vector][1] = |fill_search[vector][7:4];
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        fill_first[vector][slice] = fill_search[vector][slice] &&
+                                    !(slice >= 4 && fill_group[vector][0]) &&
+                                    !(|(fill_search[vector][slice & ~3 +: 4] & ((4'(1) << (slice % 4)) - 4'(1))));
     end
   end
 
-  assign stage_load = link_run && !core_fifo_rst && (!stage_valid || req_wr_ready);
+  assign fill_any  = fill_group[1] != '0;
+  assign fill_pick = (fill_group[0] != '0) ? fill_first[0] : fill_first[1];
+
+  assign stage_load = accept && (!stage_valid || req_wr_ready);
+  assign fill_take  = stage_load ? fill_pick : '0;
+  assign write_take = stage_load && !fill_any;
+
+  // fill word
+  logic [FILL_W-1:0]  fill_word;
+  logic [SLICE_W-1:0] fill_slice;
 
   always_comb begin
-    fill_req_ready = '0;
-    if (stage_load && fill_any)
-      fill_req_ready[fill_pick] = 1'b1;
+    fill_word  = '0;
+    fill_slice = '0;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      fill_word  = fill_word | (fill_entry[slice] & {FILL_W{fill_pick[slice]}});
+      fill_slice = fill_slice | (SLICE_W'(slice) & {SLICE_W{fill_pick[slice]}});
+    end
   end
 
-  assign sw_ready = stage_load && !fill_any;
-
   // Reads carry {slice, tag} in the payload, writes the entry and its check
-  // bits, so both kinds share one FIFO word.
+  // bits, so both kinds share one FIFO word. The fill word is zero when no
+  // fill is held, so the two are merged by an OR, and the write word is
+  // cleared early by the fill request.
+  (* keep *) logic [REQ_W-1:0] write_word;
+
+  assign write_word = fill_any ? '0
+                    : {1'b1, write_index, ecc_pkg::entry_check(write_data, write_index), write_data};
+
   always_ff @(posedge clk) begin
     if (rst || !link_run) begin
       stage_valid <= 1'b0;
       fill_last   <= '0;
     end else if (stage_load) begin
-      stage_valid <= fill_any || sw_valid;
+      stage_valid <= fill_any || write_held;
       if (fill_any)
-        fill_last <= fill_pick;
+        fill_last <= fill_slice;
     end
 
-    if (stage_load) begin
-      if (fill_any)
-        stage_data <= {1'b0,
-                       fill_req_index[fill_pick*ENTRY_INDEX_W +: ENTRY_INDEX_W],
-                       {(72 - META_W){1'b0}},
-                       fill_pick,
-                       fill_req_tag[fill_pick*FILL_TAG_W +: FILL_TAG_W]};
-      else
-        stage_data <= {1'b1, sw_index, ecc_pkg::entry_check(sw_data, sw_index), sw_data};
-    end
+    if (stage_load)
+      stage_data <= write_word | {1'b0,
+                                  fill_word[FILL_TAG_W +: ENTRY_INDEX_W],
+                                  {(72 - META_W){1'b0}},
+                                  fill_slice,
+                                  fill_word[FILL_TAG_W-1:0]};
   end
 
   // ===========================================================================
