@@ -115,11 +115,17 @@ def bit_depth(start):
     return depth[start]
 
 
-clock_bits = {bit for bit, (hidden, name) in names.items() if name == args.clock}
+# The clock is matched by any name of its net, because the name kept for a
+# bit above may be a submodule's alias (ack_sync.clk rather than clk).
+clock_bits = set()
+for name, info in module["netnames"].items():
+    if name == args.clock:
+        clock_bits.update(bit for bit in info["bits"] if not isinstance(bit, str))
 if not clock_bits:
     sys.exit("logic_depth: no net named %s" % args.clock)
 
 registers = 0
+worst = 0.0
 ends = []
 for cell_name, cell in module["cells"].items():
     if cell["type"] != "TRELLIS_FF" or cell["connections"]["CLK"][0] not in clock_bits:
@@ -129,6 +135,7 @@ for cell_name, cell in module["cells"].items():
         for bit in cell["connections"].get(port, []):
             if not isinstance(bit, str):
                 value = bit_depth(bit)
+                worst = max(worst, value)
                 if value >= args.levels:
                     ends.append((value, port, cell["connections"]["Q"][0], bit))
 if registers == 0:
@@ -154,7 +161,6 @@ for value, port, q, bit in ends:
     path = chain(bit)
     groups.setdefault((unit(label(path[0])), unit(label(q))), []).append((value, port, q, path))
 
-worst = ends[0][0] if ends else 0.0
 print("%d registers on %s, %d inputs at %.1f levels or more, worst %.1f, %d unit pairs"
       % (registers, args.clock, len(ends), args.levels, worst, len(groups)))
 for (start, end), items in groups.items():
