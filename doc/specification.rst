@@ -315,7 +315,13 @@ report has passed the arbiter.
 The core transmit arbiter is the single ordering point for everything sent
 to the host: mover writes and read requests, work-request and page-list
 reads, retire messages, work completions and register read responses. A
-packet passes the arbiter when its last beat is accepted. Beyond it, packets
+packet passes the arbiter when its last beat is accepted. The arbiter grants
+from registered copies of the packet heads. A packet offered to an idle
+arbiter is granted in the fourth cycle after its header first appears at the
+earliest, and a retire without payload in the cycle after. A packet waiting
+for queue room is admitted in the cycle after the sent count makes room for
+it, and a granted packet that has not started gives way to a retire offered
+in an earlier cycle. Beyond it, packets
 stay in order through the crossing FIFO, the link layer and the pins, and
 the host bridge executes memory requests in link order. A DMA touches host
 memory when its request passes this point. Retire messages have strict
@@ -1220,13 +1226,14 @@ Lookups outstanding per slice         4                    section 12.5
 ------------------------------------
 
 At minimum frames a slice sees one lookup per 672 ns, 54 core cycles. A
-lookup that misses takes the hub pipeline (4 cycles), the fill request and
-its crossing (about 4), the SRAM (two sram_clk cycles per entry and five of
-pin pipeline, about 6 core cycles), the response crossing and the decode
-(about 5). That is about 20 core cycles unloaded. With all eight slices
+lookup that misses takes the hub pipeline (4 cycles), the fill request, its
+output register, the controller's request slice and its crossing (about 6),
+the SRAM (two sram_clk cycles per entry and five of pin pipeline, about 6
+core cycles), the response crossing and the decode (about 5). That is about
+21 core cycles unloaded. With all eight slices
 missing at once the SRAM serves them one after another, 16 sram_clk cycles
 (13 core cycles) more, and a registration write in progress adds a
-turnaround of five sram_clk cycles. The worst lookup is therefore about 40
+turnaround of five sram_clk cycles. The worst lookup is therefore about 41
 core cycles, and with four lookups outstanding a slice keeps up with a
 latency of up to 4 x 54 = 216 cycles, or 108 cycles when every frame spans
 two pages.
