@@ -35,7 +35,7 @@ $(shell mkdir -p $(BUILD))
 # Content key of a list of files and an option string
 key = $(shell { cat $(1) /dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
 
-.PHONY: ci ci-steps lint pins pins-cases crossing-cases models common rams unit unit-faults faults sim model synth pnr pack pack-check global-cases ooc depth clean
+.PHONY: ci ci-steps lint pins pins-cases crossing-cases models common rams unit unit-faults faults sim model synth pnr pack pack-check global-cases ooc depth directed pnr-seed1 pnr-seed2 results clean
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -330,6 +330,32 @@ CI_STEPS := lint pins pins-cases crossing-cases models common rams unit faults s
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "failed steps:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Every result the documents quote, from committed files: the CI set, the
+# directed cases, the protocol models, the release checks, the logic depth
+# and two place and route seeds. Each step runs even when an earlier one
+# fails.
+RESULT_STEPS := ci directed model release-checks depth pnr-seed1 pnr-seed2
+
+directed:
+	$(MAKE) --no-print-directory -C tb tests
+
+pnr-seed1:
+	$(MAKE) --no-print-directory pnr SEED=1 BUILD=$(BUILD)/seed1
+
+pnr-seed2:
+	$(MAKE) --no-print-directory pnr SEED=2 BUILD=$(BUILD)/seed2
+
+results:
+	@passed=0; failed=0; failures=""; \
+	for step in $(RESULT_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \

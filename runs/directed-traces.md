@@ -38,10 +38,10 @@ DMAs' packets waited for credit) and passes after it. The arbiter's unit
 testbench checks the admission (make unit-faults: 6 caught, 0 missed).
 
 The same change broke trace_replay_7 and trace_replay_6_broken, in which
-the host never returns a posted credit and grants one per session. The
+the host never returns a posted credit and grants one per link session. The
 credit watchdog takes the link down as it should, but the write mover
 then finishes the packet it had shown at the arbiter with a poisoned end,
-that remainder spends the one posted credit of the next session, the new
+that remainder spends the one posted credit of the next link session, the new
 DMA of the retransmitted frame waits again and the watchdog fires every
 30 us (19 retrains in the run). Before the change the packet had passed
 the arbiter and was discarded with the link's buffer.
