@@ -57,35 +57,42 @@ against the LPF. Its last line counts the steps as `N passed, N failed`.
 | `make pnr SEED=n SPEED=8` | nextpnr-ecp5 place and route with the LPF, clock-network and crossing checks, placement picture |
 | `make pack` | bitstream |
 | `make ooc UNIT=name` | one core unit out of context at 107 MHz |
+| `make depth [UNIT=name]` | LUT levels between registers, whole design or one unit |
+| `make -C tb tests` or `make directed` | every directed case of tests/cases |
+| `make unit-faults` | the unit testbenches' own planted faults |
+| `make release-checks` | unit faults, gate-level smoke test, four-state run, coverage |
+| `make pnr FLOORPLAN=1` | place and route with the placement regions of flow/floorplan.py |
+| `make results` | every result the documents quote, from committed files |
 
 ## 3 Status
 
 Each figure below names the run that made it. The place and route runs are
-recorded in `runs/pnr-grade8-run2.md`, `runs/pnr-grade8-run3.md`,
-`runs/pnr-closure-grade8.md` and `runs/global-clocks.md`, the unit timing in
-the `runs/ooc-*.md` records, and the simulation results are those of `make ci`
-on commit 2f3461a, with the seed 2 and 3 runs of the CI scenario after the
-testbench capture fix.
+recorded in `runs/pnr-grade8-run*.md`, the unit timing in the `runs/ooc-*.md`
+records and runs/logic-depth.md, and the simulation figures are those of the
+tree of commit 08b8374 unless a row says otherwise. A clean clone ran `make
+ci` at commit 28f370e in 16 minutes: 12 passed, 0 failed.
 
 | Target | State | Figure | Run |
 |---|---|---|---|
-| Every core unit closes at 107 MHz out of context, grade 8 | met before the closure edits of 2f3461a, not rerun since | key_table 115.7, fence_engine 116.4, xlate_slice 124.8, dma_mover 111.1, transport_engine 110.7, registration_engine 131.9 MHz (worst seed) | runs/ooc-*.md, runs/transport-fixes.md |
+| Every core unit closes at 107 MHz out of context, grade 8 | met where rerun | xlate_slice 147.9, host_arbiter 118.5 MHz (seed 1); key_table 115.7, fence_engine 116.4, dma_mover 111.1, transport_engine 110.7, registration_engine 131.9 MHz before the depth rework, not rerun | runs/logic-depth.md, runs/ooc-*.md |
+| Core paths within about 9 LUT levels, register to register | open | 4,175 core_clk register inputs at 9 or more levels, worst 14.0 (was 9,866 and 20.0) | runs/logic-depth.md |
 | Host link logic at 1.33 x 125 MHz out of context | open | htx_sclk 132.0, hrx_sclk 130.9 MHz against 166.7 | runs/host-link-throughput.md |
-| Full design meets every clock on grade 8 | open | core_clk 47.7 MHz, htx_sclk 106.2, hrx_sclk 103.3, rx_clk port 1 120.5 MHz; gtx_clk and sram_clk met | runs/pnr-grade8-run4.md |
-| Every clock on a global or edge network | met with flow/global_order.py | 31 clock nets, 0 failures | runs/pnr-grade8-run4.md, runs/global-clocks.md |
+| Full design meets every clock on grade 8 | open | run 5 routed core_clk 43.6 MHz, htx_sclk 82.6, hrx_sclk 94.3, every other clock met; run 7 did not finish routing (core_clk about 42 MHz after placement) | runs/pnr-grade8-run5.md, runs/pnr-grade8-run7.md |
+| Every clock on a global or edge network | met with flow/global_order.py | 31 clock nets, 0 failures | runs/pnr-grade8-run5.md and run6.md, runs/global-clocks.md |
 | Bitstream packs | open | no run has met timing | |
 | Pins and I/O standards checked against the package database | met | 173 I/O, every port constrained | `make pins`, runs/top-bringup.md |
-| Every clock crossing synchronized and bounded in routed delays | open | 23 of 26 pairs, core_clk to rx_clk ports 1 to 3 at up to 9.27 ns against 8.0 | runs/pnr-grade8-run4.md |
+| Every clock crossing synchronized and bounded in routed delays | met on runs 5 and 6 | 26 of 26 pairs; core_clk to the receive clocks at 3.1 to 3.3 ns against 8.0 since the reset copies | runs/pnr-grade8-run5.md |
 | SRAM capture transfer within its phase gap | met on run 3 | 1.67 of 4.5 ns | runs/pnr-grade8-run3.md |
 | Protocol models pass | met | fence protocol 1.9 M states, pipeline 5.3 M, replay 7.6 M | runs/model-*.md |
 | Reference model flags bad inputs | met | 9 of 9 | tests/ref |
-| Top-level CI scenario passes | met | seeds 1, 2 and 3 pass (1147, 1189 and 1158 checks) | `make sim`, runs/mac-transmit-fault.md |
-| Directed top-level cases pass | open | 20 of 22 | runs/transport-fixes.md |
-| Line coverage of the RTL at least 90 % | open | 92.1 % over all runs, 89.7 % over the passing runs, measured before the transport fixes | runs/release-checks.md |
-| No unknown control output after reset (Icarus) | met for control pins | host link data pins unknown for 24 ns after reset | `make four-state` |
+| Top-level CI scenario passes | met | seeds 1 to 20 pass on 3002908 | runs/logic-depth.md |
+| Every model counterexample replayed at the pins | met | 29 trace cases and 9 rule-breaking variants | doc/design_review.rst section 10 |
+| Directed top-level cases pass | open | 50 of 52; trace_replay_6_broken and trace_replay_7 fail | runs/directed-traces.md |
+| Line coverage of the RTL at least 90 % | open | 92.1 % over all runs, 89.7 % over the passing runs, measured on the tree before commit 1678c81 | runs/release-checks.md |
+| No unknown control output after reset (Icarus) | met for control pins | host link data pins unknown for 24 ns after reset | `make four-state`, on the tree before commit 1678c81 |
 | Link bytes per minimum frame about 85 of 105 | open | 93.6 device to host, 99.0 host to device | specification, section 12.1 |
-| Line rate of 256-byte writes through the queue limit | met in the link bench | 95.0 % of the link at 450 bytes | runs/host-link-throughput.md |
-| Retire within 2 us with one replay | open | 1,720 ns measured at a 190 ns NAK turnaround, about 1,930 ns estimated at the assumed 400 ns | runs/host-link-throughput.md |
+| Line rate of 256-byte writes through the queue limit | met in the link bench | 95.0 % of the link at 450 bytes, before the arbiter's registered grant | runs/host-link-throughput.md |
+| Retire within 2 us with one replay | open | 1,720 ns measured at a 190 ns NAK turnaround, about 1,930 ns estimated at the assumed 400 ns, before the arbiter's registered grant | runs/host-link-throughput.md |
 | Grade 7 image, 2 MB pages | not started | | |
 
 ## 4 Known Issues
@@ -93,81 +100,101 @@ testbench capture fix.
 Each entry below is a missed target, a failing test, a part not yet built or
 a weakness found by a run or by reasoning, with its cause.
 
-1. **Full-design timing on grade 8.** core_clk reaches about 48 MHz against
-   80 MHz. The worst paths cross unit boundaries, where out-of-context runs
-   time nothing: the arbiter grant through a mover to a slice's stamp
-   release, the core reset through a MAC's transmit ready into a read mover,
-   and a mover's completion ready through the receive router to the link's
-   credit return. htx_sclk and hrx_sclk miss 125 MHz on the link packer,
-   unpacker and CRC. The design packs into 85 to 87 % of the logic cells.
-2. **Global clocks depend on an undocumented tool behaviour.** nextpnr-ecp5
+1. **Full-design timing on grade 8.** core_clk routed at 43.6 MHz in run 5
+   against 80 MHz. Run 7, on the depth rework, reached about 42 MHz after
+   placement and did not finish routing at 90 % of the logic cells
+   (runs/pnr-grade8-run7.md). The depth report still finds 4,175 core_clk
+   register inputs behind 9 or more LUT levels, the deepest in the transport
+   engine's path into the MAC's transmit input (14.0), the MAC's transmit
+   logic and clock monitor (13.4), the transport engine's own command and
+   receive paths (13.0) and the router into the link's class buffer (13.0).
+   The design fills about 90 % of the logic cells, and routing congestion
+   grows with it. htx_sclk and hrx_sclk miss 125 MHz on the link layers' own
+   logic.
+2. **Depth rework taken back.** The MAC and transport engine rework and the
+   router and registration engine rework passed their own tests, but the
+   tree with every group merged failed the CI scenario on seeds 2, 5 and
+   20 of 1 to 20 (frames acknowledged to the node with their writes
+   neither executed nor reported by an error completion) and
+   trace_fence_protocol_5 (a register completion with an unknown tag).
+   Those two groups were taken back. The failures move with timing, so
+   the fault may predate the rework, and its cause is not found
+   (runs/logic-depth.md).
+3. **trace_replay_6_broken and trace_replay_7 fail.** With a host that
+   grants one posted credit per link session and never returns it, the write
+   mover finishes the packet it had shown at the arbiter before the link
+   drop with a poisoned end. That remainder spends the next link session's only
+   credit, the new DMA of the retransmitted frame waits again, and the
+   credit watchdog takes the link down every 30 us. A packet whose first
+   beat the arbiter has not taken should be withdrawn at a link drop, as
+   the arbiter withdraws its grant then.
+4. **Global clocks depend on an undocumented tool behaviour.** nextpnr-ecp5
    0.11.1 skips, without an error, a block RAM or PLL clock once global
    networks 0 to 7 are taken. flow/global_order.py reorders the DCCA cells
    before routing and stops the run when more than eight clocks need those
-   networks. The design uses exactly eight, so there is no margin. Two full
-   runs (runs/global-clocks.md and runs/pnr-grade8-run4.md) have shown every
-   clock routed.
-3. **Crossings into the receive clocks.** Three core_clk to rx_clk paths take
-   8.14 to 9.27 ns into their first synchronizer stage against the 8 ns
-   period (run 4), because the MACs sit beside their pins in the lower
-   corners while the core logic that feeds them is spread over the die.
-4. **Host link out of context.** htx_sclk and hrx_sclk miss 1.33 x 125 MHz.
-5. **Link byte budget.** At minimum frames the link carries 93.6 bytes device
-   to host and 99.0 host to device of the 105 available, against about 85,
-   and at maximum frames the device-to-host direction needs 103.5 % of the
-   link while ACK and credit frames go every 64 cycles (specification,
-   section 12.1, review row S1).
-6. **Retire bound with one replay.** With cut-through sending and a queue
+   networks. The design uses exactly eight, so there is no margin.
+5. **Host link out of context.** htx_sclk and hrx_sclk miss 1.33 x 125 MHz.
+   The placement regions of flow/floorplan.py raised both in the full
+   design (run 6) but not to 125 MHz, and on one seed of two the static
+   placer never finished legalisation with them, so they are optional.
+6. **Link byte budget.** At minimum frames the link carries 93.6 bytes
+   device to host and 99.0 host to device of the 105 available, against
+   about 85, and at maximum frames the device-to-host direction needs 103.5
+   % of the link while ACK and credit frames go every 64 cycles
+   (specification, section 12.1, review row S1).
+7. **Retire bound with one replay.** With cut-through sending and a queue
    limit of 450 wire bytes, the link bench measured 1,720 ns with one replay
    at a 190 ns NAK turnaround. At the assumed 400 ns turnaround the path is
-   only estimated, at about 1,930 ns, and a late NAK can wait for one more
-   frame, so the 2 us bound is not shown (review rows S2, S3 and S8). The
-   cut-through start assumes that every source sends a packet's beats back to
-   back.
-7. **dr09_pending_reuse and trace_pipeline_1 fail.** With posted credits held
-   by the host, the device retires the invalidate once the older writes have
-   passed the arbiter, which is where the architecture places a DMA's touch
-   of host memory, while the writes are still held in the link. The case's
-   driver then registers the index again before the RETIRE reaches it, which
-   the device accepts and the reference model flags. The specification allows
-   the device's behaviour, and the case expects a refusal.
-8. **Transport corner cases.** A work-request fetch that returns an error is
+   only estimated, at about 1,930 ns, so the 2 us bound is not shown
+   (review rows S2, S3 and S8). The figures predate the arbiter's
+   registered grant, which adds up to three cycles before a packet is
+   granted, and the link bench was not rerun.
+8. **Credit admission fairness.** The arbiter passes over a source whose
+   class has no credit open. When the host returns credits one at a time, a
+   source can wait behind many packets of its own class (669 in the unit
+   testbench, seed 2); the specification sets no bound. credit_wait stays
+   high for one cycle after link up while a credit is already open.
+9. **Transport corner cases.** A work-request fetch that returns an error is
    read again for ever, any failed send DMA ends its request (a transient
    abort too), and a second link drop before the recovery from the first one
    has finished can misjudge what the host accepted (runs/transport-fixes.md).
-9. **Fence unit checks.** queue_full is asserted at 511 pending invalidates,
-   one entry being kept for the invalidate in the hub's write slot, where the
-   unit testbench expects 512, and the retired-through epoch moves before the
-   pending bits of the batch are cleared (one every 3 cycles), so a
-   registration made right after a RETIRE of a large batch can be refused for
-   up to about 19 us and must be retried. Both are listed in
-   `tests/known_failures.txt`.
-10. **Model counterexamples.** The pipeline model's eight counterexamples are
-    replayed by the testbench (`trace_pipeline_*`), but those of the fence
-    protocol and replay models are kept as scenario files only and have no
-    directed test yet.
-11. **Model cuts.** Each model is cut down to finish within five minutes, and
+10. **Fence unit checks.** queue_full is asserted at 511 pending invalidates,
+    one entry being kept for the invalidate in the hub's write slot, where the
+    unit testbench expects 512, and the retired-through epoch moves before the
+    pending bits of the batch are cleared (one every 3 cycles), so a
+    registration made right after a RETIRE of a large batch can be refused for
+    up to about 19 us and must be retried. Both are listed in
+    `tests/known_failures.txt`.
+11. **Model traces at the pins.** Two link drops inside one fill cannot be
+    made at the pins, the 32-bit wrap of the driver's retired-through compare
+    is not reached, the repeated replays of the replay model's last
+    counterexample are not reached with the shortened simulation watchdogs,
+    and in trace_fence_protocol_4 and 5 only probes inside the device, not
+    the pin checks, caught the removed rules (doc/design_review.rst, section
+    10).
+12. **Model cuts.** Each model is cut down to finish within five minutes, and
     each run record lists what it leaves out (scrub, sweep, parity, more than
     three host operations, one connection in the replay model).
-12. **Registration before the refusal check.** The registration engine writes
+13. **Registration before the refusal check.** The registration engine writes
     the translation entries before the hub checks the index, so a refused
     registration has already overwritten its table region. The driver must
     reuse a region only after the retire of the key that held it.
-13. **Resources.** The movers pack 24 % and 51 % over their estimates, the
-    host link about twice its estimate, the transport engine about 55 % over
-    it, and the key table uses 17 EBRs against 16.
-14. **SRAM.** The SRAM signal list has 65 pins against 68 in the bank plan,
+14. **Resources.** The depth rework added about 4,500 flip-flops, and the
+    logic fills about 90 % of the cells. The movers, the host link and the
+    transport engine were already well over their estimates, and the key
+    table uses 17 EBRs against 16.
+15. **SRAM.** The SRAM signal list has 65 pins against 68 in the bank plan,
     and the part, its read latency and with it the capture phase are
     assumed. The testbench's SRAM model follows the controller's timing.
-15. **Four-state run.** The host link data pins are unknown for 24 ns after
-    reset. Control pins and enables stay known.
-16. **Coverage.** 89.7 % over the passing runs against 90 %, measured before
-    the transport fixes.
-17. **Hold.** nextpnr-ecp5 0.11.1 prints no hold analysis for this design
+16. **Four-state run.** The host link data pins are unknown for 24 ns after
+    reset. Control pins and enables stay known. Not rerun on this tree.
+17. **Coverage.** 89.7 % over the passing runs against 90 %, measured on the
+    tree before commit 1678c81 and not rerun.
+18. **Hold.** nextpnr-ecp5 0.11.1 prints no hold analysis for this design
     and its report holds no minimum-delay figures, so hold is unchecked on
     every run.
-18. **Not started.** Grade-7 closure, 2 MB pages, full-length rate runs in
-    Verilator, seeds 2 to 4 on a clean design, and the golden image.
+19. **Not started.** Grade-7 closure, 2 MB pages, full-length rate runs in
+    Verilator and the golden image.
 
 ## 5 Runs
 
