@@ -863,7 +863,7 @@ module host_arbiter_tb;
     first_frame_min = 40;
     first_frame_max = 120;
     for (int cycle = 0; cycle < 20000 && started_class[0] < 100; cycle++) @(negedge clk);
-    while (open_source < 0) @(negedge clk);
+    for (int cycle = 0; cycle < 20000 && open_source < 0; cycle++) @(negedge clk);
 
     freeze_at_frame[0] = 1'b1;
     down_for = $urandom_range(150, 30);
@@ -872,7 +872,7 @@ module host_arbiter_tb;
     link_up = 1'b0;
     repeat (down_for) @(negedge clk);
     raise_link();
-    while (!host_valid) @(negedge clk);
+    for (int cycle = 0; cycle < 2000 && !host_valid; cycle++) @(negedge clk);
     limit = host_count[0];
 
     reached = 1'b0;
