@@ -26,7 +26,10 @@ ms to 400 us, the DELAYF scan from 128 to 16 taps, PHY reset and settle from
 10 ms and 5 ms to 10 us, port hold-off from 1 ms to 8 us, reset stretches
 from 256 to 8 cycles, the transport ack delay from 16 us to 2 us, its
 retransmit time-out from 200 us to 40 us, and the PHY poll from 1 ms to 20
-us. Every released image has SIM_SHORT = 0.
+us. Every released image has SIM_SHORT = 0. The line-rate figures of the
+specification are given for the released timers. With SIM_SHORT the ack
+delay of 2 us sends standalone ACK frames at minimum frames, and its rates
+are not specified.
 
 The ports are listed below by pin group. Sites are given per pin in the
 constraint file, which is generated from the pin plan.
@@ -66,7 +69,8 @@ led                out  4      4       LVCMOS25  fast slew                  stat
 Port n of the RGMII vectors uses bits 4n+3 to 4n of rgmii_txd and rgmii_rxd
 and bit n of the other vectors. Ports 0 and 1 are on bank 6 and ports 2 and
 3 on bank 3. The status lights are, from bit 0: link up, any port up, key
-sweep done, and an SRAM or stamp parity fault.
+sweep done, and a fault: the SRAM side not running (STATUS bit 7 low) or a
+stamp parity error (STATUS bit 6).
 
 
 2 Pin Interfaces
@@ -79,7 +83,8 @@ Each port is RGMII at 125 MHz, both edges. The device sends TXC in phase
 with TXD and TX_CTL, so the PHY must add the transmit clock delay itself.
 The PHY must send RXD and RX_CTL edge aligned with RXC, without its receive
 delay, and the device delays each receive input by a fixed DEL_VALUE of 68
-taps before its DDR register. The PHY must send its in-band link status
+taps before its DDR register. A received frame needs at least one preamble
+byte (0x55) before the SFD, and any number is taken. The PHY must send its in-band link status
 (link up, 1000 Mb/s, full duplex) between frames, because the port goes down
 when it does not read good. The PHY and board figures that enter the budget
 of these pins are assumed figures of the interface budget.
@@ -118,8 +123,11 @@ link is down.
 --------------
 
 MDC runs at 2.5 MHz. MDIO changes after the falling edge of MDC and is
-sampled at the rising edge. A PHY interrupt takes its port down at once, and
-the MDIO reads that follow only collect the cause. Each PHY is held in reset
+sampled at the rising edge. The PHY of port n is at MDIO address n. The
+device reads register 1 while it polls and register 19 once after each
+interrupt, and writes no PHY register. A PHY interrupt takes its port down
+at once, and the port stays down while the interrupt is asserted, so the
+read of register 19 must release the PHY's interrupt. Each PHY is held in reset
 for 10 ms after a core reset and allowed 5 ms to settle.
 
 
@@ -178,18 +186,25 @@ Offset  Name          Access  Reset  Content
 0x20    CQ_BASE       RW      0      bits 47:0 completion ring base, bits 63:60 log2 of the number of
                                      16-byte entries
 0x28    CQ_HEAD       RW      0      bits 15:0 host consumer index
-0x30    CONN_CTRL     WO      -      bits 5:0 connection, bit 6 enable, bits 31:8 initial psn. A frame
-                                     of the connection that is not yet judged is judged against the
-                                     written entry (section 5)
+0x30    CONN_CTRL     WO      -      bits 5:0 connection, bit 6 enable, bits 31:8 initial psn, which
+                                     starts both directions of the connection. A frame of the
+                                     connection that is not yet judged is judged against the written
+                                     entry (section 5)
 0x40    COUNTERS      RO      0      bits 31:0 frames received good, bits 63:32 FCS errors, as a snapshot
                                      refreshed every 16 us
 ======  ============  ======  =====  ======================================================================
 
+The producer index of SQ_DOORBELL, the consumer index of CQ_HEAD and the
+device's own ring indices are free-running 16-bit counts, taken modulo the
+ring size for the slot. Frames received good counts every frame with a good
+FCS and length, whatever its destination MAC, EtherType or opcode. Runts and
+giants are counted in neither field of COUNTERS.
+
 REG_RESULT reads busy from REG_GO until the result is known, then done with
 ok set or clear. A registration that the engine refuses at once (zero page
-count, table range past 512K entries, a region end past 48 bits, a
-misaligned or too wide list address) reads done and not ok without becoming
-busy. The rkey field is the key index with the new generation.
+count, table range past 512K entries, a region whose exclusive end, the
+page of va_start plus page_count x 4,096, is not below 2^48, a misaligned
+or too wide list address) reads done and not ok without becoming busy. The rkey field is the key index with the new generation.
 
 A REGWR or REGRD of the old link session that the device did not accept
 before a drop is resent by the host bridge after the retrain and executed
@@ -386,7 +401,7 @@ is the hub slot in which the first request named is granted.
      - They alternate. Each keeps its own order.
    * - Completion entry and the consumer index
      - A completion is written only while the completion ring has room
-       against the last CQ_HEAD. An entry not acknowledged by the link
+       against the last CQ_HEAD, and the ring may hold all N entries. An entry not acknowledged by the link
        before a drop is posted again to the same ring slot.
    * - Register write and a frame on the same connection
      - A CONN_CTRL write lands in the connection table two cycles after
@@ -397,6 +412,8 @@ is the hub slot in which the first request named is granted.
        judged before the write is finished as judged, but a cut of it, or
        its rewind at a drop while it is still being received, no longer
        writes the table. A frame read after the write sees the new state.
+       A frame on a connection whose enable bit is clear is dropped with
+       no write, ACK or NAK.
    * - Two register requests
      - They execute in the order received. REG_GO while a registration
        runs is ignored. REG_VA, REG_LIST and REG_PARAM are latched at

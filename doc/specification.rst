@@ -368,6 +368,11 @@ sampling point one for one, taking from one margin what it adds to the
 other, so the insertion must be measured on the first board and DEL_VALUE
 set again from it.
 
+The simulation models of the I/O cells carry no clock insertion. A
+testbench therefore launches receive data ahead of each RXC edge by the
+insertion, not edge aligned, and the top-level testbench launches it a
+quarter period after the previous edge.
+
 
 3.7 RGMII Transmit Budget
 -------------------------
@@ -740,14 +745,19 @@ Send DMA fails its lookup or translation    The request ends with an error compl
 Send DMA aborted (done status 7): host      The failure is dropped and go-back-N sends the frame again as a
 link drop, PHY drop, sram_abort_all, or a   new DMA. The request completes normally, and the node takes each
 host read completion in error               of its frames once.
+Receive DMA fails its lookup or             The node's WRITE is acknowledged to the node, and an error
+translation (done status 1 to 6)            completion (kind 2) is posted with psn bits 15:0, connection,
+                                            done status, length and va, whether or not notify was set.
 Work-request fetch completed in error       No request is taken from the read and no completion is posted,
 (completion status 1 or 2)                  because no wr_id was read. The port reads the ring again at the
                                             same index only after the next SQ_DOORBELL write.
 ==========================================  ====================================================================
 
-The head of the send window ends a request only after the done of its
-failed frame has arrived, because the error beat in the payload is the same
-for both kinds of failure.
+The head of the send window ends a request, and posts its send completion,
+once the node has acknowledged the request's last frame. A request with a
+failed frame is ended only after the done of that frame has arrived,
+because the error beat in the payload is the same for both kinds of
+failure.
 
 The core transmit arbiter is the single ordering point for everything sent
 to the host: mover writes and read requests, work-request and page-list
@@ -799,7 +809,8 @@ header fields are listed below.
 Offset  Bytes  Field
 ======  =====  ==============================================================
 0       1      opcode: 0x01 WRITE, 0x02 ACK, 0x03 NAK
-1       1      flags: bit 0 notify (post a completion), bit 1 ack request
+1       1      flags: bit 0 notify (post a completion, last frame of a send
+               only), bit 1 ack request
 2       2      connection id at the destination, bits 5:0 used
 4       4      psn, 24 bits used
 8       4      piggybacked cumulative ack psn, bit 31 valid
@@ -868,7 +879,8 @@ size of the translation. A read starts at the first byte that its requester
 needs. The host bridge answers a read with completions of 128 bytes counted
 from the first byte of the read, the last one shorter, so a read of n bytes
 returns ceil(n / 128) completions. A requester takes a read as complete when
-a completion reports as many bytes still to come as it carries.
+a completion reports as many bytes still to come as it carries. A completion
+in error carries length 0 and 0 bytes still to come, and ends its read.
 
 Requester ids 0 to 3 are the transmit movers of ports 0 to 3, 4 to 7 the
 transport engines (work-request fetch) and 8 the registration engine.
@@ -1017,7 +1029,8 @@ find the 4-bit word boundary per lane and deskew the lanes. Once aligned, a
 side sends a DONE symbol in place of the first fill after each mark. A DONE
 symbol holds the identifier 0x7ED0 in bytes 0 and 1, the last sequence
 number that side accepted in the old session in bytes 2 and 3, and the
-exclusive OR of bytes 2 and 3 in byte 4. Two equal DONE symbols with a good
+exclusive OR of bytes 2 and 3 in byte 4. Both fields are little endian, so
+byte 0 holds 0xD0. Two equal DONE symbols with a good
 check byte are needed. DONE symbols continue for 160 core cycles (2 us,
 about 31 DONE symbols) after the peer's have been seen, then the link is up.
 Training that does not finish within 2 ms starts again. The ECLKSYNCB stop
@@ -1076,6 +1089,10 @@ is valid, neither word has an uncorrectable error, key bits 31:19 are zero,
 the generation matches, the right for the slice direction is set, page_size
 is 0, len is at least 1, va >= va_start and va + len is within the
 registration. The entry index is table_base + (va >> 12) - (va_start >> 12).
+
+Each lookup covers one page part of the DMA. A DMA that runs past the end
+of its registration has its parts before the end written, except that a
+send frame crossing the end is not sent, and ends with the range error.
 
 7.3 Translation Entry
 ---------------------
@@ -1310,8 +1327,9 @@ the link.
 
 The driver writes REG_VA, REG_LIST, REG_PARAM and then REG_GO. The
 registration engine refuses at once (done, not ok) a page count of zero, a
-table range past 512K entries, a region whose end overflows 48 bits, or a
-page list address that is not 8-byte aligned. It then reads the page list
+table range past 512K entries, a region whose exclusive end (the page of
+va_start plus page_count x 4,096) is not below 2^48, or a page list address
+that is not 8-byte aligned. It then reads the page list
 from host memory in reads of at most 256 bytes that do not cross a 256-byte
 boundary, with at most eight reads open, and writes one translation entry
 per page to the SRAM. It waits until the SRAM controller has acknowledged
@@ -2518,16 +2536,6 @@ device.
 The points below are known misses or gaps, each with its reason. They are
 also rows of the design review table.
 
-* The link header, STATE frames, 160-byte writes and the queue limit of
-  sections 6, 10 and 12 are built in the RTL and the host bridge model. The
-  transmit reads of a page part from the payload's first byte and the
-  128-byte completions of sections 6.2 and 12.1 are not. The transmit
-  mover still reads each 256-byte block from the beat below the payload
-  and takes one completion per read, and the host bridge model answers in
-  the same way. With those reads the link needs 97.0 % to the host at
-  1,325-byte frames and 100.3 % from the host at minimum frames with the
-  worst start within 256 bytes, so the loads of section 12.1 hold for the
-  design and not yet for the RTL.
 * The retire path of 1,935 ns rests on three assumed figures (the host's
   400 ns NAK turnaround, 64 ns of crossing and sender start, 80 ns of device
   NAK path) and on F = 7 cycles, measured only in the fence engine's own
@@ -2537,9 +2545,7 @@ also rows of the design review table.
   queued at the offer, so the worst placement of section 12.2 was not
   reached.
 * The queue limit of 345 bytes is taken to carry 95.0 % of the link from
-  the 165-byte backlog measured with 285-byte frames. The rate with 180-byte
-  frames and the new framing has not been simulated, and no full-length
-  rate run of the whole design has been made.
+  the 165-byte backlog measured with 285-byte frames.
 * Acks are coalesced in four slots per port. With more than four
   connections of a port retiring frames in turn, or with the sends on other
   connections, standalone ACK frames take up to 16.8 % of the transmit wire
@@ -2556,12 +2562,6 @@ also rows of the design review table.
 * The link logic (hlink_link) closes out of context at 130.96 MHz on
   htx_sclk and 133.12 MHz on hrx_sclk at worst over two seeds, against the
   166.7 MHz of the out-of-context target.
-* The host's report of its last accepted packet is converted to the
-  arbiter's count and used by the transport engines (section 10), but the
-  link_drop_replay case still fails because a send completion lost with the
-  link is not posted again after the retrain. In dr19_reset_unit, after
-  retrains in traffic, WRITEs are acknowledged to the node while their data
-  never reaches host memory.
 * The crossing check bounds the sram_clk to sram_clk_shift transfers by the
   phase gap less an assumed skew of 0.5 ns and does not compute their hold
   relation (section 2.1). The run records hold no crossing table of the full
@@ -2589,11 +2589,6 @@ also rows of the design review table.
   built. The fence protocol model still clears a pending bit in the step
   that retires it, so only the pipeline model lets a clear trail its
   retire.
-* The CI scenario of the top-level testbench fails because posted sends stop
-  completing on a port after a send whose key was invalidated. The cases
-  dr09_pending_reuse and trace_pipeline_1 fail because the driver of the case
-  registers the index again before the retire reaches it and expects a
-  refusal, which this specification does not require.
 * The transmit mover reports a host read completion in error with the same
   status as an abort (7), so a send whose payload the host never returns
   is sent again without limit. A work-request fetch completed in error is
