@@ -72,6 +72,14 @@ module host_bridge (
   // wire bytes of each frame type, padding included, training excluded
   longint      link_bytes_in[8];
   longint      link_bytes_out[8];
+
+  // TLP wire bytes by packet type, and completions by requester id
+  longint      type_bytes_in[16];
+  longint      type_bytes_out[16];
+  longint      type_packets_in[16];
+  longint      type_packets_out[16];
+  longint      completion_bytes_by_requester[16];
+  longint      completions_by_requester[16];
   realtime     nak_turnaround_last;
 
   initial begin
@@ -145,6 +153,14 @@ module host_bridge (
   function automatic void frame_to_symbols(ref bytes_t frame);
     while (frame.size() % 5 != 0) frame.push_back(LINK_IDLE);
     link_bytes_out[frame_kind(frame)] += frame.size();
+    if (frame_kind(frame) == 1) begin
+      type_bytes_out[frame[3][3:0]] += frame.size();
+      type_packets_out[frame[3][3:0]]++;
+      if (frame[3][3:0] == PKT_CPLD) begin
+        completion_bytes_by_requester[frame[4][6:3]] += frame.size();
+        completions_by_requester[frame[4][6:3]]++;
+      end
+    end
     foreach (frame[i]) tx_bytes.push_back(frame[i]);
   endfunction
 
@@ -597,6 +613,10 @@ module host_bridge (
     int          seq;
     length = frame_length(frame);
     link_bytes_in[frame_kind(frame)] += (length + 4) / 5 * 5;
+    if (frame_kind(frame) == 1 && length > 3) begin
+      type_bytes_in[frame[3][3:0]] += (length + 4) / 5 * 5;
+      type_packets_in[frame[3][3:0]]++;
+    end
     while (frame.size() > length) void'(frame.pop_back());
     good = crc32(frame, 0, length - 5);
     crc  = get_le(frame, length - 5, 4);

@@ -326,6 +326,12 @@
     port_snapshot_t at_end[4];
     longint         bytes_in_before[8];
     longint         bytes_out_before[8];
+    longint         type_in_before[16];
+    longint         type_out_before[16];
+    longint         packets_in_before[16];
+    longint         packets_out_before[16];
+    longint         requester_bytes_before[16];
+    longint         requester_count_before[16];
     longint         sram_reads;
     longint         sram_writes;
     int             replays_before;
@@ -372,6 +378,12 @@
     for (int port = 0; port < 4; port++) at_start[port] = port_snapshot(port);
     bytes_in_before  = bridge.link_bytes_in;
     bytes_out_before = bridge.link_bytes_out;
+    type_in_before         = bridge.type_bytes_in;
+    type_out_before        = bridge.type_bytes_out;
+    packets_in_before      = bridge.type_packets_in;
+    packets_out_before     = bridge.type_packets_out;
+    requester_bytes_before = bridge.completion_bytes_by_requester;
+    requester_count_before = bridge.completions_by_requester;
     sram_reads       = sram.reads;
     sram_writes      = sram.writes;
     replays_before   = bridge.replays;
@@ -466,6 +478,19 @@
              100.0 * (bridge.link_bytes_out[2] - bytes_out_before[2]) / (625.0 * window_us),
              100.0 * (bridge.link_bytes_out[3] - bytes_out_before[3]) / (625.0 * window_us),
              100.0 * (bridge.link_bytes_out[4] - bytes_out_before[4]) / (625.0 * window_us));
+    // TLP bytes by packet type, percent of the link, and packets per type
+    for (int t = 0; t < 8; t++)
+      if (bridge.type_packets_in[t] != packets_in_before[t] || bridge.type_packets_out[t] != packets_out_before[t])
+        $display("tb_top: rate host link type %0d: to host %6.2f %% in %0d packets, to device %6.2f %% in %0d packets",
+                 t, 100.0 * (bridge.type_bytes_in[t] - type_in_before[t]) / (625.0 * window_us),
+                 bridge.type_packets_in[t] - packets_in_before[t],
+                 100.0 * (bridge.type_bytes_out[t] - type_out_before[t]) / (625.0 * window_us),
+                 bridge.type_packets_out[t] - packets_out_before[t]);
+    for (int r = 0; r < 16; r++)
+      if (bridge.completions_by_requester[r] != requester_count_before[r])
+        $display("tb_top: rate host link completions to requester %0d: %0d, %6.2f %% of the link",
+                 r, bridge.completions_by_requester[r] - requester_count_before[r],
+                 100.0 * (bridge.completion_bytes_by_requester[r] - requester_bytes_before[r]) / (625.0 * window_us));
     $display("tb_top: rate host link replays %0d, NAKs from the device %0d, NAKs to the device %0d, CRC errors %0d",
              bridge.replays - replays_before, bridge.naks_received - naks_in_before,
              bridge.naks_sent - naks_out_before, bridge.crc_errors_seen - crc_before);
