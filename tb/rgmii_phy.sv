@@ -281,9 +281,11 @@ module rgmii_phy #(
     item.payload = payload;
     item.notify  = notify;
     expected_sends[connection].push_back(item);
+    allow_range(connection, va, payload.size());
   endfunction
 
   function automatic void forget_send(int connection, int unsigned rkey, longint unsigned va);
+    drop_range(connection, va);
     foreach (expected_sends[connection][i])
       if (expected_sends[connection][i].rkey == rkey && expected_sends[connection][i].va == va) begin
         expected_sends[connection].delete(i);
@@ -596,6 +598,7 @@ module rgmii_phy #(
       expected_sends[connection].delete(found);
     end
     length   = frame.size() - 14 - TRANSPORT_HEADER_BYTES - 4;
+    check_range(connection, psn, get_be(frame, 30, 8), length);
     same     = get_be(frame, 26, 4) == expected.rkey && get_be(frame, 30, 8) == expected.va &&
                frame[15][0] == expected.notify;
     if (expected.payload.size() < 22) begin
@@ -703,6 +706,7 @@ module rgmii_phy #(
     pending.delete(connection);
     unacked.delete(connection);
     expected_sends.delete(connection);
+    write_ranges.delete(connection);
     resend_from[connection] = -1;
     to_check.delete();
     foreach (connection_list[k])
@@ -710,6 +714,63 @@ module rgmii_phy #(
         connection_list.delete(k);
         break;
       end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Write range of each send
+  // ---------------------------------------------------------------------------
+  // A send may write the node's memory only from its remote va up to its
+  // length, and zero padding counts as written. A range is dropped once its
+  // bytes are all written or its send is forgotten.
+  typedef struct {
+    longint unsigned low;
+    longint unsigned high;
+    longint unsigned written;
+  } write_range_t;
+
+  write_range_t write_ranges[int][$];
+  int           range_violations;
+
+  function automatic void allow_range(int connection, longint unsigned va, int length);
+    write_range_t range;
+    range.low     = va;
+    range.high    = va + length;
+    range.written = 0;
+    write_ranges[connection].push_back(range);
+  endfunction
+
+  function automatic void drop_range(int connection, longint unsigned va);
+    if (!write_ranges.exists(connection)) return;
+    foreach (write_ranges[connection][i])
+      if (write_ranges[connection][i].low == va) begin
+        write_ranges[connection].delete(i);
+        return;
+      end
+  endfunction
+
+  function automatic void check_range(int connection, int psn, longint unsigned va, int length);
+    int found;
+    found = -1;
+    if (write_ranges.exists(connection))
+      foreach (write_ranges[connection][i])
+        if (found < 0 && va >= write_ranges[connection][i].low &&
+            (va < write_ranges[connection][i].high || va == write_ranges[connection][i].low)) found = i;
+    if (found < 0) begin
+      range_violations++;
+      check(1'b0, $sformatf("port %0d: WRITE psn %0d writes va 0x%012h+%0d outside every send posted", PORT, psn,
+                            va, length));
+      return;
+    end
+    if (va + length > write_ranges[connection][found].high) begin
+      range_violations++;
+      check(1'b0, $sformatf("port %0d: WRITE psn %0d writes va 0x%012h+%0d, %0d bytes past its send at 0x%012h+%0d",
+                            PORT, psn, va, length, va + length - write_ranges[connection][found].high,
+                            write_ranges[connection][found].low,
+                            write_ranges[connection][found].high - write_ranges[connection][found].low));
+    end
+    write_ranges[connection][found].written += length;
+    if (write_ranges[connection][found].written >= write_ranges[connection][found].high - write_ranges[connection][found].low)
+      write_ranges[connection].delete(found);
   endfunction
 
 endmodule

@@ -91,6 +91,11 @@ module sram_model #(
     mem.delete();
   endfunction
 
+  // backdoor copy, as a word read from the wrong address would see it
+  task automatic copy_words(int unsigned from, int unsigned to, int count);
+    for (int i = 0; i < count; i++) mem[to + i] = peek(from + i);
+  endtask
+
   function automatic void flag(int kind, string what);
     violations[kind]++;
     if (!quiet && violations[kind] <= 4) check(1'b0, {"SRAM: ", what});

@@ -9,7 +9,9 @@ SHELL       := bash
 
 ROOT     := $(abspath ../..)
 BUILD    := $(ROOT)/build/unit
-UNITS    := host_arbiter host_rx_router reg_bridge key_table fence_engine
+# The unit file of ecc_pkg is also one of PACKAGES, and Verilator accepts a
+# file given twice.
+UNITS    := host_arbiter host_rx_router reg_bridge key_table fence_engine ecc_pkg
 PACKAGES := $(ROOT)/rtl/rnic_pkg.sv $(ROOT)/rtl/ecc_pkg.sv
 SEED     ?= 1
 TIMEOUT  ?= 900

@@ -22,7 +22,7 @@ review in `doc/design_review.rst`.
 | sim/common/ | testbenches of the common modules, the clock unit and the primitive models |
 | sim/gate/ | cell models for the gate-level smoke test |
 | tb/ | top-level testbench: PHY and node models, host bridge, SRAM model, reference model, latency variation and stream hold checks |
-| tests/unit/ | unit testbenches of the arbiter, router, register bridge, key table and fence |
+| tests/unit/ | unit testbenches of the arbiter, router, register bridge, key table and fence, and of the translation entry code |
 | tests/ref/ | checks of the reference model on good and bad inputs |
 | tests/cases/ | directed scenarios, model counterexamples, bad reports for the checkers |
 | tests/pins/ | bad constraint files for the pin checker |

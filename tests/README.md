@@ -8,12 +8,12 @@ models below.
 
 | Model | File | Function |
 |---|---|---|
-| RGMII PHY and node peer, four instances | `tb/rgmii_phy.sv` | 125 MHz DDR receive clock with drift, in-band status, FCS, FCS error injection, link drops; transport WRITE, ACK and NAK with go-back-N retransmission; checks every frame the device sends |
+| RGMII PHY and node peer, four instances | `tb/rgmii_phy.sv` | 125 MHz DDR receive clock with drift, in-band status, FCS, FCS error injection, link drops; transport WRITE, ACK and NAK with go-back-N retransmission; checks every frame the device sends, and that a WRITE writes only the bytes from the remote va of its send up to its length, padding included |
 | Host bridge | `tb/host_bridge.sv` | ten LVDS lanes at 500 Mb/s with a forwarded clock, training, framing, CRC-32, sequence numbers, ACK and NAK, replay, cumulative credits, CRC error injection, link drop and retrain; host memory; the driver's register, invalidate and ring accesses |
 | SRAM | `tb/sram_model.sv` | pipelined ZBT SRAM, 1M x 36, read latency 2, late write, byte writes, burst counter, sparse contents; flags bus conflicts, reads outside the capture window, OE late, undriven write data, setup and hold |
 | Reference model | `tb/ref_model_pkg.sv` | bit-exact translation and fencing, judges every host memory access |
 | Driver sequences | `tb/tb_driver.svh` | registration through the REG_* registers, invalidates, send rings and doorbells, completion ring polling, EPOCH and RETIRED reads |
-| Scenarios | `tb/tb_tests.svh`, `tb/tb_cover_tests.svh` | the CI scenario, the directed tests, the trace interpreter, and the register, refusal and error-path tests |
+| Scenarios | `tb/tb_tests.svh`, `tb/tb_cover_tests.svh`, `tb/tb_edge_tests.svh` | the CI scenario, the directed tests, the trace interpreter, the register, refusal and error-path tests, and the trace steps for rings placed by a test |
 | Reset and epoch scenarios | `tb/tb_reset_tests.svh`, `tb/tb_epoch_tests.svh` | one test per row of the domain reset table, and the epoch wrap |
 | Port reset checks | `tb/tb_probe_pkg.sv`, `tb/tb_port_checks.sv`, `tb/tb_port_binds.sv` | crossing FIFO probes and handshake checks bound into the RTL |
 
@@ -131,6 +131,13 @@ names the scenario and `plusargs` adds arguments to the run. The scenario
 | `wait_wire` | wait until every PHY has sent its last queued byte |
 | `race_hit` | fail unless WRITEs both executed and were refused, so a sweep hit its window |
 | `idle`, `finish` | wait for all traffic to complete, final EPOCH and RETIRED check |
+| `rings PORT SQ_BASE SQ_LOG2 CQ_BASE CQ_LOG2` | move the send and completion rings of a port to the given host addresses (hex) and sizes, before its first send, and poll the new completion ring |
+| `post PORT INDEX BASE STEP`, `doorbell PORT` | one send of BASE bytes, growing by STEP on each pass of the innermost loop, on a moved ring, and the SQ_DOORBELL write for the sends posted |
+| `batch PORT INDEX COUNT_LOW COUNT_HIGH LENGTH_LOW LENGTH_HIGH` | a random number of sends of random lengths on a moved ring, then one doorbell |
+| `settle` | wait up to 2 ms until every send on a moved ring has completed and reached the node, and fail on any left |
+| `posted_at_least PORT N` | fail unless N sends were posted on the moved ring of the port |
+| `copy_entry FROM TO` | copy both SRAM words of translation entry FROM over entry TO |
+| `write_refused PORT INDEX LENGTH` | node WRITE on the key of the index that must fail its lookup: acknowledged, one error completion, no host memory write |
 
 ## 5 Tests
 
@@ -174,6 +181,9 @@ The tests are listed below with what they exercise.
 | `send_errors` | sends whose first lookup fails on every port (key never registered, start past the region, no read right) |
 | `send_range_tail` | a send on every port whose last page lies past the end of its region |
 | `rx_errors` | RGMII receive faults on port 0 (no preamble, short or wrong preamble, RX_ER, a frame over 1518 bytes), none of them counted |
+| `send_short_tail` | sends of 1 to 21 bytes, and of one and two full frames plus 1 to 21 bytes, then a send of 0 bytes, which must end in error without a frame |
+| `ring_fetch_4k` | a send ring of 256 entries at a 4 KB-aligned base, with entries 124 to 130 posted in one batch, and one of 64 entries placed 0xCA0 into a page, completion rings across 4 KB, then batches of 3 to 8 sends until the first ring wraps |
+| `entry_wrong_index` | the SRAM words of entry 3245 copied over entry 305052, then a WRITE on the key of entry 305052, which must fail its lookup |
 
 ## 6 Rate and Bound Runs
 
@@ -298,8 +308,10 @@ The limits of the bench are listed below.
   registration only, not by its first access or its link session.
 * Receive completions with notify (kind 1) are counted, not matched to the
   WRITEs that asked for them.
-* Send work requests are kept within one frame (1,476 bytes), because the
-  bench does not know how the device splits longer ones.
+* Sends on the rings set up by `bring_up` are kept within one frame (1,476
+  bytes). Sends on a ring moved by `rings` may be longer, and the node then
+  expects one WRITE for each 1,476 bytes from the first byte, the last one
+  shorter, as the transport engine cuts them.
 * The PHY models send centre-aligned receive data only and do not fall back to
   25 or 2.5 MHz. MDIO has a pull-up and no PHY register model.
 * Verilator is two-state, so the unknown-value checks of `tb_top` pass
