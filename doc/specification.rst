@@ -737,6 +737,10 @@ Send DMA fails its lookup or translation    The request ends with an error compl
 (done status 1 to 6)                        done status and the bytes acknowledged before the failed frame,
                                             whether or not it asked for a completion. Its unused psns are
                                             given to the next request, so the node sees no gap.
+Send of 0 bytes                             Its one DMA has length 0 and fails its lookup on the range check
+                                            (section 7.2, done status 3). The request ends with an error
+                                            completion as above, with a byte count of 0. No frame reaches
+                                            the node, and the psn of the frame goes to the next request.
 Send DMA aborted (done status 7): host      The failure is dropped and go-back-N sends the frame again as a
 link drop, PHY drop, sram_abort_all, or a   new DMA. The request completes normally, and the node takes each
 host read completion in error               of its frames once.
@@ -801,14 +805,32 @@ Offset  Bytes  Field
 0       1      opcode: 0x01 WRITE, 0x02 ACK, 0x03 NAK
 1       1      flags: bit 0 notify (post a completion), bit 1 ack request
 2       2      connection id at the destination, bits 5:0 used
-4       4      psn, 24 bits used
+4       1      pad: filler bytes at the end of a WRITE payload, 0 to 21
+5       3      psn
 8       4      piggybacked cumulative ack psn, bit 31 valid
 12      4      rkey
 16      8      virtual address
 ======  =====  ==============================================================
 
-The payload is the frame length less 14, 24 and the 4-byte FCS, so a 64-byte
-frame carries 22 bytes and a 1,518-byte frame 1,476 bytes.
+The payload of a WRITE is the frame length less 14, 24, the 4-byte FCS and
+the pad, so a 1,518-byte frame carries 1,476 bytes. A frame is at least 64
+bytes, which holds 22 payload bytes, and the MAC fills a shorter frame with
+zero bytes. A WRITE of fewer than 22 bytes therefore sets the pad to 22 less
+its payload (14 for 8 bytes), and every other WRITE, ACK and NAK sets it to
+0. The device never sends a WRITE of 0 bytes (section 5).
+
+A receiver drops a WRITE whose pad is above 21, or is not 0 in a frame longer
+than 64 bytes. The device treats a pad above 21 as it treats a wrong
+destination address or EtherType: the frame is not classified, so nothing is
+written, its ack field is ignored and it causes neither an ACK nor a NAK. A
+nonzero pad in a longer frame is found only at the frame's last beat, and the
+frame is then cut as one closed early by a receive-domain reset is: nothing
+is written and the expected psn is kept, so no ACK is owed for it. Its ack
+field, and a NAK if its psn leaves a gap, are taken from the header as for
+any WRITE. Both kinds are counted among the good frames of COUNTERS, which
+the MAC counts by FCS and length alone. The receive mover is given the
+payload less the pad as its length, and the words that hold only filler are
+not passed to it, so a 1-byte WRITE writes exactly one byte of host memory.
 
 The ack field holds the next psn expected on the connection, so it covers
 every psn before it. A WRITE from the device sets bit 31 when it carries

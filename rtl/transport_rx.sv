@@ -90,6 +90,7 @@ module transport_rx
   localparam int ACK_SLOTS    = 4;
   localparam int PENDING_LOG2 = 4;
   localparam int PAYLOAD_LOG2 = 9;
+  localparam int SHORT_BYTES  = 22;
 
   // An owed ack waits this long for a data frame to carry it before a
   // standalone ACK is sent. A maximum frame takes 12.3 us on the wire, so
@@ -227,6 +228,15 @@ module transport_rx
   logic        duplicate_frame;
   logic [23:0] duplicate_psn;
 
+  // Padding of a short WRITE
+  logic [4:0]  pad;
+  logic        pad_ok;
+  logic        padded;
+  logic [1:0]  pad_words;
+  logic [1:0]  payload_word;
+  logic        pad_skip;
+  logic        pad_cut;
+
   logic        frame_ok;
   logic        rx_fire;
   logic        eop_short;
@@ -256,7 +266,7 @@ module transport_rx
     wire_mac = {mac[7:0], mac[15:8], mac[23:16], mac[31:24], mac[39:32], mac[47:40]};
   endfunction
 
-  assign frame_ok     = dst_ok && type_ok;
+  assign frame_ok     = dst_ok && type_ok && pad_ok;
   assign classify     = rx_fire && in_frame && !discard && beat == 3'd4 && !rx_eop && frame_ok;
   assign eop_short    = rx_bytes != 3'd7 && rx_bytes != 3'd0;
 
@@ -269,9 +279,15 @@ module transport_rx
 
   assign payload_beat  = rx_valid && at_payload;
   assign write_beat    = payload_beat && write_frame;
-  assign write_end     = write_beat && rx_eop && !rx_error;
-  assign write_cut     = write_beat && rx_eop && rx_error;
-  assign duplicate_end = payload_beat && duplicate_frame && rx_eop && !rx_error;
+  assign write_end     = write_beat && rx_eop && !rx_error && !pad_cut;
+  assign write_cut     = write_beat && rx_eop && (rx_error || pad_cut);
+  assign duplicate_end = payload_beat && duplicate_frame && rx_eop && !rx_error && !pad_cut;
+
+  // A padded WRITE must end at byte 60, in its third payload word. Its
+  // second and third words are not stored when they hold only padding
+  // (pad_words), because the mover takes exactly the words of its length.
+  assign pad_skip = (payload_word == 2'd1 && pad_words[0]) || (payload_word == 2'd2 && pad_words[1]);
+  assign pad_cut  = padded && !(payload_word == 2'd2 && rx_bytes == 3'd4);
 
   // Classification and a cut write are acted on in the next cycle, in their
   // own order, since a cut comes at an end beat after beat 4. A register
@@ -350,7 +366,7 @@ module transport_rx
     if (parse_state == PARSE_FLUSH) begin
       payload_wr_valid = flush_word;
       payload_wr_data  = {1'b1, 3'(rx_bytes_last + 3'd2), 48'd0, carry};
-    end else if (write_beat && !write_cut && rx_ready) begin
+    end else if (write_beat && !write_cut && !pad_skip && rx_ready) begin
       payload_wr_valid = 1'b1;
       payload_wr_data  = {rx_eop && eop_short, 3'(rx_bytes + 3'd2), rx_data[47:0], carry};
     end
@@ -406,7 +422,7 @@ module transport_rx
               beat <= beat + 3'd1;
 
             if (beat == 3'd4) begin
-              length <= 16'd2;
+              length <= 16'd2 - 16'(pad);
               if (classify && opcode == OP_WRITE && entry_enable && link_up) begin
                 write_frame     <= entry_in_order;
                 duplicate_frame <= entry_behind;
@@ -469,6 +485,10 @@ module transport_rx
         end
         3'd2: begin
           conn      <= rx_data[13:8];
+          pad       <= rx_data[20:16];
+          padded    <= rx_data[23:16] != 8'd0;
+          pad_ok    <= opcode != OP_WRITE || rx_data[23:16] < 8'(SHORT_BYTES);
+          pad_words <= {rx_data[23:16] >= 8'(SHORT_BYTES - 16), rx_data[23:16] >= 8'(SHORT_BYTES - 8)};
           psn       <= {rx_data[31:24], rx_data[39:32], rx_data[47:40]};
           ack_valid <= rx_data[55];
           ack_high  <= rx_data[63:56];
@@ -486,6 +506,10 @@ module transport_rx
       endcase
       if (beat >= 3'd4)
         carry <= rx_data[63:48];
+      if (beat == 3'd4)
+        payload_word <= '0;
+      else if (at_payload && !rx_eop && payload_word != 2'd3)
+        payload_word <= payload_word + 2'd1;
     end
     if (commit) begin
       cmd_key <= rkey;
@@ -561,7 +585,7 @@ module transport_rx
   // write only selects between two flops.
   assign payload_wr_next   = payload_wr_fire ? payload_wr_step : payload_wr_ptr;
   assign payload_fetch     = payload_commit_ptr != payload_fetch_ptr && (!payload_out_valid || (pay_valid && pay_ready));
-  assign payload_rollback  = rx_fire && rx_eop && rx_error;
+  assign payload_rollback  = rx_fire && ((rx_eop && rx_error) || write_cut);
 
   always_ff @(posedge clk) begin
     if (payload_clear) begin

@@ -93,6 +93,7 @@ module transport_tx
   localparam int         QUEUE_LOG2       = 3;
   localparam int         RETRY_TIMEOUT_US = SIM_SHORT ? 40 : 200;
   localparam logic [31:0] FRAME_BYTES     = 32'(MAX_FRAME_PAYLOAD);
+  localparam logic [31:0] SHORT_BYTES     = 32'd22;
 
   // A NAK carries a valid ack this far behind its psn. A node that reads
   // the NAK psn itself as an ack would take frames whose host writes are
@@ -270,9 +271,10 @@ module transport_tx
   logic [31:0] remaining;
   logic        last_frame;
   logic [15:0] frame_length;
+  logic [4:0]  length_pad;
   logic        queue_wr_valid;
   logic        queue_wr_ready;
-  logic [120:0] queue_wr_data;
+  logic [124:0] queue_wr_data;
   logic        issue;
   logic        cache_grant_build;
   logic        rewind_request;
@@ -285,7 +287,8 @@ module transport_tx
   // The length of the next frame is registered in two steps from the
   // request length and the cursor offset. Both hold still in BUILD_FRAME
   // until an issue, so the sizing is current from the third cycle of the
-  // state, and an issue waits for it.
+  // state, and an issue waits for it. A payload below SHORT_BYTES is
+  // padded by the MAC to a 64-byte frame, so its header states the pad.
   logic frame_settle;
   logic frame_sized;
 
@@ -293,6 +296,7 @@ module transport_tx
     remaining    <= request_length - cursor_offset;
     last_frame   <= remaining <= FRAME_BYTES;
     frame_length <= (remaining <= FRAME_BYTES) ? remaining[15:0] : FRAME_BYTES[15:0];
+    length_pad   <= (remaining < SHORT_BYTES) ? 5'(SHORT_BYTES[4:0] - remaining[4:0]) : 5'd0;
   end
 
   // A cursor behind the head may hold fields of a freed slot, so it never
@@ -313,7 +317,7 @@ module transport_tx
                  !conn_ctrl_write && queue_wr_ready && !cmd_pending && !renumber;
 
   assign queue_wr_valid = issue;
-  assign queue_wr_data  = {numbering, cursor_slot, frame_length == 16'd0, request_conn, cursor_psn,
+  assign queue_wr_data  = {numbering, cursor_slot, length_pad, request_conn, cursor_psn,
                            last_frame && request_notify, last_frame || cursor_psn[2:0] == 3'd7, remote_key,
                            remote_va + 48'(cursor_offset)};
 
@@ -424,7 +428,7 @@ module transport_tx
             frame_settle <= !issue;
             frame_sized  <= frame_settle && !issue;
             if (issue) begin
-              cmd_pending   <= frame_length != 16'd0;
+              cmd_pending   <= 1'b1;
               cmd_key       <= local_key;
               cmd_va        <= local_va + 48'(cursor_offset);
               cmd_len       <= frame_length;
@@ -494,11 +498,11 @@ module transport_tx
   // ===========================================================================
   logic         queue_rd_valid;
   logic         queue_rd_ready;
-  logic [120:0] queue_rd_data;
+  logic [124:0] queue_rd_data;
   logic [QUEUE_LOG2:0] queue_level;
 
   sync_fifo #(
-    .WIDTH      (121),
+    .WIDTH      (125),
     .DEPTH_LOG2 (QUEUE_LOG2),
     .RAM_STYLE  ("block")
   ) frame_queue (
@@ -529,6 +533,7 @@ module transport_tx
 
   logic [2:0]  emit_beat;
   logic        frame_payload;
+  logic [4:0]  frame_pad;
   logic [7:0]  frame_opcode;
   logic [7:0]  frame_flags;
   logic [5:0]  frame_conn;
@@ -563,7 +568,7 @@ module transport_tx
       3'd1: header_beat = {frame_flags, frame_opcode, ETHERTYPE_RNIC[7:0], ETHERTYPE_RNIC[15:8],
                            port_wire[47:16]};
       3'd2: header_beat = {frame_ack_psn[23:16], frame_ack_valid, 7'd0, frame_psn[7:0],
-                           frame_psn[15:8], frame_psn[23:16], 8'd0, 2'd0, frame_conn, 8'd0};
+                           frame_psn[15:8], frame_psn[23:16], 3'd0, frame_pad, 2'd0, frame_conn, 8'd0};
       3'd3: header_beat = {16'd0, frame_rkey[7:0], frame_rkey[15:8], frame_rkey[23:16],
                            frame_rkey[31:24], frame_ack_psn[7:0], frame_ack_psn[15:8]};
       default: header_beat = {16'd0, frame_va[7:0], frame_va[15:8], frame_va[23:16],
@@ -708,6 +713,7 @@ module transport_tx
   always_ff @(posedge clk) begin
     if (start_control) begin
       frame_payload   <= 1'b0;
+      frame_pad       <= '0;
       frame_opcode    <= control_nak ? OP_NAK : OP_ACK;
       frame_flags     <= '0;
       frame_conn      <= control_conn;
@@ -718,11 +724,12 @@ module transport_tx
       frame_va        <= '0;
       frame_error     <= 1'b0;
     end else if (start_data) begin
-      {frame_payload, frame_conn, frame_psn, frame_flags[0], frame_flags[1], frame_rkey, frame_va} <=
-        {!queue_rd_data[112], queue_rd_data[111:0]};
+      {frame_pad, frame_conn, frame_psn, frame_flags[0], frame_flags[1], frame_rkey, frame_va} <=
+        queue_rd_data[116:0];
+      frame_payload    <= 1'b1;
       frame_flags[7:2] <= '0;
-      frame_slot       <= queue_rd_data[118:113];
-      frame_numbering  <= queue_rd_data[120:119];
+      frame_slot       <= queue_rd_data[122:117];
+      frame_numbering  <= queue_rd_data[124:123];
       frame_opcode     <= OP_WRITE;
       frame_ack_valid  <= 1'b0;
       frame_error      <= 1'b0;

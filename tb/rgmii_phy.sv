@@ -315,7 +315,8 @@ module rgmii_phy #(
     body.push_back(OP_WRITE);
     body.push_back({6'd0, item.ack_request, item.notify});
     put_be(body, connection, 2);
-    put_be(body, item.psn, 4);
+    body.push_back(item.payload.size() < 22 ? 22 - item.payload.size() : 0);
+    put_be(body, item.psn, 3);
     put_be(body, 32'h8000_0000 | expected_psn[connection], 4);
     put_be(body, item.key, 4);
     put_be(body, item.va, 8);
@@ -534,7 +535,7 @@ module rgmii_phy #(
                     get_be(frame, 0, 6), get_be(frame, 6, 6), get_be(frame, 12, 2)));
     opcode     = frame[14];
     connection = get_be(frame, 16, 2);
-    psn        = get_be(frame, 18, 4) & 24'hFFFFFF;
+    psn        = get_be(frame, 19, 3);
     ack_field  = get_be(frame, 22, 4);
     if (replay_frame_hook(opcode, connection, psn, ack_field)) return;
 
@@ -561,8 +562,20 @@ module rgmii_phy #(
 
   function automatic void device_write(bytes_t frame, int connection, int psn);
     expected_send_t  expected;
+    int              pad;
     int              length;
     bit              same;
+    // the pad byte counts the filler after a payload shorter than 22 bytes
+    pad    = frame[18];
+    length = frame.size() - 14 - TRANSPORT_HEADER_BYTES - 4 - pad;
+    if (verbosity > 1)
+      note($sformatf("port %0d: WRITE psn %0d of %0d bytes, pad %0d, payload %0d", PORT, psn, frame.size(), pad,
+                     length));
+    if (pad > 21 || (pad != 0 && frame.size() != 64)) begin
+      bad_frames++;
+      check(1'b0, $sformatf("port %0d: WRITE psn %0d with pad %0d in a %0d-byte frame", PORT, psn, pad, frame.size()));
+      return;
+    end
     if (!expected_psn.exists(connection)) begin
       check(1'b0, $sformatf("port %0d: WRITE on closed connection %0d", PORT, connection));
       return;
@@ -595,14 +608,8 @@ module rgmii_phy #(
       expected = expected_sends[connection][found];
       expected_sends[connection].delete(found);
     end
-    length   = frame.size() - 14 - TRANSPORT_HEADER_BYTES - 4;
     same     = get_be(frame, 26, 4) == expected.rkey && get_be(frame, 30, 8) == expected.va &&
-               frame[15][0] == expected.notify;
-    if (expected.payload.size() < 22) begin
-      same &= length == 22;
-    end else begin
-      same &= length == expected.payload.size();
-    end
+               frame[15][0] == expected.notify && length == expected.payload.size();
     for (int i = 0; i < expected.payload.size() && i < length; i++)
       if (frame[38 + i] != expected.payload[i]) same = 1'b0;
     check(same, $sformatf("port %0d: WRITE psn %0d differs from the send posted (rkey %08h/%08h va %012h/%012h length %0d/%0d)",
