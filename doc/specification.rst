@@ -1552,14 +1552,30 @@ buffer is discarded, and packets that reach the link while it is down are
 taken and dropped, so a packet cut off by the drop finishes at the arbiter.
 A packet that has not started at the arbiter is withdrawn instead (section
 9.9).
-The device then sends RETRAIN when the drop was its own decision, except
-after a loss of lock of PLL_HTX, when the transmit clock cannot be trusted.
-It stops receiving and trains again without reconfiguration. After a loss of
-lock, training starts once the PLL has locked again. Retraining restarts
-sequence numbers, credits and the completion tag session at both ends.
+The transmitter ends the frame on the wire and starts no further TLP, STATE
+or NAK frame. The device then sends RETRAIN frames for 32 core cycles when
+the drop was its own decision, a loss of the forwarded receive clock
+included, except after a loss of lock of PLL_HTX, when the transmit clock
+cannot be trusted. It stops receiving and trains again without
+reconfiguration. After a loss of lock, training starts once the PLL has
+locked again. Retraining restarts sequence numbers, credits and the
+completion tag session at both ends.
+
+The gearbox restart of the training (section 6.5) cuts one word and can
+move the word boundary that the peer has found, so between the last RETRAIN
+frame and the first training marks the peer can see unframed symbols, IDLE
+or training symbols shifted by two bits. The peer must take the link down at
+the RETRAIN frame and search for the marks again.
 
 During training each side reports, in its DONE symbols, the sequence number
-of the last packet it accepted in the old session. Every device packet up to
+of the last packet it accepted in the old session. The device counts a packet
+as accepted when its last beat is read out of the receive FIFO in core_clk.
+It stops reading the FIFO 44 core cycles after the drop, when even a full
+FIFO of 32 words has drained, and forms its report 4 cycles later. A packet
+still in the FIFO then is discarded with it, and no acknowledge leaves after
+the drop, so the report is never below an acknowledge that the device has
+sent. The count needs no edge of the forwarded clock after the last packet
+and holds when that clock has stopped. Every device packet up to
 the one the host reports counts as acknowledged, because the host executed
 it, and every later one as lost. The consequences are:
 

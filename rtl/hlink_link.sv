@@ -85,10 +85,13 @@ module hlink_link
   localparam int START_CYCLES        = 32;
   localparam int DONE_HOLD_CYCLES    = 160;
   localparam int DROP_CYCLES         = 48;
+  localparam int RETRAIN_CYCLES      = 32;
+  localparam int FREEZE_CYCLES       = 44;
 
   localparam logic [1:0] MODE_TRAIN = 2'd0;
   localparam logic [1:0] MODE_DONE  = 2'd1;
   localparam logic [1:0] MODE_UP    = 2'd3;
+  localparam logic [1:0] MODE_CLOSE = 2'd2;
 
   // ===========================================================================
   // Reference tick and receive clock heartbeat
@@ -150,7 +153,7 @@ module hlink_link
   assign clock_present  = !clock_lost && clock_edges == 3'd7;
 
   // A loss of lock of PLL_HTX takes the link down like a loss of the
-  // forwarded clock. No RETRAIN is sent, because the transmit clock is not
+  // forwarded clock, but without RETRAIN, because the transmit clock is not
   // trusted until the PLL locks again.
   logic pll_lock;
 
@@ -163,12 +166,11 @@ module hlink_link
   // ===========================================================================
   // Link domain status in core_clk
   // ===========================================================================
-  logic [99:0] rx_status;
+  logic [83:0] rx_status;
   logic        rx_aligned;
   logic        peer_done;
   logic        peer_retrain;
   logic [15:0] peer_last_seq;
-  logic [15:0] own_last_accepted;
 
   logic [49:0] tx_status;
   logic [23:0] session_bytes;
@@ -177,8 +179,7 @@ module hlink_link
   logic        credit_blocked;
   logic [7:0]  credit_progress;
 
-  assign {host_credit_valid, host_credit, rx_aligned, peer_done, peer_retrain, peer_last_seq,
-          own_last_accepted} = rx_status;
+  assign {host_credit_valid, host_credit, rx_aligned, peer_done, peer_retrain, peer_last_seq} = rx_status;
   assign {session_bytes, session_acked, unacked, credit_blocked, credit_progress} = tx_status;
 
   // ===========================================================================
@@ -210,11 +211,12 @@ module hlink_link
   logic [1:0]  tx_mode;
   logic        send_retrain;
   logic        rx_enable;
-  logic        drop_local;
+  logic        rx_frozen;
   logic        replay_expired;
   logic        credit_expired;
   logic        drop_cause;
   logic [15:0] done_seq;
+  logic [15:0] own_last_accepted;
 
   assign drop_cause = peer_retrain || clock_lost || !pll_lock || replay_expired || credit_expired;
 
@@ -233,8 +235,8 @@ module hlink_link
       tx_mode       <= MODE_TRAIN;
       send_retrain  <= 1'b0;
       rx_enable     <= 1'b0;
+      rx_frozen     <= 1'b0;
       link_up       <= 1'b0;
-      drop_local    <= 1'b0;
       done_seq      <= 16'hFFFF;
       host_last_seq <= 16'hFFFF;
     end else begin
@@ -302,6 +304,7 @@ module hlink_link
           done_seen <= 1'b0;
           if (cycles == 8'(START_CYCLES)) begin
             link_reset <= 1'b0;
+            rx_frozen  <= 1'b0;
             cycles     <= '0;
             state      <= L_TRAIN;
           end
@@ -340,21 +343,29 @@ module hlink_link
           end
         end
 
+        // Every drop but a peer's and a PLL_HTX loss is the device's own
+        // decision and is announced with RETRAIN
         L_UP: begin
           cycles <= '0;
           if (drop_cause) begin
             link_up      <= 1'b0;
             link_down    <= 1'b1;
             rx_enable    <= 1'b0;
-            drop_local   <= !peer_retrain && !clock_lost && pll_lock;
+            tx_mode      <= MODE_CLOSE;
+            send_retrain <= !peer_retrain && pll_lock;
             state        <= L_DROP;
           end
         end
 
-        // Receive acceptance stops first, so the last accepted sequence
-        // number is final when it is sampled for the next training
+        // RETRAIN frames end before the gearbox restarts, so the last one
+        // leaves whole. The receive FIFO drains into the class buffers, then
+        // reads stop and the DONE report is taken from the packets read.
+        // What is left in the FIFO is dropped with the link reset.
         L_DROP: begin
-          send_retrain <= drop_local;
+          if (cycles == 8'(RETRAIN_CYCLES))
+            send_retrain <= 1'b0;
+          if (cycles == 8'(FREEZE_CYCLES))
+            rx_frozen <= 1'b1;
           if (cycles == 8'(DROP_CYCLES)) begin
             done_seq <= own_last_accepted;
             cycles   <= '0;
@@ -414,8 +425,8 @@ module hlink_link
     .q   (hrx_rst)
   );
 
-  // Mode steps TRAIN, DONE, UP change one bit at a time. The return to
-  // TRAIN happens under link_reset.
+  // Mode steps TRAIN, DONE, UP, CLOSE change one bit at a time. The return
+  // to TRAIN happens under link_reset.
   logic [1:0] htx_mode;
   logic       htx_send_retrain;
   logic       hrx_mode_up;
@@ -563,7 +574,7 @@ module hlink_link
   );
 
   logic [49:0] htx_status;
-  logic [99:0] hrx_status;
+  logic [83:0] hrx_status;
 
   hlink_bus_sync #(.WIDTH(50)) tx_to_core (
     .src_clk  (htx_sclk),
@@ -574,7 +585,7 @@ module hlink_link
     .dst_data (tx_status)
   );
 
-  hlink_bus_sync #(.WIDTH(100)) rx_to_core (
+  hlink_bus_sync #(.WIDTH(84)) rx_to_core (
     .src_clk  (hrx_sclk),
     .src_rst  (hrx_rst),
     .src_data (hrx_status),
@@ -687,7 +698,6 @@ module hlink_link
   logic        hrx_peer_done;
   logic [15:0] hrx_peer_last_seq;
   logic        hrx_peer_retrain;
-  logic [15:0] hrx_last_accepted;
 
   hlink_rx_link rx_link (
     .clk               (hrx_sclk),
@@ -711,12 +721,11 @@ module hlink_link
     .rx_nak_seq        (rx_nak_seq),
     .peer_done         (hrx_peer_done),
     .peer_last_seq     (hrx_peer_last_seq),
-    .peer_retrain      (hrx_peer_retrain),
-    .last_accepted     (hrx_last_accepted)
+    .peer_retrain      (hrx_peer_retrain)
   );
 
   assign hrx_status = {peer_credit_valid, peer_credit, hrx_aligned, hrx_peer_done, hrx_peer_retrain,
-                       hrx_peer_last_seq, hrx_last_accepted};
+                       hrx_peer_last_seq};
 
   // ===========================================================================
   // Receive crossing and class buffers
@@ -751,15 +760,31 @@ module hlink_link
     .rd_clk   (clk),
     .rd_rst   (link_reset),
     .rd_valid (core_rx_valid),
-    .rd_ready (core_rx_ready),
+    .rd_ready (core_rx_ready && !rx_frozen),
     .rd_data  (core_rx_data)
   );
+
+  // Last accepted sequence number of the session, counted in core_clk from
+  // the end beats read out of the FIFO, so it needs no hrx_sclk edge after
+  // the last write and holds when the forwarded clock has stopped. An end
+  // beat counts when it is good, or poisoned and spent. The read data comes
+  // from LUT RAM, so the flag is registered before the add.
+  logic rx_accepted_end;
+
+  always_ff @(posedge clk) begin
+    rx_accepted_end <= core_rx_valid && core_rx_ready && !rx_frozen && core_rx_data[65]
+                    && (!core_rx_data[66] || core_rx_data[67]);
+    if (link_reset)
+      own_last_accepted <= 16'hFFFF;
+    else if (rx_accepted_end)
+      own_last_accepted <= own_last_accepted + 16'd1;
+  end
 
   hlink_rx_class rx_class (
     .clk           (clk),
     .rst           (rst),
     .session_reset (link_reset),
-    .in_valid      (core_rx_valid),
+    .in_valid      (core_rx_valid && !rx_frozen),
     .in_ready      (core_rx_ready),
     .in_data       (core_rx_data),
     .cpl_valid     (rx_cpl_valid),

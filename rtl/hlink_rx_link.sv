@@ -30,8 +30,7 @@ module hlink_rx_link
 
   output logic         peer_done,
   output logic [15:0]  peer_last_seq,
-  output logic         peer_retrain,
-  output logic [15:0]  last_accepted
+  output logic         peer_retrain
 );
 
   // ===========================================================================
@@ -616,8 +615,7 @@ module hlink_rx_link
     end
   end
 
-  assign rx_ack_seq    = expected - 16'd1;
-  assign last_accepted = expected - 16'd1;
+  assign rx_ack_seq = expected - 16'd1;
 
   // ===========================================================================
   // Peer STATE, NAK and retrain

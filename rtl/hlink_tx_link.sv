@@ -72,15 +72,22 @@ module hlink_tx_link
   localparam logic [1:0] MODE_UP    = 2'd3;
 
   logic up;
+  logic sending;
   logic rewind_apply;
   logic busy;
 
-  // Registered, since mode comes straight from its synchronizers
+  // Registered, since mode comes straight from its synchronizers. After a
+  // drop (mode CLOSE) the frame on the wire ends and only RETRAIN may
+  // follow, so the peer sees no acknowledge that the DONE report could
+  // fall behind.
   always_ff @(posedge clk) begin
-    if (rst)
-      up <= 1'b0;
-    else
-      up <= mode == MODE_UP;
+    if (rst) begin
+      up      <= 1'b0;
+      sending <= 1'b0;
+    end else begin
+      up      <= mode[1];
+      sending <= mode == MODE_UP;
+    end
   end
 
   // ===========================================================================
@@ -877,7 +884,7 @@ module hlink_tx_link
     candidate_length     <= slot_length_q;
     candidate_fcs        <= slot_fcs_q;
     candidate_fcs_next   <= $signed({1'b0, slot_fcs_q}) - 10'sd5;
-    candidate_due        <= slot_due;
+    candidate_due        <= slot_due && sending;
     candidate_cover      <= cover_of($signed({1'b0, slot_fcs_q}));
     candidate_cover_next <= cover_of($signed({1'b0, slot_fcs_q}) - 10'sd5);
 
@@ -916,8 +923,8 @@ module hlink_tx_link
       nak_due   <= 1'b0;
       state_due <= 1'b0;
     end else begin
-      nak_due   <= rx_nak_serial != nak_sent_serial && !pick_nak;
-      state_due <= !pick_state
+      nak_due   <= sending && rx_nak_serial != nak_sent_serial && !pick_nak;
+      state_due <= sending && !pick_state
                 && (!state_sent_any || accepted_many || state_timer >= 10'(STATE_RESEND_CYCLES - 1)
                     || (state_changed && state_timer >= 10'(STATE_INTERVAL)));
     end
