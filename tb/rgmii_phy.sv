@@ -563,6 +563,7 @@ module rgmii_phy #(
     expected_send_t  expected;
     int              length;
     bit              same;
+    if (window_checks) begin window_write(frame, connection, psn); return; end
     if (!expected_psn.exists(connection)) begin
       check(1'b0, $sformatf("port %0d: WRITE on closed connection %0d", PORT, connection));
       return;
@@ -677,6 +678,265 @@ module rgmii_phy #(
     if (unacked[connection].size() == 0) return 1'b0;
     resend_from[connection] = unacked[connection][0].psn;
     return 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Send window checks
+  // ---------------------------------------------------------------------------
+  // With window_checks set the node judges the device's WRITEs here. Every
+  // taken psn is kept with the request bytes it carried, a send may span
+  // several frames, and the node acknowledges each taken frame after a delay
+  // drawn from ack_after_min_ns to ack_after_max_ns, or its connection's own
+  // entry of ack_after_ns. A gap is answered with one NAK, whose ack field
+  // lies 32 below the psn it asks for.
+  typedef struct {
+    int unsigned     rkey;
+    longint unsigned va;
+    int              length;
+    int unsigned     data_crc;
+  } taken_frame_t;
+
+  typedef struct {
+    int      connection;
+    realtime due;
+  } ack_due_t;
+
+  typedef struct {
+    int unsigned     rkey;
+    longint unsigned va;
+    int              length;
+  } send_span_t;
+
+  bit           window_checks;
+  bit           no_resend;              // a duplicate frame fails at once
+  bit           planted;                // checks count into planted_caught instead of failing
+  realtime      ack_after_min_ns;
+  realtime      ack_after_max_ns;
+  realtime      ack_after_ns[int];
+  int           drop_after[int];        // new frames passed on the connection before one is dropped
+  taken_frame_t taken[int][int];
+  ack_due_t     acks_due[$];
+  bit           nak_open[int];
+  int           delivered[string];
+  int           last_psn[string];
+  realtime      last_acked_at[string];
+  send_span_t   whole_unacked[int][$];
+  send_span_t   ended[int][$];
+  int           frames_taken;
+  int           duplicates;
+  int           gaps;
+  int           frames_dropped;
+  int           planted_caught;
+  int           naks_sent_window;
+
+  function automatic void window_fail(string what);
+    if (planted) begin
+      planted_caught++;
+      note($sformatf("port %0d: planted input caught: %s", PORT, what));
+    end else begin
+      check(1'b0, what);
+    end
+  endfunction
+
+  function automatic string span_key(int connection, int unsigned rkey, longint unsigned va);
+    return $sformatf("%0d %08h %012h", connection, rkey, va);
+  endfunction
+
+  function automatic void window_open(int connection, int psn);
+    taken.delete(connection);
+    nak_open[connection] = 1'b0;
+    whole_unacked.delete(connection);
+    if (!expected_psn.exists(connection)) open_connection(connection, psn);
+    expected_psn[connection] = psn;
+    next_psn[connection]     = psn;
+  endfunction
+
+  function automatic void control_to_device(int connection, bit nak, int psn);
+    bytes_t body;
+    body.push_back(nak ? OP_NAK : OP_ACK);
+    body.push_back(8'h00);
+    put_be(body, connection, 2);
+    put_be(body, psn, 4);
+    put_be(body, 32'h8000_0000 | ((nak ? psn - 32 : psn) & 24'hFFFFFF), 4);
+    put_be(body, 0, 4);
+    put_be(body, 0, 8);
+    begin
+      wire_frame_t item;
+      item.frame   = ethernet_frame(body);
+      item.corrupt = 1'b0;
+      wire_queue.push_front(item);
+    end
+    acks_sent++;
+    if (nak) return;
+    while (whole_unacked[connection].size() > 0) begin
+      send_span_t span;
+      string      key;
+      span = whole_unacked[connection][0];
+      key  = span_key(connection, span.rkey, span.va);
+      if (((psn - 1 - last_psn[key]) & 24'hFFFFFF) >= 24'h800000) break;
+      last_acked_at[key] = $realtime;
+      void'(whole_unacked[connection].pop_front());
+    end
+  endfunction
+
+  function automatic realtime ack_delay(int connection);
+    if (ack_after_ns.exists(connection)) return ack_after_ns[connection];
+    if (ack_after_max_ns <= ack_after_min_ns) return ack_after_min_ns;
+    return ack_after_min_ns + (ack_after_max_ns - ack_after_min_ns) * ($urandom % 1001) / 1000.0;
+  endfunction
+
+  function automatic bit same_frame(taken_frame_t a, taken_frame_t b);
+    return a.rkey == b.rkey && a.va == b.va && a.length == b.length && a.data_crc == b.data_crc;
+  endfunction
+
+  function automatic bit in_span(send_span_t span, int unsigned rkey, longint unsigned va);
+    return span.rkey == rkey && va >= span.va && va < span.va + (span.length < 22 ? 22 : span.length);
+  endfunction
+
+  function automatic void window_write(bytes_t frame, int connection, int psn);
+    taken_frame_t    seen;
+    int unsigned     rkey;
+    longint unsigned va;
+    int              length;
+    int              found;
+    int              offset;
+    string           key;
+    expected_send_t  send;
+    bit              same;
+
+    rkey          = get_be(frame, 26, 4);
+    va            = get_be(frame, 30, 8);
+    length        = frame.size() - 14 - TRANSPORT_HEADER_BYTES - 4;
+    seen.rkey     = rkey;
+    seen.va       = va;
+    seen.length   = length;
+    seen.data_crc = crc32(frame, 38, length);
+    if (!expected_psn.exists(connection)) begin
+      window_fail($sformatf("port %0d: WRITE on closed connection %0d", PORT, connection));
+      return;
+    end
+    foreach (ended[connection][i])
+      if (in_span(ended[connection][i], rkey, va))
+        window_fail($sformatf("port %0d: psn %0d on connection %0d carries rkey 0x%08h va 0x%012h of a request that has ended",
+                              PORT, psn, connection, rkey, va));
+
+    // duplicate: acked again, and it must repeat the bytes first taken under its psn
+    if (((expected_psn[connection] - 1 - psn) & 24'hFFFFFF) < 24'h800000) begin
+      duplicates++;
+      device_resends++;
+      if (no_resend)
+        window_fail($sformatf("port %0d: psn %0d on connection %0d sent again, expected psn %0d", PORT, psn, connection,
+                              expected_psn[connection]));
+      if (taken[connection].exists(psn) && !same_frame(taken[connection][psn], seen))
+        window_fail($sformatf("port %0d: psn %0d on connection %0d resent with other data: taken as rkey 0x%08h va 0x%012h %0d bytes, now rkey 0x%08h va 0x%012h %0d bytes",
+                              PORT, psn, connection, taken[connection][psn].rkey, taken[connection][psn].va,
+                              taken[connection][psn].length, rkey, va, length));
+      control_to_device(connection, 1'b0, expected_psn[connection]);
+      return;
+    end
+
+    // gap: one NAK until the expected psn arrives
+    if (psn != expected_psn[connection]) begin
+      gaps++;
+      if (!nak_open[connection]) begin
+        nak_open[connection] = 1'b1;
+        naks_sent_window++;
+        control_to_device(connection, 1'b1, expected_psn[connection]);
+      end
+      return;
+    end
+
+    // planted loss
+    if (drop_after.exists(connection) && drop_after[connection] >= 0) begin
+      if (drop_after[connection] == 0) begin
+        drop_after[connection] = -1;
+        frames_dropped++;
+        note($sformatf("port %0d: psn %0d on connection %0d dropped by the node", PORT, psn, connection));
+        return;
+      end
+      drop_after[connection]--;
+    end
+
+    // taken
+    nak_open[connection]     = 1'b0;
+    expected_psn[connection] = (psn + 1) & 24'hFFFFFF;
+    taken[connection][psn]   = seen;
+    frames_taken++;
+    acks_due.push_back('{connection, $realtime + ack_delay(connection)});
+
+    found = -1;
+    foreach (expected_sends[connection][i])
+      if (found < 0 && expected_sends[connection][i].rkey == rkey && va >= expected_sends[connection][i].va &&
+          va < expected_sends[connection][i].va + (expected_sends[connection][i].payload.size() < 22 ? 22 :
+                                                   expected_sends[connection][i].payload.size()))
+        found = i;
+    if (found < 0) begin
+      window_fail($sformatf("port %0d: WRITE psn %0d rkey 0x%08h va 0x%012h matches no send posted", PORT, psn, rkey, va));
+      return;
+    end
+    send   = expected_sends[connection][found];
+    key    = span_key(connection, send.rkey, send.va);
+    offset = va - send.va;
+    if (!delivered.exists(key)) delivered[key] = 0;
+    same = offset == delivered[key] && frame[15][0] == send.notify &&
+           length == ((send.payload.size() - offset < 22) ? 22 :
+                      (send.payload.size() - offset > MAX_FRAME_PAYLOAD) ? MAX_FRAME_PAYLOAD : send.payload.size() - offset);
+    for (int i = 0; same && i < length && offset + i < send.payload.size(); i++)
+      if (frame[38 + i] != send.payload[offset + i]) same = 1'b0;
+    if (!same) begin
+      window_fail($sformatf("port %0d: WRITE psn %0d va 0x%012h %0d bytes differs from bytes %0d on of the send at va 0x%012h (%0d bytes, %0d delivered)",
+                            PORT, psn, va, length, offset, send.va, send.payload.size(), delivered[key]));
+      return;
+    end
+    delivered[key] += (length < send.payload.size() - offset) ? length : send.payload.size() - offset;
+    last_psn[key]   = psn;
+    if (delivered[key] >= send.payload.size()) begin
+      send_span_t span;
+      span.rkey   = send.rkey;
+      span.va     = send.va;
+      span.length = send.payload.size();
+      whole_unacked[connection].push_back(span);
+      expected_sends[connection].delete(found);
+      sends_checked++;
+    end
+  endfunction
+
+  // delayed acknowledgements, cumulative at the time they leave
+  initial begin
+    forever begin
+      #(50.0);
+      for (int i = 0; i < acks_due.size(); i++) begin
+        if (acks_due[i].due > $realtime) continue;
+        if (expected_psn.exists(acks_due[i].connection))
+          control_to_device(acks_due[i].connection, 1'b0, expected_psn[acks_due[i].connection]);
+        acks_due.delete(i);
+        i--;
+      end
+    end
+  end
+
+  // driver side: a completed send is looked up by its span
+  function automatic bit send_state(int connection, int unsigned rkey, longint unsigned va, int length,
+                                    output int bytes, output realtime acked);
+    string key;
+    key   = span_key(connection, rkey, va);
+    bytes = delivered.exists(key) ? delivered[key] : 0;
+    acked = last_acked_at.exists(key) ? last_acked_at[key] : -1.0;
+    return bytes >= length;
+  endfunction
+
+  function automatic void send_ended(int connection, int unsigned rkey, longint unsigned va, int length);
+    send_span_t span;
+    string      key;
+    span.rkey   = rkey;
+    span.va     = va;
+    span.length = length;
+    key         = span_key(connection, rkey, va);
+    delivered.delete(key);
+    last_psn.delete(key);
+    last_acked_at.delete(key);
+    ended[connection].push_back(span);
+    if (ended[connection].size() > 64) void'(ended[connection].pop_front());
   endfunction
 
   // ---------------------------------------------------------------------------

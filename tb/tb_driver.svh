@@ -383,6 +383,7 @@
           continue;
         end
         record = sends[port].pop_front();
+        window_completion(port, record, kind, status, count);
         model.dma_done(record.dma_id);
         check(low[15:0] == record.wr_id, $sformatf("port %0d: send completion wr_id %0d, expected %0d",
                                                    port, low[15:0], record.wr_id));
