@@ -25,7 +25,8 @@ PRIMITIVES := $(wildcard $(ROOT)/sim/ecp5/*.v $(ROOT)/sim/ecp5/*.sv)
 TB_PKG    := ref_model_pkg.sv tb_pkg.sv tb_probe_pkg.sv
 TB        := ddr_capture.sv sram_model.sv rgmii_phy.sv host_bridge.sv tb_port_checks.sv stream_jitter.sv \
              stream_checks.sv stream_binds.sv tb_top.sv
-TB_DEPS   := $(TB_PKG) $(TB) tb_driver.svh tb_tests.svh tb_reset_tests.svh tb_epoch_tests.svh tb_rate_tests.svh tb_bound_tests.svh tb_cover_tests.svh
+TB_DEPS   := $(TB_PKG) $(TB) tb_driver.svh tb_tests.svh tb_reset_tests.svh tb_epoch_tests.svh tb_rate_tests.svh tb_bound_tests.svh tb_cover_tests.svh \
+             tb_link_tests.svh
 EXTRA_RTL ?=
 
 # Reset checks bound into the RTL, never read by synthesis

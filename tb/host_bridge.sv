@@ -335,6 +335,7 @@ module host_bridge (
         tx_seq   = (tx_seq + 1) & 16'hFFFF;
         tx_sent[item.packet_class] = (tx_sent[item.packet_class] + 1) & 16'hFFFF;
         replay_buffer.push_back(item);
+        sent_hook(item);
         replay_at = replay_buffer.size();
         if (replay_buffer.size() == 1) last_ack_progress = $realtime;
         corrupt = tx_error_next > 0;
@@ -611,6 +612,7 @@ module host_bridge (
       START_TLP: begin
         seq = get_le(frame, 1, 2);
         if (rx_frozen) return;
+        if (seq == rx_expected && (crc == good || crc == ~good)) tlp_hook(frame, crc != good);
         if (crc == good && seq == rx_expected && drop_this(frame)) begin
           crc_errors_seen++;
           rx_frozen = 1'b1;
@@ -945,6 +947,7 @@ module host_bridge (
     note($sformatf("host bridge: link up, session %0d", session));
 
     // packets of the old session that the device did not accept are sent again
+    session_hook();
     count_resends();
     foreach (replay_buffer[i])
       if ((resend_everything() || ((peer_last_accepted - replay_buffer[i].seq) & 16'hFFFF) >= 16'h8000) &&
@@ -973,6 +976,7 @@ module host_bridge (
 
   function automatic void link_down(string reason);
     if (state == LINK_TRAIN) return;
+    down_hook(reason);
     note($sformatf("host bridge: link down, %s", reason));
     state          = LINK_TRAIN;
     host_link_up   = 1'b0;
@@ -1466,5 +1470,152 @@ module host_bridge (
         end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Link session knobs and checks
+  // ---------------------------------------------------------------------------
+  // session_checks: logs every TLP sent and judges the device's DONE report
+  //   against its STATE acknowledgements at every link up
+  // head_reads: PORT_PEER of port 0 and EPOCH are read ahead of the resent
+  //   packets of each new session, so the answers show what the device took
+  //   in the old one
+  // stale_checks: no poisoned TLP, and every MRD is kept with its session
+  // peer_done_offset: added to the device's DONE report before the bridge
+  //   uses it, a device fault for the checks' own test
+  typedef struct {
+    int              seq;
+    logic [3:0]      packet_type;
+    logic [15:0]     address;
+    longint unsigned data;
+  } sent_tlp_t;
+
+  typedef struct {
+    longint unsigned address;
+    int              length;
+    logic [7:0]      tag;
+    bit              poisoned;
+    int              session;
+    realtime         into_session;
+  } read_seen_t;
+
+  bit              session_checks;
+  bit              head_reads;
+  bit              stale_checks;
+  int              peer_done_offset;
+
+  sent_tlp_t       session_sent[$];
+  sent_tlp_t       old_sent[$];
+  int              old_done;
+  int              old_acked;
+  int              head_tag[2];
+  int              head_session;
+  realtime         inval_sent_at[int];
+  string           down_reason;
+  realtime         down_at;
+  longint unsigned first_retire[int];
+  read_seen_t      reads_seen[$];
+  int              stale_packets;
+
+  // 0xFFFF reports nothing accepted
+  function automatic int seq_value(int seq);
+    return (seq & 16'hFFFF) == 16'hFFFF ? -1 : seq & 16'hFFFF;
+  endfunction
+
+  function automatic void sent_hook(tlp_item_t item);
+    sent_tlp_t   entry;
+    logic [63:0] beat0;
+    beat0             = get_le(item.tlp, 0, 8);
+    entry.seq         = item.seq;
+    entry.packet_type = beat0[3:0];
+    entry.address     = beat0[47:32];
+    entry.data        = get_le(item.tlp, 8, 8);
+    if (entry.packet_type == PKT_INVAL) inval_sent_at[int'(entry.data[10:0])] = $realtime;
+    if (session_checks) session_sent.push_back(entry);
+  endfunction
+
+  // Runs at link up, before the resends are chosen from the device's report
+  function automatic void session_hook();
+    int last_sent;
+    if (!session_checks) return;
+    peer_last_accepted = (peer_last_accepted + peer_done_offset) & 16'hFFFF;
+    old_done  = seq_value(peer_last_accepted);
+    old_acked = seq_value(replay_buffer.size() > 0 ? replay_buffer[0].seq - 1 : tx_seq - 1);
+    last_sent = seq_value(tx_seq - 1);
+    old_sent  = session_sent;
+    session_sent.delete();
+    if (session < 2) return;
+    note($sformatf("host bridge: session %0d ended with DONE %0d, acknowledged through %0d, last sent %0d",
+                   session - 1, old_done, old_acked, last_sent));
+    check(old_done >= old_acked,
+          $sformatf("host link: DONE of the device reports seq %0d for session %0d, its STATE frames acknowledged through %0d",
+                    old_done, session - 1, old_acked));
+    check(old_done <= last_sent,
+          $sformatf("host link: DONE of the device reports seq %0d for session %0d, the last seq sent was %0d",
+                    old_done, session - 1, last_sent));
+  endfunction
+
+  // No TLP can leave before the device's first STATE frame, so reads put at
+  // the front of the queue after link_up still go ahead of the resends.
+  always @(session) begin
+    if (head_reads && state == LINK_UP && session != head_session) begin
+      logic [15:0] address[2];
+      head_session = session;
+      address[0] = REG_PORT_BASE + 16'(PORT_PEER);
+      address[1] = REG_EPOCH;
+      for (int i = 1; i >= 0; i--) begin
+        tlp_item_t item;
+        head_tag[i] = next_tag;
+        next_tag    = (next_tag + 1) % 128;
+        register_done.delete(head_tag[i]);
+        register_address[head_tag[i]] = address[i];
+        item.tlp               = make_tlp(PKT_REGRD, 8'(head_tag[i]), 0, 3'd0, {16'd0, address[i]}, 64'd0);
+        item.packet_class      = CLASS_REGISTER;
+        item.resend_on_retrain = 1'b0;
+        tx_pending.push_front(item);
+      end
+    end
+  end
+
+  // every in-sequence TLP from the device, good or poisoned
+  function automatic void tlp_hook(const ref bytes_t frame, input bit poisoned);
+    logic [3:0]      packet_type;
+    longint unsigned address;
+    int              length;
+    packet_type = frame_tlp_type(frame);
+    address     = (packet_type == PKT_MRD || packet_type == PKT_MWR) ? frame_address(frame) : 0;
+    length      = get_le(frame, 3, 4) >> 16 & 13'h1FFF;
+    if (packet_type == PKT_RETIRE && !poisoned && !first_retire.exists(session))
+      first_retire[session] = get_le(frame, 7, 4);
+    if (!stale_checks) return;
+    if (poisoned) begin
+      stale_packets++;
+      check(1'b0, $sformatf("host link: poisoned TLP type %0d tag 0x%02h, %0d bytes at 0x%012h, %0.0f ns into session %0d",
+                            packet_type, frame[4], length, address, $realtime - host_link_up_at, session));
+    end
+    if (packet_type == PKT_MRD)
+      reads_seen.push_back('{address: address, length: length, tag: frame[4], poisoned: poisoned, session: session,
+                             into_session: $realtime - host_link_up_at});
+  endfunction
+
+  function automatic void down_hook(string reason);
+    down_reason = reason;
+    down_at     = $realtime;
+  endfunction
+
+  // the forwarded clock stops while the bridge stays up and keeps receiving
+  task automatic pause_clock(realtime duration);
+    clock_running = 1'b0;
+    #(duration);
+    clock_running = 1'b1;
+  endtask
+
+  // RETRAIN, or training marks at once, from the host
+  task automatic host_drop(string kind);
+    if (kind == "retrain") begin
+      request_retrain();
+      while (tx_bytes.size() > 0) #(8.0);
+    end
+    link_down(kind == "retrain" ? "RETRAIN sent by the bench" : "training marks sent by the bench");
+  endtask
 
 endmodule

@@ -827,6 +827,7 @@
         default: begin
           replay_step(line, path, at, loop_index.size() > 0 ? loop_index[$] : 0, ok);
           if (!ok) fence_trace_step(line, path, at, loop_index.size() > 0 ? loop_index[$] : 0, ok);
+          if (!ok) link_trace_step(line, path, at, loop_index.size() > 0 ? loop_index[$] : 0, ok);
           if (!ok) check(1'b0, $sformatf("%s:%0d: unknown step '%s'", path, at, command));
         end
       endcase

@@ -147,6 +147,7 @@ module tb_top;
 
   `include "tb_driver.svh"
   `include "tb_tests.svh"
+  `include "tb_link_tests.svh"
 `ifndef TB_GATE_NETLIST
   `include "tb_reset_tests.svh"
   `include "tb_epoch_tests.svh"

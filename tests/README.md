@@ -13,7 +13,7 @@ models below.
 | SRAM | `tb/sram_model.sv` | pipelined ZBT SRAM, 1M x 36, read latency 2, late write, byte writes, burst counter, sparse contents; flags bus conflicts, reads outside the capture window, OE late, undriven write data, setup and hold |
 | Reference model | `tb/ref_model_pkg.sv` | bit-exact translation and fencing, judges every host memory access |
 | Driver sequences | `tb/tb_driver.svh` | registration through the REG_* registers, invalidates, send rings and doorbells, completion ring polling, EPOCH and RETIRED reads |
-| Scenarios | `tb/tb_tests.svh`, `tb/tb_cover_tests.svh` | the CI scenario, the directed tests, the trace interpreter, and the register, refusal and error-path tests |
+| Scenarios | `tb/tb_tests.svh`, `tb/tb_cover_tests.svh`, `tb/tb_link_tests.svh` | the CI scenario, the directed tests, the trace interpreter, the register, refusal and error-path tests, and the host link session steps |
 | Reset and epoch scenarios | `tb/tb_reset_tests.svh`, `tb/tb_epoch_tests.svh` | one test per row of the domain reset table, and the epoch wrap |
 | Port reset checks | `tb/tb_probe_pkg.sv`, `tb/tb_port_checks.sv`, `tb/tb_port_binds.sv` | crossing FIFO probes and handshake checks bound into the RTL |
 
