@@ -126,7 +126,7 @@
 
   // The DMA starts in the model at the doorbell, because the device fetches
   // the requests only then. A send whose key is dead by then must end in error.
-  function automatic void ring_doorbell(int port);
+  function automatic void window_ring_doorbell(int port);
     int frames;
     frames = 0;
     foreach (sends[port][i]) frames += frames_of(sends[port][i].length);
@@ -304,7 +304,7 @@
     while (window_feeding) begin
       if (sends[port].size() <= RING_SIZE - 16) begin
         for (int i = 0; i < 8; i++) stage_send(port, CONNECTION, transmit_index[port], length);
-        ring_doorbell(port);
+        window_ring_doorbell(port);
       end else begin
         #(200.0);
       end
@@ -523,7 +523,7 @@
         void'($sscanf(line, "%s %d %d %d %d %d %d", command, a, b, c, d, e, value));
         for (int i = 0; i < d; i++) stage_send(a, b, c, pick(e, value));
       end
-      "window_doorbell": begin void'($sscanf(line, "%s %d", command, a)); ring_doorbell(a); end
+      "window_doorbell": begin void'($sscanf(line, "%s %d", command, a)); window_ring_doorbell(a); end
       // window_bound BASE_US FRAME_US: completion within BASE plus FRAME per frame queued on the port
       "window_bound": begin
         void'($sscanf(line, "%s %d %d", command, a, b));
