@@ -172,11 +172,11 @@ Offset  Name          Access  Reset  Content
 ======  ============  ======  =====  ======================================================================
 0x00    PORT_MAC      RW      0      bits 47:0 local MAC address
 0x08    PORT_PEER     RW      0      bits 47:0 node MAC address
-0x10    SQ_BASE       RW      0      bits 47:0 send ring base in host memory, bits 63:60 log2 of the
-                                     number of 32-byte entries
+0x10    SQ_BASE       RW      0      bits 47:0 send ring base in host memory, bits 4:0 ignored, bits
+                                     63:60 log2 of the number of 32-byte entries
 0x18    SQ_DOORBELL   WO      -      bits 15:0 producer index, the newest value replaces the older
-0x20    CQ_BASE       RW      0      bits 47:0 completion ring base, bits 63:60 log2 of the number of
-                                     16-byte entries
+0x20    CQ_BASE       RW      0      bits 47:0 completion ring base, bits 3:0 ignored, bits 63:60 log2
+                                     of the number of 16-byte entries
 0x28    CQ_HEAD       RW      0      bits 15:0 host consumer index
 0x30    CONN_CTRL     WO      -      bits 5:0 connection, bit 6 enable, bits 31:8 initial psn. A frame
                                      of the connection that is not yet judged is judged against the
@@ -189,7 +189,10 @@ REG_RESULT reads busy from REG_GO until the result is known, then done with
 ok set or clear. A registration that the engine refuses at once (zero page
 count, table range past 512K entries, a region end past 48 bits, a
 misaligned or too wide list address) reads done and not ok without becoming
-busy. The rkey field is the key index with the new generation.
+busy. The rkey field is the key index with the new generation. A reset of
+the core domain (board reset, loss of ref_clk, or loss of lock of PLL_IO or
+PLL_CORE) clears every field of REG_RESULT. A host link drop or an SRAM abort
+does not clear it.
 
 A REGWR or REGRD of the old link session that the device did not accept
 before a drop is resent by the host bridge after the retrain and executed
@@ -356,12 +359,18 @@ is the hub slot in which the first request named is granted.
      - A packet whose first beat the arbiter has taken is finished with a
        poisoned end marker, which the host discards. A packet whose first
        beat has not been taken when link_down pulses is withdrawn, both by
-       the arbiter, which drops its grant, and by its mover, which drops
-       the packet, so it spends no credit of the next link session. The
-       mover sees link_down one cycle late, but the arbiter starts no
-       packet while link_up is low, so the same packets are withdrawn.
-       After a PHY drop or an SRAM abort the link stays up and every packet
-       already offered is finished and ends poisoned.
+       the arbiter, which drops its grant, and by its source, which drops
+       the packet, so it spends no credit of the next link session. This
+       holds for the movers, the work-request reads and completion writes
+       of the transport engines, the page-list reads and the register read
+       responses. The movers and transport engines see link_down one cycle
+       late, but the arbiter starts no packet while link_up is low, so the
+       same packets are withdrawn. A completion entry withdrawn this way is
+       written after the retrain, and the send ring is read again from the
+       same index. A retire on offer is the one packet kept. It carries the
+       newest retired-through epoch and is the first packet of the next
+       session. After a PHY drop or an SRAM abort the link stays up and
+       every packet already offered is finished and ends poisoned.
    * - Completion from the host after a retrain
      - A completion that carries the old link session bit is dropped,
        because its requester was aborted at the drop.
@@ -404,7 +413,7 @@ is the hub slot in which the first request named is granted.
    * - Doorbell writes
      - The newest producer index replaces the older. Work requests are
        fetched up to the newest index, at most eight per read, and a fetch
-       stops at the ring end.
+       stops at the ring end and at a 4 KB host address boundary.
    * - Counter snapshot and counting
      - The snapshot is taken by a handshake with the receive clock and is
        stable while it is read.

@@ -865,7 +865,23 @@ PKT_RETIRE  7     to host    retire        none
 The device sends writes of at most 160 bytes and reads of at most 4,096
 bytes, and neither crosses a 4 KB host address boundary, whatever the page
 size of the translation. A read starts at the first byte that its requester
-needs. The host bridge answers a read with completions of 128 bytes counted
+needs. Each request kind keeps to the boundary as listed below.
+
+========================  =================================================
+Request                   Size and boundary
+========================  =================================================
+Receive write (MWR)       at most 160 bytes, inside one page part, which
+                          the page walk cuts at every 4 KB boundary
+Payload read (MRD)        one page part, at most 4,096 bytes
+Work-request fetch (MRD)  at most eight 32-byte entries, stopping at the
+                          ring end and at a 4 KB boundary, SQ_BASE bits 4:0
+                          ignored
+Completion write (MWR)    one 16-byte entry, CQ_BASE bits 3:0 ignored
+Page-list read (MRD)      at most 256 bytes from an 8-byte aligned list,
+                          not crossing a 256-byte boundary
+========================  =================================================
+
+The host bridge answers a read with completions of 128 bytes counted
 from the first byte of the read, the last one shorter, so a read of n bytes
 returns ceil(n / 128) completions. A requester takes a read as complete when
 a completion reports as many bytes still to come as it carries.
@@ -1395,12 +1411,17 @@ A packet already started at the arbiter when its slice aborts is finished
 with a poisoned end marker, which the host discards, so nothing of an
 aborted DMA reaches host memory after its stamp is gone. At a host link drop
 the arbiter withdraws every grant whose first beat it has not taken, and the
-movers withdraw such packets as well. A packet whose first beat has not
-passed the arbiter when link_down pulses is dropped inside its mover and
-is not offered again, so none of it spends a credit of the next link
-session. At a PHY drop or an SRAM abort the link stays up, and the arbiter
-may already hold a grant for the packet on offer, so every packet that has
-shown its first beat is finished and ends poisoned.
+sources withdraw such packets as well. A packet whose first beat has not
+passed the arbiter when link_down pulses is dropped by its source (mover,
+transport engine, registration engine or register bridge) and is not
+offered again, so none of it spends a credit of the next link session. The
+transport engine keeps a withdrawn completion entry in its store and writes
+it after the retrain, and reads the send ring again from the same index. A
+retire on offer is kept, because it carries the newest R and is the first
+packet of the next session (section 10). At a PHY drop or an SRAM abort the
+link stays up, and the arbiter may already hold a grant for the packet on
+offer, so every packet that has shown its first beat is finished and ends
+poisoned.
 
 9.10 Abort Generations
 ----------------------

@@ -158,10 +158,14 @@ module registration_engine
         packet_second <= !packet_second;
         if (packet_second)
           packet_open <= 1'b0;
+      end else if (packet_open && !packet_second && link_down) begin
+        packet_open <= 1'b0;
       end
 
-      // A read already offered is finished, and poisoned if the link went
-      // down meanwhile. It is not poisoned on an SRAM abort, because its
+      // The arbiter starts nothing while link_up is low, so a read whose
+      // header has not been taken at link_down is withdrawn above and spends
+      // no credit of the next session. A read already started is finished
+      // and poisoned. It is not poisoned on an SRAM abort, because its
       // completion is still expected and drained.
       if (packet_open && link_down)
         packet_poison <= 1'b1;
@@ -334,6 +338,7 @@ module registration_engine
 
     if (rst) begin
       state             <= STATE_IDLE;
+      key               <= '0;
       result_done       <= 1'b0;
       result_ok         <= 1'b0;
       result_generation <= '0;

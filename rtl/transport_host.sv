@@ -106,32 +106,41 @@ module transport_host
   logic [15:0] sq_mask;
   logic [15:0] sq_position;
   logic [16:0] sq_to_wrap;
+  logic [6:0]  sq_page_entry;
+  logic [7:0]  sq_to_page;
   logic [15:0] sq_available;
   logic [5:0]  slots_free;
   logic [3:0]  batch;
 
-  assign sq_mask      = 16'((17'd1 << sq_base[63:60]) - 17'd1);
-  assign sq_position  = fetch_index & sq_mask;
-  assign sq_to_wrap   = (17'd1 << sq_base[63:60]) - {1'b0, sq_position};
-  assign sq_available = producer - fetch_index;
-  assign slots_free   = 6'(WR_SLOTS) - (fill_slot - head_slot);
+  assign sq_mask       = 16'((17'd1 << sq_base[63:60]) - 17'd1);
+  assign sq_position   = fetch_index & sq_mask;
+  assign sq_to_wrap    = (17'd1 << sq_base[63:60]) - {1'b0, sq_position};
+  assign sq_page_entry = sq_base[11:5] + sq_position[6:0];
+  assign sq_to_page    = 8'd128 - {1'b0, sq_page_entry};
+  assign sq_available  = producer - fetch_index;
+  assign slots_free    = 6'(WR_SLOTS) - (fill_slot - head_slot);
 
-  // One batch stops at the ring end, at the free slots and at one read.
-  // The sizing is pipelined over two cycles, and a fetch waits three cycles
-  // after the fill pointer moves so that no stale size is used.
+  // One batch stops at the ring end, at a 4 KB host address boundary, at
+  // the free slots and at one read. The sizing is pipelined over two
+  // cycles, and a fetch waits three cycles after the fill pointer moves so
+  // that no stale size is used.
   logic [3:0] available_clamp;
   logic [3:0] free_clamp;
   logic [3:0] wrap_clamp;
-  logic [3:0] batch_limit;
+  logic [3:0] page_clamp;
+  logic [3:0] ring_limit;
+  logic [3:0] slot_limit;
   logic [1:0] fetch_settle;
 
-  assign batch_limit = (wrap_clamp < available_clamp) ? wrap_clamp : available_clamp;
+  assign ring_limit = (wrap_clamp < page_clamp) ? wrap_clamp : page_clamp;
+  assign slot_limit = (free_clamp < available_clamp) ? free_clamp : available_clamp;
 
   always_ff @(posedge clk) begin
     available_clamp <= (sq_available < 16'(FETCH_MAX)) ? sq_available[3:0] : 4'(FETCH_MAX);
     free_clamp      <= (slots_free < 6'(FETCH_MAX)) ? slots_free[3:0] : 4'(FETCH_MAX);
     wrap_clamp      <= (sq_to_wrap < 17'(FETCH_MAX)) ? sq_to_wrap[3:0] : 4'(FETCH_MAX);
-    batch           <= (free_clamp < batch_limit) ? free_clamp : batch_limit;
+    page_clamp      <= (sq_to_page < 8'(FETCH_MAX)) ? sq_to_page[3:0] : 4'(FETCH_MAX);
+    batch           <= (ring_limit < slot_limit) ? ring_limit : slot_limit;
   end
 
   // ===========================================================================
@@ -268,9 +277,10 @@ module transport_host
   // words are taken from registers that lag their sources by one cycle.
   // The fetch index is held for at least three cycles before a read
   // starts, and the slot of a waiting completion is settled two cycles
-  // before its address beat. Only the resume can move store_send under a
-  // waiting packet, so every beat after the header waits two cycles after
-  // it.
+  // before its address beat. A packet that has not started when the link
+  // drops is withdrawn, and a completion withdrawn this way is sent again
+  // after the resume. Only the resume can move store_send under a waiting
+  // packet, so every beat after the header waits two cycles after it.
   logic [47:0] read_address;
   logic [47:0] write_address;
   logic        send_start_read;
@@ -282,9 +292,11 @@ module transport_host
   assign send_slot = (append && store_tail == store_send) ? cq_tail :
                      store_slot[store_send[STORE_LOG2-1:0]];
 
+  // The low bits of both bases are ignored, so a ring entry never straddles
+  // a 4 KB boundary and a completion entry never crosses one.
   always_ff @(posedge clk) begin
-    read_address  <= sq_base[47:0] + {27'd0, sq_position, 5'd0};
-    write_address <= cq_base[47:0] + {28'd0, send_slot & cq_mask, 4'd0};
+    read_address  <= {sq_base[47:5] + 43'(sq_position), 5'd0};
+    write_address <= {cq_base[47:4] + 44'(send_slot & cq_mask), 4'd0};
   end
 
   assign send_start_read  = link_up && !link_down && !resume && link_up_q && !fetch_stopped &&
@@ -445,6 +457,8 @@ module transport_host
             send_beat <= send_beat + 2'd1;
             if (host_eop)
               send_state <= SEND_IDLE;
+          end else if (link_down && send_beat == 2'd0) begin
+            send_state <= SEND_IDLE;
           end
         end
 
@@ -457,6 +471,8 @@ module transport_host
               passed_pending <= 1'b1;
               passed_index   <= store_send[STORE_LOG2-1:0];
             end
+          end else if (link_down && send_beat == 2'd0) begin
+            send_state <= SEND_IDLE;
           end
         end
       endcase
@@ -477,9 +493,7 @@ module transport_host
       // therefore released on the held count until then. When the link is
       // up again, entries the host reports accepted are released, one a
       // cycle, and the rest are sent again from the oldest. A completion
-      // cut off by the drop is among them. One that had not started waits
-      // and goes out first, carrying the oldest entry, since its beats
-      // follow store_send.
+      // cut off by the drop is among them.
       link_up_q <= link_up;
       if (link_up && !link_up_q) begin
         resume <= 1'b1;
@@ -590,6 +604,6 @@ module transport_host
   end
 
   logic unused;
-  assign unused = ^{sq_base[59:48], cq_base[59:48]};
+  assign unused = ^{sq_base[59:48], sq_base[4:0], cq_base[59:48], cq_base[3:0]};
 
 endmodule
