@@ -123,17 +123,23 @@ module transport_host
   // One batch stops at the ring end, at a 4 KB host address boundary, at
   // the free slots and at one read. The sizing is pipelined over two
   // cycles, and a fetch waits three cycles after the fill pointer moves so
-  // that no stale size is used.
+  // that no stale size is used. A fetch also waits until the free slots
+  // hold every request that the ring offers, up to eight, because a fetch
+  // per freed slot at large frames costs a read and a completion header
+  // per request on the host link.
   logic [3:0] available_clamp;
   logic [3:0] free_clamp;
   logic [3:0] wrap_clamp;
   logic [3:0] page_clamp;
   logic [3:0] ring_limit;
   logic [3:0] slot_limit;
+  logic [3:0] offer_limit;
+  logic       batch_whole;
   logic [1:0] fetch_settle;
 
   assign ring_limit = (wrap_clamp < page_clamp) ? wrap_clamp : page_clamp;
   assign slot_limit = (free_clamp < available_clamp) ? free_clamp : available_clamp;
+  assign offer_limit = (ring_limit < available_clamp) ? ring_limit : available_clamp;
 
   always_ff @(posedge clk) begin
     available_clamp <= (sq_available < 16'(FETCH_MAX)) ? sq_available[3:0] : 4'(FETCH_MAX);
@@ -141,6 +147,7 @@ module transport_host
     wrap_clamp      <= (sq_to_wrap < 17'(FETCH_MAX)) ? sq_to_wrap[3:0] : 4'(FETCH_MAX);
     page_clamp      <= (sq_to_page < 8'(FETCH_MAX)) ? sq_to_page[3:0] : 4'(FETCH_MAX);
     batch           <= (ring_limit < slot_limit) ? ring_limit : slot_limit;
+    batch_whole     <= free_clamp >= offer_limit;
   end
 
   // ===========================================================================
@@ -300,7 +307,8 @@ module transport_host
   end
 
   assign send_start_read  = link_up && !link_down && !resume && link_up_q && !fetch_stopped &&
-                            !fetch_busy && fetch_settle == 2'd0 && batch != 4'd0;
+                            !fetch_busy && fetch_settle == 2'd0 && batch != 4'd0 &&
+                            batch_whole;
   assign send_start_write = link_up && !link_down && !resume && link_up_q && !send_advance &&
                             !send_start_read && store_send != store_tail;
 
