@@ -58,7 +58,22 @@ all: ci
 # -----------------------------------------------------------------------------
 # Bench on the RTL
 # -----------------------------------------------------------------------------
-$(BUILD)/rtl/Vtb_top: $(TB_DEPS) $(BINDS) $(PACKAGES) $(RTL) $(PRIMITIVES) $(EXTRA_RTL)
+# Each build is keyed by the contents of its inputs and its flags, not by
+# file dates, because the checkout is laid anew while build/ may be kept. A
+# new key removes the old binary before the build starts, so a build that
+# is stopped half way never leaves a binary that looks current.
+input_key = $(shell { cat $(TB_DEPS) $(BINDS) $(PACKAGES) $(RTL) $(PRIMITIVES) $(EXTRA_RTL) /dev/null; \
+                      echo '$(VFLAGS) $(TB_PATHS) $(1)'; } | sha256sum | cut -c1-16)
+RTL_KEY   := $(call input_key,rtl)
+WAVES_KEY := $(call input_key,waves $(WAVES_SCOPE))
+FULL_KEY  := $(call input_key,full)
+
+$(BUILD)/rtl/key-$(RTL_KEY) $(BUILD)/waves/key-$(WAVES_KEY) $(BUILD)/full/key-$(FULL_KEY):
+	@mkdir -p $(dir $@)
+	@rm -f $(dir $@)key-* $(dir $@)Vtb_top
+	@touch $@
+
+$(BUILD)/rtl/Vtb_top: $(BUILD)/rtl/key-$(RTL_KEY)
 	@test -f $(ROOT)/rtl/rnic_top.sv || { echo "tb: rtl/rnic_top.sv not found"; exit 1; }
 	@mkdir -p $(BUILD)/rtl
 	$(VERILATOR) $(VFLAGS) $(TB_PATHS) --Mdir $(BUILD)/rtl --top-module tb_top \
@@ -68,7 +83,7 @@ $(BUILD)/rtl/Vtb_top: $(TB_DEPS) $(BINDS) $(PACKAGES) $(RTL) $(PRIMITIVES) $(EXT
 build: $(BUILD)/rtl/Vtb_top
 
 # Same bench with VCD waveforms, window set by +waves_from_ns and +waves_to_ns
-$(BUILD)/waves/Vtb_top: $(TB_DEPS) $(PACKAGES) $(RTL) $(PRIMITIVES) $(EXTRA_RTL)
+$(BUILD)/waves/Vtb_top: $(BUILD)/waves/key-$(WAVES_KEY)
 	@mkdir -p $(BUILD)/waves
 	$(VERILATOR) $(VFLAGS) --trace +define+TB_WAVES $(if $(WAVES_SCOPE),+define+TB_WAVES_SCOPE=$(WAVES_SCOPE)) $(TB_PATHS) --Mdir $(BUILD)/waves --top-module tb_top \
 	    $(PACKAGES) $(TB_PKG) $(PRIMITIVES) $(RTL) $(EXTRA_RTL) $(TB) $(BINDS) > $(BUILD)/waves/build.log 2>&1 \
@@ -77,7 +92,7 @@ $(BUILD)/waves/Vtb_top: $(TB_DEPS) $(PACKAGES) $(RTL) $(PRIMITIVES) $(EXTRA_RTL)
 waves: $(BUILD)/waves/Vtb_top
 
 # The same bench with the device's full timer values (SIM_SHORT off)
-$(BUILD)/full/Vtb_top: $(TB_DEPS) $(PACKAGES) $(RTL) $(PRIMITIVES) $(EXTRA_RTL)
+$(BUILD)/full/Vtb_top: $(BUILD)/full/key-$(FULL_KEY)
 	@mkdir -p $(BUILD)/full
 	$(VERILATOR) $(VFLAGS) $(TB_PATHS) +define+TB_FULL_TIMERS --Mdir $(BUILD)/full --top-module tb_top \
 	    $(PACKAGES) $(TB_PKG) $(PRIMITIVES) $(RTL) $(EXTRA_RTL) $(TB) $(BINDS) > $(BUILD)/full/build.log 2>&1 \
