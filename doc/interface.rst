@@ -424,7 +424,8 @@ go-back-N transport as the device (specification, sections 5 and 6.1). The
 device acknowledges a node's WRITEs cumulatively, in the headers of its own
 sends on the connection or in a standalone ACK after ACK_DELAY_US (16 us),
 and resends its own frames from the head of its window after 200 us without
-an acknowledgement. The node must meet the figures listed below.
+an acknowledgement, counted from the time its frames have left the pins.
+The node must meet the figures listed below.
 
 ======================================  ===================  ===========================================
 Item                                    Value                Reason
@@ -439,8 +440,9 @@ Ack request flag                        only on the last     every flagged WRITE
                                         WRITE queued and on  ACK frame on the device's transmit wire
                                         the one that fills
                                         the window
-Acknowledgement of the device's sends   within 200 us        the device resends from the head of its
-                                                             window after 200 us
+Acknowledgement of the device's sends   within 190 us        the device's retransmission time-out
+                                                             less its own receive queue
+                                                             (specification, section 12.7)
 Connections with frames in flight       four per port at     the device has four ack slots per port
                                         most
 ======================================  ===================  ===========================================

@@ -688,8 +688,11 @@ held across a core reset is judged. The ack field of
 a NAK covers only frames whose writes the link has acknowledged, not every
 frame taken before the gap. In the transmit direction the device resends a
 port's frames from the head of its window on a NAK from the node or after
-200 us without an acknowledgement, frames of other connections included, and
-the node takes those as duplicates.
+200 us without an acknowledgement (section 12.7), frames of other
+connections included, and the node takes those as duplicates. The device
+takes the node's acknowledgements from ACK frames and WRITE headers, never
+from the ack field of a NAK, and ignores one that is behind the psn already
+acknowledged on the connection.
 
 Acknowledgements to a node are cumulative and coalesced per connection. A
 retired frame leaves an ack owed on its connection, held in one of four ack
@@ -735,8 +738,12 @@ Failure                                     Outcome
 ==========================================  ====================================================================
 Send DMA fails its lookup or translation    The request ends with an error completion (kind 2) carrying the
 (done status 1 to 6)                        done status and the bytes acknowledged before the failed frame,
-                                            whether or not it asked for a completion. Its unused psns are
-                                            given to the next request, so the node sees no gap.
+                                            whether or not it asked for a completion. The psns from the
+                                            failed frame on are given to the next request, so the node sees
+                                            no gap.
+Resend DMA of a frame that has already      The frame keeps its psn and the failure is ignored. The request
+left the device fails (done status 1 to 6)  ends in error from its first frame that never left, or completes
+                                            normally once the node acknowledges every frame.
 Send DMA aborted (done status 7): host      The failure is dropped and go-back-N sends the frame again as a
 link drop, PHY drop, sram_abort_all, or a   new DMA. The request completes normally, and the node takes each
 host read completion in error               of its frames once.
@@ -747,7 +754,10 @@ Work-request fetch completed in error       No request is taken from the read an
 
 The head of the send window ends a request only after the done of its
 failed frame has arrived, because the error beat in the payload is the same
-for both kinds of failure.
+for both kinds of failure. A frame has left the device when its last beat
+has passed to the MAC without an error, and every frame of its connection
+before it has done so too. The node takes frames in order, so no psn after
+that unbroken run can have reached it.
 
 The core transmit arbiter is the single ordering point for everything sent
 to the host: mover writes and read requests, work-request and page-list
@@ -2258,6 +2268,38 @@ at that size, and it grows without bound while the host link cannot keep
 up (section 12.1). The window and retransmission time that a node must
 support are given in the interface specification, section 6.
 
+In the other direction the device resends from the head of the port's
+window when its retransmission timer reaches RETRY_TIMEOUT_US (200 us, 40
+us with SIM_SHORT). The timer restarts when the head moves, at a rewind and
+at the last beat of every data frame that the port hands to its MAC. It
+counts only while no frame waits in the frame queue or the emitter, and
+only after MAC_DRAIN_US (35 us) from that last beat, the time in which the
+MAC transmit FIFO empties: 4,096 bytes and the preamble, FCS and gap of
+five frames (5 x 24 bytes) at 8 ns a byte take 33.7 us. The count therefore
+starts after the head frame has left the pins, whatever was queued ahead of
+it. A microsecond in which the receive path held back a frame from the node
+is not counted, because the node's ack can be waiting in the receive FIFO
+behind its own WRITEs. What remains of the ack's wait in the device is the
+time in which the parser takes the frames ahead of it at one beat a cycle.
+The node must therefore return its ack within the time-out less the terms
+listed below, counted from the last bit of the device's frame at the node
+to the last bit of the frame that carries the ack at the device's pins.
+
+=================================================  ====================  ===========  ==========
+Term                                               Arithmetic            Full timers  SIM_SHORT
+=================================================  ====================  ===========  ==========
+Retransmission time-out                            RETRY_TIMEOUT_US      200 us       40 us
+Parser taking the receive FIFO ahead of the ack    4,096 / 8 x 12.5 ns   -6.4 us      -6.4 us
+Ack frame stored whole in the receive FIFO         84 byte times         -0.7 us      -0.7 us
+Microsecond tick at each end of the count          2 x 1 us              -2 us        -2 us
+Ack time the device tolerates, rounded down                              190 us       30 us
+=================================================  ====================  ===========  ==========
+
+While the port keeps handing frames to its MAC, or the host link holds back
+its receive path, the timer does not run, so a lost last frame of a
+connection is then sent again on the node's NAK or once the port falls
+idle, at the latest when every request of its window (32) has been sent.
+
 The share of the transmit wire taken by standalone ACK frames at 64-byte
 frames in both directions is listed below. An ACK frame takes 84 byte times
 (672 ns). The ack slots share one age counter, and when it reaches
@@ -2599,6 +2641,12 @@ also rows of the design review table.
   is sent again without limit. A work-request fetch completed in error is
   reported by no register or completion, and the driver finds it only as a
   send that does not complete until its next SQ_DOORBELL write.
+* A frame that has left the device keeps its psn (section 5). If such a
+  frame is lost on the wire, for example in the MAC transmit FIFO at a PHY
+  drop, and its lkey is invalidated before the resend, every resend fails
+  and the head of the port's window waits on it, resending at each
+  time-out. The node cannot be given the frame, and no rule ends the
+  request. No run has shown the case.
 * The second-drop rule of section 10 acts only within a few tens of cycles
   after link_up rises. The testbench reaches that window with a loss of
   lock of PLL_HTX timed from the edge, and finds the receive rewind still

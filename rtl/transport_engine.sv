@@ -294,6 +294,7 @@ module transport_engine
     .run             (run),
     .flush           (flush),
     .tick_us         (tick_us),
+    .receive_held    (rx_valid && !rx_ready),
     .cmd_valid       (send_cmd_offer),
     .cmd_ready       (send_cmd_take),
     .cmd_key         (send_cmd_key),

@@ -498,13 +498,14 @@ module transport_rx
   // ---------------------------------------------------------------------------
   // Node acknowledges
   // ---------------------------------------------------------------------------
-
+  // The ack field of a NAK is not taken, because it lies 32 below the psn
+  // that the NAK asks for.
   always_ff @(posedge clk) begin
     if (rst) begin
       node_ack_valid <= 1'b0;
       node_nak_valid <= 1'b0;
     end else begin
-      node_ack_valid <= classify && ack_valid;
+      node_ack_valid <= classify && ack_valid && opcode != OP_NAK;
       node_nak_valid <= classify && opcode == OP_NAK;
     end
   end

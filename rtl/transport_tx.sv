@@ -30,6 +30,7 @@ module transport_tx
   input  logic         run,
   input  logic         flush,
   input  logic         tick_us,
+  input  logic         receive_held,
 
   // ---------------------------------------------------------------------------
   // Transmit mover
@@ -92,6 +93,7 @@ module transport_tx
   localparam int         WR_SLOTS         = 32;
   localparam int         QUEUE_LOG2       = 3;
   localparam int         RETRY_TIMEOUT_US = SIM_SHORT ? 40 : 200;
+  localparam logic [5:0]  MAC_DRAIN_US     = 6'd35;
   localparam logic [31:0] FRAME_BYTES     = 32'(MAX_FRAME_PAYLOAD);
 
   // A NAK carries a valid ack this far behind its psn. A node that reads
@@ -158,7 +160,7 @@ module transport_tx
   logic [1:0]  head_word;
   logic        head_word_valid_q;
   logic        head_word_high_q;
-  logic        acked_settle;
+  logic [2:0]  acked_track;
   logic        acked_fresh;
   logic [23:0] acked_value;
   logic        frame_acked;
@@ -228,15 +230,46 @@ module transport_tx
     .wr_addr (acked_wr_addr),
     .wr_data (acked_wr_data),
     .rd_en   (1'b1),
-    .rd_addr (head_conn),
+    .rd_addr (node_ack_valid ? node_ack_conn : head_conn),
     .rd_data (acked_rd_data)
   );
 
+  // Node acks
+  // An ack is written only if it is ahead of the entry, so an older one
+  // (the header of a resent WRITE) never moves the window back. Its check
+  // takes the read port from the head for one cycle and lands three cycles
+  // later. An ack comes from beat 4 of a frame of six beats or more, so two
+  // acks are at least six cycles apart and their checks never overlap.
+  logic        ack_read;
+  logic        ack_check;
+  logic        ack_write;
+  logic [5:0]  ack_conn;
+  logic [23:0] ack_psn;
+  logic [23:0] ack_advance;
+
+  assign ack_advance = ack_psn - acked_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_read  <= 1'b0;
+      ack_check <= 1'b0;
+      ack_write <= 1'b0;
+    end else begin
+      ack_read  <= node_ack_valid && !conn_ctrl_write;
+      ack_check <= ack_read && !conn_ctrl_write;
+      ack_write <= ack_check && !conn_ctrl_write && !ack_advance[23];
+    end
+    if (node_ack_valid) begin
+      ack_conn <= node_ack_conn;
+      ack_psn  <= node_ack_psn;
+    end
+  end
+
   // A register write takes precedence, and an ack lost to it comes again
   always_comb begin
-    acked_wr_en   = conn_ctrl_write || node_ack_valid;
-    acked_wr_addr = conn_ctrl_write ? conn_ctrl[5:0] : node_ack_conn;
-    acked_wr_data = conn_ctrl_write ? conn_ctrl[31:8] : node_ack_psn;
+    acked_wr_en   = conn_ctrl_write || ack_write;
+    acked_wr_addr = conn_ctrl_write ? conn_ctrl[5:0] : ack_conn;
+    acked_wr_data = conn_ctrl_write ? conn_ctrl[31:8] : ack_psn;
   end
 
   // ===========================================================================
@@ -743,11 +776,12 @@ module transport_tx
   // Window head advance
   // ===========================================================================
   assign head_started   = head_slot != issue_slot;
-  // The table output is registered before the compare, so a head that
-  // enters a slot waits two cycles for the acked psn of its connection.
-  // The compare against the head psn is registered as well, in four
-  // groups of six bits and the sign, so a step of the head psn blanks it
-  // for one cycle.
+  // The acked psn of head_conn passes the table read, acked_value and the
+  // registered compare (four groups of six bits and the sign), so the
+  // compare shows the head's connection from the fourth cycle of HEAD_RUN.
+  // acked_track follows a read through the three stages and drops a read
+  // taken by an ack check. A step of the head psn blanks the compare for
+  // one cycle.
   logic [3:0] acked_differs;
   logic       acked_behind;
   logic       acked_ahead;
@@ -768,6 +802,7 @@ module transport_tx
   end
 
   assign acked_level = acked_differs == 4'd0;
+  assign acked_fresh = acked_track[2];
   assign acked_ahead = !acked_level && !acked_behind;
 
   assign frame_acked    = head_state == HEAD_RUN && acked_fresh && !head_stepped && acked_ahead;
@@ -798,13 +833,11 @@ module transport_tx
       head_word         <= '0;
       head_word_valid_q <= 1'b0;
       head_stepped      <= 1'b0;
-      acked_settle      <= 1'b0;
-      acked_fresh       <= 1'b0;
+      acked_track       <= '0;
     end else begin
       head_word_valid_q <= 1'b0;
       head_stepped      <= frame_acked && !head_last;
-      acked_settle      <= head_state == HEAD_RUN;
-      acked_fresh       <= acked_settle && head_state == HEAD_RUN;
+      acked_track       <= {acked_track[1:0], !node_ack_valid} & {3{head_state == HEAD_RUN}};
       case (head_state)
         HEAD_LOAD: begin
           if (cache_rd_en && !cache_grant_build) begin
@@ -829,8 +862,6 @@ module transport_tx
           if (head_retire) begin
             head_slot   <= head_slot + 6'd1;
             head_state  <= HEAD_LOAD;
-            acked_settle <= 1'b0;
-            acked_fresh  <= 1'b0;
           end else if (frame_acked && !head_last) begin
             head_psn       <= head_psn + 24'd1;
             head_offset    <= head_offset + FRAME_BYTES;
@@ -861,8 +892,6 @@ module transport_tx
           if (fail_post && scpl_ready) begin
             head_slot    <= head_slot + 6'd1;
             head_state   <= HEAD_LOAD;
-            acked_settle <= 1'b0;
-            acked_fresh  <= 1'b0;
           end
         end
       endcase
@@ -943,6 +972,73 @@ module transport_tx
   assign error_done      = done_valid && done_status != 3'd0 && done_tag == frame_psn[15:0];
   assign error_transient = error_done && done_status == DONE_ABORT;
 
+  // Sent psns
+  // The table holds, per connection, the psn after the last frame of an
+  // unbroken run that has left for the MAC without an error. The node takes
+  // frames in order, so no psn from there on can have reached it, and only
+  // those are given to the next request. A failed resend of a frame below
+  // it is not recorded. The MAC drops a frame with an error beat.
+  logic        frame_end;
+  logic        sent_write;
+  logic        sent_init;
+  logic [5:0]  sent_init_conn;
+  logic [23:0] sent_init_psn;
+  logic        sent_wr_en;
+  logic [5:0]  sent_wr_addr;
+  logic [23:0] sent_wr_data;
+  logic [23:0] sent_rd_data;
+  logic [23:0] sent_value;
+  logic [23:0] sent_gap;
+  logic        frame_at_sent;
+  logic        frame_sent_before;
+
+  assign frame_end = tx_valid && tx_ready && tx_eop && frame_opcode == OP_WRITE;
+
+  transport_table #(
+    .WIDTH (24),
+    .DEPTH (CONNECTIONS)
+  ) sent_psn_table (
+    .clk     (clk),
+    .wr_en   (sent_wr_en),
+    .wr_addr (sent_wr_addr),
+    .wr_data (sent_wr_data),
+    .rd_en   (1'b1),
+    .rd_addr (frame_conn),
+    .rd_data (sent_rd_data)
+  );
+
+  // A frame's entry is read in its first header beat, registered, and
+  // compared from its fourth. It is written in the cycle after the frame's
+  // last beat, before the next frame reads it. A register write waits for
+  // a frame's write, so it lands last.
+  assign sent_gap = frame_psn - sent_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_write <= 1'b0;
+      sent_init  <= 1'b0;
+    end else begin
+      sent_write <= frame_end && !tx_error && frame_at_sent;
+      if (conn_ctrl_write)
+        sent_init <= 1'b1;
+      else if (!sent_write)
+        sent_init <= 1'b0;
+    end
+    if (conn_ctrl_write) begin
+      sent_init_conn <= conn_ctrl[5:0];
+      sent_init_psn  <= conn_ctrl[31:8];
+    end
+    sent_value        <= sent_rd_data;
+    frame_at_sent     <= frame_psn == sent_value;
+    frame_sent_before <= sent_gap[23];
+  end
+
+  always_comb begin
+    sent_wr_en   = sent_write || sent_init;
+    sent_wr_addr = sent_write ? frame_conn : sent_init_conn;
+    sent_wr_data = sent_write ? frame_psn + 24'd1 : sent_init_psn;
+  end
+
   // The compares are registered with the error beat. A second error beat
   // in the cycle after a take is of the same frame. An error beat met by a
   // head step is not recorded, and the resend records it again.
@@ -965,6 +1061,7 @@ module transport_tx
   end
 
   assign fault_take = error_beat && !error_transient && !fault_moved && !head_slot_moved && frame_in_window &&
+                      !frame_sent_before &&
                       (!fault_valid || frame_before_fault || (frame_at_fault && frame_psn_older));
 
   always_ff @(posedge clk) begin
@@ -1014,16 +1111,41 @@ module transport_tx
   // Every NAK and every time-out resends the port from the head of its
   // window, frames of other connections included. The node treats those as
   // duplicates and acknowledges them again.
-  assign timeout = int'(retry_timer) >= RETRY_TIMEOUT_US;
+  //
+  // The timer counts only from the time the head frame can have left the
+  // pins: it restarts at the end of every data frame, waits MAC_DRAIN_US
+  // for the MAC transmit FIFO (4 KB) to empty, and stands still while a
+  // frame is queued or being emitted. A microsecond in which the receive
+  // path held back a frame from the node is not counted, because the
+  // node's ack can be waiting in the receive FIFO.
+  logic       transmit_busy;
+  logic [5:0] drain_wait;
+  logic       receive_held_us;
+
+  assign transmit_busy = queue_level != '0 || emit_state != EMIT_IDLE;
+  assign timeout       = int'(retry_timer) >= RETRY_TIMEOUT_US;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_wait      <= '0;
+      receive_held_us <= 1'b0;
+    end else begin
+      receive_held_us <= receive_held || (receive_held_us && !tick_us);
+      if (frame_end)
+        drain_wait <= MAC_DRAIN_US;
+      else if (tick_us && drain_wait != '0)
+        drain_wait <= drain_wait - 6'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rewind_request <= 1'b0;
       retry_timer    <= '0;
     end else begin
-      if (head_state != HEAD_RUN || frame_acked || rewind_apply)
+      if (head_state != HEAD_RUN || frame_acked || rewind_apply || frame_end)
         retry_timer <= '0;
-      else if (tick_us && !timeout)
+      else if (tick_us && !timeout && !transmit_busy && drain_wait == '0 && !receive_held_us && !receive_held)
         retry_timer <= retry_timer + 8'd1;
 
       if (head_fault || renumber)
@@ -1036,6 +1158,7 @@ module transport_tx
   end
 
   logic unused;
-  assign unused = ^{node_nak_conn, conn_ctrl[7:6], queue_level, acked_gap[22:0], frame_psn_gap[22:0]};
+  assign unused = ^{node_nak_conn, conn_ctrl[7:6], acked_gap[22:0], frame_psn_gap[22:0], ack_advance[22:0],
+                   sent_gap[22:0]};
 
 endmodule
