@@ -311,12 +311,12 @@ is the hub slot in which the first request named is granted.
        registration reads a pending index and is refused. Both outcomes
        are legal, and the driver avoids the case.
    * - Two invalidates of the same index
-     - The second waits, with the invalidate class held, until the
-       pending clear of the first is written. The clear follows the retire
-       by up to 640 cycles (8 us) after a batch of 512, so the second
-       invalidate and every invalidate behind it can wait that long after
-       the driver has seen the retire. It then clears the index again and
-       increments E once more.
+     - The second is taken at once, whether the first has retired or not.
+       It clears the index again, increments E once more and sets the
+       pending bit with its own epoch. The pending clear of the first is
+       written only while the bit still holds the first's epoch, so it
+       leaves the second pending, and a registration of the index is
+       refused until the second has retired.
    * - Two slices' lookups, of the same key or of different keys
      - One lookup per slot, round-robin among the eight slices and the
        invalidate and registration inputs. Each lookup carries the epoch

@@ -1081,19 +1081,37 @@ registration. The entry index is table_base + (va >> 12) - (va_start >> 12).
 ---------------------
 
 A translation entry is 72 bits in the SRAM: 64 data bits and an 8-bit check.
-Data bit 0 is valid, bit 1 page_size (0 for 4 KB, 1 reserved for 2 MB), bits
-11:2 and 63:48 are reserved zero, and bits 47:12 hold the host page frame
-number. The check is the Hsiao check over the 64 data bits and the 19 bits
-of the entry index, inverted, so an all-zero word is not a codeword and an
-entry read from the wrong address fails. SRAM word 2i holds data bits 35:0
-and word 2i+1 holds the check and data bits 63:36. A fill with valid clear,
-or with a double error (an address mismatch included), fails the lookup and
-aborts the DMA. The physical address is the page frame number followed by va
-bits 11:0.
+SRAM word 2i holds data bits 35:0 and word 2i+1 holds the check and data
+bits 63:36. The data bits are listed below. The registration engine writes
+the entry index into its own entry.
 
-With 2 MB pages the same page_size bit selects 21 offset bits and the page
-frame number drops its low nine bits. The cache tag keeps one bit for the
-page size.
+=====  ===============================================================
+Bits   Field
+=====  ===============================================================
+0      valid
+1      page_size, 0 for 4 KB, and 1 reserved for 2 MB pages
+11:2   entry index bits 9:0
+47:12  host page frame number
+56:48  entry index bits 18:10
+63:57  reserved, zero
+=====  ===============================================================
+
+The check is the Hsiao check over the 64 data bits and the 19 bits of the
+entry index, inverted, so an all-zero word is not a codeword. A read is
+corrected from its syndrome and fails on a double error or when the index
+held in the corrected data differs from the index read. A fill or hit that
+fails, has valid clear or has a reserved bit set fails the lookup and
+aborts the DMA. An entry read from any other address therefore fails: after
+at most one corrected bit the stored index still differs from the index
+read, because one corrected bit can close only a one-bit difference, and a
+one-bit index difference gives the syndrome of an index column, which is
+never corrected. A single-bit error in a data or check bit is corrected.
+The physical address is the page frame number followed by va bits 11:0.
+
+With 2 MB pages the same page_size bit selects 21 offset bits, the page
+frame number drops its low nine bits and data bits 20:12 become reserved.
+The index fields stay in place. The cache tag keeps one bit for the page
+size.
 
 
 8 Register Map
@@ -1179,13 +1197,27 @@ invalidate (section 9.6). A lookup granted from slot t+5 on reads the
 cleared context and fails. An uncorrectable error on the invalidate's read
 still writes an invalid context, with all fields zero and the quarantine bit
 set, and a quarantined index refuses registration until the next core reset.
-An invalidate of an index whose pending bit is set waits, with the
-invalidate class held, until that bit is cleared. The pending bit therefore
-always belongs to the newest invalidate of its index. The wait holds even
-when the bit's invalidate has already retired and only its clear is still on
-its way, because that clear would otherwise land after the new invalidate
-had set the bit and would clear the new invalidate's bit. Such a wait ends
-within the clear delay of section 9.6.
+An invalidate of an index whose pending bit is set is taken like any other.
+Its write slot sets the bit again with its own epoch, so the bit and its
+epoch always belong to the newest invalidate of the index, and a
+registration of the index is refused until that invalidate has retired
+(section 9.8).
+
+Each pending clear carries the index and the epoch of its invalidate. The
+key table reads the index's pending word on the second port of the pending
+memory, registers it once more and compares it, and writes zero only when
+the bit is set with the clear's own epoch. The late clear of an older
+invalidate therefore leaves a newer one pending. A set takes the port ahead
+of a clear, and a set of the same index between a clear's read and its
+write cancels the clear, because the word then holds a newer epoch. A hub
+read that meets the write of a clear to its index counts as a clear bit,
+which gives a registration the same decision as the old word, because a
+clear writes only a bit whose invalidate has retired. A clear takes
+four cycles when it writes and three when it does not, plus one for each
+set in between, and the fence holds its pops while fewer than three of the
+16 places in the key table's clear queue are free. With a set at most every
+five cycles, the clears of a batch of 512 are written within 2,560 cycles
+(32 us) of its retire. No invalidate and no registration waits for a clear.
 
 The slice clears every cache valid bit in the cycle the flush beat arrives.
 A scrub reads a context and writes it back only when it found a single-bit
@@ -2295,8 +2327,7 @@ Bus carries the slot's epoch       9.2                                          
 Stamp pushed at the beat           9.5                                          pipeline
 E sampled once for the tree        9.6                                          pipeline
 Write slot grants no lookup        9.1, 9.3                                     pipeline
-Invalidate waits while pending     9.3                                          pipeline
-Invalidate waits for the clear     9.3                                          pipeline
+Clear only of its own epoch        9.3                                          pipeline, fence
 Refusal against the retire         9.8                                          pipeline
 Fill test sees every flush         9.4                                          pipeline
 Abort generation not reused        9.10                                         pipeline
@@ -2328,8 +2359,8 @@ read-modify-write from t+5, beat at t+4). It holds the contexts, pending
 bits with their epochs, translation entries, each slice's cache line, flush
 flags, stamp FIFO and abort generation, and the fence's sample, distance,
 pending queue and retired-through epoch. A pending clear is written any
-number of cycles after its retire, one cycle at the least. It
-checks ownership (no DMA of a registration that an invalidate cut off is
+number of cycles after its retire, one cycle at the least, and only while
+the bit holds its own epoch. It checks ownership (no DMA of a registration that an invalidate cut off is
 live at its retire, and no index is registered again while a DMA of its last
 registration is live), data (a fill or hit returns the entry of its own
 registration, and no translation of an invalidated registration is cached at
@@ -2342,8 +2373,8 @@ can fail only in the copy without that rule. What the default run shows for
 the rule is that ownership still holds with it in place.
 
 Three rules of sections 9.3, 9.4 and 9.10 were decided while writing this
-model and are not in the architecture. An invalidate of a pending index
-waits until the bit clears, because otherwise the retire of the first
+model and are not in the architecture. The pending bit of an index must
+stay with its newest invalidate, because otherwise the retire of the first
 invalidate clears the bit while the second is pending and a registration is
 accepted with a DMA of the cut-off registration still filling. The flush
 record of an outstanding lookup cannot wrap. A slice does not reuse an abort
@@ -2352,10 +2383,12 @@ generation value while a request carrying it is outstanding.
 Two rules of sections 9.3 and 9.8 came with the pending epochs. A
 registration is refused only while the bit's invalidate has not retired,
 because otherwise a key whose retire the driver has seen is refused until
-its clear lands. An invalidate waits for a set bit even when that bit's
-invalidate has retired, because otherwise the older invalidate's clear lands
-after the new invalidate has set the bit and clears it while the new
-invalidate is queued.
+its clear lands. A clear is written only while the bit holds its own epoch,
+because otherwise the clear of an older invalidate lands after a newer one
+has set the bit and clears it while the newer invalidate is queued. A clear
+on its way for an older invalidate of the same key is replaced by the
+newer one's, which has the same effect as the older clear finding the newer
+epoch in the bit.
 
 The runs recorded for the model are listed below. Budgets are the lookups of
 slice 0 and slice 1, host operations and aborts. Each counterexample removes
@@ -2369,7 +2402,7 @@ a run that stops on an error varies from run to run.
 ====================  ===============================  ==========  =========  =====  ================================================
 Run                   Rule removed                     Budgets     States     Time   Result
 ====================  ===============================  ==========  =========  =====  ================================================
-default               none                             2, 1, 3, 1  5,887,518  222 s  no error
+default               none                             2, 1, 3, 1  7,649,779  295 s  no error
 model_pipeline_1      invalidate waits while pending   2, 0, 5, 0  1,481,723  76 s   key registered again with a DMA of its last
                                                                                      registration live
 model_pipeline_2      fill rule                        1, 0, 2, 0  2,977      0 s    invalidated translation cached after retire
@@ -2379,7 +2412,7 @@ model_pipeline_5      abort generation not reused      2, 0, 2, 2  5,457      0 
 model_pipeline_6      slot epoch on every beat         1, 0, 2, 0  784        0 s    bus epoch went back or jumped
 model_pipeline_7      stamp pushed at the beat         1, 0, 2, 0  2,947      0 s    retired with a DMA of the invalidated key live
 model_pipeline_8      E sampled once                   1, 0, 3, 0  4,468      1 s    retired with a DMA of the invalidated key live
-pipeline_hold_clear   invalidate waits for the clear   2, 1, 3, 1  233,069    6 s    bit cleared while its newest invalidate is
+pipeline_clear_epoch  clear only of its own epoch      2, 1, 3, 1  495,129    11 s   bit cleared while its newest invalidate is
                                                                                      queued
 pipeline_epoch_rule   refusal against the retire       2, 1, 3, 1  630,353    16 s   key refused after its invalidate retired
 ====================  ===============================  ==========  =========  =====  ================================================
@@ -2429,9 +2462,12 @@ expect it is an error. Ownership and data are judged where a write executes
 at host memory and where a fill returns. The model also checks that every
 distance stays below half the epoch range, that E counts accepted
 invalidates, that the retired-through epoch is the one before the oldest
-pending, that a pending bit is set while its invalidate is queued, and, as
+pending, that the newest queued invalidate of a key holds the key's pending
+bit with its own epoch, and, as
 liveness, that every fence retires, its retire reaches the driver and every
-registration ends.
+registration ends. A pending clear trails its retire, keeps its place in the
+pending queue until it is written, and is written only while the bit holds
+its epoch.
 
 Four rules of sections 9 and 10 were decided while writing this model and
 are not in the architecture: REG_RESULT of an aborted registration reads
@@ -2441,11 +2477,11 @@ executed exactly once across a retrain (so the device also reports the last
 host packet it accepted), and the driver keeps the newest retired-through
 epoch. The model also found, as the pipeline model did, that a 1-bit abort
 generation brought back by two link drops within one fill latency lets an
-old fill reach an idle slice, and that an invalidate of a pending index must
-be held.
+old fill reach an idle slice, and that the pending bit of a key must stay
+with its newest invalidate.
 
-The default run (make model) reached 1,859,120 states with 11,423,910 rules
-fired in 55 s and found no error, and every cover property was reached,
+The default run (make model) reached 8,171,712 states in 254 s and found no
+error, and every cover property was reached,
 among them an epoch wrap with a fence open, a retrain with fences open, a
 refused and an aborted registration, a key registered again after its retire
 and a batch retire. make -C model mutants turns each rule off in a copy, and
@@ -2463,9 +2499,10 @@ following:
   ordering rule is the same as for writes,
 * RETIRED reads, which are checked for safety only in a copy (9,609,664
   states in 136 s, no error),
-* a second invalidate of a pending key with the hold rule in place, which
-  passed 12.4 million states in 280 s without finishing and so rests on the
-  pipeline model,
+* a second invalidate of a pending key, which only the copies
+  fence_clear_epoch and fence_duplicate_clear of make -C model mutants
+  reach (the first stops at 3,240 states on its named error, and the second
+  was not run with the epoch-matched clear),
 * the translation cache, the hub pipeline and the bus, which the pipeline
   model covers,
 * a PHY drop apart from a link drop, the page-list fetch, and registrations
@@ -2581,14 +2618,6 @@ also rows of the design review table.
 * MDC is exactly 2.5 MHz at the nominal reference, so with the reference
   100 ppm fast its period is 0.04 ns below the clause 22 minimum
   (section 3.12).
-* A second invalidate of an index waits for the pending clear of the first,
-  which trails the retire by up to 640 cycles (8 us) after a batch of 512,
-  and the invalidate class waits behind it (section 9.3). A clear written
-  only when the stored epoch still matches its own would remove the wait,
-  but it needs a read of the pending memory in the clear path and is not
-  built. The fence protocol model still clears a pending bit in the step
-  that retires it, so only the pipeline model lets a clear trail its
-  retire.
 * The CI scenario of the top-level testbench fails because posted sends stop
   completing on a port after a send whose key was invalidated. The cases
   dr09_pending_reuse and trace_pipeline_1 fail because the driver of the case

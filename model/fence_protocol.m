@@ -36,7 +36,7 @@ const
   INVAL_EXACTLY_ONCE     : true;
   DRIVER_KEEPS_NEWEST    : true;
   RELEASE_AT_LAST_PACKET : true;
-  HOLD_PENDING_INVAL     : true;
+  CLEAR_MATCHES_EPOCH    : true;
 
 -- Each of these multiplies the states by three to five, so they are
 -- checked in copies of the model (see mutants.txt).
@@ -106,11 +106,12 @@ type
   end;
 
   context_rec : record
-    valid   : boolean;
-    gen     : gen_t;
-    region  : region_t;
-    pending : boolean;
-    page    : page_t;
+    valid         : boolean;
+    gen           : gen_t;
+    region        : region_t;
+    pending       : boolean;
+    pending_epoch : epoch_t;
+    page          : page_t;
   end;
 
   entry_rec : record
@@ -154,6 +155,8 @@ var
   ctx            : array [key_t] of context_rec;
   pending        : array [pending_i] of pending_rec;
   pending_count  : pending_n;
+  clears         : array [pending_i] of pending_rec;
+  clear_count    : pending_n;
   retire_send    : boolean;
   retire_first   : boolean;
 
@@ -408,11 +411,20 @@ begin
   endwhile;
 end;
 
+-- A set pending bit refuses only while its invalidate is queued
+function unretired(k : key_t) : boolean;
+begin
+  for i : pending_i do
+    if i < pending_count & pending[i].key = k then return true; endif;
+  endfor;
+  return false;
+end;
+
 procedure write_context();
 var k : key_t;
 begin
   k := reg.key;
-  if ctx[k].valid | ctx[k].pending then
+  if ctx[k].valid | unretired(k) then
     reg_result := RES_REFUSED;
   else
     ctx[k].valid := true;
@@ -442,6 +454,8 @@ begin
   endfor;
   undefine pending;
   pending_count := 0;
+  undefine clears;
+  clear_count := 0;
   retire_send := false;
   retire_first := false;
 
@@ -752,11 +766,11 @@ end;
 -- -----------------------------------------------------------------------------
 -- Invalidate and fence
 -- -----------------------------------------------------------------------------
--- An invalidate of an index that is still pending is held, and the ones
--- behind it in the invalidate class wait too, so epochs follow link order.
+-- An invalidate of a pending index is taken at once and sets the bit with
+-- its own epoch. Retired invalidates keep their queue place until their
+-- clear is sent.
 rule "hub writes invalidate"
-  inval_q.valid & pending_count < PENDING_DEPTH &
-  (!ctx[inval_q.key].pending | !HOLD_PENDING_INVAL)
+  inval_q.valid & pending_count + clear_count < PENDING_DEPTH
 ==>
 var k : key_t;
 begin
@@ -772,6 +786,7 @@ begin
   undefine ctx[k].region;
   undefine ctx[k].page;
   ctx[k].pending := true;
+  ctx[k].pending_epoch := epoch;
   pending[pending_count].epoch := epoch;
   pending[pending_count].key := k;
   pending_count := pending_count + 1;
@@ -786,13 +801,33 @@ rule "fence retires head"
 ==>
 begin
   retired := pending[0].epoch;
-  ctx[pending[0].key].pending := false;
+  clears[clear_count] := pending[0];
+  clear_count := clear_count + 1;
   for i : pending_i do
     if i + 1 < pending_count then pending[i] := pending[i + 1]; endif;
   endfor;
   pending_count := pending_count - 1;
   undefine pending[pending_count];
   retire_send := true;
+end;
+
+-- The clear of a retired invalidate trails its retire and is written only
+-- while the bit still holds that invalidate's epoch.
+rule "key table writes pending clear"
+  clear_count > 0
+==>
+var k : key_t;
+begin
+  k := clears[0].key;
+  if ctx[k].pending & (ctx[k].pending_epoch = clears[0].epoch | !CLEAR_MATCHES_EPOCH) then
+    ctx[k].pending := false;
+    undefine ctx[k].pending_epoch;
+  endif;
+  for i : pending_i do
+    if i + 1 < clear_count then clears[i] := clears[i + 1]; endif;
+  endfor;
+  clear_count := clear_count - 1;
+  undefine clears[clear_count];
 end;
 
 rule "fence sends retire"
@@ -1051,7 +1086,10 @@ cover "key registered again after its retire"
 cover "fence retires a batch"
   pending_count = 0 & distance(retired, driver_retired) >= 2;
 
+-- The newest queued invalidate of each key owns that key's pending bit
 invariant "pending bit set while its invalidate is queued"
   forall i : pending_i do
-    i < pending_count -> ctx[pending[i].key].pending
+    (i < pending_count &
+     (forall j : pending_i do (j > i & j < pending_count) -> pending[j].key != pending[i].key endforall))
+    -> (ctx[pending[i].key].pending & ctx[pending[i].key].pending_epoch = pending[i].epoch)
   endforall;

@@ -33,8 +33,7 @@ const
 
   -- Each of the following lines is one rule of the design. Setting it to
   -- false removes the rule, and the checker must then stop on an error.
-  HOLD_PENDING_INVAL   : true;  -- invalidate waits while its index is pending
-  HOLD_UNTIL_CLEAR     : true;  -- false: it waits only while the bit is unretired
+  CLEAR_MATCHES_EPOCH  : true;  -- clear written only while the bit holds its epoch
   PENDING_EPOCH_RULE   : true;  -- false: a set bit refuses even when retired
   FILL_FLUSH_RULE      : true;  -- fill installed only if no flush since its beat
   FLUSH_FLAG_STICKY    : true;  -- false: 1-bit flush count per slice
@@ -143,6 +142,7 @@ var
   inval_req : request_t;
   reg_req   : request_t;
   clear_req : array [key_t] of boolean;  -- pending_clear, registered in the fence
+  clear_epoch : array [key_t] of epoch_t;  -- epoch of the newest retired invalidate
 
   -- slices
   slice     : array [slice_t] of slice_state_t;
@@ -179,10 +179,7 @@ end;
 
 function inval_may_start(): boolean;
 begin
-  return inval_req.valid & rmw.kind = NO_RMW & queue_used < PENDING_DEPTH
-         & (!HOLD_PENDING_INVAL
-            | (HOLD_UNTIL_CLEAR & !pending[inval_req.key])
-            | (!HOLD_UNTIL_CLEAR & !unretired(inval_req.key)));
+  return inval_req.valid & rmw.kind = NO_RMW & queue_used < PENDING_DEPTH;
 end;
 
 function has_stamp(s: slice_t): boolean;
@@ -313,11 +310,17 @@ begin
     if pending[k] then
       pending_epoch[k] := distance(pending_epoch[k], base);
     endif;
+    if clear_req[k] then
+      clear_epoch[k] := retired_through;
+    endif;
   endfor;
 
   -- A bit whose invalidate has retired keeps only that fact, so its epoch
-  -- is moved onto the retired-through epoch. The budgets never let the
-  -- retired-through epoch run half the range past it, so this is exact.
+  -- is moved onto the retired-through epoch, as is the epoch of a clear on
+  -- its way, which has always retired. A clear and a bit of one retired
+  -- invalidate then still match, and a clear never matches an unretired
+  -- bit. The budgets never let the retired-through epoch run half the
+  -- range past a bit, so this is exact.
   for k: key_t do
     if pending[k] then
       if !unretired(k) then
@@ -371,6 +374,7 @@ begin
   for k: key_t do
     clear_req[k] := false;
   endfor;
+  undefine clear_epoch;
   for s: slice_t do
     undefine slice[s];
     slice[s].used := 0;
@@ -608,9 +612,14 @@ ruleset grant: grant_t; fill_mask: mask_t; release_mask: mask_t; double: boolean
       assert tree_distance[s] < EPOCH_HALF "wrap: slice distance reached half the epoch range";
     endfor;
 
-    -- pending_clear is sent in the cycle after the retire
+    -- pending_clear is sent in the cycle after the retire. A clear still on
+    -- its way for an older invalidate of the key is replaced, which is the
+    -- same as the older one finding the newer epoch in the bit.
     for k: key_t do
-      clear_req[k] := clear_req[k] | retired[k];
+      if retired[k] then
+        clear_req[k] := true;
+        clear_epoch[k] := retired_through;
+      endif;
     endfor;
 
     -- -------------------------------------------------------------------------
@@ -756,15 +765,19 @@ ruleset grant: grant_t; fill_mask: mask_t; release_mask: mask_t; double: boolean
 endruleset;
 
 -- The key table writes a sent clear between any two cycles, so a clear may
--- trail its retire by any number of cycles.
+-- trail its retire by any number of cycles. It clears the bit only while
+-- the bit holds the clear's epoch.
 ruleset k: key_t do
   rule "pending clear"
     clear_req[k]
   ==>
   begin
-    pending[k] := false;
-    undefine pending_epoch[k];
+    if pending[k] & (pending_epoch[k] = clear_epoch[k] | !CLEAR_MATCHES_EPOCH) then
+      pending[k] := false;
+      undefine pending_epoch[k];
+    endif;
     clear_req[k] := false;
+    undefine clear_epoch[k];
   end;
 endruleset;
 

@@ -94,7 +94,8 @@ package ecc_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Translation entries, check bits over data and entry index, inverted
+  // Translation entries, check bits over data and entry index, inverted.
+  // Data bits 11:2 and 56:48 hold a copy of index bits 9:0 and 18:10.
   // ---------------------------------------------------------------------------
   function automatic logic [7:0] entry_parity(input logic [63:0] data, input logic [18:0] index);
     entry_parity[0] = data[0] ^ data[1] ^ data[2] ^ data[3] ^ data[4] ^ data[5] ^ data[6] ^ data[7] ^ data[8] ^ data[9] ^ data[10] ^ data[11] ^ data[12] ^ data[13] ^ data[14] ^ data[15] ^ data[16] ^ data[17] ^ data[18] ^ data[19] ^ data[20] ^ data[56] ^ data[57] ^ data[58] ^ data[59] ^ data[60] ^ data[61] ^ data[62] ^ data[63] ^ index[0] ^ index[1] ^ index[2] ^ index[3] ^ index[4] ^ index[5] ^ index[6] ^ index[7] ^ index[8] ^ index[9] ^ index[10] ^ index[11] ^ index[12] ^ index[13] ^ index[14] ^ index[15] ^ index[16] ^ index[17] ^ index[18];
@@ -111,12 +112,15 @@ package ecc_pkg;
     entry_check = ~entry_parity(data, index);
   endfunction
 
-  // returns {double, single, corrected data}; an index mismatch decodes as double
+  // returns {fails, single, corrected data}. A read fails on a double error
+  // or when the index stored in the corrected data differs from the index
+  // read, so a word read from another address always fails.
   function automatic logic [65:0] entry_decode(input logic [63:0] data, input logic [7:0] check,
                                                input logic [18:0] index);
     logic [7:0]  syndrome;
     logic [63:0] fixed;
     logic        single;
+    logic [18:0] stored;
     syndrome = entry_parity(data, index) ^ ~check;
     fixed    = data;
     single   = 1'b0;
@@ -185,7 +189,8 @@ package ecc_pkg;
     if (syndrome == 8'h97) begin fixed[62] = ~data[62]; single = 1'b1; end
     if (syndrome == 8'h67) begin fixed[63] = ~data[63]; single = 1'b1; end
     if ($countones(syndrome) == 1) single = 1'b1;
-    entry_decode = {(syndrome != 8'h00) && !single, single, fixed};
+    stored = {fixed[56:48], fixed[11:2]};
+    entry_decode = {((syndrome != 8'h00) && !single) || stored != index, single, fixed};
   endfunction
 
 endpackage

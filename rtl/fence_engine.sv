@@ -15,7 +15,9 @@ module fence_engine
   input  logic [EPOCH_W-1:0]            inval_epoch,
   input  logic [KEY_INDEX_W-1:0]        inval_issued_index,
   output logic                          pending_clear,
+  input  logic                          pending_clear_ready,
   output logic [KEY_INDEX_W-1:0]        pending_clear_index,
+  output logic [EPOCH_W-1:0]            pending_clear_epoch,
   output logic                          queue_full,
 
   output logic                          retire_valid,
@@ -159,9 +161,8 @@ module fence_engine
   //
   // The head always holds the epoch after cleared_through, so the head has
   // retired whenever cleared_through trails the retired-through epoch, and
-  // the pop does not wait for the RAM output. The key table writes a clear
-  // only in cycles without a set, so no pop is made in a cycle that issues
-  // an invalidate. Its clear queue then never holds more than a few entries.
+  // the pop does not wait for the RAM output. Each clear carries its epoch,
+  // and the pop waits while the key table's clear queue is nearly full.
   (* no_rw_check *)
   logic [ENTRY_W-1:0]     queue_mem [PENDING_DEPTH];
   logic [ENTRY_W-1:0]     queue_read;
@@ -181,7 +182,7 @@ module fence_engine
 
   assign head_epoch = queue_read[EPOCH_W-1:0];
   assign head_index = queue_read[ENTRY_W-1:EPOCH_W];
-  assign pop        = head_valid && (cleared_through != retired_through[EPOCH_W-1:0]) && !inval_issued;
+  assign pop        = head_valid && (cleared_through != retired_through[EPOCH_W-1:0]) && pending_clear_ready;
   assign read_en    = (stored != '0) && (!head_valid || pop);
   assign count_next = count + (QUEUE_W+1)'(inval_issued) - (QUEUE_W+1)'(pending_clear);
 
@@ -198,8 +199,10 @@ module fence_engine
   end
 
   always_ff @(posedge clk) begin
-    if (pop)
+    if (pop) begin
       pending_clear_index <= head_index;
+      pending_clear_epoch <= head_epoch;
+    end
 
     if (rst) begin
       tail          <= '0;

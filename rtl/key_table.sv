@@ -30,7 +30,9 @@ module key_table
   output logic [EPOCH_W-1:0]                inval_epoch,
   output logic [KEY_INDEX_W-1:0]            inval_issued_index,
   input  logic                              pending_clear,
+  output logic                              pending_clear_ready,
   input  logic [KEY_INDEX_W-1:0]            pending_clear_index,
+  input  logic [EPOCH_W-1:0]                pending_clear_epoch,
   input  logic [EPOCH_W-1:0]                retired_through,
 
   output logic [EPOCH_W-1:0]                bus_epoch,
@@ -109,18 +111,30 @@ module key_table
       context_read <= context_mem[context_rd_addr];
   end
 
-  // Pending bit and invalidate epoch, {bit, epoch}. A clear can meet a read
-  // of the same index, which then returns the old value, so this RAM keeps
-  // the collision bypass.
+  // Pending bit and invalidate epoch, {bit, epoch}. The hub reads on one
+  // port. The other port writes sets and clears and reads the word that a
+  // clear compares, one access a cycle. A set never meets a hub read,
+  // because the write slot grants none. A clear can meet a hub read of the
+  // same index, whose data is then undefined, so that read is taken as a
+  // clear bit. The clear writes only a bit whose invalidate has retired,
+  // so the old and the new value give the same decision.
+  (* no_rw_check *)
   logic [EPOCH_W:0]       pending_mem [NUM_KEYS];
   logic [EPOCH_W:0]       pending_read;
+  logic [EPOCH_W:0]       pending_probe_read;
   logic                   pending_wr_en;
-  logic [KEY_INDEX_W-1:0] pending_wr_addr;
+  logic                   pending_probe_en;
+  logic [KEY_INDEX_W-1:0] pending_port_addr;
   logic [EPOCH_W:0]       pending_wr_data;
 
   always_ff @(posedge clk) begin
     if (pending_wr_en)
-      pending_mem[pending_wr_addr] <= pending_wr_data;
+      pending_mem[pending_port_addr] <= pending_wr_data;
+    else if (pending_probe_en)
+      pending_probe_read <= pending_mem[pending_port_addr];
+  end
+
+  always_ff @(posedge clk) begin
     if (context_rd_en)
       pending_read <= pending_mem[context_rd_addr];
   end
@@ -152,8 +166,6 @@ module key_table
   logic [NUM_SLICES*KEY_INDEX_W-1:0] slice_index;
   logic [NUM_SLICES*HUB_TAG_W-1:0]   slice_tag;
   logic                              inval_held;
-  logic                              inval_parked;
-  logic                              inval_clear_seen;
   logic [KEY_INDEX_W-1:0]            inval_index_q;
   logic                              reg_held;
   logic [KEY_INDEX_W-1:0]            reg_index_q;
@@ -206,7 +218,7 @@ module key_table
     request = '0;
     if (sweep_done && !rmw_write_next) begin
       request[NUM_SLICES-1:0] = slice_held;
-      request[REQ_INVAL]      = inval_held && !inval_parked && rmw_start_ok;
+      request[REQ_INVAL]      = inval_held && rmw_start_ok;
       request[REQ_REG]        = reg_held && rmw_start_ok;
     end
 
@@ -290,16 +302,15 @@ module key_table
   // Input capture
   // ---------------------------------------------------------------------------
   logic                   decide_inval;
-  logic                   decide_commit;
-  logic                   decide_park;
   logic                   decide_reg;
   logic                   clear_write;
+  logic                   clear_held;
+  logic [KEY_INDEX_W-1:0] clear_held_index;
   logic [KEY_INDEX_W-1:0] clear_index_q;
+  logic [EPOCH_W-1:0]     clear_epoch_q;
   logic                   clear_pending_q;
   logic                   clear_room;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [4:0]             clear_level;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
@@ -317,11 +328,9 @@ module key_table
     end
 
     if (rst) begin
-      slice_held       <= '0;
-      inval_held       <= 1'b0;
-      inval_parked     <= 1'b0;
-      inval_clear_seen <= 1'b0;
-      reg_held         <= 1'b0;
+      slice_held <= '0;
+      inval_held <= 1'b0;
+      reg_held   <= 1'b0;
     end else begin
       for (int s = 0; s < NUM_SLICES; s++) begin
         if (hub_req_valid[s] && hub_req_ready[s])
@@ -332,21 +341,8 @@ module key_table
 
       if (inval_valid && inval_ready)
         inval_held <= 1'b1;
-      else if (decide_inval && decide_commit)
+      else if (decide_inval)
         inval_held <= 1'b0;
-
-      // An invalidate of a pending index waits for that index's clear.
-      // A clear that lands between the read and the decision sends the
-      // invalidate round again instead of parking it.
-      if (grant[REQ_INVAL])
-        inval_clear_seen <= 1'b0;
-      else if (clear_write && clear_index_q == inval_index_q)
-        inval_clear_seen <= 1'b1;
-
-      if (decide_inval && decide_park)
-        inval_parked <= !(inval_clear_seen || (clear_write && clear_index_q == inval_index_q));
-      else if (clear_write && clear_index_q == inval_index_q)
-        inval_parked <= 1'b0;
 
       if (reg_ctx_valid && reg_ctx_ready)
         reg_held <= 1'b1;
@@ -366,10 +362,12 @@ module key_table
   logic [EPOCH_W-1:0]   read_epoch;
   logic                 flush_slot;
   logic [EPOCH_W-1:0]   slot_epoch;
+  logic                 read_met_clear;
 
   always_ff @(posedge clk) begin
-    read_slice <= slot_slice;
-    read_tag   <= slot_tag;
+    read_slice     <= slot_slice;
+    read_tag       <= slot_tag;
+    read_met_clear <= context_rd_en && clear_write && context_rd_addr == clear_held_index;
     if (rst) begin
       read_valid  <= 1'b0;
       read_lookup <= 1'b0;
@@ -422,7 +420,7 @@ module key_table
     raw_syndrome0_high <= syndrome0_high;
     raw_syndrome1_low  <= syndrome1_low;
     raw_syndrome1_high <= syndrome1_high;
-    raw_pending       <= pending_read[EPOCH_W];
+    raw_pending       <= pending_read[EPOCH_W] && !read_met_clear;
     raw_pending_epoch <= pending_read[EPOCH_W-1:0];
     retired_q         <= retired_through;
     if (rst) begin
@@ -450,7 +448,6 @@ module key_table
   logic [63:0]          dec_word1;
   logic                 dec_single;
   logic                 dec_double;
-  logic                 dec_pending;
   logic                 dec_unretired;
 
   // A set bit counts for a registration only while its invalidate has not
@@ -469,7 +466,6 @@ module key_table
     dec_word1   <= correct1[63:0];
     dec_double  <= correct0[65] || correct1[65];
     dec_single  <= (correct0[64] || correct1[64]) && !(correct0[65] || correct1[65]);
-    dec_pending   <= raw_pending;
     dec_unretired <= raw_pending && pending_age[EPOCH_W-1];
     if (rst) begin
       dec_valid  <= 1'b0;
@@ -506,14 +502,12 @@ module key_table
   assign decide_scrub = (rmw_kind == RMW_SCRUB) && (rmw_age == 3'd3);
 
   always_comb begin
-    decide_park   = decide_inval && dec_pending;
-    decide_commit = !decide_park;
-    new_word0     = dec_word0;
-    new_word1     = dec_word1;
-    decide_write  = 1'b0;
+    new_word0    = dec_word0;
+    new_word1    = dec_word1;
+    decide_write = 1'b0;
 
     if (decide_inval) begin
-      decide_write = !decide_park;
+      decide_write = 1'b1;
       new_word0[CTX_VALID] = 1'b0;
       if (dec_double) begin
         new_word0 = '0;
@@ -596,7 +590,7 @@ module key_table
       reg_done_q <= 1'b0;
     end else begin
       write_q    <= decide_write;
-      issue_q    <= decide_inval && decide_commit;
+      issue_q    <= decide_inval;
       reg_done_q <= decide_reg;
     end
   end
@@ -627,39 +621,93 @@ module key_table
   // ---------------------------------------------------------------------------
   // Pending bits
   // ---------------------------------------------------------------------------
-  // A set in the write slot takes the port and a clear waits behind it
-  assign clear_write = clear_pending_q && !sweeping && !issue_q;
+  // A set writes {1, epoch} in the write slot, so a second invalidate of an
+  // index is taken at once and its epoch replaces the first one's. A clear
+  // reads the word, registers it once more and compares it with its own
+  // epoch, and writes zero only on a match, so the late clear of an older
+  // invalidate leaves the newer one pending. The extra register keeps the
+  // compare off the EBR clock-to-output. A set takes the port first. A set
+  // of the same index between a clear's read and its write cancels the
+  // clear, because the word then holds a newer epoch.
+  logic                   probe_start;
+  logic                   probe_valid;
+  logic                   probe_loaded;
+  logic                   probe_cancel;
+  logic                   probe_meets_set;
+  logic [EPOCH_W:0]       probe_word;
+  logic [KEY_INDEX_W-1:0] probe_index;
+  logic [EPOCH_W-1:0]     probe_epoch;
 
-  always_comb begin
-    if (sweeping) begin
-      pending_wr_en   = 1'b1;
-      pending_wr_addr = sweep_index;
-      pending_wr_data = '0;
-    end else if (issue_q) begin
-      pending_wr_en   = 1'b1;
-      pending_wr_addr = write_index_q;
-      pending_wr_data = {1'b1, epoch};
+  assign probe_start     = clear_pending_q && !sweeping && !issue_q && !probe_valid && !probe_loaded && !clear_held;
+  assign probe_meets_set = issue_q && write_index_q == probe_index;
+  assign clear_write     = clear_held && !sweeping && !issue_q;
+
+  always_ff @(posedge clk) begin
+    if (probe_start) begin
+      probe_index <= clear_index_q;
+      probe_epoch <= clear_epoch_q;
+    end
+    probe_word <= pending_probe_read;
+    if (probe_loaded)
+      clear_held_index <= probe_index;
+
+    if (probe_start)
+      probe_cancel <= 1'b0;
+    else if (probe_meets_set)
+      probe_cancel <= 1'b1;
+
+    if (rst) begin
+      probe_valid  <= 1'b0;
+      probe_loaded <= 1'b0;
+      clear_held   <= 1'b0;
     end else begin
-      pending_wr_en   = clear_write;
-      pending_wr_addr = clear_index_q;
-      pending_wr_data = '0;
+      probe_valid  <= probe_start;
+      probe_loaded <= probe_valid;
+      if (probe_loaded)
+        clear_held <= probe_word == {1'b1, probe_epoch} && !probe_cancel && !probe_meets_set;
+      else if (clear_write || (issue_q && write_index_q == clear_held_index))
+        clear_held <= 1'b0;
     end
   end
 
-  // Clears wait in a small queue while the write port is taken, so the
-  // fence may send them on consecutive cycles.
+  always_comb begin
+    pending_probe_en = probe_start;
+    if (sweeping) begin
+      pending_wr_en     = 1'b1;
+      pending_port_addr = sweep_index;
+      pending_wr_data   = '0;
+    end else if (issue_q) begin
+      pending_wr_en     = 1'b1;
+      pending_port_addr = write_index_q;
+      pending_wr_data   = {1'b1, epoch};
+    end else if (clear_held) begin
+      pending_wr_en     = 1'b1;
+      pending_port_addr = clear_held_index;
+      pending_wr_data   = '0;
+    end else begin
+      pending_wr_en     = 1'b0;
+      pending_port_addr = clear_index_q;
+      pending_wr_data   = '0;
+    end
+  end
+
+  // A clear takes three or four cycles here, so the fence is held while
+  // fewer than three places are free. Two more clears can be on their way
+  // when the flag falls.
+  assign pending_clear_ready = clear_level < 5'd14;
+
   sync_fifo #(
-    .WIDTH      (KEY_INDEX_W),
+    .WIDTH      (KEY_INDEX_W + EPOCH_W),
     .DEPTH_LOG2 (4)
   ) clear_queue (
     .clk      (clk),
     .rst      (rst),
     .wr_valid (pending_clear),
     .wr_ready (clear_room),
-    .wr_data  (pending_clear_index),
+    .wr_data  ({pending_clear_index, pending_clear_epoch}),
     .rd_valid (clear_pending_q),
-    .rd_ready (clear_write),
-    .rd_data  (clear_index_q),
+    .rd_ready (probe_start),
+    .rd_data  ({clear_index_q, clear_epoch_q}),
     .level    (clear_level)
   );
 

@@ -276,7 +276,7 @@ module registration_engine
 
   assign write_offer = state == STATE_FETCH && list_valid && !abort;
   assign write_fire  = write_offer && write_take;
-  assign sw_data     = {16'd0, list_pfn, 10'd0, page_size, 1'b1};
+  assign sw_data     = {7'd0, sw_index[18:10], list_pfn, sw_index[9:0], page_size, 1'b1};
 
   // ===========================================================================
   // Key context

@@ -368,7 +368,9 @@ module rnic_core
   logic [EPOCH_W-1:0]      inval_epoch;
   logic [KEY_INDEX_W-1:0]  inval_issued_index;
   logic                    pending_clear;
+  logic                    pending_clear_ready;
   logic [KEY_INDEX_W-1:0]  pending_clear_index;
+  logic [EPOCH_W-1:0]      pending_clear_epoch;
   logic                    fence_queue_full;
   logic                    hub_inval_ready;
 
@@ -408,7 +410,9 @@ module rnic_core
     .inval_epoch         (inval_epoch),
     .inval_issued_index  (inval_issued_index),
     .pending_clear       (pending_clear),
+    .pending_clear_ready (pending_clear_ready),
     .pending_clear_index (pending_clear_index),
+    .pending_clear_epoch (pending_clear_epoch),
     .retired_through     (retired32[EPOCH_W-1:0]),
     .bus_epoch           (bus_epoch),
     .bus_lookup          (bus_lookup),
@@ -439,7 +443,9 @@ module rnic_core
     .inval_epoch         (inval_epoch),
     .inval_issued_index  (inval_issued_index),
     .pending_clear       (pending_clear),
+    .pending_clear_ready (pending_clear_ready),
     .pending_clear_index (pending_clear_index),
+    .pending_clear_epoch (pending_clear_epoch),
     .queue_full          (fence_queue_full),
     .retire_valid        (src_valid[SRC_FENCE]),
     .retire_ready        (src_ready[SRC_FENCE]),

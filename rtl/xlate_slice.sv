@@ -658,6 +658,7 @@ module xlate_slice
   logic                     r2_install;
   logic                     r2_flushed;
   logic [63:0]              r2_flip;
+  logic [ENTRY_INDEX_W-1:0] r2_index_change;
   logic                     r2_weight_one;
   logic                     r2_syndrome_zero;
   logic [7:0]               r1_syndrome;
@@ -685,6 +686,7 @@ module xlate_slice
     r2_install  <= r1_install && r1_error == XL_OK;
     r2_flushed  <= r1_flushed || beat_flush;
     r2_flip          <= r1_flip;
+    r2_index_change  <= {r1_raw[56:48], r1_raw[11:2]} ^ r1_entry;
     r2_weight_one    <= $countones(r1_syndrome) == 1;
     r2_syndrome_zero <= r1_syndrome == '0;
   end
@@ -699,11 +701,11 @@ module xlate_slice
   assign r2_single = (|r2_flip) || r2_weight_one;
   assign r2_double = !r2_syndrome_zero && !r2_single;
 
-  // A word with reserved bits set is refused as well, which catches a data
-  // bus stuck high: an all-ones word decodes as a correctable error for about
-  // a third of all entry indices.
+  // The corrected word must hold the index it was read at. The raw index
+  // bits are compared at r1, so r2 only applies the correction to the
+  // difference, as it does to the reserved bits.
   assign r2_entry_bad = r2_double || !r2_fixed[ENTRY_VALID] ||
-                        r2_fixed[ENTRY_PFN_LSB-1:2] != '0 || r2_fixed[63:PFN_W+ENTRY_PFN_LSB] != '0;
+                        (r2_index_change ^ {r2_flip[56:48], r2_flip[11:2]}) != '0 || r2_fixed[63:57] != '0;
 
   logic [2:0] r2_result;
 

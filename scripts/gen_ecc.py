@@ -61,7 +61,8 @@ def emit(out):
     w("  endfunction\n\n")
 
     w("  // ---------------------------------------------------------------------------\n")
-    w("  // Translation entries, check bits over data and entry index, inverted\n")
+    w("  // Translation entries, check bits over data and entry index, inverted.\n")
+    w("  // Data bits 11:2 and 56:48 hold a copy of index bits 9:0 and 18:10.\n")
     w("  // ---------------------------------------------------------------------------\n")
     w("  function automatic logic [7:0] entry_parity(input logic [63:0] data, input logic [18:0] index);\n")
     for check, term in enumerate(parity_terms(entry_columns, entry_names)):
@@ -72,19 +73,23 @@ def emit(out):
     w("    entry_check = ~entry_parity(data, index);\n")
     w("  endfunction\n\n")
 
-    w("  // returns {double, single, corrected data}; an index mismatch decodes as double\n")
+    w("  // returns {fails, single, corrected data}. A read fails on a double error\n")
+    w("  // or when the index stored in the corrected data differs from the index\n")
+    w("  // read, so a word read from another address always fails.\n")
     w("  function automatic logic [65:0] entry_decode(input logic [63:0] data, input logic [7:0] check,\n")
     w("                                               input logic [18:0] index);\n")
     w("    logic [7:0]  syndrome;\n")
     w("    logic [63:0] fixed;\n")
     w("    logic        single;\n")
+    w("    logic [18:0] stored;\n")
     w("    syndrome = entry_parity(data, index) ^ ~check;\n")
     w("    fixed    = data;\n")
     w("    single   = 1'b0;\n")
     for j, col in enumerate(entry_columns[:64]):
         w(f"    if (syndrome == 8'h{col:02x}) begin fixed[{j}] = ~data[{j}]; single = 1'b1; end\n")
     w("    if ($countones(syndrome) == 1) single = 1'b1;\n")
-    w("    entry_decode = {(syndrome != 8'h00) && !single, single, fixed};\n")
+    w("    stored = {fixed[56:48], fixed[11:2]};\n")
+    w("    entry_decode = {((syndrome != 8'h00) && !single) || stored != index, single, fixed};\n")
     w("  endfunction\n\n")
     w("endpackage\n")
 

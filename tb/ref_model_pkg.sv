@@ -331,8 +331,10 @@ package ref_model_pkg;
       data = 64'd0;
       data[0]     = 1'b1;
       data[1]     = record.page_size;
-      data[47:12] = record.pfns[page][35:0];
       entry_index = 19'(record.table_base + page);
+      data[11:2]  = entry_index[9:0];
+      data[47:12] = record.pfns[page][35:0];
+      data[56:48] = entry_index[18:10];
       return {ecc_pkg::entry_check(data, entry_index), data};
     endfunction
 

@@ -10,9 +10,11 @@ module fence_engine_tb;
   localparam int RETIRE_BOUND  = 64;
   localparam int MESSAGE_BOUND = 200;
   localparam int FIFO_DEPTH    = 4096;
-  localparam int CLEAR_BOUND   = 3;
+  localparam int CLEAR_BOUND   = 16;
+  localparam int CLEAR_ROOM    = 14;
+  localparam int CLEAR_CYCLES  = 4;
   localparam int RETIRE_CYCLES = 6;
-  localparam int CLEAR_TRAIL   = 2 * PENDING_DEPTH + 8;
+  localparam int CLEAR_TRAIL   = 5 * PENDING_DEPTH + 8;
 
   `include "unit_checks.svh"
 
@@ -25,7 +27,9 @@ module fence_engine_tb;
   logic [EPOCH_W-1:0]            inval_epoch = '0;
   logic [KEY_INDEX_W-1:0]        inval_issued_index = '0;
   logic                          pending_clear;
+  logic                          pending_clear_ready = 1'b1;
   logic [KEY_INDEX_W-1:0]        pending_clear_index;
+  logic [EPOCH_W-1:0]            pending_clear_epoch;
   logic                          queue_full;
   logic                          retire_valid;
   logic                          retire_ready = 1'b0;
@@ -124,7 +128,7 @@ module fence_engine_tb;
     declare_check("retire held until ready");
     declare_check("queue full at depth");
     declare_check("queue within depth");
-    declare_check("no clear after an issue");
+    declare_check("clear only with room");
     declare_check("key table clear queue");
     declare_check("pending count");
     declare_check("epoch32");
@@ -161,6 +165,8 @@ module fence_engine_tb;
         low_water32[slice] = (stamp_count[slice] > 0) ? stamps[slice][stamp_head[slice]] : bus_epoch;
         low_water[slice*EPOCH_W +: EPOCH_W] = low_water32[slice][15:0];
       end
+
+      pending_clear_ready = clear_level < CLEAR_ROOM;
 
       inval_issued = 1'b0;
       if (hub_held && hub_wait > 0) begin
@@ -206,10 +212,9 @@ module fence_engine_tb;
   bit     held = 1'b0;
   logic [65:0] held_beat;
   int     parity_cycles = 0;
-  bit     issued_previous = 1'b0;
+  bit     ready_previous = 1'b1;
   int     clear_level = 0;
-  int     clear_stored = 0;
-  bit     clear_out_valid = 1'b0;
+  int     clear_busy = 0;
   int     messages = 0;
   int     resends = 0;
   longint first_retired = -1;
@@ -226,21 +231,20 @@ module fence_engine_tb;
             $sformatf("queue_full %b with %0d pending and issue %b", queue_full, count_before, inval_issued));
       check(count_before + int'(inval_issued) <= QUEUE_DEPTH, "queue within depth",
             $sformatf("%0d pending and issue %b", count_before, inval_issued));
-      check(!(pending_clear && issued_previous), "no clear after an issue",
-            $sformatf("pending_clear %0d in the cycle after an issue", pending_clear_index));
-      issued_previous = inval_issued;
+      check(!(pending_clear && !ready_previous), "clear only with room",
+            $sformatf("pending_clear %0d after a cycle without room", pending_clear_index));
+      ready_previous = pending_clear_ready;
 
-      // The key table's clear queue: a fall-through FIFO whose head is
-      // written to the pending bits in a cycle without a set
+      // The key table's clear queue, which takes a clear every four cycles
+      // at most and none in a cycle with a set
       begin
-        bit clear_write;
-        bit fetch;
-        clear_write = clear_out_valid && !inval_issued;
-        fetch = clear_stored != 0 && (!clear_out_valid || clear_write);
-        clear_level = clear_level + int'(pending_clear) - int'(clear_write);
-        clear_stored = clear_stored + int'(pending_clear) - int'(fetch);
-        if (fetch) clear_out_valid = 1'b1;
-        else if (clear_write) clear_out_valid = 1'b0;
+        if (clear_busy > 0) begin
+          clear_busy--;
+        end else if (clear_level > 0 && !inval_issued) begin
+          clear_level--;
+          clear_busy = CLEAR_CYCLES - 1;
+        end
+        clear_level = clear_level + int'(pending_clear);
         check(clear_level <= CLEAR_BOUND, "key table clear queue",
               $sformatf("%0d clears waiting in the key table", clear_level));
       end
@@ -271,8 +275,9 @@ module fence_engine_tb;
         end else begin
           pending_t entry;
           entry = pending.pop_front();
-          check(pending_clear_index == entry.index, "retire order and index",
-                $sformatf("pending_clear_index %0d, oldest pending %0d", pending_clear_index, entry.index));
+          check(pending_clear_index == entry.index && pending_clear_epoch == 16'(entry.epoch), "retire order and index",
+                $sformatf("pending_clear_index %0d epoch %h, oldest pending %0d epoch %h", pending_clear_index,
+                          pending_clear_epoch, entry.index, 16'(entry.epoch)));
           check(all_passed(longint'(entry.epoch)), "retire only when passed",
                 $sformatf("epoch %0d retired with low water marks %0d %0d %0d %0d %0d %0d %0d %0d, E %0d",
                           entry.epoch, low_water32[0], low_water32[1], low_water32[2], low_water32[3],

@@ -30,7 +30,9 @@ module key_table_tb;
   logic [EPOCH_W-1:0]                 inval_epoch;
   logic [KEY_INDEX_W-1:0]             inval_issued_index;
   logic                               pending_clear = 1'b0;
+  logic                               pending_clear_ready;
   logic [KEY_INDEX_W-1:0]             pending_clear_index = '0;
+  logic [EPOCH_W-1:0]                 pending_clear_epoch = '0;
   logic [EPOCH_W-1:0]                 retired_through = '1;
   logic [EPOCH_W-1:0]                 bus_epoch;
   logic                               bus_lookup;
@@ -107,6 +109,7 @@ module key_table_tb;
 
   typedef struct packed {
     logic [10:0] index;
+    logic [47:0] epoch;
     logic [31:0] due;
   } clear_t;
 
@@ -179,7 +182,8 @@ module key_table_tb;
     declare_check("registration after reset");
     declare_check("refused until retired");
     declare_check("accepted once retired");
-    declare_check("invalidate waits for clear");
+    declare_check("second invalidate taken at once");
+    declare_check("late clear keeps the newer bit");
     declare_check("pending compare across the wrap");
     declare_check("every phase completes");
     reset_model();
@@ -294,8 +298,6 @@ module key_table_tb;
         entry.epoch = inval_epoch;
         entry.cycle = 32'(cycle);
         issued.push_back(entry);
-        check(!model_pending[inval_issued_index], "invalidate waits for clear",
-              $sformatf("index %0d issued with the pending bit of its last invalidate still set", inval_issued_index));
         if (accepted_invals.size() == 0)
           check(1'b0, "invalidate epoch and index", $sformatf("inval_issued for %0d with no invalidate accepted",
                                                              inval_issued_index));
@@ -441,17 +443,21 @@ module key_table_tb;
       retire_through(through);
     end
 
+    // A clear leaves the bit of a newer invalidate of its index set
     pending_clear = 1'b0;
     if (clears_enabled && clears.size() != 0 && int'(clears[0].due) <= cycle &&
-        cycle - last_clear_cycle >= clear_spacing && !rst) begin
+        cycle - last_clear_cycle >= clear_spacing && pending_clear_ready && !rst) begin
       clear_t entry;
       last_clear_cycle = cycle;
       entry = clears.pop_front();
       pending_clear = 1'b1;
       pending_clear_index = entry.index;
-      trace(int'(entry.index), "pending_clear");
-      model_pending[entry.index] = 1'b0;
-      cleared_cycle[entry.index] = cycle;
+      pending_clear_epoch = 16'(entry.epoch);
+      trace(int'(entry.index), $sformatf("pending_clear epoch %0d", entry.epoch));
+      if (model_epoch[entry.index] == longint'(entry.epoch)) begin
+        model_pending[entry.index] = 1'b0;
+        cleared_cycle[entry.index] = cycle;
+      end
     end
 
     if (inval_taken) begin
@@ -474,7 +480,7 @@ module key_table_tb;
     while (retire_queue.size() != 0 && longint'(retire_queue[0].epoch) <= through) begin
       retire_t entry;
       entry = retire_queue.pop_front();
-      clears.push_back('{entry.index, 32'(cycle + $urandom_range(clear_delay_max, 1))});
+      clears.push_back('{entry.index, entry.epoch, 32'(cycle + $urandom_range(clear_delay_max, 1))});
     end
   endfunction
 
@@ -489,7 +495,7 @@ module key_table_tb;
   endtask
 
   function automatic bit can_invalidate(input int index);
-    return !locked[index] && !inval_in_flight[index] && !model_pending[index];
+    return !locked[index] && !inval_in_flight[index];
   endfunction
 
   // Registration holds the index against lookups until its result is on the bus
@@ -585,8 +591,9 @@ module key_table_tb;
   // time with every clear held back. Each index is refused while the
   // retired-through epoch is one short of its invalidate, and accepted when
   // the hub takes the registration in the cycle that retired_through first
-  // covers it. A second invalidate of the first index must then wait for
-  // its clear.
+  // covers it. A second invalidate of the first index is then taken at once,
+  // the late clear of the first leaves its bit set, and a registration is
+  // refused until the second retires.
   task automatic retire_before_clear(input int first, input int count);
     int     chosen [$];
     bit     enabled;
@@ -620,19 +627,20 @@ module key_table_tb;
                       retired_through, model_pending[index]));
     end
     issued_before = flushes;
-    inval_in_flight[chosen[0]] = 1'b1;
-    @(negedge clk);
-    inval_valid = 1'b1;
-    inval_index = 11'(chosen[0]);
-    do @(negedge clk); while (inval_valid);
-    repeat (100) @(negedge clk);
-    check(flushes == issued_before && inval_in_flight[chosen[0]], "invalidate waits for clear",
-          $sformatf("index %0d invalidated again before the clear of its retired invalidate", chosen[0]));
+    invalidate(chosen[0]);
+    repeat (20) @(negedge clk);
+    check(flushes == issued_before + 1 && !inval_in_flight[chosen[0]], "second invalidate taken at once",
+          $sformatf("index %0d: %0d invalidates issued with the clear of its retired invalidate held",
+                    chosen[0], flushes - issued_before));
     clears_enabled = 1'b1;
+    while (clears.size() != 0) @(negedge clk);
+    repeat (20) @(negedge clk);
+    refused_before = refused;
+    register_key(chosen[0]);
+    check(refused == refused_before + 1 && dut.pending_mem[chosen[0]][EPOCH_W], "late clear keeps the newer bit",
+          $sformatf("index %0d accepted, or its bit cleared, before its second invalidate retired", chosen[0]));
     retires_enabled = 1'b1;
     wait_quiet();
-    check(flushes == issued_before + 1 && !inval_in_flight[chosen[0]], "invalidate waits for clear",
-          $sformatf("index %0d: %0d invalidates issued after its clear", chosen[0], flushes - issued_before));
     lookups_enabled = enabled;
   endtask
 
