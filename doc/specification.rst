@@ -1365,13 +1365,12 @@ stops the retired-through epoch from moving.
 The pending queue is a FIFO in epoch order, and its head always holds the
 epoch after the last one cleared. While the retired-through epoch is ahead
 of that epoch the queue pops one entry per cycle and sends the pending clear
-of its index. The key table writes a clear only in a cycle without a set, so
-the queue does not pop in a cycle that issues an invalidate, and the key
-table's clear queue of 16 entries then never holds more than three. The hub
-issues at most one invalidate every five cycles, so the clear of a retired
-invalidate is sent at most 640 cycles (8 us) after its retire and written
-three cycles later. The clears may trail the retire, because the key table
-judges a set bit against the retired-through epoch (section 9.8).
+of its index, and it holds its pops while fewer than three of the 16
+places of the key table's clear queue are free. A clear takes three or four
+cycles in the key table (section 9.3), so the clears of a batch of 512 are
+written within 2,560 cycles (32 us) of its retire. The clears may trail the
+retire, because the key table judges a set bit against the retired-through
+epoch (section 9.8).
 
 9.7 Retired-Through Epoch
 -------------------------
@@ -1427,9 +1426,10 @@ the bit is set and (R - e) mod 2^16 >= 2^15, where R is the low 16 bits of
 the retired-through epoch. An invalidate that has not retired has e - R
 between 1 and 512 (section 9.6), so the difference lies between 2^16 - 512
 and 2^16 - 1. A retired invalidate whose clear is still on its way has R - e
-of at most 640, the 511 others of its batch and at most 129 invalidates
-issued during the clear delay of section 9.6. Bit 15 of the difference
-therefore separates the two with more than 32,000 to spare on either side.
+of at most 1,023, the 511 others of its batch and at most 512 invalidates
+issued, one every five cycles, during the 2,560 cycles of the clear delay of
+section 9.6. Bit 15 of the difference therefore separates the two with more
+than 31,000 to spare on either side.
 A bit left set would be taken as pending again only after R had moved 2^15
 past its epoch, which takes at least 5 x 2^15 cycles (2 ms).
 
