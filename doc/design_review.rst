@@ -843,7 +843,8 @@ were written.
      - An older RETIRED delivered after a newer RETIRE (M7)
      - pass
    * - trace_fence_protocol_13
-     - A second invalidate of a pending key held with its class (M1)
+     - A second invalidate of a pending key taken at once, with the
+       invalidate behind it (M1)
      - pass
    * - trace_replay_1, _1_broken
      - A NAK acknowledges nothing beyond its ack field; a lost frame's

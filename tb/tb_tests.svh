@@ -1540,16 +1540,19 @@
       end
       "round_mark": round_epoch = model.epoch_expected();
       "hold_check": begin
-        // EPOCH read while RETIRED still shows the first invalidate of the round pending
+        // EPOCH read while RETIRED still shows the first invalidate of the
+        // round pending, expected to count a invalidates of the round
         longint unsigned epoch;
         longint unsigned retired;
+        a = 1;
+        void'($sscanf(line, "%s %d", command, a));
         read_register(REG_EPOCH, epoch);
         read_register(REG_RETIRED, retired);
         if (retired[31:0] == round_epoch - 1) begin
           bump("hold_hits");
-          check(epoch[31:0] == round_epoch + 1,
+          check(epoch[31:0] == round_epoch + a,
                 $sformatf("%s:%0d: EPOCH %0d with the invalidate of epoch %0d pending, expected %0d", path, at,
-                          epoch[31:0], round_epoch, round_epoch + 1));
+                          epoch[31:0], round_epoch, round_epoch + a));
         end else begin
           bump("hold_misses");
         end
