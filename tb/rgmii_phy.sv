@@ -800,7 +800,7 @@ module rgmii_phy #(
   endfunction
 
   function automatic bit in_span(send_span_t span, int unsigned rkey, longint unsigned va);
-    return span.rkey == rkey && va >= span.va && va < span.va + (span.length < 22 ? 22 : span.length);
+    return span.rkey == rkey && va >= span.va && va < span.va + span.length;
   endfunction
 
   function automatic void window_write(bytes_t frame, int connection, int psn, int pad);
@@ -877,8 +877,7 @@ module rgmii_phy #(
     found = -1;
     foreach (expected_sends[connection][i])
       if (found < 0 && expected_sends[connection][i].rkey == rkey && va >= expected_sends[connection][i].va &&
-          va < expected_sends[connection][i].va + (expected_sends[connection][i].payload.size() < 22 ? 22 :
-                                                   expected_sends[connection][i].payload.size()))
+          va < expected_sends[connection][i].va + expected_sends[connection][i].payload.size())
         found = i;
     if (found < 0) begin
       window_fail($sformatf("port %0d: WRITE psn %0d rkey 0x%08h va 0x%012h matches no send posted", PORT, psn, rkey, va));
@@ -889,8 +888,8 @@ module rgmii_phy #(
     offset = va - send.va;
     if (!delivered.exists(key)) delivered[key] = 0;
     same = offset == delivered[key] && frame[15][0] == send.notify &&
-           length == ((send.payload.size() - offset < 22) ? 22 :
-                      (send.payload.size() - offset > MAX_FRAME_PAYLOAD) ? MAX_FRAME_PAYLOAD : send.payload.size() - offset);
+           length == ((send.payload.size() - offset > MAX_FRAME_PAYLOAD) ? MAX_FRAME_PAYLOAD :
+                      send.payload.size() - offset);
     for (int i = 0; same && i < length && offset + i < send.payload.size(); i++)
       if (frame[38 + i] != send.payload[offset + i]) same = 1'b0;
     if (!same) begin
