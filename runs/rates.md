@@ -264,3 +264,49 @@ The large frames now run at line rate, where the link was full before the
 link framing and page reads. At 64 bytes the sends lost about 0.5 % against
 the 99.99 % of section 7; no frame is dropped or sent again and no ACK frame
 is sent, and the cause is not traced.
+
+## 9 Link Load Against the Byte Budget
+
+The link byte budget gave 91.8 % from the host at 1,518-byte frames and
+92.4 % at its worst size, 1,455 bytes, while the rate run of commit 0f5925c
+measured 93.84 % at 1,518 bytes. The rate runs now print the load by packet
+type and the completions by requester, which located the difference on
+commit 84d9884 (seed 1, full timers, 2 ms window).
+
+| Share of the link from the host at 1,518 bytes | Budget | 100 us warm-up | 400 us warm-up, 4 ms |
+|---|---|---|---|
+| Payload completions to the movers | 87.4 % | 88.99 % | 87.58 % |
+| Work-request completions | 1.9 % | 2.56 % | 2.60 % |
+| Register writes | 0.2 % | 0.18 % | 0.18 % |
+| STATE frames | 2.3 % | 2.10 % | 2.11 % |
+| Total | 91.8 % | 93.84 % | 92.48 % |
+
+Two causes added the difference. The transport engine fetched a work
+request as soon as one slot of its cache was free, and at 1,518 bytes a
+slot frees once per frame, so every request came in a read of its own: 617
+fetches for about 650 frames, each a 20-byte read and a 50-byte completion,
+against the budget's one read of eight requests. The other 1.4 points came
+from the window, because after 100 us of traffic the movers' reads ahead of
+the wire were still growing, and the completions of reads for frames sent
+after the window were counted in it. The STATE frames leave about 1,120 ns
+apart, not 1,024, because a STATE frame waits for the frame on the wire, so
+the budget's control term is 0.2 points high.
+
+A fetch now waits until the free slots hold every request that the ring
+offers, up to eight, and the rate runs of 1,323 to 1,518 bytes measure after
+400 us of traffic. rate_1455 runs the budget's worst size from the host.
+The runs below are of commit 6f3598e (seed 1, full timers).
+
+| Case | Result | From the host | Budget | To the host | Budget |
+|---|---|---|---|---|---|
+| rate_1518 | PASS | 91.82 % | 91.8 % | 90.53 % | 91.2 % |
+| rate_1455 | PASS | 92.44 % | 92.4 % | 90.02 % | 91.2 % |
+| rate_1323 | PASS | 92.36 % | 92.3 % | 90.59 % | 91.0 % |
+| rate_64 | FAIL | 77.87 % | 78.3 % | 65.83 % | 66.0 % |
+| rate_all_miss | FAIL | 77.84 % | 78.3 % | 65.84 % | 66.0 % |
+
+At 1,518 bytes the reads to the host fell from 1,271 to 732 in the window,
+the fetches from one per frame to one per eight. rate_64 and rate_all_miss
+still fail on sends at 99.49 % of line rate on every port. A driver ring of
+256 entries in place of 64 gave 99.46 to 99.49 %, so the driver's ring is
+not the limit, and the cause is still not traced.
