@@ -32,7 +32,9 @@ Rows L1 to L10 were found when the host link byte plan was read by a
 reviewer who had no part in it (section 12). Rows T4 to T7 are a
 testbench fault of a directed case and three transport corner cases
 (section 13). Rows R1 and R2 are faults that the full-length rate runs
-showed (section 14).
+showed (section 14). Rows V1 to V13 are faults found by directed tests at
+the pins that were written from the documents by engineers who had not
+written the RTL under test (section 15).
 
 Severity is high where a requirement fails, medium where it fails only in a
 plausible corner or the margin is gone, and low otherwise. Tests are named
@@ -1271,3 +1273,121 @@ whole device (run record Full-Length Rate Runs, sections 3 and 7).
        12.4). The worst wait measured is 7.2 us.
      - rate_64 and rate_all_miss report the wait but do not check it. At
        large frames the wait rose by about 13 us with the 16 us ack delay
+
+
+15 Faults Found by Directed Tests at the Pins
+=============================================
+
+Each fault below was first shown at the pins, and its directed test was
+written from the documents before the fix and failed on the RTL before it
+(commit 84d9884). The cases passed after the fix on seed 1 on commit
+5310775 unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 7 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - When the head of the send window moved to a request on another
+       connection, its psn was compared with the previous connection's
+       acknowledged psn for one cycle, so a send completed before its
+       payload was read, or the head stepped past frames never sent.
+     - high
+     - The head compare is used only from the cycle in which its three
+       register stages hold the head's own connection.
+     - window_head and its variants with two connections, a power-up
+       head connection, RETRAIN, training marks, a stopped forwarded clock
+       and a PHY interrupt. window_head_random_state stops before reset on
+       random initial values, and window_head_host_retrain fails only on
+       the bytes outside a frame of known issue 6
+   * - V2
+     - A node's NAK moved the connection's acknowledged psn 32 back, and a
+       failed send was never ended.
+     - high
+     - A NAK gives no acknowledgement, and no acknowledgement moves the
+       table back (section 5).
+     - window_inval_renumber, which still fails on frames of ended
+       requests sent again
+   * - V3
+     - A frame delivered once, whose key was then invalidated, failed on a
+       go-back-N resend and its psn was given to another request's data.
+     - high
+     - A psn that has left the device keeps its frame. The request ends in
+       error from its first frame that never left (section 5).
+     - window_rewind_dead_key, which still fails on one frame of an ended
+       request
+   * - V4
+     - The resend time-out ran from the head load, so a node that
+       acknowledged in time got duplicates and a port fell into repeated
+       time-outs.
+     - high
+     - The timer counts from the head frame's departure and skips the
+       time in which the receive path held node frames. The tolerated
+       acknowledgement time is derived in section 12.7.
+     - window_late_ack, window_single_loss. window_line_rate fails on
+       sends at 92.28 % under the shortened timers
+   * - V5
+     - A send whose last frame carried fewer than 22 bytes wrote zero
+       padding past the request at the node, and a 0-byte send completed.
+     - medium
+     - The transport header carries a pad byte (section 6.1), and a
+       0-byte send fails its lookup.
+     - send_short_tail
+   * - V6
+     - A work-request fetch crossed a 4 KB host address boundary.
+     - medium
+     - A fetch stops at the boundary, and the low bits of SQ_BASE and
+       CQ_BASE are ignored (section 6.2).
+     - ring_fetch_4k
+   * - V7
+     - A translation entry read at another index was corrected into a
+       valid translation of another key's page.
+     - high
+     - The entry stores its index, and a fill fails when the corrected
+       stored index differs (section 7.3).
+     - entry_wrong_index, the ecc_pkg unit testbench
+   * - V8
+     - REG_RESULT read the key index of the last registration after a
+       reset.
+     - low
+     - The register is reset with the core domain.
+     - reg_result_reset
+   * - V9
+     - No RETRAIN was sent after a drop for a stopped forwarded clock.
+     - medium
+     - RETRAIN is withheld only after the peer's retrain and a loss of
+       lock of PLL_HTX (section 10).
+     - link_retrain_clock_stop
+   * - V10
+     - A page-list read of an aborted registration, and fetches and
+       completion writes, were sent in the next link session.
+     - medium
+     - A packet whose first beat has not been taken is withdrawn at
+       link_down (section 9.9).
+     - link_register_cut
+   * - V11
+     - After the forwarded clock stopped, DONE reported fewer packets than
+       the device had executed, and the host's resends executed twice.
+     - high
+     - DONE counts packets as they leave the receive FIFO in core_clk
+       (section 10).
+     - link_done_clock_stop
+   * - V12
+     - Invalidates behind a second invalidate of a just-retired index
+       waited for its pending clear, up to 8 us, against the 2 us bound.
+     - high
+     - A clear is written only while the bit holds its own epoch, and a
+       second invalidate is taken at once (section 9.3).
+     - retire_after_reinvalidate, trace_fence_protocol_13, the key table
+       unit testbench
+   * - V13
+     - At large frames every work request came in a fetch of its own, so
+       the link from the host carried 0.7 points more than its budget.
+     - medium
+     - A fetch waits until the free slots take the whole batch.
+     - rate_1518, rate_1455, rate_1323, against make link-budget
