@@ -171,7 +171,7 @@ The tests are listed below with what they exercise.
 | `conn_reopen_race` | connection 1 of port 0 reopened at a new psn 40 times, the CONN_CTRL write swept in 4 ns steps across the table reads of the node's first frames, every WRITE acknowledged and at least 3 writes landing between a frame's read and its classification |
 | `epoch_wrap` (no case file, `make -C tb epoch-wrap`) | 67,584 invalidates with DMAs on all eight slices, every port key invalidated, retired and registered again every 4,096 invalidates and across the wrap of E, EPOCH and RETIRED read in 32 bits after each round |
 | `trace_pipeline_1` to `_8` | the counterexamples of the pipeline model, played at the pins |
-| `rate_64`, `rate_1518`, `rate_1323` | 2 ms at full load on all four ports both ways after 100 us of traffic, with 64-byte, 1,518-byte and 1,323-byte frames (the worst size for the host link) |
+| `rate_64`, `rate_1518`, `rate_1485`, `rate_1455`, `rate_1323` | 2 ms at full load on all four ports both ways, after 100 us of traffic at 64 bytes and 400 us at the large sizes, with 64-byte, 1,518-byte and 1,323-byte frames and the sizes at which the link byte budget is fullest to the host (1,485) and from the host (1,455) |
 | `rate_all_miss` | the same at 64 bytes with every lookup missing its cache, and at least 11.9 M lookups per second through the SRAM |
 | `bound_retire_replay` | retire within 2 us of the last older DMA, 100 invalidate positions at full load of maximum frames, one replay each, host NAK 400 ns after the damaged frame |
 | `bound_abort_phy_inband`, `_phy_interrupt`, `_rx_clock` | abort and release within 100 us after a PHY drop seen by the in-band status, the interrupt line or the receive clock monitor, then the port and its traffic back |
@@ -184,6 +184,19 @@ The tests are listed below with what they exercise.
 | `send_short_tail` | sends of 1 to 21 bytes, and of one and two full frames plus 1 to 21 bytes, then a send of 0 bytes, which must end in error without a frame |
 | `ring_fetch_4k` | a send ring of 256 entries at a 4 KB-aligned base, with entries 124 to 130 posted in one batch, and one of 64 entries placed 0xCA0 into a page, completion rings across 4 KB, then batches of 3 to 8 sends until the first ring wraps |
 | `entry_wrong_index` | the SRAM words of entry 3245 copied over entry 305052, then a WRITE on the key of entry 305052, which must fail its lookup |
+| `window_head` | four ports, connections opened at random psns, sends of 22 to 2,000 bytes in batches, the node acknowledging within 3 us; no completion before the node has acknowledged a send's last frame, no psn resent with other bytes, every send delivered whole |
+| `window_head_two_connections`, `_power_up`, `_random_state` | the same with a second connection 600 psns behind the first, with a random value deposited in each head connection register before reset, and with every unreset register random |
+| `window_head_host_retrain`, `_host_clock`, `_host_marks`, `_phy_interrupt` | the same with a RETRAIN, a stopped forwarded clock, training marks or a PHY interrupt 1 to 8 us after the first doorbells |
+| `window_inval_renumber` | rounds of three sends from a key invalidated before the doorbell and three from a live key, with the node NAKing gaps |
+| `window_rewind_dead_key` | a delivered send whose key is then invalidated, rewound by a NAK on a second connection of the port |
+| `window_late_ack`, `window_single_loss` | sends of 1,500 to 4,000 bytes with the node acknowledging 15 to 20 us late, and maximum frames with one frame lost once; no duplicate beyond the resend of the loss |
+| `window_line_rate` | four ports at line rate both ways with 1,518-byte frames, the node acknowledging within 2 us, no frame sent again |
+| `window_checks_bad` | nine planted inputs through the node and driver window checks, each of which must be caught |
+| `link_done_clock_stop` | bursts of INVAL and REGWR packets ended by a stop of the forwarded clock; DONE equal to the last packet taken and every packet executed once |
+| `link_retrain_clock_stop` | three stops of the forwarded clock on an idle link, each followed by a RETRAIN from the device |
+| `reg_result_reset` | REG_RESULT reads 0 after power-up, board and core resets that follow registrations |
+| `link_register_cut` | registrations cut by training marks or RETRAIN 0 to 3.2 us after REG_GO; nothing of them in the next session |
+| `retire_after_reinvalidate` | an index of a just-retired batch of 512 invalidated again, then another key, whose retire must come within 2 us |
 
 ## 6 Rate and Bound Runs
 
