@@ -100,13 +100,16 @@ GATE_TIMEOUT ?= 7200
 GATE_TB_DIR  ?= $(GATE_DIR)/tb
 GATE_CAPTURE := clocks.sram_clk_shift
 GATE_DQ_OFF  := core.sram.g_dq[0].g_fabric.dq_tristate
+GATE_SIDE    := core.sram.side_rst
 GATE_DEFINES := +define+TB_GATE_NETLIST '+define+TB_SRAM_CAPTURE_CLOCK=tb_top.dut.\$(GATE_CAPTURE) ' \
-                '+define+TB_SRAM_TRISTATE=tb_top.dut.\$(GATE_DQ_OFF) '
+                '+define+TB_SRAM_TRISTATE=tb_top.dut.\$(GATE_DQ_OFF) ' \
+                '+define+TB_SRAM_SIDE_RESET=tb_top.dut.\$(GATE_SIDE) '
 
 gate-sim: $(GATE_STAMP)
 	rm -rf $(GATE_TB_DIR) && mkdir -p $(GATE_TB_DIR)
 	grep -qF 'wire \$(GATE_CAPTURE) ;' $(GATE_NETLIST) || { echo "gate-sim: no net $(GATE_CAPTURE) in the netlist"; exit 1; }
 	grep -qF 'wire \$(GATE_DQ_OFF) ;' $(GATE_NETLIST) || { echo "gate-sim: no net $(GATE_DQ_OFF) in the netlist"; exit 1; }
+	grep -qF 'wire \$(GATE_SIDE) ;' $(GATE_NETLIST) || { echo "gate-sim: no net $(GATE_SIDE) in the netlist"; exit 1; }
 	verilator $(subst -CFLAGS -O2,-CFLAGS -O0,$(TB_VFLAGS)) $(GATE_DEFINES) --Mdir $(GATE_TB_DIR) --top-module tb_top \
 	  $(PACKAGES) $(addprefix tb/,$(call tb_variable,TB_PKG)) $(MODELS) $(CELLS) $(GATE_NETLIST) \
 	  $(addprefix tb/,$(call tb_variable,TB)) > $(GATE_TB_DIR)/build.log 2>&1 \

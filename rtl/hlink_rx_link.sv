@@ -63,7 +63,8 @@ module hlink_rx_link
   always_ff @(posedge clk) begin
     sym          <= symbol;
     sym_valid    <= aligned && !rst;
-    sym_sof      <= symbol[7:0] inside {START_TLP, START_STATE, START_NAK, START_RETRAIN};
+    sym_sof      <= symbol[7:0] == START_TLP || symbol[7:0] == START_STATE || symbol[7:0] == START_NAK ||
+                    symbol[7:0] == START_RETRAIN;
     sym_tlp      <= symbol[7:0] == START_TLP;
     sym_mark     <= symbol == TRAIN_MARK;
     sym_state    <= symbol[7:0] == START_STATE;
