@@ -694,7 +694,9 @@ a NAK covers only frames whose writes the link has acknowledged, not every
 frame taken before the gap. In the transmit direction the device resends a
 port's frames from the head of its window on a NAK from the node or after
 200 us without an acknowledgement (section 12.7), frames of other
-connections included, and the node takes those as duplicates. The device
+connections included, and the node takes those as duplicates. A resend
+that has passed to the MAC before its request ends can reach the node after
+the send completion, behind the frames in the MAC transmit FIFO. The device
 takes the node's acknowledgements from ACK frames and WRITE headers, never
 from the ack field of a NAK, and ignores one that is behind the psn already
 acknowledged on the connection.
@@ -771,7 +773,9 @@ because the error beat in the payload is the same for both kinds of
 failure. A frame has left the device when its last beat has passed to the
 MAC without an error, and every frame of its connection before it has done
 so too. The node takes frames in order, so no psn after that unbroken run
-can have reached it.
+can have reached it. Once psns have been given back, a frame built before
+that point is closed with an error beat when it is emitted, so the MAC
+drops it, and the rewind that follows builds it again under its new psn.
 
 The core transmit arbiter is the single ordering point for everything sent
 to the host: mover writes and read requests, work-request and page-list

@@ -580,6 +580,7 @@ module transport_tx
   logic        frame_error;
   logic [5:0]  frame_slot;
   logic [1:0]  frame_numbering;
+  logic        frame_stale;
 
   logic [47:0] peer_wire;
   logic [47:0] port_wire;
@@ -638,6 +639,12 @@ module transport_tx
   // Payload of one or two bytes ends in the beat that carries it
   assign pay_short = pay_bytes == 3'd1 || pay_bytes == 3'd2;
 
+  // A frame built before the last renumbering is closed with an error beat,
+  // so the MAC drops it. Its psn may have been given to other data, and the
+  // node would see a gap and NAK. The rewind of the renumbering builds it
+  // again.
+  assign frame_stale = frame_numbering != numbering;
+
   always_comb begin
     tx_valid  = 1'b0;
     tx_data   = header_beat;
@@ -659,7 +666,7 @@ module transport_tx
           tx_data   = {pay_data[15:0], header_beat[47:0]};
           tx_eop    = pay_last && pay_short;
           tx_bytes  = pay_bytes + 3'd6;
-          tx_error  = frame_error || pay_error;
+          tx_error  = frame_error || frame_stale || pay_error;
           pay_ready = tx_ready;
         end
       end
@@ -668,7 +675,7 @@ module transport_tx
         tx_data   = {pay_data[15:0], carry};
         tx_eop    = pay_last && pay_short;
         tx_bytes  = pay_bytes + 3'd6;
-        tx_error  = frame_error || pay_error;
+        tx_error  = frame_error || frame_stale || pay_error;
         pay_ready = tx_ready;
       end
       EMIT_TAIL: begin
@@ -676,7 +683,7 @@ module transport_tx
         tx_data  = {16'd0, carry};
         tx_eop   = 1'b1;
         tx_bytes = tail_bytes - 3'd2;
-        tx_error = frame_error;
+        tx_error = frame_error || frame_stale;
       end
       EMIT_ABORT: begin
         tx_valid = 1'b1;

@@ -813,6 +813,8 @@ module rgmii_phy #(
     string           key;
     expected_send_t  send;
     bit              same;
+    bit              duplicate;
+    bit              repeated;
 
     rkey          = get_be(frame, 26, 4);
     va            = get_be(frame, 30, 8);
@@ -825,13 +827,19 @@ module rgmii_phy #(
       window_fail($sformatf("port %0d: WRITE on closed connection %0d", PORT, connection));
       return;
     end
+    // A go-back-N resend handed to the MAC before its request ended can
+    // reach the node after the completion, behind the frames in the MAC
+    // transmit FIFO. It repeats the bytes taken under its psn and is taken as
+    // a duplicate, so only other frames of an ended request fail here.
+    duplicate = ((expected_psn[connection] - 1 - psn) & 24'hFFFFFF) < 24'h800000;
+    repeated  = duplicate && taken[connection].exists(psn) && same_frame(taken[connection][psn], seen);
     foreach (ended[connection][i])
-      if (in_span(ended[connection][i], rkey, va))
+      if (!repeated && in_span(ended[connection][i], rkey, va))
         window_fail($sformatf("port %0d: psn %0d on connection %0d carries rkey 0x%08h va 0x%012h of a request that has ended",
                               PORT, psn, connection, rkey, va));
 
     // duplicate: acked again, and it must repeat the bytes first taken under its psn
-    if (((expected_psn[connection] - 1 - psn) & 24'hFFFFFF) < 24'h800000) begin
+    if (duplicate) begin
       duplicates++;
       device_resends++;
       if (no_resend)

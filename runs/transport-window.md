@@ -80,3 +80,34 @@ The cell counts of the engine synthesized alone, before and after the change, ar
 * The ack check takes the acked_psn_table read port for one cycle and relies on acks being at least six cycles apart. No testbench assertion checks that spacing.
 * sent_psn_table adds one block RAM per engine, four in the design, against 201 of 208 DP16KD in use at the last place and route, and the engine grows by 92 LUT4 and 153 flip-flops. `make units`, `make depth` and full-design synthesis were not run.
 * The scenarios ran on seed 1 only, on the private copy of the testbench described in section 2, which is not part of the repository.
+
+## 5 Renumbered Frames, Late Duplicates and the Line-Rate Case
+
+Three cases written from the fault descriptions failed on the tree of sections 1 to 4 (commit b1bae14, seed as pinned in each case). A private copy of the testbench with a print of the port 0 transmit engine's issues, rewinds, head states and frame ends gave the sequences below. The prints are not part of the repository.
+
+**Frames built under given-back psns.** In window_inval_renumber the three sends of the dead key fail one after the other, and each failure gives the psns back and increments the numbering. The frames of the live key that were already built under the old psns (psn P+2 with numbering 1, P+1 to P+3 with numbering 2) were still emitted without an error, so the node saw four gaps and sent a NAK. That NAK rewound the port after the renumbered frames P to P+2 had been queued, so each was sent twice. The second copies left the MAC transmit FIFO after the requests had ended and reached the node during the next round, as "psn 2118781 on connection 5 sent again". The emitter now closes a data frame with an error beat when its numbering differs from the current one (frame_stale), so the MAC drops it. The renumbering always requests a rewind from the head, which builds the frame again. The error beat is not taken as a failure (error_beat already requires the current numbering) and does not move sent_psn_table. The rule is added to the specification, section 5.
+
+```
+DBG 271460000 frame_end conn 5 psn 2118783 va 000082900000 err 0 slot 3 at_sent 0
+DBG 279147500 nak conn 5
+DBG 279160000 rewind_apply head_slot 3 head_psn 2118781 cursor_slot 6 fill 6
+DBG 301672500 frame_end conn 5 psn 2118781 va 000082900000 err 0 slot 3 at_sent 0
+DBG 307935000 retire slot 3 psn 2118781
+```
+
+**Resend reaching the node after the completion.** In window_rewind_dead_key, round 2, the NAK on connection 8 rewound the port from the head (slot 4, connection 7, its ack held 30 us by the node). The resend of connection 7's second send passed to the MAC at 343.36 us, the request ended at 353.57 us, and the copy reached the node at 358.89 us. The node took it as a duplicate with the bytes it had taken under that psn. This is the go-back-N resend of the specification, section 5 (frames of other connections included, taken as duplicates), and a frame handed to the MAC can wait behind up to four frames in its transmit FIFO (section 12.4). The node model judged every frame of an ended request as a fault, which contradicts that rule. It now skips the check only for a duplicate psn that repeats the bytes taken under it. A frame of an ended request under a new psn, or a duplicate with other bytes, still fails. The device was not changed for this case.
+
+**Line rate.** window_line_rate measured 16 frames in the 200 us window on ports 0 and 2 (98.43 %) and 15 on ports 1 and 3 (92.28 %), against 93.75 % allowed. Under SIM_SHORT the 2 us ack delay sends standalone ACK frames on the device's transmit wire, and the interface specification, section 1, leaves SIM_SHORT rates unspecified. The case is moved to the full-timer build as rate_window_1518 (`make -C tb rates`), with its rate, duplicate and completion checks. The sends left at the end were not stuck. The feed keeps up to 56 sends posted per port (RING_SIZE - 16, plus a batch of 8), which is 689 us of wire time at 12.3 us a frame, and the case waited only 500 us. Run with a 1,500 us wait on the shortened timers, every port completed its 72 sends with no duplicate or gap, and the longest completion took 745.4 us from posting. The rate case waits 1,000 us.
+
+The results are listed below.
+
+| Case | Before | After |
+|---|---|---|
+| window_inval_renumber | 4979 passed, 14 failed: psns 2118781 to 2118783 and 11752261 to 11752263 sent again after their requests ended, 6 duplicates, 23 gaps | 3834 passed, 0 failed: 0 duplicates, 0 gaps, 0 NAKs, 12 error completions |
+| window_rewind_dead_key | 2968 passed, 1 failed: psn 2614089 on connection 7 of an ended request | 2968 passed, 0 failed |
+| window_line_rate, shortened timers, 500 us drain | 48908 passed, 10 failed: ports 1 and 3 at 92.28 %, 13 to 15 sends per port left | moved to rate_window_1518 |
+| same, shortened timers, 1,500 us drain (diagnostic) | 54858 passed, 2 failed: ports 1 and 3 at 92.28 %, 72 of 72 sends completed per port | - |
+| same, full timers, 500 us drain (diagnostic) | 97468 passed, 8 failed: 98.43 % on every port, 12 to 14 sends per port left | - |
+| rate_window_1518, full timers, 1,000 us drain | 102298 passed, 0 failed on b1bae14 (98.43 % on every port, 72 of 72 sends per port) | not run on the changed RTL |
+
+After the change, `make -C tb tests JOBS=2` gave 96 passed, 2 failed, 1 with listed known failures (send_range_tail). The two failures are window_head_random_state, which stops before reset on random initial values, and window_head_host_retrain, whose 16 failed checks are all "byte ... outside a frame". `make lint` reported 0 modules failed. `make ooc UNIT=transport_engine` gave 104.50 MHz on seed 1 (FAIL at 107 MHz) and 107.05 MHz on seed 2. The same flow on the b1bae14 engine gave 110.44 MHz and 106.94 MHz, and the worst path of all four runs is in transport_host (sq_base to page_clamp), which the change does not touch. rate_window_1518 was not run on the changed RTL, and `make sim` and `make -C tb seeds` were not run after the change.
