@@ -115,8 +115,15 @@ module transport_host
   assign sq_mask       = 16'((17'd1 << sq_base[63:60]) - 17'd1);
   assign sq_position   = fetch_index & sq_mask;
   assign sq_to_wrap    = (17'd1 << sq_base[63:60]) - {1'b0, sq_position};
-  assign sq_page_entry = sq_base[11:5] + sq_position[6:0];
   assign sq_to_page    = 8'd128 - {1'b0, sq_page_entry};
+
+  // The page position is registered ahead of its clamp, because the ring
+  // mask, the add and the subtract in one cycle missed the core clock. The
+  // index moves only when a fetch completes, and fetch_settle then holds
+  // the next fetch for exactly the three cycles that the position, the
+  // clamp and the batch size take to follow it.
+  always_ff @(posedge clk)
+    sq_page_entry <= sq_base[11:5] + sq_position[6:0];
   assign sq_available  = producer - fetch_index;
   assign slots_free    = 6'(WR_SLOTS) - (fill_slot - head_slot);
 
