@@ -857,6 +857,7 @@
   // send DMAs of port 0 that ended aborted (done status 7)
   int send_aborts;
 
+`ifndef TB_GATE_NETLIST
   always @(posedge dut.core.g_port[0].transport.clk)
     if (dut.core.g_port[0].transport.send_done_valid && dut.core.g_port[0].transport.send_done_status == 3'd7)
       send_aborts++;
@@ -896,6 +897,12 @@
   endtask
 
   `undef TB_CUT_PROBE
+`else
+  // the netlist keeps no transport hierarchy to probe
+  task automatic second_drop(realtime delay, string path, int at);
+    check(1'b0, $sformatf("%s:%0d: second_drop needs the RTL hierarchy", path, at));
+  endtask
+`endif
 
   // which watchdog took the link down, seen inside the device
   int credit_expiries;
