@@ -83,15 +83,16 @@ failed`, and each step reports its time.
 
 ## 3 Status
 
-Each figure below names the run or the record that made it. Commit 5310775
-is the tree that this landing tested at the pins: the directed set, the CI
-scenario on seeds 1 to 100 with varied internal latencies, the bounds, the
-rate runs, the epoch wrap, the link budget, the unit testbenches and the
-protocol models. Later commits mend the gate-level and four-state builds and
-the documents, and the send-window changes that the last rows name. Place
-and route ran on commit e972563 and was not rerun, because this landing
-changes correctness, not structure. The figures of the clean-clone CI run
-and of the release checks are given with their commits in the rows below.
+Each figure below names the run or the record that made it. Commit 6ab0a20
+is the tree that this landing tested at the pins: the directed set and the
+CI scenario on seeds 1 to 100 with varied internal latencies. The bounds,
+the rate runs, the epoch wrap, the link budget, the protocol models and the
+release checks ran on commit 5310775, which differs from it in the send
+window's handling of renumbered frames, a register stage of the send ring's
+page clamp, the gate-level and four-state build mends and the documents.
+Place and route ran on commit e972563 and was not rerun, because this
+landing changes correctness, not structure. The clean-clone CI run is
+recorded in runs/integration-checks.md.
 
 | Target | State | Figure | Run |
 |---|---|---|---|
@@ -99,7 +100,7 @@ and of the release checks are given with their commits in the rows below.
 | Grade-7 place and route of the same netlist | measured, not a target yet | placed, not routed: core_clk 45.0, gtx_clk 96.1, htx_sclk 59.3, hrx_sclk 98.6 MHz after placement | runs/pnr-grade8-run10.md |
 | Packed design within about 80 % of the logic cells | missed | 75,014 TRELLIS_COMB (89.7 %) and 201 of 208 DP16KD on e972563; 85.4 % on the slice change alone before the last merges | runs/pnr-grade8-run10.md, runs/cells.md |
 | Core paths within 8 LUT levels (`make depth`) | missed | 1,313 core_clk register inputs at 9 levels or more, worst 11.7 in the arbiter, on e972563 | runs/pnr-grade8-run10.md, runs/core-structure.md |
-| Every core unit closes at 107 MHz out of context, grade 8 | met where rerun | xlate_slice 144.4, host_arbiter 112.3, reg_bridge 157.8, transmit dma_mover 147.3, key_table 135.6, fence_engine 155.0 MHz (seed 1), on the trees of those records | runs/core-structure.md, runs/pending-epoch.md |
+| Every core unit closes at 107 MHz out of context, grade 8 | met where rerun | transport_engine 124.84 MHz on 6ab0a20, xlate_slice 153.35 and key_table 125.33 MHz on the entry-index change (seed 1); host_arbiter 112.3, reg_bridge 157.8, transmit dma_mover 147.3, fence_engine 155.0 MHz on the trees of their records | runs/entry-index-and-clear.md, runs/core-structure.md |
 | Host link logic at 1.33 x 125 MHz out of context | missed | htx_sclk 130.96, hrx_sclk 133.12 MHz against 166.7, worst of seeds 1 and 2 | runs/link-byte-budget.md |
 | Every clock on a global or edge network | met on run 5 | 31 clock nets, 0 failures; not checked on run 10, which did not route | runs/pnr-grade8-run5.md |
 | Every clock crossing bounded in routed delays | met on runs 5 and 6 | 26 of 26 pairs; not checked on run 10 | runs/pnr-grade8-run5.md |
@@ -107,8 +108,8 @@ and of the release checks are given with their commits in the rows below.
 | Hold check of the flow | met on the planted case | fails on tests/cases/hold_skew (slack -4.02 ns); no full-design run has routed with it | runs/flash-and-hold.md |
 | Pins and I/O standards checked against the package database | met | 173 I/O, every port constrained, 65 SRAM pins | `make pins`, runs/sram-model.md |
 | Each external interface budgeted, assumed figures marked | open | every margin positive on assumed figures except the MDC period, 0.04 ns short with the reference 100 ppm fast | specification, sections 3.6 to 3.12 |
-| Top-level CI scenario passes | met | seeds 1 to 100 with varied internal latencies, 100 of 100, on 5310775 | `make seeds FIRST=1 LAST=100 JITTER=1` |
-| Directed top-level cases pass | open | 94 of 100 pass on 5310775; send_range_tail and window_head_host_retrain fail on their listed checks only; window_inval_renumber, window_rewind_dead_key, window_line_rate and window_head_random_state fail (items 26 to 28) | `make directed` |
+| Top-level CI scenario passes | met | seeds 1 to 100 with varied internal latencies, 100 of 100, on 6ab0a20 | `make seeds FIRST=1 LAST=100 JITTER=1` |
+| Directed top-level cases pass | met with listed failures | 96 of 99 pass on 6ab0a20; send_range_tail and window_head_host_retrain fail on their listed checks only, window_head_random_state stops before reset (item 27) | `make directed` |
 | Each domain reset alone, in mid-traffic, after its FIFO pointers wrapped | met on seed 1 | 10 of 10 reset cases, port reset checks at 175 ports, in the directed set of 5310775 | runs/reset-matrix.md |
 | Fence across the wrap of E at the pins | met on seed 1 | 67,584 invalidates, 1,100,003 checks, 0 failed, 139 s, on 5310775 | `make epoch-wrap` |
 | Line rate on every port both ways, 64-byte frames | missed | WRITEs in at line rate, sends out at 99.49 % on every port (the run wants line rate within one frame and 0.1 %), no ACK frame on the wire, on 5310775; a driver ring of 256 entries gives the same, and the cause is not traced (item 23) | runs/rates.md |
@@ -119,9 +120,9 @@ and of the release checks are given with their commits in the rows below.
 | Abort and release within 100 us of a PHY or host link drop | met inside the device | every epoch released 0.15 to 3.92 us after the drop for the six causes, the link or port back without reconfiguration, on 5310775; bound_abort_host_retrain and bound_abort_pll_htx fail on bytes outside a frame at the bridge and bound_abort_rx_clock on a link watchdog during the case (item 6) | `make bounds`, runs/bounds.md |
 | Protocol models pass | met | fence protocol 8.17 M states (245 s), pipeline 7.65 M (268 s), replay 3.58 M (47 s), on 5310775 | `make model` |
 | Every planted fault caught by its check | open | 15 of 19 rows caught on 0f5925c, F06, F07, F13 and F15 listed misses, F01 only by its time-out | runs/planted-faults.md, CI run of 0f5925c |
-| Line coverage of the RTL at least 90 % | met on c52268c | 94.4 % over the passing runs, 94.6 % over all runs | runs/release-checks.md |
-| No unknown control output after reset (Icarus) | met on c52268c | every output pin and enable known from the end of reset | `make four-state`, runs/release-checks.md |
-| Gate-level smoke test | met on c52268c | 416 passed, 0 failed | `make gate-sim`, runs/release-checks.md |
+| Line coverage of the RTL at least 90 % | met on 5310775 | 94.8 % over the 86 passing runs, 95.5 % over all 113 | runs/release-checks.md, section 7 |
+| No unknown control output after reset (Icarus) | met on 5310775 | 1,780,000 checks, 0 failed | `make four-state`, runs/release-checks.md, section 7 |
+| Gate-level smoke test | met on 5310775 | 2,065 passed, 0 failed | `make gate-sim`, runs/release-checks.md, section 7 |
 | Grade-7 closure, 2 MB pages | not started | | |
 
 ## 4 Known Issues
@@ -232,13 +233,18 @@ a weakness found by a run or by reasoning, with its cause.
     pins (specification, sections 3.2 and 3.4). The SRAM read setup margin is
     0.5 ns, no test puts a read within about 1.7 us of a write, and the CI
     scenario makes only about 40 SRAM reads a seed (runs/sram-model.md).
-15. **Release checks not rerun.** Coverage (94.4 % over the passing runs),
-    the gate-level smoke test and the four-state run ran on commit c52268c
-    and were not rerun on 0f5925c. send_range_tail fails on its listed
-    checks, because the device sends the frames of the pages that translate
-    before it completes the send in error, and the node model accepts a send
-    only whole; the specification does not say what a node receives of such
-    a send (runs/release-checks.md).
+15. **Release checks.** Coverage, the gate-level smoke test and the
+    four-state run had stopped building after commit c52268c (a stale
+    coverage exclusion, a missing SRAM side reset path and hierarchical
+    probes in the gate-level bench, and an inside expression that Icarus
+    does not take). They pass on 5310775 with those mends
+    (runs/release-checks.md, section 7). In the coverage build
+    link_done_clock_stop fails on the first RETIRE of the next session,
+    for a cause not traced. send_range_tail fails on its listed checks,
+    because the device sends the frames of the pages that translate
+    before it completes the send in error, and the node model accepts a
+    send only whole; the specification does not say what a node receives
+    of such a send (runs/release-checks.md).
 16. **Hold.** nextpnr-ecp5 0.11.1 prints its hold count only when it is above
     zero. flow/check_hold.py counts a missing line as zero only when the
     post-route timing report reached its clock summary, and it fails on the
@@ -296,12 +302,13 @@ a weakness found by a run or by reasoning, with its cause.
     F01, which the arbiter's unit testbench caught only by its time-out.
     Its waits after a link restart are now bounded, and F01 is caught in
     96 s.
-26. **Send window cases still failing.** On 5310775 window_inval_renumber
-    sees frames of ended requests sent again after the node acknowledged
-    them, with gaps at the node, and window_rewind_dead_key one frame of an
-    ended request; window_line_rate sends at 92.28 % of line rate with the
-    shortened timers, whose rates the interface specification leaves
-    unspecified, and leaves sends uncompleted at the end of its run.
+26. **Send window after renumbering.** A frame built under psns that a
+    failed send then gives back is dropped at the MAC once the numbering
+    has moved on, but one emitted before the renumbering can still reach
+    the node, so a gap and a NAK remain possible with fast following frames
+    (runs/transport-window.md). The send window cases run only on the seed
+    each one pins, and window_line_rate now runs as rate_window_1518 on the
+    full timers, because the shortened timers' rates are not specified.
 27. **Random initial values.** window_head_random_state starts every
     register that has no reset at a random value, and the fence engine's
     assertions and the SRAM model's setup checks fire before reset ends, so

@@ -246,3 +246,27 @@ The results on seed 1 are listed below. Before means the merged tree as it stand
 | reg_refusals, seeds 2 and 3 | not run | 1954 passed, 0 failed on each |
 
 The added gates were not timed, because `make depth` and synthesis were not run. The register bridge was read but not changed. It answers a REGRD with the value of REG_RESULT in the cycle of its request_done, and REG_GO reaches the engine through a register one cycle after the write's request_done. A REGRD whose request ends in the cycle after the REG_GO write would therefore read the result of the previous registration. No run showed this, and the interface specification does not say which result such a read returns.
+
+## 7 Runs on Commit 5310775
+
+The release checks were run again on commit 5310775, with the two build
+mends of commit 0009f06 and the gate-level guard of commit 6ab0a20 applied,
+because all three steps had stopped building since commit c52268c. The
+coverage step failed on its own exclusion list, which named a function that
+the receive link no longer has. The gate-level bench lacked the SRAM side
+reset path that the SRAM model takes and reached the transport engines by
+hierarchy. Icarus did not take the inside expression of the receive link's
+start-of-frame decode.
+
+| Step | Result |
+|---|---|
+| `make coverage` | 94.8 % of 5,127 RTL lines over the 86 passing runs, 95.5 % over all 113 |
+| `make gate-sim` | smoke test on the synthesized netlist, 2,065 passed, 0 failed |
+| `make four-state` | 1,780,000 checks passed, 0 failed, no unknown control output after reset |
+
+Of the 27 runs that fail in the coverage build, the rate runs need the full
+timers and the domain reset cases and conn_reopen_race need the port reset
+checks, which the coverage build does not bind. link_done_clock_stop fails
+in the coverage build on the first RETIRE of the next session (0xFFFFFFFF
+with EPOCH 0 at its head) while it passes in the testbench build, and the
+cause was not traced. `make unit-faults` was not run.
