@@ -1280,8 +1280,8 @@ whole device (run record Full-Length Rate Runs, sections 3 and 7).
 
 Each fault below was first shown at the pins, and its directed test was
 written from the documents before the fix and failed on the RTL before it
-(commit 84d9884). The cases passed after the fix on seed 1 on commit
-5310775 unless the row says otherwise.
+(commit 84d9884). The cases passed after the fix on the seed each pins on
+commit 5310775 unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -1311,16 +1311,18 @@ written from the documents before the fix and failed on the RTL before it
      - high
      - A NAK gives no acknowledgement, and no acknowledgement moves the
        table back (section 5).
-     - window_inval_renumber, which still fails on frames of ended
-       requests sent again
+     - window_inval_renumber, which also found frames built under given-back
+       psns reaching the node; the emitter now drops a frame whose
+       numbering is out of date (passes on 6ab0a20)
    * - V3
      - A frame delivered once, whose key was then invalidated, failed on a
        go-back-N resend and its psn was given to another request's data.
      - high
      - A psn that has left the device keeps its frame. The request ends in
        error from its first frame that never left (section 5).
-     - window_rewind_dead_key, which still fails on one frame of an ended
-       request
+     - window_rewind_dead_key, passing on 6ab0a20 once the node model took a
+       late go-back-N duplicate of an ended request as the duplicate that
+       section 5 allows
    * - V4
      - The resend time-out ran from the head load, so a node that
        acknowledged in time got duplicates and a port fell into repeated
@@ -1329,8 +1331,8 @@ written from the documents before the fix and failed on the RTL before it
      - The timer counts from the head frame's departure and skips the
        time in which the receive path held node frames. The tolerated
        acknowledgement time is derived in section 12.7.
-     - window_late_ack, window_single_loss. window_line_rate fails on
-       sends at 92.28 % under the shortened timers
+     - window_late_ack, window_single_loss, rate_window_1518 (four ports
+       at 1,518 bytes on the full timers, no frame sent again)
    * - V5
      - A send whose last frame carried fewer than 22 bytes wrote zero
        padding past the request at the node, and a 0-byte send completed.
