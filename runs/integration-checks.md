@@ -43,3 +43,32 @@ on this tree (runs/release-checks.md, commit c52268c). The bounds were not
 rerun with full timers, and seeds other than 1 were not run for the
 directed set, the rates, the bounds and the epoch wrap. Place and route ran
 on commit e972563 (runs/pnr-grade8-run10.md).
+
+## 4 Checks of Commits 5310775 and 6ab0a20
+
+The send window, short frame, 4 KB fetch, entry index, DONE, RETRAIN,
+withdrawal and pending clear mends, the fetch batch, the document changes
+and the directed tests that found the faults were merged into commit
+5310775. Commit 6ab0a20 adds the handling of renumbered frames, a register
+stage of the send ring's page clamp and the release build mends. The runs
+below were made on the commit named, seed 1 unless stated.
+
+| Run | Commit | Result |
+|---|---|---|
+| directed set | 6ab0a20 | 96 of 99 pass, send_range_tail and window_head_host_retrain with listed failures only, window_head_random_state stops before reset |
+| seeds 1 to 100 with latency variation | 6ab0a20 | 100 passed, 0 failed |
+| `make unit` | 5310775 | 6 passed, 0 failed, the entry code's testbench among them |
+| `make ooc UNIT=transport_engine` | 6ab0a20 | 124.84 MHz routed (104.50 MHz before the page clamp register) |
+| `make bounds` | 5310775 | retire worst 1,258 ns, release 0.15 to 3.92 us, the three listed cases fail as before |
+| `make epoch-wrap` | 5310775 | 1,100,003 passed, 0 failed, 139 s |
+| `make model` | 5310775 | fence protocol 8,171,712 states (245 s), pipeline 7,649,779 (268 s), replay 3,575,328 (47 s), all pass |
+| `make link-budget` | 5310775 | pass |
+| rate runs | 5310775 and 6ab0a20 | 1,323 to 1,518 bytes and rate_window_1518 pass, rate_64 and rate_all_miss fail at 99.49 % (runs/rates.md, section 9) |
+| `make synth` | 5310775 | 49,429 LUT4, 7,670 CCU2C, 205 DP16KD |
+| coverage, gate-level smoke test, four-state run | 5310775 | 94.8 %, 2,065 passed, 1,780,000 passed (runs/release-checks.md, section 7) |
+
+A clean clone of 6ab0a20 through `.ci/run` had passed lint, the pin and
+case checks, the models, the common and RAM tests and the unit testbenches
+when this record was written, and was still building the top-level bench;
+its closing line is not recorded here. Place and route, `make units`,
+`make depth` and `make faults` outside CI were not run on these trees.
