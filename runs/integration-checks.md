@@ -67,8 +67,10 @@ below were made on the commit named, seed 1 unless stated.
 | `make synth` | 5310775 | 49,429 LUT4, 7,670 CCU2C, 205 DP16KD |
 | coverage, gate-level smoke test, four-state run | 5310775 | 94.8 %, 2,065 passed, 1,780,000 passed (runs/release-checks.md, section 7) |
 
-A clean clone of 6ab0a20 through `.ci/run` had passed lint, the pin and
-case checks, the models, the common and RAM tests and the unit testbenches
-when this record was written, and was still building the top-level bench;
-its closing line is not recorded here. Place and route, `make units`,
+A clean clone of 6ab0a20 through `.ci/run` (CI=true, empty HOME) had
+passed lint, the pin and case checks, the models, the common and RAM tests,
+the unit testbenches and the CI scenario (4,474 passed, 0 failed; the step
+took 1,715 s with its bench build) when this record was written, and was
+running the planted faults with synthesis beside them; its closing line is
+not recorded here. Place and route, `make units`,
 `make depth` and `make faults` outside CI were not run on these trees.
