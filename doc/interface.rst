@@ -272,7 +272,9 @@ hold only if the host bridge meets the requirements below.
   invalidate 16).
 * It takes the link down and starts training when the device's forwarded
   clock stops for 2 us, or when the device stops acknowledging or
-  returning credits for 32 us, the same bounds as the device (assumed).
+  returning credits for 32 us (assumed figures). The device itself drops
+  the link 1 to 2 us after the last edge of its forwarded receive clock,
+  and after the same 32 us.
 * It keeps every memory structure that the device reaches untranslated (send
   rings, completion rings, page lists) contiguous in host memory.
 

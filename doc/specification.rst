@@ -1645,7 +1645,8 @@ The link is taken down by any of:
 
 * a RETRAIN frame, or training marks after the first good frame of the
   session, from the host,
-* no edge of the forwarded receive clock for 2 us (hrx heartbeat),
+* no edge of the forwarded receive clock for two ticks of the 1 us
+  reference tick (hrx heartbeat), which is 1 to 2 us after the last edge,
 * a loss of lock of PLL_HTX, which also restarts training that is under way,
 * no acknowledge progress for 32 us while a frame is unacknowledged (replay
   watchdog),
@@ -1791,7 +1792,7 @@ ref_clk               OSCG monitor: no toggle of ref_clk / 16 for 64        abou
                       oscillator cycles
 PLL_IO lock           lock output                                           immediate    every domain held in reset
 PLL_CORE lock         lock output                                           immediate    core reset (section 11.1)
-hrx_clk (host)        heartbeat seen in core_clk                            2 to 3 us    link drop, all slices abort
+hrx_clk (host)        heartbeat seen in core_clk                            1 to 2 us    link drop, all slices abort
 rx_clk[n]             receive clock count outside 960 to 1,040 per 8 us     up to 17 us  port down, its two slices abort
                       window, two windows needed to come up
 PHY link              PHY interrupt line, or RGMII in-band status           under 1 us,  port down, its two slices abort

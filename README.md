@@ -268,9 +268,8 @@ a weakness found by a run or by reasoning, with its cause.
     board reset or a PLL_HTX loss of lock the device sends no RETRAIN and
     its forwarded clock stops for less than the host's 2 us, so a host sees
     unaligned symbols until its own 32 us watchdog. After a loss of the
-    forwarded receive clock the device sends RETRAIN. Its heartbeat drops
-    the link 1 to 2 us after the last edge, where sections 10 and 11.2 of
-    the specification give 2 us (runs/link-done-report.md).
+    forwarded receive clock the device sends RETRAIN, 1 to 2 us after the
+    last edge (specification, section 11.2).
 20. **Limits of ack coalescing.** A node acknowledgement waits up to
     ACK_DELAY_US (16 us) for a send on its own connection. With the sends on
     other connections, a port's ACK frames would take 4.2 % of its transmit
