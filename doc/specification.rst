@@ -696,7 +696,9 @@ port's frames from the head of its window on a NAK from the node or after
 200 us without an acknowledgement (section 12.7), frames of other
 connections included, and the node takes those as duplicates. A resend
 that has passed to the MAC before its request ends can reach the node after
-the send completion, behind the frames in the MAC transmit FIFO. The device
+the send completion, behind the frames in the MAC transmit FIFO. A resend
+DMA issued before the send completion can also read the send's buffer after
+it, and its frame is a duplicate that the node drops. The device
 takes the node's acknowledgements from ACK frames and WRITE headers, never
 from the ack field of a NAK, and ignores one that is behind the psn already
 acknowledged on the connection.
