@@ -1129,6 +1129,7 @@ module host_bridge (
         end
         check(!answers.exists(beat0[15:8]), $sformatf("host link: MRD with tag 0x%02h still open", beat0[15:8]));
         answers[beat0[15:8]] = '{address: address, left: length};
+        release_answers(beat0[15:8]);
 
         // Completions of completion_bytes each, counted from the first byte
         for (int offset = 0; offset < length; offset += completion_bytes) begin
@@ -1138,7 +1139,7 @@ module host_bridge (
                               {4'd0, 12'(address + offset), 3'd0, 13'(length - offset)}, 0);
           for (int i = 0; i < part; i++) item.tlp.push_back(mem_byte(address + offset + i));
           item.due = $realtime + completion_ns;
-          completions.push_back(item);
+          if (!hold_answer(item, offset == 0)) completions.push_back(item);
         end
       end
       PKT_REGCPL: begin
@@ -1490,6 +1491,73 @@ module host_bridge (
         end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Read answers held across link sessions
+  // ---------------------------------------------------------------------------
+  // The reads of one requester id taken in the current session are answered
+  // only after a given number of link rises. The held completions are sent
+  // at the first read of that requester from then on, ahead of its own
+  // answer, so every requester still sees its reads answered in request
+  // order. They keep the tags of their own session.
+  int          hold_requester = -1;
+  int          hold_session;
+  int          hold_release;
+  completion_t held_answers[$];
+  int          reads_held;
+  int          answers_held;
+  int          answers_released;
+  int          release_session;
+  realtime     released_at;
+
+  function automatic void hold_reads(int requester, int rises);
+    hold_requester   = requester;
+    hold_session     = session;
+    hold_release     = session + rises;
+    reads_held       = 0;
+    answers_held     = 0;
+    answers_released = 0;
+    release_session  = -1;
+    held_answers.delete();
+  endfunction
+
+  function automatic bit hold_answer(completion_t item, bit first_part);
+    logic [7:0] tag;
+    tag = item.tlp[1];
+    if (hold_requester < 0 || session != hold_session || int'(tag[6:3]) != hold_requester) return 1'b0;
+    if (first_part) reads_held++;
+    answers_held++;
+    held_answers.push_back(item);
+    return 1'b1;
+  endfunction
+
+  function automatic void release_answers(logic [7:0] tag);
+    string tags;
+    if (hold_requester < 0 || session < hold_release || int'(tag[6:3]) != hold_requester) return;
+    tags = "";
+    foreach (held_answers[i]) begin
+      tlp_item_t item;
+      item.tlp               = held_answers[i].tlp;
+      item.packet_class      = CLASS_COMPLETION;
+      item.resend_on_retrain = 1'b0;
+      tx_pending.push_back(item);
+      tags = {tags, $sformatf(" 0x%02h", held_answers[i].tlp[1])};
+    end
+    note($sformatf("host bridge: held completions of requester %0d, tags%s, sent ahead of tag 0x%02h in session %0d",
+                   hold_requester, tags, tag, session));
+    answers_released = held_answers.size();
+    release_session  = session;
+    released_at      = $realtime - host_link_up_at;
+    held_answers.delete();
+    hold_requester = -1;
+  endfunction
+
+  function automatic int answers_waiting(int requester);
+    int count = 0;
+    foreach (tx_pending[i])
+      if ((tx_pending[i].tlp[0] & 8'h0F) == PKT_CPLD && int'(tx_pending[i].tlp[1][6:3]) == requester) count++;
+    return count;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Link session knobs and checks

@@ -287,6 +287,44 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Registration left running behind the trace
+  // ---------------------------------------------------------------------------
+  bit background_registration;
+
+  task automatic register_behind(int index, bit right_read, bit right_write, int base, int pages);
+    bit ok;
+    background_registration = 1'b1;
+    register_region(index, 48'h3000_0000 + 48'h10_0000 * index, right_read, right_write, base, pages, ok);
+    $display("tb_top: registration of index %0d, %0d pages, begun behind the trace: %s", index, pages,
+             ok ? "done" : "failed");
+    background_registration = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Held read answers
+  // ---------------------------------------------------------------------------
+  int held_requester;
+
+  task automatic held_answers_check(int count, string path, int at);
+    realtime start;
+    start = $realtime;
+    while ((bridge.answers_released < bridge.answers_held || bridge.answers_waiting(held_requester) > 0) &&
+           $realtime - start < 50000.0) #(100.0);
+    $display("tb_top: %s:%0d: requester %0d, %0d reads held in session %0d, %0d completions sent in session %0d, %0.0f ns into it",
+             path, at, held_requester, bridge.reads_held, bridge.hold_session, bridge.answers_released,
+             bridge.release_session, bridge.released_at);
+    check(bridge.answers_held == count,
+          $sformatf("%s:%0d: %0d completions of requester %0d held, expected %0d", path, at, bridge.answers_held,
+                    held_requester, count));
+    check(bridge.answers_released == bridge.answers_held && bridge.release_session >= bridge.hold_release,
+          $sformatf("%s:%0d: %0d of %0d held completions released by session %0d, due from session %0d", path, at,
+                    bridge.answers_released, bridge.answers_held, bridge.session, bridge.hold_release));
+    check(bridge.answers_waiting(held_requester) == 0,
+          $sformatf("%s:%0d: %0d completions of requester %0d still wait to be sent", path, at,
+                    bridge.answers_waiting(held_requester), held_requester));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Trace steps
   // ---------------------------------------------------------------------------
   task automatic link_trace_step(string line, string path, int at, int pass, output bit known);
@@ -355,6 +393,58 @@
         $display("tb_top: %s: registrations cut %0d done, %0d failed, %0d stale packets", path, cut_outcomes[1],
                  cut_outcomes[0], bridge.stale_packets);
         check(cut_outcomes[0] > 0, $sformatf("%s:%0d: no registration was cut off by a drop", path, at));
+      end
+      // hold_answers REQUESTER RISES: the requester's reads taken in this session
+      // are answered after RISES link rises
+      "hold_answers": begin
+        void'($sscanf(line, "%s %d %d", command, a, b));
+        held_requester = a;
+        bridge.hold_reads(a, b);
+      end
+      // wait_reads_held READS TIMEOUT_US
+      "wait_reads_held": begin
+        realtime start;
+        void'($sscanf(line, "%s %d %d", command, a, b));
+        start = $realtime;
+        while (bridge.reads_held < a && $realtime - start < 1000.0 * b) #(10.0);
+        check(bridge.reads_held >= a, $sformatf("%s:%0d: %0d reads of requester %0d held, waited for %0d", path, at,
+                                                bridge.reads_held, held_requester, a));
+      end
+      "held_answers_sent": begin void'($sscanf(line, "%s %d", command, a)); held_answers_check(a, path, at); end
+      // host_drop retrain|marks
+      "host_drop": begin
+        void'($sscanf(line, "%s %s", command, word));
+        if (word == "retrain" || word == "marks") bridge.host_drop(word);
+        else check(1'b0, $sformatf("%s:%0d: unknown host drop %s", path, at, word));
+      end
+      // link_rise NS: NS after the next rise of the host link, taken at the
+      // device's first STATE frame, because the device comes up after the bridge
+      "link_rise": begin
+        realtime start;
+        int      target;
+        void'($sscanf(line, "%s %d", command, a));
+        target = bridge.session + 1;
+        start  = $realtime;
+        while (!(bridge.session >= target && bridge.state == bridge.LINK_UP && bridge.peer_states > 0) &&
+               $realtime - start < 300000.0) #(8.0);
+        check(bridge.session >= target && bridge.state == bridge.LINK_UP && bridge.peer_states > 0,
+              $sformatf("%s:%0d: host link not up again within 300 us", path, at));
+        #(1.0 * a);
+      end
+      // register_begin INDEX RIGHTS BASE PAGES: REG_GO, its result read behind the trace
+      "register_begin": begin
+        void'($sscanf(line, "%s %d %s %d %d", command, a, word, b, c));
+        fork
+          register_behind(a, word == "r" || word == "rw", word == "w" || word == "rw", b, c);
+        join_none
+        #(1.0);
+      end
+      "register_end": begin
+        realtime start;
+        start = $realtime;
+        while (background_registration && $realtime - start < 500000.0) #(100.0);
+        check(!background_registration, $sformatf("%s:%0d: the registration begun behind the trace never ended", path,
+                                                  at));
       end
       "inval_bound": begin
         void'($sscanf(line, "%s %d %d", command, a, b));

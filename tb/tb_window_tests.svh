@@ -50,6 +50,9 @@
   real          latency_sum_us[4];
   real          latency_max_us[4];
   int           latency_count[4];
+  realtime      doorbell_at[4][int];
+  int           completed_kind[4][int];
+  realtime      completed_at[4][int];
 
   function automatic void window_fail(string what);
     if (window_planted) begin
@@ -138,8 +141,9 @@
       item.record.dma_id = model.dma_started(item.lkey, item.local_va, item.record.length, 1'b0, port);
       sends[port].push_back(item.record);
       frames += frames_of(item.record.length);
-      posted_at[port][wr_id] = $realtime;
-      due_by[port][wr_id]    = bound_base_us > 0 ? $realtime + 1000.0 * (bound_base_us + bound_frame_us * frames) : -1.0;
+      posted_at[port][wr_id]   = $realtime;
+      doorbell_at[port][wr_id] = $realtime;
+      due_by[port][wr_id]      = bound_base_us > 0 ? $realtime + 1000.0 * (bound_base_us + bound_frame_us * frames) : -1.0;
       if (keys[item.index].live)
         node_expect(port, item.record.connection, item.record.rkey, item.record.remote_va, item.payload, 1'b0);
       else
@@ -163,6 +167,8 @@
     index   = cq_consumer[port] - 1;
     written = cq_seen_at[port].exists(index) ? cq_seen_at[port][index] : $realtime;
     cq_seen_at[port].delete(index);
+    completed_kind[port][record.wr_id] = kind;
+    completed_at[port][record.wr_id]   = written;
 
     if (posted_at[port].exists(record.wr_id)) begin
       latency_us = (written - posted_at[port][record.wr_id]) / 1000.0;
@@ -349,6 +355,35 @@
                window_ns / 1000.0);
       check(data_out >= allowed, $sformatf("window: port %0d sends at %0.2f %% of line rate", port, 100.0 * data_out));
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Outcome of one send
+  // ---------------------------------------------------------------------------
+  // The poll takes up to a microsecond to read an entry that has landed, so
+  // the wait runs 2 us past the bound and the landing time is judged.
+  task automatic window_outcome(int port, int wr_id, int kind, int bound_us, string path, int at);
+    realtime limit;
+    string   where;
+    where = $sformatf("%s:%0d: port %0d send wr_id %0d", path, at, port, wr_id);
+    if (!doorbell_at[port].exists(wr_id)) begin
+      check(1'b0, $sformatf("%s was never posted", where));
+      return;
+    end
+    limit = doorbell_at[port][wr_id] + 1000.0 * bound_us;
+    while (!completed_kind[port].exists(wr_id) && $realtime < limit + 2000.0) #(100.0);
+    if (!completed_kind[port].exists(wr_id)) begin
+      check(1'b0, $sformatf("%s has no completion %0d us after its doorbell, expected kind %0d", where, bound_us,
+                            kind));
+      return;
+    end
+    $display("tb_top: %s completed with kind %0d %0.2f us after its doorbell", where, completed_kind[port][wr_id],
+             (completed_at[port][wr_id] - doorbell_at[port][wr_id]) / 1000.0);
+    check(completed_kind[port][wr_id] == kind,
+          $sformatf("%s completed with kind %0d, expected kind %0d", where, completed_kind[port][wr_id], kind));
+    check(completed_at[port][wr_id] <= limit,
+          $sformatf("%s completed %0.2f us after its doorbell, bound %0d us", where,
+                    (completed_at[port][wr_id] - doorbell_at[port][wr_id]) / 1000.0, bound_us));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -549,6 +584,21 @@
         check(node_count(a, "taken") - taken_at_doorbell[a] >= b,
               $sformatf("%s:%0d: port %0d node took %0d frames since the doorbell, waited for %0d", path, at, a,
                         node_count(a, "taken") - taken_at_doorbell[a], b));
+      end
+      // window_wait_dropped PORT COUNT TIMEOUT_US: frames the node has dropped in all
+      "window_wait_dropped": begin
+        realtime start;
+        void'($sscanf(line, "%s %d %d %d", command, a, b, c));
+        start = $realtime;
+        while (node_count(a, "dropped") < b && $realtime - start < 1000.0 * c) #(10.0);
+        check(node_count(a, "dropped") >= b, $sformatf("%s:%0d: port %0d node dropped %0d frames, waited for %0d", path,
+                                                       at, a, node_count(a, "dropped"), b));
+      end
+      // window_completes PORT WR_ID normal|error BOUND_US: kind 0 or 2 within BOUND_US of the doorbell
+      "window_completes": begin
+        void'($sscanf(line, "%s %d %d %s %d", command, a, b, word, c));
+        if (word == "normal" || word == "error") window_outcome(a, b, word == "error" ? 2 : 0, c, path, at);
+        else check(1'b0, $sformatf("%s:%0d: unknown outcome %s", path, at, word));
       end
       // window_drop retrain|clock|marks|phy_interrupt LOW_NS HIGH_NS
       "window_drop": begin

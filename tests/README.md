@@ -39,6 +39,9 @@ and delivers a RETIRE or a REGCPL to the driver at once, so it meets the
 ordering rule of the host bridge. The test `retire_overtake` switches it to
 hold writes back for 3 us while retires pass, which breaks that rule on
 purpose.
+The `link_stale_cpl_*` tests make it hold the answers of one requester's
+reads across two retrains and send them, with their old tags, ahead of the
+answer to that requester's next read.
 
 ## 2 Reference Model
 
@@ -190,12 +193,15 @@ The tests are listed below with what they exercise.
 | `window_inval_renumber` | rounds of three sends from a key invalidated before the doorbell and three from a live key, with the node NAKing gaps |
 | `window_rewind_dead_key` | a delivered send whose key is then invalidated, rewound by a NAK on a second connection of the port |
 | `window_late_ack`, `window_single_loss` | sends of 1,500 to 4,000 bytes with the node acknowledging 15 to 20 us late, and maximum frames with one frame lost once; no duplicate beyond the resend of the loss |
+| `window_lost_inval_nak`, `_timeout` | a send lost on the wire whose key is invalidated before its resend, and a send from a live key 0.7 us or 150 us after the invalidate, so the node's NAK or the time-out finds the loss: the lost send ends in error, the live one takes its psn and the node takes its bytes once, each within 127 us of its doorbell, then one more send completes |
 | `window_line_rate` | four ports at line rate both ways with 1,518-byte frames, the node acknowledging within 2 us, no frame sent again |
 | `window_checks_bad` | nine planted inputs through the node and driver window checks, each of which must be caught |
 | `link_done_clock_stop` | bursts of INVAL and REGWR packets ended by a stop of the forwarded clock; DONE equal to the last packet taken and every packet executed once |
 | `link_retrain_clock_stop` | three stops of the forwarded clock on an idle link, each followed by a RETRAIN from the device |
 | `reg_result_reset` | REG_RESULT reads 0 after power-up, board and core resets that follow registrations |
 | `link_register_cut` | registrations cut by training marks or RETRAIN 0 to 3.2 us after REG_GO; nothing of them in the next session |
+| `link_stale_cpl_register` | page-list reads of a registration answered only after two RETRAINs, the second 0.34 us into the session between, ahead of the read of a registration at a free index, which must end done and ok with its entries as the model gives them |
+| `link_stale_cpl_mover` | the same for the payload reads of eight sends whose key is then invalidated, ahead of the read of a send from a live key that has the tag of the first: the eight end in error and the live send completes with its own bytes |
 | `retire_after_reinvalidate` | an index of a just-retired batch of 512 invalidated again, then another key, whose retire must come within 2 us |
 
 ## 6 Rate and Bound Runs
