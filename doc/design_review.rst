@@ -1318,8 +1318,10 @@ commit 5310775 unless the row says otherwise.
      - A frame delivered once, whose key was then invalidated, failed on a
        go-back-N resend and its psn was given to another request's data.
      - high
-     - A psn that has left the device keeps its frame. The request ends in
-       error from its first frame that never left (section 5).
+     - A psn that has left the device keeps its frame unless a NAK from
+       the node shows that the node never took it. The request ends in
+       error from its first frame that never left or that such a NAK has
+       given back (section 5).
      - window_rewind_dead_key, passing on 6ab0a20 once the node model took a
        late go-back-N duplicate of an ended request as the duplicate that
        section 5 allows

@@ -748,9 +748,12 @@ Send DMA fails its lookup or translation    The request ends with an error compl
                                             whether or not it asked for a completion. The psns from the
                                             failed frame on are given to the next request, so the node sees
                                             no gap.
-Resend DMA of a frame that has already      The frame keeps its psn and the failure is ignored. The request
-left the device fails (done status 1 to 6)  ends in error from its first frame that never left, or completes
-                                            normally once the node acknowledges every frame.
+Resend DMA of a frame that has already      The frame keeps its psn and the failure is ignored, and the request
+left the device fails (done status 1 to 6)  completes normally once the node acknowledges every frame. If a NAK
+                                            from the node has moved the end of the unbroken run back to the
+                                            frame (below), the failure counts as one of a frame that never left,
+                                            so the request ends in error from that frame and its psns go to the
+                                            next request.
 Send of 0 bytes                             Its one DMA has length 0 and fails its lookup on the range check
                                             (section 7.2, done status 3). The request ends with an error
                                             completion as above, with a byte count of 0. No frame reaches
@@ -768,14 +771,24 @@ Work-request fetch completed in error       No request is taken from the read an
 
 The head of the send window ends a request, and posts its send completion,
 once the node has acknowledged the request's last frame. A request with a
-failed frame is ended only after the done of that frame has arrived,
-because the error beat in the payload is the same for both kinds of
-failure. A frame has left the device when its last beat has passed to the
-MAC without an error, and every frame of its connection before it has done
-so too. The node takes frames in order, so no psn after that unbroken run
-can have reached it. Once psns have been given back, a frame built before
-that point is closed with an error beat when it is emitted, so the MAC
-drops it, and the rewind that follows builds it again under its new psn.
+failed frame is ended only after the done of that frame has arrived, because
+the error beat in the payload is the same for both kinds of failure. A frame
+has left the device when its last beat has passed to the MAC without an
+error, and every frame of its connection before it has done so too. The node
+takes frames in order, so no psn after that unbroken run can have reached
+it. A NAK from the node for psn P moves the end of the run back to P when P
+is not yet acknowledged and no copy of P has left after a frame of its
+connection with a higher psn since the end was last set or moved back. Every
+copy of P then reached the node ahead of the frame that drew the NAK, and
+the node still expected P when that frame arrived, so it took none of them.
+For this the device keeps, per connection, a clean span of up to 2,047 psns
+below the end of the run, and every frame that leaves out of turn, below the
+end or above it, cuts the span to the psns above its own. No data frame
+starts while a NAK is judged, which takes the rest of the frame being
+emitted and six cycles, and a NAK that arrives while another is judged is
+not judged. Once psns have been given back, a frame built before that point
+is closed with an error beat when it is emitted, so the MAC drops it, and
+the rewind that follows builds it again under its new psn.
 
 The core transmit arbiter is the single ordering point for everything sent
 to the host: mover writes and read requests, work-request and page-list
@@ -2728,12 +2741,19 @@ also rows of the design review table.
   is sent again without limit. A work-request fetch completed in error is
   reported by no register or completion, and the driver finds it only as a
   send that does not complete until its next SQ_DOORBELL write.
-* A frame that has left the device keeps its psn (section 5). If such a
-  frame is lost on the wire, for example in the MAC transmit FIFO at a PHY
-  drop, and its lkey is invalidated before the resend, every resend fails
-  and the head of the port's window waits on it, resending at each
-  time-out. The node cannot be given the frame, and no rule ends the
-  request. No run has shown the case.
+* A frame that has left the device and is lost on the wire, for example in
+  the MAC transmit FIFO at a PHY drop, is given back only on a NAK from the
+  node (section 5). If its lkey is invalidated before the resend, the
+  request ends in error once a later frame of its connection draws that
+  NAK, so without a later send on the connection the request, and the
+  port's window behind it, waits for one. The NAK is not taken if a copy of
+  the frame left after a later frame of the connection, as a go-back-N
+  resend can, which the node then takes unless it is lost as well. Nor is
+  it taken if it arrives while another NAK is judged, if its psn lies more
+  than 2,047 below the end of the run, or, until CONN_CTRL opens the
+  connection again, once a frame has left 2,047 psns or more above that
+  end. The node NAKs a gap only once, so in these cases no rule ends the
+  request and the port's window stops at it. None of them has been run.
 * The second-drop rule of section 10 acts only within a few tens of cycles
   after link_up rises. The testbench reaches that window with a loss of
   lock of PLL_HTX timed from the edge, and finds the receive rewind still

@@ -129,6 +129,7 @@ module transport_engine
   logic [23:0] node_ack_psn;
   logic        node_nak_valid;
   logic [5:0]  node_nak_conn;
+  logic [23:0] node_nak_psn;
   logic        control_valid;
   logic        control_take;
   logic        control_nak;
@@ -258,6 +259,7 @@ module transport_engine
     .node_ack_psn        (node_ack_psn),
     .node_nak_valid      (node_nak_valid),
     .node_nak_conn       (node_nak_conn),
+    .node_nak_psn        (node_nak_psn),
     .control_valid       (control_valid),
     .control_take        (control_take),
     .control_nak         (control_nak),
@@ -315,6 +317,7 @@ module transport_engine
     .node_ack_psn    (node_ack_psn),
     .node_nak_valid  (node_nak_valid),
     .node_nak_conn   (node_nak_conn),
+    .node_nak_psn    (node_nak_psn),
     .control_valid   (control_valid),
     .control_take    (control_take),
     .control_nak     (control_nak),

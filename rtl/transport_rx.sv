@@ -64,6 +64,7 @@ module transport_rx
   output logic [23:0]  node_ack_psn,
   output logic         node_nak_valid,
   output logic [5:0]   node_nak_conn,
+  output logic [23:0]  node_nak_psn,
 
   // ---------------------------------------------------------------------------
   // Acknowledges owed to the node
@@ -538,6 +539,7 @@ module transport_rx
     node_ack_conn <= conn;
     node_ack_psn  <= ack_psn;
     node_nak_conn <= conn;
+    node_nak_psn  <= psn;
   end
 
   // ---------------------------------------------------------------------------

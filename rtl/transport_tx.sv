@@ -61,6 +61,7 @@ module transport_tx
   input  logic [23:0]  node_ack_psn,
   input  logic         node_nak_valid,
   input  logic [5:0]   node_nak_conn,
+  input  logic [23:0]  node_nak_psn,
 
   input  logic         control_valid,
   output logic         control_take,
@@ -197,6 +198,30 @@ module transport_tx
   // ===========================================================================
   // Connection psn tables
   // ===========================================================================
+  // NAK judge
+  typedef enum logic [2:0] {
+    JUDGE_IDLE,
+    JUDGE_WAIT,
+    JUDGE_READ,
+    JUDGE_LOAD,
+    JUDGE_GAP,
+    JUDGE_DECIDE,
+    JUDGE_WRITE
+  } judge_state_t;
+
+  judge_state_t judge_state;
+  logic        judge_acked_load;
+  logic        judge_cancel;
+  logic        judge_floor;
+  logic        judge_accept;
+  logic        judge_write;
+  logic [5:0]  judge_conn;
+  logic [23:0] judge_psn;
+  logic [23:0] judge_acked;
+  logic [23:0] judge_sent;
+  logic [11:0] judge_span;
+  logic [23:0] judge_gap;
+
   logic        next_wr_en;
   logic [5:0]  next_wr_addr;
   logic [23:0] next_wr_data;
@@ -231,7 +256,7 @@ module transport_tx
     .wr_addr (acked_wr_addr),
     .wr_data (acked_wr_data),
     .rd_en   (1'b1),
-    .rd_addr (node_ack_valid ? node_ack_conn : head_conn),
+    .rd_addr (node_ack_valid ? node_ack_conn : node_nak_valid ? node_nak_conn : head_conn),
     .rd_data (acked_rd_data)
   );
 
@@ -239,8 +264,9 @@ module transport_tx
   // An ack is written only if it is ahead of the entry, so an older one
   // (the header of a resent WRITE) never moves the window back. Its check
   // takes the read port from the head for one cycle and lands three cycles
-  // later. An ack comes from beat 4 of a frame of six beats or more, so two
-  // acks are at least six cycles apart and their checks never overlap.
+  // later. A node NAK takes the port for one cycle in the same way. Both
+  // come from beat 4 of a frame of six beats or more, so two of them are at
+  // least six cycles apart and their checks never overlap.
   logic        ack_read;
   logic        ack_check;
   logic        ack_write;
@@ -612,7 +638,8 @@ module transport_tx
 
   // Control frames go first, since a held ack stalls the node
   assign start_control  = emit_state == EMIT_IDLE && !flush && run && control_valid;
-  assign start_data     = emit_state == EMIT_IDLE && !flush && run && !control_valid && queue_rd_valid;
+  assign start_data     = emit_state == EMIT_IDLE && !flush && run && !control_valid && queue_rd_valid &&
+                          judge_state == JUDGE_IDLE;
   assign control_take   = start_control;
   assign queue_rd_ready = start_data;
 
@@ -851,7 +878,7 @@ module transport_tx
     end else begin
       head_word_valid_q <= 1'b0;
       head_stepped      <= frame_acked && !head_last;
-      acked_track       <= {acked_track[1:0], !node_ack_valid} & {3{head_state == HEAD_RUN}};
+      acked_track       <= {acked_track[1:0], !node_ack_valid && !node_nak_valid} & {3{head_state == HEAD_RUN}};
       case (head_state)
         HEAD_LOAD: begin
           if (cache_rd_en && !cache_grant_build) begin
@@ -992,24 +1019,44 @@ module transport_tx
   // frames in order, so no psn from there on can have reached it, and only
   // those are given to the next request. A failed resend of a frame below
   // it is not recorded. The MAC drops a frame with an error beat.
+  //
+  // Each entry also holds a clean span, the number of psns below the sent
+  // psn none of which has left after a frame of the connection with a
+  // higher psn, since the entry was set or lowered. A frame that leaves out
+  // of turn, below the sent psn or above it, cuts the span to the psns
+  // above its own. The span is signed and saturates, and SPAN_NONE stays
+  // until a register write opens the connection again.
+  localparam logic [11:0] SPAN_FULL    = 12'h7FF;
+  localparam logic [11:0] SPAN_NONE    = 12'h800;
+  localparam logic [11:0] SPAN_LOWERED = 12'hFFF;
+
   logic        frame_end;
   logic        sent_write;
+  logic        sent_advance;
   logic        sent_init;
+  logic        init_lands;
+  logic        init_hits_frame;
+  logic        entry_replaced;
   logic [5:0]  sent_init_conn;
   logic [23:0] sent_init_psn;
   logic        sent_wr_en;
   logic [5:0]  sent_wr_addr;
-  logic [23:0] sent_wr_data;
-  logic [23:0] sent_rd_data;
-  logic [23:0] sent_value;
+  logic [35:0] sent_wr_data;
+  logic [35:0] sent_rd_data;
+  logic [35:0] sent_value;
   logic [23:0] sent_gap;
   logic        frame_at_sent;
   logic        frame_sent_before;
+  logic [11:0] span_read;
+  logic [11:0] span_step;
+  logic [23:0] floor_gap;
+  logic [11:0] floor_span;
+  logic [11:0] span_cut;
 
   assign frame_end = tx_valid && tx_ready && tx_eop && frame_opcode == OP_WRITE;
 
   transport_table #(
-    .WIDTH (24),
+    .WIDTH (36),
     .DEPTH (CONNECTIONS)
   ) sent_psn_table (
     .clk     (clk),
@@ -1017,40 +1064,135 @@ module transport_tx
     .wr_addr (sent_wr_addr),
     .wr_data (sent_wr_data),
     .rd_en   (1'b1),
-    .rd_addr (frame_conn),
+    .rd_addr ((judge_state == JUDGE_READ) ? judge_conn : frame_conn),
     .rd_data (sent_rd_data)
   );
 
   // A frame's entry is read in its first header beat, registered, and
-  // compared from its fourth. It is written in the cycle after the frame's
-  // last beat, before the next frame reads it. A register write waits for
-  // a frame's write, so it lands last.
-  assign sent_gap = frame_psn - sent_value;
+  // compared from its fourth. The new span is ready in its sixth cycle, the
+  // earliest write. Every frame that leaves writes its entry in the cycle
+  // after its last beat, before the next frame reads it. A register write
+  // waits for a frame's write, so it lands last, and a frame whose entry it
+  // has replaced writes nothing.
+  assign sent_gap        = frame_psn - sent_value[23:0];
+  assign span_read       = sent_value[35:24];
+  assign init_lands      = sent_init && !sent_write;
+  assign init_hits_frame = init_lands && sent_init_conn == frame_conn;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sent_write <= 1'b0;
-      sent_init  <= 1'b0;
+      sent_write     <= 1'b0;
+      sent_init      <= 1'b0;
+      entry_replaced <= 1'b0;
     end else begin
-      sent_write <= frame_end && !tx_error && frame_at_sent;
+      sent_write <= frame_end && !tx_error && !entry_replaced && !init_hits_frame;
       if (conn_ctrl_write)
         sent_init <= 1'b1;
       else if (!sent_write)
         sent_init <= 1'b0;
+      if (start_data)
+        entry_replaced <= 1'b0;
+      else if (init_hits_frame)
+        entry_replaced <= 1'b1;
     end
     if (conn_ctrl_write) begin
       sent_init_conn <= conn_ctrl[5:0];
       sent_init_psn  <= conn_ctrl[31:8];
     end
     sent_value        <= sent_rd_data;
-    frame_at_sent     <= frame_psn == sent_value;
+    frame_at_sent     <= frame_psn == sent_value[23:0];
     frame_sent_before <= sent_gap[23];
+    sent_advance      <= frame_at_sent;
   end
 
+  // Span after the frame, by step or by cut. floor_gap is the sent psn
+  // less the frame psn and 1.
+  always_ff @(posedge clk) begin
+    span_step  <= (span_read == SPAN_FULL || span_read == SPAN_NONE) ? span_read : span_read + 12'd1;
+    floor_gap  <= sent_value[23:0] + ~frame_psn;
+    floor_span <= (floor_gap[23:11] == {13{floor_gap[23]}}) ? floor_gap[11:0] :
+                  floor_gap[23] ? SPAN_NONE : SPAN_FULL;
+    span_cut   <= ($signed(floor_span) < $signed(span_read)) ? floor_span : span_read;
+  end
+
+  // Frame writes first, then register writes, then the NAK judge
   always_comb begin
-    sent_wr_en   = sent_write || sent_init;
-    sent_wr_addr = sent_write ? frame_conn : sent_init_conn;
-    sent_wr_data = sent_write ? frame_psn + 24'd1 : sent_init_psn;
+    sent_wr_en   = sent_write || sent_init || judge_write;
+    sent_wr_addr = sent_write ? frame_conn : sent_init ? sent_init_conn : judge_conn;
+    if (sent_write)
+      sent_wr_data = sent_advance ? {span_step, frame_psn + 24'd1} : {span_cut, sent_value[23:0]};
+    else if (sent_init)
+      sent_wr_data = {SPAN_FULL, sent_init_psn};
+    else
+      sent_wr_data = {SPAN_LOWERED, judge_psn};
+  end
+
+  // ===========================================================================
+  // Node NAK judge
+  // ===========================================================================
+  // A node NAK of psn P on a connection lowers its sent psn to P when P is
+  // not yet acknowledged and lies in the clean span. Every copy of P then
+  // left before the frame above P that drew the NAK, and the node expected
+  // P when that frame arrived, so it never took P. The next failed resend
+  // of P is recorded, and the request ends in error and gives its psns
+  // back. No data frame starts while a NAK is judged, so no frame reads the
+  // entry between the judge's read and its write. A NAK that arrives while
+  // another is judged is not judged.
+  logic [23:0] judge_acked_gap;
+
+  assign judge_acked_gap = judge_psn - judge_acked;
+  assign judge_write     = judge_state == JUDGE_WRITE && judge_accept && !judge_cancel && !sent_write &&
+                           !sent_init;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      judge_state      <= JUDGE_IDLE;
+      judge_acked_load <= 1'b0;
+    end else begin
+      judge_acked_load <= judge_state == JUDGE_IDLE && node_nak_valid;
+      case (judge_state)
+        JUDGE_IDLE: begin
+          if (node_nak_valid)
+            judge_state <= JUDGE_WAIT;
+        end
+
+        JUDGE_WAIT: begin
+          if (!(emit_state != EMIT_IDLE && frame_payload) && !sent_write)
+            judge_state <= JUDGE_READ;
+        end
+
+        JUDGE_READ:   judge_state <= JUDGE_LOAD;
+        JUDGE_LOAD:   judge_state <= JUDGE_GAP;
+        JUDGE_GAP:    judge_state <= JUDGE_DECIDE;
+        JUDGE_DECIDE: judge_state <= JUDGE_WRITE;
+
+        default: begin
+          if (judge_write || judge_cancel || !judge_accept)
+            judge_state <= JUDGE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // A register write to the connection cancels the judge
+  always_ff @(posedge clk) begin
+    if (judge_state == JUDGE_IDLE) begin
+      judge_conn   <= node_nak_conn;
+      judge_psn    <= node_nak_psn;
+      judge_cancel <= conn_ctrl_write && conn_ctrl[5:0] == node_nak_conn;
+    end else if (conn_ctrl_write && conn_ctrl[5:0] == judge_conn) begin
+      judge_cancel <= 1'b1;
+    end
+    if (judge_acked_load)
+      judge_acked <= acked_rd_data;
+    if (judge_state == JUDGE_LOAD) begin
+      judge_sent <= sent_rd_data[23:0];
+      judge_span <= sent_rd_data[35:24];
+    end
+    judge_gap    <= judge_sent - judge_psn;
+    judge_floor  <= !judge_acked_gap[23];
+    judge_accept <= judge_floor && judge_gap != '0 && judge_gap[23:11] == '0 && !judge_span[11] &&
+                    judge_gap[10:0] <= judge_span[10:0];
   end
 
   // The compares are registered with the error beat. A second error beat
@@ -1172,7 +1314,7 @@ module transport_tx
   end
 
   logic unused;
-  assign unused = ^{node_nak_conn, conn_ctrl[7:6], acked_gap[22:0], frame_psn_gap[22:0], ack_advance[22:0],
+  assign unused = ^{conn_ctrl[7:6], judge_acked_gap[22:0], acked_gap[22:0], frame_psn_gap[22:0], ack_advance[22:0],
                    sent_gap[22:0]};
 
 endmodule
