@@ -216,8 +216,9 @@ The findings on the host link and ordering are listed below.
      - The gearing sequencer stopped with the forwarded clock, so the
        link could not retrain.
      - medium
-     - Sequencer in core_clk on every training, sequence numbers, credits
-       and tag sessions restart at both ends (section 6.5).
+     - Sequencer in core_clk on every training, sequence numbers and
+       credits restart at both ends, and completions of earlier sessions
+       are dropped by count (sections 6.5 and 10).
      - ci, link_drop_replay, dr19_reset_unit
 
 

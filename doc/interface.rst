@@ -245,8 +245,12 @@ hold only if the host bridge meets the requirements below.
 * It answers each read with completions of 128 bytes counted from the first
   byte of the read, the last one shorter, in address order, with the tag of
   the request, the bytes of the read still to come (this completion
-  included) and the low 12 address bits of the first byte. Reads of one
-  requester id are answered in request order.
+  included) and the low 12 address bits of the first byte. It answers every
+  read that it accepted exactly once, across retrains too, and answers the
+  reads of one requester id in request order, so that the reads of an
+  earlier session come first. It never poisons a completion, because the
+  device discards a poisoned completion after counting it as accepted,
+  which leaves its read owed.
 * It sends and receives TLPs with the link header of the specification,
   section 6.3, which carries only the header bits that the packet type
   uses, and it restores every other header bit as zero.
@@ -388,8 +392,14 @@ is the hub slot in which the first request named is granted.
        session. After a PHY drop or an SRAM abort the link stays up and
        every packet already offered is finished and ends poisoned.
    * - Completion from the host after a retrain
-     - A completion that carries the old link session bit is dropped,
-       because its requester was aborted at the drop.
+     - A completion of an earlier link session is dropped, whatever the
+       number of drops since its read, because its requester was aborted at
+       the drop. The router counts per requester the reads that the host
+       accepted before each drop and has not yet answered, and drops every
+       completion of that requester until they have been answered
+       (specification, section 10). A completion that carries a session
+       bit other than the current one is dropped too, and so is every
+       completion that arrives while the link is down.
    * - Send DMA and a host link drop, a PHY drop or an SRAM abort
      - The aborted DMA ends with done status 7. The request is not ended,
        go-back-N sends the frame again as a new DMA and the send completes

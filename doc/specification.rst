@@ -936,9 +936,11 @@ in error carries length 0 and 0 bytes still to come, and ends its read.
 
 Requester ids 0 to 3 are the transmit movers of ports 0 to 3, 4 to 7 the
 transport engines (work-request fetch) and 8 the registration engine.
-Completions are routed by requester id. The arbiter writes the current link
-session into bit 7 of every read tag, and a completion of an earlier session
-is dropped, because its requester was aborted when the link went down.
+Completions are routed by requester id. The arbiter writes the parity of the
+link session into bit 7 of every read tag. That bit comes back after two
+drops, so the completions of earlier sessions are dropped by count (section
+10), and a completion whose bit 7 differs from the current session is
+dropped as well.
 
 6.3 Link Frames
 ---------------
@@ -1665,8 +1667,8 @@ the drop was its own decision, a loss of the forwarded receive clock
 included, except after a loss of lock of PLL_HTX, when the transmit clock
 cannot be trusted. It stops receiving and trains again without
 reconfiguration. After a loss of lock, training starts once the PLL has
-locked again. Retraining restarts sequence numbers, credits and the
-completion tag session at both ends.
+locked again. Retraining restarts sequence numbers and credits at both ends,
+and the device starts a new session of read tags.
 
 The gearbox restart of the training (section 6.5) cuts one word and can
 move the word boundary that the peer has found, so between the last RETRAIN
@@ -1702,6 +1704,30 @@ number, and keeps per connection the psn of each frame whose write is still
 unacknowledged, so that the count can be turned into a psn. After a retrain
 the host bridge's credits restart at the number of free entries in its
 buffers, because packets it took before the drop may still wait there.
+
+The same count settles the host reads of the old session. The router keeps
+each read that passed the arbiter unpoisoned, with its arbiter count, until
+the header of its last completion (the one whose bytes still to come equal
+its length, or one in error). At the link rise the reads still open are
+compared with the host's count, one a cycle for each requester, while
+completions wait. A read at or below the count was accepted and will be
+answered, so it is added to the owed count of its requester. A later read
+was not accepted and is forgotten, because it is never answered. The host
+answers the reads of one requester id in request order, across retrains too,
+so while the owed count of a requester is above zero its completions belong
+to earlier sessions. They are dropped, and each last completion lowers the
+count. Completions that the device accepted before a drop stay in the
+completion buffer and reach the router after it, and nothing is routed while
+the link is down or in the cycle it rises, so each such read is closed once,
+before or after the rise, whatever the number of drops in between. A PHY
+drop or an SRAM abort leaves the link up, and the requester drops the
+completions of its aborted reads itself (section 9.10).
+
+A requester has at most eight reads open and only a few more can pass the
+arbiter during the settlement, so the router keeps 16 places per requester
+in LUT RAM. The owed count is 8 bits, which holds eight unanswered reads of
+a requester over 31 retrains. Counts are compared modulo 2^16, so a read
+must be answered before 32,768 more packets have passed the arbiter.
 
 A second drop can come before the recovery from the first has finished,
 while the receive rewind or the completion resume is still judging entries

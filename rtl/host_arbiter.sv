@@ -31,6 +31,8 @@ module host_arbiter
   input  logic [63:0]          credit_limit,
   output logic                 credit_wait,
   output logic [15:0]          arb_passed_count,
+  output logic                 read_passed,
+  output logic [3:0]           read_requester,
   output logic [23:0]          queued_bytes
 );
 
@@ -484,6 +486,22 @@ module host_arbiter
     out_data = out_raw;
     if (out_read)
       out_data[15] = out_session;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reads passed
+  // ---------------------------------------------------------------------------
+  // A read is reported in the cycle after its last beat, when the passed
+  // count includes it. The host discards a poisoned read and never answers
+  // it, so such a read is not reported.
+  logic grant_read;
+
+  always_ff @(posedge clk) begin
+    if (take && !started) begin
+      grant_read     <= beat_read;
+      read_requester <= beat_data[14:11];
+    end
+    read_passed <= !rst && take_last && grant_read && !beat_poison;
   end
 
   // ---------------------------------------------------------------------------

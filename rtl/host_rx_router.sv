@@ -11,6 +11,14 @@ module host_rx_router
   input  logic                    link_up,
 
   // ---------------------------------------------------------------------------
+  // Reads at the arbiter
+  // ---------------------------------------------------------------------------
+  input  logic                    read_passed,
+  input  logic [3:0]              read_requester,
+  input  logic [15:0]             arb_passed_count,
+  input  logic [15:0]             host_accepted_count,
+
+  // ---------------------------------------------------------------------------
   // Completion class
   // ---------------------------------------------------------------------------
   input  logic                    cpl_valid,
@@ -42,11 +50,31 @@ module host_rx_router
   output logic [GEN_W-1:0]        inval_generation
 );
 
+  localparam int OPEN_LOG2 = 4;
+  localparam int OWED_W    = 8;
+
+  // Modular count compare, true once count has reached mark
+  function automatic logic reached(input logic [15:0] count, input logic [15:0] mark);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    difference = count - mark;
+    reached    = !difference[15];
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Session of outstanding reads
   // ---------------------------------------------------------------------------
-  logic link_up_q;
-  logic session;
+  logic        link_up_q;
+  logic        link_rise;
+  logic        link_live;
+  logic        session;
+  logic [15:0] accepted_count;
+
+  // The cycle of the rise still counts as down, because the session and
+  // the owed counts move at its end.
+  assign link_rise = link_up && !link_up_q;
+  assign link_live = link_up && link_up_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -54,31 +82,156 @@ module host_rx_router
       session   <= 1'b0;
     end else begin
       link_up_q <= link_up;
-      if (link_up && !link_up_q)
+      if (link_rise)
         session <= ~session;
     end
+    if (link_rise)
+      accepted_count <= host_accepted_count;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Completion header
+  // ---------------------------------------------------------------------------
+  logic                  in_packet;
+  logic                  head_beat;
+  logic                  head_fire;
+  logic                  head_known;
+  logic                  head_final;
+  logic                  head_current;
+  logic                  head_owed;
+  logic                  settle_hold;
+  logic [3:0]            head_target;
+  logic [REQUESTERS-1:0] head_select;
+  logic [REQUESTERS-1:0] owed_open;
+  logic [REQUESTERS-1:0] settle_next;
+
+  assign head_beat    = cpl_sop && !in_packet;
+  assign head_fire    = cpl_valid && cpl_ready && head_beat;
+  assign head_target  = cpl_data[14:11];
+  assign head_known   = cpl_data[3:0] == PKT_CPLD && int'(head_target) < REQUESTERS;
+  assign head_final   = cpl_final(cpl_data);
+  assign head_current = cpl_data[15] == session;
+  assign head_owed    = |(owed_open & head_select);
+
+  always_comb begin
+    for (int requester = 0; requester < REQUESTERS; requester++)
+      head_select[requester] = int'(head_target) == requester;
+  end
+
+  // Beats wait while the open reads of the last session are settled
+  always_ff @(posedge clk) begin
+    if (rst)
+      settle_hold <= 1'b0;
+    else
+      settle_hold <= settle_next != '0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Open and owed reads per requester
+  // ---------------------------------------------------------------------------
+  // Each read that passed the arbiter unpoisoned is kept with its passed
+  // count until the header of its last completion. At the link rise the
+  // reads still open are settled one a cycle against the count of packets
+  // the host accepted. An accepted read joins the owed count of its
+  // requester, and the host never answers the others. The host answers the
+  // reads of a requester in request order, so while the owed count is above
+  // zero every completion of that requester belongs to an earlier session.
+  for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_requester
+    logic [15:0]          passed [1 << OPEN_LOG2];
+    logic [OPEN_LOG2-1:0] head;
+    logic [OPEN_LOG2-1:0] head_next;
+    logic [OPEN_LOG2-1:0] tail;
+    logic [OPEN_LOG2-1:0] tail_next;
+    logic [OPEN_LOG2-1:0] settle_end;
+    logic [OPEN_LOG2-1:0] settle_end_next;
+    logic [OWED_W-1:0]    owed;
+    logic                 owed_any;
+    logic                 push;
+    logic                 settle;
+    logic                 settle_owed;
+    logic                 owed_done;
+    logic                 open_done;
+
+    assign push        = read_passed && int'(read_requester) == requester;
+    assign settle_owed = settle && reached(accepted_count, passed[head]);
+    assign owed_done   = head_fire && head_known && head_select[requester] && head_final && owed_any;
+    assign open_done   = head_fire && head_known && head_select[requester] && head_final && !owed_any &&
+                         head_current && head != tail;
+
+    // Places from the head up to settle_end are being settled. Outside a
+    // settlement the two pointers move together.
+    assign tail_next       = push ? tail + 1'b1 : tail;
+    assign head_next       = (settle || open_done) ? head + 1'b1 : head;
+    assign settle_end_next = link_rise ? tail_next : open_done ? settle_end + 1'b1 : settle_end;
+
+    assign owed_open[requester]   = owed_any;
+    assign settle_next[requester] = head_next != settle_end_next;
+
+    // The open reads of a requester are at most eight, and only a few more
+    // can pass while they are settled, so the ring of sixteen never fills.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head       <= '0;
+        tail       <= '0;
+        settle_end <= '0;
+        settle     <= 1'b0;
+        owed       <= '0;
+        owed_any   <= 1'b0;
+      end else begin
+        head       <= head_next;
+        tail       <= tail_next;
+        settle_end <= settle_end_next;
+        settle     <= settle_next[requester];
+        if (settle_owed || owed_done)
+          owed <= owed + {{(OWED_W - 1){owed_done}}, 1'b1};
+        if (settle_owed)
+          owed_any <= 1'b1;
+        else if (owed_done && owed == OWED_W'(1))
+          owed_any <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push)
+        passed[tail] <= arb_passed_count;
+    end
+
+`ifndef SYNTHESIS
+    int level;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        level <= 0;
+      end else begin
+        level <= level + int'(push) - int'(settle || open_done);
+        if (push && level == (1 << OPEN_LOG2) - 1)
+          $error("host_rx_router: more than %0d open reads of requester %0d", (1 << OPEN_LOG2) - 1, requester);
+        if (settle_owed && owed == '1)
+          $error("host_rx_router: owed count of requester %0d overflows", requester);
+      end
+    end
+`endif
   end
 
   // ---------------------------------------------------------------------------
   // Completion steering
   // ---------------------------------------------------------------------------
   // The destination is latched from the header beat and held to the end
-  // of the packet. A completion of an earlier link session is dropped,
-  // because its requester was aborted when the link went down.
-  logic                  in_packet;
+  // of the packet. Nothing is routed while the link is down, and a
+  // completion of an earlier link session is dropped, because its requester
+  // was aborted when the link went down.
   logic [3:0]            target;
   logic                  discard;
-  logic [3:0]            head_target;
   logic                  head_discard;
   logic [3:0]            route;
   logic                  route_discard;
   logic [REQUESTERS-1:0] route_select;
+  logic                  slice_ready;
 
-  assign head_target   = cpl_data[14:11];
-  assign head_discard  = cpl_data[15] != session || cpl_data[3:0] != PKT_CPLD ||
-                         int'(cpl_data[14:11]) >= REQUESTERS;
-  assign route         = (cpl_sop && !in_packet) ? head_target : target;
-  assign route_discard = (cpl_sop && !in_packet) ? head_discard : discard;
+  assign head_discard  = cpl_data[15] != session || !head_known || head_owed || !link_live;
+  assign route         = head_beat ? head_target : target;
+  assign route_discard = head_beat ? head_discard : discard || !link_live;
+  assign cpl_ready     = slice_ready && !settle_hold;
 
   always_comb begin
     route_select = '0;
@@ -91,12 +244,16 @@ module host_rx_router
       in_packet <= 1'b0;
       target    <= '0;
       discard   <= 1'b0;
-    end else if (cpl_valid && cpl_ready) begin
-      if (cpl_sop && !in_packet) begin
-        target  <= head_target;
-        discard <= head_discard;
+    end else begin
+      if (cpl_valid && cpl_ready) begin
+        if (head_beat) begin
+          target  <= head_target;
+          discard <= head_discard;
+        end
+        in_packet <= !cpl_eop;
       end
-      in_packet <= !cpl_eop;
+      if (!link_live)
+        discard <= 1'b1;
     end
   end
 
@@ -117,8 +274,8 @@ module host_rx_router
     .clk       (clk),
     .rst       (rst),
     .flush     (1'b0),
-    .in_valid  (cpl_valid && !route_discard),
-    .in_ready  (cpl_ready),
+    .in_valid  (cpl_valid && !route_discard && !settle_hold),
+    .in_ready  (slice_ready),
     .in_data   ({route_select, cpl_sop, cpl_eop, cpl_data}),
     .out_valid (out_valid),
     .out_ready (out_ready),

@@ -157,6 +157,8 @@ module rnic_core
   logic [SOURCES-1:0]    src_eop;
   logic [SOURCES-1:0]    src_poison;
   logic [15:0]           arb_passed_count;
+  logic                  read_passed;
+  logic [3:0]            read_requester;
   // Queue occupancy is observed by the testbench only
   /* verilator lint_off UNUSEDSIGNAL */
   logic [23:0]           queued_bytes;
@@ -208,6 +210,8 @@ module rnic_core
     .credit_limit     (host_credit),
     .credit_wait      (credit_wait),
     .arb_passed_count (arb_passed_count),
+    .read_passed      (read_passed),
+    .read_requester   (read_requester),
     .queued_bytes     (queued_bytes)
   );
 
@@ -217,7 +221,8 @@ module rnic_core
   // Sequence numbers restart with every session, so the host's report of
   // its last accepted sequence number is turned into the arbiter's count
   // from the count at the start of that session. The report is settled
-  // during training, before link_up rises and the transport engines read it.
+  // during training, before link_up rises and the router and the transport
+  // engines read it.
   logic        link_up_q;
   logic [15:0] session_base;
   logic [15:0] host_accepted_count;
@@ -251,28 +256,32 @@ module rnic_core
   host_rx_router #(
     .REQUESTERS (REQUESTERS)
   ) router (
-    .clk              (clk),
-    .rst              (rst),
-    .link_up          (link_up),
-    .cpl_valid        (rx_cpl_valid),
-    .cpl_ready        (rx_cpl_ready),
-    .cpl_data         (rx_cpl_data),
-    .cpl_sop          (rx_cpl_sop),
-    .cpl_eop          (rx_cpl_eop),
-    .req_cpl_valid    (req_cpl_valid),
-    .req_cpl_ready    (req_cpl_ready),
-    .req_cpl_data     (req_cpl_data),
-    .req_cpl_sop      (req_cpl_sop),
-    .req_cpl_eop      (req_cpl_eop),
-    .inv_valid        (rx_inval_valid),
-    .inv_ready        (rx_inval_ready),
-    .inv_data         (rx_inval_data),
-    .inv_sop          (rx_inval_sop),
-    .inv_eop          (rx_inval_eop),
-    .inval_valid      (inval_valid),
-    .inval_ready      (inval_ready),
-    .inval_index      (inval_index),
-    .inval_generation (inval_generation)
+    .clk                 (clk),
+    .rst                 (rst),
+    .link_up             (link_up),
+    .read_passed         (read_passed),
+    .read_requester      (read_requester),
+    .arb_passed_count    (arb_passed_count),
+    .host_accepted_count (host_accepted_count),
+    .cpl_valid           (rx_cpl_valid),
+    .cpl_ready           (rx_cpl_ready),
+    .cpl_data            (rx_cpl_data),
+    .cpl_sop             (rx_cpl_sop),
+    .cpl_eop             (rx_cpl_eop),
+    .req_cpl_valid       (req_cpl_valid),
+    .req_cpl_ready       (req_cpl_ready),
+    .req_cpl_data        (req_cpl_data),
+    .req_cpl_sop         (req_cpl_sop),
+    .req_cpl_eop         (req_cpl_eop),
+    .inv_valid           (rx_inval_valid),
+    .inv_ready           (rx_inval_ready),
+    .inv_data            (rx_inval_data),
+    .inv_sop             (rx_inval_sop),
+    .inv_eop             (rx_inval_eop),
+    .inval_valid         (inval_valid),
+    .inval_ready         (inval_ready),
+    .inval_index         (inval_index),
+    .inval_generation    (inval_generation)
   );
 
   // ---------------------------------------------------------------------------

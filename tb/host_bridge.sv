@@ -1009,8 +1009,6 @@ module host_bridge (
     outside_run    = 0;
     foreach (mark_at[k]) mark_at[k] = 0;
     tx_bytes.delete();
-    completions.delete();
-    answers.delete();
   endfunction
 
   task automatic drop_link(realtime duration);
@@ -1031,6 +1029,7 @@ module host_bridge (
   // ---------------------------------------------------------------------------
   typedef struct {
     bytes_t  tlp;
+    int      read;
     realtime due;
   } completion_t;
 
@@ -1042,7 +1041,8 @@ module host_bridge (
     realtime         due;
   } deferred_write_t;
 
-  // Reads still being answered, by tag
+  // Reads still being answered, by session and tag. Every read accepted is
+  // answered, across a retrain too, so a tag can be open in two sessions.
   typedef struct {
     longint unsigned address;
     int              left;
@@ -1127,8 +1127,9 @@ module host_bridge (
           ring_error = ring_errors_next > 0;
           if (ring_error) ring_errors_next--;
         end
-        check(!answers.exists(beat0[15:8]), $sformatf("host link: MRD with tag 0x%02h still open", beat0[15:8]));
-        answers[beat0[15:8]] = '{address: address, left: length};
+        item.read = session * 256 + int'(beat0[15:8]);
+        check(!answers.exists(item.read), $sformatf("host link: MRD with tag 0x%02h still open", beat0[15:8]));
+        answers[item.read] = '{address: address, left: length};
 
         // Completions of completion_bytes each, counted from the first byte
         for (int offset = 0; offset < length; offset += completion_bytes) begin
@@ -1177,7 +1178,7 @@ module host_bridge (
   // Every read must be answered in 128-byte completions from its first byte,
   // the last one shorter, each with the bytes still to come and the low
   // address bits of its first byte.
-  function automatic void check_completion(bytes_t tlp);
+  function automatic void check_completion(bytes_t tlp, int read);
     logic [63:0] beat0;
     int          tag;
     int          length;
@@ -1185,24 +1186,24 @@ module host_bridge (
     beat0 = get_le(tlp, 0, 8);
     tag   = beat0[15:8];
     length = beat0[28:16];
-    if (!answers.exists(tag)) begin
+    if (!answers.exists(read) || read % 256 != tag) begin
       check(1'b0, $sformatf("host link: CPLD with tag 0x%02h answers no read", tag));
       return;
     end
-    expected = (answers[tag].left < COMPLETION_BYTES) ? answers[tag].left : COMPLETION_BYTES;
+    expected = (answers[read].left < COMPLETION_BYTES) ? answers[read].left : COMPLETION_BYTES;
     check(length == expected && tlp.size() == 16 + length,
-          $sformatf("host link: CPLD of %0d bytes with %0d to come, %0d expected", length, answers[tag].left, expected));
-    check(int'(beat0[44:32]) == answers[tag].left,
-          $sformatf("host link: CPLD says %0d bytes to come, %0d left", beat0[44:32], answers[tag].left));
-    check(beat0[59:48] == answers[tag].address[11:0],
-          $sformatf("host link: CPLD at 0x%03h, 0x%03h expected", beat0[59:48], answers[tag].address[11:0]));
+          $sformatf("host link: CPLD of %0d bytes with %0d to come, %0d expected", length, answers[read].left, expected));
+    check(int'(beat0[44:32]) == answers[read].left,
+          $sformatf("host link: CPLD says %0d bytes to come, %0d left", beat0[44:32], answers[read].left));
+    check(beat0[59:48] == answers[read].address[11:0],
+          $sformatf("host link: CPLD at 0x%03h, 0x%03h expected", beat0[59:48], answers[read].address[11:0]));
     check(beat0[63:60] == 4'd0 && beat0[47:45] == 3'd0 && get_le(tlp, 8, 8) == 0,
           "host link: CPLD with a nonzero unused header bit");
     completions_checked++;
     if (beat0[44:32] != beat0[28:16]) completions_followed++;
-    answers[tag].address += length;
-    answers[tag].left    -= length;
-    if (answers[tag].left <= 0) answers.delete(tag);
+    answers[read].address += length;
+    answers[read].left    -= length;
+    if (answers[read].left <= 0) answers.delete(read);
   endfunction
 
   // completions and, when ordering is broken on purpose, the late writes
@@ -1211,10 +1212,10 @@ module host_bridge (
       #(20.0);
       while (completions.size() > 0 && completions[0].due <= $realtime) begin
         tlp_item_t item;
-        check_completion(completions[0].tlp);
+        check_completion(completions[0].tlp, completions[0].read);
         item.tlp          = completions[0].tlp;
         item.packet_class = CLASS_COMPLETION;
-        item.resend_on_retrain = 1'b0;
+        item.resend_on_retrain = 1'b1;
         tx_pending.push_back(item);
         void'(completions.pop_front());
       end

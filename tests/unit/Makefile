@@ -83,14 +83,19 @@ all:
 # Each fault is a Perl substitution on a copy of one unit and the check that
 # must then fail. A substitution that no longer matches fails the target, so
 # a fault is never silently dropped when the unit is rewritten.
-FAULTS := host_arbiter.limit host_arbiter.credit host_rx_router.session reg_bridge.readback key_table.clear key_table.wrap fence_engine.rule fence_engine.clear
+FAULTS := host_arbiter.limit host_arbiter.credit host_arbiter.report host_rx_router.session host_rx_router.owed reg_bridge.readback \
+          key_table.clear key_table.wrap fence_engine.rule fence_engine.clear
 
 FAULT_host_arbiter.limit      := s/25\x27\(LIMIT_BYTES\)/25\x27(LIMIT_BYTES + 100)/
 CHECK_host_arbiter.limit      := queue limit
 FAULT_host_arbiter.credit     := s/(source_credit\[source\] = credit_open\[head_credit\[source\*2 \+: 2\]\])/$${1} || head_credit[source*2 +: 2] == 2\x27(PEER_POSTED)/
 CHECK_host_arbiter.credit     := host credit limit
+FAULT_host_arbiter.report     := s/read_requester <= beat_data\[14:11\]/read_requester <= beat_data[13:10]/
+CHECK_host_arbiter.report     := read reported at its pass
 FAULT_host_rx_router.session  := s/cpl_data\[15\] != session \|\|/1\x27b0 ||/
 CHECK_host_rx_router.session  := stale session dropped
+FAULT_host_rx_router.owed     := s/ \|\| head_owed \|\|/ ||/
+CHECK_host_rx_router.owed     := earlier session dropped
 FAULT_reg_bridge.readback     := s/(REG_REG_PARAM: +read_value = )reg_param;/$${1}{reg_param[63:1], 1\x27b0};/
 CHECK_reg_bridge.readback     := read value
 FAULT_key_table.clear         := s/(new_word0\[CTX_VALID\] = )1\x27b0;/$${1}1\x27b1;/
@@ -110,7 +115,9 @@ faults:
 	  case $$fault in \
 	    host_arbiter.limit)     expression='$(FAULT_host_arbiter.limit)';     check='$(CHECK_host_arbiter.limit)' ;; \
 	    host_arbiter.credit)    expression='$(FAULT_host_arbiter.credit)';    check='$(CHECK_host_arbiter.credit)' ;; \
+	    host_arbiter.report)    expression='$(FAULT_host_arbiter.report)';    check='$(CHECK_host_arbiter.report)' ;; \
 	    host_rx_router.session) expression='$(FAULT_host_rx_router.session)'; check='$(CHECK_host_rx_router.session)' ;; \
+	    host_rx_router.owed)    expression='$(FAULT_host_rx_router.owed)';    check='$(CHECK_host_rx_router.owed)' ;; \
 	    reg_bridge.readback)    expression='$(FAULT_reg_bridge.readback)';    check='$(CHECK_reg_bridge.readback)' ;; \
 	    key_table.clear)        expression='$(FAULT_key_table.clear)';        check='$(CHECK_key_table.clear)' ;; \
 	    key_table.wrap)         expression='$(FAULT_key_table.wrap)';         check='$(CHECK_key_table.wrap)' ;; \

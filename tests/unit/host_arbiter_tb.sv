@@ -38,6 +38,8 @@ module host_arbiter_tb;
   logic                   link_up = 1'b0;
   logic [23:0]            tx_bytes_sent = '0;
   logic [15:0]            arb_passed_count;
+  logic                   read_passed;
+  logic [3:0]             read_requester;
   logic [23:0]            queued_bytes;
   logic                   credit_valid = 1'b0;
   logic [63:0]            credit_limit = '0;
@@ -351,6 +353,18 @@ module host_arbiter_tb;
 
   beat_t  expected [$];
   int     open_source = -1;
+
+  // Every MRD must be reported in the cycle after its last beat passed,
+  // with its requester id and the passed count that includes it
+  typedef struct {
+    logic [3:0] requester;
+    longint     count;
+  } read_report_t;
+
+  read_report_t reports_due [$];
+  bit           open_read [SOURCES];
+  logic [3:0]   open_requester [SOURCES];
+  longint       reads_reported = 0;
   longint admitted_total = 0;
   longint passed_total = 0;
   longint passed_previous = 0;
@@ -417,6 +431,7 @@ module host_arbiter_tb;
     declare_check("queued_bytes within limit");
     declare_check("passed count");
     declare_check("passed count at rest");
+    declare_check("read reported at its pass");
     declare_check("round-robin wait");
     declare_check("every source progresses");
     declare_check("no stall");
@@ -455,6 +470,25 @@ module host_arbiter_tb;
 
       any_transfer = 1'b0;
       accepted_source = -1;
+
+      if (read_passed) begin
+        if (reports_due.size() == 0) begin
+          check(1'b0, "read reported at its pass",
+                $sformatf("read of requester %0d reported with no MRD passed", read_requester));
+        end else begin
+          read_report_t want;
+          want = reports_due.pop_front();
+          check(read_requester == want.requester && arb_passed_count == 16'(want.count), "read reported at its pass",
+                $sformatf("read of requester %0d at count %0d, expected requester %0d at count %0d", read_requester,
+                          arb_passed_count, want.requester, 16'(want.count)));
+          reads_reported++;
+        end
+      end else if (reports_due.size() != 0) begin
+        check(1'b0, "read reported at its pass",
+              $sformatf("MRD of requester %0d at count %0d not reported", reports_due[0].requester,
+                        16'(reports_due[0].count)));
+        void'(reports_due.pop_front());
+      end
 
       if (link_up && !link_up_previous) begin
         retire_first_due = 1'b1;
@@ -633,6 +667,11 @@ module host_arbiter_tb;
             end
           end
 
+          if (src_sop[source]) begin
+            open_read[source]      = data[3:0] == PKT_MRD;
+            open_requester[source] = data[14:11];
+          end
+
           beat.data = data;
           beat.sop = src_sop[source];
           beat.eop = src_eop[source];
@@ -648,6 +687,8 @@ module host_arbiter_tb;
           if (src_eop[source]) begin
             open_source = -1;
             passed_total++;
+            if (open_read[source] && !src_poison[source])
+              reports_due.push_back('{requester: open_requester[source], count: passed_total});
             source_packets[source]++;
             // A packet counts against a waiting source only while that
             // source's class had credit, because the arbiter passes over a
@@ -978,6 +1019,8 @@ module host_arbiter_tb;
           $sformatf("%0d beats still expected, valid %b", expected.size(), src_valid));
     check(arb_passed_count == 16'(passed_total), "passed count at rest",
           $sformatf("count %0d, eop accepted %0d", arb_passed_count, passed_total));
+    check(reads_reported > 0 && reports_due.size() == 0, "read reported at its pass",
+          $sformatf("%0d reads reported, %0d still due", reads_reported, reports_due.size()));
     check(stalls == 0, "no stall", $sformatf("%0d stalls of 2000 cycles", stalls));
     check(sent_total > 64'd1 << 24 && passed_total > 64'd1 << 16, "counters wrapped",
           $sformatf("%0d wire bytes sent and %0d packets passed, too few to wrap tx_bytes_sent and arb_passed_count",
