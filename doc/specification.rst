@@ -748,8 +748,9 @@ Failure                                     Outcome
 Send DMA fails its lookup or translation    The request ends with an error completion (kind 2) carrying the
 (done status 1 to 6)                        done status and the bytes acknowledged before the failed frame,
                                             whether or not it asked for a completion. The psns from the
-                                            failed frame on are given to the next request, so the node sees
-                                            no gap.
+                                            failed frame on are given to the next request. A frame emitted
+                                            under the old numbering before that can still reach the node as
+                                            a gap, which the node NAKs and go-back-N repairs.
 Resend DMA of a frame that has already      The frame keeps its psn and the failure is ignored, and the request
 left the device fails (done status 1 to 6)  completes normally once the node acknowledges every frame. If a NAK
                                             from the node has moved the end of the unbroken run back to the
