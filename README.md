@@ -322,12 +322,30 @@ a weakness found by a run or by reasoning, with its cause.
     their completion was polled (7 to 100 a run) without failing on them.
     REG_RESULT's power-up value of 0x0A8800 was not reproduced, because the
     bench starts every register at its initial value.
-29. **A resend of a frame that left once.** A frame that left the device
-    keeps its psn, so if it was lost on the wire and its key is then
-    invalidated, every resend fails and the port's head waits on it. No run
-    has shown this (specification, section 14).
+29. **A frame that left once and was lost.** Such a frame is given back
+    only on a NAK from the node, because a time-out alone does not show
+    that the node never took it (its ACK can be lost). If its lkey is
+    invalidated before the resend, the request ends in error once a later
+    frame of its connection draws that NAK, so window_lost_inval_timeout,
+    whose next send follows 150 us later, ends the lost send 177.4 us after
+    its doorbell against the case's bound of 127 us, and without a later
+    send on the connection the request and the port's window wait for one.
+    The NAK is not taken if a copy of the frame left after a later frame
+    of the connection, if it arrives while another NAK is judged, or
+    beyond the clean span of 2,047 psns. The node NAKs a gap only once,
+    so the window then stops at the request. None of these cases has been
+    run (specification, sections 5 and 14).
 30. **Block RAM.** The table of sent psns adds four block RAMs, so synthesis
     of 5310775 uses 205 of the 208 DP16KD.
+31. **Completions of earlier link sessions.** The router drops them by the
+    count of reads that the host accepted before each drop and has not yet
+    answered. This holds only while the host bridge answers every read it
+    accepted, across retrains too, in request order per requester id, and
+    never poisons a completion (interface specification, section 4). A
+    bridge that drops one owed completion leaves every later completion of
+    that requester dropped. The owed count holds eight unanswered reads of
+    a requester over 31 retrains, and a read must be answered within 32,768
+    packets at the arbiter.
 ## 5 Runs
 
 The records in `runs/` are short: what ran, the figures, the cause of each
