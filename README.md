@@ -83,16 +83,15 @@ failed`, and each step reports its time.
 
 ## 3 Status
 
-Each figure below names the run or the record that made it. Commit 6ab0a20
-is the tree that this landing tested at the pins: the directed set and the
-CI scenario on seeds 1 to 100 with varied internal latencies. The bounds,
-the rate runs, the epoch wrap, the link budget, the protocol models and the
-release checks ran on commit 5310775, which differs from it in the send
-window's handling of renumbered frames, a register stage of the send ring's
-page clamp, the gate-level and four-state build mends and the documents.
-Place and route ran on commit e972563 and was not rerun, because this
-landing changes correctness, not structure. The clean-clone CI run is
-recorded in runs/integration-checks.md.
+Each figure below names the run or the record that made it. Commit 8171b55
+is the tree that this landing tested at the pins: the directed set, the
+CI scenario on seeds 1 to 40 with varied internal latencies, the bounds on
+the shortened timers, the unit testbenches, synthesis and transport_engine
+out of context (runs/lost-frame-and-stale-completions.md). The rate runs,
+the epoch wrap, the link budget, the protocol models and the release checks
+ran on commit 5310775 and were not rerun. Place and route ran on commit
+e972563 and was not rerun. The clean-clone CI runs are recorded in
+runs/integration-checks.md.
 
 | Target | State | Figure | Run |
 |---|---|---|---|
@@ -100,7 +99,7 @@ recorded in runs/integration-checks.md.
 | Grade-7 place and route of the same netlist | measured, not a target yet | placed, not routed: core_clk 45.0, gtx_clk 96.1, htx_sclk 59.3, hrx_sclk 98.6 MHz after placement | runs/pnr-grade8-run10.md |
 | Packed design within about 80 % of the logic cells | missed | 75,014 TRELLIS_COMB (89.7 %) and 201 of 208 DP16KD on e972563; 85.4 % on the slice change alone before the last merges | runs/pnr-grade8-run10.md, runs/cells.md |
 | Core paths within 8 LUT levels (`make depth`) | missed | 1,313 core_clk register inputs at 9 levels or more, worst 11.7 in the arbiter, on e972563 | runs/pnr-grade8-run10.md, runs/core-structure.md |
-| Every core unit closes at 107 MHz out of context, grade 8 | met where rerun | transport_engine 124.84 MHz on 6ab0a20, xlate_slice 153.35 and key_table 125.33 MHz on the entry-index change (seed 1); host_arbiter 112.3, reg_bridge 157.8, transmit dma_mover 147.3, fence_engine 155.0 MHz on the trees of their records | runs/entry-index-and-clear.md, runs/core-structure.md |
+| Every core unit closes at 107 MHz out of context, grade 8 | met where rerun | transport_engine 126.18 MHz on 8171b55, xlate_slice 153.35 and key_table 125.33 MHz on the entry-index change (seed 1); host_arbiter 112.3, reg_bridge 157.8, transmit dma_mover 147.3, fence_engine 155.0 MHz on the trees of their records | runs/entry-index-and-clear.md, runs/core-structure.md |
 | Host link logic at 1.33 x 125 MHz out of context | missed | htx_sclk 130.96, hrx_sclk 133.12 MHz against 166.7, worst of seeds 1 and 2 | runs/link-byte-budget.md |
 | Every clock on a global or edge network | met on run 5 | 31 clock nets, 0 failures; not checked on run 10, which did not route | runs/pnr-grade8-run5.md |
 | Every clock crossing bounded in routed delays | met on runs 5 and 6 | 26 of 26 pairs; not checked on run 10 | runs/pnr-grade8-run5.md |
@@ -108,8 +107,8 @@ recorded in runs/integration-checks.md.
 | Hold check of the flow | met on the planted case | fails on tests/cases/hold_skew (slack -4.02 ns); no full-design run has routed with it | runs/flash-and-hold.md |
 | Pins and I/O standards checked against the package database | met | 173 I/O, every port constrained, 65 SRAM pins | `make pins`, runs/sram-model.md |
 | Each external interface budgeted, assumed figures marked | open | every margin positive on assumed figures except the MDC period, 0.04 ns short with the reference 100 ppm fast | specification, sections 3.6 to 3.12 |
-| Top-level CI scenario passes | met | seeds 1 to 100 with varied internal latencies, 100 of 100, on 6ab0a20 | `make seeds FIRST=1 LAST=100 JITTER=1` |
-| Directed top-level cases pass | met with listed failures | 96 of 99 pass on 6ab0a20; send_range_tail and window_head_host_retrain fail on their listed checks only, window_head_random_state stops before reset (item 27) | `make directed` |
+| Top-level CI scenario passes | missed | seeds 1 to 40 with varied internal latencies, 39 of 40 on 8171b55; seed 13 leaves a send of port 2 without a completion after a host link drop (item 32); 100 of 100 on 6ab0a20 | `make seeds FIRST=1 LAST=100 JITTER=1` |
+| Directed top-level cases pass | met with listed failures | 99 of 103 pass on 8171b55; send_range_tail, window_head_host_retrain and window_lost_inval_timeout (item 29) fail on their listed checks only, window_head_random_state stops before reset (item 27) | `make directed` |
 | Each domain reset alone, in mid-traffic, after its FIFO pointers wrapped | met on seed 1 | 10 of 10 reset cases, port reset checks at 175 ports, in the directed set of 5310775 | runs/reset-matrix.md |
 | Fence across the wrap of E at the pins | met on seed 1 | 67,584 invalidates, 1,100,003 checks, 0 failed, 139 s, on 5310775 | `make epoch-wrap` |
 | Line rate on every port both ways, 64-byte frames | missed | WRITEs in at line rate, sends out at 99.49 % on every port (the run wants line rate within one frame and 0.1 %), no ACK frame on the wire, on 5310775; a driver ring of 256 entries gives the same, and the cause is not traced (item 23) | runs/rates.md |
@@ -346,6 +345,13 @@ a weakness found by a run or by reasoning, with its cause.
     that requester dropped. The owed count holds eight unanswered reads of
     a requester over 31 retrains, and a read must be answered within 32,768
     packets at the arbiter.
+32. **CI scenario seed 13.** On 8171b55 seed 13 with varied latencies
+    fails: a send of port 2 posted 3.8 us before a host link drop never
+    completes, so port 2's transmit path stops and 12 node WRITEs are never
+    acknowledged. The same seed fails on the count-based router change
+    alone and passes on the transport change alone and on 6ab0a20, so the
+    owed count of the transmit mover of port 2 is the likely cause. It has
+    not been traced.
 ## 5 Runs
 
 The records in `runs/` are short: what ran, the figures, the cause of each

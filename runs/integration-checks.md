@@ -74,3 +74,25 @@ took 1,715 s with its bench build) when this record was written, and was
 running the planted faults with synthesis beside them; its closing line is
 not recorded here. Place and route, `make units`,
 `make depth` and `make faults` outside CI were not run on these trees.
+
+The landing CI of commit aee328d, the tree of this section with its
+records, passed in 4,729 s.
+
+## 5 Checks of Commit 8171b55
+
+The lost-frame and stale-completion mends, their directed cases and the
+document changes were merged into commit 8171b55. The runs are those of
+runs/lost-frame-and-stale-completions.md, section 3: the directed set 99
+of 103 with three listed failures and window_head_random_state failing,
+seeds 1 to 40 with latency variation 39 of 40 (seed 13 failing), the
+bounds with the three listed failures, the unit testbenches 6 of 6,
+transport_engine out of context 126.18 MHz and synthesis 50,638 LUT4,
+7,974 CCU2C and 205 DP16KD.
+
+A clean clone of commit 67c01b2, whose design and testbench are those of
+8171b55, through `.ci/run` (CI=true, empty HOME) had passed lint, the pin
+and case checks, the models, the common and RAM tests, the unit testbenches
+and the CI scenario (4,489 passed, 0 failed, 1,696 s with its bench build)
+when this record was written. Its planted-fault step was running, with
+the shared fault build failed so that each row builds on its own, and its
+closing line is not recorded here.

@@ -43,17 +43,19 @@ dropped its queued and unacknowledged completions at the drop.
 
 ## 3 Results
 
-The new cases and the checks of commit 67c01b2 are listed below. The cases
+The new cases and the checks of commit 8171b55 are listed below. The cases
 were written from the fault description, apart from the mends, and all
 four failed on commit aee328d.
 
-| Check | aee328d | 67c01b2 |
+| Check | aee328d | 8171b55 |
 |---|---|---|
 | window_lost_inval_nak | fail, no completion 127 us after the doorbell | pass |
 | window_lost_inval_timeout | fail, no completion 127 us after the doorbell | fail (listed), the lost send ends in error 177.4 us after its doorbell |
 | link_stale_cpl_register | fail, registration of index 61 refused | pass |
 | link_stale_cpl_mover | fail, a WRITE carries an old completion's bytes | pass |
 | Directed set | 96 of 99 pass | 99 of 103 pass, 3 listed, window_head_random_state failing |
+| CI scenario, seeds with varied latencies | 100 of 100, seeds 1 to 100 (6ab0a20) | 39 of 40, seeds 1 to 40, seed 13 failing |
+| Bounds, shortened timers | the three listed failures (5310775) | the same three listed failures, four passing |
 | Unit testbenches | 6 of 6 | 6 of 6 |
 | transport_engine out of context, seed 1 | 124.84 MHz (6ab0a20) | 126.18 MHz |
 | Synthesis LUT4, CCU2C, DP16KD | 49,429, 7,670, 205 (5310775) | 50,638, 7,974, 205 |
@@ -71,6 +73,19 @@ tb_top: window port 0 frames taken 3, duplicates 0, gaps 1, NAKs 1, dropped 1, s
 The added logic is mostly the router's open-read rings (16 places of 16
 bits for each of nine requesters, in LUT RAM) and its owed counts, and the
 NAK judge of each transport engine.
+
+Seed 13 of the CI scenario fails after the forwarded clock is stopped at
+305.35 us. A send of port 2 posted at 301.59 us never completes, the port's
+transmit path stops behind it, and the node resends its own WRITEs every
+30 us without an acknowledgement. The seed fails the same way on the
+router change alone and passed on the transport change alone, so the owed
+count of port 2's transmit mover is the likely cause. It is not traced.
+
+```
+FAIL 718890000: 12 node WRITEs never acknowledged
+FAIL 718890000: 1 posted sends never completed
+tb_top: port 2 send wr_id 8 (DMA 84, outcome OUTCOME_PASS) has no completion
+```
 
 ## 4 Not Run
 
