@@ -90,9 +90,8 @@ transport_engine out of context 126.18 MHz and synthesis 50,638 LUT4,
 7,974 CCU2C and 205 DP16KD.
 
 A clean clone of commit 67c01b2, whose design and testbench are those of
-8171b55, through `.ci/run` (CI=true, empty HOME) had passed lint, the pin
-and case checks, the models, the common and RAM tests, the unit testbenches
-and the CI scenario (4,489 passed, 0 failed, 1,696 s with its bench build)
-when this record was written. Its planted-fault step was running, with
-the shared fault build failed so that each row builds on its own, and its
-closing line is not recorded here.
+8171b55, passed every step of `.ci/run` (CI=true, empty HOME), with the CI
+scenario at 4,489 passed, 0 failed (1,696 s with its bench build). Its
+planted-fault step took 2,693 s, because the shared fault build hit the
+step's time-out and each row was built on its own. The run ended with
+`15 passed, 0 failed` after 4,628 s.
