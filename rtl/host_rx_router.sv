@@ -216,10 +216,12 @@ module host_rx_router
   // ---------------------------------------------------------------------------
   // Completion steering
   // ---------------------------------------------------------------------------
-  // The destination is latched from the header beat and held to the end
-  // of the packet. Nothing is routed while the link is down, and a
-  // completion of an earlier link session is dropped, because its requester
-  // was aborted when the link went down.
+  // The destination and the drop decision are taken from the header beat
+  // and held to the end of the packet. A packet whose header was routed
+  // before a link drop is routed whole, because its requester drops a
+  // completion by its own rules only at the end marker. Nothing new is
+  // routed while the link is down, and a completion of an earlier link
+  // session is dropped, because its requester was aborted at the drop.
   logic [3:0]            target;
   logic                  discard;
   logic                  head_discard;
@@ -230,7 +232,7 @@ module host_rx_router
 
   assign head_discard  = cpl_data[15] != session || !head_known || head_owed || !link_live;
   assign route         = head_beat ? head_target : target;
-  assign route_discard = head_beat ? head_discard : discard || !link_live;
+  assign route_discard = head_beat ? head_discard : discard;
   assign cpl_ready     = slice_ready && !settle_hold;
 
   always_comb begin
@@ -252,8 +254,6 @@ module host_rx_router
         end
         in_packet <= !cpl_eop;
       end
-      if (!link_live)
-        discard <= 1'b1;
     end
   end
 

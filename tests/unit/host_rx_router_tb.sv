@@ -363,8 +363,8 @@ module host_rx_router_tb;
   // ---------------------------------------------------------------------------
   // A beat is judged as the router takes it. A completion reaches its
   // requester only while the link is up, the cycle of the rise excluded,
-  // and only if it answers a read of the current period. The rest of a
-  // packet open at link_down is cut.
+  // and only if it answers a read of the current period. A packet whose
+  // header was routed is routed whole, across a link drop too.
   typedef struct {
     int          requester;
     logic [63:0] data;
@@ -384,8 +384,6 @@ module host_rx_router_tb;
     bit live;
     live           = link_up && link_up_before;
     link_up_before = link_up;
-    if (!live)
-      port_routing = 1'b0;
     if (!rst && cpl_valid && cpl_ready) begin
       if (cpl_sop && !port_in_packet) begin
         port_packet  = on_port.pop_front();
