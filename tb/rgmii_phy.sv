@@ -573,9 +573,13 @@ module rgmii_phy #(
     if (verbosity > 1)
       note($sformatf("port %0d: WRITE psn %0d of %0d bytes, pad %0d, payload %0d", PORT, psn, frame.size(), pad,
                      length));
+    if (pad == 1 && frame.size() == PROBE_FRAME_BYTES) begin
+      device_probe(frame, connection, psn);
+      return;
+    end
     if (pad > 21 || (pad != 0 && frame.size() != 64)) begin
       bad_frames++;
-      check(1'b0, $sformatf("port %0d: WRITE psn %0d with pad %0d in a %0d-byte frame", PORT, psn, pad, frame.size()));
+      window_fail($sformatf("port %0d: WRITE psn %0d with pad %0d in a %0d-byte frame", PORT, psn, pad, frame.size()));
       return;
     end
     if (window_checks) begin window_write(frame, connection, psn, pad); return; end
@@ -585,12 +589,15 @@ module rgmii_phy #(
     end
     // a retransmission of an accepted frame is acked again, a gap is refused
     if (psn != expected_psn[connection]) begin
+      bit ahead;
+      ahead = ((psn - expected_psn[connection]) & 24'hFFFFFF) < 24'h800000;
       device_resends++;
-      send_frame(ethernet_frame(control_body(connection,
-                 ((psn - expected_psn[connection]) & 24'hFFFFFF) < 24'h800000, expected_psn[connection])), 1'b0);
+      if (ahead) nak_open[connection] = 1'b1;
+      send_frame(ethernet_frame(control_body(connection, ahead, expected_psn[connection])), 1'b0);
       return;
     end
     expected_psn[connection] = (psn + 1) & 24'hFFFFFF;
+    nak_open[connection]     = 1'b0;
     if (ack_coalesce) begin
       ack_owed[connection] = 1'b1;
     end else begin
@@ -620,6 +627,66 @@ module rgmii_phy #(
                           PORT, psn, get_be(frame, 26, 4), expected.rkey, get_be(frame, 30, 8), expected.va,
                           length, expected.payload.size()));
     sends_checked++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Probes from the device
+  // ---------------------------------------------------------------------------
+  // A probe follows a resend that failed for good after its frame had left.
+  // Its pad of 1 in a frame over 64 bytes makes a receiver cut it at its last
+  // beat, so it is never written, taken or acknowledged, and the only answer
+  // it can draw is the one NAK still owed for a gap.
+  localparam int PROBE_FRAME_BYTES = 72;
+
+  int probes_seen;
+
+  function automatic string probe_flaws(bytes_t frame);
+    string flaws;
+    flaws = "";
+    if (frame[15] != 0) flaws = {flaws, $sformatf(" flags 0x%02h", frame[15])};
+    if (get_be(frame, 22, 4) != 0) flaws = {flaws, $sformatf(" ack field 0x%08h", get_be(frame, 22, 4))};
+    if (get_be(frame, 26, 4) != 0) flaws = {flaws, $sformatf(" rkey 0x%08h", get_be(frame, 26, 4))};
+    if (get_be(frame, 30, 8) != 0) flaws = {flaws, $sformatf(" va 0x%012h", get_be(frame, 30, 8))};
+    for (int i = 14 + TRANSPORT_HEADER_BYTES; i < frame.size() - 4; i++)
+      if (frame[i] != 0) begin
+        flaws = {flaws, $sformatf(" byte %0d of the body 0x%02h", i - 14 - TRANSPORT_HEADER_BYTES, frame[i])};
+        break;
+      end
+    return flaws;
+  endfunction
+
+  function automatic void device_probe(bytes_t frame, int connection, int psn);
+    string where;
+    string flaws;
+    probes_seen++;
+    where = $sformatf("port %0d: probe psn %0d on connection %0d", PORT, psn, connection);
+    if (verbosity > 1) note(where);
+
+    // form
+    flaws = probe_flaws(frame);
+    if (flaws != "") begin
+      bad_frames++;
+      window_fail({where, " malformed:", flaws});
+      return;
+    end
+    if (!expected_psn.exists(connection)) begin
+      window_fail({where, ", connection closed"});
+      return;
+    end
+    if (((expected_psn[connection] - 1 - psn) & 24'hFFFFFF) < 24'h800000) begin
+      window_fail($sformatf("%s behind the expected psn %0d", where, expected_psn[connection]));
+      return;
+    end
+
+    // gap: the NAK still owed, if any
+    if (psn == expected_psn[connection] || (nak_open.exists(connection) && nak_open[connection])) return;
+    nak_open[connection] = 1'b1;
+    if (window_checks) begin
+      naks_sent_window++;
+      control_to_device(connection, 1'b1, expected_psn[connection]);
+    end else begin
+      send_frame(ethernet_frame(control_body(connection, 1'b1, expected_psn[connection])), 1'b0);
+    end
   endfunction
 
   // ---------------------------------------------------------------------------

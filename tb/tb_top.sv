@@ -254,10 +254,11 @@ module tb_top;
     $display("tb_top: SRAM         %s", sram.summary());
     $display("tb_top: streams      %0d hold violations, latency jitter %s", stream_violations,
              $test$plusargs("latency_jitter") ? "on" : "off");
-    $display("tb_top: nodes        WRITEs acked %0d checked %0d, sends checked %0d, completions %0d (%0d in error)",
+    $display("tb_top: nodes        WRITEs acked %0d checked %0d, sends checked %0d, probes %0d, completions %0d (%0d in error)",
              phy0.writes_acked + phy1.writes_acked + phy2.writes_acked + phy3.writes_acked,
              phy0.writes_checked + phy1.writes_checked + phy2.writes_checked + phy3.writes_checked,
              phy0.sends_checked + phy1.sends_checked + phy2.sends_checked + phy3.sends_checked,
+             phy0.probes_seen + phy1.probes_seen + phy2.probes_seen + phy3.probes_seen,
              completions_seen[0] + completions_seen[1] + completions_seen[2] + completions_seen[3],
              error_completions[0] + error_completions[1] + error_completions[2] + error_completions[3]);
     if (failures.size() > 0) begin

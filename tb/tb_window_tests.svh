@@ -17,6 +17,7 @@
       "naks":        return `TB_NODE_VALUE(port, naks_sent_window);
       "dropped":     return `TB_NODE_VALUE(port, frames_dropped);
       "caught":      return `TB_NODE_VALUE(port, planted_caught);
+      "probes":      return `TB_NODE_VALUE(port, probes_seen);
       "undelivered": return `TB_NODE_VALUE(port, sends_outstanding());
       default:       check(1'b0, $sformatf("no node count %s", name));
     endcase
@@ -223,9 +224,9 @@
 
     for (int port = 0; port < 4; port++) begin
       if (!window_port[port]) continue;
-      $display("tb_top: window port %0d frames taken %0d, duplicates %0d, gaps %0d, NAKs %0d, dropped %0d, sends completed %0d, completion mean %0.1f us max %0.1f us",
+      $display("tb_top: window port %0d frames taken %0d, duplicates %0d, gaps %0d, NAKs %0d, dropped %0d, probes %0d, sends completed %0d, completion mean %0.1f us max %0.1f us",
                port, node_count(port, "taken"), node_count(port, "duplicates"), node_count(port, "gaps"),
-               node_count(port, "naks"), node_count(port, "dropped"), latency_count[port],
+               node_count(port, "naks"), node_count(port, "dropped"), node_count(port, "probes"), latency_count[port],
                latency_count[port] > 0 ? latency_sum_us[port] / latency_count[port] : 0.0, latency_max_us[port]);
       if (sends[port].size() > 0)
         window_fail($sformatf("port %0d: %0d sends without a completion, first wr_id %0d", port, sends[port].size(),
@@ -240,10 +241,12 @@
     int total;
     total = 0;
     for (int port = 0; port < 4; port++) if (window_port[port]) total += node_count(port, what);
-    if (relation == "exactly")
-      check(total == count, $sformatf("window: %0d %s at the nodes, expected exactly %0d", total, what, count));
-    else
-      check(total <= count, $sformatf("window: %0d %s at the nodes, expected at most %0d", total, what, count));
+    case (relation)
+      "exactly":  check(total == count, $sformatf("window: %0d %s at the nodes, expected exactly %0d", total, what, count));
+      "at_least": check(total >= count, $sformatf("window: %0d %s at the nodes, expected at least %0d", total, what, count));
+      "at_most":  check(total <= count, $sformatf("window: %0d %s at the nodes, expected at most %0d", total, what, count));
+      default:    check(1'b0, $sformatf("window: unknown relation %s", relation));
+    endcase
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -412,6 +415,30 @@
     return frame;
   endfunction
 
+  // Probe as the device sends it, with byte AT of the frame set to VALUE
+  function automatic bytes_t device_probe_frame(int connection, int psn, int at = -1, byte unsigned value = 0);
+    bytes_t      frame;
+    int unsigned fcs;
+    repeat (7) frame.push_back(8'h55);
+    frame.push_back(8'hD5);
+    put_be(frame, node_mac(0), 6);
+    put_be(frame, device_mac(0), 6);
+    put_be(frame, ETHERTYPE_RNIC, 2);
+    frame.push_back(OP_WRITE);
+    frame.push_back(8'h00);
+    put_be(frame, connection, 2);
+    frame.push_back(8'h01);
+    put_be(frame, psn, 3);
+    put_be(frame, 0, 4);
+    put_be(frame, 0, 4);
+    put_be(frame, 0, 8);
+    repeat (30) frame.push_back(8'h00);
+    if (at >= 0) frame[8 + at] = value;
+    fcs = crc32(frame, 8, frame.size() - 8);
+    put_le(frame, fcs, 4);
+    return frame;
+  endfunction
+
   function automatic int caught();
     return window_caught + phy0.planted_caught;
   endfunction
@@ -430,6 +457,10 @@
     send_record_t record;
     int           mark;
     int           connection;
+    int           taken_before;
+    int           naks_before;
+    int           acks_before;
+    int           queued_before;
     connection = 9;
     window_planted = 1'b1;
     phy0.planted   = 1'b1;
@@ -504,6 +535,59 @@
     window_idle(2000.0);
     void'(sends[0].pop_front());
     expect_caught(mark, 2, "a send never delivered or completed");
+
+    // good probes, expected psn 103: cut, never taken or acked, one NAK for the gap
+    mark          = caught();
+    taken_before  = phy0.frames_taken;
+    naks_before   = phy0.naks_sent_window;
+    acks_before   = phy0.acks_due.size();
+    phy0.drop_after[connection] = 0;
+    phy0.device_frame(device_probe_frame(connection, 103));
+    phy0.device_frame(device_probe_frame(connection, 105));
+    phy0.device_frame(device_probe_frame(connection, 106));
+    expect_caught(mark, 0, "good probes");
+    nak.delete();
+    if (phy0.wire_queue.size() > 0) nak = phy0.wire_queue[0].frame;
+    check(phy0.probes_seen == 3 && phy0.frames_taken == taken_before && phy0.acks_due.size() == acks_before &&
+          phy0.naks_sent_window == naks_before + 1 && phy0.expected_psn[connection] == 103 &&
+          phy0.drop_after[connection] == 0 && nak.size() >= 26 && nak[14] == OP_NAK && get_be(nak, 18, 4) == 103,
+          $sformatf("window self-test: after 3 probes %0d seen, %0d taken, %0d NAKs, expected psn %0d, drop_after %0d",
+                    phy0.probes_seen, phy0.frames_taken - taken_before, phy0.naks_sent_window - naks_before,
+                    phy0.expected_psn[connection], phy0.drop_after[connection]));
+    phy0.drop_after[connection] = -1;
+
+    // malformed probes, and pad 2 in a probe-sized frame
+    mark = caught();
+    phy0.device_frame(device_probe_frame(connection, 103, 40, 8'h5A));
+    expect_caught(mark, 1, "a probe with a payload byte set");
+    mark = caught();
+    phy0.device_frame(device_probe_frame(connection, 102));
+    expect_caught(mark, 1, "a probe behind the expected psn");
+    mark = caught();
+    phy0.device_frame(device_probe_frame(connection, 103, 15, 8'h02));
+    phy0.device_frame(device_probe_frame(connection, 103, 25, 8'h67));
+    phy0.device_frame(device_probe_frame(connection, 103, 29, 8'h01));
+    phy0.device_frame(device_probe_frame(connection, 103, 37, 8'h40));
+    phy0.device_frame(device_probe_frame(connection, 103, 18, 8'h02));
+    expect_caught(mark, 5, "probes with flags, ack field, rkey or va set, or pad 2");
+
+    // the same without the window checks
+    phy0.window_checks = 1'b0;
+    mark = caught();
+    phy0.device_frame(device_probe_frame(connection, 103, 67, 8'h01));
+    phy0.device_frame(device_probe_frame(connection, 101));
+    expect_caught(mark, 2, "probes malformed or behind, window checks off");
+    phy0.nak_open[connection] = 1'b0;
+    queued_before = phy0.wire_queue.size();
+    phy0.device_frame(device_probe_frame(connection, 107));
+    phy0.device_frame(device_probe_frame(connection, 108));
+    nak.delete();
+    if (phy0.wire_queue.size() > 0) nak = phy0.wire_queue[phy0.wire_queue.size() - 1].frame;
+    check(phy0.wire_queue.size() == queued_before + 1 && nak.size() >= 26 && nak[14] == OP_NAK &&
+          get_be(nak, 18, 4) == 103 && phy0.expected_psn[connection] == 103,
+          $sformatf("window self-test: %0d frames queued for 2 probes over a gap, window checks off",
+                    phy0.wire_queue.size() - queued_before));
+    phy0.window_checks = 1'b1;
 
     phy0.wire_queue.delete();
     phy0.expected_sends.delete();

@@ -8,7 +8,7 @@ models below.
 
 | Model | File | Function |
 |---|---|---|
-| RGMII PHY and node peer, four instances | `tb/rgmii_phy.sv` | 125 MHz DDR receive clock with drift, in-band status, FCS, FCS error injection, link drops; transport WRITE, ACK and NAK with go-back-N retransmission; checks every frame the device sends, and that a WRITE writes only the bytes from the remote va of its send up to its length, padding included |
+| RGMII PHY and node peer, four instances | `tb/rgmii_phy.sv` | 125 MHz DDR receive clock with drift, in-band status, FCS, FCS error injection, link drops; transport WRITE, ACK and NAK with go-back-N retransmission; checks every frame the device sends, probes included, and that a WRITE writes only the bytes from the remote va of its send up to its length, padding included |
 | Host bridge | `tb/host_bridge.sv` | ten LVDS lanes at 500 Mb/s with a forwarded clock, training, framing, CRC-32, sequence numbers, ACK and NAK, replay, cumulative credits, CRC error injection, link drop and retrain; host memory; the driver's register, invalidate and ring accesses |
 | SRAM | `tb/sram_model.sv` | pipelined ZBT SRAM, 1M x 36, read latency 2, late write, byte writes, burst counter, sparse contents; flags bus conflicts, reads outside the capture window, OE late, undriven write data, setup and hold |
 | Reference model | `tb/ref_model_pkg.sv` | bit-exact translation and fencing, judges every host memory access |
@@ -194,8 +194,10 @@ The tests are listed below with what they exercise.
 | `window_rewind_dead_key` | a delivered send whose key is then invalidated, rewound by a NAK on a second connection of the port |
 | `window_late_ack`, `window_single_loss` | sends of 1,500 to 4,000 bytes with the node acknowledging 15 to 20 us late, and maximum frames with one frame lost once; no duplicate beyond the resend of the loss |
 | `window_lost_inval_nak`, `_timeout` | a send lost on the wire whose key is invalidated before its resend, and a send from a live key 0.7 us or 150 us after the invalidate, so the node's NAK or the time-out finds the loss: the lost send ends in error, the live one takes its psn and the node takes its bytes once, each within 127 us of its doorbell, then one more send completes |
+| `window_lost_inval_alone` | the same loss with nothing posted until the lost send has ended, so only the probe after its failed resend can draw the node's NAK: the lost send ends in error within 127 us of its doorbell, a send from a live key then takes its psn with no gap at the node, one more send completes, and at least one probe is seen |
+| `window_ack_lost_inval` | a send taken by the node, whose ACKs on the connection are held for 120 us, and its key invalidated before the time-out, so a resend of the delivered frame fails: the send completes normally within 183 us of its doorbell, no psn reaches the node twice, two more sends complete, and at least one probe is seen |
 | `window_line_rate` | four ports at line rate both ways with 1,518-byte frames, the node acknowledging within 2 us, no frame sent again |
-| `window_checks_bad` | nine planted inputs through the node and driver window checks, each of which must be caught |
+| `window_checks_bad` | nine planted inputs through the node and driver window checks, and nine bad probe frames (a header field or body byte set, pad 2, a psn behind the expected psn), seven with the window checks on and two with them off, each of which must be caught; good probes must be neither taken nor acknowledged, must leave a planted loss armed and must draw one NAK for a gap |
 | `link_done_clock_stop` | bursts of INVAL and REGWR packets ended by a stop of the forwarded clock; DONE equal to the last packet taken and every packet executed once |
 | `link_retrain_clock_stop` | three stops of the forwarded clock on an idle link, each followed by a RETRAIN from the device |
 | `reg_result_reset` | REG_RESULT reads 0 after power-up, board and core resets that follow registrations |
@@ -327,6 +329,9 @@ The limits of the bench are listed below.
   registration only, not by its first access or its link session.
 * Receive completions with notify (kind 1) are counted, not matched to the
   WRITEs that asked for them.
+* The node checks that a probe's psn is not behind its expected psn, but not
+  that it is one past the last psn seen on the connection, because a frame
+  that a port drop flushes from the MAC never reaches the node.
 * Sends on the rings set up by `bring_up` are kept within one frame (1,476
   bytes). Sends on a ring moved by `rings` may be longer, and the node then
   expects one WRITE for each 1,476 bytes from the first byte, the last one
