@@ -494,6 +494,16 @@ device's sends 14.8 to 31.1 % of line rate. With more than four
 connections of one port in flight at once the acks are no longer coalesced
 (specification, section 12.7).
 
+When a resend of a frame that has already left the device fails on its key,
+the device sends one probe frame on the connection (specification, sections
+5 and 6.1). The probe is a WRITE of 72 bytes with a pad of 1 and no ack.
+Its psn follows the frames of the connection that have left the device in
+order. The node needs no rule of its own for it. By the pad rule of section
+6.1 of the specification it cuts the probe at its last beat, writes nothing
+and owes no ACK, and when it still expects an earlier psn it answers the
+gap with its NAK of that psn, as for any WRITE. That NAK lets the device end
+the failed request.
+
 While the host link is full at large frames the ack wait grows with the
 receive FIFOs. It was measured at up to 159 us at 1,323-byte frames, where
 the receive FIFOs overflow and the node resends after a NAK. That case is

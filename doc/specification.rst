@@ -751,12 +751,13 @@ Send DMA fails its lookup or translation    The request ends with an error compl
                                             failed frame on are given to the next request. A frame emitted
                                             under the old numbering before that can still reach the node as
                                             a gap, which the node NAKs and go-back-N repairs.
-Resend DMA of a frame that has already      The frame keeps its psn and the failure is ignored, and the request
-left the device fails (done status 1 to 6)  completes normally once the node acknowledges every frame. If a NAK
-                                            from the node has moved the end of the unbroken run back to the
-                                            frame (below), the failure counts as one of a frame that never left,
-                                            so the request ends in error from that frame and its psns go to the
-                                            next request.
+Resend DMA of a frame that has already      The frame keeps its psn and the failure is not recorded. The frame
+left the device fails (done status 1 to 6)  is dropped at the MAC and one probe frame follows on the connection
+                                            (below). The request completes normally once the node acknowledges
+                                            every frame. If a NAK from the node, drawn by the probe or by a later
+                                            frame, has moved the end of the unbroken run back to the frame, the
+                                            next failure counts as one of a frame that never left, so the request
+                                            ends in error from that frame and its psns go to the next request.
 Send of 0 bytes                             Its one DMA has length 0 and fails its lookup on the range check
                                             (section 7.2, done status 3). The request ends with an error
                                             completion as above, with a byte count of 0. No frame reaches
@@ -786,12 +787,26 @@ copy of P then reached the node ahead of the frame that drew the NAK, and
 the node still expected P when that frame arrived, so it took none of them.
 For this the device keeps, per connection, a clean span of up to 2,047 psns
 below the end of the run, and every frame that leaves out of turn, below the
-end or above it, cuts the span to the psns above its own. No data frame
-starts while a NAK is judged, which takes the rest of the frame being
-emitted and six cycles, and a NAK that arrives while another is judged is
-not judged. Once psns have been given back, a frame built before that point
-is closed with an error beat when it is emitted, so the MAC drops it, and
-the rewind that follows builds it again under its new psn.
+end or above it, cuts the span to the psns above its own. No data frame or
+probe starts while a NAK is judged, which takes the rest of the data frame
+or probe being emitted and six cycles, and a NAK that arrives while another
+is judged is not judged. Once psns have been given back, a frame built
+before that point is closed with an error beat when it is emitted, so the
+MAC drops it, and the rewind that follows builds it again under its new psn.
+
+A retransmission time-out alone gives no psn back, because the node may have
+taken the frame and lost only its ACK. The NAK is drawn instead by a probe
+frame, which the device sends once the resend of a frame that has left fails
+its lookup or translation (done status 1 to 6). The probe carries the end of
+the run as its psn and is cut by every receiver (section 6.1). A node that
+still expects an earlier psn P sees a gap and sends its NAK of P, which is
+judged as above, and the next resend of P then fails as a frame that never
+left. A node that already expects the probe's psn does nothing. The probe
+takes no psn and is never sent again. It is not entered in the send window
+or the sent-psn table, and it does not restart the retransmission timer. It
+starts after ACK and NAK frames and ahead of data frames. One probe can wait
+per port, and a probe requested while one waits is dropped, because the next
+time-out fails the resend again and requests another.
 
 The core transmit arbiter is the single ordering point for everything sent
 to the host: mover writes and read requests, work-request and page-list
@@ -858,7 +873,8 @@ the pad, so a 1,518-byte frame carries 1,476 bytes. A frame is at least 64
 bytes, which holds 22 payload bytes, and the MAC fills a shorter frame with
 zero bytes. A WRITE of fewer than 22 bytes therefore sets the pad to 22 less
 its payload (14 for 8 bytes), and every other WRITE, ACK and NAK sets it to
-0. The device never sends a WRITE of 0 bytes (section 5).
+0, the probe frame below excepted. The device never sends a WRITE of 0
+bytes (section 5).
 
 A receiver drops a WRITE whose pad is above 21, or is not 0 in a frame longer
 than 64 bytes. The device treats a pad above 21 as it treats a wrong
@@ -880,6 +896,29 @@ always sets it, and a NAK sets it with a psn 32 below the one it asks for
 (section 5). The ack request flag asks for a standalone ACK as soon as the
 frame retires, and a node sets it only where it would otherwise wait
 (interface specification, section 6).
+
+The probe frame of section 5 is a WRITE that every receiver cuts. Its
+fields are listed below.
+
+=====================  =======================================================
+Field                  Value
+=====================  =======================================================
+opcode, flags          0x01 (WRITE), 0
+connection id          that of the failed resend
+pad                    1
+psn                    sent psn of the connection when the probe starts, which
+                       is the end of the unbroken run (section 5)
+ack                    0, bit 31 clear
+rkey, virtual address  0
+after the header       30 zero bytes (29 payload bytes and the pad byte)
+frame length           72 bytes with the FCS
+=====================  =======================================================
+
+A receiver cuts the probe at its last beat by the pad rule above, so nothing
+is written, the expected psn is kept and no ACK is owed. The probe's psn is
+never behind the psn that the node expects, so the probe is never taken as
+a duplicate. A probe psn ahead of the expected psn is a gap, which the node
+NAKs as for any WRITE.
 
 6.2 Host Packets
 ----------------
@@ -1734,9 +1773,12 @@ answers the reads of one requester id in request order, across retrains too,
 so while the owed count of a requester is above zero its completions belong
 to earlier sessions. They are dropped, and each last completion lowers the
 count. Completions that the device accepted before a drop stay in the
-completion buffer and reach the router after it, and nothing is routed while
-the link is down or in the cycle it rises, so each such read is closed once,
-before or after the rise, whatever the number of drops in between. A PHY
+completion buffer and reach the router after it. No completion whose header
+arrives while the link is down or in the cycle it rises is routed, so each
+such read is closed once, before or after the rise, whatever the number of
+drops in between. A completion whose header was routed before a drop is
+routed to its end marker, because its requester may see the header after its
+own abort and then drops the packet only at that marker. A PHY
 drop or an SRAM abort leaves the link up, and the requester drops the
 completions of its aborted reads itself (section 9.10).
 
@@ -2427,7 +2469,8 @@ support are given in the interface specification, section 6.
 In the other direction the device resends from the head of the port's
 window when its retransmission timer reaches RETRY_TIMEOUT_US (200 us, 40
 us with SIM_SHORT). The timer restarts when the head moves, at a rewind and
-at the last beat of every data frame that the port hands to its MAC. It
+at the last beat of every data frame that the port hands to its MAC, which
+excludes the probe frame of section 5. It
 counts only while no frame waits in the frame queue or the emitter, and
 only after MAC_DRAIN_US (35 us) from that last beat, the time in which the
 MAC transmit FIFO empties: 4,096 bytes and the preamble, FCS and gap of
@@ -2455,6 +2498,14 @@ While the port keeps handing frames to its MAC, or the host link holds back
 its receive path, the timer does not run, so a lost last frame of a
 connection is then sent again on the node's NAK or once the port falls
 idle, at the latest when every request of its window (32) has been sent.
+
+A lost frame whose lkey is invalidated before its resend needs one more
+round trip. The resend at the time-out fails, its probe draws the node's
+NAK, and the resend that the NAK starts fails as a frame that never left.
+The request therefore ends in error one time-out after its last data frame
+(MAC_DRAIN_US and RETRY_TIMEOUT_US), plus the node's NAK time and two failed
+lookups. While the request stays open, every later time-out sends one probe
+more.
 
 The share of the transmit wire taken by standalone ACK frames at 64-byte
 frames in both directions is listed below. An ACK frame takes 84 byte times
@@ -2774,16 +2825,22 @@ also rows of the design review table.
 * A frame that has left the device and is lost on the wire, for example in
   the MAC transmit FIFO at a PHY drop, is given back only on a NAK from the
   node (section 5). If its lkey is invalidated before the resend, the
-  request ends in error once a later frame of its connection draws that
-  NAK, so without a later send on the connection the request, and the
-  port's window behind it, waits for one. The NAK is not taken if a copy of
-  the frame left after a later frame of the connection, as a go-back-N
+  request ends in error once the probe after a failed resend, or a later
+  frame of its connection, draws that NAK. The NAK is not taken if a copy
+  of the frame left after a later frame of the connection, as a go-back-N
   resend can, which the node then takes unless it is lost as well. Nor is
   it taken if it arrives while another NAK is judged, if its psn lies more
   than 2,047 below the end of the run, or, until CONN_CTRL opens the
   connection again, once a frame has left 2,047 psns or more above that
-  end. The node NAKs a gap only once, so in these cases no rule ends the
-  request and the port's window stops at it. None of them has been run.
+  end. The node NAKs a gap only once until the expected frame arrives, so
+  once its NAK has been refused or lost on the wire, no probe draws
+  another, no rule ends the request and the port's window stops at it.
+  None of these cases has been run.
+* A frame that the node took and whose ACK was lost is never acknowledged
+  once its lkey is invalidated before the resend. Every resend fails, and
+  the node already expects the probe's psn, so it answers nothing. The
+  request and the port's window stop at it, and one probe is sent at every
+  time-out. This case has not been run.
 * The second-drop rule of section 10 acts only within a few tens of cycles
   after link_up rises. The testbench reaches that window with a loss of
   lock of PLL_HTX timed from the edge, and finds the receive rewind still

@@ -221,6 +221,7 @@ module transport_tx
   logic [23:0] judge_sent;
   logic [11:0] judge_span;
   logic [23:0] judge_gap;
+  logic [35:0] sent_rd_data;
 
   logic        next_wr_en;
   logic [5:0]  next_wr_addr;
@@ -590,7 +591,7 @@ module transport_tx
 
   emit_state_t emit_state;
 
-  logic [2:0]  emit_beat;
+  logic [3:0]  emit_beat;
   logic        frame_payload;
   logic [4:0]  frame_pad;
   logic [7:0]  frame_opcode;
@@ -607,13 +608,23 @@ module transport_tx
   logic [5:0]  frame_slot;
   logic [1:0]  frame_numbering;
   logic        frame_stale;
+  logic        frame_probe;
 
   logic [47:0] peer_wire;
   logic [47:0] port_wire;
   logic [63:0] header_beat;
   logic        start_control;
   logic        start_data;
+  logic        start_probe;
   logic        pay_short;
+
+  // Probe frame waiting, at most one
+  logic        probe_valid;
+  logic [5:0]  probe_conn;
+
+  // A probe stays in the header state and sends zero beats after its
+  // header up to 68 bytes, the last beat holding four
+  localparam logic [3:0] PROBE_LAST_BEAT = 4'd8;
 
   function automatic logic [47:0] wire_mac(input logic [47:0] mac);
     wire_mac = {mac[7:0], mac[15:8], mac[23:16], mac[31:24], mac[39:32], mac[47:40]};
@@ -624,22 +635,26 @@ module transport_tx
 
   always_comb begin
     case (emit_beat)
-      3'd0: header_beat = {port_wire[15:0], peer_wire};
-      3'd1: header_beat = {frame_flags, frame_opcode, ETHERTYPE_RNIC[7:0], ETHERTYPE_RNIC[15:8],
+      4'd0: header_beat = {port_wire[15:0], peer_wire};
+      4'd1: header_beat = {frame_flags, frame_opcode, ETHERTYPE_RNIC[7:0], ETHERTYPE_RNIC[15:8],
                            port_wire[47:16]};
-      3'd2: header_beat = {frame_ack_psn[23:16], frame_ack_valid, 7'd0, frame_psn[7:0],
+      4'd2: header_beat = {frame_ack_psn[23:16], frame_ack_valid, 7'd0, frame_psn[7:0],
                            frame_psn[15:8], frame_psn[23:16], 3'd0, frame_pad, 2'd0, frame_conn, 8'd0};
-      3'd3: header_beat = {16'd0, frame_rkey[7:0], frame_rkey[15:8], frame_rkey[23:16],
+      4'd3: header_beat = {16'd0, frame_rkey[7:0], frame_rkey[15:8], frame_rkey[23:16],
                            frame_rkey[31:24], frame_ack_psn[7:0], frame_ack_psn[15:8]};
       default: header_beat = {16'd0, frame_va[7:0], frame_va[15:8], frame_va[23:16],
                               frame_va[31:24], frame_va[39:32], frame_va[47:40]};
     endcase
   end
 
-  // Control frames go first, since a held ack stalls the node
+  // Control frames go first, since a held ack stalls the node. A probe
+  // reads the sent-psn table as a data frame does, so it also waits for
+  // the NAK judge.
   assign start_control  = emit_state == EMIT_IDLE && !flush && run && control_valid;
-  assign start_data     = emit_state == EMIT_IDLE && !flush && run && !control_valid && queue_rd_valid &&
+  assign start_probe    = emit_state == EMIT_IDLE && !flush && run && !control_valid && probe_valid &&
                           judge_state == JUDGE_IDLE;
+  assign start_data     = emit_state == EMIT_IDLE && !flush && run && !control_valid && !probe_valid &&
+                          queue_rd_valid && judge_state == JUDGE_IDLE;
   assign control_take   = start_control;
   assign queue_rd_ready = start_data;
 
@@ -675,14 +690,18 @@ module transport_tx
   always_comb begin
     tx_valid  = 1'b0;
     tx_data   = header_beat;
-    tx_sop    = emit_state == EMIT_HEADER && emit_beat == 3'd0;
+    tx_sop    = emit_state == EMIT_HEADER && emit_beat == 4'd0;
     tx_eop    = 1'b0;
     tx_bytes  = 3'd0;
     tx_error  = 1'b0;
     pay_ready = 1'b0;
     case (emit_state)
       EMIT_HEADER: begin
-        if (emit_beat != 3'd4) begin
+        if (frame_probe) begin
+          tx_valid = 1'b1;
+          tx_eop   = emit_beat == PROBE_LAST_BEAT;
+          tx_bytes = tx_eop ? 3'd4 : 3'd0;
+        end else if (emit_beat != 4'd4) begin
           tx_valid = 1'b1;
         end else if (!frame_payload) begin
           tx_valid = 1'b1;
@@ -740,20 +759,20 @@ module transport_tx
       case (emit_state)
         EMIT_IDLE: begin
           emit_beat <= '0;
-          if (start_control || start_data)
+          if (start_control || start_data || start_probe)
             emit_state <= EMIT_HEADER;
         end
 
         EMIT_HEADER: begin
-          if (flush && emit_beat != 3'd0) begin
+          if (flush && emit_beat != 4'd0) begin
             emit_state <= EMIT_ABORT;
           end else if (flush) begin
             emit_state <= EMIT_IDLE;
           end else if (tx_valid && tx_ready) begin
-            emit_beat <= emit_beat + 3'd1;
+            emit_beat <= emit_beat + 4'd1;
             if (tx_eop)
               emit_state <= EMIT_IDLE;
-            else if (emit_beat == 3'd4)
+            else if (emit_beat == 4'd4 && !frame_probe)
               emit_state <= pay_last ? EMIT_TAIL : EMIT_BODY;
           end
         end
@@ -778,15 +797,16 @@ module transport_tx
   end
 
   always_ff @(posedge clk) begin
-    if (start_control) begin
+    if (start_control || start_probe) begin
       frame_payload   <= 1'b0;
-      frame_pad       <= '0;
-      frame_opcode    <= control_nak ? OP_NAK : OP_ACK;
+      frame_probe     <= start_probe;
+      frame_pad       <= {4'd0, start_probe};
+      frame_opcode    <= start_probe ? OP_WRITE : control_nak ? OP_NAK : OP_ACK;
       frame_flags     <= '0;
-      frame_conn      <= control_conn;
+      frame_conn      <= start_probe ? probe_conn : control_conn;
       frame_psn       <= control_nak ? control_psn : 24'd0;
-      frame_ack_valid <= 1'b1;
-      frame_ack_psn   <= control_nak ? 24'(control_psn - NAK_ACK_LAG) : control_psn;
+      frame_ack_valid <= !start_probe;
+      frame_ack_psn   <= start_probe ? 24'd0 : control_nak ? 24'(control_psn - NAK_ACK_LAG) : control_psn;
       frame_rkey      <= '0;
       frame_va        <= '0;
       frame_error     <= 1'b0;
@@ -794,6 +814,7 @@ module transport_tx
       {frame_pad, frame_conn, frame_psn, frame_flags[0], frame_flags[1], frame_rkey, frame_va} <=
         queue_rd_data[116:0];
       frame_payload    <= 1'b1;
+      frame_probe      <= 1'b0;
       frame_flags[7:2] <= '0;
       frame_slot       <= queue_rd_data[122:117];
       frame_numbering  <= queue_rd_data[124:123];
@@ -803,6 +824,12 @@ module transport_tx
     end else if (pay_valid && pay_ready) begin
       frame_error <= frame_error || pay_error;
     end
+
+    // The probe's psn is the sent psn of its connection, read with
+    // frame_conn from the first header cycle and taken before beat 2
+    if (emit_state == EMIT_HEADER && frame_probe && emit_beat == 4'd1)
+      frame_psn <= sent_rd_data[23:0];
+
     if (piggy_load) begin
       frame_ack_valid <= piggy_valid;
       frame_ack_psn   <= piggy_psn;
@@ -1042,7 +1069,6 @@ module transport_tx
   logic        sent_wr_en;
   logic [5:0]  sent_wr_addr;
   logic [35:0] sent_wr_data;
-  logic [35:0] sent_rd_data;
   logic [35:0] sent_value;
   logic [23:0] sent_gap;
   logic        frame_at_sent;
@@ -1053,7 +1079,7 @@ module transport_tx
   logic [11:0] floor_span;
   logic [11:0] span_cut;
 
-  assign frame_end = tx_valid && tx_ready && tx_eop && frame_opcode == OP_WRITE;
+  assign frame_end = tx_valid && tx_ready && tx_eop && frame_payload;
 
   transport_table #(
     .WIDTH (36),
@@ -1135,9 +1161,9 @@ module transport_tx
   // left before the frame above P that drew the NAK, and the node expected
   // P when that frame arrived, so it never took P. The next failed resend
   // of P is recorded, and the request ends in error and gives its psns
-  // back. No data frame starts while a NAK is judged, so no frame reads the
-  // entry between the judge's read and its write. A NAK that arrives while
-  // another is judged is not judged.
+  // back. No data frame or probe starts while a NAK is judged, so no frame
+  // reads the entry between the judge's read and its write. A NAK that
+  // arrives while another is judged is not judged.
   logic [23:0] judge_acked_gap;
 
   assign judge_acked_gap = judge_psn - judge_acked;
@@ -1157,7 +1183,7 @@ module transport_tx
         end
 
         JUDGE_WAIT: begin
-          if (!(emit_state != EMIT_IDLE && frame_payload) && !sent_write)
+          if (!(emit_state != EMIT_IDLE && frame_opcode == OP_WRITE) && !sent_write)
             judge_state <= JUDGE_READ;
         end
 
@@ -1247,6 +1273,45 @@ module transport_tx
           fault_valid <= 1'b0;
       end
     end
+  end
+
+  // Probe after a failed resend
+  // A resend of a frame that has left, failing on its key or range, is
+  // dropped without a record. A probe at the connection's sent psn then
+  // makes the node NAK the frame it still expects, and the judge can give
+  // that psn back. The done of a DMA is the first one after its error beat,
+  // so it tells a permanent fault from an abort.
+  logic        probe_watch;
+  logic [5:0]  probe_watch_conn;
+  logic [15:0] probe_watch_tag;
+  logic        probe_request;
+
+  assign probe_request = probe_watch && done_valid && done_tag == probe_watch_tag && done_status != 3'd0 &&
+                         done_status != DONE_ABORT;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      probe_watch <= 1'b0;
+      probe_valid <= 1'b0;
+    end else begin
+      if (error_beat)
+        probe_watch <= frame_sent_before && frame_in_window;
+      else if (done_valid)
+        probe_watch <= 1'b0;
+
+      if (flush)
+        probe_valid <= 1'b0;
+      else if (probe_request && !probe_valid)
+        probe_valid <= 1'b1;
+      else if (start_probe)
+        probe_valid <= 1'b0;
+    end
+    if (error_beat) begin
+      probe_watch_conn <= frame_conn;
+      probe_watch_tag  <= frame_psn[15:0];
+    end
+    if (probe_request && !probe_valid)
+      probe_conn <= probe_watch_conn;
   end
 
   always_ff @(posedge clk) begin
