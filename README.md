@@ -83,14 +83,15 @@ failed`, and each step reports its time.
 
 ## 3 Status
 
-Each figure below names the run or the record that made it. Commit 8171b55
+Each figure below names the run or the record that made it. Commit 3923882
 is the tree that this landing tested at the pins: the directed set, the
-CI scenario on seeds 1 to 40 with varied internal latencies, the bounds on
-the shortened timers, the unit testbenches, synthesis and transport_engine
-out of context (runs/lost-frame-and-stale-completions.md). The rate runs,
-the epoch wrap, the link budget, the protocol models and the release checks
-ran on commit 5310775 and were not rerun. Place and route ran on commit
-e972563 and was not rerun. The clean-clone CI runs are recorded in
+CI scenario on seeds 1 to 40 with varied internal latencies, the unit
+testbenches, synthesis and transport_engine out of context
+(runs/lost-frame-probe-and-whole-completions.md). The bounds on the
+shortened timers ran on commit 8171b55, and the rate runs, the epoch wrap,
+the link budget, the protocol models and the release checks on commit
+5310775; none of them was rerun. Place and route ran on commit e972563 and
+was not rerun. The clean-clone CI runs are recorded in
 runs/integration-checks.md.
 
 | Target | State | Figure | Run |
@@ -99,7 +100,7 @@ runs/integration-checks.md.
 | Grade-7 place and route of the same netlist | measured, not a target yet | placed, not routed: core_clk 45.0, gtx_clk 96.1, htx_sclk 59.3, hrx_sclk 98.6 MHz after placement | runs/pnr-grade8-run10.md |
 | Packed design within about 80 % of the logic cells | missed | 75,014 TRELLIS_COMB (89.7 %) and 201 of 208 DP16KD on e972563; 85.4 % on the slice change alone before the last merges | runs/pnr-grade8-run10.md, runs/cells.md |
 | Core paths within 8 LUT levels (`make depth`) | missed | 1,313 core_clk register inputs at 9 levels or more, worst 11.7 in the arbiter, on e972563 | runs/pnr-grade8-run10.md, runs/core-structure.md |
-| Every core unit closes at 107 MHz out of context, grade 8 | met where rerun | transport_engine 126.18 MHz on 8171b55, xlate_slice 153.35 and key_table 125.33 MHz on the entry-index change (seed 1); host_arbiter 112.3, reg_bridge 157.8, transmit dma_mover 147.3, fence_engine 155.0 MHz on the trees of their records | runs/entry-index-and-clear.md, runs/core-structure.md |
+| Every core unit closes at 107 MHz out of context, grade 8 | met where rerun | transport_engine 125.74 MHz on 3923882, xlate_slice 153.35 and key_table 125.33 MHz on the entry-index change (seed 1); host_arbiter 112.3, reg_bridge 157.8, transmit dma_mover 147.3, fence_engine 155.0 MHz on the trees of their records | runs/lost-frame-probe-and-whole-completions.md, runs/entry-index-and-clear.md, runs/core-structure.md |
 | Host link logic at 1.33 x 125 MHz out of context | missed | htx_sclk 130.96, hrx_sclk 133.12 MHz against 166.7, worst of seeds 1 and 2 | runs/link-byte-budget.md |
 | Every clock on a global or edge network | met on run 5 | 31 clock nets, 0 failures; not checked on run 10, which did not route | runs/pnr-grade8-run5.md |
 | Every clock crossing bounded in routed delays | met on runs 5 and 6 | 26 of 26 pairs; not checked on run 10 | runs/pnr-grade8-run5.md |
@@ -107,8 +108,8 @@ runs/integration-checks.md.
 | Hold check of the flow | met on the planted case | fails on tests/cases/hold_skew (slack -4.02 ns); no full-design run has routed with it | runs/flash-and-hold.md |
 | Pins and I/O standards checked against the package database | met | 173 I/O, every port constrained, 65 SRAM pins | `make pins`, runs/sram-model.md |
 | Each external interface budgeted, assumed figures marked | open | every margin positive on assumed figures except the MDC period, 0.04 ns short with the reference 100 ppm fast | specification, sections 3.6 to 3.12 |
-| Top-level CI scenario passes | missed | seeds 1 to 40 with varied internal latencies, 39 of 40 on 8171b55; seed 13 leaves a send of port 2 without a completion after a host link drop (item 32); 100 of 100 on 6ab0a20 | `make seeds FIRST=1 LAST=100 JITTER=1` |
-| Directed top-level cases pass | met with listed failures | 99 of 103 pass on 8171b55; send_range_tail, window_head_host_retrain and window_lost_inval_timeout (item 29) fail on their listed checks only, window_head_random_state stops before reset (item 27) | `make directed` |
+| Top-level CI scenario passes | met | seeds 1 to 40 with varied internal latencies, 40 of 40 on 3923882 | `make seeds FIRST=1 LAST=100 JITTER=1` |
+| Directed top-level cases pass | met with listed failures | 102 of 105 pass on 3923882; send_range_tail and window_head_host_retrain fail on their listed checks only, window_head_random_state stops before reset (item 27) | `make directed` |
 | Each domain reset alone, in mid-traffic, after its FIFO pointers wrapped | met on seed 1 | 10 of 10 reset cases, port reset checks at 175 ports, in the directed set of 5310775 | runs/reset-matrix.md |
 | Fence across the wrap of E at the pins | met on seed 1 | 67,584 invalidates, 1,100,003 checks, 0 failed, 139 s, on 5310775 | `make epoch-wrap` |
 | Line rate on every port both ways, 64-byte frames | missed | WRITEs in at line rate, sends out at 99.49 % on every port (the run wants line rate within one frame and 0.1 %), no ACK frame on the wire, on 5310775; a driver ring of 256 entries gives the same, and the cause is not traced (item 23) | runs/rates.md |
@@ -323,19 +324,25 @@ a weakness found by a run or by reasoning, with its cause.
     bench starts every register at its initial value.
 29. **A frame that left once and was lost.** Such a frame is given back
     only on a NAK from the node, because a time-out alone does not show
-    that the node never took it (its ACK can be lost). If its lkey is
-    invalidated before the resend, the request ends in error once a later
-    frame of its connection draws that NAK, so window_lost_inval_timeout,
-    whose next send follows 150 us later, ends the lost send 177.4 us after
-    its doorbell against the case's bound of 127 us, and without a later
-    send on the connection the request and the port's window wait for one.
-    The NAK is not taken if a copy of the frame left after a later frame
-    of the connection, if it arrives while another NAK is judged, or
-    beyond the clean span of 2,047 psns. The node NAKs a gap only once,
-    so the window then stops at the request. None of these cases has been
-    run (specification, sections 5 and 14).
+    that the node never took it (its ACK can be lost). When its lkey is
+    invalidated before the resend, the failed resend is followed by a
+    probe frame that the node cuts and answers with its NAK of the lost
+    psn, so the request ends in error one time-out after its last frame
+    (83.8 us after the doorbell in window_lost_inval_timeout and
+    window_lost_inval_alone). The node NAKs a gap only once until the
+    expected frame arrives, so once that NAK has been refused or lost on
+    the wire no probe draws another, and the request and the port's window
+    stop at it. The device refuses it if a copy of the frame left after a
+    later frame of the connection, if it arrives while another NAK is
+    judged, or beyond the clean span of 2,047 psns. A frame that the node
+    took and whose ACK was lost is never acknowledged once its lkey is
+    invalidated, because the node already expects the probe's psn and
+    answers nothing, and one probe is sent at every time-out.
+    window_ack_lost_inval holds the node's ACKs for 120 us and passes, but
+    no run loses them. None of the other cases has been run either
+    (specification, sections 5 and 14).
 30. **Block RAM.** The table of sent psns adds four block RAMs, so synthesis
-    of 5310775 uses 205 of the 208 DP16KD.
+    of 3923882 uses 205 of the 208 DP16KD (50,897 LUT4, 7,984 CCU2C).
 31. **Completions of earlier link sessions.** The router drops them by the
     count of reads that the host accepted before each drop and has not yet
     answered. This holds only while the host bridge answers every read it
@@ -345,13 +352,13 @@ a weakness found by a run or by reasoning, with its cause.
     that requester dropped. The owed count holds eight unanswered reads of
     a requester over 31 retrains, and a read must be answered within 32,768
     packets at the arbiter.
-32. **CI scenario seed 13.** On 8171b55 seed 13 with varied latencies
-    fails: a send of port 2 posted 3.8 us before a host link drop never
-    completes, so port 2's transmit path stops and 12 node WRITEs are never
-    acknowledged. The same seed fails on the count-based router change
-    alone and passes on the transport change alone and on 6ab0a20, so the
-    owed count of the transmit mover of port 2 is the likely cause. It has
-    not been traced.
+32. **Replay model behind the transport rules.** The Murphi replay model
+    has neither the NAK judge that gives a lost frame's psns back nor the
+    probe after a failed resend, so neither rule has been model-checked.
+    Both are exercised only by the directed cases window_lost_inval_nak,
+    window_lost_inval_timeout, window_lost_inval_alone and
+    window_ack_lost_inval. No probe appears in the CI scenario.
+
 ## 5 Runs
 
 The records in `runs/` are short: what ran, the figures, the cause of each
