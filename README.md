@@ -85,13 +85,12 @@ failed`, and each step reports its time.
 
 Each figure below names the run or the record that made it. Commit 3923882
 is the tree that this landing tested at the pins: the directed set, the
-CI scenario on seeds 1 to 40 with varied internal latencies, the unit
-testbenches, synthesis and transport_engine out of context
-(runs/lost-frame-probe-and-whole-completions.md). The bounds on the
-shortened timers ran on commit 8171b55, and the rate runs, the epoch wrap,
-the link budget, the protocol models and the release checks on commit
-5310775; none of them was rerun. Place and route ran on commit e972563 and
-was not rerun. The clean-clone CI runs are recorded in
+CI scenario on seeds 1 to 100 with varied internal latencies, the bounds on
+the shortened timers, the unit testbenches, synthesis and transport_engine
+out of context (runs/lost-frame-probe-and-whole-completions.md). The rate
+runs, the epoch wrap, the link budget, the protocol models and the release
+checks ran on commit 5310775 and were not rerun. Place and route ran on
+commit e972563 and was not rerun. The clean-clone CI runs are recorded in
 runs/integration-checks.md.
 
 | Target | State | Figure | Run |
@@ -108,7 +107,7 @@ runs/integration-checks.md.
 | Hold check of the flow | met on the planted case | fails on tests/cases/hold_skew (slack -4.02 ns); no full-design run has routed with it | runs/flash-and-hold.md |
 | Pins and I/O standards checked against the package database | met | 173 I/O, every port constrained, 65 SRAM pins | `make pins`, runs/sram-model.md |
 | Each external interface budgeted, assumed figures marked | open | every margin positive on assumed figures except the MDC period, 0.04 ns short with the reference 100 ppm fast | specification, sections 3.6 to 3.12 |
-| Top-level CI scenario passes | met | seeds 1 to 40 with varied internal latencies, 40 of 40 on 3923882 | `make seeds FIRST=1 LAST=100 JITTER=1` |
+| Top-level CI scenario passes | met | seeds 1 to 100 with varied internal latencies, 100 of 100 on 3923882 | `make seeds FIRST=1 LAST=100 JITTER=1` |
 | Directed top-level cases pass | met with listed failures | 102 of 105 pass on 3923882; send_range_tail and window_head_host_retrain fail on their listed checks only, window_head_random_state stops before reset (item 27) | `make directed` |
 | Each domain reset alone, in mid-traffic, after its FIFO pointers wrapped | met on seed 1 | 10 of 10 reset cases, port reset checks at 175 ports, in the directed set of 5310775 | runs/reset-matrix.md |
 | Fence across the wrap of E at the pins | met on seed 1 | 67,584 invalidates, 1,100,003 checks, 0 failed, 139 s, on 5310775 | `make epoch-wrap` |
@@ -116,8 +115,8 @@ runs/integration-checks.md.
 | Line rate on every port both ways, 1,518, 1,485, 1,455 and 1,323-byte frames | met | no pause, overrun, retransmission or replay; link from the host 91.82, 92.41, 92.44 and 92.36 %, to the host 90.53, 90.88, 90.02 and 90.59 %, 2 ms each after 400 us, on 5310775 | runs/rates.md, section 9 |
 | 11.9 M lookups per second, every lookup missing | missed | 11.87 M lookups per second through the SRAM against 11.9, every lookup a miss, 23.75 M SRAM accesses per second, the sends at 99.49 %, on 5310775 | runs/rates.md |
 | Link bytes at every frame size from 64 to 1,518 bytes | met in the budget and at the pins | 69.3 and 82.2 bytes of 105 at minimum frames, at most 92.4 % of the link at any size; the rate runs measure 92.44 % from the host at the budget's worst size (1,455 bytes) against 92.4 %, and 90.88 % to the host at its worst size (1,485) against 91.2 %, on 5310775 | `make link-budget`, runs/rates.md, section 9 |
-| Retire within 2 us with one replay, host NAK at 400 ns | met at the pins | worst 1,258 ns over 100 positions of the invalidate, 69 of them with a replay of the last older write, NAK turnaround 393 ns, on 5310775; an invalidate behind a second invalidate of a just-retired index retires within 2 us (retire_after_reinvalidate, 6,632 ns before the clear change) | `make bounds`, runs/entry-index-and-clear.md |
-| Abort and release within 100 us of a PHY or host link drop | met inside the device | every epoch released 0.15 to 3.92 us after the drop for the six causes, the link or port back without reconfiguration, on 5310775; bound_abort_host_retrain and bound_abort_pll_htx fail on bytes outside a frame at the bridge and bound_abort_rx_clock on a link watchdog during the case (item 6) | `make bounds`, runs/bounds.md |
+| Retire within 2 us with one replay, host NAK at 400 ns | met at the pins | worst 1,258 ns over 100 positions of the invalidate, 69 of them with a replay of the last older write, NAK turnaround 393 ns, on 3923882; an invalidate behind a second invalidate of a just-retired index retires within 2 us (retire_after_reinvalidate, 6,632 ns before the clear change) | `make bounds`, runs/entry-index-and-clear.md |
+| Abort and release within 100 us of a PHY or host link drop | met inside the device | every epoch released 0.15 to 3.92 us after the drop for the six causes, the link or port back without reconfiguration, on 3923882; bound_abort_host_retrain and bound_abort_pll_htx fail on bytes outside a frame at the bridge and bound_abort_rx_clock on a link watchdog during the case (item 6) | `make bounds`, runs/bounds.md |
 | Protocol models pass | met | fence protocol 8.17 M states (245 s), pipeline 7.65 M (268 s), replay 3.58 M (47 s), on 5310775 | `make model` |
 | Every planted fault caught by its check | open | 15 of 19 rows caught on 0f5925c, F06, F07, F13 and F15 listed misses, F01 only by its time-out | runs/planted-faults.md, CI run of 0f5925c |
 | Line coverage of the RTL at least 90 % | met on 5310775 | 94.8 % over the 86 passing runs, 95.5 % over all 113 | runs/release-checks.md, section 7 |

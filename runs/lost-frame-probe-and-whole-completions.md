@@ -63,7 +63,8 @@ before the probe existed, from its definition, and failed on f787ee6.
 | window_lost_inval_alone | fail, error completion 142.6 us after the doorbell, no probe | pass, 83.8 us |
 | window_ack_lost_inval | fail, no probe | pass |
 | CI scenario seed 13, varied latencies | fail, port 2 stops | pass |
-| CI scenario seeds 1 to 40, varied latencies | 39 of 40 | 40 of 40, and 40 of 40 on the router change alone |
+| CI scenario seeds with varied latencies | 39 of 40, seeds 1 to 40 | 100 of 100, seeds 1 to 100, and 40 of 40 on the router change alone |
+| Bounds, shortened timers | the three listed failures (8171b55) | the same three listed failures, retire worst 1,258 ns, every epoch released 0.15 to 3.92 us after the drop |
 | Directed set | 99 of 103 | 102 of 105, send_range_tail and window_head_host_retrain listed, window_head_random_state failing as before |
 | Router unit testbench | pass | pass, and fails on the old router |
 | transport_engine out of context, seed 1 | 126.18 MHz, 3,357 LUT4 | 125.74 MHz, 3,458 LUT4 |
