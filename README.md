@@ -295,11 +295,18 @@ a weakness found by a run or by reasoning, with its cause.
     the driver's ring is not the limit. On the tree of the ack rule the
     sends reached 99.99 %. The cause is not traced (runs/rates.md).
 24. **Not started.** Grade-7 closure and 2 MB pages.
-25. **CI time.** The CI set took 53 minutes in the clean clone of 0f5925c,
-    on a machine loaded with place and route, 923 s of it for planted fault
-    F01, which the arbiter's unit testbench caught only by its time-out.
-    Its waits after a link restart are now bounded, and F01 is caught in
-    96 s.
+25. **CI time.** The CI set aims at twenty minutes and takes well over an
+    hour: 4,628 s in the clean clone of 67c01b2, where the shared build of
+    the planted-fault copies hit its time-out and the rows were built one by
+    one. The window self-test of commit 4d7511c doubled the bench's largest
+    generated C++ file (9.9 to 20.4 MB), because Verilator copies the node
+    model's receive function into every call site, and the self-test now
+    calls it 14 more times. The bench build in the clean clone of 3923882
+    spent over 60 minutes of CPU time on that file, and its CI scenario step
+    took 4,359 s. Making the function a C function (no_inline_task) is
+    refused by Verilator 5.046, because it reads variables of its own
+    instance; feeding the self-test's frames through one call site is not
+    done yet.
 26. **Send window after renumbering.** A frame built under psns that a
     failed send then gives back is dropped at the MAC once the numbering
     has moved on, but one emitted before the renumbering can still reach

@@ -95,3 +95,24 @@ scenario at 4,489 passed, 0 failed (1,696 s with its bench build). Its
 planted-fault step took 2,693 s, because the shared fault build hit the
 step's time-out and each row was built on its own. The run ended with
 `15 passed, 0 failed` after 4,628 s.
+
+## 6 Checks of Commit 3923882
+
+The router's whole-packet rule, the probe after a failed resend and the
+node model's probe checks were merged into commit 3923882. The runs are
+those of runs/lost-frame-probe-and-whole-completions.md, section 3: the
+directed set 102 of 105 with two listed failures and
+window_head_random_state failing, seeds 1 to 100 with latency variation 100
+of 100, the bounds with the three listed failures, transport_engine out of
+context 125.74 MHz and synthesis 50,897 LUT4, 7,984 CCU2C and 205 DP16KD.
+
+A clean clone of commit 3923882 was run through `.ci/run` (CI=true, empty
+HOME). Lint, the pin check and the pin, crossing, hold, flash and depth cases,
+the primitive models' testbench, the common modules, the RAM check and the unit
+testbenches (6 of 6) passed, and the CI scenario passed at 4,489 passed, 0
+failed. That step took 4,359 s, most of it in the bench build, whose largest
+generated file doubled with the window self-test (README item 25).
+The planted-fault step was still running when this record was written. Its
+shared build failed, so each row is built on its own, and the first row
+reported (F12) was caught after 697 s. Synthesis and the pack check had not
+reported, and no closing line of this run exists.
