@@ -494,15 +494,19 @@ device's sends 14.8 to 31.1 % of line rate. With more than four
 connections of one port in flight at once the acks are no longer coalesced
 (specification, section 12.7).
 
-When a resend of a frame that has already left the device fails on its key,
-the device sends one probe frame on the connection (specification, sections
-5 and 6.1). The probe is a WRITE of 72 bytes with a pad of 1 and no ack.
-Its psn follows the frames of the connection that have left the device in
-order. The node needs no rule of its own for it. By the pad rule of section
-6.1 of the specification it cuts the probe at its last beat, writes nothing
-and owes no ACK, and when it still expects an earlier psn it answers the
-gap with its NAK of that psn, as for any WRITE. That NAK lets the device end
-the failed request.
+When a resend of the head frame of a port's window fails on its key after
+the frame has left the device, the device sends a probe on the frame's
+connection (specification, sections 5 and 6.1). The node must answer every
+probe with one reply, which starts ahead of its data frames as an ACK does,
+repeats the probe's rkey and gives in its psn field the next psn that the
+node expects, counting every frame that reached it ahead of the probe. The
+probe is not a WRITE to the node: nothing is written, the expected psn and
+the gap NAK state are kept, and no ACK or NAK is owed for it. A reply that
+gives the probe's own psn lets the device end the failed request in error,
+and the ack field of one that gives a later psn acknowledges the frames
+that the node has retired. A node
+that does not answer probes leaves such a request, and its port's window,
+waiting.
 
 While the host link is full at large frames the ack wait grows with the
 receive FIFOs. It was measured at up to 159 us at 1,323-byte frames, where

@@ -752,12 +752,11 @@ Send DMA fails its lookup or translation    The request ends with an error compl
                                             under the old numbering before that can still reach the node as
                                             a gap, which the node NAKs and go-back-N repairs.
 Resend DMA of a frame that has already      The frame keeps its psn and the failure is not recorded. The frame
-left the device fails (done status 1 to 6)  is dropped at the MAC and one probe frame follows on the connection
-                                            (below). The request completes normally once the node acknowledges
-                                            every frame. If a NAK from the node, drawn by the probe or by a later
-                                            frame, has moved the end of the unbroken run back to the frame, the
-                                            next failure counts as one of a frame that never left, so the request
-                                            ends in error from that frame and its psns go to the next request.
+left the device fails (done status 1 to 6)  is dropped at the MAC, and a probe follows on the connection when
+                                            the frame is the head of the window (below). The request completes
+                                            normally once the node acknowledges every frame. If the node's reply
+                                            to the probe shows that it still expects the frame, the request ends
+                                            in error from that frame and its psns go to the next request.
 Send of 0 bytes                             Its one DMA has length 0 and fails its lookup on the range check
                                             (section 7.2, done status 3). The request ends with an error
                                             completion as above, with a byte count of 0. No frame reaches
@@ -780,33 +779,40 @@ the error beat in the payload is the same for both kinds of failure. A frame
 has left the device when its last beat has passed to the MAC without an
 error, and every frame of its connection before it has done so too. The node
 takes frames in order, so no psn after that unbroken run can have reached
-it. A NAK from the node for psn P moves the end of the run back to P when P
-is not yet acknowledged and no copy of P has left after a frame of its
-connection with a higher psn since the end was last set or moved back. Every
-copy of P then reached the node ahead of the frame that drew the NAK, and
-the node still expected P when that frame arrived, so it took none of them.
-For this the device keeps, per connection, a clean span of up to 2,047 psns
-below the end of the run, and every frame that leaves out of turn, below the
-end or above it, cuts the span to the psns above its own. No data frame or
-probe starts while a NAK is judged, which takes the rest of the data frame
-or probe being emitted and six cycles, and a NAK that arrives while another
-is judged is not judged. Once psns have been given back, a frame built
-before that point is closed with an error beat when it is emitted, so the
-MAC drops it, and the rewind that follows builds it again under its new psn.
+it. The device keeps the end of the run per connection as its sent psn, and
+a failure of a frame at or after it is recorded as one of a frame that
+never left. Once psns have been given back, a frame built before that point
+is closed with an error beat when it is emitted, so the MAC drops it, and
+the rewind that follows builds it again under its new psn.
 
-A retransmission time-out alone gives no psn back, because the node may have
-taken the frame and lost only its ACK. The NAK is drawn instead by a probe
-frame, which the device sends once the resend of a frame that has left fails
-its lookup or translation (done status 1 to 6). The probe carries the end of
-the run as its psn and is cut by every receiver (section 6.1). A node that
-still expects an earlier psn P sees a gap and sends its NAK of P, which is
-judged as above, and the next resend of P then fails as a frame that never
-left. A node that already expects the probe's psn does nothing. The probe
-takes no psn and is never sent again. It is not entered in the send window
-or the sent-psn table, and it does not restart the retransmission timer. It
-starts after ACK and NAK frames and ahead of data frames. One probe can wait
-per port, and a probe requested while one waits is dropped, because the next
-time-out fails the resend again and requests another.
+Neither a retransmission time-out nor a NAK gives back the psn of a frame
+that has left, because the node may have taken the frame and lost only its
+ACK, and the node NAKs a gap only once. The device asks the node instead.
+When the resend of the head frame of the window fails its lookup or
+translation (done status 1 to 6) after a copy of it has left, the port sends
+a probe on the frame's connection. The probe carries the frame's psn and a
+tag that changes with every probe of the port. The node answers every probe
+with a reply that repeats the tag and gives the psn that it expects next
+(section 6.1). Every copy of the frame left ahead of the probe, and the wire
+and the node keep their order, so a reply that gives the frame's own psn
+shows that the node has not taken the frame, and no later copy can reach it
+because every resend fails. The device then lowers the connection's sent
+psn to the frame's psn and records the failure, so the request ends in error
+from that frame and its psns go to the next request. The device acts on a
+reply only if its tag is that of the port's last probe, the frame is still
+the head of the window and no copy of the frame has left since that probe.
+A reply that shows the frame taken also carries the node's acknowledgement,
+which the head takes as that of any ACK, and the request goes on normally.
+A lost probe or reply costs one retransmission time-out, because the next
+time-out fails the resend again and sends another probe.
+
+The probe takes no psn and is never sent again. It is not entered in the
+send window or the sent-psn table, and it does not restart the
+retransmission timer. It starts after ACK and NAK frames and ahead of data
+frames. One probe can wait per port, and a probe requested while one waits
+is dropped. A reply is judged in the cycles after it arrives, and no data
+frame starts meanwhile, so no frame reads the sent psn between the judgement
+and its write.
 
 The core transmit arbiter is the single ordering point for everything sent
 to the host: mover writes and read requests, work-request and page-list
@@ -859,7 +865,7 @@ Offset  Bytes  Field
 ======  =====  ==============================================================
 0       1      opcode: 0x01 WRITE, 0x02 ACK, 0x03 NAK
 1       1      flags: bit 0 notify (post a completion, last frame of a send
-               only), bit 1 ack request
+               only), bit 1 ack request, bit 2 probe (WRITE) or reply (ACK)
 2       2      connection id at the destination, bits 5:0 used
 4       1      pad: filler bytes at the end of a WRITE payload, 0 to 21
 5       3      psn
@@ -873,7 +879,7 @@ the pad, so a 1,518-byte frame carries 1,476 bytes. A frame is at least 64
 bytes, which holds 22 payload bytes, and the MAC fills a shorter frame with
 zero bytes. A WRITE of fewer than 22 bytes therefore sets the pad to 22 less
 its payload (14 for 8 bytes), and every other WRITE, ACK and NAK sets it to
-0, the probe frame below excepted. The device never sends a WRITE of 0
+0, the probe below excepted. The device never sends a WRITE of 0
 bytes (section 5).
 
 A receiver drops a WRITE whose pad is above 21, or is not 0 in a frame longer
@@ -897,28 +903,35 @@ always sets it, and a NAK sets it with a psn 32 below the one it asks for
 frame retires, and a node sets it only where it would otherwise wait
 (interface specification, section 6).
 
-The probe frame of section 5 is a WRITE that every receiver cuts. Its
-fields are listed below.
+The probe and the reply of section 5 are listed below. The probe has the
+form of a WRITE that every receiver cuts, and the reply that of an ACK.
 
-=====================  =======================================================
-Field                  Value
-=====================  =======================================================
-opcode, flags          0x01 (WRITE), 0
-connection id          that of the failed resend
-pad                    1
-psn                    sent psn of the connection when the probe starts, which
-                       is the end of the unbroken run (section 5)
-ack                    0, bit 31 clear
-rkey, virtual address  0
-after the header       30 zero bytes (29 payload bytes and the pad byte)
-frame length           72 bytes with the FCS
-=====================  =======================================================
+=====================  ===========================================  ===========================================
+Field                  Probe                                        Reply
+=====================  ===========================================  ===========================================
+opcode, flags          0x01 (WRITE), 0x04                           0x02 (ACK), 0x04
+connection id          that of the head frame                       that of the probe
+pad                    1                                            0
+psn                    that of the head frame                       next psn the node expects, counting every
+                                                                    frame that reached it ahead of the probe
+ack                    0, bit 31 clear                              cumulative ack, bit 31 set, as in any ACK
+rkey                   tag, the port's probe count in bits 7:0      the probe's rkey
+virtual address        0                                            0
+after the header       30 zero bytes (29 payload bytes and the      none, 22 zero bytes of MAC fill
+                       pad byte)
+frame length           72 bytes with the FCS                        64 bytes with the FCS
+=====================  ===========================================  ===========================================
 
-A receiver cuts the probe at its last beat by the pad rule above, so nothing
-is written, the expected psn is kept and no ACK is owed. The probe's psn is
-never behind the psn that the node expects, so the probe is never taken as
-a duplicate. A probe psn ahead of the expected psn is a gap, which the node
-NAKs as for any WRITE.
+A node does not take the probe as a WRITE. It writes nothing, keeps its
+expected psn and the state of its gap NAK, owes no ACK and sends no NAK for
+the probe, and answers it with one reply. A receiver that does not act on
+flag bit 2 cuts the probe at its last beat by the pad rule above, with the
+same result, but sends no reply. The device takes the ack
+field of a reply as that of any ACK. It sends probes and never answers one,
+and a probe that reaches it is cut by the pad rule. The tag wraps after 256
+probes, each a retransmission time-out after the last, so a reply that
+arrives with the tag of a later probe would have to be 51 ms old at the full
+timers.
 
 6.2 Host Packets
 ----------------
