@@ -2514,11 +2514,11 @@ idle, at the latest when every request of its window (32) has been sent.
 
 A lost frame whose lkey is invalidated before its resend needs one more
 round trip. The resend at the time-out fails, its probe draws the node's
-NAK, and the resend that the NAK starts fails as a frame that never left.
-The request therefore ends in error one time-out after its last data frame
-(MAC_DRAIN_US and RETRY_TIMEOUT_US), plus the node's NAK time and two failed
-lookups. While the request stays open, every later time-out sends one probe
-more.
+reply, and the request ends in error as soon as the reply is judged. The
+request therefore ends one time-out after its last data frame (MAC_DRAIN_US
+and RETRY_TIMEOUT_US), plus the node's reply time and one failed lookup,
+and one time-out more for each probe or reply lost on the wire. A frame
+that the node took and whose ACK was lost completes in the same time.
 
 The share of the transmit wire taken by standalone ACK frames at 64-byte
 frames in both directions is listed below. An ACK frame takes 84 byte times
@@ -2835,25 +2835,6 @@ also rows of the design review table.
   is sent again without limit. A work-request fetch completed in error is
   reported by no register or completion, and the driver finds it only as a
   send that does not complete until its next SQ_DOORBELL write.
-* A frame that has left the device and is lost on the wire, for example in
-  the MAC transmit FIFO at a PHY drop, is given back only on a NAK from the
-  node (section 5). If its lkey is invalidated before the resend, the
-  request ends in error once the probe after a failed resend, or a later
-  frame of its connection, draws that NAK. The NAK is not taken if a copy
-  of the frame left after a later frame of the connection, as a go-back-N
-  resend can, which the node then takes unless it is lost as well. Nor is
-  it taken if it arrives while another NAK is judged, if its psn lies more
-  than 2,047 below the end of the run, or, until CONN_CTRL opens the
-  connection again, once a frame has left 2,047 psns or more above that
-  end. The node NAKs a gap only once until the expected frame arrives, so
-  once its NAK has been refused or lost on the wire, no probe draws
-  another, no rule ends the request and the port's window stops at it.
-  None of these cases has been run.
-* A frame that the node took and whose ACK was lost is never acknowledged
-  once its lkey is invalidated before the resend. Every resend fails, and
-  the node already expects the probe's psn, so it answers nothing. The
-  request and the port's window stop at it, and one probe is sent at every
-  time-out. This case has not been run.
 * The second-drop rule of section 10 acts only within a few tens of cycles
   after link_up rises. The testbench reaches that window with a loss of
   lock of PLL_HTX timed from the edge, and finds the receive rewind still

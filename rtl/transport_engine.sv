@@ -128,8 +128,9 @@ module transport_engine
   logic [5:0]  node_ack_conn;
   logic [23:0] node_ack_psn;
   logic        node_nak_valid;
-  logic [5:0]  node_nak_conn;
-  logic [23:0] node_nak_psn;
+  logic        node_reply_valid;
+  logic [23:0] node_reply_psn;
+  logic [7:0]  node_reply_tag;
   logic        control_valid;
   logic        control_take;
   logic        control_nak;
@@ -258,8 +259,9 @@ module transport_engine
     .node_ack_conn       (node_ack_conn),
     .node_ack_psn        (node_ack_psn),
     .node_nak_valid      (node_nak_valid),
-    .node_nak_conn       (node_nak_conn),
-    .node_nak_psn        (node_nak_psn),
+    .node_reply_valid    (node_reply_valid),
+    .node_reply_psn      (node_reply_psn),
+    .node_reply_tag      (node_reply_tag),
     .control_valid       (control_valid),
     .control_take        (control_take),
     .control_nak         (control_nak),
@@ -316,8 +318,9 @@ module transport_engine
     .node_ack_conn   (node_ack_conn),
     .node_ack_psn    (node_ack_psn),
     .node_nak_valid  (node_nak_valid),
-    .node_nak_conn   (node_nak_conn),
-    .node_nak_psn    (node_nak_psn),
+    .node_reply_valid (node_reply_valid),
+    .node_reply_psn  (node_reply_psn),
+    .node_reply_tag  (node_reply_tag),
     .control_valid   (control_valid),
     .control_take    (control_take),
     .control_nak     (control_nak),

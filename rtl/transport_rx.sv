@@ -63,8 +63,9 @@ module transport_rx
   output logic [5:0]   node_ack_conn,
   output logic [23:0]  node_ack_psn,
   output logic         node_nak_valid,
-  output logic [5:0]   node_nak_conn,
-  output logic [23:0]  node_nak_psn,
+  output logic         node_reply_valid,
+  output logic [23:0]  node_reply_psn,
+  output logic [7:0]   node_reply_tag,
 
   // ---------------------------------------------------------------------------
   // Acknowledges owed to the node
@@ -527,19 +528,22 @@ module transport_rx
   // that the NAK asks for.
   always_ff @(posedge clk) begin
     if (rst) begin
-      node_ack_valid <= 1'b0;
-      node_nak_valid <= 1'b0;
+      node_ack_valid   <= 1'b0;
+      node_nak_valid   <= 1'b0;
+      node_reply_valid <= 1'b0;
     end else begin
-      node_ack_valid <= classify && ack_valid && opcode != OP_NAK;
-      node_nak_valid <= classify && opcode == OP_NAK;
+      node_ack_valid   <= classify && ack_valid && opcode != OP_NAK;
+      node_nak_valid   <= classify && opcode == OP_NAK;
+      node_reply_valid <= classify && opcode == OP_ACK && flags[2];
     end
   end
 
+  // A probe reply gives the node's expected psn and the probe's tag
   always_ff @(posedge clk) begin
-    node_ack_conn <= conn;
-    node_ack_psn  <= ack_psn;
-    node_nak_conn <= conn;
-    node_nak_psn  <= psn;
+    node_ack_conn  <= conn;
+    node_ack_psn   <= ack_psn;
+    node_reply_psn <= psn;
+    node_reply_tag <= rkey[7:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -1092,6 +1096,6 @@ module transport_rx
 
   // The tag is returned in order and carries nothing that is checked
   logic unused;
-  assign unused = ^{done_tag, flags[7:2], conn_ctrl_q[7], done_wr_ready, done_level};
+  assign unused = ^{done_tag, flags[7:3], conn_ctrl_q[7], done_wr_ready, done_level};
 
 endmodule

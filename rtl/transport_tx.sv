@@ -60,8 +60,9 @@ module transport_tx
   input  logic [5:0]   node_ack_conn,
   input  logic [23:0]  node_ack_psn,
   input  logic         node_nak_valid,
-  input  logic [5:0]   node_nak_conn,
-  input  logic [23:0]  node_nak_psn,
+  input  logic         node_reply_valid,
+  input  logic [23:0]  node_reply_psn,
+  input  logic [7:0]   node_reply_tag,
 
   input  logic         control_valid,
   output logic         control_take,
@@ -106,6 +107,9 @@ module transport_tx
 
   // Mover done status of an aborted DMA
   localparam logic [2:0]  DONE_ABORT      = 3'd7;
+
+  // Header flag of a probe
+  localparam logic [7:0]  FLAG_PROBE      = 8'h04;
 
   // A command is never offered in the cycle of a drop, when the mover
   // aborts and takes nothing.
@@ -198,30 +202,16 @@ module transport_tx
   // ===========================================================================
   // Connection psn tables
   // ===========================================================================
-  // NAK judge
-  typedef enum logic [2:0] {
-    JUDGE_IDLE,
-    JUDGE_WAIT,
-    JUDGE_READ,
-    JUDGE_LOAD,
-    JUDGE_GAP,
-    JUDGE_DECIDE,
-    JUDGE_WRITE
-  } judge_state_t;
+  typedef enum logic [1:0] {
+    REPLY_IDLE,
+    REPLY_WAIT,
+    REPLY_CHECK,
+    REPLY_WRITE
+  } reply_state_t;
 
-  judge_state_t judge_state;
-  logic        judge_acked_load;
-  logic        judge_cancel;
-  logic        judge_floor;
-  logic        judge_accept;
-  logic        judge_write;
-  logic [5:0]  judge_conn;
-  logic [23:0] judge_psn;
-  logic [23:0] judge_acked;
-  logic [23:0] judge_sent;
-  logic [11:0] judge_span;
-  logic [23:0] judge_gap;
-  logic [35:0] sent_rd_data;
+  reply_state_t reply_state;
+  logic        reply_write;
+  logic [23:0] sent_rd_data;
 
   logic        next_wr_en;
   logic [5:0]  next_wr_addr;
@@ -257,7 +247,7 @@ module transport_tx
     .wr_addr (acked_wr_addr),
     .wr_data (acked_wr_data),
     .rd_en   (1'b1),
-    .rd_addr (node_ack_valid ? node_ack_conn : node_nak_valid ? node_nak_conn : head_conn),
+    .rd_addr (node_ack_valid ? node_ack_conn : head_conn),
     .rd_data (acked_rd_data)
   );
 
@@ -265,9 +255,8 @@ module transport_tx
   // An ack is written only if it is ahead of the entry, so an older one
   // (the header of a resent WRITE) never moves the window back. Its check
   // takes the read port from the head for one cycle and lands three cycles
-  // later. A node NAK takes the port for one cycle in the same way. Both
-  // come from beat 4 of a frame of six beats or more, so two of them are at
-  // least six cycles apart and their checks never overlap.
+  // later. Acks come from beat 4 of a frame of six beats or more, so two
+  // of them are at least six cycles apart and their checks never overlap.
   logic        ack_read;
   logic        ack_check;
   logic        ack_write;
@@ -618,9 +607,16 @@ module transport_tx
   logic        start_probe;
   logic        pay_short;
 
-  // Probe frame waiting, at most one
+  // Probe frame waiting, at most one, and the probe last sent
   logic        probe_valid;
   logic [5:0]  probe_conn;
+  logic [23:0] probe_psn;
+  logic [2:0]  probe_status;
+  logic [7:0]  probe_tag;
+  logic        open_valid;
+  logic [5:0]  open_conn;
+  logic [23:0] open_psn;
+  logic [2:0]  open_status;
 
   // A probe stays in the header state and sends zero beats after its
   // header up to 68 bytes, the last beat holding four
@@ -647,14 +643,13 @@ module transport_tx
     endcase
   end
 
-  // Control frames go first, since a held ack stalls the node. A probe
-  // reads the sent-psn table as a data frame does, so it also waits for
-  // the NAK judge.
+  // Control frames go first, since a held ack stalls the node. Nothing
+  // else starts while a probe reply is judged.
   assign start_control  = emit_state == EMIT_IDLE && !flush && run && control_valid;
   assign start_probe    = emit_state == EMIT_IDLE && !flush && run && !control_valid && probe_valid &&
-                          judge_state == JUDGE_IDLE;
+                          reply_state == REPLY_IDLE;
   assign start_data     = emit_state == EMIT_IDLE && !flush && run && !control_valid && !probe_valid &&
-                          queue_rd_valid && judge_state == JUDGE_IDLE;
+                          queue_rd_valid && reply_state == REPLY_IDLE;
   assign control_take   = start_control;
   assign queue_rd_ready = start_data;
 
@@ -802,12 +797,12 @@ module transport_tx
       frame_probe     <= start_probe;
       frame_pad       <= {4'd0, start_probe};
       frame_opcode    <= start_probe ? OP_WRITE : control_nak ? OP_NAK : OP_ACK;
-      frame_flags     <= '0;
+      frame_flags     <= start_probe ? FLAG_PROBE : 8'd0;
       frame_conn      <= start_probe ? probe_conn : control_conn;
-      frame_psn       <= control_nak ? control_psn : 24'd0;
+      frame_psn       <= start_probe ? probe_psn : control_nak ? control_psn : 24'd0;
       frame_ack_valid <= !start_probe;
       frame_ack_psn   <= start_probe ? 24'd0 : control_nak ? 24'(control_psn - NAK_ACK_LAG) : control_psn;
-      frame_rkey      <= '0;
+      frame_rkey      <= start_probe ? {24'd0, 8'(probe_tag + 8'd1)} : 32'd0;
       frame_va        <= '0;
       frame_error     <= 1'b0;
     end else if (start_data) begin
@@ -824,11 +819,6 @@ module transport_tx
     end else if (pay_valid && pay_ready) begin
       frame_error <= frame_error || pay_error;
     end
-
-    // The probe's psn is the sent psn of its connection, read with
-    // frame_conn from the first header cycle and taken before beat 2
-    if (emit_state == EMIT_HEADER && frame_probe && emit_beat == 4'd1)
-      frame_psn <= sent_rd_data[23:0];
 
     if (piggy_load) begin
       frame_ack_valid <= piggy_valid;
@@ -905,7 +895,7 @@ module transport_tx
     end else begin
       head_word_valid_q <= 1'b0;
       head_stepped      <= frame_acked && !head_last;
-      acked_track       <= {acked_track[1:0], !node_ack_valid && !node_nak_valid} & {3{head_state == HEAD_RUN}};
+      acked_track       <= {acked_track[1:0], !node_ack_valid} & {3{head_state == HEAD_RUN}};
       case (head_state)
         HEAD_LOAD: begin
           if (cache_rd_en && !cache_grant_build) begin
@@ -988,7 +978,7 @@ module transport_tx
 
   always_ff @(posedge clk) begin
     fault_at_head <= fault_slot == head_slot && fault_psn == head_psn;
-    fault_moved   <= fault_take;
+    fault_moved   <= fault_take || reply_write;
   end
 
   assign head_fault = head_state == HEAD_RUN && fault_valid && fault_known && fault_at_head && !fault_moved &&
@@ -1046,20 +1036,8 @@ module transport_tx
   // frames in order, so no psn from there on can have reached it, and only
   // those are given to the next request. A failed resend of a frame below
   // it is not recorded. The MAC drops a frame with an error beat.
-  //
-  // Each entry also holds a clean span, the number of psns below the sent
-  // psn none of which has left after a frame of the connection with a
-  // higher psn, since the entry was set or lowered. A frame that leaves out
-  // of turn, below the sent psn or above it, cuts the span to the psns
-  // above its own. The span is signed and saturates, and SPAN_NONE stays
-  // until a register write opens the connection again.
-  localparam logic [11:0] SPAN_FULL    = 12'h7FF;
-  localparam logic [11:0] SPAN_NONE    = 12'h800;
-  localparam logic [11:0] SPAN_LOWERED = 12'hFFF;
-
   logic        frame_end;
   logic        sent_write;
-  logic        sent_advance;
   logic        sent_init;
   logic        init_lands;
   logic        init_hits_frame;
@@ -1068,21 +1046,16 @@ module transport_tx
   logic [23:0] sent_init_psn;
   logic        sent_wr_en;
   logic [5:0]  sent_wr_addr;
-  logic [35:0] sent_wr_data;
-  logic [35:0] sent_value;
+  logic [23:0] sent_wr_data;
+  logic [23:0] sent_value;
   logic [23:0] sent_gap;
   logic        frame_at_sent;
   logic        frame_sent_before;
-  logic [11:0] span_read;
-  logic [11:0] span_step;
-  logic [23:0] floor_gap;
-  logic [11:0] floor_span;
-  logic [11:0] span_cut;
 
   assign frame_end = tx_valid && tx_ready && tx_eop && frame_payload;
 
   transport_table #(
-    .WIDTH (36),
+    .WIDTH (24),
     .DEPTH (CONNECTIONS)
   ) sent_psn_table (
     .clk     (clk),
@@ -1090,18 +1063,16 @@ module transport_tx
     .wr_addr (sent_wr_addr),
     .wr_data (sent_wr_data),
     .rd_en   (1'b1),
-    .rd_addr ((judge_state == JUDGE_READ) ? judge_conn : frame_conn),
+    .rd_addr (frame_conn),
     .rd_data (sent_rd_data)
   );
 
   // A frame's entry is read in its first header beat, registered, and
-  // compared from its fourth. The new span is ready in its sixth cycle, the
-  // earliest write. Every frame that leaves writes its entry in the cycle
-  // after its last beat, before the next frame reads it. A register write
-  // waits for a frame's write, so it lands last, and a frame whose entry it
-  // has replaced writes nothing.
-  assign sent_gap        = frame_psn - sent_value[23:0];
-  assign span_read       = sent_value[35:24];
+  // compared from its fourth. A frame that leaves at the sent psn writes
+  // its entry in the cycle after its last beat, before the next frame reads
+  // it. A register write waits for a frame's write, so it lands last, and a
+  // frame whose entry it has replaced writes nothing.
+  assign sent_gap        = frame_psn - sent_value;
   assign init_lands      = sent_init && !sent_write;
   assign init_hits_frame = init_lands && sent_init_conn == frame_conn;
 
@@ -1111,7 +1082,7 @@ module transport_tx
       sent_init      <= 1'b0;
       entry_replaced <= 1'b0;
     end else begin
-      sent_write <= frame_end && !tx_error && !entry_replaced && !init_hits_frame;
+      sent_write <= frame_end && !tx_error && !entry_replaced && !init_hits_frame && frame_at_sent;
       if (conn_ctrl_write)
         sent_init <= 1'b1;
       else if (!sent_write)
@@ -1126,105 +1097,27 @@ module transport_tx
       sent_init_psn  <= conn_ctrl[31:8];
     end
     sent_value        <= sent_rd_data;
-    frame_at_sent     <= frame_psn == sent_value[23:0];
+    frame_at_sent     <= frame_psn == sent_value;
     frame_sent_before <= sent_gap[23];
-    sent_advance      <= frame_at_sent;
   end
 
-  // Span after the frame, by step or by cut. floor_gap is the sent psn
-  // less the frame psn and 1.
-  always_ff @(posedge clk) begin
-    span_step  <= (span_read == SPAN_FULL || span_read == SPAN_NONE) ? span_read : span_read + 12'd1;
-    floor_gap  <= sent_value[23:0] + ~frame_psn;
-    floor_span <= (floor_gap[23:11] == {13{floor_gap[23]}}) ? floor_gap[11:0] :
-                  floor_gap[23] ? SPAN_NONE : SPAN_FULL;
-    span_cut   <= ($signed(floor_span) < $signed(span_read)) ? floor_span : span_read;
-  end
-
-  // Frame writes first, then register writes, then the NAK judge
+  // Frame writes first, then register writes, then the reply judge
   always_comb begin
-    sent_wr_en   = sent_write || sent_init || judge_write;
-    sent_wr_addr = sent_write ? frame_conn : sent_init ? sent_init_conn : judge_conn;
+    sent_wr_en   = sent_write || sent_init || reply_write;
+    sent_wr_addr = sent_write ? frame_conn : sent_init ? sent_init_conn : open_conn;
     if (sent_write)
-      sent_wr_data = sent_advance ? {span_step, frame_psn + 24'd1} : {span_cut, sent_value[23:0]};
+      sent_wr_data = frame_psn + 24'd1;
     else if (sent_init)
-      sent_wr_data = {SPAN_FULL, sent_init_psn};
+      sent_wr_data = sent_init_psn;
     else
-      sent_wr_data = {SPAN_LOWERED, judge_psn};
-  end
-
-  // ===========================================================================
-  // Node NAK judge
-  // ===========================================================================
-  // A node NAK of psn P on a connection lowers its sent psn to P when P is
-  // not yet acknowledged and lies in the clean span. Every copy of P then
-  // left before the frame above P that drew the NAK, and the node expected
-  // P when that frame arrived, so it never took P. The next failed resend
-  // of P is recorded, and the request ends in error and gives its psns
-  // back. No data frame or probe starts while a NAK is judged, so no frame
-  // reads the entry between the judge's read and its write. A NAK that
-  // arrives while another is judged is not judged.
-  logic [23:0] judge_acked_gap;
-
-  assign judge_acked_gap = judge_psn - judge_acked;
-  assign judge_write     = judge_state == JUDGE_WRITE && judge_accept && !judge_cancel && !sent_write &&
-                           !sent_init;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      judge_state      <= JUDGE_IDLE;
-      judge_acked_load <= 1'b0;
-    end else begin
-      judge_acked_load <= judge_state == JUDGE_IDLE && node_nak_valid;
-      case (judge_state)
-        JUDGE_IDLE: begin
-          if (node_nak_valid)
-            judge_state <= JUDGE_WAIT;
-        end
-
-        JUDGE_WAIT: begin
-          if (!(emit_state != EMIT_IDLE && frame_opcode == OP_WRITE) && !sent_write)
-            judge_state <= JUDGE_READ;
-        end
-
-        JUDGE_READ:   judge_state <= JUDGE_LOAD;
-        JUDGE_LOAD:   judge_state <= JUDGE_GAP;
-        JUDGE_GAP:    judge_state <= JUDGE_DECIDE;
-        JUDGE_DECIDE: judge_state <= JUDGE_WRITE;
-
-        default: begin
-          if (judge_write || judge_cancel || !judge_accept)
-            judge_state <= JUDGE_IDLE;
-        end
-      endcase
-    end
-  end
-
-  // A register write to the connection cancels the judge
-  always_ff @(posedge clk) begin
-    if (judge_state == JUDGE_IDLE) begin
-      judge_conn   <= node_nak_conn;
-      judge_psn    <= node_nak_psn;
-      judge_cancel <= conn_ctrl_write && conn_ctrl[5:0] == node_nak_conn;
-    end else if (conn_ctrl_write && conn_ctrl[5:0] == judge_conn) begin
-      judge_cancel <= 1'b1;
-    end
-    if (judge_acked_load)
-      judge_acked <= acked_rd_data;
-    if (judge_state == JUDGE_LOAD) begin
-      judge_sent <= sent_rd_data[23:0];
-      judge_span <= sent_rd_data[35:24];
-    end
-    judge_gap    <= judge_sent - judge_psn;
-    judge_floor  <= !judge_acked_gap[23];
-    judge_accept <= judge_floor && judge_gap != '0 && judge_gap[23:11] == '0 && !judge_span[11] &&
-                    judge_gap[10:0] <= judge_span[10:0];
+      sent_wr_data = open_psn;
   end
 
   // The compares are registered with the error beat. A second error beat
   // in the cycle after a take is of the same frame. An error beat met by a
   // head step is not recorded, and the resend records it again.
   logic frame_in_window;
+  logic frame_at_head;
   logic frame_before_fault;
   logic frame_at_fault;
   logic frame_psn_older;
@@ -1236,6 +1129,7 @@ module transport_tx
 
   always_ff @(posedge clk) begin
     frame_in_window    <= 6'(frame_slot - head_slot) < 6'(fill_slot - head_slot);
+    frame_at_head      <= frame_slot == head_slot && frame_psn == head_psn && head_state == HEAD_RUN;
     frame_before_fault <= 6'(frame_slot - head_slot) < 6'(fault_slot - head_slot);
     frame_at_fault     <= frame_slot == fault_slot;
     frame_psn_older    <= frame_psn_gap[23];
@@ -1266,6 +1160,12 @@ module transport_tx
         fault_psn    <= frame_psn;
         fault_status <= error_done ? done_status : DONE_ABORT;
         fault_known  <= error_done;
+      end else if (reply_write) begin
+        fault_valid  <= 1'b1;
+        fault_slot   <= head_slot;
+        fault_psn    <= open_psn;
+        fault_status <= open_status;
+        fault_known  <= 1'b1;
       end else if (fault_valid && done_valid && done_status != 3'd0 && done_tag == fault_psn[15:0]) begin
         fault_status <= done_status;
         fault_known  <= 1'b1;
@@ -1276,17 +1176,16 @@ module transport_tx
   end
 
   // Probe after a failed resend
-  // A resend of a frame that has left, failing on its key or range, is
-  // dropped without a record. A probe at the connection's sent psn then
-  // makes the node NAK the frame it still expects, and the judge can give
-  // that psn back. The done of a DMA is the first one after its error beat,
-  // so it tells a permanent fault from an abort.
+  // A resend of the head frame that has left, failing on its key or range,
+  // is dropped without a record, and a probe asks the node which psn it
+  // expects. The done of a DMA is the first one after its error beat, so it
+  // tells a permanent fault from an abort.
   logic        probe_watch;
   logic [5:0]  probe_watch_conn;
-  logic [15:0] probe_watch_tag;
+  logic [23:0] probe_watch_psn;
   logic        probe_request;
 
-  assign probe_request = probe_watch && done_valid && done_tag == probe_watch_tag && done_status != 3'd0 &&
+  assign probe_request = probe_watch && done_valid && done_tag == probe_watch_psn[15:0] && done_status != 3'd0 &&
                          done_status != DONE_ABORT;
 
   always_ff @(posedge clk) begin
@@ -1295,7 +1194,7 @@ module transport_tx
       probe_valid <= 1'b0;
     end else begin
       if (error_beat)
-        probe_watch <= frame_sent_before && frame_in_window;
+        probe_watch <= frame_sent_before && frame_in_window && frame_at_head;
       else if (done_valid)
         probe_watch <= 1'b0;
 
@@ -1308,10 +1207,93 @@ module transport_tx
     end
     if (error_beat) begin
       probe_watch_conn <= frame_conn;
-      probe_watch_tag  <= frame_psn[15:0];
+      probe_watch_psn  <= frame_psn;
     end
-    if (probe_request && !probe_valid)
-      probe_conn <= probe_watch_conn;
+    if (probe_request && !probe_valid) begin
+      probe_conn   <= probe_watch_conn;
+      probe_psn    <= probe_watch_psn;
+      probe_status <= done_status;
+    end
+  end
+
+  // Probe last sent
+  // A copy of the probed frame that leaves after the probe can still be
+  // taken, so it closes the probe and its reply is not judged.
+  logic frame_is_open;
+
+  always_ff @(posedge clk) begin
+    frame_is_open <= frame_conn == open_conn && frame_psn == open_psn;
+    if (rst) begin
+      open_valid <= 1'b0;
+      probe_tag  <= '0;
+    end else begin
+      if (start_probe) begin
+        open_valid <= 1'b1;
+        probe_tag  <= probe_tag + 8'd1;
+      end else if (flush || reply_write || (frame_end && !tx_error && frame_is_open) ||
+                   (conn_ctrl_write && conn_ctrl[5:0] == open_conn)) begin
+        open_valid <= 1'b0;
+      end
+    end
+    if (start_probe) begin
+      open_conn   <= probe_conn;
+      open_psn    <= probe_psn;
+      open_status <= probe_status;
+    end
+  end
+
+  // ===========================================================================
+  // Probe reply judge
+  // ===========================================================================
+  // A reply that gives the psn of the probed frame, with the tag of the last
+  // probe, shows that the node never took the frame. The sent psn goes back
+  // to the frame and the failure is recorded, so the head ends the request
+  // in error. No data frame or probe starts while a reply is judged, so no
+  // frame reads the entry before the write. A reply that arrives while
+  // another is judged is not judged.
+  logic [5:0]  reply_conn;
+  logic [23:0] reply_psn;
+  logic [7:0]  reply_tag;
+  logic        reply_matches;
+  logic        reply_at_head;
+
+  assign reply_write = reply_state == REPLY_WRITE && reply_matches && reply_at_head && open_valid &&
+                       head_state == HEAD_RUN && !frame_acked && !head_stepped && !fault_take &&
+                       !conn_ctrl_write && !sent_write && !sent_init;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      reply_state <= REPLY_IDLE;
+    end else begin
+      case (reply_state)
+        REPLY_IDLE: begin
+          if (node_reply_valid)
+            reply_state <= REPLY_WAIT;
+        end
+
+        REPLY_WAIT: begin
+          if (!(emit_state != EMIT_IDLE && frame_opcode == OP_WRITE) && !sent_write)
+            reply_state <= REPLY_CHECK;
+        end
+
+        REPLY_CHECK: reply_state <= REPLY_WRITE;
+
+        default: begin
+          if (reply_write || !(reply_matches && reply_at_head && open_valid && head_state == HEAD_RUN))
+            reply_state <= REPLY_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reply_state == REPLY_IDLE) begin
+      reply_conn <= node_ack_conn;
+      reply_psn  <= node_reply_psn;
+      reply_tag  <= node_reply_tag;
+    end
+    reply_matches <= reply_tag == probe_tag && reply_conn == open_conn && reply_psn == open_psn;
+    reply_at_head <= head_conn == open_conn && head_psn == open_psn;
   end
 
   always_ff @(posedge clk) begin
@@ -1379,7 +1361,6 @@ module transport_tx
   end
 
   logic unused;
-  assign unused = ^{conn_ctrl[7:6], judge_acked_gap[22:0], acked_gap[22:0], frame_psn_gap[22:0], ack_advance[22:0],
-                   sent_gap[22:0]};
+  assign unused = ^{conn_ctrl[7:6], acked_gap[22:0], frame_psn_gap[22:0], ack_advance[22:0], sent_gap[22:0]};
 
 endmodule
