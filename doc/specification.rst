@@ -2544,11 +2544,12 @@ frames follow every five WRITEs and the coalescing is lost.
 13 Protocol Models
 ==================
 
-The fence protocol, the hub, bus, slice and fence pipeline, and the
-go-back-N replay of the transport and the host link are model-checked with
-rumur (make model). Each model names the rules of the design as switches,
-and a copy with one switch off must stop on an error. The rules of sections
-9 and 10 that the models carry are listed below.
+The fence protocol, the hub, bus, slice and fence pipeline, the go-back-N
+replay of the transport and the host link, and the send window with its
+probe after a failed resend are model-checked with rumur (make model). Each
+model names the rules of the design as switches, and a copy with one switch
+off must stop on an error. The rules that the models carry are listed
+below.
 
 =================================  ===========================================  ========
 Rule                               Section                                      Model
@@ -2578,6 +2579,12 @@ Host reports its last accepted     10                                           
 Host accepts in sequence only      10                                           replay
 Cumulative credits                 6.4                                          replay
 Credit and replay watchdogs        10                                           replay
+Reply has the last probe's tag     5, 6.1                                       window
+Reply judged for the head frame    5                                            window
+Reply gives the head psn           5                                            window
+No copy left since the probe       5                                            window
+Probe only for the head frame      5                                            window
+Stale frames closed at give-back   5                                            window
 =================================  ===========================================  ========
 
 13.1 Pipeline Model
@@ -2777,6 +2784,168 @@ connection with one host write per frame and one fault per run, does not
 model time (so the 100 us bound is not checked by it), and leaves out the
 other credit classes, register traffic and the receive direction of the
 device.
+
+
+13.4 Send Window Model
+----------------------
+
+The send window model follows one connection of a port toward its node, as
+section 5 sets it out, and checks how a request is ended when the resend of
+its frame fails on a dead lkey after the frame has left. Two send requests
+wait in the window in order, one of one frame and one of two, and either
+can be the longer (one start state each). Their frames take psns from the
+connection's next psn. The device keeps the acked psn, which node
+acknowledgements move on and never back, and the sent psn, which a frame
+moves on only when it leaves at exactly that psn. It resends from the head
+of the window on a NAK and on a retransmission time-out, which can fire in
+any state with a frame unacknowledged. The lkey of either request can be
+invalidated in any state. Every later DMA of that request then fails, and
+its frame never reaches the wire. The transmit mover reads a frame and
+passes it to the MAC in one step.
+
+A failed frame at or after the sent psn is recorded, the earliest one of
+the window. When the head reaches it the request ends in error, and the
+psns from that frame on go to the next request. A failed resend of the head
+frame below the sent psn is not recorded and asks for a probe, which starts
+ahead of data frames with the frame's psn and a tag. The device acts on a
+reply only if its tag is that of the last probe, the probe's frame is still
+the head, the reply gives the head psn and no copy of the frame has left
+since the probe. It then lowers the sent psn to the head psn and records the
+failure. The reply's ack field is then taken as that of any ACK.
+
+The node takes frames in order and records, for each psn it takes, the
+request and frame whose data the frame carried. It owes an ACK for every
+frame that it takes and every duplicate, and an ACK can wait and then
+carries the psn expected when it leaves. A gap is NAKed once until the
+expected frame arrives, and every probe is answered with one reply that
+gives the expected psn and the probe's tag. Each direction is a FIFO of two
+messages that can lose any message, and a NAK or reply that finds its wire
+full is lost. The checks are listed below.
+
+====================  ==============================================================
+Kind                  Check
+====================  ==============================================================
+invariant             a psn that the node took stays bound, in the device's
+                      numbering, to the request and frame whose data it took
+invariant             the node expects no psn beyond the sent psn
+invariant             the sent psn lies between the acked psn and the end of the
+                      window
+error at the head     a request ends normally only if the node took each of its
+                      frames
+error at the head     a request ends in error only if the node never took its
+                      failed frame, and only with the sent psn at that frame
+liveness              from every state, every request can still end
+deadlock (stuck)      no state without an enabled rule, the idle port after the
+                      last request excepted
+====================  ==============================================================
+
+The sizes are a 3-bit psn that starts at 6, so the numbering wraps in every
+run, two requests of three frames in all, two messages on each wire, and a
+tag counted modulo 3. The model has no time, so the bound of section 6.1 on
+the age of a reply (256 probes, 51 ms) is replaced by a bound in probes. A
+probe or reply that is still on a wire when the probe count modulo 3 comes
+back to its own value is taken as lost, so no message is more than two
+probes old. The runs in which such a message arrived earlier are explored as
+well. A first version with three requests, a mover that held a frame between
+its DMA and the MAC, and a node that retired frames some time after taking
+them passed 8.4 million states in 300 s without finishing. The mover stage
+alone, with two requests, passed 5.2 million states in 250 s, so the model
+was cut to the sizes above.
+
+The default run (make model) reached 1,264,359 states with 8,112,328 rules
+fired in 60 s and found no error, and every cover property was reached: a
+reply that the device acts on, a reply that shows the head frame taken, a
+reply of an older probe on the wire, a given-back psn taken with the next
+request's data, and the second frame of the two-frame request failing after
+the node took the first. Within these sizes the rule of section 5 therefore
+ends every request, ends it in error only when the node never took its
+failed frame, and never binds a psn that the node took to other data. No
+counterexample to the rule as specified was found.
+
+The copies made by make -C model mutants are listed below, each with the
+rule that it removes and the error that it must stop on. The last three pass
+with the rule removed. With two threads the state count of a run that stops
+on an error varies from run to run.
+
+=====================  =====================================  =========  =====  ==========================================
+Copy                   Rule removed                           States     Time   Result
+=====================  =====================================  =========  =====  ==========================================
+probe_reply_tag        reply has the last probe's tag         95,938     2 s    node expects a psn beyond the sent psn
+probe_reply_head       reply judged for the head frame        19,900     1 s    node expects a psn beyond the sent psn
+probe_reply_psn        reply gives the head psn               1,942      1 s    sent psn outside the window
+probe_tag_space        tag counted modulo 2                   210,226    7 s    node expects a psn beyond the sent psn
+probe_nak_only         reply, with the probe drawing the      1,376,223  113 s  liveness, every request ends
+                       node's gap NAK and the clean-span
+                       NAK judge
+probe_nak_lost         as probe_nak_only, with a judge that   1,434,556  85 s   liveness, every request ends
+                       refuses no NAK it could safely take
+probe_tag_at_end       tag check and both sent-psn            175,910    3 s    request ended in error after the node took
+                       invariants                                               its failed frame
+probe_head_at_end      head check and both sent-psn           35,487     1 s    psns given back below the sent psn
+                       invariants
+probe_whole_give_back  psns given back from the failed        1,450      0 s    psn taken by the node bound to other data
+                       frame (all of the request's instead)
+probe_end_early        request ended at its last frame        83         0 s    request ended without the node taking all
+                       (one frame early instead)                                its frames
+probe_reply_clean      no copy left since the probe           1,264,359  57 s   no error
+probe_head_only        probe only for the head frame          2,401,870  112 s  no error
+probe_stale_closed     stale frames closed at a give-back     1,264,533  55 s   no error
+=====================  =====================================  =========  =====  ==========================================
+
+Each of the tag, head and psn checks is needed. In the first two traces the
+first request's frame reaches the node just ahead of a probe, so the reply
+gives the next psn, the psn of the second request's frame. Without the tag
+check, that reply arrives after the first request has been acknowledged and
+after a probe of the second request's frame, whose key has died and whose
+copy is still on the wire ahead of that probe, and it is taken as the answer
+to that probe. The device lowers the sent psn to a psn that the node then
+takes, and probe_tag_at_end shows the request ending in error with its frame
+taken. A tag counted modulo 2 lets through the reply to the probe two before
+the last in the same way, so the tag must count more probes than a reply
+can be old. Without the head check, the ACK of the first frame reaches the
+device before the reply, and the reply is taken as a judgement of the second
+request's frame, whose key is still valid and whose copy is on the wire.
+Without the psn check, a reply that shows the head frame taken after its ACK
+was lost lowers the sent psn below a frame that the node has.
+
+The copies of the design before the reply are not live. In probe_nak_only,
+the two-frame request's first frame is lost and its key is invalidated, and
+the node NAKs it once when the second frame arrives. The one-frame request's
+frame is then resent below the sent psn, which cuts the clean span to none,
+so the judge refuses the NAK, and every later probe finds the node's NAK
+already sent. probe_nak_lost gives the design a judge that accepts every NAK
+whose psn the node has not taken and of which no copy is on the wire, and
+its trace ends with the node's one NAK lost on a full wire, after which no
+probe draws another. A frame that the node took, and whose ACK was lost
+once its key had died, stops that design in the same way, which was found by
+reasoning and not separately run.
+
+Three rules are not needed in the model. A probe follows a failed DMA of its
+frame, every later DMA of that request fails and frames reach the MAC in the
+order of their DMAs, so no copy of the frame can leave after the probe and
+the check that no copy has left since never refuses a reply. A probe for a
+frame behind the head is refused by the head check until the frame is the
+head, and it is then a valid probe of the head. A frame built before a
+give-back and not closed leaves under the old numbering at a psn at or after
+the failed frame, which the node has not reached, and it reaches the node
+ahead of every frame of the new numbering, so the node takes none of them.
+Closing such a frame still saves the node a gap and a NAK. The three copies
+pass at the default sizes only, and the model's mover holds no frame between
+its DMA and the MAC, so a deeper mover is not covered by the last one.
+
+The cuts leave out the following:
+
+* a second connection sharing the port's window, its one waiting probe and
+  its tag, and more than two requests or two frames a request,
+* a mover that holds frames between the DMA and the MAC, and the MAC
+  transmit FIFO apart from the wire,
+* aborts (done status 7), which go-back-N sends again,
+* a node that retires frames some time after taking them, so a reply's ack
+  field always equals its psn, and the device's own acknowledgements of the
+  node's WRITEs,
+* time, so the retransmission timer fires in any state and the age of a
+  reply is bounded in probes, not by 200 us and 256 tags,
+* CONN_CTRL writes, which reopen a connection.
 
 
 14 Open Points
