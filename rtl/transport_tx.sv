@@ -1217,8 +1217,9 @@ module transport_tx
   end
 
   // Probe last sent
-  // A copy of the probed frame that leaves after the probe can still be
-  // taken, so it closes the probe and its reply is not judged.
+  // Every DMA of the probed frame after its probe fails as well, so no copy
+  // should leave. One that does closes the probe, because the node could
+  // take it after its reply.
   logic frame_is_open;
 
   always_ff @(posedge clk) begin
