@@ -128,6 +128,7 @@ module rgmii_phy #(
   int     gap_count;
   bytes_t current;
   int     current_at;
+  bit     hold_transmit;    // queued frames wait, the wire stays idle
 
   function automatic void next_byte();
     if (current_at < current.size()) begin
@@ -140,7 +141,7 @@ module rgmii_phy #(
       gap_count--;
       return;
     end
-    if (wire_queue.size() == 0 || !link_up) return;
+    if (wire_queue.size() == 0 || !link_up || hold_transmit) return;
     begin
       wire_frame_t item;
       item = wire_queue.pop_front();
@@ -386,7 +387,7 @@ module rgmii_phy #(
           unacked[connection].push_back(item);
           ack_owed[connection] = 1'b0;
         end else if (ack_owed.exists(connection) && ack_owed[connection] && wire_queue.size() == 0) begin
-          send_frame(ethernet_frame(control_body(connection, 1'b0, expected_psn[connection])), 1'b0);
+          plain_control(connection, 1'b0, expected_psn[connection]);
           ack_owed[connection] = 1'b0;
           acks_sent++;
         end
@@ -573,7 +574,8 @@ module rgmii_phy #(
     if (verbosity > 1)
       note($sformatf("port %0d: WRITE psn %0d of %0d bytes, pad %0d, payload %0d", PORT, psn, frame.size(), pad,
                      length));
-    if (pad == 1 && frame.size() == PROBE_FRAME_BYTES) begin
+    // probe: its flag, or the size and pad of the earlier form
+    if (frame[15][2] || (pad == 1 && frame.size() == PROBE_FRAME_BYTES)) begin
       device_probe(frame, connection, psn);
       return;
     end
@@ -593,7 +595,7 @@ module rgmii_phy #(
       ahead = ((psn - expected_psn[connection]) & 24'hFFFFFF) < 24'h800000;
       device_resends++;
       if (ahead) nak_open[connection] = 1'b1;
-      send_frame(ethernet_frame(control_body(connection, ahead, expected_psn[connection])), 1'b0);
+      plain_control(connection, ahead, expected_psn[connection]);
       return;
     end
     expected_psn[connection] = (psn + 1) & 24'hFFFFFF;
@@ -601,7 +603,7 @@ module rgmii_phy #(
     if (ack_coalesce) begin
       ack_owed[connection] = 1'b1;
     end else begin
-      send_frame(ethernet_frame(control_body(connection, 1'b0, expected_psn[connection])), 1'b0);
+      plain_control(connection, 1'b0, expected_psn[connection]);
       acks_sent++;
     end
     // a send refused by its lookup never reaches the node, so match on key and address
@@ -632,20 +634,37 @@ module rgmii_phy #(
   // ---------------------------------------------------------------------------
   // Probes from the device
   // ---------------------------------------------------------------------------
-  // A probe follows a resend that failed for good after its frame had left.
-  // Its pad of 1 in a frame over 64 bytes makes a receiver cut it at its last
-  // beat, so it is never written, taken or acknowledged, and the only answer
-  // it can draw is the one NAK still owed for a gap.
-  localparam int PROBE_FRAME_BYTES = 72;
+  // A probe follows a failed resend of the head frame of the port's window
+  // after a copy of that frame has left. The node never takes it as a WRITE,
+  // so the expected psn, the gap NAK state and the acks owed all stay as they
+  // were, and the only answer is one reply with the expected psn and the
+  // probe's tag. A probe with a finding draws no reply.
+  localparam int         PROBE_FRAME_BYTES = 72;
+  localparam logic [7:0] PROBE_FLAGS       = 8'h04;
 
   int probes_seen;
+  int replies_sent;
+
+  // Answer knobs
+  // lose_answers: the next N ACK, NAK or reply frames of a connection are lost
+  // lose_replies: the next N replies are lost
+  // wrong_tags: the next N replies carry the probe's tag plus one
+  // reply_ack_lag: the ack field of every reply lies this many psns behind
+  //   the expected psn, as from a node that has not retired its last frames
+  int lose_answers[int];
+  int lose_replies;
+  int wrong_tags;
+  int reply_ack_lag;
+  int answers_lost;
 
   function automatic string probe_flaws(bytes_t frame);
     string flaws;
     flaws = "";
-    if (frame[15] != 0) flaws = {flaws, $sformatf(" flags 0x%02h", frame[15])};
+    if (frame[15] != PROBE_FLAGS) flaws = {flaws, $sformatf(" flags 0x%02h", frame[15])};
+    if (frame[18] != 1) flaws = {flaws, $sformatf(" pad %0d", frame[18])};
+    if (frame.size() != PROBE_FRAME_BYTES) flaws = {flaws, $sformatf(" %0d bytes", frame.size())};
     if (get_be(frame, 22, 4) != 0) flaws = {flaws, $sformatf(" ack field 0x%08h", get_be(frame, 22, 4))};
-    if (get_be(frame, 26, 4) != 0) flaws = {flaws, $sformatf(" rkey 0x%08h", get_be(frame, 26, 4))};
+    if (get_be(frame, 26, 4) > 255) flaws = {flaws, $sformatf(" rkey 0x%08h", get_be(frame, 26, 4))};
     if (get_be(frame, 30, 8) != 0) flaws = {flaws, $sformatf(" va 0x%012h", get_be(frame, 30, 8))};
     for (int i = 14 + TRANSPORT_HEADER_BYTES; i < frame.size() - 4; i++)
       if (frame[i] != 0) begin
@@ -656,10 +675,13 @@ module rgmii_phy #(
   endfunction
 
   function automatic void device_probe(bytes_t frame, int connection, int psn);
-    string where;
-    string flaws;
+    string       where;
+    string       flaws;
+    int unsigned tag;
+    int          ahead;
     probes_seen++;
-    where = $sformatf("port %0d: probe psn %0d on connection %0d", PORT, psn, connection);
+    tag   = get_be(frame, 26, 4);
+    where = $sformatf("port %0d: probe psn %0d tag %0d on connection %0d", PORT, psn, tag, connection);
     if (verbosity > 1) note(where);
 
     // form
@@ -673,20 +695,74 @@ module rgmii_phy #(
       window_fail({where, ", connection closed"});
       return;
     end
-    if (((expected_psn[connection] - 1 - psn) & 24'hFFFFFF) < 24'h800000) begin
-      window_fail($sformatf("%s behind the expected psn %0d", where, expected_psn[connection]));
+
+    // The head frame has either reached the node or is the next it expects
+    ahead = (psn - expected_psn[connection]) & 24'hFFFFFF;
+    if (ahead != 0 && ahead < 24'h800000) begin
+      window_fail($sformatf("%s ahead of the expected psn %0d", where, expected_psn[connection]));
       return;
     end
 
-    // gap: the NAK still owed, if any
-    if (psn == expected_psn[connection] || (nak_open.exists(connection) && nak_open[connection])) return;
-    nak_open[connection] = 1'b1;
-    if (window_checks) begin
-      naks_sent_window++;
-      control_to_device(connection, 1'b1, expected_psn[connection]);
-    end else begin
-      send_frame(ethernet_frame(control_body(connection, 1'b1, expected_psn[connection])), 1'b0);
+    send_reply(connection, tag);
+  endfunction
+
+  function automatic void send_reply(int connection, int unsigned tag);
+    bytes_t body;
+    int     ack;
+    ack = (expected_psn[connection] - reply_ack_lag) & 24'hFFFFFF;
+    if (wrong_tags > 0) begin
+      wrong_tags--;
+      tag = (tag + 1) & 8'hFF;
     end
+    body.push_back(OP_ACK);
+    body.push_back(PROBE_FLAGS);
+    put_be(body, connection, 2);
+    body.push_back(8'h00);
+    put_be(body, expected_psn[connection], 3);
+    put_be(body, 32'h8000_0000 | ack, 4);
+    put_be(body, tag, 4);
+    put_be(body, 0, 8);
+    replies_sent++;
+    if (verbosity > 1)
+      note($sformatf("port %0d: reply psn %0d ack %0d tag %0d on connection %0d", PORT, expected_psn[connection],
+                     ack, tag, connection));
+    if (answer_lost(connection, 1'b1)) return;
+    answer_to_device(body);
+    if (window_checks) sends_acked(connection, ack);
+  endfunction
+
+  // ACK, NAK and reply frames start ahead of the node's WRITEs
+  function automatic void answer_to_device(bytes_t body);
+    wire_frame_t item;
+    item.frame   = ethernet_frame(body);
+    item.corrupt = 1'b0;
+    wire_queue.push_front(item);
+  endfunction
+
+  // A frame that two knobs apply to counts against both
+  function automatic bit answer_lost(int connection, bit reply);
+    bit lost;
+    lost = 1'b0;
+    if (lose_answers.exists(connection) && lose_answers[connection] > 0) begin
+      lose_answers[connection]--;
+      lost = 1'b1;
+    end
+    if (reply && lose_replies > 0) begin
+      lose_replies--;
+      lost = 1'b1;
+    end
+    if (lost) begin
+      answers_lost++;
+      note($sformatf("port %0d: %s on connection %0d lost on the wire", PORT, reply ? "reply" : "ACK or NAK",
+                     connection));
+    end
+    return lost;
+  endfunction
+
+  // ACK and NAK without the window checks, which NAK every frame of a gap
+  function automatic void plain_control(int connection, bit nak, int psn);
+    if (answer_lost(connection, 1'b0)) return;
+    send_frame(ethernet_frame(control_body(connection, nak, psn)), 1'b0);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -837,14 +913,14 @@ module rgmii_phy #(
     put_be(body, 32'h8000_0000 | ((nak ? psn - 32 : psn) & 24'hFFFFFF), 4);
     put_be(body, 0, 4);
     put_be(body, 0, 8);
-    begin
-      wire_frame_t item;
-      item.frame   = ethernet_frame(body);
-      item.corrupt = 1'b0;
-      wire_queue.push_front(item);
-    end
     acks_sent++;
-    if (nak) return;
+    if (answer_lost(connection, 1'b0)) return;
+    answer_to_device(body);
+    if (!nak) sends_acked(connection, psn);
+  endfunction
+
+  // whole sends covered by an ack field that reaches the device
+  function automatic void sends_acked(int connection, int psn);
     while (whole_unacked[connection].size() > 0) begin
       send_span_t span;
       string      key;

@@ -18,6 +18,8 @@
       "dropped":     return `TB_NODE_VALUE(port, frames_dropped);
       "caught":      return `TB_NODE_VALUE(port, planted_caught);
       "probes":      return `TB_NODE_VALUE(port, probes_seen);
+      "replies":     return `TB_NODE_VALUE(port, replies_sent);
+      "lost":        return `TB_NODE_VALUE(port, answers_lost);
       "undelivered": return `TB_NODE_VALUE(port, sends_outstanding());
       default:       check(1'b0, $sformatf("no node count %s", name));
     endcase
@@ -224,9 +226,10 @@
 
     for (int port = 0; port < 4; port++) begin
       if (!window_port[port]) continue;
-      $display("tb_top: window port %0d frames taken %0d, duplicates %0d, gaps %0d, NAKs %0d, dropped %0d, probes %0d, sends completed %0d, completion mean %0.1f us max %0.1f us",
+      $display("tb_top: window port %0d frames taken %0d, duplicates %0d, gaps %0d, NAKs %0d, dropped %0d, probes %0d, replies %0d, answers lost %0d, sends completed %0d, completion mean %0.1f us max %0.1f us",
                port, node_count(port, "taken"), node_count(port, "duplicates"), node_count(port, "gaps"),
-               node_count(port, "naks"), node_count(port, "dropped"), node_count(port, "probes"), latency_count[port],
+               node_count(port, "naks"), node_count(port, "dropped"), node_count(port, "probes"),
+               node_count(port, "replies"), node_count(port, "lost"), latency_count[port],
                latency_count[port] > 0 ? latency_sum_us[port] / latency_count[port] : 0.0, latency_max_us[port]);
       if (sends[port].size() > 0)
         window_fail($sformatf("port %0d: %0d sends without a completion, first wr_id %0d", port, sends[port].size(),
@@ -365,33 +368,37 @@
   // ---------------------------------------------------------------------------
   // The poll takes up to a microsecond to read an entry that has landed, so
   // the wait runs 2 us past the bound and the landing time is judged.
-  task automatic window_outcome(int port, int wr_id, int kind, int bound_us, string path, int at);
+  task automatic window_outcome(int port, int wr_id, int kind, int bound_us, int from_wr_id, string path, int at);
     realtime limit;
     string   where;
-    where = $sformatf("%s:%0d: port %0d send wr_id %0d", path, at, port, wr_id);
-    if (!doorbell_at[port].exists(wr_id)) begin
-      check(1'b0, $sformatf("%s was never posted", where));
+    string   origin;
+    where  = $sformatf("%s:%0d: port %0d send wr_id %0d", path, at, port, wr_id);
+    origin = from_wr_id == wr_id ? "its doorbell" : $sformatf("the doorbell of wr_id %0d", from_wr_id);
+    if (!doorbell_at[port].exists(wr_id) || !doorbell_at[port].exists(from_wr_id)) begin
+      check(1'b0, $sformatf("%s or wr_id %0d was never posted", where, from_wr_id));
       return;
     end
-    limit = doorbell_at[port][wr_id] + 1000.0 * bound_us;
+    limit = doorbell_at[port][from_wr_id] + 1000.0 * bound_us;
     while (!completed_kind[port].exists(wr_id) && $realtime < limit + 2000.0) #(100.0);
     if (!completed_kind[port].exists(wr_id)) begin
-      check(1'b0, $sformatf("%s has no completion %0d us after its doorbell, expected kind %0d", where, bound_us,
+      check(1'b0, $sformatf("%s has no completion %0d us after %s, expected kind %0d", where, bound_us, origin,
                             kind));
       return;
     end
-    $display("tb_top: %s completed with kind %0d %0.2f us after its doorbell", where, completed_kind[port][wr_id],
-             (completed_at[port][wr_id] - doorbell_at[port][wr_id]) / 1000.0);
+    $display("tb_top: %s completed with kind %0d %0.2f us after %s", where, completed_kind[port][wr_id],
+             (completed_at[port][wr_id] - doorbell_at[port][from_wr_id]) / 1000.0, origin);
     check(completed_kind[port][wr_id] == kind,
           $sformatf("%s completed with kind %0d, expected kind %0d", where, completed_kind[port][wr_id], kind));
     check(completed_at[port][wr_id] <= limit,
-          $sformatf("%s completed %0.2f us after its doorbell, bound %0d us", where,
-                    (completed_at[port][wr_id] - doorbell_at[port][wr_id]) / 1000.0, bound_us));
+          $sformatf("%s completed %0.2f us after %s, bound %0d us", where,
+                    (completed_at[port][wr_id] - doorbell_at[port][from_wr_id]) / 1000.0, origin, bound_us));
   endtask
 
   // ---------------------------------------------------------------------------
   // Planted inputs, each of which a check must catch
   // ---------------------------------------------------------------------------
+  localparam logic [7:0] PROBE_FLAGS = 8'h04;
+
   function automatic bytes_t device_write_frame(int connection, int psn, int unsigned rkey, longint unsigned va,
                                                 bytes_t payload);
     bytes_t      frame;
@@ -415,8 +422,10 @@
     return frame;
   endfunction
 
-  // Probe as the device sends it, with byte AT of the frame set to VALUE
-  function automatic bytes_t device_probe_frame(int connection, int psn, int at = -1, byte unsigned value = 0);
+  // Probe as the device sends it, LENGTH bytes with the FCS, with byte AT of
+  // the frame set to VALUE
+  function automatic bytes_t device_probe_frame(int connection, int psn, int unsigned tag, int at = -1,
+                                                byte unsigned value = 0, int length = 72);
     bytes_t      frame;
     int unsigned fcs;
     repeat (7) frame.push_back(8'h55);
@@ -425,19 +434,38 @@
     put_be(frame, device_mac(0), 6);
     put_be(frame, ETHERTYPE_RNIC, 2);
     frame.push_back(OP_WRITE);
-    frame.push_back(8'h00);
+    frame.push_back(PROBE_FLAGS);
     put_be(frame, connection, 2);
     frame.push_back(8'h01);
     put_be(frame, psn, 3);
     put_be(frame, 0, 4);
-    put_be(frame, 0, 4);
+    put_be(frame, tag, 4);
     put_be(frame, 0, 8);
-    repeat (30) frame.push_back(8'h00);
+    while (frame.size() < 8 + length - 4) frame.push_back(8'h00);
     if (at >= 0) frame[8 + at] = value;
     fcs = crc32(frame, 8, frame.size() - 8);
     put_le(frame, fcs, 4);
     return frame;
   endfunction
+
+  // Differences of a queued node frame from the reply it should be
+  function automatic string reply_flaws(bytes_t frame, int connection, int psn, int ack, int unsigned tag);
+    string flaws;
+    flaws = "";
+    if (frame.size() != 64) return $sformatf(" %0d bytes", frame.size());
+    if (frame[14] != OP_ACK || frame[15] != PROBE_FLAGS)
+      flaws = {flaws, $sformatf(" opcode 0x%02h flags 0x%02h", frame[14], frame[15])};
+    if (get_be(frame, 16, 2) != connection) flaws = {flaws, $sformatf(" connection %0d", get_be(frame, 16, 2))};
+    if (frame[18] != 0) flaws = {flaws, $sformatf(" pad %0d", frame[18])};
+    if (get_be(frame, 19, 3) != psn) flaws = {flaws, $sformatf(" psn %0d", get_be(frame, 19, 3))};
+    if (get_be(frame, 22, 4) != (32'h8000_0000 | ack)) flaws = {flaws, $sformatf(" ack field 0x%08h", get_be(frame, 22, 4))};
+    if (get_be(frame, 26, 4) != tag) flaws = {flaws, $sformatf(" rkey 0x%08h", get_be(frame, 26, 4))};
+    if (get_be(frame, 30, 8) != 0) flaws = {flaws, $sformatf(" va 0x%012h", get_be(frame, 30, 8))};
+    return flaws;
+  endfunction
+
+  // a byte of each reply field: opcode, flags, connection, pad, psn, ack, rkey, va
+  localparam int REPLY_FIELD_BYTES[8] = '{14, 15, 17, 18, 21, 25, 29, 37};
 
   function automatic int caught();
     return window_caught + phy0.planted_caught;
@@ -448,23 +476,90 @@
                                                 caught() - mark, count));
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Planted frame feed
+  // ---------------------------------------------------------------------------
+  // Every planted frame reaches phy0.device_frame through the one call in
+  // this loop. Verilator copies the receive function into each of its call
+  // sites, and a call per planted frame doubled the largest generated file.
+  bytes_t planted_frames[$];
+  int     planted_queued;
+  int     planted_fed;
+  bit     planted_feed_running;
+
+  task automatic feed_planted_frames();
+    forever begin
+      wait (planted_fed < planted_queued);
+      phy0.device_frame(planted_frames.pop_front());
+      planted_fed++;
+    end
+  endtask
+
+  // returns once the node has judged the frame, in the same time step
+  task automatic plant_frame(bytes_t frame);
+    int target;
+    planted_frames.push_back(frame);
+    planted_queued++;
+    target = planted_queued;
+    wait (planted_fed >= target);
+  endtask
+
+  // A good probe draws exactly one reply, the newest frame in the node's queue
+  task automatic plant_good_probe(int connection, int psn, int unsigned tag, int expected, string what);
+    int     queued_before;
+    int     replies_before;
+    bytes_t reply;
+    string  flaws;
+    queued_before  = phy0.wire_queue.size();
+    replies_before = phy0.replies_sent;
+    plant_frame(device_probe_frame(connection, psn, tag));
+    if (phy0.wire_queue.size() == queued_before + 1) reply = phy0.wire_queue[0].frame;
+    flaws = reply_flaws(reply, connection, expected, expected, tag);
+    check(phy0.replies_sent == replies_before + 1 && phy0.wire_queue.size() == queued_before + 1 && flaws == "",
+          $sformatf("window self-test: %s drew %0d replies and %0d frames, reply flaws:%s", what,
+                    phy0.replies_sent - replies_before, phy0.wire_queue.size() - queued_before, flaws));
+  endtask
+
+  // A bad probe is caught once and draws nothing
+  task automatic plant_bad_probe(bytes_t frame, string what);
+    int mark;
+    int queued_before;
+    mark          = caught();
+    queued_before = phy0.wire_queue.size();
+    plant_frame(frame);
+    expect_caught(mark, 1, what);
+    check(phy0.wire_queue.size() == queued_before,
+          $sformatf("window self-test: %s drew %0d frames", what, phy0.wire_queue.size() - queued_before));
+  endtask
+
   task automatic window_selftest();
     bytes_t       first;
     bytes_t       other;
     bytes_t       long_send;
     bytes_t       part;
     bytes_t       nak;
+    bytes_t       reply;
     send_record_t record;
     int           mark;
     int           connection;
     int           taken_before;
     int           naks_before;
     int           acks_before;
+    int           gaps_before;
     int           queued_before;
+    int           lost_before;
     connection = 9;
-    window_planted = 1'b1;
-    phy0.planted   = 1'b1;
-    phy0.no_resend = 1'b1;
+    if (!planted_feed_running) begin
+      planted_feed_running = 1'b1;
+      fork
+        feed_planted_frames();
+      join_none
+    end
+    // The node's answers stay queued, so that each check finds them there
+    window_planted     = 1'b1;
+    phy0.planted       = 1'b1;
+    phy0.no_resend     = 1'b1;
+    phy0.hold_transmit = 1'b1;
     phy0.ack_after_min_ns = 5000.0;
     phy0.ack_after_max_ns = 5000.0;
     enable_port(0);
@@ -480,10 +575,10 @@
 
     // a good frame is taken without a finding
     mark = caught();
-    phy0.device_frame(device_write_frame(connection, 100, 32'h1001, 48'h5000_0000, first));
+    plant_frame(device_write_frame(connection, 100, 32'h1001, 48'h5000_0000, first));
     expect_caught(mark, 0, "a good frame");
 
-    // completion mark the ACK of the last frame
+    // completion ahead of the ACK of the last frame
     mark = caught();
     cq_consumer[0]++;
     window_completion(0, record, 0, 0, 100);
@@ -491,18 +586,18 @@
 
     // psn resent with other data, which is also a duplicate under no_resend
     mark = caught();
-    phy0.device_frame(device_write_frame(connection, 100, 32'h1001, 48'h5000_0100, other));
+    plant_frame(device_write_frame(connection, 100, 32'h1001, 48'h5000_0100, other));
     expect_caught(mark, 2, "a psn resent with other data");
 
     // frame of a request that has ended, matching no send posted
     mark = caught();
-    phy0.device_frame(device_write_frame(connection, 101, 32'h1001, 48'h5000_0000, first));
+    plant_frame(device_write_frame(connection, 101, 32'h1001, 48'h5000_0000, first));
     expect_caught(mark, 2, "a frame of an ended request");
 
     // gap, answered with one NAK whose ack field lies 32 below its psn
     mark = caught();
-    phy0.device_frame(device_write_frame(connection, 110, 32'h1001, 48'h5000_0200, first));
-    phy0.device_frame(device_write_frame(connection, 111, 32'h1001, 48'h5000_0200, first));
+    plant_frame(device_write_frame(connection, 110, 32'h1001, 48'h5000_0200, first));
+    plant_frame(device_write_frame(connection, 111, 32'h1001, 48'h5000_0200, first));
     expect_caught(mark, 0, "a gap");
     if (phy0.wire_queue.size() > 0) nak = phy0.wire_queue[0].frame;
     check(phy0.naks_sent_window == 1 && nak.size() >= 26 && nak[14] == OP_NAK && get_be(nak, 18, 4) == 102 &&
@@ -516,7 +611,7 @@
     part.delete();
     for (int i = 0; i < MAX_FRAME_PAYLOAD; i++) part.push_back(long_send[MAX_FRAME_PAYLOAD + i]);
     mark = caught();
-    phy0.device_frame(device_write_frame(connection, 102, 32'h1002, 48'h5001_0000 + MAX_FRAME_PAYLOAD, part));
+    plant_frame(device_write_frame(connection, 102, 32'h1002, 48'h5001_0000 + MAX_FRAME_PAYLOAD, part));
     expect_caught(mark, 1, "a frame out of its send's order");
 
     // completion past its bound, and a send on a dead key completed normally
@@ -536,61 +631,114 @@
     void'(sends[0].pop_front());
     expect_caught(mark, 2, "a send never delivered or completed");
 
-    // good probes, expected psn 103: cut, never taken or acked, one NAK for the gap
+    // Good probes at the expected psn 103 and behind it, with no gap NAK
+    // open: one reply each, nothing taken, acked or NAKed, the planted loss
+    // still armed
+    phy0.wire_queue.delete();
     mark          = caught();
     taken_before  = phy0.frames_taken;
     naks_before   = phy0.naks_sent_window;
     acks_before   = phy0.acks_due.size();
     phy0.drop_after[connection] = 0;
-    phy0.device_frame(device_probe_frame(connection, 103));
-    phy0.device_frame(device_probe_frame(connection, 105));
-    phy0.device_frame(device_probe_frame(connection, 106));
+    plant_good_probe(connection, 103, 1, 103, "a probe at the expected psn");
+    plant_good_probe(connection, 102, 2, 103, "a probe of a taken psn");
+    plant_good_probe(connection, 100, 255, 103, "a probe three psns behind");
     expect_caught(mark, 0, "good probes");
-    nak.delete();
-    if (phy0.wire_queue.size() > 0) nak = phy0.wire_queue[0].frame;
     check(phy0.probes_seen == 3 && phy0.frames_taken == taken_before && phy0.acks_due.size() == acks_before &&
-          phy0.naks_sent_window == naks_before + 1 && phy0.expected_psn[connection] == 103 &&
-          phy0.drop_after[connection] == 0 && nak.size() >= 26 && nak[14] == OP_NAK && get_be(nak, 18, 4) == 103,
-          $sformatf("window self-test: after 3 probes %0d seen, %0d taken, %0d NAKs, expected psn %0d, drop_after %0d",
-                    phy0.probes_seen, phy0.frames_taken - taken_before, phy0.naks_sent_window - naks_before,
-                    phy0.expected_psn[connection], phy0.drop_after[connection]));
+          phy0.naks_sent_window == naks_before && phy0.expected_psn[connection] == 103 &&
+          !phy0.nak_open[connection] && phy0.drop_after[connection] == 0 && phy0.wire_queue.size() == 3,
+          $sformatf("window self-test: after 3 probes %0d seen, %0d taken, %0d acks due, %0d NAKs, expected psn %0d, gap NAK %0d, drop_after %0d, %0d frames queued",
+                    phy0.probes_seen, phy0.frames_taken - taken_before, phy0.acks_due.size() - acks_before,
+                    phy0.naks_sent_window - naks_before, phy0.expected_psn[connection], phy0.nak_open[connection],
+                    phy0.drop_after[connection], phy0.wire_queue.size()));
     phy0.drop_after[connection] = -1;
 
-    // malformed probes, and pad 2 in a probe-sized frame
-    mark = caught();
-    phy0.device_frame(device_probe_frame(connection, 103, 40, 8'h5A));
-    expect_caught(mark, 1, "a probe with a payload byte set");
-    mark = caught();
-    phy0.device_frame(device_probe_frame(connection, 102));
-    expect_caught(mark, 1, "a probe behind the expected psn");
-    mark = caught();
-    phy0.device_frame(device_probe_frame(connection, 103, 15, 8'h02));
-    phy0.device_frame(device_probe_frame(connection, 103, 25, 8'h67));
-    phy0.device_frame(device_probe_frame(connection, 103, 29, 8'h01));
-    phy0.device_frame(device_probe_frame(connection, 103, 37, 8'h40));
-    phy0.device_frame(device_probe_frame(connection, 103, 18, 8'h02));
-    expect_caught(mark, 5, "probes with flags, ack field, rkey or va set, or pad 2");
+    // The reply comparison on a good reply with one field changed at a time
+    reply = phy0.wire_queue[phy0.wire_queue.size() - 1].frame;
+    foreach (REPLY_FIELD_BYTES[i]) begin
+      bytes_t changed;
+      changed = reply;
+      changed[REPLY_FIELD_BYTES[i]] ^= 8'h10;
+      check(reply_flaws(changed, connection, 103, 103, 1) != "",
+            $sformatf("window self-test: a reply with byte %0d changed passes the comparison", REPLY_FIELD_BYTES[i]));
+    end
+    reply.push_back(8'h00);
+    check(reply_flaws(reply, connection, 103, 103, 1) != "", "window self-test: a reply of 65 bytes passes the comparison");
 
-    // the same without the window checks
+    // A probe inside an open gap keeps the gap's one NAK: the next frame of
+    // the gap draws none
+    mark        = caught();
+    gaps_before = phy0.gaps;
+    plant_frame(device_write_frame(connection, 105, 32'h1002, 48'h5001_0000, first));
+    plant_good_probe(connection, 103, 3, 103, "a probe inside a gap");
+    check(phy0.nak_open[connection] && phy0.naks_sent_window == naks_before + 1,
+          $sformatf("window self-test: gap NAK %0d and %0d NAKs after a probe inside a gap", phy0.nak_open[connection],
+                    phy0.naks_sent_window - naks_before));
+    plant_frame(device_write_frame(connection, 106, 32'h1002, 48'h5001_0000, first));
+    expect_caught(mark, 0, "a gap around a probe");
+    check(phy0.gaps == gaps_before + 2 && phy0.naks_sent_window == naks_before + 1 &&
+          phy0.expected_psn[connection] == 103 && phy0.frames_taken == taken_before,
+          $sformatf("window self-test: %0d gaps and %0d NAKs for two frames of one gap around a probe",
+                    phy0.gaps - gaps_before, phy0.naks_sent_window - naks_before));
+
+    // Malformed probes, each caught once: the earlier form with flags 0, a
+    // flag too many, pad 2, 80 bytes, an ack field, rkey bits 31:8, a va, a
+    // body byte, a psn ahead of the expected psn, a closed connection
+    plant_bad_probe(device_probe_frame(connection, 103, 4, 15, 8'h00), "a probe with flags 0");
+    plant_bad_probe(device_probe_frame(connection, 103, 4, 15, 8'h05), "a probe with flags 0x05");
+    plant_bad_probe(device_probe_frame(connection, 103, 4, 18, 8'h02), "a probe with pad 2");
+    plant_bad_probe(device_probe_frame(connection, 103, 4, -1, 0, 80), "a probe of 80 bytes");
+    plant_bad_probe(device_probe_frame(connection, 103, 4, 25, 8'h67), "a probe with an ack field");
+    plant_bad_probe(device_probe_frame(connection, 103, 4, 28, 8'h01), "a probe with rkey bit 8 set");
+    plant_bad_probe(device_probe_frame(connection, 103, 4, 37, 8'h40), "a probe with a va");
+    plant_bad_probe(device_probe_frame(connection, 103, 4, 40, 8'h5A), "a probe with a payload byte set");
+    plant_bad_probe(device_probe_frame(connection, 104, 4), "a probe ahead of the expected psn");
+    plant_bad_probe(device_probe_frame(connection + 3, 0, 4), "a probe on a closed connection");
+    check(phy0.expected_psn[connection] == 103 && phy0.naks_sent_window == naks_before + 1 &&
+          phy0.frames_taken == taken_before,
+          $sformatf("window self-test: expected psn %0d, %0d NAKs after the malformed probes",
+                    phy0.expected_psn[connection], phy0.naks_sent_window - naks_before));
+
+    // The same without the window checks, where the node NAKs every gap frame
     phy0.window_checks = 1'b0;
+    plant_bad_probe(device_probe_frame(connection, 103, 5, 67, 8'h01), "a probe with its pad byte set, window checks off");
+    plant_bad_probe(device_probe_frame(connection, 105, 5), "a probe ahead, window checks off");
+    plant_bad_probe(device_probe_frame(connection, 103, 5, 15, 8'h00), "a probe with flags 0, window checks off");
     mark = caught();
-    phy0.device_frame(device_probe_frame(connection, 103, 67, 8'h01));
-    phy0.device_frame(device_probe_frame(connection, 101));
-    expect_caught(mark, 2, "probes malformed or behind, window checks off");
     phy0.nak_open[connection] = 1'b0;
-    queued_before = phy0.wire_queue.size();
-    phy0.device_frame(device_probe_frame(connection, 107));
-    phy0.device_frame(device_probe_frame(connection, 108));
-    nak.delete();
-    if (phy0.wire_queue.size() > 0) nak = phy0.wire_queue[phy0.wire_queue.size() - 1].frame;
-    check(phy0.wire_queue.size() == queued_before + 1 && nak.size() >= 26 && nak[14] == OP_NAK &&
-          get_be(nak, 18, 4) == 103 && phy0.expected_psn[connection] == 103,
-          $sformatf("window self-test: %0d frames queued for 2 probes over a gap, window checks off",
-                    phy0.wire_queue.size() - queued_before));
+    plant_good_probe(connection, 103, 6, 103, "a probe at the expected psn, window checks off");
+    plant_good_probe(connection, 101, 7, 103, "a probe behind, window checks off");
+    expect_caught(mark, 0, "good probes, window checks off");
+    check(phy0.expected_psn[connection] == 103 && !phy0.nak_open[connection] &&
+          !(phy0.ack_owed.exists(connection) && phy0.ack_owed[connection]),
+          $sformatf("window self-test: expected psn %0d, gap NAK %0d after good probes, window checks off",
+                    phy0.expected_psn[connection], phy0.nak_open[connection]));
+
+    // Reply knobs: a lost reply, a lost answer, a wrong tag, a lagging ack
     phy0.window_checks = 1'b1;
+    queued_before = phy0.wire_queue.size();
+    lost_before   = phy0.answers_lost;
+    phy0.lose_replies = 1;
+    plant_frame(device_probe_frame(connection, 103, 8));
+    phy0.lose_answers[connection] = 1;
+    plant_frame(device_probe_frame(connection, 103, 9));
+    check(phy0.wire_queue.size() == queued_before && phy0.answers_lost == lost_before + 2 && phy0.lose_replies == 0 &&
+          phy0.lose_answers[connection] == 0,
+          $sformatf("window self-test: %0d frames queued and %0d lost for two probes whose replies are lost",
+                    phy0.wire_queue.size() - queued_before, phy0.answers_lost - lost_before));
+    phy0.wrong_tags    = 1;
+    phy0.reply_ack_lag = 2;
+    plant_frame(device_probe_frame(connection, 103, 255));
+    reply.delete();
+    if (phy0.wire_queue.size() == queued_before + 1) reply = phy0.wire_queue[0].frame;
+    check(reply_flaws(reply, connection, 103, 101, 0) == "" && phy0.wrong_tags == 0,
+          $sformatf("window self-test: reply with a wrong tag and an ack 2 behind:%s",
+                    reply_flaws(reply, connection, 103, 101, 0)));
+    phy0.reply_ack_lag = 0;
 
     phy0.wire_queue.delete();
     phy0.expected_sends.delete();
+    phy0.hold_transmit = 1'b0;
     $display("tb_top: window self-test, %0d planted inputs caught", caught());
   endtask
 
@@ -614,13 +762,24 @@
         `TB_NODE(a, ack_after_min_ns = b)
         `TB_NODE(a, ack_after_max_ns = c)
       end
-      // window_knob PORT no_resend|ack_ns|drop_after VALUE [CONNECTION]
+      // window_knob PORT KNOB VALUE [CONNECTION]
+      //   no_resend     0|1            a frame that comes twice fails at once
+      //   ack_ns        NS CONNECTION  the node acknowledges NS after taking a frame
+      //   drop_after    N CONNECTION   the node drops the frame after the next N
+      //   lose_answers  N CONNECTION   the next N ACK, NAK or reply frames are lost
+      //   lose_replies  N              the next N replies to probes are lost
+      //   wrong_tag     N              the next N replies carry the probe's tag plus one
+      //   reply_ack_lag N              every reply acknowledges N psns short of its psn
       "window_knob": begin
         void'($sscanf(line, "%s %d %s %d %d", command, a, word, b, c));
         case (word)
-          "no_resend":  `TB_NODE(a, no_resend = b[0])
-          "ack_ns":     `TB_NODE(a, ack_after_ns[c] = b)
-          "drop_after": `TB_NODE(a, drop_after[c] = b)
+          "no_resend":     `TB_NODE(a, no_resend = b[0])
+          "ack_ns":        `TB_NODE(a, ack_after_ns[c] = b)
+          "drop_after":    `TB_NODE(a, drop_after[c] = b)
+          "lose_answers":  `TB_NODE(a, lose_answers[c] = b)
+          "lose_replies":  `TB_NODE(a, lose_replies = b)
+          "wrong_tag":     `TB_NODE(a, wrong_tags = b)
+          "reply_ack_lag": `TB_NODE(a, reply_ack_lag = b)
           default: check(1'b0, $sformatf("%s:%0d: unknown knob %s", path, at, word));
         endcase
       end
@@ -678,10 +837,11 @@
         check(node_count(a, "dropped") >= b, $sformatf("%s:%0d: port %0d node dropped %0d frames, waited for %0d", path,
                                                        at, a, node_count(a, "dropped"), b));
       end
-      // window_completes PORT WR_ID normal|error BOUND_US: kind 0 or 2 within BOUND_US of the doorbell
+      // window_completes PORT WR_ID normal|error BOUND_US [FROM_WR_ID]: kind 0 or 2 within
+      //   BOUND_US of the doorbell of the send, or of send FROM_WR_ID
       "window_completes": begin
-        void'($sscanf(line, "%s %d %d %s %d", command, a, b, word, c));
-        if (word == "normal" || word == "error") window_outcome(a, b, word == "error" ? 2 : 0, c, path, at);
+        if ($sscanf(line, "%s %d %d %s %d %d", command, a, b, word, c, d) < 6) d = b;
+        if (word == "normal" || word == "error") window_outcome(a, b, word == "error" ? 2 : 0, c, d, path, at);
         else check(1'b0, $sformatf("%s:%0d: unknown outcome %s", path, at, word));
       end
       // window_drop retrain|clock|marks|phy_interrupt LOW_NS HIGH_NS

@@ -106,9 +106,11 @@ The targets of `tb/Makefile` are listed below. Builds go to `build/tb/`.
 optimization and the compile jobs of the build (`-O2` and 2). A run ends
 with the line `N passed, N failed` over its checks and exits non-zero on any
 failed check, an unknown control output after reset, a time-out or a missing
-file. The Verilator build takes about four minutes with two compile
-jobs, most of it in the C++ compiler. `make -C tb tests` runs two cases at a
-time (`JOBS=2`) and takes about fifteen minutes.
+file. The Verilator build takes 31 to 34 minutes with four compile jobs on
+a shared 15-core machine, almost all of it in the C++ compiler, and the
+largest generated file is about 10 MB. The key of a build includes
+`BUILD_JOBS`, so `make -C tb tests` must be given the value of the build
+to reuse it. `make -C tb tests JOBS=4` takes about ten minutes.
 
 ## 4 Case Files
 
@@ -193,11 +195,15 @@ The tests are listed below with what they exercise.
 | `window_inval_renumber` | rounds of three sends from a key invalidated before the doorbell and three from a live key, with the node NAKing gaps |
 | `window_rewind_dead_key` | a delivered send whose key is then invalidated, rewound by a NAK on a second connection of the port |
 | `window_late_ack`, `window_single_loss` | sends of 1,500 to 4,000 bytes with the node acknowledging 15 to 20 us late, and maximum frames with one frame lost once; no duplicate beyond the resend of the loss |
-| `window_lost_inval_nak`, `_timeout` | a send lost on the wire whose key is invalidated before its resend, and a send from a live key 0.7 us or 150 us after the invalidate, so the node's NAK or the time-out finds the loss: the lost send ends in error, the live one takes its psn and the node takes its bytes once, each within 127 us of its doorbell, then one more send completes |
-| `window_lost_inval_alone` | the same loss with nothing posted until the lost send has ended, so only the probe after its failed resend can draw the node's NAK: the lost send ends in error within 127 us of its doorbell, a send from a live key then takes its psn with no gap at the node, one more send completes, and at least one probe is seen |
-| `window_ack_lost_inval` | a send taken by the node, whose ACKs on the connection are held for 120 us, and its key invalidated before the time-out, so a resend of the delivered frame fails: the send completes normally within 183 us of its doorbell, no psn reaches the node twice, two more sends complete, and at least one probe is seen |
+| `window_lost_inval_nak`, `_timeout` | a send lost on the wire whose key is invalidated before its resend, and a send from a live key 0.7 us or 150 us after the invalidate, so the node's NAK or the time-out finds the loss: the lost send ends in error, the live one takes its psn and the node takes its bytes once, each within 127 us of its doorbell, then one more send completes; with the time-out, exactly one probe and one reply and no NAK |
+| `window_lost_inval_alone` | the same loss with nothing posted until the lost send has ended, so only the probe after its failed resend can end it: exactly one probe, answered by one reply that gives the lost psn and by no NAK, the lost send ends in error within 127 us of its doorbell, a send from a live key then takes its psn with no gap at the node, and one more send completes |
+| `window_ack_lost_inval` | a send taken by the node, whose ACKs on the connection are held for 120 us, and its key invalidated before the time-out, so a resend of the delivered frame fails: its one probe draws one reply that acknowledges the frame, the send completes normally within 127 us of its doorbell, no psn reaches the node twice, and two more sends complete |
+| `window_probe_answer_lost` | port 1, a send lost on the wire whose key is invalidated and retired at once, with nothing posted after it, and the node's first answer on the connection after the loss (the reply to the first probe) lost: exactly two probes and two replies, no NAK, the send ends in error within 204 us of its doorbell, and the next send takes its psn and completes within 127 us |
+| `window_probe_nak_lost` | the same with a send from a live key 0.7 us after the invalidate, whose frame draws the node's one NAK, which is lost: one probe and one reply, the dead key's send ends in error within 127 us of the live send's doorbell and the live send takes its psn and completes within 147 us of its own |
+| `window_probe_ack_lost` | port 2, connections 31 and 21, a send on 31 taken by the node whose ACK is lost, its key invalidated and retired at once, then a send on 21 taken and acknowledged: one probe whose reply acknowledges the first send, which completes normally, and the send on 21 after it, both within 127 us of the second doorbell |
+| `window_probe_replies_lost` | as `window_probe_answer_lost`, with the first three replies lost: exactly four probes and four replies, the send ends in error within 358 us of its doorbell, and the next send completes |
 | `window_line_rate` | four ports at line rate both ways with 1,518-byte frames, the node acknowledging within 2 us, no frame sent again |
-| `window_checks_bad` | nine planted inputs through the node and driver window checks, and nine bad probe frames (a header field or body byte set, pad 2, a psn behind the expected psn), seven with the window checks on and two with them off, each of which must be caught; good probes must be neither taken nor acknowledged, must leave a planted loss armed and must draw one NAK for a gap |
+| `window_checks_bad` | planted inputs through the node and driver window checks, and thirteen bad probe frames (the earlier form with flags 0, another flag, pad 2, 80 bytes, an ack field, rkey bits 31:8, a va or a body byte set, a psn ahead of the expected psn, a closed connection), ten with the window checks on and three with them off, each of which must be caught once and draw no answer; good probes at and behind the expected psn must draw exactly one reply each with the expected psn, the probe's tag and bit 31 of the ack field set, take nothing, owe no ACK, send no NAK, keep the gap NAK state and leave a planted loss armed; the reply knobs are checked on one probe each |
 | `link_done_clock_stop` | bursts of INVAL and REGWR packets ended by a stop of the forwarded clock; DONE equal to the last packet taken and every packet executed once |
 | `link_retrain_clock_stop` | three stops of the forwarded clock on an idle link, each followed by a RETRAIN from the device |
 | `reg_result_reset` | REG_RESULT reads 0 after power-up, board and core resets that follow registrations |
@@ -283,6 +289,22 @@ seen at the pins.
 | `bound_abort_rx_clock` | a link watchdog expires during the case, with the bound met; cause not traced |
 | `send_range_tail` | the device sends the frames of the pages that translate, then completes the send in error. The node model accepts a send only whole and reports those frames, and the specification does not say what a node receives of such a send (listed) |
 
+On the RTL of commit 062c7a9 the cases of the probe reply fail on their
+listed checks, seed 1. The device sends the probe of the earlier form (flags
+0 and the connection's sent psn) and takes no reply, so the node reports
+every probe as malformed and answers none. The send that the probe should
+end then waits at the head of its port's window for the NAK drawn by a later
+frame, and without one it never ends. The failures are listed below.
+
+| Case | Failure |
+|---|---|
+| `window_probe_answer_lost`, `_nak_lost` | the lost send never ends and the next sends stay behind it, because the node's one NAK of the gap was lost; a probe at every time-out (7 and 6) |
+| `window_probe_replies_lost` | the lost send ends in error 373.6 us after its doorbell (bound 358 us), only after the next send's frame draws the node's NAK, and no reply is sent |
+| `window_probe_ack_lost` | neither the send on connection 31 nor the one on 21 completes, five probes |
+| `window_lost_inval_alone`, `_timeout` | the lost send ends in error 142.6 and 177.4 us after its doorbell (bound 127 us), only after the next send's frame draws the node's NAK, with a gap at the node |
+| `window_ack_lost_inval` | the send completes 135.2 us after its doorbell (bound 127 us), when the held ACK arrives, and the probe draws no reply |
+| `window_rewind_dead_key` | its three probes are of the earlier form, with every send delivered and completed |
+
 The limits of the bench are listed below.
 
 * The reference model counts, and does not fail, a host read by a send after
@@ -329,9 +351,15 @@ The limits of the bench are listed below.
   registration only, not by its first access or its link session.
 * Receive completions with notify (kind 1) are counted, not matched to the
   WRITEs that asked for them.
-* The node checks that a probe's psn is not behind its expected psn, but not
-  that it is one past the last psn seen on the connection, because a frame
-  that a port drop flushes from the MAC never reaches the node.
+* The node checks that a probe's psn is not ahead of its expected psn, but
+  not that a psn behind it is one that the node has taken, because the window
+  checks forget the psns taken before a CONN_CTRL reopen and the node
+  without them keeps none. It does not check that the tag of each probe
+  differs from the last one of its port, because the specification does not
+  say whether a reset restarts the probe count.
+* The node answers a probe at once. Its reply carries the expected psn in
+  its ack field as well, unless `reply_ack_lag` holds it back, so the ack
+  delays set by `window_checks` and `ack_ns` do not hold back a reply.
 * Sends on the rings set up by `bring_up` are kept within one frame (1,476
   bytes). Sends on a ring moved by `rings` may be longer, and the node then
   expects one WRITE for each 1,476 bytes from the first byte, the last one
