@@ -1182,7 +1182,7 @@ RTL.
 =========================
 
 The rows below hold the directed case that stopped catching its planted
-fault and the three transport rules added to the specification (sections 5
+fault and the transport rules added to the specification (sections 5, 6.1
 and 10). Each case was run on seed 1 on the RTL before and after the
 change.
 
@@ -1234,6 +1234,26 @@ change.
        rewind and the resume that use it have ended.
      - double_drop, which reaches an open rewind at the second drop in 4
        of 12 passes and passes before and after the change
+   * - T8
+     - A send whose frame left and was lost, with its lkey then
+       invalidated, never ended when the node's one NAK of the gap was
+       lost on the wire or refused by the NAK judge, and the port's window
+       stopped at it.
+     - high
+     - The probe after a failed resend of the head frame draws a reply
+       with the node's expected psn and the probe's tag, and a reply that
+       gives the frame's own psn ends the request in error (sections 5
+       and 6.1). The NAK judge is removed.
+     - window_probe_answer_lost, window_probe_nak_lost,
+       window_probe_replies_lost, the send window model (section 13.4)
+   * - T9
+     - A send whose frame the node took and whose ACK was lost was never
+       acknowledged once its lkey was invalidated, since every resend
+       failed and the probe drew nothing.
+     - high
+     - The reply's ack field acknowledges the frame, and the request
+       completes normally.
+     - window_probe_ack_lost, the send window model (section 13.4)
 
 14 Faults Found by the Full-Length Rate Runs
 ============================================

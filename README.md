@@ -26,7 +26,7 @@ review in `doc/design_review.rst`.
 | tests/ref/ | checks of the reference model on good and bad inputs |
 | tests/cases/ | directed scenarios, model counterexamples, bad reports for the checkers |
 | tests/pins/ | bad constraint files for the pin checker |
-| model/ | Murphi models of the fence protocol, the hub-to-fence pipeline and the replay protocols |
+| model/ | Murphi models of the fence protocol, the hub-to-fence pipeline, the replay protocols and the send window |
 | flow/ | post-route checks (clock networks, crossings, placement picture), lint waivers |
 | scripts/ | generators, the pin checker, the planted-fault driver |
 | runs/ | short records of the runs that decided something |
@@ -83,14 +83,14 @@ failed`, and each step reports its time.
 
 ## 3 Status
 
-Each figure below names the run or the record that made it. Commit 3923882
-is the tree that this landing tested at the pins: the directed set, the
-CI scenario on seeds 1 to 100 with varied internal latencies, the bounds on
-the shortened timers, the unit testbenches, synthesis and transport_engine
-out of context (runs/lost-frame-probe-and-whole-completions.md). The rate
-runs, the epoch wrap, the link budget, the protocol models and the release
-checks ran on commit 5310775 and were not rerun. Place and route ran on
-commit e972563 and was not rerun. The clean-clone CI runs are recorded in
+Each figure below names the run or the record that made it. Commit dfe4e14
+is the tree that this landing tested at the pins: the directed set, the CI
+scenario on seeds 1 to 100 with varied internal latencies and the bounds on
+the shortened timers. transport_engine out of context, synthesis and the
+protocol models ran on the same RTL and models (runs/probe-reply.md). The
+rate runs, the epoch wrap, the link budget and the release checks ran on
+commit 5310775 and were not rerun. Place and route ran on commit e972563
+and was not rerun. The clean-clone CI runs are recorded in
 runs/integration-checks.md.
 
 | Target | State | Figure | Run |
@@ -99,7 +99,7 @@ runs/integration-checks.md.
 | Grade-7 place and route of the same netlist | measured, not a target yet | placed, not routed: core_clk 45.0, gtx_clk 96.1, htx_sclk 59.3, hrx_sclk 98.6 MHz after placement | runs/pnr-grade8-run10.md |
 | Packed design within about 80 % of the logic cells | missed | 75,014 TRELLIS_COMB (89.7 %) and 201 of 208 DP16KD on e972563; 85.4 % on the slice change alone before the last merges | runs/pnr-grade8-run10.md, runs/cells.md |
 | Core paths within 8 LUT levels (`make depth`) | missed | 1,313 core_clk register inputs at 9 levels or more, worst 11.7 in the arbiter, on e972563 | runs/pnr-grade8-run10.md, runs/core-structure.md |
-| Every core unit closes at 107 MHz out of context, grade 8 | met where rerun | transport_engine 125.74 MHz on 3923882, xlate_slice 153.35 and key_table 125.33 MHz on the entry-index change (seed 1); host_arbiter 112.3, reg_bridge 157.8, transmit dma_mover 147.3, fence_engine 155.0 MHz on the trees of their records | runs/lost-frame-probe-and-whole-completions.md, runs/entry-index-and-clear.md, runs/core-structure.md |
+| Every core unit closes at 107 MHz out of context, grade 8 | met where rerun | transport_engine 119.57 MHz (seed 1) and 124.47 MHz (seed 2) on the RTL of dfe4e14, xlate_slice 153.35 and key_table 125.33 MHz on the entry-index change (seed 1); host_arbiter 112.3, reg_bridge 157.8, transmit dma_mover 147.3, fence_engine 155.0 MHz on the trees of their records | runs/probe-reply.md, runs/entry-index-and-clear.md, runs/core-structure.md |
 | Host link logic at 1.33 x 125 MHz out of context | missed | htx_sclk 130.96, hrx_sclk 133.12 MHz against 166.7, worst of seeds 1 and 2 | runs/link-byte-budget.md |
 | Every clock on a global or edge network | met on run 5 | 31 clock nets, 0 failures; not checked on run 10, which did not route | runs/pnr-grade8-run5.md |
 | Every clock crossing bounded in routed delays | met on runs 5 and 6 | 26 of 26 pairs; not checked on run 10 | runs/pnr-grade8-run5.md |
@@ -107,17 +107,17 @@ runs/integration-checks.md.
 | Hold check of the flow | met on the planted case | fails on tests/cases/hold_skew (slack -4.02 ns); no full-design run has routed with it | runs/flash-and-hold.md |
 | Pins and I/O standards checked against the package database | met | 173 I/O, every port constrained, 65 SRAM pins | `make pins`, runs/sram-model.md |
 | Each external interface budgeted, assumed figures marked | open | every margin positive on assumed figures except the MDC period, 0.04 ns short with the reference 100 ppm fast | specification, sections 3.6 to 3.12 |
-| Top-level CI scenario passes | met | seeds 1 to 100 with varied internal latencies, 100 of 100 on 3923882 | `make seeds FIRST=1 LAST=100 JITTER=1` |
-| Directed top-level cases pass | met with listed failures | 102 of 105 pass on 3923882; send_range_tail and window_head_host_retrain fail on their listed checks only, window_head_random_state stops before reset (item 27) | `make directed` |
+| Top-level CI scenario passes | met | seeds 1 to 100 with varied internal latencies, 100 of 100 on dfe4e14 | `make seeds FIRST=1 LAST=100 JITTER=1` |
+| Directed top-level cases pass | met with listed failures | 106 of 109 pass on dfe4e14; send_range_tail and window_head_host_retrain fail on their listed checks only, window_head_random_state stops before reset (item 27) | `make directed` |
 | Each domain reset alone, in mid-traffic, after its FIFO pointers wrapped | met on seed 1 | 10 of 10 reset cases, port reset checks at 175 ports, in the directed set of 5310775 | runs/reset-matrix.md |
 | Fence across the wrap of E at the pins | met on seed 1 | 67,584 invalidates, 1,100,003 checks, 0 failed, 139 s, on 5310775 | `make epoch-wrap` |
 | Line rate on every port both ways, 64-byte frames | missed | WRITEs in at line rate, sends out at 99.49 % on every port (the run wants line rate within one frame and 0.1 %), no ACK frame on the wire, on 5310775; a driver ring of 256 entries gives the same, and the cause is not traced (item 23) | runs/rates.md |
 | Line rate on every port both ways, 1,518, 1,485, 1,455 and 1,323-byte frames | met | no pause, overrun, retransmission or replay; link from the host 91.82, 92.41, 92.44 and 92.36 %, to the host 90.53, 90.88, 90.02 and 90.59 %, 2 ms each after 400 us, on 5310775 | runs/rates.md, section 9 |
 | 11.9 M lookups per second, every lookup missing | missed | 11.87 M lookups per second through the SRAM against 11.9, every lookup a miss, 23.75 M SRAM accesses per second, the sends at 99.49 %, on 5310775 | runs/rates.md |
 | Link bytes at every frame size from 64 to 1,518 bytes | met in the budget and at the pins | 69.3 and 82.2 bytes of 105 at minimum frames, at most 92.4 % of the link at any size; the rate runs measure 92.44 % from the host at the budget's worst size (1,455 bytes) against 92.4 %, and 90.88 % to the host at its worst size (1,485) against 91.2 %, on 5310775 | `make link-budget`, runs/rates.md, section 9 |
-| Retire within 2 us with one replay, host NAK at 400 ns | met at the pins | worst 1,258 ns over 100 positions of the invalidate, 69 of them with a replay of the last older write, NAK turnaround 393 ns, on 3923882; an invalidate behind a second invalidate of a just-retired index retires within 2 us (retire_after_reinvalidate, 6,632 ns before the clear change) | `make bounds`, runs/entry-index-and-clear.md |
-| Abort and release within 100 us of a PHY or host link drop | met inside the device | every epoch released 0.15 to 3.92 us after the drop for the six causes, the link or port back without reconfiguration, on 3923882; bound_abort_host_retrain and bound_abort_pll_htx fail on bytes outside a frame at the bridge and bound_abort_rx_clock on a link watchdog during the case (item 6) | `make bounds`, runs/bounds.md |
-| Protocol models pass | met | fence protocol 8.17 M states (245 s), pipeline 7.65 M (268 s), replay 3.58 M (47 s), on 5310775 | `make model` |
+| Retire within 2 us with one replay, host NAK at 400 ns | met at the pins | worst 1,258 ns over 100 positions of the invalidate, 69 of them with a replay of the last older write, NAK turnaround 393 ns, on dfe4e14; an invalidate behind a second invalidate of a just-retired index retires within 2 us (retire_after_reinvalidate, 6,632 ns before the clear change) | `make bounds`, runs/entry-index-and-clear.md |
+| Abort and release within 100 us of a PHY or host link drop | met inside the device | every epoch released 0.15 to 3.92 us after the drop for the six causes, the link or port back without reconfiguration, on dfe4e14; bound_abort_host_retrain and bound_abort_pll_htx fail on bytes outside a frame at the bridge and bound_abort_rx_clock on a link watchdog during the case (item 6) | `make bounds`, runs/bounds.md |
+| Protocol models pass | open at the default two threads | send window 1,264,359 states (53 s) and replay 3,575,328 (103 s) pass on dfe4e14; fence protocol and pipeline stop at the 300 s limit with two threads on this machine and pass with eight, 8,171,712 states in 269 s and 7,649,779 in 105 s (item 32) | `make model`, runs/probe-reply.md |
 | Every planted fault caught by its check | open | 15 of 19 rows caught on 0f5925c, F06, F07, F13 and F15 listed misses, F01 only by its time-out | runs/planted-faults.md, CI run of 0f5925c |
 | Line coverage of the RTL at least 90 % | met on 5310775 | 94.8 % over the 86 passing runs, 95.5 % over all 113 | runs/release-checks.md, section 7 |
 | No unknown control output after reset (Icarus) | met on 5310775 | 1,780,000 checks, 0 failed | `make four-state`, runs/release-checks.md, section 7 |
@@ -328,27 +328,19 @@ a weakness found by a run or by reasoning, with its cause.
     their completion was polled (7 to 100 a run) without failing on them.
     REG_RESULT's power-up value of 0x0A8800 was not reproduced, because the
     bench starts every register at its initial value.
-29. **A frame that left once and was lost.** Such a frame is given back
-    only on a NAK from the node, because a time-out alone does not show
-    that the node never took it (its ACK can be lost). When its lkey is
-    invalidated before the resend, the failed resend is followed by a
-    probe frame that the node cuts and answers with its NAK of the lost
-    psn, so the request ends in error one time-out after its last frame
-    (83.8 us after the doorbell in window_lost_inval_timeout and
-    window_lost_inval_alone). The node NAKs a gap only once until the
-    expected frame arrives, so once that NAK has been refused or lost on
-    the wire no probe draws another, and the request and the port's window
-    stop at it. The device refuses it if a copy of the frame left after a
-    later frame of the connection, if it arrives while another NAK is
-    judged, or beyond the clean span of 2,047 psns. A frame that the node
-    took and whose ACK was lost is never acknowledged once its lkey is
-    invalidated, because the node already expects the probe's psn and
-    answers nothing, and one probe is sent at every time-out.
-    window_ack_lost_inval holds the node's ACKs for 120 us and passes, but
-    no run loses them. None of the other cases has been run either
-    (specification, sections 5 and 14).
+29. **Failed resend of a frame that left.** Such a request ends on the
+    node's reply to a probe (specification, section 5), and every node must
+    answer every probe (interface specification, section 6). A node that
+    does not leaves the request and its port's window waiting. The reply
+    rule runs at the pins only in the directed cases, because the CI
+    scenario sends no probe. A reply that arrives while another is judged
+    costs one more time-out, a probe of a second connection in the same
+    window and a reply of an older probe have not been run, and a stale
+    reply is told from a current one by its 8-bit tag, which wraps after 256
+    probes (51 ms at the full timers) (runs/probe-reply.md).
 30. **Block RAM.** The table of sent psns adds four block RAMs, so synthesis
-    of 3923882 uses 205 of the 208 DP16KD (50,897 LUT4, 7,984 CCU2C).
+    of the RTL of this landing uses 205 of the 208 DP16KD (50,953 LUT4,
+    7,806 CCU2C, runs/probe-reply.md).
 31. **Completions of earlier link sessions.** The router drops them by the
     count of reads that the host accepted before each drop and has not yet
     answered. This holds only while the host bridge answers every read it
@@ -358,12 +350,20 @@ a weakness found by a run or by reasoning, with its cause.
     that requester dropped. The owed count holds eight unanswered reads of
     a requester over 31 retrains, and a read must be answered within 32,768
     packets at the arbiter.
-32. **Replay model behind the transport rules.** The Murphi replay model
-    has neither the NAK judge that gives a lost frame's psns back nor the
-    probe after a failed resend, so neither rule has been model-checked.
-    Both are exercised only by the directed cases window_lost_inval_nak,
-    window_lost_inval_timeout, window_lost_inval_alone and
-    window_ack_lost_inval. No probe appears in the CI scenario.
+32. **Protocol models.** The fence protocol and pipeline models have the
+    state counts of 5310775 but stop at the five-minute limit of `make
+    model` with its default two threads on the machine of this landing,
+    where the replay model also takes 103 s against 47 s before. With eight
+    threads they pass in 269 s and 105 s, so the fence protocol model is
+    within 31 s of its limit and is not cut down yet. The send window model
+    (specification, section 13.4) holds one connection, two requests of
+    three frames in all and a tag counted modulo 3. A second connection
+    sharing the window, aborts (done status 7), CONN_CTRL and a mover stage
+    between the DMA and the MAC are left out, because a version with three
+    requests and the mover stage did not finish within the limit. In that
+    model the check that no copy left since the probe, the probe only for
+    the head frame and the closing of stale frames are not needed, and the
+    RTL keeps them.
 
 ## 5 Runs
 
