@@ -489,29 +489,34 @@ ooc:
 # ---------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the last line counts
 # them. Place and route is too slow for CI, so the packer checks the LPF
-# against the netlist instead. Synthesis runs on one core, so it is started
-# with the faults step and takes one of its two jobs. The synth step then
-# waits for it and prints its output.
+# against the netlist instead. The faults step takes longest, so it starts
+# first and runs beside the other steps, which follow one another on one
+# job each and leave it the rest of JOBS until they are done. Each step
+# writes its output to build/ci/, printed in the order of CI_STEPS with the
+# step's own time.
 CI_STEPS := lint pins pins-cases crossing-cases hold-cases flash-cases depth-cases models common rams unit sim faults synth pack-check
+CI_DIR   := $(BUILD)/ci
 
 ci:
-	@passed=0; failed=0; failures=""; begin=$$(date +%s); synth=""; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; start=$$(date +%s); status=0; \
-	  case $$step in \
-	    faults) \
-	      $(MAKE) --no-print-directory synth > $(BUILD)/ci_synth.log 2>&1 & synth=$$!; \
-	      $(MAKE) --no-print-directory faults FAULTS_BESIDE=$$synth || status=$$?;; \
-	    synth) \
-	      if [ -n "$$synth" ]; then wait $$synth || status=$$?; cat $(BUILD)/ci_synth.log; \
-	      else $(MAKE) --no-print-directory synth || status=$$?; fi;; \
-	    *) \
-	      $(MAKE) --no-print-directory $$step || status=$$?;; \
-	  esac; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); begin=$$(date +%s); \
+	step() { \
+	  start=$$(date +%s); status=0; \
+	  $(MAKE) --no-print-directory "$$@" > $(CI_DIR)/$$1.log 2>&1 || status=$$?; \
+	  echo "$$status $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$1.done; \
+	}; \
+	( for name in $(filter-out faults,$(CI_STEPS)); do step $$name JOBS=1 BUILD_JOBS=1; done ) & others=$$!; \
+	if [ $(JOBS) -lt 2 ]; then wait $$others; fi; \
+	$(if $(filter faults,$(CI_STEPS)),step faults FAULTS_BESIDE=$$others &) \
+	passed=0; failed=0; failures=""; \
+	for name in $(CI_STEPS); do \
+	  while [ ! -f $(CI_DIR)/$$name.done ]; do sleep 5; done; \
+	  read status seconds < $(CI_DIR)/$$name.done; \
+	  echo "=== $$name"; cat $(CI_DIR)/$$name.log; \
 	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	  echo "--- $$step $$(( $$(date +%s) - start )) s"; \
+	  else failed=$$((failed + 1)); failures="$$failures $$name"; fi; \
+	  echo "--- $$name $$seconds s"; \
 	done; \
+	wait; \
 	if [ $$failed -ne 0 ]; then echo "failed steps:$$failures"; fi; \
 	echo "ci: $$(( $$(date +%s) - begin )) s"; \
 	echo "$$passed passed, $$failed failed"; \

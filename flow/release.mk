@@ -110,7 +110,7 @@ gate-sim: $(GATE_STAMP)
 	grep -qF 'wire \$(GATE_CAPTURE) ;' $(GATE_NETLIST) || { echo "gate-sim: no net $(GATE_CAPTURE) in the netlist"; exit 1; }
 	grep -qF 'wire \$(GATE_DQ_OFF) ;' $(GATE_NETLIST) || { echo "gate-sim: no net $(GATE_DQ_OFF) in the netlist"; exit 1; }
 	grep -qF 'wire \$(GATE_SIDE) ;' $(GATE_NETLIST) || { echo "gate-sim: no net $(GATE_SIDE) in the netlist"; exit 1; }
-	verilator $(subst -CFLAGS -O2,-CFLAGS -O0,$(TB_VFLAGS)) $(GATE_DEFINES) --Mdir $(GATE_TB_DIR) --top-module tb_top \
+	verilator $(subst CXX_OPT=$(call tb_variable,CXX_OPT),CXX_OPT=-O0,$(TB_VFLAGS)) $(GATE_DEFINES) --Mdir $(GATE_TB_DIR) --top-module tb_top \
 	  $(PACKAGES) $(addprefix tb/,$(call tb_variable,TB_PKG)) $(MODELS) $(CELLS) $(GATE_NETLIST) \
 	  $(addprefix tb/,$(call tb_variable,TB)) > $(GATE_TB_DIR)/build.log 2>&1 \
 	  || { tail -40 $(GATE_TB_DIR)/build.log; exit 1; }

@@ -225,7 +225,10 @@ def plant(row, tree, shared=False):
     if mutated == lines[index]:
         raise RuntimeError("%s: operator %s does not apply to line %d" % (row["id"], row["operator"], index + 1))
     if shared:
-        lines[index] = selected(row, lines[index], mutated)
+        last = statement_end(lines, index)
+        lines[index] = selected(row, joined(lines, index, last), joined([mutated] + lines[index + 1:], 0, last - index))
+        for follow in range(index + 1, last + 1):
+            lines[follow] = ""
     else:
         lines[index] = mutated
     with open(path, "w") as handle:
@@ -236,10 +239,12 @@ def plant(row, tree, shared=False):
 # -----------------------------------------------------------------------------
 # Shared testbench build
 # -----------------------------------------------------------------------------
-# Rows checked by the top-level testbench share one build when their line is
-# a whole statement. Each such line becomes a choice between its planted and
-# its own expression, made by the run-time fault number, so one build serves
-# every row and each run plants exactly one fault. A row on any other line
+# Rows checked by the top-level testbench share one build when their line
+# starts a whole statement. Each such statement becomes a choice between its
+# planted and its own expression, made by the run-time fault number, so one
+# build serves every row and each run plants exactly one fault. A statement
+# continued on the next lines is joined onto the anchor line, and its other
+# lines are left blank so that no line number moves. A row on any other line
 # gets a build of its own.
 SELECT = "fault_select::active == %d"
 SELECT_PACKAGE = """package fault_select;
@@ -306,6 +311,36 @@ def split_statement(line):
     return line[:index + width] + " ", code[index + width:end].strip(), line[end:]
 
 
+STATEMENT_LINES = 8
+
+
+def opens_statement(code):
+    """True when a line starts an if condition or an assignment that goes on below."""
+    match = re.match(r"^\s*(?:end\s+)?(?:else\s+)?if\s*\(", code)
+    if match:
+        return closing(code, match.end() - 1) is None
+    return ";" not in code and not DECLARATION.match(code) and assignment(code) is not None
+
+
+def statement_end(lines, index):
+    """Index of the last line of the statement that starts on line index."""
+    if not opens_statement(lines[index].partition("//")[0]):
+        return index
+    for last in range(index + 1, min(index + STATEMENT_LINES, len(lines))):
+        if split_statement(joined(lines, index, last)) is not None:
+            return last
+    return index
+
+
+def joined(lines, first, last):
+    """Lines first to last as one line, comments dropped from all but the last."""
+    parts = [lines[first].partition("//")[0].rstrip() if first < last else lines[first]]
+    for index in range(first + 1, last + 1):
+        code = lines[index] if index == last else lines[index].partition("//")[0]
+        parts.append(code.strip())
+    return " ".join(parts)
+
+
 def selected(row, line, mutated):
     number = int(row["id"][1:])
     original = split_statement(line)
@@ -324,25 +359,37 @@ def shareable(row):
     index, _ = locate(lines, row["anchor"], row["file"], row["operator"])
     if index is None:
         return False
+    last = statement_end(lines, index)
+    planted = [mutate(row["operator"], lines[index])] + lines[index + 1:]
     try:
-        selected(row, lines[index], mutate(row["operator"], lines[index]))
+        selected(row, joined(lines, index, last), joined(planted, 0, last - index))
     except RuntimeError:
         return False
     return True
 
 
 # A copy of the top-level testbench for one row is built without C++
-# optimization. That build takes about a fifth of the CPU time of the
-# optimized one, and the CI scenario then runs about six times slower, which
-# is the better trade for a single run. The shared build serves many runs and
-# is optimized. Each build uses one compile job, because two rows run at a
-# time. The scenario ends at 450 us of simulated time on seed 1, so its
-# watchdog is cut from 6,000 to 1,500 us to end a hung copy sooner. Exit
-# status 90 marks a copy that does not build, so that it is not counted as
-# caught.
+# optimization. That build takes about two thirds of the CPU time of the
+# -O1 build, and the CI scenario then runs about four times slower, which is
+# the better trade for a single run. The shared build serves many runs and
+# is built at -O1, the level of the bench itself. Each build uses one compile
+# job, because two rows run at a time. A bench build takes longer than any
+# check run, so a job that builds one is given BUILD_TIMEOUT on top of the
+# check's time-out. The scenario ends at 450 us of simulated time on seed 1,
+# so its watchdog is cut from 6,000 to 1,500 us to end a hung copy sooner.
+# Exit status 90 marks a copy that does not build, so that it is not counted
+# as caught.
 NOT_BUILT = 90
 TB_OPTIONS = "CXX_OPT=-O0 BUILD_JOBS=1 TIMEOUT=600 TIMEOUT_US=1500 SEED=1"
-SHARED_OPTIONS = "CXX_OPT=-O2 BUILD_JOBS=1 TIMEOUT=600 TIMEOUT_US=1500 SEED=1"
+SHARED_OPTIONS = "CXX_OPT=-O1 BUILD_JOBS=1 TIMEOUT=600 TIMEOUT_US=1500 SEED=1"
+
+
+def time_limit(kind, row, args):
+    if kind == "build":
+        return args.build_timeout
+    if kind == "row" and row["check"] == "tb":
+        return args.build_timeout + args.timeout
+    return args.timeout
 
 
 def check_command(row):
@@ -411,6 +458,18 @@ def shared_copy(rows, base):
     return tree, planted
 
 
+# The bench build writes the tool output to its own log and only the make
+# status to the job log
+def build_errors(tree):
+    log = os.path.join(tree, "build", "tb", "rtl", "build.log")
+    if not os.path.exists(log):
+        return ["no build log " + os.path.relpath(log, ROOT)]
+    with open(log, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    errors = [line for line in lines if re.match(r"^(%Error|.*error:|make: \*\*\*)", line)]
+    return (errors or lines)[-5:] + ["build log " + os.path.relpath(log, ROOT)]
+
+
 def alive(pid):
     try:
         os.kill(pid, 0)
@@ -458,17 +517,18 @@ def run(args):
             kind, row, tree, script, where = jobs.pop(0)
             name = row["id"] if row else "shared-" + kind
             log = os.path.join(base, name + ".log")
-            running.append((kind, row, tree, where, log, start(script, tree, log), time.time()))
+            running.append((kind, row, tree, where, log, start(script, tree, log), time.time(),
+                            time_limit(kind, row, args)))
         for entry in list(running):
-            kind, row, tree, where, log, process, started = entry
+            kind, row, tree, where, log, process, started, limit = entry
             seconds = time.time() - started
             if process.poll() is None:
-                if seconds <= args.timeout:
+                if seconds <= limit:
                     continue
                 os.killpg(process.pid, signal.SIGKILL)
                 process.wait()
             running.remove(entry)
-            status = process.returncode if seconds <= args.timeout else None
+            status = process.returncode if seconds <= limit else None
 
             # The shared build is followed by a run without a fault, then one run per row
             if kind == "build":
@@ -478,8 +538,16 @@ def run(args):
                     jobs[0:0] = [("control", None, tree, scenario % 0, "no fault")] + \
                                 [("shared", row, tree, scenario % int(row["id"][1:]), planted[row["id"]])
                                  for row in shared]
+                elif status is None:
+                    # Builds of their own for every shared row would take far longer still
+                    print("faults: FAIL shared build timed out after %d s" % limit)
+                    for row in shared:
+                        results.append((row, "NOT-BUILT", seconds, "shared build timed out"))
                 else:
-                    print("shared build failed, so each of its rows is built on its own")
+                    print("faults: shared build failed (exit status %d), so each of its rows is built on its own"
+                          % status)
+                    for line in build_errors(tree):
+                        print("    " + line)
                     for row in shared:
                         copy, script, where = own_copy(row, base)
                         jobs.append(("row", row, copy, script, where))
@@ -494,7 +562,7 @@ def run(args):
                 continue
 
             if status is None:
-                verdict, why = "MISSED", "check timed out after %d s" % args.timeout
+                verdict, why = "MISSED", "check timed out after %d s" % limit
             elif status == NOT_BUILT:
                 verdict, why = "NOT-BUILT", reason(log)
             elif status != 0:
@@ -559,7 +627,8 @@ def main():
     p_draw.add_argument("--skip-checks", action="store_true", help="leave assertion and message lines out")
     p_run = sub.add_parser("run")
     p_run.add_argument("--jobs", type=int, default=2)
-    p_run.add_argument("--timeout", type=int, default=1500)
+    p_run.add_argument("--timeout", type=int, default=1500, help="seconds for the check of one row")
+    p_run.add_argument("--build-timeout", type=int, default=5400, help="seconds allowed for a testbench build")
     p_run.add_argument("--id", nargs="*")
     p_run.add_argument("--separate", action="store_true", help="one build for every row, none shared")
     p_run.add_argument("--beside", type=int, help="process that takes one of the jobs while it runs")

@@ -12,9 +12,15 @@ SEED      ?= 1
 TIMEOUT   ?= 900
 JOBS      ?= 2
 
-# The planted-fault copies build with CXX_OPT=-O0 BUILD_JOBS=1
-CXX_OPT    ?= -O2
-BUILD_JOBS ?= 2
+# C++ optimization of the design evaluation (CXX_OPT), of the code that runs
+# once at the start (CXX_OPT_SLOW) and of generated files above CXX_LARGE_KB
+# (CXX_OPT_LARGE), applied by cxx_opt.mk. -O1 takes about a third of the
+# compile time of -O2, and the CI scenario ran within 4 % of the -O2 time.
+CXX_OPT       ?= -O1
+CXX_OPT_SLOW  ?= -O0
+CXX_OPT_LARGE ?= -O0
+CXX_LARGE_KB  ?= 4096
+BUILD_JOBS    ?= 2
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -46,10 +52,19 @@ SRAM_PATHS ?= +define+TB_SRAM_CAPTURE_CLOCK=tb_top.dut.sram_clk_shift \
 PROBE_PATHS ?= +define+TB_CORE=tb_top.dut.core
 TB_PATHS    := $(RESET_PATHS) $(SRAM_PATHS) $(PROBE_PATHS)
 
-VFLAGS := --binary --timing --threads 1 --build-jobs $(BUILD_JOBS) -O2 -CFLAGS $(CXX_OPT) --timescale 1ns/1ps \
-          -Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-          -Wno-PINCONNECTEMPTY -Wno-CASEINCOMPLETE -Wno-INITIALDLY -Wno-SYNCASYNCNET \
-          --x-assign unique --x-initial unique -I. -I$(ROOT)/rtl +define+TB_LATENCY_JITTER
+CXX_LEVELS := -MAKEFLAGS --file=$(CURDIR)/cxx_opt.mk \
+              $(foreach level,CXX_OPT CXX_OPT_SLOW CXX_OPT_LARGE CXX_LARGE_KB,-MAKEFLAGS $(level)=$($(level)))
+
+# Verilator 5 otherwise concatenates its output into one file per compile
+# job, so the test sequence was compiled in one unit with half of the model
+# at two jobs and with all of it at one. With one unit per file the
+# generated files no longer depend on the job count, so BUILD_JOBS stays out
+# of the build key.
+VOPTIONS := --binary --timing --threads 1 --output-groups 0 -O2 $(CXX_LEVELS) --timescale 1ns/1ps \
+            -Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+            -Wno-PINCONNECTEMPTY -Wno-CASEINCOMPLETE -Wno-INITIALDLY -Wno-SYNCASYNCNET \
+            --x-assign unique --x-initial unique -I. -I$(ROOT)/rtl +define+TB_LATENCY_JITTER
+VFLAGS   := $(VOPTIONS) --build-jobs $(BUILD_JOBS)
 
 .PHONY: all ci ci-scenario build build-full waves stub selftest sram-selftest seeds tests rates bounds epoch-wrap port-checks-broken four-state clean
 
@@ -62,8 +77,8 @@ all: ci
 # file dates, because the checkout is laid anew while build/ may be kept. A
 # new key removes the old binary before the build starts, so a build that
 # is stopped half way never leaves a binary that looks current.
-input_key = $(shell { cat $(TB_DEPS) $(BINDS) $(PACKAGES) $(RTL) $(PRIMITIVES) $(EXTRA_RTL) /dev/null; \
-                      echo '$(VFLAGS) $(TB_PATHS) $(1)'; } | sha256sum | cut -c1-16)
+input_key = $(shell { cat $(TB_DEPS) $(BINDS) $(PACKAGES) $(RTL) $(PRIMITIVES) $(EXTRA_RTL) cxx_opt.mk /dev/null; \
+                      echo '$(subst $(CURDIR)/,,$(VOPTIONS)) $(TB_PATHS) $(1)'; } | sha256sum | cut -c1-16)
 RTL_KEY   := $(call input_key,rtl)
 WAVES_KEY := $(call input_key,waves $(WAVES_SCOPE))
 FULL_KEY  := $(call input_key,full)

@@ -7,17 +7,18 @@ SHELL       := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := all
 
-ROOT     := $(abspath ../..)
-BUILD    := $(ROOT)/build/unit
+ROOT       := $(abspath ../..)
+BUILD      := $(ROOT)/build/unit
 # The unit file of ecc_pkg is also one of PACKAGES, and Verilator accepts a
 # file given twice.
-UNITS    := host_arbiter host_rx_router reg_bridge key_table fence_engine ecc_pkg
-PACKAGES := $(ROOT)/rtl/rnic_pkg.sv $(ROOT)/rtl/ecc_pkg.sv
-SEED     ?= 1
-TIMEOUT  ?= 900
+UNITS      := host_arbiter host_rx_router reg_bridge key_table fence_engine ecc_pkg
+PACKAGES   := $(ROOT)/rtl/rnic_pkg.sv $(ROOT)/rtl/ecc_pkg.sv
+SEED       ?= 1
+TIMEOUT    ?= 900
+BUILD_JOBS ?= 2
 
-# Two build jobs at most, and plain -O2 for the C++ (never -march=native)
-VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 2 -CFLAGS -O2 \
+# Plain -O2 for the C++, never -march=native
+VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(BUILD_JOBS) -CFLAGS -O2 \
              --x-initial unique -Wno-fatal -Wno-lint -Wno-style -I$(CURDIR)
 
 # Uninitialized state is randomized only where asked (+verilator+rand+reset+2),
