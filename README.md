@@ -118,7 +118,7 @@ runs/integration-checks.md.
 | Retire within 2 us with one replay, host NAK at 400 ns | met at the pins | worst 1,258 ns over 100 positions of the invalidate, 69 of them with a replay of the last older write, NAK turnaround 393 ns, on dfe4e14; an invalidate behind a second invalidate of a just-retired index retires within 2 us (retire_after_reinvalidate, 6,632 ns before the clear change) | `make bounds`, runs/entry-index-and-clear.md |
 | Abort and release within 100 us of a PHY or host link drop | met inside the device | every epoch released 0.15 to 3.92 us after the drop for the six causes, the link or port back without reconfiguration, on dfe4e14; bound_abort_host_retrain and bound_abort_pll_htx fail on bytes outside a frame at the bridge and bound_abort_rx_clock on a link watchdog during the case (item 6) | `make bounds`, runs/bounds.md |
 | Protocol models pass | open at the default two threads | send window 1,264,359 states (53 s) and replay 3,575,328 (103 s) pass on dfe4e14; fence protocol and pipeline stop at the 300 s limit with two threads on this machine and pass with eight, 8,171,712 states in 269 s and 7,649,779 in 105 s (item 32) | `make model`, runs/probe-reply.md |
-| Every planted fault caught by its check | open | 15 of 19 rows caught on 0f5925c, F06, F07, F13 and F15 listed misses, F01 only by its time-out | runs/planted-faults.md, CI run of 0f5925c |
+| Every planted fault caught by its check | open | 15 of 19 rows caught in the clean clone of 795762f with the build changes, F06, F07, F13 and F15 listed misses, F01 caught by its own check in 144 and 167 s | runs/ci-time.md, runs/planted-faults.md |
 | Line coverage of the RTL at least 90 % | met on 5310775 | 94.8 % over the 86 passing runs, 95.5 % over all 113 | runs/release-checks.md, section 7 |
 | No unknown control output after reset (Icarus) | met on 5310775 | 1,780,000 checks, 0 failed | `make four-state`, runs/release-checks.md, section 7 |
 | Gate-level smoke test | met on 5310775 | 2,065 passed, 0 failed | `make gate-sim`, runs/release-checks.md, section 7 |
@@ -295,18 +295,19 @@ a weakness found by a run or by reasoning, with its cause.
     the driver's ring is not the limit. On the tree of the ack rule the
     sends reached 99.99 %. The cause is not traced (runs/rates.md).
 24. **Not started.** Grade-7 closure and 2 MB pages.
-25. **CI time.** The CI set aims at twenty minutes and takes well over an
-    hour: 4,628 s in the clean clone of 67c01b2, where the shared build of
-    the planted-fault copies hit its time-out and the rows were built one by
-    one. The window self-test of commit 4d7511c doubled the bench's largest
-    generated C++ file (9.9 to 20.4 MB), because Verilator copies the node
-    model's receive function into every call site, and the self-test now
-    calls it 14 more times. The bench build in the clean clone of 3923882
-    spent over 60 minutes of CPU time on that file, and its CI scenario step
-    took 4,359 s. Making the function a C function (no_inline_task) is
-    refused by Verilator 5.046, because it reads variables of its own
-    instance; feeding the self-test's frames through one call site is not
-    done yet.
+25. **CI time.** The CI set aims at twenty minutes and took 4,564 s in a
+    clean clone of 795762f with the build changes of runs/ci-time.md (15
+    passed, 0 failed), against 10,580 s before. The shared planted-fault
+    build had failed because Verilator 5.046 merged the whole bench into one
+    C++ unit for its single compile job, and gcc did not finish it within
+    the 1,500 s row time-out. The bench is now compiled one file at a time,
+    the evaluation at -O1 and the test sequence and start-up code at -O0,
+    which takes its build from 4,292 to 1,151 s with two jobs at the same
+    scenario run time. The rest is bound by CPU on two jobs: three bench
+    builds take about 5,700 s of CPU and synthesis 1,400 s. Running the CI
+    scenario on the shared fault build would save one bench build, but the
+    scenario would then run on the instrumented copy and not on the
+    committed RTL, so it is not done.
 26. **Send window after renumbering.** A frame built under psns that a
     failed send then gives back is dropped at the MAC once the numbering
     has moved on, but one emitted before the renumbering can still reach

@@ -103,14 +103,16 @@ The targets of `tb/Makefile` are listed below. Builds go to `build/tb/`.
 (`RATE_TIMEOUT=s` for the rate and bound cases).
 `TIMEOUT_US` sets the watchdog of the CI scenario in simulated time, and
 `CI_ARGS` adds arguments to its run. `CXX_OPT` and `BUILD_JOBS` set the C++
-optimization and the compile jobs of the build (`-O2` and 2). A run ends
-with the line `N passed, N failed` over its checks and exits non-zero on any
-failed check, an unknown control output after reset, a time-out or a missing
-file. The Verilator build takes 31 to 34 minutes with four compile jobs on
-a shared 15-core machine, almost all of it in the C++ compiler, and the
-largest generated file is about 10 MB. The key of a build includes
-`BUILD_JOBS`, so `make -C tb tests` must be given the value of the build
-to reuse it. `make -C tb tests JOBS=4` takes about ten minutes.
+optimization of the design evaluation and the compile jobs of the build
+(`-O1` and 2). The code run once at the start and every generated file above
+4 MB, the test sequence among them, are compiled at `-O0` (tb/cxx_opt.mk).
+A run ends with the line `N passed, N failed` over its checks and exits
+non-zero on any failed check, an unknown control output after reset, a
+time-out or a missing file. The Verilator build took 1,151 s with two
+compile jobs on a shared 15-core machine (runs/ci-time.md), and the largest
+generated file is about 10 MB. The key of a build holds its inputs and
+flags but not `BUILD_JOBS`. `make -C tb tests JOBS=4` takes about ten
+minutes.
 
 ## 4 Case Files
 
