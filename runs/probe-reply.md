@@ -75,6 +75,10 @@ fence_protocol                    8171712 states      269 s   pass      (8 threa
 pipeline                          7649779 states      105 s   pass      (8 threads)
 ```
 
+The directed set and seeds 1 to 100 with varied latencies were run again on
+commit 905921b, which compiles the bench at -O1 (runs/ci-time.md), with the
+same results: 106 of 109 with the same three failures, and 100 of 100.
+
 The worst path of transport_engine on seed 1 is now the send-queue wrap
 compare of transport_host (sq_base to sq_to_wrap), which this change does
 not touch, and both seeds stay above the 107 MHz target.
