@@ -93,7 +93,7 @@ var
   taken          : array [psn_t] of owner_t;
 
 -- -----------------------------------------------------------------------------
--- Helpers
+-- Psn arithmetic
 -- -----------------------------------------------------------------------------
 function distance(newer : psn_t; older : psn_t) : psn_t;
 begin
