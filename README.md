@@ -296,8 +296,9 @@ a weakness found by a run or by reasoning, with its cause.
     sends reached 99.99 %. The cause is not traced (runs/rates.md).
 24. **Not started.** Grade-7 closure and 2 MB pages.
 25. **CI time.** The CI set aims at twenty minutes and took 4,564 s in a
-    clean clone of 795762f with the build changes of runs/ci-time.md (15
-    passed, 0 failed), against 10,580 s before. The shared planted-fault
+    clean clone of 795762f with the build changes of runs/ci-time.md and
+    3,442 s in the clean clone of 905921b (both 15 passed, 0 failed),
+    against 10,580 s before (runs/integration-checks.md, section 7). The shared planted-fault
     build had failed because Verilator 5.046 merged the whole bench into one
     C++ unit for its single compile job, and gcc did not finish it within
     the 1,500 s row time-out. The bench is now compiled one file at a time,

@@ -116,3 +116,28 @@ The planted-fault step was still running when this record was written. Its
 shared build failed, so each row is built on its own, and the first row
 reported (F12) was caught after 697 s. Synthesis and the pack check had not
 reported, and no closing line of this run exists.
+
+## 7 Checks of Commit 905921b
+
+Commit 905921b holds the probe reply (runs/probe-reply.md) and the build
+changes of runs/ci-time.md. A clean clone of it was run through `.ci/run`
+(CI=true, empty HOME) and ended with `ci: 3442 s` and `15 passed, 0
+failed`. The planted-fault step runs beside the other steps, so the step
+times below overlap, and the run is set by the fault step.
+
+| Step | Time | Step | Time |
+|---|---|---|---|
+| lint | 51 s | common | 94 s |
+| pins | 1 s | rams | 10 s |
+| pins-cases | 4 s | unit | 509 s |
+| crossing-cases | 1 s | sim | 1,738 s |
+| hold-cases | 14 s | faults | 3,441 s |
+| flash-cases | 27 s | synth | 885 s |
+| depth-cases | 2 s | pack-check | 25 s |
+| models | 29 s | | |
+
+The CI scenario passed 4,489 checks with none failed. The fault step caught
+15 of the 19 rows, and the misses are the listed F06, F07, F13 and F15. The
+pack check placed 78,270 TRELLIS_COMB of 83,640 (93.6 %) and 52,084
+TRELLIS_FF. The run is still well over the twenty-minute aim (README item
+25).
